@@ -1,0 +1,450 @@
+Kano-ED specification
+=====================
+
+Kano-ED is the entropy decoder of the gateway SoC's JPEG XS receive path.
+It takes up to four interleaved JPEG XS streams from a 128-bit AXI4-Stream
+ingress on the Ethernet receive clock and delivers 16-bit sign-magnitude
+wavelet coefficients on a 512-bit valid/ready bus to the dequantizer in the
+east neighbor. The design is built in ASAP7 at 1.06 GHz as ``NUM_LANES``
+hardened lane partitions (``kano_lane``) and a top level (``kano_ed``).
+
+The entropy coding follows ISO/IEC 21122-1, *JPEG XS low-latency lightweight
+image coding system, Part 1: Core coding system*, Annex C (entropy decoding):
+code groups of four coefficients, bitplane counts with vertical prediction and
+unary residuals, significance groups, raw data bitplanes and sign bits. The
+framing around it (units, headers, descriptors and configuration packets) is
+the project's own and is defined completely below. Where the two differ, this
+document governs.
+
+Normal operation
+----------------
+
+Every stream slot carries one image stream. A frame is cut into precincts of
+two image lines, and each precinct is cut into columns of 512 pixels. One
+precinct column of one slot is the unit of work: the top parses it, picks a
+lane for it and sends it over the dispatch bus. The lane stores the whole
+column in one half of its precinct buffer, then decodes it at one code group
+(four coefficients) per cycle while the other half is filled with its next
+column. The decoded coefficients leave the lane on its own 64-bit slice of the
+coefficient bus.
+
+The main figures are:
+
+============================== ================================================
+item                           value
+============================== ================================================
+core_clk                       943 ps (1.06 GHz)
+rx_clk                         1280 ps (781.25 MHz), asynchronous to core_clk
+lanes (``NUM_LANES``)          8 (6 to 8 accepted)
+peak decode rate               4 coefficients per lane per cycle
+demand                         24 Gcoeff/s, 22.64 coefficients per core cycle
+ingress rate                   128 bits at 781.25 MHz, 94.3 bits per core cycle
+precinct buffer per lane       2 halves of 256 words of 64 bits (2 KiB each)
+count store per lane           256 words of 128 bits
+============================== ================================================
+
+Stream format
+-------------
+
+Units and beats
+~~~~~~~~~~~~~~~
+
+The ingress carries units. Each AXI4-Stream packet (up to ``tlast``) holds one
+or more whole units, and every unit is a whole number of 16-byte beats, so a
+unit always starts on a beat. ``tkeep`` must be all ones on every beat. The
+first beat of every unit is its header, and bits [127:124] of ``tdata`` give
+the unit type:
+
+==== ======================== ======================================
+type unit                     length
+==== ======================== ======================================
+1    precinct column          header, then its packets
+2    configuration            one beat
+3    packet header            only inside a precinct column
+==== ======================== ======================================
+
+Header fields below are given as bit ranges of ``tdata``. Reserved bits are
+sent as zero and ignored.
+
+Precinct column unit
+~~~~~~~~~~~~~~~~~~~~
+
+A precinct column holds one precinct line of one 512-pixel column of one slot,
+all three components, as one to eight packets.
+
+Column header beat:
+
+=========== ================ ===================================================
+bits        field            meaning
+=========== ================ ===================================================
+[127:124]   type             1
+[123:122]   slot             stream slot, 0 to 3
+[121:118]   column           column within the slot's line, 0 to 14
+[117]       slice_start      1 on the first precinct of a slice; counts are then
+                             coded without vertical prediction
+[116:113]   packet_count     1 to 8
+[111:100]   line             precinct line index, passed to the output
+=========== ================ ===================================================
+
+Each packet is a packet header beat followed by its body.
+
+Packet header beat:
+
+=========== ================ ===================================================
+bits        field            meaning
+=========== ================ ===================================================
+[127:124]   type             3
+[121:117]   first_band       first band of the packet, 0 to 23
+[116:112]   band_count       number of bands, 1 to 24
+[111:104]   sig_words        significance sub-packet length, 64-bit words
+[103:96]    count_words      bitplane-count sub-packet length, words
+[95:88]     data_words       data sub-packet length, words
+[87:80]     sign_words       sign sub-packet length, words
+=========== ================ ===================================================
+
+The body holds the four sub-packets in the order significance, bitplane count,
+data and sign, each padded with zero bits to a whole 64-bit word. Their sum
+``S`` is padded with one zero word when odd, so the body is ``ceil(S/2)``
+beats. Word ``2i`` of the body is ``tdata[63:0]`` of body beat ``i`` and word
+``2i+1`` is ``tdata[127:64]``. Inside a word, the first bit of the bitstream
+is bit 63.
+
+The packets of a column must cover bands 0 to 23 in order: the first packet
+starts at band 0, each next one starts where the previous one ended, and the
+last one ends at band 24. The bodies of one column add up to at most 256 words
+(2 KiB) including padding words.
+
+Bands and code groups
+~~~~~~~~~~~~~~~~~~~~~
+
+The supported decomposition is one vertical and five horizontal levels, so
+every band has exactly one line in a two-line precinct. Band ``b`` of a column
+is band ``k = b mod 8`` of component ``c = b div 8``:
+
+=== ====== ============ =========== ==================== =======================
+k   band   coefficients code groups significance groups first group in component
+=== ====== ============ =========== ==================== =======================
+0   LL5    16           4           1                    0
+1   H5     16           4           1                    4
+2   H4     32           8           1                    8
+3   H3     64           16          2                    16
+4   H2     128          32          4                    32
+5   HL1    256          64          8                    64
+6   LH1    256          64          8                    128
+7   HH1    256          64          8                    192
+=== ====== ============ =========== ==================== =======================
+
+One component line of a column is 1024 coefficients in 256 code groups, twice
+the column width, and a column is 768 code groups. Code group ``g`` of a
+column (0 to 767) is group ``g mod 256`` of component ``g div 256`` in the
+order of the table. A significance group is eight consecutive code groups of
+one band. LL5 and H5 have a single significance group of four code groups.
+
+Each band ``b`` has a truncation point ``T[b]`` (0 to 15) from the slot's
+active configuration. A code group with coefficients ``x0`` to ``x3`` has the
+bitplane count ``M``, the number of bits of its largest magnitude. The decoder
+only sees and stores ``N = max(M, T)``.
+
+Significance sub-packet
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One bit for every significance group of the packet's bands, in band and group
+order. A 1 marks a group whose residuals are all zero. Its count codewords are
+then left out of the bitplane-count sub-packet.
+
+Bitplane-count sub-packet
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each code group has a predictor ``p``. Without prediction (``slice_start`` is
+1) ``p = T``. With vertical prediction ``p = max(S, T)``, where ``S`` is the
+count stored for the same group of the same column in the previous precinct
+line. With ``theta = p - T``, the residual ``delta = N - p`` is mapped to
+
+============================== ====================
+residual                       ``phi``
+============================== ====================
+``delta = 0``                  0
+``0 < delta <= theta``         ``2 * delta``
+``-theta <= delta < 0``        ``2 * (-delta) - 1``
+``delta > theta``              ``theta + delta``
+============================== ====================
+
+and ``phi`` is coded as ``phi`` one bits followed by a zero bit. Codewords
+appear in group order for the groups that are not in a skipped significance
+group. A skipped group has ``N = p``.
+
+The longest legal codeword is 30 bits (``T = 0``, ``p = 15``, ``N = 0``). The
+decoder resolves codewords of up to 16 bits in one cycle and takes one more
+cycle for longer ones. A count above 15 is taken as 15. A codeword that does
+not end within 32 bits is malformed. The decoder then takes 32 bits and goes
+on, and the coefficients of the column are undefined.
+
+Data sub-packet
+~~~~~~~~~~~~~~~
+
+For each code group in order, ``N - T`` bitplanes of four bits, the most
+significant bitplane (``N - 1``) first. A bitplane holds one bit of
+coefficients 0, 1, 2 and 3 in that order. With ``k = N - T`` and data bits
+``d[0]`` to ``d[4k-1]`` of the group, the magnitude of coefficient ``i`` is::
+
+    m[i] = sum over j = 0 .. k-1 of d[4j + i] * 2^(N - 1 - j)
+
+so the magnitude keeps its bits at their bitplane positions and the ``T``
+bits below the truncation point are zero. A group with ``N = T`` has no data
+bits and four zero magnitudes.
+
+Sign sub-packet
+~~~~~~~~~~~~~~~
+
+One bit for every coefficient whose magnitude is not zero, in group and
+coefficient order. A 1 means negative. The coefficient is sent as
+``{sign, m[14:0]}``. A zero magnitude always has sign 0.
+
+Configuration unit
+~~~~~~~~~~~~~~~~~~
+
+=========== ================ ===================================================
+bits        field            meaning
+=========== ================ ===================================================
+[127:124]   type             2
+[123:122]   slot             stream slot, 0 to 3
+[121]       enable           1 to enable the slot, 0 to disable it
+[120:117]   columns          columns in a line, 1 to 15
+[116:115]   vertical_levels  must be 1
+[114:112]   horizontal_levels must be 5
+[111:108]   components       must be 3
+[95:0]      truncation       ``T[b]`` in bits [4b+3:4b], band b = 0 to 23
+=========== ================ ===================================================
+
+A configuration with ``enable = 1`` and any other geometry (columns 0, levels
+other than one vertical and five horizontal, components other than 3) is
+rejected and changes nothing. A configuration with ``enable = 0`` is always
+accepted. An image width must be a whole number of 512-pixel columns, so a
+7,680-pixel line is 15 columns.
+
+Top level
+---------
+
+Ingress FIFO
+~~~~~~~~~~~~
+
+Beats are registered at the west pins and written into an asynchronous FIFO of
+eight entries of 145 bits (``tdata``, ``tkeep``, ``tlast``) in flip-flops. The
+pointers cross as Gray codes through two-stage synchronizers. ``tready`` is
+high when the FIFO has room and the write side is out of reset.
+
+Header parser
+~~~~~~~~~~~~~
+
+The parser reads one beat per cycle from the FIFO. It handles units in order:
+
+- A configuration unit goes to the configuration decoder.
+- A column header is checked and mapped to a lane. If the slot is disabled,
+  the column is not below the slot's column count, or the packet count is 0
+  or above 8, the unit is rejected.
+- Each packet header is checked for its type, band order and the 256-word
+  limit, and is sent on as a packet descriptor. Body beats are sent on as
+  payload.
+- A failed packet check, a ``tlast`` before the column ends, a beat with
+  ``tkeep`` not all ones inside a column, or a reset of the ingress side during
+  a column aborts the column: the lane receives an abort beat.
+
+After a rejected unit or an aborted column the parser drops beats up to and
+including the next ``tlast``. An unknown unit type is rejected the same way.
+A ``tlast`` on the last beat of a unit is normal, and a unit that ends without
+``tlast`` is followed by the next unit in the same packet.
+
+Configuration decoder
+~~~~~~~~~~~~~~~~~~~~~
+
+Each slot has a shadow and an active configuration. An accepted configuration
+unit is written into its slot's shadow and marks it pending. A later one
+before the boundary replaces it. When a column header with ``column = 0``
+arrives for a slot with a pending shadow, the shadow is copied to the active
+table before that column is mapped. Truncation points therefore change only at
+precinct boundaries of their own slot.
+
+The slots share one global column index. Slot ``s`` has the base
+``base[s] = sum of columns[i] for enabled slots i < s``, so 60 columns at most.
+When an activation changes a slot's enable or column count, every column from
+``base[s]`` upward may move to another lane, and the dispatcher marks those
+columns stale.
+
+Lane dispatcher
+~~~~~~~~~~~~~~~
+
+Column ``c`` of slot ``s`` has the global index ``g = base[s] + c`` and goes to
+lane ``g mod NUM_LANES``, where it is column ``g div NUM_LANES`` of that lane.
+So at 8 lanes a lane holds at most 8 columns and at 6 lanes 10.
+
+The dispatcher keeps one stale bit for each global index. All are set by reset.
+A bit is set when its column is aborted or moved by a geometry change, and is
+cleared when a column with ``slice_start = 1`` is sent completely. A column
+whose bit is set and whose ``slice_start`` is 0 has counts that cannot be
+predicted from. It is sent as its column header alone with the zero flag, the
+parser drops the rest of the unit, and the lane emits it as zeros.
+
+The dispatcher sends one column at a time on the shared dispatch bus, one
+beat per cycle, with a valid for the chosen lane. It holds eight credits for
+each lane's input FIFO and sends a beat only with a credit, so a lane that has
+no free buffer half stops the bus until it frees one.
+
+Merger and skid stage
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a six-entry elastic buffer in the merger, and the lane holds one
+credit for each entry. Each cycle in which the skid stage has room, the head
+of every non-empty buffer moves into its slice of one bus beat. The skid stage
+is two entries at the east pins. Its room flag is a register, and
+``coef_ready`` drives only the skid stage's load enables. The credit loop is
+five cycles (merger credit register, lane credit flop, lane output flop,
+merger port register, buffer entry), so six entries carry one beat per cycle
+per lane with one to spare.
+
+Lane
+----
+
+A lane decodes one column at a time in data-flow order through these units:
+
+=============================== ===============================================
+unit                            function
+=============================== ===============================================
+input FIFO                      8 x 131 bits from the dispatch bus, one credit
+                                returned for each beat read
+buffer writer                   writes payload into the fill half, two words
+                                per beat, and descriptors into the queue
+descriptor queue                column header and up to 8 packet descriptors
+                                for each half
+read arbiter                    one read per bank per cycle for four readers
+bitstream readers (4)           significance, bitplane count, data and sign,
+                                each a window of its next unconsumed bits
+bitplane-count decoder          prediction, unary residuals, significance skip
+count store                     previous-line counts in the 256x128 SRAM
+magnitude unpacker              ``N - T`` bitplanes into four magnitudes
+sign unpacker                   one sign bit for each nonzero coefficient
+assembler and output stage      header and coefficient beats, credits to the
+                                merger
+=============================== ===============================================
+
+Precinct buffer
+~~~~~~~~~~~~~~~
+
+Each half holds one column of up to 256 words and is two ``sram_128x64``
+banks interleaved by word address bit 0. Half ``h`` uses banks ``2h`` (even
+words) and ``2h+1`` (odd words). A payload beat writes both banks of the fill
+half in one cycle. A half is filled while the other is decoded. A full half
+waits until decoding of the other half ends, so at most one column waits in a
+lane.
+
+The reader of a sub-packet starts at the body's base word plus the lengths of
+the sub-packets before it, and reads the following words in order. Word
+addresses wrap inside the half. The read pipeline is three cycles:
+
+===== ============================ ==========================
+cycle from                         to
+===== ============================ ==========================
+0     arbiter's address register   SRAM address pins
+1     SRAM output, bank select     read-data register
+2     read-data register           reader window
+===== ============================ ==========================
+
+Count store
+~~~~~~~~~~~
+
+The store holds ``N`` of every code group of every column that the lane
+serves, 32 four-bit counts in a 128-bit word. Column ``j`` of the lane uses
+words ``24j`` to ``24j + 23``, and group ``g`` sits in word ``24j + g div 32``
+at bits ``[4(g mod 32)+3 : 4(g mod 32)]``. A decoded column covers all 768
+groups, so each of its 24 words is read once ahead of use and written back
+whole. Reads and writes are served in the order they are issued. The store
+holds ``max(M, T)``, so a truncation change between precincts keeps the
+predictor.
+
+Decoding a column
+~~~~~~~~~~~~~~~~~
+
+For each packet in order the lane emits one header beat and then one beat for
+each code group of the packet's bands. A column with the zero flag, or one
+that was aborted, is emitted as one packet of bands 0 to 23 with the zero
+flag set and 768 beats of zero coefficients, and the count store is not
+touched. The readers of a packet start while the previous packet drains, so
+the gap between packets is at most four cycles.
+
+Coefficient bus
+---------------
+
+Slice ``s`` of ``coef_data`` (bits ``[64s+63:64s]``) carries the beats of lane
+``s``, and ``coef_user[3s+2:3s]`` carries its flags: bit 0 slice valid, bit 1
+end of packet, bit 2 header. ``coef_valid`` is high when any slice is valid.
+A beat moves when ``coef_valid`` and ``coef_ready`` are both high. The beats
+of one slice keep their order, and different slices are independent.
+
+A coefficient beat holds coefficients 0 to 3 of one code group, coefficient
+``i`` in bits ``[16i+15:16i]`` of the slice, as ``{sign, magnitude[14:0]}``.
+The last beat of a packet has the end-of-packet flag.
+
+Header beat, bits of the slice:
+
+=========== ================ ===================================================
+bits        field            meaning
+=========== ================ ===================================================
+[1:0]       slot             stream slot
+[5:2]       column           column within the slot's line
+[17:6]      line             precinct line index from the column header
+[22:18]     first_band       first band of the packet
+[27:23]     band_count       bands in the packet
+[28]        zero             coefficients are zeros (aborted or stale column)
+[29]        slice_start      from the column header
+[63:30]     reserved         0
+=========== ================ ===================================================
+
+Clocks, resets and test
+-----------------------
+
+- ``core_clk`` (943 ps) clocks everything but the ingress register and the
+  FIFO's write side, which run on ``rx_clk`` (1280 ps).
+- The only crossings are the FIFO's Gray pointers and its reset handshake.
+- Each domain's reset asserts asynchronously and is released through a reset
+  synchronizer. All other flip-flops have a synchronous reset. Lanes get a
+  registered copy of the core reset from the top.
+
+What a reset of one domain does:
+
+================= ==============================================================
+reset             effect
+================= ==============================================================
+``rx_rst_n``      Resets the ingress register and both sides of the FIFO.
+                  ``tready`` is low at once. The parser aborts a column that is
+                  being received, and the core domain keeps its tables, stale
+                  bits, lanes and output. Traffic resumes with a new unit.
+``core_rst_n``    Resets the core domain, the lanes and both sides of the FIFO.
+                  ``coef_valid`` and ``tready`` are low at once. Configuration
+                  tables are cleared (all slots disabled) and every column is
+                  stale until its slot's next slice start.
+================= ==============================================================
+
+Both FIFO sides are held in reset while either reset is asserted. Each side
+leaves reset two of its own clock edges after both reset inputs are released,
+and ``tready`` rises only after the read side's release has been seen on
+``rx_clk``. No beat is accepted while any logic behind the ingress is in
+reset, and the Gray pointers restart together. After ``core_rst_n`` alone the
+first ``tready`` is about four ``rx_clk`` cycles after the release.
+
+Scan covers every flip-flop except the synchronizers. Chains never mix clocks.
+A lane has four chains, and the top brings them to its own ports beside four
+chains of its own on ``core_clk`` and one on ``rx_clk``. Clock gates sit
+behind the ``clock_gate`` wrapper with the test enable on ``scan_en``, and
+``test_mode`` forces the reset synchronizers released during test.
+
+Throughput
+----------
+
+Peak decode is 32 coefficients per cycle at eight lanes. A column of 768 code
+groups with ``P`` packets takes ``768 + P`` output beats plus at most four
+cycles of gap per packet. The lane map caps the output at the busiest lane's
+share, 8 of 60 columns at full geometry, so 30 coefficients per cycle. At 2.5
+bits per coefficient a column is about 1,100 bytes with its headers and
+padding, which the ingress delivers at about 32 coefficients per cycle. The
+workload run of the testbench measures ``coefficients_per_cycle`` at the
+coefficient bus, counting coefficient beats only, and it must be at least
+22.65.
