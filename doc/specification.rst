@@ -177,7 +177,9 @@ The longest legal codeword is 30 bits (``T = 0``, ``p = 15``, ``N = 0``). The
 decoder resolves codewords of up to 16 bits in one cycle and takes one more
 cycle for longer ones. A count above 15 is taken as 15. A codeword that does
 not end within 32 bits is malformed. The decoder then takes 32 bits and goes
-on, and the coefficients of the column are undefined.
+on, and the coefficients of the column are undefined. So are its stored
+counts, and the column stays undefined in later lines until the slot's next
+slice start.
 
 Data sub-packet
 ~~~~~~~~~~~~~~~
@@ -252,7 +254,9 @@ The parser reads one beat per cycle from the FIFO. It handles units in order:
 After a rejected unit or an aborted column the parser drops beats up to and
 including the next ``tlast``. An unknown unit type is rejected the same way.
 A ``tlast`` on the last beat of a unit is normal, and a unit that ends without
-``tlast`` is followed by the next unit in the same packet.
+``tlast`` is followed by the next unit in the same packet. A reset of the
+ingress returns the parser to expecting a unit header, also in the middle of
+a drop, because the sender restarts with a new packet.
 
 Configuration decoder
 ~~~~~~~~~~~~~~~~~~~~~
@@ -268,7 +272,11 @@ The slots share one global column index. Slot ``s`` has the base
 ``base[s] = sum of columns[i] for enabled slots i < s``, so 60 columns at most.
 When an activation changes a slot's enable or column count, every column from
 ``base[s]`` upward may move to another lane, and the dispatcher marks those
-columns stale.
+columns stale. The slots above ``s`` then send zero columns until their own
+next slice start. A geometry change is a stream set-up event, and fixed bases
+(``15s``) would avoid it only at the cost of the lane balance of small
+geometries, where four slots of four columns would load one lane four times
+and leave another idle.
 
 Lane dispatcher
 ~~~~~~~~~~~~~~~
@@ -277,12 +285,17 @@ Column ``c`` of slot ``s`` has the global index ``g = base[s] + c`` and goes to
 lane ``g mod NUM_LANES``, where it is column ``g div NUM_LANES`` of that lane.
 So at 8 lanes a lane holds at most 8 columns and at 6 lanes 10.
 
-The dispatcher keeps one stale bit for each global index. All are set by reset.
-A bit is set when its column is aborted or moved by a geometry change, and is
-cleared when a column with ``slice_start = 1`` is sent completely. A column
-whose bit is set and whose ``slice_start`` is 0 has counts that cannot be
-predicted from. It is sent as its column header alone with the zero flag, the
-parser drops the rest of the unit, and the lane emits it as zeros.
+The dispatcher keeps one stale bit and the last line sent for each global
+index. All stale bits are set by reset. A bit is set when its column is
+aborted or moved by a geometry change, or when a column with
+``slice_start = 0`` arrives whose line is not the last line sent plus one
+(modulo 4096), because a column of the line before it was lost upstream or
+dropped by the parser. A bit is cleared when a column with ``slice_start = 1``
+is sent completely. A column whose bit is set and whose ``slice_start`` is 0
+has counts that cannot be predicted from. It is sent as its column header
+alone with the zero flag, the parser drops the rest of the unit, and the lane
+emits it as zeros. The last line is updated by every column that is sent,
+zero columns included.
 
 The dispatcher sends one column at a time on the shared dispatch bus, one
 beat per cycle, with a valid for the chosen lane. It holds eight credits for
@@ -334,7 +347,8 @@ banks interleaved by word address bit 0. Half ``h`` uses banks ``2h`` (even
 words) and ``2h+1`` (odd words). A payload beat writes both banks of the fill
 half in one cycle. A half is filled while the other is decoded. A full half
 waits until decoding of the other half ends, so at most one column waits in a
-lane.
+lane. A half is handed back to the writer only after every read issued to it
+has returned, so a write never meets a late read on a bank.
 
 The reader of a sub-packet starts at the body's base word plus the lengths of
 the sub-packets before it, and reads the following words in order. Word
@@ -415,12 +429,16 @@ reset             effect
 ================= ==============================================================
 ``rx_rst_n``      Resets the ingress register and both sides of the FIFO.
                   ``tready`` is low at once. The parser aborts a column that is
-                  being received, and the core domain keeps its tables, stale
-                  bits, lanes and output. Traffic resumes with a new unit.
+                  being received and expects a unit header next. The core
+                  domain keeps its tables, stale bits, lanes and output. The
+                  sender is taken to restart with a new AXI4-Stream packet.
 ``core_rst_n``    Resets the core domain, the lanes and both sides of the FIFO.
                   ``coef_valid`` and ``tready`` are low at once. Configuration
                   tables are cleared (all slots disabled) and every column is
-                  stale until its slot's next slice start.
+                  stale until its slot's next slice start. The sender was not
+                  reset and may be inside a packet: if the last beat accepted
+                  before the reset had no ``tlast``, the beats after the reset
+                  are dropped up to and including the next ``tlast``.
 ================= ==============================================================
 
 Both FIFO sides are held in reset while either reset is asserted. Each side
@@ -441,10 +459,31 @@ Throughput
 
 Peak decode is 32 coefficients per cycle at eight lanes. A column of 768 code
 groups with ``P`` packets takes ``768 + P`` output beats plus at most four
-cycles of gap per packet. The lane map caps the output at the busiest lane's
-share, 8 of 60 columns at full geometry, so 30 coefficients per cycle. At 2.5
-bits per coefficient a column is about 1,100 bytes with its headers and
-padding, which the ingress delivers at about 32 coefficients per cycle. The
-workload run of the testbench measures ``coefficients_per_cycle`` at the
-coefficient bus, counting coefficient beats only, and it must be at least
-22.65.
+cycles of gap per packet, and one more cycle for each codeword longer than 16
+bits. The lane map caps the output at the busiest lane's share, 8 of 60
+columns at full geometry, so 30 coefficients per cycle.
+
+The ingress carries 94.3 bits per core cycle. A column costs 16 bytes of
+column header, 16 bytes of header and on average 20 bytes of padding per
+packet, so at 2.5 bits per coefficient and eight packets it is about 1,260
+bytes and the ingress delivers about 28.7 coefficients per cycle. The demand of
+22.64 is carried up to about 3.4 bits per coefficient at eight packets per
+column and 4.0 at one. At 4.17 bits per coefficient the raw ingress equals the
+demand, so no framing fits there.
+
+The dispatcher sends columns in ingress order, and a lane holds one column in
+decode and one waiting, so a lane that is sent a third column before its
+first is decoded stops the dispatch bus for all lanes. The rate therefore
+depends on the order of units. We require of the sender that each slot's
+precinct line arrives as one run of its columns in column order, with runs of
+different slots interleaved only between lines. A dispatch model gives 28.4
+coefficients per cycle at eight lanes and 22.8 at six in that order, with
+eight packets per column at full geometry. Columns of four slots interleaved
+one by one in random order give 22.0 at eight lanes, and slots that run a
+fixed number of columns apart can load one lane with every fourth column and
+fall to about 7.
+
+The workload run of the testbench decodes four slots sent in that order at
+about 2.5 bits per coefficient with several packets per column. It measures
+``coefficients_per_cycle`` at the coefficient bus, counting coefficient beats
+only, and it must be at least 22.65.

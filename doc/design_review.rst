@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+customer's requirements and working concrete cases through it. Each row gives
+the failing case, its severity, the fix now in the specification, and the
+bench run or sign-off check that covers it. Bench runs are named by their
+``+test`` argument.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - All packets of a column go to one lane and each buffer half holds one
+       packet. With four packets per column the in-order dispatcher waits for
+       a whole decode, so about two lanes work (8 coefficients per cycle).
+     - high
+     - A buffer half holds a whole precinct column of at most 2 KiB, and the
+       dispatcher changes lane at each column.
+     - bench ``packets`` and ``workload`` (throughput figure)
+   * - R2
+     - Column modulo 8 leaves lanes 4 to 7 idle with four streams of four
+       columns, and one band line is twice the column width, so the count
+       store was sized at half the need.
+     - high
+     - Global column index with per-slot bases, 512-pixel columns, 24 words
+       of counts per column (192 words at 8 lanes, 240 at 6), other geometry
+       rejected.
+     - bench ``geometry`` (15 columns in 4 slots and a rejected
+       configuration), model self-test of the 6-lane map
+   * - R3
+     - T falls from 6 to 4 between precincts. The predictor needs
+       ``max(M_top, T_top)``, but ``T_top`` is gone, so the data reader takes
+       0 bits instead of 8 and the packet is lost.
+     - high
+     - The count store holds ``max(M, T)``.
+     - bench ``truncation``
+   * - R4
+     - ``T = 0`` with a previous count of 15 gives a 30-bit codeword, beyond a
+       16-bit detect.
+     - high
+     - Single-cycle path for codewords up to 16 bits and a one-cycle escape
+       for longer ones.
+     - bench ``residual``
+   * - R5
+     - ``core_rst_n`` alone lets the ingress accept beats that are then lost,
+       and ``rx_rst_n`` alone makes the write pointer jump several Gray bits
+       at once.
+     - high
+     - Both FIFO sides are held in reset while either reset is asserted,
+       ``tready`` waits for the read side's release.
+     - bench ``rx_reset`` and ``core_reset``
+   * - R6
+     - An rx reset after 40 of 100 beats leaves a lane waiting for beats that
+       never come, and the next precinct predicts from unwritten counts.
+     - high
+     - The parser aborts the cut column, the lane emits it as zeros, and the
+       column stays stale until its slot's next slice start.
+     - bench ``rx_reset``
+   * - R7
+     - The merger credit loop is five cycles, so four entries give 80% per
+       lane, 19.2 coefficients per cycle at 6 lanes.
+     - medium
+     - Six entries per lane.
+     - bench ``workload`` with ``coef_ready`` high, bench ``backpressure``
+   * - R8
+     - A 60 ps SRAM clock lead built at the slow corner is about 33 ps at the
+       fast one, short of the 50 ps hold.
+     - medium
+     - The lead is at least 60 ps at the fast corner.
+     - signoff timing of ``kano_lane``, hold at the fast corner
+   * - R9
+     - The IR-drop split leaves the top over its share at 1.6 W/mm2 with one
+       feed point per bump.
+     - medium
+     - 0.5% in a lane and 2.0% at the top, bumps modelled as 16 um pads.
+     - signoff ir at both levels
+   * - R10
+     - The top's own flip-flops (about 5,450) need more than 12,000 cells.
+     - low
+     - East region sized for 4,500 flip-flops, corrected from the first
+       synthesis.
+     - cell counts of the first synthesis (runs table)
+
+Review of the specification
+---------------------------
+
+The specification changed the plan's framing (whole-beat units, a descriptor
+per packet, at most eight packets), moved the stale bits into the dispatcher
+and defined zero columns. It was reviewed the same way before the RTL was
+built on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The dispatcher is in order and a lane holds two columns. Slots that run
+       one column apart at full geometry send every fourth column to one lane,
+       the bus waits 700 cycles at a time and the rate falls to 7.3. Random
+       column-by-column order gives 22.0 at eight lanes.
+     - high
+     - Not fixed in the design. The specification requires each slot's line
+       as one run of its columns (28.4 at eight lanes, 22.8 at six in a
+       dispatch model). A deeper column queue per lane would need four columns
+       of buffer and is not built.
+     - bench ``workload`` in the stated order. Other orders are open.
+   * - V2
+     - A column dropped with the rest of its AXI4-Stream packet after an
+       abort keeps its stale bit clear, so its next line is predicted from
+       counts two lines old and decodes wrong with no flag.
+     - high
+     - The dispatcher keeps the last line of each global index and treats a
+       predicted column whose line does not follow it as stale.
+     - bench ``malformed`` (a good column dropped behind an aborted one, then
+       its next line)
+   * - V3
+     - A slot's new column count, activated at its own boundary, moves the
+       columns of the slots above it in the middle of their lines.
+     - medium
+     - Kept, because fixed bases unbalance small geometries (R2). The moved
+       columns are stale and sent as zeros until their slot's next slice
+       start, and the specification says so.
+     - bench ``config``
+   * - V4
+     - A codeword over 16 bits costs a second cycle, so a picture with many
+       deep prediction drops decodes slower than one group per cycle.
+     - medium
+     - Kept from the plan for timing of the count loop. The throughput section
+       counts one cycle for each long codeword.
+     - bench ``residual`` (function), ``workload`` (rate)
+   * - V5
+     - At 4.17 bits per coefficient the raw ingress equals the demand, so no
+       framing fits, and the plan gave no supported rate.
+     - medium
+     - The specification gives the supported rate (about 3.4 bits per
+       coefficient at eight packets, 4.0 at one).
+     - bench ``workload`` at 2.5 bits per coefficient
+   * - V6
+     - The FIFO's read side is reset by an ``rx_rst_n`` that asserts at any
+       time relative to ``core_clk`` while the parser samples the FIFO.
+     - medium
+     - The reset of each FIFO side reaches its flip-flops as a synchronous
+       reset from a reset synchronizer of that side's clock, so assertion too
+       lands on a clock edge.
+     - bench ``rx_reset``, signoff crossings
+   * - V7
+     - After a reset the parser's position in the byte stream was undefined:
+       an rx reset during a drop would drop the sender's new packet, and a
+       core reset in the middle of a packet would parse body beats as headers.
+     - medium
+     - An ingress reset returns the parser to a unit header. After a core
+       reset alone the beats up to the next ``tlast`` are dropped when the
+       last accepted beat had none.
+     - bench ``rx_reset`` and ``core_reset``
+   * - V8
+     - A reader's prefetch can still have a read in flight to a half when it
+       is handed back, and the writer's first beat then meets it on a bank.
+     - low
+     - A half returns to the writer only after its reads have come back.
+     - bench ``packets`` and ``workload``
+   * - V9
+     - A malformed codeword leaves the column's stored counts undefined, so
+       its later lines are wrong too, which the specification did not say.
+     - low
+     - The specification says so. The lane does not report the fault.
+     - not tested

@@ -1,0 +1,325 @@
+from dataclasses import dataclass, field as dataclass_field
+
+from .stream import (
+    ACTION_CORE_RESET, ACTION_PARTIAL_KEEP, ACTION_RX_RESET, BANDS, GROUPS, HALF_WORDS,
+    MAX_COUNT, MAX_GLOBAL_COLUMNS, MAX_PACKETS, MAX_SLOTS, UNIT_COLUMN, UNIT_CONFIG,
+    UNIT_PACKET, BitReader, ColumnHeader, Configuration, OutputBeat, PacketHeader,
+    band_groups, field, output_coefficients, output_header, residual_count,
+    significance_groups, unit_type)
+
+# STATUS FLAGS
+CONFIG_REJECTED = 1 << 0
+UNIT_REJECTED = 1 << 1
+COLUMN_ABORTED = 1 << 2
+STALE_COLUMN = 1 << 3
+
+STALE_BITS = MAX_GLOBAL_COLUMNS
+
+
+@dataclass
+class LaneColumn:
+    """A column as the dispatcher hands it to a lane."""
+    slot: int
+    column: int
+    line: int
+    slice_start: int
+    zero: int
+    local: int
+    packet_count: int
+    truncation: tuple
+    packets: list = dataclass_field(default_factory=list)
+
+
+class Lane:
+    def __init__(self):
+        self.output = []
+        self.counts = {}
+        self.segment_pending = False
+
+    def emit(self, data, header=0, last=0):
+        self.output.append(OutputBeat(data, header, last, int(self.segment_pending)))
+        self.segment_pending = False
+
+    def emit_zero(self, column):
+        self.emit(output_header(column.slot, column.column, column.line, 0, BANDS, 1,
+                                column.slice_start), header=1)
+        for index in range(GROUPS):
+            self.emit(0, last=int(index == GROUPS - 1))
+
+    def decode(self, column):
+        if column.zero:
+            self.emit_zero(column)
+            return
+
+        # load the half
+        half = [0] * HALF_WORDS
+        bases = []
+        address = 0
+        for header, words in column.packets:
+            bases.append(address)
+            for word in words:
+                half[address % HALF_WORDS] = word
+                address += 1
+
+        previous = self.counts.get(column.local, [0] * GROUPS)
+        counts = list(previous)
+        for (header, words), base in zip(column.packets, bases):
+            self.emit(output_header(column.slot, column.column, column.line, header.first_band,
+                                    header.band_count, 0, column.slice_start), header=1)
+            self.decode_packet(column, header, half, base, previous, counts)
+        self.counts[column.local] = counts
+
+    def decode_packet(self, column, header, half, base, previous, counts):
+        significance = BitReader(half, base)
+        count_reader = BitReader(half, base + header.sig_words)
+        data_reader = BitReader(half, base + header.sig_words + header.count_words)
+        sign_reader = BitReader(half, base + header.sig_words + header.count_words
+                                + header.data_words)
+
+        bands = range(header.first_band, header.first_band + header.band_count)
+        last_group = band_groups(bands[-1])[-1]
+        for band in bands:
+            truncation = column.truncation[band]
+            for members in significance_groups(band):
+                skipped = significance.get()
+                for group in members:
+
+                    # bitplane count
+                    if column.slice_start:
+                        predictor = truncation
+                    else:
+                        predictor = max(previous[group], truncation)
+                    if skipped:
+                        count = predictor
+                    else:
+                        code = count_reader.unary()
+                        count = MAX_COUNT if code is None else residual_count(
+                            code, predictor, truncation)
+                    counts[group] = count
+
+                    # magnitudes, most significant plane first
+                    magnitudes = [0, 0, 0, 0]
+                    for plane in reversed(range(truncation, count)):
+                        bits = data_reader.get(4)
+                        for index in range(4):
+                            magnitudes[index] |= ((bits >> (3 - index)) & 1) << plane
+
+                    # signs of nonzero magnitudes
+                    values = []
+                    for magnitude in magnitudes:
+                        sign = sign_reader.get() if magnitude else 0
+                        values.append((sign, magnitude))
+
+                    self.emit(output_coefficients(values), last=int(group == last_group))
+
+
+class Parser:
+    IDLE = "idle"
+    DROP = "drop"
+    PACKET = "packet"
+    BODY = "body"
+    SKIP_PACKET = "skip packet"
+    SKIP_BODY = "skip body"
+
+
+class KanoEd:
+    """Transaction model of kano_ed: ingress beats in, slice beats and status flags out."""
+
+    def __init__(self, lanes=8):
+        if not 6 <= lanes <= 8:
+            raise ValueError("NUM_LANES must be 6 to 8")
+        self.num_lanes = lanes
+        self.lanes = [Lane() for _ in range(lanes)]
+        self.reset_core()
+
+    # RESETS
+
+    def reset_core(self, mark_segments=False):
+        self.active = [Configuration(slot, 0, 0, (0,) * BANDS) for slot in range(MAX_SLOTS)]
+        self.shadow = [None] * MAX_SLOTS
+        self.stale = [True] * STALE_BITS
+        self.flags = 0
+        for lane in self.lanes:
+            lane.segment_pending = lane.segment_pending or mark_segments
+            lane.counts = {}
+        self.reset_parser()
+
+    def reset_parser(self):
+        self.state = Parser.IDLE
+        self.column = None
+        self.global_index = None
+        self.packets_left = 0
+        self.expected_band = 0
+        self.words = 0
+        self.body_left = 0
+        self.packet = None
+
+    def reset_rx(self):
+        if self.column is not None:
+            self.abort()
+        self.reset_parser()
+
+    # INGRESS
+
+    def run(self, beats):
+        for beat in beats:
+            self.offer(beat)
+        return self
+
+    def offer(self, beat):
+        if beat.action == ACTION_RX_RESET:
+            self.reset_rx()
+        elif beat.action == ACTION_CORE_RESET:
+            self.reset_core(mark_segments=True)
+        self.take(beat.data, beat.last, beat.action != ACTION_PARTIAL_KEEP)
+
+    def take(self, data, last, keep):
+        state = self.state
+        if state == Parser.DROP:
+            if last:
+                self.state = Parser.IDLE
+        elif state == Parser.IDLE:
+            self.unit(data, last, keep)
+        elif state in (Parser.PACKET, Parser.BODY):
+            self.column_beat(data, last, keep)
+        else:
+            self.skip_beat(data, last)
+
+    def drop_until_last(self, last):
+        self.state = Parser.IDLE if last else Parser.DROP
+
+    # UNITS
+
+    def unit(self, data, last, keep):
+        kind = unit_type(data)
+        if kind == UNIT_CONFIG:
+            self.configure(Configuration.parse(data), last)
+        elif kind == UNIT_COLUMN:
+            self.column_header(ColumnHeader.parse(data), last, keep)
+        else:
+            self.flags |= UNIT_REJECTED
+            self.drop_until_last(last)
+
+    def configure(self, configuration, last):
+        if not configuration.supported():
+            self.flags |= CONFIG_REJECTED
+            self.drop_until_last(last)
+            return
+        self.shadow[configuration.slot] = configuration
+
+    def base(self, slot):
+        return sum(table.columns for table in self.active[:slot] if table.enable)
+
+    def activate(self, slot):
+        old = self.active[slot]
+        new = self.shadow[slot]
+        self.shadow[slot] = None
+        if new.enable != old.enable or new.columns != old.columns:
+            for index in range(self.base(slot), STALE_BITS):
+                self.stale[index] = True
+        self.active[slot] = new
+
+    def column_header(self, header, last, keep):
+        if header.column == 0 and self.shadow[header.slot] is not None:
+            self.activate(header.slot)
+        table = self.active[header.slot]
+        if (not table.enable or header.column >= table.columns
+                or header.packet_count == 0 or header.packet_count > MAX_PACKETS):
+            self.flags |= UNIT_REJECTED
+            self.drop_until_last(last)
+            return
+
+        index = self.base(header.slot) + header.column
+        lane = index % self.num_lanes
+        local = index // self.num_lanes
+        zero = int(self.stale[index] and not header.slice_start)
+        column = LaneColumn(header.slot, header.column, header.line, header.slice_start, zero,
+                            local, header.packet_count, table.truncation)
+        if zero:
+            self.flags |= STALE_COLUMN
+            self.lanes[lane].decode(column)
+            self.packets_left = header.packet_count
+            self.state = Parser.SKIP_PACKET
+            if last:
+                self.state = Parser.IDLE
+            return
+
+        self.column = column
+        self.lane = self.lanes[lane]
+        self.global_index = index
+        self.packets_left = header.packet_count
+        self.expected_band = 0
+        self.words = 0
+        self.state = Parser.PACKET
+        if last or not keep:
+            self.abort()
+            self.drop_until_last(last)
+
+    # COLUMN BODY
+
+    def column_beat(self, data, last, keep):
+        if not keep:
+            self.abort()
+            self.drop_until_last(last)
+            return
+
+        if self.state == Parser.PACKET:
+            header = PacketHeader.parse(data)
+            end = header.first_band + header.band_count
+            self.words += header.body_words()
+            final = self.packets_left == 1
+            if (unit_type(data) != UNIT_PACKET or header.first_band != self.expected_band
+                    or header.band_count == 0 or end > BANDS or (final and end != BANDS)
+                    or self.words > HALF_WORDS):
+                self.abort()
+                self.drop_until_last(last)
+                return
+            self.packet = (header, [])
+            self.column.packets.append(self.packet)
+            self.expected_band = end
+            self.packets_left -= 1
+            self.body_left = header.body_beats()
+        else:
+            self.packet[1].append(field(data, 63, 0))
+            self.packet[1].append(field(data, 127, 64))
+            self.body_left -= 1
+
+        if self.body_left == 0 and self.packets_left == 0:
+            self.finish()
+            return
+        if last:
+            self.abort()
+            return
+        self.state = Parser.BODY if self.body_left else Parser.PACKET
+
+    def finish(self):
+        if self.column.slice_start:
+            self.stale[self.global_index] = False
+        self.lane.decode(self.column)
+        self.column = None
+        self.state = Parser.IDLE
+
+    def abort(self):
+        self.flags |= COLUMN_ABORTED
+        self.stale[self.global_index] = True
+        self.column.zero = 1
+        self.lane.decode(self.column)
+        self.column = None
+        self.state = Parser.IDLE
+
+    def skip_beat(self, data, last):
+        """Rest of a stale column's unit, walked by its packet lengths."""
+        if self.state == Parser.SKIP_PACKET:
+            self.packets_left -= 1
+            self.body_left = PacketHeader.parse(data).body_beats()
+        else:
+            self.body_left -= 1
+        if last or (self.body_left == 0 and self.packets_left == 0):
+            self.state = Parser.IDLE
+        else:
+            self.state = Parser.SKIP_BODY if self.body_left else Parser.SKIP_PACKET
+
+    # RESULTS
+
+    def lane_words(self):
+        return [[beat.word() for beat in lane.output] for lane in self.lanes]
