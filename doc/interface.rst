@@ -57,6 +57,21 @@ A flag stays set until a cycle with ``stat_clear`` high. An event in that
 same cycle sets its flag again, so an event is never lost. Reset of the core
 domain clears all flags.
 
+Stale columns and resets at the ingress
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules that decide which columns come out as zeros, and which ingress
+beats are dropped around a reset, are in the specification's sections on the
+lane dispatcher and on resets. These choices are left open there and fixed
+here:
+
+- The last line of a global index is written when its column header is sent,
+  so an aborted column and a zero column update it. A rejected column header
+  updates nothing, and its checks come before the line check.
+- The drop after a core reset sets no status flag. It also covers beats that
+  were accepted before the reset but lost in the FIFO. When both resets are
+  asserted together the rx reset wins and nothing is dropped.
+
 Lane ports
 ----------
 

@@ -14,6 +14,7 @@ COLUMN_ABORTED = 1 << 2
 STALE_COLUMN = 1 << 3
 
 STALE_BITS = MAX_GLOBAL_COLUMNS
+LINE_MODULUS = 1 << 12
 
 
 @dataclass
@@ -130,6 +131,7 @@ class KanoEd:
             raise ValueError("NUM_LANES must be 6 to 8")
         self.num_lanes = lanes
         self.lanes = [Lane() for _ in range(lanes)]
+        self.packet_open = False
         self.reset_core()
 
     # RESETS
@@ -138,11 +140,16 @@ class KanoEd:
         self.active = [Configuration(slot, 0, 0, (0,) * BANDS) for slot in range(MAX_SLOTS)]
         self.shadow = [None] * MAX_SLOTS
         self.stale = [True] * STALE_BITS
+        self.last_line = [0] * STALE_BITS
         self.flags = 0
         for lane in self.lanes:
             lane.segment_pending = lane.segment_pending or mark_segments
             lane.counts = {}
         self.reset_parser()
+
+        # A packet that the sender had started is dropped up to its tlast, because the sender
+        # was not reset.
+        self.dropping_cut_packet = self.packet_open
 
     def reset_parser(self):
         self.state = Parser.IDLE
@@ -158,6 +165,8 @@ class KanoEd:
         if self.column is not None:
             self.abort()
         self.reset_parser()
+        self.packet_open = False
+        self.dropping_cut_packet = False
 
     # INGRESS
 
@@ -171,6 +180,13 @@ class KanoEd:
             self.reset_rx()
         elif beat.action == ACTION_CORE_RESET:
             self.reset_core(mark_segments=True)
+
+        # rx_clk side
+        self.packet_open = not beat.last
+        if self.dropping_cut_packet:
+            self.dropping_cut_packet = not beat.last
+            return
+
         self.take(beat.data, beat.last, beat.action != ACTION_PARTIAL_KEEP)
 
     def take(self, data, last, keep):
@@ -232,6 +248,14 @@ class KanoEd:
         index = self.base(header.slot) + header.column
         lane = index % self.num_lanes
         local = index // self.num_lanes
+
+        # The line is recorded at the header, which reaches the lane even if the column is
+        # aborted later. A rejected column returns above and leaves it unchanged.
+        expected_line = (self.last_line[index] + 1) % LINE_MODULUS
+        if not header.slice_start and header.line != expected_line:
+            self.stale[index] = True
+        self.last_line[index] = header.line
+
         zero = int(self.stale[index] and not header.slice_start)
         column = LaneColumn(header.slot, header.column, header.line, header.slice_start, zero,
                             local, header.packet_count, table.truncation)

@@ -1,12 +1,12 @@
 import random
 import sys
 
-from .decoder import CONFIG_REJECTED, KanoEd
+from .decoder import COLUMN_ABORTED, CONFIG_REJECTED, STALE_COLUMN, UNIT_REJECTED, KanoEd
 from .encoder import Traffic, random_band_counts
 from .source import TRUNCATION, CoefficientSource
 from .stream import (
-    BANDS, GROUPS, MAX_COUNT, BitWriter, band_groups, field, output_coefficients, output_header,
-    residual_code, residual_count)
+    ACTION_CORE_RESET, ACTION_RX_RESET, BANDS, GROUPS, MAX_COUNT, BitWriter, band_groups,
+    field, output_coefficients, output_header, place, residual_code, residual_count)
 
 FAILURES = []
 
@@ -30,6 +30,14 @@ def expected_beats(encoded):
                   for g in band_groups(band)]
         for group in groups:
             beats.append((0, int(group == groups[-1]), output_coefficients(encoded.values[group])))
+    return beats
+
+
+def zero_beats(encoded):
+    header = encoded.header
+    beats = [(1, 0, output_header(header.slot, header.column, header.line, 0, BANDS, 1,
+                                  header.slice_start))]
+    beats.extend((0, int(group == GROUPS - 1), 0) for group in range(GROUPS))
     return beats
 
 
@@ -182,7 +190,131 @@ def test_rejected_configuration():
     check(model.flags == CONFIG_REJECTED, f"rejected configuration flags {model.flags:x}")
 
 
-CASE_FLAGS = {"geometry": 0x1, "malformed": 0x6, "rx_reset": 0xc}
+def test_line_gap():
+    """A line lost upstream or sent twice makes the column stale until its next slice start."""
+    source = CoefficientSource(41)
+    traffic = Traffic()
+    traffic.configure(0, 1, 1, TRUNCATION)
+    expected = []
+    plan = [(0, True, "decoded"), (1, False, "lost"), (2, False, "zero"), (3, False, "zero"),
+            (4, True, "decoded"), (5, False, "decoded"), (5, False, "zero"), (6, False, "zero"),
+            (7, True, "decoded"), (8, False, "decoded")]
+    for line, slice_start, outcome in plan:
+        encoded = traffic.column(0, 0, line, source.column((0, 0)), TRUNCATION, slice_start,
+                                 [8, 16], send=outcome != "lost")
+        if outcome == "zero":
+            expected.extend(zero_beats(encoded))
+        elif outcome == "decoded":
+            expected.extend(expected_beats(encoded))
+    model = KanoEd(8).run(traffic.beats)
+    compare(model, {0: expected}, "line gap and repeated line")
+    check(model.flags == STALE_COLUMN, f"line gap flags {model.flags:x}")
+
+
+def test_line_wrap():
+    source = CoefficientSource(42)
+    traffic = Traffic()
+    traffic.configure(0, 1, 1, TRUNCATION)
+    expected = []
+    for line in (4094, 4095, 0, 1):
+        encoded = traffic.column(0, 0, line, source.column((0, 0)), TRUNCATION, line == 4094,
+                                 [24])
+        expected.extend(expected_beats(encoded))
+    model = KanoEd(8).run(traffic.beats)
+    compare(model, {0: expected}, "line index wraps at 4096")
+    check(model.flags == 0, f"line wrap flags {model.flags:x}")
+
+
+def test_last_line_updates():
+    """Sent columns record their line at the header, rejected ones do not."""
+    source = CoefficientSource(43)
+    traffic = Traffic()
+    traffic.configure(0, 1, 1, TRUNCATION)
+    model = KanoEd(8)
+
+    def send(line, slice_start, cut=None, expect="decoded"):
+        encoded = traffic.column(0, 0, line, source.column((0, 0)), TRUNCATION, slice_start,
+                                 [8, 16], send=False, expect=expect)
+        traffic.unit(cut(encoded.beats) if cut else encoded.beats)
+        model.run(traffic.beats)
+        traffic.beats.clear()
+        return model.last_line[0]
+
+    check(model.last_line[0] == 0, "last line after reset")
+    check(send(10, True) == 10, "last line of a decoded column")
+    rejected = send(30, False, lambda beats: [beats[0] & ~place(15, 116, 113)], None)
+    check(rejected == 10, f"a rejected column moved the last line to {rejected}")
+    check(send(11, False) == 11, "last line of a predicted column")
+    aborted = send(12, False, lambda beats: beats[:3], "zero")
+    check(aborted == 12, f"last line of an aborted column is {aborted}")
+    check(send(20, False, expect="zero") == 20, "last line of a zero column")
+    check(send(21, True) == 21, "last line of a slice start")
+    check(model.flags == UNIT_REJECTED | COLUMN_ABORTED | STALE_COLUMN,
+          f"last line flags {model.flags:x}")
+
+    traffic.before_next(action=ACTION_CORE_RESET)
+    traffic.configure(0, 1, 1, TRUNCATION)
+    model.run(traffic.beats)
+    check(model.last_line[0] == 0, "last line after a core reset")
+    print("ok   last line updates")
+
+
+CORE_RESET = (ACTION_CORE_RESET, None)
+RX_RESET = (ACTION_RX_RESET, None)
+
+
+def drop_scenario(label, steps, decoded, flags=0):
+    """Runs units of slot 0 with resets between them. decoded holds the numbers of the
+    columns, counted from 0, that must reach the lane."""
+    source = CoefficientSource(44)
+    traffic = Traffic()
+    expected = []
+    line = 0
+    for kind, last in steps:
+        if kind == "config":
+            traffic.configure(0, 1, 1, TRUNCATION, last=last)
+        elif kind == "column":
+            encoded = traffic.column(0, 0, line, source.column((0, 0)), TRUNCATION, True,
+                                     [8, 16], last=last, expect=None)
+            if line in decoded:
+                expected.extend(expected_beats(encoded))
+            line += 1
+        elif kind == "junk":
+            traffic.unit([place(9, 127, 124)] * 3, last=last)
+        else:
+            traffic.before_next(action=kind)
+    model = KanoEd(8).run(traffic.beats)
+    compare(model, {0: expected}, label)
+    check(model.flags == flags, f"{label}: flags {model.flags:x}, expected {flags:x}")
+
+
+def test_core_reset_drop():
+    open_packet = [("config", False), ("column", False)]
+    drop_scenario("core reset drops the rest of a cut packet",
+                  open_packet + [CORE_RESET, ("config", False), ("column", True),
+                                 ("config", True), ("column", True)], decoded={0, 2})
+    drop_scenario("core reset after a tlast drops nothing",
+                  [("config", True), ("column", True), CORE_RESET, ("config", True),
+                   ("column", True)], decoded={0, 1})
+    drop_scenario("second core reset inside the drop",
+                  open_packet + [CORE_RESET, ("config", False), CORE_RESET,
+                                 ("column", True), ("config", True), ("column", True)],
+                  decoded={0, 2})
+    drop_scenario("core reset during a rejected unit's drop",
+                  [("config", True), ("junk", False), CORE_RESET, ("config", False),
+                   ("column", True), ("config", True), ("column", True)], decoded={1})
+
+
+def test_rx_reset_in_drop():
+    drop_scenario("rx reset ends the drop after a core reset",
+                  [("config", False), ("column", False), CORE_RESET, ("junk", False),
+                   RX_RESET, ("config", True), ("column", True)], decoded={0, 1})
+    drop_scenario("rx reset ends the parser's drop",
+                  [("config", True), ("junk", False), RX_RESET, ("config", False),
+                   ("column", True)], decoded={0}, flags=UNIT_REJECTED)
+
+
+CASE_FLAGS = {"geometry": 0x1, "malformed": 0xe, "rx_reset": 0xc}
 
 
 def test_cases():
@@ -220,6 +352,11 @@ def main():
     for lanes in (6, 7, 8):
         test_largest_geometry(lanes)
     test_rejected_configuration()
+    test_line_gap()
+    test_line_wrap()
+    test_last_line_updates()
+    test_core_reset_drop()
+    test_rx_reset_in_drop()
     test_cases()
     if FAILURES:
         print(f"{len(FAILURES)} failures")

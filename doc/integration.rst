@@ -1,0 +1,80 @@
+Integration notes
+=================
+
+Kano-ED is delivered as one hard macro, ``kano_ed``, that contains eight
+hardened ``kano_lane`` partitions. These notes list what the chip needs to
+place, clock, supply and feed it.
+
+Views
+-----
+
+``make handoff`` builds the views from a clean checkout. None of them is kept
+in the repository.
+
+=============================== ================================================
+view                            file under ``build/handoff/``
+=============================== ================================================
+layout                          ``kano_ed.gds``, ``kano_lane.gds``
+abstract                        ``kano_ed.lef``, ``kano_lane.lef``
+timing, one file per corner     ``kano_ed_<corner>.lib``, ``kano_lane_<corner>.lib``
+netlist                         ``kano_ed.v``, ``kano_lane.v``
+parasitics                      ``kano_ed.spef``, ``kano_lane.spef``
+constraints                     ``kano_ed.func.sdc``, ``kano_ed.shift.sdc``
+=============================== ================================================
+
+The SRAM release used here does not ship the 256x64 single-port shape.
+``scripts/make_platform.sh`` copies the ASAP7 platform to ``build/platform``
+without it and changes nothing else, and ``scripts/check_no_256x64.sh``
+fails on any netlist that still instantiates it.
+
+Clocks and resets
+-----------------
+
+================ ============ ========================================================
+port             period       notes
+================ ============ ========================================================
+``core_clk``     943 ps       enters at the middle of the north edge
+``rx_clk``       1280 ps      asynchronous to ``core_clk``, enters on the west edge
+``core_rst_n``   -            asynchronous assertion, released inside on ``core_clk``
+``rx_rst_n``     -            asynchronous assertion, released inside on ``rx_clk``
+================ ============ ========================================================
+
+Either reset may be asserted alone at any time. The specification's reset
+table gives what each one does to traffic. The resets need no sequencing
+between them.
+
+Ingress order
+-------------
+
+The throughput of 24 Gcoeff/s holds when each slot's precinct line arrives as
+one run of its columns, with runs of different slots interleaved only between
+lines, and at up to about 3.4 bits per coefficient with eight packets per
+column. The gateway's depacketizer must send units in this order. Other
+orders decode correctly but can stall the dispatch bus, as the specification's
+throughput section shows.
+
+Port timing
+-----------
+
+=================== ================ ==========================================
+ports               clock            budget outside the block
+=================== ================ ==========================================
+``rx_axis_*`` in    ``rx_clk``       576 ps input delay
+``rx_axis_tready``  ``rx_clk``       576 ps output delay
+``coef_*`` out      ``core_clk``     613 ps output delay
+``coef_ready``      ``core_clk``     613 ps input delay
+=================== ================ ==========================================
+
+Budgets count from the mean clock arrival at the block's port registers. The
+east neighbor writes the coefficient bus straight into its line buffers, so
+``coef_data`` leaves flip-flops of the skid stage within 20 um of the east
+pins.
+
+Test
+----
+
+``scan_en`` and ``test_mode`` are both low in function. In scan shift both
+clocks run at 100 MHz with both high. Chains ``4l`` to ``4l+3`` run through
+lane ``l``, the next four through the top's ``core_clk`` flip-flops, and the
+last through its ``rx_clk`` flip-flops. Chains are stitched by location, so
+their lengths follow the placement and are listed in the run records.
