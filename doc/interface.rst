@@ -68,6 +68,14 @@ here:
 - The last line of a global index is written when its column header is sent,
   so an aborted column and a zero column update it. A rejected column header
   updates nothing, and its checks come before the line check.
+- A geometry change is a change of a slot's effective column count, which
+  is its column count when enabled and 0 when disabled.
+- A pending shadow is copied by any column 0 header of its slot, before that
+  header's own checks, so also by one that is then rejected.
+- The rest of a zero column's unit is skipped by its packet lengths, without
+  checks and without flags. A ``tlast`` ends it early.
+- A column header that passes its checks but carries ``tlast`` or a partial
+  ``tkeep`` is sent and then aborted.
 - The drop after a core reset sets no status flag. It also covers beats that
   were accepted before the reset but lost in the FIFO. When both resets are
   asserted together the rx reset wins and nothing is dropped.

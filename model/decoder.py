@@ -230,7 +230,9 @@ class KanoEd:
         old = self.active[slot]
         new = self.shadow[slot]
         self.shadow[slot] = None
-        if new.enable != old.enable or new.columns != old.columns:
+        effective_old = old.columns if old.enable else 0
+        effective_new = new.columns if new.enable else 0
+        if effective_new != effective_old:
             for index in range(self.base(slot), STALE_BITS):
                 self.stale[index] = True
         self.active[slot] = new
