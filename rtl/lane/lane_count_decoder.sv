@@ -1,0 +1,386 @@
+// Bitplane-count decoder: unary residual window, escape path and residual mapping.
+module lane_count_decoder (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        advance,
+
+    // token from the sequencer
+    output logic        in_room,
+    input  logic        in_valid,
+    input  logic        in_header,
+    input  logic        in_restart,
+    input  logic        in_zero,
+    input  logic        in_skip,
+    input  logic        in_first,
+    input  logic        in_word_last,
+    input  logic        in_last_packet,
+    input  logic        in_last_column,
+    input  logic [3:0]  in_predictor,
+    input  logic [3:0]  in_theta,
+    input  logic [3:0]  in_trunc,
+
+    // next count sub-packet
+    input  logic        load_pending,
+    input  logic [7:0]  pending_address,
+    input  logic [7:0]  pending_words,
+    input  logic        pending_half,
+    output logic        pending_full,
+
+    // arbiter
+    output logic        request,
+    output logic [7:0]  request_address,
+    output logic        request_half,
+    input  logic        grant,
+    input  logic        land,
+    input  logic [63:0] land_word,
+
+    // new count to the count store
+    output logic        store_push,
+    output logic [3:0]  store_count,
+    output logic        store_first,
+    output logic        store_word_last,
+    output logic        store_last_column,
+
+    // token to the magnitude unpacker
+    output logic        data_restart,
+    output logic        out_valid,
+    output logic        out_header,
+    output logic        out_restart,
+    output logic        out_last_packet,
+    output logic        out_last_column,
+    output logic [3:0]  out_planes,     // N - T
+    output logic [3:0]  out_count       // N
+);
+
+    // INPUT BUFFER
+
+    // Two entries let the sequencer issue on a registered room flag, so none of its
+    // control waits for take.
+    logic        hold;      // the group in stage 1 stays
+    logic        take;      // stage 1 loads the next token
+    logic [19:0] in_token;
+    logic [19:0] buffer [2];
+    logic [1:0]  buffered;
+    logic        write_slot;
+    logic        read_slot;
+    logic        push;
+    logic        pop;
+    logic        next_valid;
+    logic [19:0] next_token;
+
+    assign in_token = {in_header, in_restart, in_zero, in_skip, in_first, in_word_last,
+                       in_last_packet, in_last_column, in_predictor, in_theta, in_trunc};
+    assign next_valid = (buffered != 2'd0) | in_valid;
+    assign next_token = (buffered != 2'd0) ? buffer[read_slot] : in_token;
+    assign push = in_valid & ((buffered != 2'd0) | !take);
+    assign pop = take & (buffered != 2'd0);
+    assign in_room = buffered != 2'd2;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            buffered <= 2'd0;
+            write_slot <= 1'b0;
+            read_slot <= 1'b0;
+        end else begin
+            buffered <= buffered + {1'b0, push} - {1'b0, pop};
+            if (push)
+                write_slot <= !write_slot;
+            if (pop)
+                read_slot <= !read_slot;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (push)
+            buffer[write_slot] <= in_token;
+    end
+
+    // STAGE 1 REGISTERS
+
+    logic       valid_1;
+    logic       need_1;     // a codeword is due
+    logic       header_1;
+    logic       restart_1;
+    logic       zero_1;
+    logic       first_1;
+    logic       word_last_1;
+    logic       last_packet_1;
+    logic       last_column_1;
+    logic [3:0] predictor_1;
+    logic [3:0] theta_1;
+    logic [3:0] trunc_1;
+    logic       next_header;
+    logic       next_restart;
+    logic       next_zero;
+    logic       next_skip;
+
+    assign next_header = next_token[19];
+    assign next_restart = next_token[18];
+    assign next_zero = next_token[17];
+    assign next_skip = next_token[16];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid_1 <= 1'b0;
+            need_1 <= 1'b0;
+        end else if (take) begin
+            valid_1 <= next_valid;
+            need_1 <= next_valid & !next_header & !next_zero & !next_skip;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (take) begin
+            header_1 <= next_header;
+            restart_1 <= next_restart;
+            zero_1 <= next_zero;
+            {first_1, word_last_1, last_packet_1, last_column_1} <= next_token[15:12];
+            {predictor_1, theta_1, trunc_1} <= next_token[11:0];
+        end
+    end
+
+    // WINDOW FETCH
+
+    logic [127:0] window;
+    logic [7:0]   window_bits;
+    logic         escape;
+    logic         restart;
+    logic         accept;
+    logic         loaded_all_next;
+    logic [3:0]   room;
+
+    // The window moves on to the next packet as its header enters stage 1, which is
+    // the cycle in which the packet's last group leaves.
+    assign restart = take & next_valid & next_header & next_restart;
+
+    lane_word_fetch u_fetch (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .load_pending    (load_pending),
+        .pending_address (pending_address),
+        .pending_words   (pending_words),
+        .pending_half    (pending_half),
+        .pending_full    (pending_full),
+        .restart         (restart),
+        .room            (room),
+        .land            (land),
+        .accept          (accept),
+        .loaded_all_next (loaded_all_next),
+        .request         (request),
+        .request_address (request_address),
+        .request_half    (request_half),
+        .grant           (grant)
+    );
+
+    // CODEWORD DETECT
+
+    logic [15:0] top;
+    logic [15:0] ones_above;    // every bit above position i is a one
+    logic [15:0] first_zero;
+    logic        all_ones;
+    logic        shift_16;
+    logic [4:0]  lead;
+    logic        ready;
+    logic        escape_start;
+    logic        step;
+
+    assign top = window[127:112];
+
+    assign ones_above[15] = 1'b1;
+
+    for (genvar i = 0; i < 15; i++) begin : g_ones
+        assign ones_above[i] = &top[15:i + 1];
+    end
+
+    assign first_zero = ones_above & ~top;
+    assign all_ones = ones_above[0] & top[0];
+    assign shift_16 = ones_above[0];
+
+    always_comb begin
+        lead = 5'd16;
+        for (int i = 0; i < 16; i++) begin
+            if (first_zero[i])
+                lead = 5'(15 - i);
+        end
+    end
+
+    assign escape_start = all_ones & !escape;
+    assign hold = need_1 & (!ready | escape_start);
+    assign take = advance & !hold;
+    assign step = advance & need_1 & ready;
+
+    // WINDOW UPDATE
+
+    // The refill word goes in at the registered fill level, before the codeword is
+    // shifted out, so the refill shifter stays outside the detect-and-select loop.
+    // A restart only empties the fill level. Bits below it are masked at the next
+    // refill, which keeps take out of the window's own path.
+    logic [127:0] kept;
+    logic [127:0] refill;
+    logic [127:0] merged;
+    logic [127:0] shifted;
+    logic [7:0]   filled_bits;
+    logic [7:0]   used_bits;
+
+    assign kept = ~({128{1'b1}} >> window_bits);
+    assign refill = accept ? ({land_word, 64'd0} >> window_bits) : 128'd0;
+    assign merged = (window & kept) | refill;
+    assign filled_bits = window_bits + (accept ? 8'd64 : 8'd0);
+
+    always_comb begin
+        shifted = step ? 128'd0 : merged;
+        for (int i = 1; i < 16; i++) begin
+            if (step & first_zero[i])
+                shifted = shifted | (merged << (16 - i));
+        end
+        if (step & shift_16)
+            shifted = shifted | (merged << 16);
+    end
+
+    always_comb begin
+        used_bits = 8'd0;
+        if (step)
+            used_bits = shift_16 ? 8'd16 : {3'd0, lead} + 8'd1;
+    end
+
+    // ready and room are kept in registers, since step fans out to the whole shift
+    // select and room starts the arbitration.
+    logic [7:0] bits_after;
+
+    assign bits_after = restart ? 8'd0 : filled_bits - used_bits;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            window_bits <= 8'd0;
+            ready <= 1'b1;
+            room <= 4'b0011;
+        end else begin
+            window_bits <= bits_after;
+            ready <= (bits_after >= 8'd16) | loaded_all_next;
+            room <= {2'b00, bits_after == 8'd0, bits_after <= 8'd64};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            escape <= 1'b0;
+        else if (restart)
+            escape <= 1'b0;
+        else if (step)
+            escape <= escape_start;
+    end
+
+    always_ff @(posedge clk) begin
+        window <= shifted;
+    end
+
+    // STAGE 2 REGISTERS
+
+    logic       valid_2;
+    logic       header_2;
+    logic       restart_2;
+    logic       zero_2;
+    logic       first_2;
+    logic       word_last_2;
+    logic       last_packet_2;
+    logic       last_column_2;
+    logic [5:0] phi_2;
+    logic [3:0] predictor_2;
+    logic [3:0] theta_2;
+    logic [3:0] trunc_2;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            valid_2 <= 1'b0;
+        else if (advance)
+            valid_2 <= valid_1 & !hold;
+    end
+
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            header_2 <= header_1;
+            restart_2 <= restart_1;
+            zero_2 <= zero_1;
+            first_2 <= first_1;
+            word_last_2 <= word_last_1;
+            last_packet_2 <= last_packet_1;
+            last_column_2 <= last_column_1;
+            phi_2 <= need_1 ? {1'b0, lead} + (escape ? 6'd16 : 6'd0) : 6'd0;
+            predictor_2 <= predictor_1;
+            theta_2 <= theta_1;
+            trunc_2 <= trunc_1;
+        end
+    end
+
+    // RESIDUAL MAPPING
+
+    // Within +-theta the code alternates above and below p, beyond it N = T + phi. N and
+    // planes = N - T are mapped side by side, so neither waits for the other. The clamps
+    // hold N at 15 for a malformed code.
+    logic       mirrored;
+    logic [5:0] planes_up;
+    logic [5:0] planes_down;
+    logic [5:0] planes_raw;
+    logic [5:0] planes_limit;
+    logic [3:0] planes;
+    logic [5:0] count_up;
+    logic [5:0] count_down;
+    logic [5:0] count_beyond;
+    logic [5:0] count_raw;
+    logic [3:0] count;
+
+    assign mirrored = phi_2 <= {1'b0, theta_2, 1'b0};
+    assign planes_up = {2'b00, theta_2} + {1'b0, phi_2[5:1]};
+    assign planes_down = {2'b00, theta_2} - {1'b0, phi_2[5:1]} - 6'd1;
+    assign planes_limit = {2'b00, ~trunc_2};
+    assign count_up = {2'b00, predictor_2} + {1'b0, phi_2[5:1]};
+    assign count_down = {2'b00, predictor_2} - {1'b0, phi_2[5:1]} - 6'd1;
+    assign count_beyond = {2'b00, trunc_2} + phi_2;
+
+    always_comb begin
+        if (!mirrored) begin
+            planes_raw = phi_2;
+            count_raw = count_beyond;
+        end else if (phi_2[0]) begin
+            planes_raw = planes_down;
+            count_raw = count_down;
+        end else begin
+            planes_raw = planes_up;
+            count_raw = count_up;
+        end
+    end
+
+    assign planes = (planes_raw > planes_limit) ? ~trunc_2 : planes_raw[3:0];
+    assign count = (count_raw > 6'd15) ? 4'd15 : count_raw[3:0];
+
+    // NEW COUNT
+
+    assign store_push = advance & valid_2 & !header_2 & !zero_2;
+    assign store_count = count;
+    assign store_first = first_2;
+    assign store_word_last = word_last_2;
+    assign store_last_column = last_column_2;
+
+    // STAGE 3 REGISTERS
+
+    assign data_restart = advance & valid_2 & header_2 & restart_2;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            out_valid <= 1'b0;
+        else if (advance)
+            out_valid <= valid_2;
+    end
+
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            out_header <= header_2;
+            out_restart <= restart_2;
+            out_last_packet <= last_packet_2;
+            out_last_column <= last_column_2;
+            out_planes <= planes;
+            out_count <= count;
+        end
+    end
+
+endmodule

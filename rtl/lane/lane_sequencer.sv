@@ -1,0 +1,334 @@
+// Sequencer: walks the decoded columns packet by packet and issues one token per cycle.
+module lane_sequencer (
+    input  logic            clk,
+    input  logic            rst_n,
+    input  logic            scan_en,
+    input  logic            token_room,
+
+    // half hand-over
+    input  logic [1:0]      column_filled,
+    output logic            column_taken,
+    output logic            taken_half,
+
+    // descriptor queue
+    output logic            column_half,
+    input  logic [1:0]      column_slot,
+    input  logic [3:0]      column_number,
+    input  logic [11:0]     column_line,
+    input  logic            column_slice_start,
+    input  logic            column_zero,
+    input  logic [3:0]      column_local,
+    input  logic [3:0]      column_packets,
+    output logic            trunc_half,
+    input  logic [95:0]     trunc_points,
+    output logic            packet_half,
+    output logic [2:0]      packet_index,
+    input  logic [4:0]      packet_first_band,
+    input  logic [4:0]      packet_band_count,
+    input  logic [3:0][7:0] packet_words,
+    input  logic [6:0]      packet_base,
+
+    // sub-packet starts of the count, data and sign readers
+    output logic            load_pending,
+    output logic            pending_half,
+    output logic [2:0][7:0] pending_address,
+    output logic [2:0][7:0] pending_words,
+    input  logic [2:0]      pending_full,
+
+    // significance reader to the arbiter
+    output logic            request,
+    output logic [7:0]      request_address,
+    output logic            request_half,
+    input  logic            grant,
+    input  logic            land,
+    input  logic [63:0]     land_word,
+
+    // count store
+    output logic            column_start,
+    output logic [3:0]      start_local,
+    output logic            start_predict,
+    output logic            group_begin,
+    output logic            consume,
+    output logic            word_first,
+    input  logic [3:0]      previous_count,
+    input  logic            previous_ready,
+
+    // header queue
+    output logic            header_push,
+    output logic [29:0]     header_fields,
+    input  logic            header_room,
+
+    // token to the count decoder
+    output logic            token_valid,
+    output logic            token_header,
+    output logic            token_restart,
+    output logic            token_zero,
+    output logic            token_skip,
+    output logic            token_first,
+    output logic            token_word_last,
+    output logic            token_last_packet,
+    output logic            token_last_column,
+    output logic [3:0]      token_predictor,
+    output logic [3:0]      token_theta,
+    output logic [3:0]      token_trunc
+);
+
+    // PACKET PREPARATION
+
+    // The next packet's descriptor is loaded as the header of the one before leaves, and
+    // its sub-packet start addresses take two adder cycles.
+    typedef enum logic [1:0] {
+        PREP_WAIT,
+        PREP_SUM,
+        PREP_SPLIT,
+        PREP_FULL
+    } prep_state_t;
+
+    prep_state_t     prep_state;
+    logic            prep_half;
+    logic [2:0]      read_index;
+    logic            load_packet;
+    logic            emit_header;
+    logic [3:0]      packets_total;
+
+    logic            stage_half;
+    logic            stage_zero;
+    logic            stage_first;
+    logic            stage_last;
+    logic [1:0]      stage_slot;
+    logic [3:0]      stage_column;
+    logic [11:0]     stage_line;
+    logic            stage_slice_start;
+    logic [3:0]      stage_local;
+    logic [3:0]      stage_packets;
+    logic [4:0]      stage_first_band;
+    logic [4:0]      stage_band_count;
+    logic [3:0][7:0] stage_words;
+    logic [3:0][7:0] stage_address;
+    logic [7:0]      data_sign_words;
+
+    assign column_half = prep_half;
+    assign packet_half = prep_half;
+    assign packet_index = read_index;
+    assign column_taken = (prep_state == PREP_WAIT) & column_filled[prep_half];
+    assign taken_half = prep_half;
+    assign load_packet = (column_taken & !column_zero) | (emit_header & !stage_last);
+    assign packets_total = column_taken ? column_packets : stage_packets;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            prep_state <= PREP_WAIT;
+            prep_half <= 1'b0;
+            read_index <= 3'd0;
+        end else begin
+            case (prep_state)
+                PREP_WAIT: begin
+                    if (column_taken)
+                        prep_state <= column_zero ? PREP_FULL : PREP_SUM;
+                end
+                PREP_SUM: prep_state <= PREP_SPLIT;
+                PREP_SPLIT: prep_state <= PREP_FULL;
+                PREP_FULL: begin
+                    if (emit_header && stage_last) begin
+                        prep_half <= !prep_half;
+                        prep_state <= PREP_WAIT;
+                    end else if (emit_header) begin
+                        prep_state <= PREP_SUM;
+                    end
+                end
+                default: prep_state <= PREP_WAIT;
+            endcase
+            if (emit_header && stage_last)
+                read_index <= 3'd0;
+            else if (load_packet)
+                read_index <= read_index + 3'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (column_taken) begin
+            stage_half <= prep_half;
+            stage_zero <= column_zero;
+            stage_slot <= column_slot;
+            stage_column <= column_number;
+            stage_line <= column_line;
+            stage_slice_start <= column_slice_start;
+            stage_local <= column_local;
+            stage_packets <= column_packets;
+            stage_first_band <= 5'd0;
+            stage_band_count <= 5'd24;
+            stage_first <= 1'b1;
+            stage_last <= 1'b1;
+        end
+        if (load_packet) begin
+            stage_first_band <= packet_first_band;
+            stage_band_count <= packet_band_count;
+            stage_words <= packet_words;
+            stage_address[0] <= {packet_base, 1'b0};
+            stage_first <= read_index == 3'd0;
+            stage_last <= {1'b0, read_index} + 4'd1 == packets_total;
+        end
+        if (prep_state == PREP_SUM) begin
+            stage_address[1] <= stage_address[0] + stage_words[0];
+            data_sign_words <= stage_words[1] + stage_words[2];
+        end
+        if (prep_state == PREP_SPLIT) begin
+            stage_address[2] <= stage_address[1] + stage_words[1];
+            stage_address[3] <= stage_address[1] + data_sign_words;
+        end
+    end
+
+    // GROUP POSITION
+
+    logic        in_groups;
+    logic        zero_column;
+    logic        predict;
+    logic [9:0]  group;
+    logic [4:0]  bands_left;
+    logic        column_ends;       // the packet in progress is the column's last
+    logic        skip_held;
+    logic [95:0] trunc_shift;       // truncation point of the current band in [3:0]
+
+    logic        sig_start;
+    logic        band_end;
+    logic        last_packet;
+    logic        sig_ready;
+    logic [0:0]  sig_bit;
+    logic        header_ready;
+    logic        group_ready;
+    logic        emit_group;
+
+    assign sig_start = (group[2:0] == 3'd0) | (group[7:0] == 8'd4);
+    assign word_first = group[4:0] == 5'd0;
+    assign last_packet = band_end & (bands_left == 5'd1);
+
+    always_comb begin
+        case (group[7:0])
+            8'd3, 8'd7, 8'd15, 8'd31, 8'd63, 8'd127, 8'd191, 8'd255: band_end = 1'b1;
+            default: band_end = 1'b0;
+        endcase
+    end
+
+    // ISSUE
+
+    assign header_ready = !in_groups & (prep_state == PREP_FULL) & header_room & (stage_zero | (pending_full == 3'd0));
+    assign group_ready = in_groups & (zero_column | ((!sig_start | sig_ready) & (!predict | previous_ready)));
+    assign emit_header = header_ready & token_room;
+    assign emit_group = group_ready & token_room;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            in_groups <= 1'b0;
+        else if (emit_header)
+            in_groups <= 1'b1;
+        else if (emit_group && last_packet)
+            in_groups <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (emit_header) begin
+            bands_left <= stage_band_count;
+            column_ends <= stage_last;
+            if (stage_first) begin
+                zero_column <= stage_zero;
+                predict <= !stage_zero & !stage_slice_start;
+                group <= 10'd0;
+                trunc_shift <= trunc_points;
+            end
+        end else if (emit_group) begin
+            group <= group + 10'd1;
+            skip_held <= token_skip;
+            if (band_end) begin
+                bands_left <= bands_left - 5'd1;
+                trunc_shift <= {4'd0, trunc_shift[95:4]};
+            end
+        end
+    end
+
+    assign trunc_half = stage_half;
+
+    // TOKEN
+
+    logic [3:0] trunc;
+    logic       above;
+
+    assign trunc = trunc_shift[3:0];
+    assign above = in_groups & predict & (previous_count > trunc);
+    assign token_valid = emit_header | emit_group;
+    assign token_header = !in_groups;
+    assign token_restart = !stage_zero;
+    assign token_zero = zero_column;
+    assign token_skip = sig_start ? sig_bit[0] : skip_held;
+    assign token_first = group == 10'd0;
+    assign token_word_last = group[4:0] == 5'd31;
+    assign token_last_packet = in_groups & last_packet;
+    assign token_last_column = in_groups & last_packet & column_ends;
+    assign token_predictor = above ? previous_count : trunc;
+    assign token_theta = above ? previous_count - trunc : 4'd0;
+    assign token_trunc = trunc;
+
+    // SIGNIFICANCE READER
+
+    // The reader moves on to the next packet as soon as the packet's last group has
+    // gone, one cycle before the header, if that packet is already prepared.
+    logic sig_early;
+    logic sig_started;
+    logic sig_restart;
+
+    assign sig_early = emit_group & last_packet & (prep_state == PREP_FULL) & !stage_zero;
+    assign sig_restart = sig_early | (emit_header & !stage_zero & !sig_started);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            sig_started <= 1'b0;
+        else if (sig_early)
+            sig_started <= 1'b1;
+        else if (emit_header)
+            sig_started <= 1'b0;
+    end
+
+    lane_bit_reader #(
+        .TAKE_BITS (1)
+    ) u_significance (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .load_pending    (sig_restart),
+        .pending_address (stage_address[0]),
+        .pending_words   (stage_words[0]),
+        .pending_half    (stage_half),
+        .pending_full    (),
+        .restart         (sig_restart),
+        .take_count      ({2'b00, emit_group & sig_start & !zero_column}),
+        .ahead           (sig_bit),
+        .ready           (sig_ready),
+        .request         (request),
+        .request_address (request_address),
+        .request_half    (request_half),
+        .grant           (grant),
+        .land            (land),
+        .land_word       (land_word)
+    );
+
+    // READER STARTS
+
+    assign load_pending = emit_header & !stage_zero;
+    assign pending_half = stage_half;
+    assign pending_address = stage_address[3:1];
+    assign pending_words = stage_words[3:1];
+
+    // COUNT STORE
+
+    assign column_start = emit_header & stage_first & !stage_zero;
+    assign start_local = stage_local;
+    assign start_predict = !stage_slice_start;
+    assign group_begin = emit_group & (group == 10'd0) & !zero_column;
+    assign consume = emit_group & predict;
+
+    // HEADER
+
+    assign header_push = emit_header;
+    assign header_fields = {stage_slice_start, stage_zero, stage_band_count, stage_first_band,
+                            stage_line, stage_column, stage_slot};
+
+endmodule

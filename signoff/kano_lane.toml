@@ -1,0 +1,41 @@
+include = "signoff/kano_lane.limits.toml"
+design = "designs/kano_lane.json"
+
+[files]
+synth = "build/kano_lane/synth.v"
+odb = "build/kano_lane/final.odb"
+gds = "build/kano_lane/final.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# PORT BUDGETS
+# Lane inputs arrive by 60% of the period and outputs leave a flop by 25% of it. The spine
+# and the outer channels take the rest of the cycle.
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.707]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.707]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.566]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
