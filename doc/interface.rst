@@ -53,9 +53,17 @@ bit  name              set when
 3    stale_column      a column sent as zeros because its counts are stale
 ==== ================= ======================================================
 
-A flag stays set until a cycle with ``stat_clear`` high. An event in that
-same cycle sets its flag again, so an event is never lost. Reset of the core
-domain clears all flags.
+A flag stays set until a cycle with ``stat_clear`` high. ``stat_clear`` is
+registered at the pin, so the flags fall on the second ``core_clk`` edge after
+it is sampled high. An event in a cycle of the clear sets its flag again, so
+an event is never lost. Reset of the core domain clears all flags.
+
+Coefficient bus
+~~~~~~~~~~~~~~~
+
+``coef_user`` and ``coef_data`` are meaningful only while ``coef_valid`` is
+high. While ``coef_valid`` is high and ``coef_ready`` is low, ``coef_valid``,
+``coef_user`` and ``coef_data`` hold their values.
 
 Stale columns and resets at the ingress
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
