@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Kano-ED is delivered as one hard macro, ``kano_ed``, that contains eight
+Kano-ED is delivered as one hard macro, ``kano_ed``, that contains six
 hardened ``kano_lane`` partitions. These notes list what the chip needs to
 place, clock, supply and feed it.
 

@@ -32,7 +32,9 @@ scan_in             in    4 x NUM_LANES + 5       -        chain inputs
 scan_out            out   4 x NUM_LANES + 5       -        chain outputs
 =================== ===== ======================= ======== ====================================
 
-Chains ``4l`` to ``4l+3`` belong to lane ``l``. Chains ``4 x NUM_LANES`` to
+With ``NUM_LANES`` at 6 the scan ports are 29 bits wide, and slices 6 and 7
+of the coefficient bus carry no lane and stay zero. Chains ``4l`` to ``4l+3``
+belong to lane ``l``. Chains ``4 x NUM_LANES`` to
 ``4 x NUM_LANES + 3`` are the top's own on ``core_clk``, and the last chain is
 the top's ``rx_clk`` chain. The RTL ties ``scan_out`` low, and the scan script
 connects the chains after placement.

@@ -35,8 +35,8 @@ item                           value
 ============================== ================================================
 core_clk                       943 ps (1.06 GHz)
 rx_clk                         1280 ps (781.25 MHz), asynchronous to core_clk
-lanes (``NUM_LANES``)          8 (6 to 8 accepted)
-peak decode rate               4 coefficients per lane per cycle
+lanes (``NUM_LANES``)          6 (6 to 8 accepted)
+peak decode rate               4 coefficients per lane per cycle, 24 in all
 demand                         24 Gcoeff/s, 22.64 coefficients per core cycle
 ingress rate                   128 bits at 781.25 MHz, 94.3 bits per core cycle
 precinct buffer per lane       2 halves of 256 words of 64 bits (2 KiB each)
@@ -454,14 +454,35 @@ chains of its own on ``core_clk`` and one on ``rx_clk``. Clock gates sit
 behind the ``clock_gate`` wrapper with the test enable on ``scan_en``, and
 ``test_mode`` forces the reset synchronizers released during test.
 
+Size and lane count
+-------------------
+
+The lane count is set by the first synthesis of both levels (ASAP7, slow
+corner, before scan and repair), counted in standard cells and macros:
+
+============================ ============== ==============================
+level                        cells          note
+============================ ============== ==============================
+``kano_lane``                26,460         4,427 flip-flops, 33 clock gates
+``kano_ed`` own logic        15,359         at eight lanes, 8,589 flip-flops
+============================ ============== ==============================
+
+The lane came out a third above the estimate of 20,000 cells, mostly in the
+reader windows, the input FIFO and the descriptor queue. Six lanes give about
+172,000 cells in all, eight would give about 227,000, so ``NUM_LANES`` is 6.
+The design then holds 30 SRAMs, and the top's floorplan has two rows of three
+lanes. Six lanes peak at 25.4 Gcoeff/s, which still covers the demand of 24.
+
 Throughput
 ----------
 
-Peak decode is 32 coefficients per cycle at eight lanes. A column of 768 code
-groups with ``P`` packets takes ``768 + P`` output beats plus at most four
-cycles of gap per packet, and one more cycle for each codeword longer than 16
-bits. The lane map caps the output at the busiest lane's share, 8 of 60
-columns at full geometry, so 30 coefficients per cycle.
+Peak decode is 24 coefficients per cycle at six lanes (32 at eight). A column
+of 768 code groups with ``P`` packets takes ``768 + P`` output beats plus at
+most four cycles of gap per packet, and one more cycle for each codeword
+longer than 16 bits, so with four packets a lane delivers about 97% of its
+peak. At full geometry the 60 columns spread 10 to a lane at six lanes, and 8
+or 7 at eight lanes, where the busiest lane caps the output at 30
+coefficients per cycle.
 
 The ingress carries 94.3 bits per core cycle. A column costs 16 bytes of
 column header, 16 bytes of header and on average 20 bytes of padding per
@@ -483,7 +504,8 @@ one by one in random order give 22.0 at eight lanes, and slots that run a
 fixed number of columns apart can load one lane with every fourth column and
 fall to about 7.
 
-The workload run of the testbench decodes four slots sent in that order at
-about 2.5 bits per coefficient with several packets per column. It measures
+The workload run of the testbench decodes four slots of six columns sent in
+that order at about 2.5 bits per coefficient with three to six packets per
+column, so every lane gets four columns of each line. It measures
 ``coefficients_per_cycle`` at the coefficient bus, counting coefficient beats
 only, and it must be at least 22.65.

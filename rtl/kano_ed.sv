@@ -1,6 +1,6 @@
 // Top level of Kano-ED with the ingress, the lane array and the coefficient merger.
 module kano_ed #(
-    parameter int NUM_LANES = 8
+    parameter int NUM_LANES = 6
 ) (
     input  logic                   rx_clk,
     input  logic                   rx_rst_n,
