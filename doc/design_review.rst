@@ -179,3 +179,58 @@ built on it.
      - low
      - The specification says so. The lane does not report the fault.
      - not tested
+
+Review of the lane count
+------------------------
+
+The first synthesis set ``NUM_LANES`` to 6, which changes the peak rate, the
+floorplan and the SRAM count. That change was reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - At six lanes the goal of 22.65 leaves a lane 813.8 cycles per column.
+       Eight packets with four cycles of gap each take 808, so six codewords
+       over 16 bits in a column (six groups whose count falls from 9 to 0 at
+       ``T = 0``) bring the rate to 22.64.
+     - high
+     - Not fixed in the design. The throughput section states the margin.
+       Starting the next packet's readers early enough that a packet costs
+       only its header beat would give about 34 long codewords of room.
+     - bench ``geometry`` (full geometry, eight packets a column, 23.02)
+   * - S2
+     - At six lanes even slots start on lane 0 and odd slots on lane 3. Two
+       even slots in a row send two columns to lane 0 within three dispatches
+       and the rate falls to 22.0.
+     - high
+     - The sender takes slot runs in ascending slot order, which alternates
+       even and odd slots. Stated in the specification and the integration
+       notes.
+     - bench ``geometry`` and ``workload`` (ascending order)
+   * - S3
+     - The workload puts every slot's first column on lane 0 with at most six
+       packets, so it passes where S1 and S2 fail.
+     - medium
+     - The ``geometry`` run is measured too, at full geometry with eight
+       packets a column, and held to 22.65 by a goal.
+     - bench ``geometry``, goal ``bench_full_geometry_coefficients_per_cycle``
+   * - S4
+     - The customer's floorplan names two rows of four lanes and 40 SRAMs,
+       and the six-lane plan has two rows of three and 30.
+     - low
+     - The floorplan of two rows of three is derived in the specification,
+       and the channel target of 12 um is kept.
+     - floorplan check in CI
+   * - S5
+     - The case for shared slot bases used eight-lane figures.
+     - low
+     - Restated for six lanes (15.2 against 20.3 coefficients per cycle for
+       four slots of four columns).
+     - not tested

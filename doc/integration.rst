@@ -48,8 +48,8 @@ Ingress order
 
 The throughput of 24 Gcoeff/s holds when each slot's precinct line arrives as
 one run of its columns, with runs of different slots interleaved only between
-lines, and at up to about 3.4 bits per coefficient with eight packets per
-column. The gateway's depacketizer must send units in this order. Other
+lines and taken in ascending slot order, and at up to about 3.4 bits per
+coefficient with eight packets per column. The gateway's depacketizer must send units in this order. Other
 orders decode correctly but can stall the dispatch bus, as the specification's
 throughput section shows.
 

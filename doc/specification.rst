@@ -275,8 +275,10 @@ When an activation changes a slot's enable or column count, every column from
 columns stale. The slots above ``s`` then send zero columns until their own
 next slice start. A geometry change is a stream set-up event, and fixed bases
 (``15s``) would avoid it only at the cost of the lane balance of small
-geometries, where four slots of four columns would load one lane four times
-and leave another idle.
+geometries. With four slots of four columns at six lanes, fixed bases load
+the lanes 4, 2, 2, 4, 2 and 2 columns a line and cap the rate at 15.2
+coefficients per cycle, where the shared index gives 3, 3, 3, 3, 2 and 2 and
+20.3.
 
 Lane dispatcher
 ~~~~~~~~~~~~~~~
@@ -497,7 +499,10 @@ decode and one waiting, so a lane that is sent a third column before its
 first is decoded stops the dispatch bus for all lanes. The rate therefore
 depends on the order of units. We require of the sender that each slot's
 precinct line arrives as one run of its columns in column order, with runs of
-different slots interleaved only between lines. A dispatch model gives 28.4
+different slots interleaved only between lines and taken in ascending slot
+order. At six lanes, with 15 columns a slot, even slots start on lane 0 and
+odd slots on lane 3, so two even slots in a row send two columns to lane 0
+within three columns and the rate falls to about 22.0. A dispatch model gives 28.4
 coefficients per cycle at eight lanes and 22.8 at six in that order, with
 eight packets per column at full geometry. Columns of four slots interleaved
 one by one in random order give 22.0 at eight lanes, and slots that run a

@@ -178,7 +178,7 @@ def geometry():
         for slot in range(4):
             for column in range(15):
                 traffic.column(slot, column, line, source.column((slot, column)), TRUNCATION,
-                               line == 0, random_band_counts(generator, generator.randint(1, 3)))
+                               line == 0, random_band_counts(generator, 8))
     return traffic
 
 
