@@ -32,6 +32,8 @@ module kano_lane (
     logic         credit_return;
     logic         beat_clock;
 
+    // rst_n is registered like every other input, so the lane enters and leaves reset
+    // one cycle after its pin.
     always_ff @(posedge core_clk) begin
         reset_n <= rst_n;
     end
@@ -46,8 +48,8 @@ module kano_lane (
         end
     end
 
-    // The dispatch bus is shared by all lanes, so the beat register only loads this
-    // lane's beats.
+    // The dispatch bus is shared by all lanes. The beat register loads only this lane's
+    // beats, to save power.
     clock_gate u_beat_gate (
         .clk         (core_clk),
         .enable      (in_valid),
@@ -101,6 +103,9 @@ module kano_lane (
     logic         column_taken;
     logic         taken_half;
     logic         release_half;
+    logic         column_done;
+    logic         cancel;
+    logic         cancel_half;
     logic [1:0]   column_filled;
 
     lane_buffer_writer u_writer (
@@ -203,6 +208,10 @@ module kano_lane (
         .write_half      (write_half),
         .fill_open       (fill_open),
         .buffer_row      (buffer_row),
+        .column_done     (column_done),
+        .cancel          (cancel),
+        .cancel_half     (cancel_half),
+        .release_half    (release_half),
         .ram_ce          (bank_ce),
         .ram_we          (bank_we),
         .ram_addr        (bank_addr),
@@ -292,6 +301,8 @@ module kano_lane (
         .pending_address    (pending_address),
         .pending_words      (pending_words),
         .pending_full       (pending_full),
+        .cancel             (cancel),
+        .cancel_half        (cancel_half),
         .request            (request[0]),
         .request_address    (request_address[0]),
         .request_half       (request_half[0]),
@@ -361,6 +372,8 @@ module kano_lane (
         .pending_words   (pending_words[0]),
         .pending_half    (pending_half),
         .pending_full    (pending_full[0]),
+        .cancel          (cancel),
+        .cancel_half     (cancel_half),
         .request         (request[1]),
         .request_address (request_address[1]),
         .request_half    (request_half[1]),
@@ -452,6 +465,8 @@ module kano_lane (
         .pending_words   (pending_words[1]),
         .pending_half    (pending_half),
         .pending_full    (pending_full[1]),
+        .cancel          (cancel),
+        .cancel_half     (cancel_half),
         .request         (request[2]),
         .request_address (request_address[2]),
         .request_half    (request_half[2]),
@@ -487,6 +502,8 @@ module kano_lane (
         .pending_words   (pending_words[2]),
         .pending_half    (pending_half),
         .pending_full    (pending_full[2]),
+        .cancel          (cancel),
+        .cancel_half     (cancel_half),
         .request         (request[3]),
         .request_address (request_address[3]),
         .request_half    (request_half[3]),
@@ -513,7 +530,7 @@ module kano_lane (
         .in_magnitudes  (magnitudes),
         .in_signs       (signs),
         .credit_return  (credit_return),
-        .release_half   (release_half),
+        .column_done    (column_done),
         .out_valid      (out_valid),
         .out_data       (out_data),
         .out_last       (out_last),

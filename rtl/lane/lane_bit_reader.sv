@@ -13,6 +13,8 @@ module lane_bit_reader #(
     input  logic                 pending_half,
     output logic                 pending_full,
     input  logic                 restart,
+    input  logic                 cancel,
+    input  logic                 cancel_half,
 
     // bits taken by the group
     input  logic [2:0]           take_count,
@@ -44,6 +46,8 @@ module lane_bit_reader #(
         .pending_half    (pending_half),
         .pending_full    (pending_full),
         .restart         (restart),
+        .cancel          (cancel),
+        .cancel_half     (cancel_half),
         .room            ({3'b000, !following_valid}),
         .land            (land),
         .accept          (accept),
@@ -87,16 +91,14 @@ module lane_bit_reader #(
 
     // UPDATE
 
-    // ready is kept in a register so that the stall logic starts from flip-flops.
+    // Every word lands in the following register. A step that runs past the current
+    // word continues there, which also covers the first word of a sub-packet.
     logic [6:0] bits_after;
     logic       following_after;
 
     always_comb begin
         if (restart) begin
             bits_after = 7'd0;
-            following_after = 1'b0;
-        end else if (accept && current_bits_next == 7'd0) begin
-            bits_after = 7'd64;
             following_after = 1'b0;
         end else begin
             bits_after = current_bits_next;
@@ -117,13 +119,10 @@ module lane_bit_reader #(
     end
 
     always_ff @(posedge clk) begin
-        if (accept && current_bits_next == 7'd0)
-            current <= land_word;
-        else
-            current <= current_next;
+        current <= current_next;
     end
 
-    // The following word changes once per 64 bits, so it sits behind a clock gate.
+    // The following word loads once per 64 bits and is clock gated.
     logic following_clock;
 
     clock_gate u_following_gate (

@@ -51,12 +51,14 @@ module lane_buffer_writer (
 
     // BEAT DECODE
 
-    // A column header waits until its half has been decoded and released.
+    // A column header waits until its half has been decoded and released. An abort or
+    // a last beat with no column open is dropped, because it would hand over a half
+    // that was never taken.
     assign pop = head_valid & ((kind != KIND_COLUMN) | !held[fill_half]);
     assign write_column = pop & (kind == KIND_COLUMN);
     assign write_packet = pop & (kind == KIND_PACKET);
-    assign write_abort = pop & (kind == KIND_ABORT);
-    assign write_done = pop & last;
+    assign write_abort = pop & (kind == KIND_ABORT) & fill_open;
+    assign write_done = pop & last & (fill_open | (kind == KIND_COLUMN));
     assign buffer_write = pop & (kind == KIND_PAYLOAD);
 
     assign write_half = fill_half;

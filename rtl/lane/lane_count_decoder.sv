@@ -25,6 +25,8 @@ module lane_count_decoder (
     input  logic [7:0]  pending_words,
     input  logic        pending_half,
     output logic        pending_full,
+    input  logic        cancel,
+    input  logic        cancel_half,
 
     // arbiter
     output logic        request,
@@ -54,8 +56,8 @@ module lane_count_decoder (
 
     // INPUT BUFFER
 
-    // Two entries let the sequencer issue on a registered room flag, so none of its
-    // control waits for take.
+    // Two entries let the sequencer issue on a registered room flag instead of take,
+    // which settles late.
     logic        hold;      // the group in stage 1 stays
     logic        take;      // stage 1 loads the next token
     logic [19:0] in_token;
@@ -162,6 +164,8 @@ module lane_count_decoder (
         .pending_half    (pending_half),
         .pending_full    (pending_full),
         .restart         (restart),
+        .cancel          (cancel),
+        .cancel_half     (cancel_half),
         .room            (room),
         .land            (land),
         .accept          (accept),
@@ -211,10 +215,10 @@ module lane_count_decoder (
 
     // WINDOW UPDATE
 
-    // The refill word goes in at the registered fill level, before the codeword is
-    // shifted out, so the refill shifter stays outside the detect-and-select loop.
-    // A restart only empties the fill level. Bits below it are masked at the next
-    // refill, which keeps take out of the window's own path.
+    // The refill word goes in at the registered fill level before the codeword is
+    // shifted out. This keeps the refill shifter out of the detect-and-select loop.
+    // A restart only empties the fill level and the stale bits are masked off in the
+    // next cycle, because take settles too late for the window itself.
     logic [127:0] kept;
     logic [127:0] refill;
     logic [127:0] merged;
@@ -243,8 +247,8 @@ module lane_count_decoder (
             used_bits = shift_16 ? 8'd16 : {3'd0, lead} + 8'd1;
     end
 
-    // ready and room are kept in registers, since step fans out to the whole shift
-    // select and room starts the arbitration.
+    // ready and room are registered because step fans out to the whole shift select
+    // and room starts the arbitration.
     logic [7:0] bits_after;
 
     assign bits_after = restart ? 8'd0 : filled_bits - used_bits;
@@ -314,9 +318,8 @@ module lane_count_decoder (
 
     // RESIDUAL MAPPING
 
-    // Within +-theta the code alternates above and below p, beyond it N = T + phi. N and
-    // planes = N - T are mapped side by side, so neither waits for the other. The clamps
-    // hold N at 15 for a malformed code.
+    // N and planes = N - T are mapped side by side to keep each off the other's path.
+    // The clamps hold N at 15 for a malformed code.
     logic       mirrored;
     logic [5:0] planes_up;
     logic [5:0] planes_down;

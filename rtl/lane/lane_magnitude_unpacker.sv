@@ -23,6 +23,8 @@ module lane_magnitude_unpacker #(
     input  logic [7:0]  pending_words,
     input  logic        pending_half,
     output logic        pending_full,
+    input  logic        cancel,
+    input  logic        cancel_half,
 
     // arbiter
     output logic        request,
@@ -53,7 +55,6 @@ module lane_magnitude_unpacker #(
     logic             loaded_all_next;
     logic [3:0]       room;
 
-
     lane_word_fetch u_fetch (
         .clk             (clk),
         .rst_n           (rst_n),
@@ -63,6 +64,8 @@ module lane_magnitude_unpacker #(
         .pending_half    (pending_half),
         .pending_full    (pending_full),
         .restart         (restart),
+        .cancel          (cancel),
+        .cancel_half     (cancel_half),
         .room            (room),
         .land            (land),
         .accept          (accept),

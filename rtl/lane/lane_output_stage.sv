@@ -19,7 +19,7 @@ module lane_output_stage (
     input  logic [3:0]  in_signs,
 
     input  logic        credit_return,
-    output logic        release_half,
+    output logic        column_done,
 
     output logic        out_valid,
     output logic [63:0] out_data,
@@ -109,6 +109,6 @@ module lane_output_stage (
             out_data <= in_header ? {34'd0, header_entry[read_slot]} : coefficients;
     end
 
-    assign release_half = send & in_last_column;
+    assign column_done = send & in_last_column;
 
 endmodule

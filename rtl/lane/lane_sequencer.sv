@@ -34,6 +34,8 @@ module lane_sequencer (
     output logic [2:0][7:0] pending_address,
     output logic [2:0][7:0] pending_words,
     input  logic [2:0]      pending_full,
+    input  logic            cancel,
+    input  logic            cancel_half,
 
     // significance reader to the arbiter
     output logic            request,
@@ -123,8 +125,10 @@ module lane_sequencer (
         end else begin
             case (prep_state)
                 PREP_WAIT: begin
-                    if (column_taken)
-                        prep_state <= column_zero ? PREP_FULL : PREP_SUM;
+                    if (column_taken && column_zero)
+                        prep_state <= PREP_FULL;
+                    else if (column_taken)
+                        prep_state <= PREP_SUM;
                 end
                 PREP_SUM: prep_state <= PREP_SPLIT;
                 PREP_SPLIT: prep_state <= PREP_FULL;
@@ -299,6 +303,8 @@ module lane_sequencer (
         .pending_half    (stage_half),
         .pending_full    (),
         .restart         (sig_restart),
+        .cancel          (cancel),
+        .cancel_half     (cancel_half),
         .take_count      ({2'b00, emit_group & sig_start & !zero_column}),
         .ahead           (sig_bit),
         .ready           (sig_ready),

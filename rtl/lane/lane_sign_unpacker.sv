@@ -18,6 +18,8 @@ module lane_sign_unpacker (
     input  logic [7:0]  pending_words,
     input  logic        pending_half,
     output logic        pending_full,
+    input  logic        cancel,
+    input  logic        cancel_half,
 
     // arbiter
     output logic        request,
@@ -65,6 +67,8 @@ module lane_sign_unpacker (
         .pending_half    (pending_half),
         .pending_full    (pending_full),
         .restart         (restart),
+        .cancel          (cancel),
+        .cancel_half     (cancel_half),
         .take_count      (take_count),
         .ahead           (ahead),
         .ready           (ready),

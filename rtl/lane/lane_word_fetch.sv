@@ -10,6 +10,8 @@ module lane_word_fetch (
     input  logic       pending_half,
     output logic       pending_full,
     input  logic       restart,
+    input  logic       cancel,          // end of the column on cancel_half
+    input  logic       cancel_half,
 
     // window
     input  logic [3:0] room,            // room[i]: the window can take i + 1 more words
@@ -65,11 +67,12 @@ module lane_word_fetch (
 
     // OUTSTANDING WORDS
 
-    // Words requested for an earlier packet still land after a restart. They are
-    // counted as dropping and thrown away in order, so the window never sees them.
+    // Words requested for an earlier packet can land after a restart. They are counted
+    // as dropping and discarded in order. A word that lands in the restart cycle itself
+    // is accepted, and the restart empties the window over it.
     assign land_dropped = land & (dropping != 2'd0);
     assign land_kept = land & (dropping == 2'd0);
-    assign accept = land_kept & !restart;
+    assign accept = land_kept;
     assign inflight_next = inflight + {1'b0, grant} - {1'b0, land_kept};
     assign dropping_next = dropping - {1'b0, land_dropped};
 
@@ -89,7 +92,15 @@ module lane_word_fetch (
     // ADDRESS AND LENGTH
 
     // A grant needs a word left, so it never decides loaded_all_next.
-    assign words_left_next = restart ? start_words : words_left - {7'd0, grant};
+    always_comb begin
+        if (restart)
+            words_left_next = start_words;
+        else if (cancel && half == cancel_half)
+            words_left_next = 8'd0;
+        else
+            words_left_next = words_left - {7'd0, grant};
+    end
+
     assign loaded_all_next = restart ? (start_words == 8'd0) : !more_words & (inflight == {1'b0, land_kept});
 
     always_ff @(posedge clk) begin
