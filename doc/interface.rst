@@ -115,7 +115,17 @@ scan_out        out   4     chain outputs
 =============== ===== ===== ==========================================================
 
 Every lane input is registered right behind its pin, and every lane output
-comes from a flip-flop. The lane sends an output beat only with a credit. It
+comes from a flip-flop. ``rst_n`` too is registered, so the lane enters and
+leaves reset one cycle after its pin, and ``out_valid`` or ``in_credit`` can
+pulse once in the first cycle of reset. The top ignores lane outputs while
+its own core reset is asserted.
+
+The lane counts the packet headers it receives and ignores the column
+header's ``packet_count``, which the parser has checked. A column with no
+packet header is emitted as zeros. An abort or ``in_last`` with no column open
+is dropped. The top always ends a column with ``in_last`` before the next
+column header, and a column header with a column open has no defined
+outcome. The lane sends an output beat only with a credit. It
 starts with six credits after reset, and the top must not send more than
 eight beats without a credit back.
 

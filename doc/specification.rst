@@ -350,7 +350,9 @@ words) and ``2h+1`` (odd words). A payload beat writes both banks of the fill
 half in one cycle. A half is filled while the other is decoded. A full half
 waits until decoding of the other half ends, so at most one column waits in a
 lane. A half is handed back to the writer only after every read issued to it
-has returned, so a write never meets a late read on a bank.
+has returned, so a write never meets a late read on a bank. Words that a
+reader still owes at the end of the column, for a sub-packet length longer
+than its bits, are cancelled, so the hand-back never waits for them.
 
 The reader of a sub-packet starts at the body's base word plus the lengths of
 the sub-packets before it, and reads the following words in order. Word
@@ -384,7 +386,8 @@ each code group of the packet's bands. A column with the zero flag, or one
 that was aborted, is emitted as one packet of bands 0 to 23 with the zero
 flag set and 768 beats of zero coefficients, and the count store is not
 touched. The readers of a packet start while the previous packet drains, so
-the gap between packets is at most four cycles.
+the gap between packets is at most four cycles, plus one for each codeword of
+more than 16 bits at the start of the packet.
 
 Coefficient bus
 ---------------
