@@ -462,20 +462,24 @@ behind the ``clock_gate`` wrapper with the test enable on ``scan_en``, and
 Size and lane count
 -------------------
 
-The lane count is set by the first synthesis of both levels (ASAP7, slow
-corner, before scan and repair), counted in standard cells and macros:
+The lane count is set by the first synthesis of both levels in the flow
+(ASAP7, slow corner, before scan and repair), counted in standard cells and
+macros:
 
-============================ ============== ==============================
+============================ ============== ===================================
 level                        cells          note
-============================ ============== ==============================
-``kano_lane``                26,460         4,427 flip-flops, 33 clock gates
-``kano_ed`` own logic        15,359         at eight lanes, 8,589 flip-flops
-============================ ============== ==============================
+============================ ============== ===================================
+``kano_lane``                24,400         4,440 flip-flops, 33 clock gates,
+                                            2,451 buffers, 5 macros
+``kano_ed`` own logic        15,359         at eight lanes, 8,589 flip-flops,
+                                            about 950 fewer cells per lane less
+============================ ============== ===================================
 
-The lane came out a third above the estimate of 20,000 cells, mostly in the
-reader windows, the input FIFO and the descriptor queue. Six lanes give about
-172,000 cells in all, eight would give about 227,000, so ``NUM_LANES`` is 6.
-The design then holds 30 SRAMs, and the top's floorplan has two rows of three
+The lane came out a fifth above the estimate of 20,000 cells, mostly in the
+magnitude unpacker's data window, the count decoder and the input FIFO. Six
+lanes give about 160,000 cells in all, seven about 185,000 and eight about
+211,000. Six come nearest the planned 172,000, so ``NUM_LANES`` is 6. The
+design then holds 30 SRAMs, and the top's floorplan has two rows of three
 lanes. Six lanes peak at 25.4 Gcoeff/s, which still covers the demand of 24.
 
 Throughput
