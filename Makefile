@@ -1,0 +1,79 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES = 4
+
+BUILD_DIR = $(CURDIR)/build
+PLATFORM_DIR = $(BUILD_DIR)/platform/asap7
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+       FLOW_HOME=$(FLOW_HOME) \
+       PLATFORM_DIR=$(PLATFORM_DIR) \
+       NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -exit -gui $(CURDIR)/flow/picture.tcl
+
+.PHONY: platform
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-picture lane-cts
+.PHONY: lane-clean-synth lane-clean-floorplan lane-clean-place lane-clean-cts lane-clean
+.PHONY: check-no-256x64
+
+# PLATFORM
+
+platform: $(PLATFORM_DIR)/config.mk
+
+$(PLATFORM_DIR)/config.mk: scripts/make_platform.sh
+	scripts/make_platform.sh $(FLOW_HOME)/platforms/asap7 $(PLATFORM_DIR)
+
+# LANE
+
+LANE_WORK = $(BUILD_DIR)/kano_lane
+LANE_RESULTS = $(LANE_WORK)/results/asap7/kano_lane/base
+LANE_REPORTS = $(LANE_WORK)/reports/asap7/kano_lane/base
+LANE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kano_lane/config.mk WORK_HOME=$(LANE_WORK)
+
+lane-synth: platform
+	$(LANE_FLOW) synth
+	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_WORK)/synth.v
+
+lane-floorplan: lane-synth
+	$(LANE_FLOW) floorplan
+
+lane-gpl: lane-synth
+	$(LANE_FLOW) SKIP_REPORT_METRICS=1 3_3_place_gp
+	cp $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_WORK)/placed.odb
+
+lane-place: lane-synth
+	$(LANE_FLOW) place
+	cp $(LANE_RESULTS)/3_place.odb $(LANE_WORK)/placed.odb
+	$(MAKE) --no-print-directory lane-picture
+
+lane-picture: $(LANE_REPORTS)/3_place.png
+
+$(LANE_REPORTS)/3_place.png: $(LANE_RESULTS)/3_place.odb flow/picture.tcl
+	PICTURE_ODB=$< PICTURE_PNG=$@ $(PICTURE)
+
+lane-cts: lane-synth
+	$(LANE_FLOW) cts
+
+lane-clean-synth: lane-clean-floorplan
+	$(LANE_FLOW) clean_synth
+
+lane-clean-floorplan: lane-clean-place
+	$(LANE_FLOW) clean_floorplan
+
+lane-clean-place: lane-clean-cts
+	$(LANE_FLOW) clean_place
+	rm -f $(LANE_REPORTS)/3_place.png
+
+lane-clean-cts:
+	$(LANE_FLOW) clean_cts
+
+lane-clean:
+	rm -rf $(LANE_WORK)/logs $(LANE_WORK)/objects $(LANE_WORK)/reports $(LANE_WORK)/results
+	rm -f $(LANE_WORK)/synth.v $(LANE_WORK)/placed.odb
+
+# CHECKS
+
+check-no-256x64:
+	scripts/check_no_256x64.sh $(LANE_WORK)/synth.v

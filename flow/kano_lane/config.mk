@@ -1,0 +1,68 @@
+export DESIGN_NAME = kano_lane
+export PLATFORM = asap7
+
+LANE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LANE_DIR)/../..)
+
+# SOURCES
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/lane/*.sv $(PROJECT_DIR)/rtl/common/*.sv))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/kano_lane.flow.sdc
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# CORNERS
+# The SRAMs have a typical view only, which stands in at both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(LANE_DIR)/setup.tcl
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# The stock full-adder map and the generic ABC pass inside synth leave slow
+# carry chains at this period, so both are dropped. ABC_AREA stays off because
+# its script grows the area by about half and the outline is fixed at 52%.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.87
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(LANE_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(LANE_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LANE_DIR)/scan_swap.tcl
+export PDN_TCL = $(LANE_DIR)/pdn.tcl
+
+# SRAM keep-outs
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(LANE_DIR)/supply.tcl
+
+# CLOCK TREE
+# SDC_FILE is no longer set after the tree, so the SDC goes under a name of
+# its own for clock.tcl.
+export PRE_CTS_TCL = $(LANE_DIR)/clock.tcl
+export POST_CTS_TCL = $(LANE_DIR)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LANE_SDC_FILE = $(SDC_FILE)
+
+# Hold inside the lane reads a few ps worse in flat timing with the top, so it
+# is repaired with 10 ps to spare.
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_CLK_ROUTING_LAYER = M5
+export MAX_ROUTING_LAYER = M6

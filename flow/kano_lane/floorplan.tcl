@@ -1,0 +1,72 @@
+source [file join [file dirname [info script]] .. lib ports.tcl]
+source [file join [file dirname [info script]] .. lib pins.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_middle [ord::dbu_to_microns [expr { ([$core yMin] + [$core yMax]) / 2 }]]
+
+# SRAMs by type
+set banks {}
+set stores {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram7_128x64 { lappend banks [$inst getName] }
+    fakeram_256x128 { lappend stores [$inst getName] }
+  }
+}
+set banks [lsort -dictionary $banks]
+
+# PRECINCT BUFFER BANKS
+# The banks stand in a column against the west edge, mirrored so that their
+# pins face east into the logic.
+set bank_height [ord::dbu_to_microns [[[$block findInst [lindex $banks 0]] getMaster] getHeight]]
+set y [expr { $core_middle - [llength $banks] * $bank_height / 2 }]
+foreach bank $banks {
+  place_macro -macro_name $bank -location [list $core_left $y] -orientation MY
+  set y [expr { $y + $bank_height }]
+}
+
+# COUNT STORE
+set store [lindex $stores 0]
+set store_master [[$block findInst $store] getMaster]
+set store_width [ord::dbu_to_microns [$store_master getWidth]]
+set store_height [ord::dbu_to_microns [$store_master getHeight]]
+place_macro -macro_name $store \
+  -location [list [expr { $core_right - $store_width }] [expr { $core_middle - $store_height / 2 }]] \
+  -orientation R0
+
+# KEEP-OUTS
+# Each keep-out matches the row halo that the tap cell step cuts around a macro.
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+foreach macro [concat $banks $stores] {
+  set box [[$block findInst $macro] getBBox]
+  create_blockage -inst $macro -region [list \
+    [expr { max([ord::dbu_to_microns [$box xMin]] - $halo_x, $core_left) }] \
+    [expr { [ord::dbu_to_microns [$box yMin]] - $halo_y }] \
+    [expr { min([ord::dbu_to_microns [$box xMax]] + $halo_x, $core_right) }] \
+    [expr { [ord::dbu_to_microns [$box yMax]] + $halo_y }]]
+}
+
+# PINS
+set die [$block getDieArea]
+set middle [ord::dbu_to_microns [expr { ([$die xMin] + [$die xMax]) / 2 }]]
+set in_data [port_bits in_data]
+
+set south [concat \
+  [port_bits scan_in] in_valid [port_bits in_kind] in_last [lrange $in_data 0 63] \
+  core_clk \
+  [lrange $in_data 64 end] in_credit rst_n scan_en test_mode [port_bits scan_out]]
+set north [concat out_valid out_header out_last out_credit [port_bits out_data]]
+
+place_pin_row $south south $middle 3 M5
+place_pin_row $north north $middle 3 M5
+
+# Every port placed
+foreach bterm [$block getBTerms] {
+  if { [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED} } {
+    utl::error FLW 911 "Port [$bterm getName] has no place on the lane edge."
+  }
+}

@@ -1,0 +1,2 @@
+# Supply pins of the cells added since the grid was built
+global_connect
