@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -exit -gui $(CURDIR)/flow/picture.tcl
 
 .PHONY: platform
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-picture lane-cts
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-picture lane-cts lane-route lane-final
 .PHONY: lane-clean-synth lane-clean-floorplan lane-clean-place lane-clean-cts lane-clean
 .PHONY: check-no-256x64
 
@@ -55,6 +55,14 @@ $(LANE_REPORTS)/3_place.png: $(LANE_RESULTS)/3_place.odb flow/picture.tcl
 
 lane-cts: lane-synth
 	$(LANE_FLOW) cts
+
+lane-route: lane-synth
+	$(LANE_FLOW) route
+
+lane-final: lane-synth
+	$(LANE_FLOW) finish
+	cp $(LANE_RESULTS)/6_final.odb $(LANE_WORK)/final.odb
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_WORK)/final.gds
 
 lane-clean-synth: lane-clean-floorplan
 	$(LANE_FLOW) clean_synth

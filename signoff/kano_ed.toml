@@ -6,6 +6,15 @@ synth = "build/kano_ed/synth.v"
 odb = "build/kano_ed/final.odb"
 gds = "build/kano_ed/final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/kano_ed.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kano_ed.shift.sdc"]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
@@ -20,3 +29,42 @@ model = ["sim/fakeram_256x128.sv"]
 [[goal]]
 figure = "bench_full_geometry_coefficients_per_cycle"
 min = 22.65
+
+# PORT BUDGETS
+# In shift the ingress and coefficient ports keep their functional budgets.
+[[timing.port]]
+name = "rx_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.576]
+output_ns = [0.0, 0.576]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "coef_*"
+modes = ["shift"]
+input_ns = [0.0, 0.613]
+output_ns = [0.0, 0.613]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Status is registered on both sides, so each side takes half the period.
+[[timing.port]]
+name = "stat_*"
+input_ns = [0.0, 0.472]
+output_ns = [0.0, 0.472]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Chains reach lanes through the spine, which leaves 20% of the period outside.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.189]
+output_ns = [0.0, 0.189]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

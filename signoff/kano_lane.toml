@@ -6,6 +6,15 @@ synth = "build/kano_lane/synth.v"
 odb = "build/kano_lane/final.odb"
 gds = "build/kano_lane/final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/kano_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kano_lane.shift.sdc"]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
@@ -19,7 +28,6 @@ model = ["sim/fakeram_256x128.sv"]
 # and the outer channels take the rest of the cycle.
 [[timing.port]]
 name = "in_*"
-modes = ["func"]
 input_ns = [0.0, 0.566]
 output_ns = [0.0, 0.707]
 driver = "BUFx2_ASAP7_75t_R"
@@ -27,7 +35,6 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "out_*"
-modes = ["func"]
 input_ns = [0.0, 0.566]
 output_ns = [0.0, 0.707]
 driver = "BUFx2_ASAP7_75t_R"
@@ -35,7 +42,19 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
 input_ns = [0.0, 0.566]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Chains start and end at flops behind the pins, so they keep the lane budgets.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.707]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
