@@ -13,10 +13,15 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -exit -gui $(CURDIR)/flow/picture.tcl
 
-.PHONY: platform
+.PHONY: ci platform
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-picture lane-cts lane-route lane-final
 .PHONY: lane-clean-synth lane-clean-floorplan lane-clean-place lane-clean-cts lane-clean
-.PHONY: check-no-256x64
+.PHONY: check-no-256x64 lane-check-floorplan top-synth-rtl
+
+# TESTS
+
+ci:
+	scripts/ci.sh
 
 # PLATFORM
 
@@ -82,6 +87,29 @@ lane-clean:
 	rm -f $(LANE_WORK)/synth.v $(LANE_WORK)/placed.odb
 
 # CHECKS
+
+# TOP, WITH THE LANES AS BLACK BOXES
+# Early sign-off of the top's constraints needs only its own netlist, so CI does not wait for the
+# lane's views.
+
+TOP_RTL_WORK = $(BUILD_DIR)/kano_ed_rtl
+
+top-synth-rtl: platform
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kano_ed/config.mk WORK_HOME=$(TOP_RTL_WORK) \
+	  VERILOG_FILES="$(sort $(wildcard $(CURDIR)/rtl/*.sv $(CURDIR)/rtl/top/*.sv $(CURDIR)/rtl/common/*.sv $(CURDIR)/rtl/lane/*.sv))" \
+	  SYNTH_BLACKBOXES=kano_lane ADDITIONAL_LEFS= \
+	  ADDITIONAL_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib" \
+	  SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES)' FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES)' \
+	  do-yosys-canonicalize do-yosys
+	# The black-box lanes come out with a loop variable of their generate block as a parameter,
+	# which no netlist reader accepts, so it is taken out.
+	perl -0pe 's/kano_lane #\(\s*\.bank\([^()]*\)\s*\)/kano_lane/g' \
+	  $(TOP_RTL_WORK)/results/asap7/kano_ed/base/1_2_yosys.v > $(TOP_RTL_WORK)/synth.v
+
+lane-check-floorplan:
+	LEVEL=kano_lane DB=$(LANE_WORK)/placed.odb START=$(LANE_RESULTS)/2_floorplan.odb \
+	  SETTINGS=flow/kano_lane/config.mk \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
 check-no-256x64:
 	scripts/check_no_256x64.sh $(LANE_WORK)/synth.v

@@ -15,6 +15,13 @@ sdc = ["constraints/kano_ed.func.sdc"]
 name = "shift"
 sdc = ["constraints/kano_ed.shift.sdc"]
 
+# The lane is hardened on its own and used here through its views.
+[[macro]]
+name = "kano_lane"
+lef = "build/kano_lane/results/asap7/kano_lane/base/kano_lane.lef"
+gds = "build/kano_lane/final.gds"
+lib = { slow = "build/kano_lane/results/asap7/kano_lane/base/kano_lane_slow.lib", fast = "build/kano_lane/results/asap7/kano_lane/base/kano_lane_fast.lib" }
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]

@@ -1,0 +1,61 @@
+export DESIGN_NAME = kano_ed
+export PLATFORM = asap7
+
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+
+# SOURCES
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/kano_ed.sv \
+                        $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv $(PROJECT_DIR)/rtl/common/*.sv))
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+export SDC_FILE = $(CONSTRAINTS_DIR)/kano_ed.flow.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# LANE VIEWS
+LANE_VIEWS ?= $(PROJECT_DIR)/build/kano_lane/results/asap7/kano_lane/base
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/kano_lane.lef
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/kano_lane_slow.lib
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/kano_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/kano_lane_fast.lib
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/setup.tcl
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+export CHANNEL_WIDTH = 12
+export REGION_UTILIZATION = 40
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.27
+export LANE_HALO_X = $(MACRO_ROWS_HALO_X)
+export POST_TAPCELL_TCL = $(TOP_DIR)/entries.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# PLACEMENT
+# Timing-driven placement buffers long nets on a straight line across the lanes before place.tcl can
+# route them through the spine, so placement is driven by wire length and routability alone.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/fences.tcl
+
+# CLOCK TREE
+export MIN_CLK_ROUTING_LAYER = M5
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_DIR)/clock.tcl
+export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

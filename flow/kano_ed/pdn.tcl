@@ -1,0 +1,30 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# Signals keep M3 to M7, so the rails reach the vertical M9 straps through via stacks only. Each stack
+# is at most four cuts wide, because a stack across the whole strap would close the vertical tracks of
+# M3, M5 and M7 under it from top to bottom.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+# Cut arrays at the stock pitch break the V6 and V8 spacing of the deck, here and over the lanes.
+add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
+
+# LANE GRID
+# The lanes bring their supply up on horizontal M6 pins. Via stacks drop from the M9 straps to every
+# pin that they cross. M8 straps tie the M9 straps together, but only over the lanes, because over a row
+# of cells an M8 strap would cut the via stacks of the rails of the other net beneath it.
+foreach orientation {R0 MX} {
+  set grid lanes_$orientation
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells kano_lane -orient $orientation \
+    -halo {0.5 0.5 0.5 0.5}
+  add_pdn_stripe -grid $grid -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.5
+  add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
+  add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch 0.114
+}

@@ -1,0 +1,10 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Clock nets are routed on M5 to M7, so their estimate takes M5 (19 ohm/um) in place of the
+# platform's average of 51 ohm/um.
+set_wire_rc -clock -layer M5
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
+# These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,51 @@
+# TOP
+
+TOP_WORK = $(BUILD_DIR)/kano_ed
+TOP_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/base
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kano_ed/config.mk WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_RESULTS)
+LANE_VIEW_FILES = $(LANE_RESULTS)/kano_lane.lef $(LANE_RESULTS)/kano_lane_slow.lib $(LANE_RESULTS)/kano_lane_fast.lib
+
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-route top-final top-eco
+.PHONY: top-check-floorplan top-clean
+
+top-synth: platform
+	@for view in $(LANE_VIEW_FILES); do \
+	  test -f $$view || { echo "top-synth: missing lane view $$view" >&2; exit 1; }; \
+	done
+	$(TOP_FLOW) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
+
+top-floorplan: top-synth
+	$(TOP_FLOW) floorplan
+
+top-gpl: top-synth
+	$(TOP_FLOW) SKIP_REPORT_METRICS=1 3_3_place_gp
+	cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_WORK)/placed.odb
+
+top-place: top-synth
+	$(TOP_FLOW) place
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+
+top-eco: top-final
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kano_ed/eco.tcl \
+	  ECO_SLOW_SPEF=$(BUILD_DIR)/signoff/kano_ed/parasitics/SS.spef \
+	  ECO_FAST_SPEF=$(BUILD_DIR)/signoff/kano_ed/parasitics/FF.spef
+
+top-check-floorplan:
+	LEVEL=kano_ed DB=$(TOP_WORK)/placed.odb SETTINGS=flow/kano_ed/config.mk \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
+
+top-clean:
+	rm -rf $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_WORK)/results
+	rm -f $(TOP_WORK)/synth.v $(TOP_WORK)/placed.odb $(TOP_WORK)/final.odb $(TOP_WORK)/final.gds

@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+# STEP RUNNER
+run_step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "pass $name $((SECONDS - start)) s" > "$out/$name.result"
+    else
+        echo "FAIL $name $((SECONDS - start)) s" > "$out/$name.result"
+    fi
+}
+
+signoff_step() {
+    local log=$1
+    shift
+    signoff "$@" > "$log" 2>&1
+    local code=$?
+    cat "$log"
+    [ $code -eq 0 ] || return 1
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' || return 1
+}
+
+# FUNCTION
+run_step lock signoff lock &
+run_step model python3 -m model.selftest &
+run_step function_lane signoff_step "$out/function_lane.signoff" run signoff/kano_lane.toml \
+    --only lock,design,bench,mutants -j 4 --out build/ci/signoff_lane &
+run_step function_top signoff_step "$out/function_top.signoff" run signoff/kano_ed.toml \
+    --only lock,design,bench,goals,mutants -j 4 --out build/ci/signoff_top &
+
+# LAYOUT
+(
+    run_step lane_gpl make lane-gpl
+    run_step no_256x64 make check-no-256x64
+    run_step floorplan_lane make lane-check-floorplan
+    run_step early_lane signoff_step "$out/early_lane.signoff" run signoff/kano_lane.toml \
+        --early build/kano_lane/placed.odb -j 2 --out build/ci/early_lane
+) &
+(
+    run_step top_synth make top-synth-rtl
+    run_step no_256x64_top scripts/check_no_256x64.sh build/kano_ed_rtl/synth.v
+    run_step early_top signoff_step "$out/early_top.signoff" run signoff/kano_ed.toml \
+        --early build/kano_ed_rtl/synth.v -j 2 --out build/ci/early_top
+) &
+wait
+
+# SUMMARY
+for result in "$out"/*.result; do
+    cat "$result"
+    if grep -q '^pass' "$result"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        name=$(basename "$result" .result)
+        echo "---- tail of $name"
+        tail -n 30 "$out/$name.log"
+    fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
