@@ -1,0 +1,5 @@
+run,level,commit,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow,DRC,area (um2),record
+lane-place-1,kano_lane,63f858b,detailed placement,-92.1,-60727,not timed,not routed,not run,6349,lane_scan_enable_budget.rst
+lane-place-2,kano_lane,8447f9f,detailed placement,0.0,0,not timed,not routed,not run,6349,lane_scan_enable_budget.rst
+lane-place-2,kano_lane,8447f9f,clock tree,23.7,0,10.0,not routed,not run,6629,lane_scan_enable_budget.rst
+lane-place-2,kano_lane,8447f9f,global route,not timed,not timed,not timed,0,not run,6917,lane_scan_enable_budget.rst
