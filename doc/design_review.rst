@@ -154,9 +154,9 @@ built on it.
      - The FIFO's read side is reset by an ``rx_rst_n`` that asserts at any
        time relative to ``core_clk`` while the parser samples the FIFO.
      - medium
-     - The reset of each FIFO side reaches its flip-flops as a synchronous
-       reset from a reset synchronizer of that side's clock, so assertion too
-       lands on a clock edge.
+     - The ingress reset reaches the read side and the parser through a
+       two-flop synchronizer on ``core_clk``, so its assertion too lands on a
+       ``core_clk`` edge. The handshake back to ``rx_clk`` is kept.
      - bench ``rx_reset``, signoff crossings
    * - V7
      - After a reset the parser's position in the byte stream was undefined:
