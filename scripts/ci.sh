@@ -30,6 +30,10 @@ signoff_step() {
     tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' || return 1
 }
 
+# PLATFORM
+# Both flows read the same platform copy, so it is made before they start.
+run_step platform make platform
+
 # FUNCTION
 run_step lock signoff lock &
 run_step model python3 -m model.selftest &
