@@ -459,6 +459,52 @@ chains of its own on ``core_clk`` and one on ``rx_clk``. Clock gates sit
 behind the ``clock_gate`` wrapper with the test enable on ``scan_en``, and
 ``test_mode`` forces the reset synchronizers released during test.
 
+Floorplan and clocking
+----------------------
+
+Lane
+~~~~
+
+The lane's outline is a rectangle set from the synthesized area at 52%
+starting utilization, with each flip-flop counted at the area of its scan
+twin. The synthesized lane is 5,961 um2, of which the five SRAMs are
+2,849 um2, which gives a core of 118.80 x 103.41 um and a die of
+120.96 x 105.57 um. The plan's estimate of 110 x 96 um was for 20,000 cells.
+
+- The four 128x64 banks stand in a column against the west edge, mirrored so
+  that their pins on M4 face east. The 256x128 count store stands against the
+  east edge with its pins facing west. Each macro has a keep-out of 2.16 um
+  beside and 1.08 um above and below, so rows stop short of it.
+- ``in_*``, ``rst_n``, ``core_clk`` and the scan and test pins sit in the
+  middle of the south edge, ``out_*`` in the middle of the north edge.
+- Signals are routed on M2 to M6. The grid runs on M1 to M3 and M5 to M6, with
+  M5 straps across the macros to reach their M4 supply pins, and the lane's
+  supply pins are on M6.
+- Flip-flops are swapped to SDFH after the floorplan, and four chains of
+  1,110 flip-flops are stitched by location after global placement, with both
+  ends near the south edge.
+
+The SRAMs need 50 ps of hold on every input from a typical-only view. Their
+clock pins are taken off ``core_clk`` before the tree is built and hung on a
+branch of their own that leaves the clock port ahead of the register tree.
+Delay stages at the root of the register tree are added until the SRAMs lead
+the mean flip-flop arrival by at least 60 ps at the fast corner, which took
+three stages and gave 63.3 ps fast and 147.5 ps slow. The SRAM input paths
+pay for the lead in setup, and they are single hops from a flip-flop.
+
+Top
+~~~
+
+The six lanes stand in two rows of three between the west region (ingress,
+FIFO, parser, configuration decoder, dispatcher) and the east region (merger,
+skid stage). The north row is placed R0 and the south row MX, so both rows
+face the spine with their ``in_*`` pins. The spine between the rows and the
+north and south outer channels are 12 um wide and hold only repeaters. The
+rows are 3 x 120.96 + 2 x 12 = 386.9 um long, and the core is
+2 x 105.57 + 3 x 12 = 247.1 um high. ``core_clk`` enters at the middle of the
+north edge. Signals use M1 to M7, and the supply runs on M8 and M9 with via
+stacks to the lanes' M6 pins.
+
 Size and lane count
 -------------------
 
