@@ -25,10 +25,12 @@ ci:
 
 # PLATFORM
 
-platform: $(PLATFORM_DIR)/config.mk
+platform: $(PLATFORM_DIR).made
 
-$(PLATFORM_DIR)/config.mk: scripts/make_platform.sh
+# The copy keeps the kit's file dates, so a stamp of its own tells make that it is done.
+$(PLATFORM_DIR).made: scripts/make_platform.sh
 	scripts/make_platform.sh $(FLOW_HOME)/platforms/asap7 $(PLATFORM_DIR)
+	touch $@
 
 # LANE
 
