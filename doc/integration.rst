@@ -8,19 +8,11 @@ place, clock, supply and feed it.
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout. None of them is kept
-in the repository.
-
-=============================== ================================================
-view                            file under ``build/handoff/``
-=============================== ================================================
-layout                          ``kano_ed.gds``, ``kano_lane.gds``
-abstract                        ``kano_ed.lef``, ``kano_lane.lef``
-timing, one file per corner     ``kano_ed_<corner>.lib``, ``kano_lane_<corner>.lib``
-netlist                         ``kano_ed.v``, ``kano_lane.v``
-parasitics                      ``kano_ed.spef``, ``kano_lane.spef``
-constraints                     ``kano_ed.func.sdc``, ``kano_ed.shift.sdc``
-=============================== ================================================
+The hand-off views are GDS, LEF, Liberty for each corner, netlist, SPEF and
+the SDC of each mode, for ``kano_ed`` and for ``kano_lane``. None of them is
+kept in the repository. The lane's GDS comes from ``make lane-final``. The
+target that collects every view of both levels, and the top level's own
+layout, are not written yet.
 
 The SRAM release used here does not ship the 256x64 single-port shape.
 ``scripts/make_platform.sh`` copies the ASAP7 platform to ``build/platform``
