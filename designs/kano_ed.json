@@ -63,7 +63,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/decoder.py",
-  "macros": ["fakeram7_128x64", "fakeram_256x128"],
+  "macros": ["kano_lane", "fakeram7_128x64", "fakeram_256x128"],
   "platform": "asap7",
   "flow": {"config": "flow/kano_ed/config.mk", "sdc": ["constraints/kano_ed.func.sdc"]},
   "goal": {"figure": "bench_coefficients_per_cycle", "claimed": null},
