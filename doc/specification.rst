@@ -517,14 +517,14 @@ level                        cells          note
 ============================ ============== ===================================
 ``kano_lane``                24,400         4,440 flip-flops, 33 clock gates,
                                             2,451 buffers, 5 macros
-``kano_ed`` own logic        15,359         at eight lanes, 8,589 flip-flops,
-                                            about 950 fewer cells per lane less
+``kano_ed`` own logic        18,495         at six lanes, 7,322 flip-flops
 ============================ ============== ===================================
 
 The lane came out a fifth above the estimate of 20,000 cells, mostly in the
-magnitude unpacker's data window, the count decoder and the input FIFO. Six
-lanes give about 160,000 cells in all, seven about 185,000 and eight about
-211,000. Six come nearest the planned 172,000, so ``NUM_LANES`` is 6. The
+magnitude unpacker's data window, the count decoder and the input FIFO. The
+top's own logic is half again the estimate of 12,000, mostly in the merger
+buffers, the skid stage and the dispatcher's line table. Six lanes give about
+165,000 cells in all, seven about 190,000 and eight about 215,000. Six come nearest the planned 172,000, so ``NUM_LANES`` is 6. The
 design then holds 30 SRAMs, and the top's floorplan has two rows of three
 lanes. Six lanes peak at 25.4 Gcoeff/s, which still covers the demand of 24.
 

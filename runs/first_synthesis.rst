@@ -9,23 +9,25 @@ commit ``f94064c``'s lane RTL, the top with the lanes as black boxes.
 level                        cells          flip-flops      area (um2)
 ============================ ============== =============== ===========
 ``kano_lane``                24,400         4,440           5,960
-``kano_ed`` own, 8 lanes     15,359         8,589           3,927
+``kano_ed`` own, 6 lanes     18,495         7,322           3,180
 ============================ ============== =============== ===========
 
-The lane count follows from the total nearest 172,000 cells:
+The top was synthesized with ``make top-synth-rtl``, with the lanes as black
+boxes. A first count of the top alone at eight lanes, in a plain Yosys script
+without the flow's buffering, gave 15,359 cells.
+
+The lane count follows from the total nearest 172,000 cells, taking about
+800 top cells more for each lane:
 
 =========== ============ ===============================
 lanes       cells        from 172,000
 =========== ============ ===============================
-6           about 160k   -12k
-7           about 185k   +13k
-8           about 211k   +39k
+6           about 165k   -7k
+7           about 190k   +18k
+8           about 215k   +43k
 =========== ============ ===============================
 
-We set ``NUM_LANES`` to 6. The margin over 7 is small, so a later change of a
-few hundred cells a lane can move the choice. The top's own count at six lanes
-comes from scaling the eight-lane count by about 950 cells a lane, and was not
-synthesized on its own.
+We set ``NUM_LANES`` to 6.
 
 With six lanes the testbench measured these on RTL (``signoff run
 signoff/kano_ed.toml --only bench,goals``):
