@@ -41,13 +41,17 @@ Closed so far:
 - RTL of both levels at full size, and a reference model with its own
   self-test.
 - Self-checking testbench of twelve runs, passing on RTL at both levels.
-  Mutants pass their bars at the top level.
-- Lane flow from RTL through placement, with scan chains stitched, and its
-  constraints pass the early sign-off checks.
+  Mutants pass their bars at both levels, with six survivors at the top that
+  still need better tests.
+- Lane flow from RTL through placement and the clock tree, with scan chains
+  stitched, and the constraints of both levels pass the early sign-off
+  checks.
 
 Open:
 
-- The top level's floorplan and placement, and routing of both levels.
+- The top level's placement. Its floorplan, grid and placement scripts are
+  written but no run of them has been recorded.
+- Routing of both levels.
 - Every layout, timing, power and deck check of `signoff`, gate-level
   simulation, equivalence and coverage.
 - The project's own scripts for flat timing, scan shift simulation and the
@@ -58,7 +62,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model self-test, testbench and mutants at both levels, lane flow to global placement, early sign-off of both levels, floorplan and 256x64 checks |
+| `make ci` | the test command: lock, model self-test, testbench and mutants at both levels, lane flow to global placement, early sign-off of both levels, floorplan and 256x64 checks (about 13 minutes here) |
 | `make lane-place` | lane from RTL to detailed placement, with a picture |
 | `make lane-final` | lane to GDS |
 | `python3 model/gen_cases.py` | writes the test cases in `tests/cases/` from the model |
