@@ -9,6 +9,9 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 # scan_en changes only between shift and capture with the clocks stopped, so its paths into rx_clk
 # flops and clock gates are left untimed in the flow.
 set_false_path -from [get_ports scan_en] -to [get_clocks rx_clk]
+# For the same reason its setup into core_clk flops is not repaired. Without this, repair strings its
+# fanout of some 7,000 scan enables into a chain of buffers to meet a single cycle.
+set_false_path -setup -from [get_ports scan_en]
 
 # FIFO WORDS
 # The floorplan step builds every flop again as its scan twin, which would leave the sign-off bound on

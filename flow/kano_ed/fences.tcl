@@ -20,3 +20,6 @@ foreach region [$block getRegions] {
   }
 }
 utl::info FLW 940 "Fences: $joined cells joined the fence they stand in."
+
+# Repair added buffers since the grid was built, and they take their supply pins onto it here.
+global_connect

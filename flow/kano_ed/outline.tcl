@@ -29,9 +29,53 @@ set lane_width [$lane_master getWidth]
 set lane_height [$lane_master getHeight]
 
 # SIDES
-# The merger and the skid stage go east and the rest of the top west. A cell that synthesis named
-# after no module goes where most of its neighbours are, and a port counts as a neighbour on its own
-# edge (coef_* east, all others west). floorplan.tcl fences the cells by this map.
+# The merger and the skid stage go east and the rest of the top west. A cell that synthesis named after
+# no module goes with the registers, ports and lane pins that it drives when they all stand on one side.
+# Ports count on their own edge (coef_* east, all others west), lane pins on the side that feeds them
+# (out_credit from the east, the rest from the west). A cell that drives both sides, such as a buffer
+# of the reset tree, stays with its driver, so that a net crosses the lanes once and not back and forth.
+# floorplan.tcl fences the cells by this map.
+proc side_of { iterm } {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isBlock] } {
+    return [expr { [string match out_* [[$iterm getMTerm] getName]] ? "east" : "west" }]
+  }
+  set name [$inst getName]
+  return [expr { [dict exists $::top_sides $name] ? [dict get $::top_sides $name] : "open" }]
+}
+
+proc port_side { bterm } {
+  return [expr { [string match coef_* [$bterm getName]] ? "east" : "west" }]
+}
+
+# Sides of the loads or of the drivers of a cell: "west", "east", "both", "open" (some not known yet)
+# or "" (none).
+proc neighbour_side { inst loads } {
+  set sides {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || ($loads ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]) } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [$other getInst] ne $inst && ($loads ? [$other isInputSignal] : [$other isOutputSignal]) } {
+        lappend sides [side_of $other]
+      }
+    }
+    foreach port [$net getBTerms] {
+      lappend sides [port_side $port]
+    }
+  }
+  set sides [lsort -unique $sides]
+  if { "open" in $sides } {
+    return open
+  }
+  if { [llength $sides] > 1 } {
+    return both
+  }
+  return [lindex $sides 0]
+}
+
 set ::top_sides {}
 set loose {}
 foreach inst [$block getInsts] {
@@ -48,38 +92,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-while { [llength $loose] } {
-  set undecided {}
-  foreach inst $loose {
-    set votes {west 0 east 0}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32 } {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set neighbour [[$other getInst] getName]
-        if { [dict exists $::top_sides $neighbour] } {
-          dict incr votes [dict get $::top_sides $neighbour]
-        }
-      }
-      foreach port [$net getBTerms] {
-        dict incr votes [expr { [string match coef_* [$port getName]] ? "east" : "west" }]
+# From the registers back through the logic that feeds only one side, then from the drivers forward.
+foreach loads {1 0} {
+  while { [llength $loose] } {
+    set decided {}
+    set undecided {}
+    foreach inst $loose {
+      set side [neighbour_side $inst $loads]
+      if { $side in {west east} } {
+        dict set decided [$inst getName] $side
+      } else {
+        lappend undecided $inst
       }
     }
-    if { [dict get $votes west] + [dict get $votes east] == 0 } {
-      lappend undecided $inst
-    } else {
-      dict set ::top_sides [$inst getName] [expr { [dict get $votes east] > [dict get $votes west] ? "east" : "west" }]
+    set ::top_sides [dict merge $::top_sides $decided]
+    set loose $undecided
+    if { ![dict size $decided] } {
+      break
     }
   }
-  if { [llength $undecided] == [llength $loose] } {
-    foreach inst $undecided {
-      dict set ::top_sides [$inst getName] west
-    }
-    break
-  }
-  set loose $undecided
+}
+foreach inst $loose {
+  dict set ::top_sides [$inst getName] west
 }
 
 # Flops count at the area of their SDFH twin, which replaces them in the floorplan step.

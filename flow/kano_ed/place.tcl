@@ -150,3 +150,6 @@ foreach net [$block getNets] {
   incr crossings
 }
 utl::info FLW 939 "Spine crossings: $crossings nets buffered at both ends of the spine."
+
+# New cells take their supply pins onto the grid.
+global_connect
