@@ -115,3 +115,7 @@ lane-check-floorplan:
 
 check-no-256x64:
 	scripts/check_no_256x64.sh $(LANE_WORK)/synth.v
+
+# TOP LEVEL
+
+include flow/kano_ed/top.mk

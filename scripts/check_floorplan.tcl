@@ -82,7 +82,7 @@ proc is_port { object } {
 }
 
 proc is_buffer { master } {
-  return [regexp {^(BUF|INV|HB)} [$master getName]]
+  return [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]
 }
 
 proc is_flop { master } {

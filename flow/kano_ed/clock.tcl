@@ -23,6 +23,11 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing_helper -setup
-repair_timing_helper -hold
+# Every scan input is a short hop from the previous flop of its chain, so hold repair needs about one
+# buffer for each of the 7,300 top flops, more than the default allowance of a fifth of the cells.
+repair_timing_helper -hold -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
+
+# Clock and hold buffers take their supply pins onto the grid.
+global_connect

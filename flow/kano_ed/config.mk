@@ -37,6 +37,7 @@ export PRE_FLOORPLAN_TCL = $(TOP_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.27
+# The place stage loses MACRO_ROWS_HALO_X, and place.tcl needs it for the spine crossings.
 export LANE_HALO_X = $(MACRO_ROWS_HALO_X)
 export POST_TAPCELL_TCL = $(TOP_DIR)/entries.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
