@@ -20,12 +20,16 @@ set banks [lsort -dictionary $banks]
 
 # PRECINCT BUFFER BANKS
 # The banks stand in a column against the west edge, mirrored so that their
-# pins face east into the logic.
+# pins face east into the logic. Each bank's rd_out[0] pin sits 48 nm above
+# its lower edge, so abutted banks leave the router no legal way into it. The
+# gap between banks is two row halos, which the keep-outs below fill.
 set bank_height [ord::dbu_to_microns [[[$block findInst [lindex $banks 0]] getMaster] getHeight]]
-set y [expr { $core_middle - [llength $banks] * $bank_height / 2 }]
+set bank_gap [expr { 2 * $::env(MACRO_ROWS_HALO_Y) }]
+set column_height [expr { [llength $banks] * $bank_height + ([llength $banks] - 1) * $bank_gap }]
+set y [expr { $core_middle - $column_height / 2 }]
 foreach bank $banks {
   place_macro -macro_name $bank -location [list $core_left $y] -orientation MY
-  set y [expr { $y + $bank_height }]
+  set y [expr { $y + $bank_height + $bank_gap }]
 }
 
 # COUNT STORE
