@@ -21,75 +21,77 @@ module skid_stage #(
     localparam int SLICES = 8;
 
     // CONTROL
-    // coef_ready arrives late in the cycle and reaches nothing but the load
-    // enables below. The room flag is a registered copy of the spare entry
-    // being empty, so a push never waits on coef_ready.
-    logic output_valid;
-    logic spare_valid;
-    logic output_load;
-    logic spare_load;
-    logic output_clock_enable;
+    // The two entries form a FIFO with registered pointers. coef_ready arrives
+    // late in the cycle, so it reaches only the pointer and flag registers, and
+    // never a clock gate or a data flop. A push needs room, which is a register,
+    // so the entry that a push writes is always free.
+    logic [1:0] entry_valid;
+    logic       write_pointer;
+    logic       read_pointer;
+    logic       head_valid;
+    logic       pop;
+    logic [1:0] entry_clock_enable;
 
-    assign output_load = (!output_valid | coef_ready) & (spare_valid | push);
-    assign spare_load = push & output_valid & !coef_ready;
-    assign output_clock_enable = output_load | !reset_n;
+    assign head_valid = entry_valid[read_pointer];
+    assign pop = head_valid & coef_ready;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            output_valid <= 1'b0;
-            spare_valid  <= 1'b0;
-            room         <= 1'b1;
+            entry_valid   <= 2'b00;
+            write_pointer <= 1'b0;
+            read_pointer  <= 1'b0;
+            room          <= 1'b1;
         end else begin
-            if (!output_valid || coef_ready) begin
-                output_valid <= spare_valid | push;
+            for (int entry = 0; entry < 2; entry++) begin
+                if (push && write_pointer == entry) begin
+                    entry_valid[entry] <= 1'b1;
+                end else if (pop && read_pointer == entry) begin
+                    entry_valid[entry] <= 1'b0;
+                end
             end
-            spare_valid <= !coef_ready & output_valid & (spare_valid | push);
-            room        <= coef_ready | !(output_valid & (spare_valid | push));
+            if (push) begin
+                write_pointer <= !write_pointer;
+            end
+            if (pop) begin
+                read_pointer <= !read_pointer;
+            end
+            room <= pop | !(entry_valid[0] & entry_valid[1]) & !(head_valid & push);
         end
     end
 
-    assign coef_valid = output_valid & output_reset_n;
+    assign entry_clock_enable[0] = (push & !write_pointer) | !reset_n;
+    assign entry_clock_enable[1] = (push & write_pointer) | !reset_n;
+
+    assign coef_valid = head_valid & output_reset_n;
 
     // SLICES
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
         if (slice < NUM_LANES) begin : g_used
-            logic        output_clock;
-            logic        spare_clock;
-            logic [63:0] spare_data;
-            logic [2:0]  spare_user;
-            logic [63:0] output_data;
-            logic [2:0]  output_user;
+            logic [63:0] entry_data [2];
+            logic [2:0]  entry_user [2];
 
-            clock_gate u_output_gate (
-                .clk         (clk),
-                .enable      (output_clock_enable),
-                .test_enable (scan_en),
-                .gated_clk   (output_clock)
-            );
+            for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+                logic entry_clock;
 
-            clock_gate u_spare_gate (
-                .clk         (clk),
-                .enable      (spare_load),
-                .test_enable (scan_en),
-                .gated_clk   (spare_clock)
-            );
+                clock_gate u_entry_gate (
+                    .clk         (clk),
+                    .enable      (entry_clock_enable[entry]),
+                    .test_enable (scan_en),
+                    .gated_clk   (entry_clock)
+                );
 
-            always_ff @(posedge spare_clock) begin
-                spare_data <= push_data[64*slice +: 64];
-                spare_user <= push_user[3*slice +: 3];
-            end
-
-            always_ff @(posedge output_clock) begin
-                output_data <= spare_valid ? spare_data : push_data[64*slice +: 64];
-                if (!reset_n) begin
-                    output_user <= '0;
-                end else begin
-                    output_user <= spare_valid ? spare_user : push_user[3*slice +: 3];
+                always_ff @(posedge entry_clock) begin
+                    entry_data[entry] <= push_data[64*slice +: 64];
+                    if (!reset_n) begin
+                        entry_user[entry] <= '0;
+                    end else begin
+                        entry_user[entry] <= push_user[3*slice +: 3];
+                    end
                 end
             end
 
-            assign coef_data[64*slice +: 64] = output_data;
-            assign coef_user[3*slice +: 3] = output_user;
+            assign coef_data[64*slice +: 64] = entry_data[read_pointer];
+            assign coef_user[3*slice +: 3] = entry_user[read_pointer];
         end else begin : g_unused
             assign coef_data[64*slice +: 64] = '0;
             assign coef_user[3*slice +: 3] = '0;
