@@ -13,8 +13,8 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -exit -gui $(CURDIR)/flow/picture.tcl
 
-.PHONY: ci platform
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-picture lane-cts lane-route lane-final
+.PHONY: ci signoff platform
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-picture lane-cts lane-route lane-final lane-views lane-early-views
 .PHONY: lane-clean-synth lane-clean-floorplan lane-clean-place lane-clean-cts lane-clean
 .PHONY: check-no-256x64 lane-check-floorplan top-synth-rtl
 
@@ -22,6 +22,10 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -exi
 
 ci:
 	scripts/ci.sh
+
+# Both levels from their sources to GDS, then sign-off and the project's own checks. It takes hours.
+signoff:
+	NUM_CORES=8 scripts/signoff.sh
 
 # PLATFORM
 
@@ -70,6 +74,33 @@ lane-final: lane-synth
 	$(LANE_FLOW) finish
 	cp $(LANE_RESULTS)/6_final.odb $(LANE_WORK)/final.odb
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_WORK)/final.gds
+
+# Each timing view is written in a session of its own (see views.tcl). The LEF and the netlist come
+# with the slow one.
+LANE_VIEW_FILES = $(addprefix $(LANE_RESULTS)/,kano_lane.lef kano_lane_slow.lib kano_lane_typical.lib kano_lane_fast.lib)
+
+lane-views: $(LANE_VIEW_FILES)
+
+$(LANE_RESULTS)/kano_lane.lef $(LANE_RESULTS)/kano_lane_slow.lib: $(LANE_RESULTS)/6_final.odb constraints/kano_lane.views.sdc flow/kano_lane/views.tcl
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kano_lane/views.tcl VIEW_CORNER=slow RUN_LOG_NAME_STEM=7_views_slow
+
+$(LANE_RESULTS)/kano_lane_fast.lib: $(LANE_RESULTS)/6_final.odb constraints/kano_lane.views.sdc flow/kano_lane/views.tcl
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kano_lane/views.tcl VIEW_CORNER=fast RUN_LOG_NAME_STEM=7_views_fast
+
+$(LANE_RESULTS)/kano_lane_typical.lib: $(LANE_RESULTS)/6_final.odb constraints/kano_lane.views.sdc flow/kano_lane/views.tcl
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kano_lane/views.tcl VIEW_CORNER=typical RUN_LOG_NAME_STEM=7_views_typical
+
+# Views of the lane after its clock tree, so that the top can be placed before the lane is routed
+LANE_EARLY_VIEWS = $(LANE_WORK)/early_views
+
+lane-early-views:
+	mkdir -p $(LANE_EARLY_VIEWS)
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kano_lane/views.tcl VIEW_CORNER=slow VIEW_STAGE=4_cts \
+	  VIEW_DIR=$(LANE_EARLY_VIEWS) RUN_LOG_NAME_STEM=7_early_views_slow
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kano_lane/views.tcl VIEW_CORNER=fast VIEW_STAGE=4_cts \
+	  VIEW_DIR=$(LANE_EARLY_VIEWS) RUN_LOG_NAME_STEM=7_early_views_fast
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kano_lane/views.tcl VIEW_CORNER=typical VIEW_STAGE=4_cts \
+	  VIEW_DIR=$(LANE_EARLY_VIEWS) RUN_LOG_NAME_STEM=7_early_views_typical
 
 lane-clean-synth: lane-clean-floorplan
 	$(LANE_FLOW) clean_synth

@@ -59,8 +59,8 @@ ports               clock            budget outside the block
 
 Budgets count from the mean clock arrival at the block's port registers. The
 east neighbor writes the coefficient bus straight into its line buffers, so
-``coef_data`` leaves flip-flops of the skid stage within 20 um of the east
-pins.
+``coef_data`` leaves the skid stage's two entries through one 2:1 multiplexer
+within 20 um of the east pins.
 
 Test
 ----

@@ -310,8 +310,10 @@ Merger and skid stage
 Each lane has a six-entry elastic buffer in the merger, and the lane holds one
 credit for each entry. Each cycle in which the skid stage has room, the head
 of every non-empty buffer moves into its slice of one bus beat. The skid stage
-is two entries at the east pins. Its room flag is a register, and
-``coef_ready`` drives only the skid stage's load enables. The credit loop is
+is a two-entry FIFO at the east pins, and ``coef_data`` is the entry that its
+read pointer selects. Its room flag is a register, so a push always finds a
+free entry, and ``coef_ready`` reaches only the valid flags, the read pointer
+and the room flag. No clock gate or data flop waits on it. The credit loop is
 five cycles (merger credit register, lane credit flop, lane output flop,
 merger port register, buffer entry), so six entries carry one beat per cycle
 per lane with one to spare.

@@ -1,8 +1,45 @@
+proc sta_pin { iterm } {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc mean_flop_arrival { property } {
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if { ![$master isBlock] && ![string match ICG* [$master getName]] } {
+      lappend arrivals [get_property $pin $property]
+    }
+  }
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+proc clock_buffer { name cell input x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 set block [ord::get_db_block]
+
+# Lane clock pins
+set lane_clocks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "kano_lane" } {
+    lappend lane_clocks [$inst findITerm core_clk]
+  }
+}
 
 # BEFORE THE TREE
 # The fences end here. Clock buffers join no fence, and the tree builder's own legalization would
-# refuse them inside one. This same file runs again after the tree.
+# refuse them inside one. The lanes' clock pins leave core_clk too, because the tree builder would
+# put them on a macro tree of their own with no regard to the lanes' own insertion delay. This same
+# file runs again after the tree and builds the lanes' branch.
 if { [llength [$block getRegions]] } {
   foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
@@ -10,8 +47,86 @@ if { [llength [$block getRegions]] } {
   foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
   }
-  utl::info FLW 941 "Fences removed before the clock tree."
+  foreach pin $lane_clocks {
+    $pin disconnect
+  }
+  utl::info FLW 941 "Fences removed and [llength $lane_clocks] lane clock pins taken off core_clk before the tree."
   return
+}
+
+# LANE CLOCK BRANCH
+# The branch leaves core_clk beside its port at the middle of the north edge, runs down over the
+# middle of the north row on M7 to a buffer in the spine, and from there along the spine to one tap
+# for each column of lanes. Each tap sits between the north and the south lane's clock pin.
+set root [[$block findBTerm core_clk] getNet]
+set tree_roots [lmap iterm [$root getITerms] { sta_pin $iterm }]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set port_box [[$block findBTerm core_clk] getBBox]
+set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
+set port_y [expr { [$core yMax] - 2 * $row_height }]
+set spine_y [expr { ([$die yMin] + [$die yMax]) / 2 - $row_height }]
+
+set trunk [clock_buffer lane_clock_root BUFx12f_ASAP7_75t_L $root $port_x $port_y]
+set spine [clock_buffer lane_clock_spine BUFx12f_ASAP7_75t_L $trunk $port_x $spine_y]
+
+set columns {}
+foreach pin $lane_clocks {
+  lassign [$pin getAvgXY] found x y
+  dict lappend columns $x $pin
+}
+set index 0
+foreach x [lsort -integer [dict keys $columns]] {
+  set tap [clock_buffer lane_clock_tap_$index BUFx8_ASAP7_75t_L $spine $x $spine_y]
+  foreach pin [dict get $columns $x] {
+    $pin connect $tap
+  }
+  incr index
+}
+utl::info FLW 942 "Clock: lane branch with $index column taps for [llength $lane_clocks] lanes."
+
+# BALANCE AGAINST THE LANES
+# The lane flip-flops see the branch's arrival at the lane pin plus the lane's own insertion delay,
+# which the lane's views step wrote. One buffer at a time goes ahead of the later side, until the lane
+# and top flip-flops are within one stage at the slow corner.
+set file [open $::env(LANE_VIEWS)/kano_lane_latency_slow.txt]
+set lane_latency [string trim [read $file]]
+close $file
+set delay_cell BUFx4f_ASAP7_75t_L
+set port_location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]]
+set spine_location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $spine_y]]
+set spine_input [sta_pin [[$block findInst lane_clock_spine] findITerm A]]
+
+# At most eight delay stages
+set top_stages 0
+set lane_stages 0
+while 1 {
+  estimate_parasitics -placement
+  set top_arrival [mean_flop_arrival arrival_max_rise]
+  set lane_pin_arrival [tcl::mathfunc::max {*}[lmap pin $lane_clocks { get_property [sta_pin $pin] arrival_max_rise }]]
+  set difference [expr { $top_arrival - $lane_pin_arrival - $lane_latency }]
+  if { abs($difference) < 15.0 || $top_stages + $lane_stages == 8 } {
+    break
+  }
+  if { $difference > 0 } {
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $spine_input] -location $spine_location \
+      -buffer_name lane_clock_delay_$lane_stages -net_name lane_clock_delay_$lane_stages
+    [[sta::sta_to_db_pin $spine_input] getNet] setSigType CLOCK
+    incr lane_stages
+  } else {
+    insert_buffer -buffer_cell $delay_cell -load_pins $tree_roots -location $port_location \
+      -buffer_name clock_delay_$top_stages -net_name clock_delay_$top_stages
+    [[sta::sta_to_db_pin [lindex $tree_roots 0]] getNet] setSigType CLOCK
+    incr top_stages
+  }
+}
+utl::info FLW 943 [format \
+  "Clock: lane flip-flops at %.1f ps and top flip-flops at %.1f ps (slow), %d lane and %d top delay stages." \
+  [expr { $lane_pin_arrival + $lane_latency }] $top_arrival $lane_stages $top_stages]
+if { abs($difference) >= 15.0 } {
+  utl::warn FLW 944 "Clock: lanes and top differ by [format %.1f $difference] ps."
 }
 
 # PORT BUDGETS AFTER THE TREE

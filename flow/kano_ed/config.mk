@@ -12,7 +12,7 @@ export SDC_FILE = $(CONSTRAINTS_DIR)/kano_ed.flow.sdc
 export TOP_SDC = $(SDC_FILE)
 
 # LANE VIEWS
-LANE_VIEWS ?= $(PROJECT_DIR)/build/kano_lane/results/asap7/kano_lane/base
+export LANE_VIEWS ?= $(PROJECT_DIR)/build/kano_lane/results/asap7/kano_lane/base
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/kano_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/kano_lane_slow.lib
 

@@ -2,14 +2,15 @@
 
 TOP_WORK = $(BUILD_DIR)/kano_ed
 TOP_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/base
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kano_ed/config.mk WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(LANE_RESULTS)
-LANE_VIEW_FILES = $(LANE_RESULTS)/kano_lane.lef $(LANE_RESULTS)/kano_lane_slow.lib $(LANE_RESULTS)/kano_lane_fast.lib
+# TOP_LANE_VIEWS=$(LANE_EARLY_VIEWS) places the top against the lane's views from its clock tree stage.
+TOP_LANE_VIEWS ?= $(LANE_RESULTS)
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kano_ed/config.mk WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-route top-final top-eco
 .PHONY: top-check-floorplan top-clean
 
 top-synth: platform
-	@for view in $(LANE_VIEW_FILES); do \
+	@for view in $(addprefix $(TOP_LANE_VIEWS)/,kano_lane.lef kano_lane_slow.lib kano_lane_fast.lib); do \
 	  test -f $$view || { echo "top-synth: missing lane view $$view" >&2; exit 1; }; \
 	done
 	$(TOP_FLOW) synth

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Rebuilds both levels from their sources to GDS and signs them off, lane first.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${NUM_CORES:-8}
+out=build/release
+mkdir -p "$out"
+failed=()
+
+# STEP RUNNER
+# Every step runs even when an earlier one misses, so that one pass shows every open item. A layout
+# step that fails stops the steps that need its result.
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "pass $name $((SECONDS - start)) s" | tee "$out/$name.result"
+        return 0
+    fi
+    echo "FAIL $name $((SECONDS - start)) s" | tee "$out/$name.result"
+    tail -n 5 "$out/$name.log"
+    failed+=("$name")
+    return 1
+}
+
+# LANE
+if step lane_layout make NUM_CORES="$threads" lane-final && step lane_views make NUM_CORES="$threads" lane-views; then
+    step lane_signoff signoff run signoff/kano_lane.toml -j "$threads"
+
+    # TOP
+    if step top_layout make NUM_CORES="$threads" top-final; then
+        step top_signoff signoff run signoff/kano_ed.toml -j "$threads"
+    fi
+fi
+
+# OWN CHECKS
+step own_checks make NUM_CORES="$threads" own-checks
+
+echo "${#failed[@]} steps failed: ${failed[*]:-none}"
+[ ${#failed[@]} -eq 0 ]
