@@ -90,6 +90,16 @@ here:
   were accepted before the reset but lost in the FIFO. When both resets are
   asserted together the rx reset wins and nothing is dropped.
 
+Test mode
+~~~~~~~~~
+
+While ``test_mode`` is high, neither reset pin reaches the logic. Every reset
+synchronizer output is released at once, the FIFO read side's included. When
+``test_mode`` rises during a reset, ``rx_axis_tready`` rises on the second
+``rx_clk`` edge after it, once the read side's release has passed the
+two-stage handshake synchronizer, and the ingress, parser and flags work as in
+function. When ``test_mode`` falls with both reset pins high, nothing is reset.
+
 Lane ports
 ----------
 
