@@ -56,11 +56,13 @@ def body_beats(words):
 
 
 def encode_column(slot, column, line, coefficients, truncation, previous, slice_start,
-                  band_counts, skip_significance=True, oversize=False):
+                  band_counts, skip_significance=True, oversize=False, spare_words=None):
     """Builds the unit of one precinct column.
 
     coefficients holds four signed values for each of the 768 groups. previous holds the
     counts of the same column in the previous precinct line and is ignored on a slice start.
+    spare_words maps a packet index to zero words added after each of its four sub-packets,
+    which makes their lengths longer than their bits.
     """
     truncation = tuple(truncation)
     counts = [0] * GROUPS
@@ -73,7 +75,7 @@ def encode_column(slot, column, line, coefficients, truncation, previous, slice_
     beats = [header.beat()]
     offsets = []
     packet_headers = []
-    for first_band, band_count in packets:
+    for packet_index, (first_band, band_count) in enumerate(packets):
         significance, count_bits, data, signs = BitWriter(), BitWriter(), BitWriter(), BitWriter()
         for band in range(first_band, first_band + band_count):
             floor = truncation[band]
@@ -102,6 +104,8 @@ def encode_column(slot, column, line, coefficients, truncation, previous, slice_
                             signs.put(sign, 1)
 
         streams = [writer.words() for writer in (significance, count_bits, data, signs)]
+        spare = (spare_words or {}).get(packet_index, (0, 0, 0, 0))
+        streams = [words + [0] * extra for words, extra in zip(streams, spare)]
         sizes = [len(words) for words in streams]
         if max(sizes) > MAX_SUBPACKET_WORDS:
             raise ValueError(f"sub-packet of {max(sizes)} words")
