@@ -454,6 +454,36 @@ def malformed():
 
     line = 13
     good_line()
+
+    # Column headers that pass their checks but carry tlast or a partial tkeep are sent and
+    # then aborted. The rest of the second unit is dropped up to its tlast.
+    line = 14
+    encoded = column(0, 0, send=False, expect="zero")
+    traffic.unit(encoded.beats[:1])
+    encoded = column(0, 1, send=False, expect="zero")
+    traffic.before_next(action=ACTION_PARTIAL_KEEP)
+    traffic.unit(encoded.beats)
+    column(1, 0)
+
+    # The same on stale columns, which come out as zeros without an abort. A partial tkeep
+    # leaves the unit to be skipped by its packet lengths, and a tlast on a packet header
+    # ends the skip.
+    line = 15
+    encoded = column(0, 0, send=False, expect="zero")
+    traffic.before_next(action=ACTION_PARTIAL_KEEP)
+    traffic.unit(encoded.beats)
+    encoded = column(0, 1, send=False, expect="zero")
+    traffic.unit(encoded.beats[:encoded.packet_offsets[1] + 1])
+    column(1, 0)
+
+    line = 16
+    encoded = column(0, 0, send=False, expect="zero")
+    traffic.unit(encoded.beats[:1])
+    column(0, 1, slice_start=True)
+    column(1, 0)
+
+    line = 17
+    good_line(starts=[(0, 0)])
     return traffic
 
 
@@ -506,6 +536,13 @@ def rx_reset():
         for column in range(4):
             cut = line == 1 and column == 2
             stale = column == 2 and line in (1, 2, 3)
+
+            # An unknown unit without tlast leaves the parser dropping. The reset ends the
+            # drop, so the column after it is decoded.
+            if line == 5 and column == 0:
+                traffic.unit([place(7, 127, 124)], last=False)
+                traffic.before_next(action=ACTION_RX_RESET)
+
             encoded = traffic.column(0, column, line, source.column((0, column)), TRUNCATION,
                                      line in (0, 4), random_band_counts(generator, 4),
                                      send=not cut, expect="zero" if stale else "decoded")
