@@ -323,6 +323,27 @@ def config():
         traffic.beats[-1].last = 1
         for beat in traffic.beats[-40:]:
             beat.idle = generator.choice((0, 0, 0, 1, 3))
+
+    # A column count change that arrives while the column before it still waits for a
+    # lane credit. Slot 2 has one column, on lane 5, which decodes line 5 and holds line 6
+    # when line 7 arrives. Line 7 is a slice start of nine beats, so its last beat waits in
+    # the dispatcher while the column 0 header of line 8 activates a count of two. The
+    # index must stay stale after line 7 ends, so line 8 comes out as zeros.
+    traffic.configure(2, 1, 1, first)
+    for line in range(5, 9):
+        for column in range(1 + (line == 8)):
+            coefficients = source.column((2, column))
+            options = {}
+            if line == 7:
+                coefficients = [[0, 0, 0, 0]] * GROUPS
+                options = {"spare_words": {0: (0, 0, 12, 0)}}
+            expect = "zero" if line == 8 else "decoded"
+            encoded = traffic.column(2, column, line, coefficients, first, line in (5, 7),
+                                     [BANDS] if line == 7 else [8, 8, 8], expect=expect,
+                                     **options)
+            if line == 7:
+                assert len(encoded.beats) == 9
+                traffic.configure(2, 1, 2, first)
     return traffic
 
 
