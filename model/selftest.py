@@ -314,7 +314,7 @@ def test_rx_reset_in_drop():
                    ("column", True)], decoded={0}, flags=UNIT_REJECTED)
 
 
-CASE_FLAGS = {"geometry": 0x1, "malformed": 0xe, "rx_reset": 0xc}
+CASE_FLAGS = {"geometry": 0x1, "config": 0x8, "malformed": 0xe, "rx_reset": 0xe}
 
 
 def test_cases():
