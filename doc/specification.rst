@@ -569,3 +569,59 @@ that order at about 2.5 bits per coefficient with three to six packets per
 column, so every lane gets four columns of each line. It measures
 ``coefficients_per_cycle`` at the coefficient bus, counting coefficient beats
 only, and it must be at least 22.65.
+
+Verification
+------------
+
+The testbench checks every slice, the flags and the ingress handshake against
+the model, in the runs named in the design review. The mutation runs of
+sign-off leave a few mutants that no port can show. They are kept as they
+are, for these reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - level
+     - mutant
+     - why no port shows it
+   * - top
+     - dispatcher line table without its reset (its gates shut in reset, or
+       the reset value lost)
+     - A line entry is read only while its stale bit is clear, and only a
+       column whose header wrote the entry after the reset can clear that
+       bit.
+   * - top
+     - FIFO read-side synchronizer (``u_read_reset``) output without its
+       clear
+     - It stays high through a core reset and is low for one cycle after the
+       release. The core reset holds the parser up to the second ``core_clk``
+       edge after the release, ``tready`` stays low beyond it, and from that
+       edge on both versions hold the same state.
+   * - top
+     - read arbiter's precinct-buffer enables without their reset
+     - In the first cycle of a lane reset they finish an access issued just
+       before it. The read is never landed, because the landing flags are
+       reset, and a write goes to a half that every later column writes
+       before it reads.
+   * - top
+     - ``restart_4`` of the magnitude unpacker stuck at 1
+     - A zero column's header then restarts the sign reader, which fetches
+       one word of the previous column's last sign sub-packet. A zero column
+       takes no sign bits, and the next column's header restarts the reader
+       and drops the word. Only one bank read is added.
+   * - top
+     - scan test enable of one clock gate stuck at 0
+     - It shows only while ``scan_en`` is high, and the RTL has no chains.
+       Only a scan shift simulation of the stitched netlist can show it.
+   * - lane
+     - one bank enable of the read arbiter stuck at 1
+     - The bank reads while idle, and the read-data register loads only in
+       the cycle in which its own read returns.
+   * - lane
+     - read arbiter's draining flag held for one cycle only
+     - When a read is still in flight as a column ends, as in lane 3 of the
+       ``packets`` run, the half comes back one column late. The writer
+       counts its own releases, so every column still decodes, but the lane
+       loses its double buffering from then on. Only a rate of that lane
+       would show it, and the specification sets none.
