@@ -67,8 +67,8 @@ module skid_stage #(
     // SLICES
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
         if (slice < NUM_LANES) begin : g_used
-            logic [63:0] entry_data [2];
-            logic [2:0]  entry_user [2];
+            logic [1:0][63:0] entry_data;
+            logic [1:0][2:0]  entry_user;
 
             for (genvar entry = 0; entry < 2; entry++) begin : g_entry
                 logic entry_clock;
