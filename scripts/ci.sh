@@ -38,9 +38,9 @@ run_step platform make platform
 run_step lock signoff lock &
 run_step model python3 -m model.selftest &
 run_step function_lane signoff_step "$out/function_lane.signoff" run signoff/kano_lane.toml \
-    --only lock,design,bench,mutants -j 4 --out build/ci/signoff_lane &
+    --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_lane &
 run_step function_top signoff_step "$out/function_top.signoff" run signoff/kano_ed.toml \
-    --only lock,design,bench,goals,mutants -j 4 --out build/ci/signoff_top &
+    --only lock,design,bench,goals,coverage,mutants -j 4 --out build/ci/signoff_top &
 
 # LAYOUT
 (
