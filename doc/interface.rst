@@ -127,8 +127,9 @@ scan_out        out   4     chain outputs
 Every lane input is registered right behind its pin, and every lane output
 comes from a flip-flop. ``rst_n`` too is registered, so the lane enters and
 leaves reset one cycle after its pin, and ``out_valid`` or ``in_credit`` can
-pulse once in the first cycle of reset. The top ignores lane outputs while
-its own core reset is asserted.
+pulse once in the first cycle of reset. The merger and the skid stage take
+the core reset from a register of their own as well, so they enter and leave
+reset on the same edges as the lanes' pins and ignore that pulse.
 
 The lane counts the packet headers it receives and ignores the column
 header's ``packet_count``, which the parser has checked. A column with no

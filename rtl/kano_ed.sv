@@ -39,6 +39,7 @@ module kano_ed #(
     logic                 output_reset_n;
     logic                 read_released;
     logic [NUM_LANES-1:0] lane_reset_n;
+    logic                 merger_reset_n;
 
     reset_control #(
         .NUM_LANES (NUM_LANES)
@@ -54,7 +55,8 @@ module kano_ed #(
         .read_released  (read_released),
         .core_reset_n   (core_reset_n),
         .output_reset_n (output_reset_n),
-        .lane_reset_n   (lane_reset_n)
+        .lane_reset_n   (lane_reset_n),
+        .merger_reset_n (merger_reset_n)
     );
 
     // INGRESS FIFO
@@ -224,7 +226,7 @@ module kano_ed #(
         .NUM_LANES (NUM_LANES)
     ) u_merger (
         .clk        (core_clk),
-        .reset_n    (core_reset_n),
+        .reset_n    (merger_reset_n),
         .scan_en    (scan_en),
         .out_valid  (out_valid),
         .out_data   (out_data),
@@ -241,7 +243,7 @@ module kano_ed #(
         .NUM_LANES (NUM_LANES)
     ) u_skid_stage (
         .clk            (core_clk),
-        .reset_n        (core_reset_n),
+        .reset_n        (merger_reset_n),
         .output_reset_n (output_reset_n),
         .scan_en        (scan_en),
         .push           (push),

@@ -29,8 +29,8 @@ set lane_width [$lane_master getWidth]
 set lane_height [$lane_master getHeight]
 
 # SIDES
-# The merger, the skid stage and the last stage of the coef_valid reset go east, the rest of the top
-# west. Synthesis merges the first two stages of that reset with the core reset's, which feeds both
+# The merger, the skid stage, their reset register and the last stage of the coef_valid reset go east,
+# the rest of the top west. Synthesis merges the first two stages of that reset with the core reset's, which feeds both
 # regions from the west. A cell that synthesis named after no module goes with the registers, ports and
 # lane pins that it drives when they all stand on one side. Ports count on their own edge (coef_* east,
 # all others west), lane pins on the side that feeds them (out_credit from the east, the rest from the
@@ -85,7 +85,8 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   if { [string match u_merger.* $name] || [string match u_skid_stage.* $name] ||
-       [string match u_reset_control.u_output_reset.stages*2* $name] } {
+       [string match u_reset_control.u_output_reset.stages*2* $name] ||
+       [string match u_reset_control.merger_reset_n* $name] } {
     dict set ::top_sides $name east
   } elseif { [string match u_*.* $name] } {
     dict set ::top_sides $name west

@@ -13,7 +13,8 @@ module reset_control #(
     output logic                 read_released,    // read side release seen on rx_clk
     output logic                 core_reset_n,
     output logic                 output_reset_n,   // coef_valid gate only
-    output logic [NUM_LANES-1:0] lane_reset_n
+    output logic [NUM_LANES-1:0] lane_reset_n,
+    output logic                 merger_reset_n    // merger and skid stage, one cycle after core_reset_n
 );
 
     // FIFO WRITE SIDE
@@ -90,8 +91,15 @@ module reset_control #(
         .reset_sync_n (output_reset_n)
     );
 
-    always_ff @(posedge core_clk) begin
-        lane_reset_n <= {NUM_LANES{core_reset_n}};
+    // LANE AND MERGER RESETS
+    // Each lane and the merger take the core reset one cycle late from a
+    // register of their own, which is placed beside its loads. keep stops
+    // synthesis from merging the equal registers into one that would drive
+    // the whole die.
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane_reset
+        (* keep *) always_ff @(posedge core_clk) lane_reset_n[lane] <= core_reset_n;
     end
+
+    (* keep *) always_ff @(posedge core_clk) merger_reset_n <= core_reset_n;
 
 endmodule

@@ -90,8 +90,21 @@ module skid_stage #(
                 end
             end
 
-            assign coef_data[64*slice +: 64] = entry_data[read_pointer];
-            assign coef_user[3*slice +: 3] = entry_user[read_pointer];
+            // Each slice selects its entry by a copy of the read pointer
+            // beside its own pins, so that no one register drives the whole
+            // bus. keep stops synthesis from merging the copies.
+            logic slice_read_pointer;
+
+            (* keep *) always_ff @(posedge clk) begin
+                if (!reset_n) begin
+                    slice_read_pointer <= 1'b0;
+                end else if (pop) begin
+                    slice_read_pointer <= !slice_read_pointer;
+                end
+            end
+
+            assign coef_data[64*slice +: 64] = entry_data[slice_read_pointer];
+            assign coef_user[3*slice +: 3] = entry_user[slice_read_pointer];
         end else begin : g_unused
             assign coef_data[64*slice +: 64] = '0;
             assign coef_user[3*slice +: 3] = '0;
