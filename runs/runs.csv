@@ -3,3 +3,5 @@ lane-place-1,kano_lane,63f858b,detailed placement,-92.1,-60727,not timed,not rou
 lane-place-2,kano_lane,8447f9f,detailed placement,0.0,0,not timed,not routed,not run,6349,lane_scan_enable_budget.rst
 lane-place-2,kano_lane,8447f9f,clock tree,23.7,0,10.0,not routed,not run,6629,lane_scan_enable_budget.rst
 lane-place-2,kano_lane,8447f9f,global route,not timed,not timed,not timed,0,not run,6917,lane_scan_enable_budget.rst
+lane-place-2,kano_lane,8447f9f,detailed route (stopped),not timed,not timed,not timed,0,3,6917,lane_bank_gap.rst
+top-place-1,kano_ed,bf90282,detailed placement,-243.7,-53548,not timed,not routed,not run,81053,top_first_placement.rst

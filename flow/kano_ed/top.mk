@@ -50,3 +50,8 @@ top-check-floorplan:
 top-clean:
 	rm -rf $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_WORK)/results
 	rm -f $(TOP_WORK)/synth.v $(TOP_WORK)/placed.odb $(TOP_WORK)/final.odb $(TOP_WORK)/final.gds
+
+# Timing of one stage's database at the slow corner: make top-timing REPORT_STAGE=3_place
+top-timing:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/timing_report.tcl REPORT_STAGE=$(REPORT_STAGE) \
+	  RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE)
