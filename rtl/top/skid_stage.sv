@@ -90,21 +90,25 @@ module skid_stage #(
                 end
             end
 
-            // Each slice selects its entry by a copy of the read pointer
-            // beside its own pins, so that no one register drives the whole
-            // bus. keep stops synthesis from merging the copies.
-            logic slice_read_pointer;
+            // Each quarter of a slice selects its entry by a copy of the read
+            // pointer beside its own pins, so that no register drives more
+            // than 19 multiplexers. keep stops synthesis from merging the
+            // copies.
+            logic [3:0] quarter_read_pointer;
 
-            (* keep *) always_ff @(posedge clk) begin
-                if (!reset_n) begin
-                    slice_read_pointer <= 1'b0;
-                end else if (pop) begin
-                    slice_read_pointer <= !slice_read_pointer;
+            for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+                (* keep *) always_ff @(posedge clk) begin
+                    if (!reset_n) begin
+                        quarter_read_pointer[quarter] <= 1'b0;
+                    end else if (pop) begin
+                        quarter_read_pointer[quarter] <= !quarter_read_pointer[quarter];
+                    end
                 end
+
+                assign coef_data[64*slice+16*quarter +: 16] = entry_data[quarter_read_pointer[quarter]][16*quarter +: 16];
             end
 
-            assign coef_data[64*slice +: 64] = entry_data[slice_read_pointer];
-            assign coef_user[3*slice +: 3] = entry_user[slice_read_pointer];
+            assign coef_user[3*slice +: 3] = entry_user[quarter_read_pointer[3]];
         end else begin : g_unused
             assign coef_data[64*slice +: 64] = '0;
             assign coef_user[3*slice +: 3] = '0;
