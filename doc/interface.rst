@@ -19,7 +19,7 @@ rx_axis_tlast       in    1                       rx_clk   end of an AXI4-Stream
 rx_axis_tvalid      in    1                       rx_clk   beat valid
 rx_axis_tready      out   1                       rx_clk   beat accepted when high with tvalid
 core_clk            in    1                       -        core clock, 1.06 GHz
-core_rst_n          in    1                       async    core reset, active low
+core_rst_n          in    1                       async    core reset, active low, held for 2 cycles
 coef_data           out   512                     core_clk eight 64-bit slices
 coef_user           out   24                      core_clk three flags per slice
 coef_valid          out   1                       core_clk any slice valid
@@ -65,7 +65,9 @@ Coefficient bus
 
 ``coef_user`` and ``coef_data`` are meaningful only while ``coef_valid`` is
 high. While ``coef_valid`` is high and ``coef_ready`` is low, ``coef_valid``,
-``coef_user`` and ``coef_data`` hold their values.
+``coef_user`` and ``coef_data`` hold their values. The one exception is
+``core_rst_n``, whose assertion drops ``coef_valid`` at once, whatever
+``coef_ready`` is doing.
 
 Stale columns and resets at the ingress
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -426,8 +426,13 @@ Clocks, resets and test
   FIFO's write side, which run on ``rx_clk`` (1280 ps).
 - The only crossings are the FIFO's Gray pointers and its reset handshake.
 - Each domain's reset asserts asynchronously and is released through a reset
-  synchronizer. All other flip-flops have a synchronous reset. Lanes get a
-  registered copy of the core reset from the top.
+  synchronizer. All other flip-flops have a synchronous reset. Each lane and
+  the merger with the skid stage get a registered copy of the core reset, one
+  cycle after the rest of the core domain.
+- ``core_rst_n`` must stay asserted for at least two ``core_clk`` cycles. The
+  dispatcher leaves reset two cycles before the lanes' own reset registers,
+  so after a shorter pulse a lane's last ``in_credit`` can reach the
+  dispatcher after its credit counters have been reset.
 
 What a reset of one domain does:
 

@@ -38,3 +38,30 @@ The channels, the lane rows and the region fences came out as designed
 (die 428.33 x 246.78 um, west region 22.03 um wide, east 19.44 um). Placement
 resizing inserted 1,484 buffers for 507 slew violations, and utilization of
 the rows outside the lanes reached 78%. Hold was not judged at this stage.
+
+The second placement (run ``top-place-2``) missed setup by 75 ps, on the
+coefficient bus alone: each slice's pointer copy still drove 67 multiplexers
+through three levels of BUFx2. The third (run ``top-place-3``) gives each
+quarter slice its own copy.
+
+.. code-block:: text
+
+   wns max -47.73
+   tns max -980.77
+   u_skid_stage.g_slice[5].g_used.quarter_read_pointer[1]$_SDFFE_PN0P_/D  892.29  940.02  -47.73 (VIOLATED)
+   coef_data[353] (output)               302.00  329.49  -27.49 (VIOLATED)
+
+========================= ============ ============ ============
+figure (SS, ideal clocks)  top-place-1  top-place-2  top-place-3
+========================= ============ ============ ============
+setup WNS                 -243.7 ps    -74.6 ps     -47.7 ps
+setup TNS                 -53.5 ns     -8.7 ns      -0.98 ns
+worst path                merger reset coef_data    coef_ready to pointer copies
+========================= ============ ============ ============
+
+The figures are from placement, before any timing repair, against lane views
+written from the lane's clock tree stage, so they are estimates. The worst
+paths left start at ``coef_ready`` (613 ps input budget) and end at the 24
+pointer copies, or start at the copies and end at ``coef_data`` (613 ps output
+budget). Both sides of the skid stage are now within 48 ps, and timing repair
+after the clock tree is left to take them up.
