@@ -234,3 +234,55 @@ floorplan and the SRAM count. That change was reviewed the same way.
      - Restated for six lanes (15.2 against 20.3 coefficients per cycle for
        four slots of four columns).
      - not tested
+
+Review of the skid stage and the merger reset
+---------------------------------------------
+
+The first top placements moved the skid stage to a two-entry FIFO with
+registered pointers and gave the merger and the skid stage a registered copy
+of the core reset. That change was reviewed the same way, against the
+requirements and the changed sections of the specification and the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - Every pop switches the read pointer, and the path from the pointer
+       through the 2:1 multiplexer and the port buffer to ``coef_data`` took
+       213 ps at SS in a small netlist without wires, against an output
+       window of 302 ps. A clock tree delay to the skid stage counted
+       against the window would leave no room.
+     - high
+     - Port budgets count from the mean clock arrival at the registers, so
+       the tree's delay does not count against the window. The pointer has
+       a copy for each quarter slice, beside its pins. At placement the bus
+       was 27 ps short and ``coef_ready`` to the copies 48 ps short, before
+       timing repair. An output register loaded under ``coef_ready`` would
+       move the multiplexer to the input side and is the next step if
+       repair does not close both.
+     - sign-off ``slack`` and ``clocks`` on the routed top, run record of
+       the top placement
+   * - K2
+     - A ``core_rst_n`` pulse shorter than one cycle, while a lane takes a
+       beat from its input FIFO, lets the lane's last ``in_credit`` reach the
+       dispatcher after its credit counters have been reset. The dispatcher
+       then holds nine credits for a FIFO of eight.
+     - medium
+     - ``core_rst_n`` must stay asserted for at least two ``core_clk``
+       cycles, stated in the specification and the interface. A pulse of
+       one full cycle already keeps the dispatcher in reset until the
+       pulse has passed.
+     - bench ``core_reset`` (resets held for several cycles); the short
+       pulse is outside the interface and not tested
+   * - K3
+     - The bus hold rule said ``coef_valid`` holds while ``coef_ready`` is
+       low, but a core reset drops it at once.
+     - low
+     - The interface states the reset as the one exception.
+     - bench ``core_reset``
