@@ -139,8 +139,10 @@ top-synth-rtl: platform
 	perl -0pe 's/kano_lane #\(\s*\.bank\([^()]*\)\s*\)/kano_lane/g' \
 	  $(TOP_RTL_WORK)/results/asap7/kano_ed/base/1_2_yosys.v > $(TOP_RTL_WORK)/synth.v
 
+LANE_CHECK_DB ?= $(LANE_WORK)/placed.odb
+
 lane-check-floorplan:
-	LEVEL=kano_lane DB=$(LANE_WORK)/placed.odb START=$(LANE_RESULTS)/2_floorplan.odb \
+	LEVEL=kano_lane DB=$(LANE_CHECK_DB) START=$(LANE_RESULTS)/2_floorplan.odb \
 	  SETTINGS=flow/kano_lane/config.mk \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
@@ -150,3 +152,7 @@ check-no-256x64:
 # TOP LEVEL
 
 include flow/kano_ed/top.mk
+
+# OWN CHECKS ON THE FINAL RESULTS
+
+include flow/checks.mk

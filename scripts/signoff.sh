@@ -38,6 +38,10 @@ fi
 
 # OWN CHECKS
 step own_checks make NUM_CORES="$threads" own-checks
+step floorplan_lane make NUM_CORES="$threads" lane-check-floorplan LANE_CHECK_DB=build/kano_lane/final.odb
+step floorplan_top make NUM_CORES="$threads" top-check-floorplan TOP_CHECK_DB=build/kano_ed/final.odb
+step no_256x64 scripts/check_no_256x64.sh build/kano_lane/synth.v build/kano_ed/synth.v \
+    build/signoff/kano_lane/layout/final.v build/signoff/kano_ed/layout/final.v
 
 echo "${#failed[@]} steps failed: ${failed[*]:-none}"
 [ ${#failed[@]} -eq 0 ]

@@ -43,8 +43,10 @@ top-eco: top-final
 	  ECO_SLOW_SPEF=$(BUILD_DIR)/signoff/kano_ed/parasitics/SS.spef \
 	  ECO_FAST_SPEF=$(BUILD_DIR)/signoff/kano_ed/parasitics/FF.spef
 
+TOP_CHECK_DB ?= $(TOP_WORK)/placed.odb
+
 top-check-floorplan:
-	LEVEL=kano_ed DB=$(TOP_WORK)/placed.odb SETTINGS=flow/kano_ed/config.mk \
+	LEVEL=kano_ed DB=$(TOP_CHECK_DB) SETTINGS=flow/kano_ed/config.mk \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
 top-clean:
