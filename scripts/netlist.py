@@ -5,7 +5,7 @@ import sys
 CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL|SRAM)$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S", re.ASCII)
 DECLARATIONS = {"input", "output", "inout", "wire", "supply0", "supply1", "assign"}
-PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 class NetlistError(Exception):
@@ -52,7 +52,7 @@ def parse(path):
             add_statement(path, clean, module, statement)
         elif statement[0][0] == "module" and len(statement) > 1:
             name = statement[1][0]
-            module = {"name": name, "instances": []}
+            module = {"name": name, "instances": [], "nets": set()}
             if name in modules:
                 raise NetlistError(f"{path}:{line_of(clean, statement[0][1])}: module {name} is defined twice")
             modules[name] = module
@@ -69,6 +69,12 @@ def parse(path):
 def add_statement(path, text, module, statement):
     first = statement[0][0]
     if first in DECLARATIONS:
+        if first != "assign":
+            depth = 0
+            for token, start, end in statement[1:]:
+                depth += {"[": 1, "]": -1}.get(token, 0)
+                if depth == 0 and token not in ("]", ","):
+                    module["nets"].add(token)
         return
     words = [token for token, start, end in statement]
     if len(words) < 4 or not re.match(r"^[A-Za-z_\\]", words[0]):
@@ -89,6 +95,7 @@ def add_statement(path, text, module, statement):
         "cell": first,
         "name": words[position],
         "span": (statement[0][1], statement[0][2]),
+        "name_span": (statement[position][1], statement[position][2]),
         "pins": connections(words[position + 1:]),
     })
 
@@ -180,6 +187,7 @@ def wrapper(name, model_name, ports):
 def write_for_simulation(paths, models_paths, out_dir):
     models = read_models(models_paths)
     used = set()
+    renamed = []
     outputs = []
     for path in paths:
         text, modules = parse(path)
@@ -189,12 +197,17 @@ def write_for_simulation(paths, models_paths, out_dir):
                 match = CELL.match(instance["cell"])
                 if match:
                     used.add(instance["cell"])
-                    edits.append(instance["span"])
+                    edits.append((instance["span"][1], "_model"))
+                # Verilog allows no instance and net of one name in a module, which the flow's
+                # netlists can hold. The instance takes another name for the simulation.
+                if instance["name"] in module["nets"]:
+                    edits.append((instance["name_span"][1], "_instance"))
+                    renamed.append(instance["name"])
         pieces = []
         last = 0
-        for start, end in sorted(edits):
+        for end, addition in sorted(edits):
             pieces.append(text[last:end])
-            pieces.append("_model")
+            pieces.append(addition)
             last = end
         pieces.append(text[last:])
         target = os.path.join(out_dir, f"{len(outputs)}_{os.path.basename(path)}")
@@ -213,6 +226,8 @@ def write_for_simulation(paths, models_paths, out_dir):
         wrappers.append(wrapper(cell, model_name, models[model_name]))
     if missing:
         raise NetlistError(f"no model for {len(missing)} cells: {', '.join(missing[:8])}")
+    if renamed:
+        print(f"netlist: {len(renamed)} instances renamed that share a net's name, such as {renamed[0]}", file=sys.stderr)
     cells = os.path.join(out_dir, "cells.v")
     with open(cells, "w") as handle:
         handle.write("\n\n".join(wrappers) + "\n")
