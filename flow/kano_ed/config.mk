@@ -58,5 +58,6 @@ export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
