@@ -4,6 +4,7 @@ lane-place-2,kano_lane,8447f9f,detailed placement,0.0,0,not timed,not routed,not
 lane-place-2,kano_lane,8447f9f,clock tree,23.7,0,10.0,not routed,not run,6629,lane_scan_enable_budget.rst
 lane-place-2,kano_lane,8447f9f,global route,not timed,not timed,not timed,0,not run,6917,lane_scan_enable_budget.rst
 lane-place-2,kano_lane,8447f9f,detailed route (stopped),not timed,not timed,not timed,0,3,6917,lane_bank_gap.rst
+lane-route-1,kano_lane,c40a5fe,GDS,8.8,0,10.0,0,0,6910,lane_bank_gap.rst
 top-place-1,kano_ed,bf90282,detailed placement,-243.7,-53548,not timed,not routed,not run,81053,top_first_placement.rst
 top-place-2,kano_ed,70e4a3e,detailed placement,-74.6,-8699,not timed,not routed,not run,81058,top_first_placement.rst
 top-place-3,kano_ed,201e26b,detailed placement,-47.7,-981,not timed,not routed,not run,81067,top_first_placement.rst
