@@ -1,41 +1,71 @@
-Own checks on the placed databases
-==================================
+Own checks on the placed databases and the routed lane
+======================================================
 
 The checks that ``signoff`` does not make are our own scripts, run by
 ``make own-checks`` from ``flow/checks.mk`` on the final netlists and the
-parasitics that sign-off extracts. Before any final database existed we ran
-them on netlists that we wrote with ``write_verilog`` from the placed lane
-(``build/kano_lane/placed.odb``, copied from ``3_place.odb``) and the placed
-top (``build/kano_ed/placed.odb``), with parasitics from
-``estimate_parasitics -placement -spef_file`` in the same session. These are
-not sign-off figures. They show that each script reads the design and what it
-measures.
+parasitics that sign-off extracts. Before any sign-off run of a routed level
+existed we ran them on these netlists:
 
-==================== ================================================ =========
-script               figure                                           result
-==================== ================================================ =========
-``slvt_share``       lane 0.0% (0 of 23,272), top 0.0% (0 of 21,429)  pass
-``scan_shift_sim``   lane: four chains of 1,110 flops, 51 s           pass
-``scan_shift_sim``   top: 24 lane chains of 1,110, four ``core_clk``  pass
-                     chains of 1,505 and an ``rx_clk`` chain of
-                     1,317, all 33,977 scan flops, 474 s
-``reset_sim rtl``    0 of 6,081 output samples unknown                pass
-``reset_sim``        ``coef_valid`` unknown from 94.4 ns on           fail
-netlist
-``flat_timing.tcl``  every driver annotated, slack not meaningful     see below
-==================== ================================================ =========
+- placed lane: written with ``write_verilog`` from ``build/kano_lane/placed.odb``
+  (a copy of ``3_place.odb``), with parasitics from
+  ``estimate_parasitics -placement -spef_file``
+- placed top: the same from ``build/kano_ed/placed.odb``
+- routed lane: the flow's ``6_final.v`` of the lane
+- early top: the synthesized top of ``build/signoff/kano_ed.early``, from
+  before the current skid stage and before scan stitching
+
+These are not sign-off figures. They show that each script reads the design
+and what it measures.
+
+=========================== ============================================== =========
+script and netlists         figure                                         result
+=========================== ============================================== =========
+``slvt_share``, placed      lane 0.0% (0 of 23,272), top 0.0% (0 of        pass
+                            21,429)
+``slvt_share``, routed lane 0.0% (0 of 27,892)                             pass
+``scan_shift_sim``, placed  four chains of 1,110 flops, 51 s               pass
+lane
+``scan_shift_sim``, routed  four chains of 1,110 flops, 43 s               pass
+lane
+``scan_shift_sim``, placed  24 lane chains of 1,110, four ``core_clk``     pass
+top and placed lane         chains of 1,505 and an ``rx_clk`` chain of
+                            1,317, all 33,977 scan flops, 474 s
+``scan_shift_sim``, placed  the same lengths, 409 s                        pass
+top and routed lane
+``reset_sim``, RTL          0 of 6,081 output samples unknown              pass
+``reset_sim``, early top    ``coef_valid`` unknown from 94.4 ns on         fail
+and either lane
+``flat_timing.tcl``,        every driver annotated, slack not meaningful   see below
+placed
+=========================== ============================================== =========
 
 The lane chains are as long at the top's ports as in the lane alone, and the
 lengths add up to the scan flops of each netlist, so no flop is left out or
 passed twice.
 
+Names in the routed lane
+------------------------
+
+Icarus refused the routed lane at first:
+
+.. code-block:: text
+
+   0_6_final.v:110163: error: 'sram_clock_0' has already been declared in this scope.
+
+The SRAM clock branch of ``flow/kano_lane/clock.tcl`` names each buffer and
+its output net alike (``sram_clock_root`` and ``sram_clock_0`` to
+``sram_clock_4``), and Verilog allows no instance and net of one name in a
+module. The simulation copy of a netlist now gives such an instance another
+name, and both simulations say how many were renamed. The netlist itself stays
+as the flow wrote it, so any other reader of it can meet the same error.
+
 Unknowns in the netlist
 -----------------------
 
-The four-state run on the netlists used the early top netlist of
-``build/signoff/kano_ed.early`` with the placed lane. ``coef_valid`` turned
-unknown 94.4 ns into the first traffic and stayed so through every later
-reset:
+The four-state run on the netlists used the early top with the placed lane
+and then with the routed lane. Both gave the same result. ``coef_valid``
+turned unknown 94.4 ns into the first traffic and stayed so through every
+later reset:
 
 .. code-block:: text
 
@@ -43,8 +73,9 @@ reset:
    94.400 ns, power-up reset: coef_valid is x;94.400 ns, power-up reset:
    coef_user is 00000X FAIL
 
-We traced the unknown back through lane 0 from a dump of its nets. Every
-path ends at registers of the lane sequencer that have no reset:
+We traced the unknown back through lane 0 of the placed lane from a dump of
+its nets. Every path ends at registers of the lane sequencer that have no
+reset:
 
 - ``u_sequencer.group[7:0]``, ``predict`` and ``zero_column``, written by the
   first header of a column
@@ -65,12 +96,14 @@ Neither placed database has a clock tree, so the propagated clock latency
 reached 50.9 ns and the slack figures (about -48 ns of setup at SS) only show
 that the script runs. Both modes at both corners completed, and every driver
 with a load had parasitics from the top's SPEF or, through ``read_spef
--path``, from the lane's.
+-path``, from the lane's. The mean ``core_clk`` arrival that the port budgets
+count from took 6,033 top registers and left out the 26,670 register and SRAM clock
+pins inside the lanes.
 
 Not run yet
 -----------
 
-- All scripts on the final netlists and sign-off's parasitics, since no
-  sign-off run of a routed level existed.
-- ``reset_sim`` on the top's own placed netlist, and on any netlist of the
-  current skid stage.
+- All scripts on sign-off's netlists and parasitics, since no sign-off run of
+  a routed level existed.
+- ``reset_sim`` on a top netlist of the current skid stage.
+- Flat timing on any design with a clock tree.
