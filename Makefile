@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -exit -gui $(CURDIR)/flow/picture.tcl
 
 .PHONY: ci signoff platform
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-picture lane-cts lane-route lane-final lane-views lane-early-views
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-picture lane-cts lane-route lane-final lane-eco lane-views lane-early-views
 .PHONY: lane-clean-synth lane-clean-floorplan lane-clean-place lane-clean-cts lane-clean
 .PHONY: check-no-256x64 lane-check-floorplan top-synth-rtl
 
@@ -75,20 +75,35 @@ lane-final: lane-synth
 	cp $(LANE_RESULTS)/6_final.odb $(LANE_WORK)/final.odb
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_WORK)/final.gds
 
+# ECO
+# Hold misses that only the routed parasitics show are repaired on the routed lane, in a flow variant
+# of its own, which then gives the final report, the GDS and the views.
+LANE_ECO_FLOW = $(LANE_FLOW) FLOW_VARIANT=eco
+LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/kano_lane/eco
+
+lane-eco: lane-final
+	mkdir -p $(LANE_ECO_RESULTS) $(LANE_WORK)/logs/asap7/kano_lane/eco $(LANE_WORK)/reports/asap7/kano_lane/eco
+	cp $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/
+	$(LANE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SLOW_SPEF=$(LANE_RESULTS)/6_final.spef ECO_FAST_SPEF=$(LANE_RESULTS)/6_final.spef
+	$(LANE_ECO_FLOW) do-6_report do-gds
+	cp $(LANE_ECO_RESULTS)/6_final.odb $(LANE_WORK)/final.odb
+	cp $(LANE_ECO_RESULTS)/6_final.gds $(LANE_WORK)/final.gds
+
 # Each timing view is written in a session of its own (see views.tcl). The LEF and the netlist come
 # with the slow one.
-LANE_VIEW_FILES = $(addprefix $(LANE_RESULTS)/,kano_lane.lef kano_lane_slow.lib kano_lane_typical.lib kano_lane_fast.lib)
+LANE_VIEW_FILES = $(addprefix $(LANE_ECO_RESULTS)/,kano_lane.lef kano_lane_slow.lib kano_lane_typical.lib kano_lane_fast.lib)
 
 lane-views: $(LANE_VIEW_FILES)
 
-$(LANE_RESULTS)/kano_lane.lef $(LANE_RESULTS)/kano_lane_slow.lib: $(LANE_RESULTS)/6_final.odb constraints/kano_lane.views.sdc flow/kano_lane/views.tcl
-	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kano_lane/views.tcl VIEW_CORNER=slow RUN_LOG_NAME_STEM=7_views_slow
+$(LANE_ECO_RESULTS)/kano_lane.lef $(LANE_ECO_RESULTS)/kano_lane_slow.lib: $(LANE_ECO_RESULTS)/6_final.odb constraints/kano_lane.views.sdc flow/kano_lane/views.tcl
+	$(LANE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kano_lane/views.tcl VIEW_CORNER=slow RUN_LOG_NAME_STEM=7_views_slow
 
-$(LANE_RESULTS)/kano_lane_fast.lib: $(LANE_RESULTS)/6_final.odb constraints/kano_lane.views.sdc flow/kano_lane/views.tcl
-	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kano_lane/views.tcl VIEW_CORNER=fast RUN_LOG_NAME_STEM=7_views_fast
+$(LANE_ECO_RESULTS)/kano_lane_fast.lib: $(LANE_ECO_RESULTS)/6_final.odb constraints/kano_lane.views.sdc flow/kano_lane/views.tcl
+	$(LANE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kano_lane/views.tcl VIEW_CORNER=fast RUN_LOG_NAME_STEM=7_views_fast
 
-$(LANE_RESULTS)/kano_lane_typical.lib: $(LANE_RESULTS)/6_final.odb constraints/kano_lane.views.sdc flow/kano_lane/views.tcl
-	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kano_lane/views.tcl VIEW_CORNER=typical RUN_LOG_NAME_STEM=7_views_typical
+$(LANE_ECO_RESULTS)/kano_lane_typical.lib: $(LANE_ECO_RESULTS)/6_final.odb constraints/kano_lane.views.sdc flow/kano_lane/views.tcl
+	$(LANE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kano_lane/views.tcl VIEW_CORNER=typical RUN_LOG_NAME_STEM=7_views_typical
 
 # Views of the lane after its clock tree, so that the top can be placed before the lane is routed
 LANE_EARLY_VIEWS = $(LANE_WORK)/early_views

@@ -27,11 +27,11 @@ step() {
 }
 
 # LANE
-if step lane_layout make NUM_CORES="$threads" lane-final && step lane_views make NUM_CORES="$threads" lane-views; then
+if step lane_layout make NUM_CORES="$threads" lane-eco && step lane_views make NUM_CORES="$threads" lane-views; then
     step lane_signoff signoff run signoff/kano_lane.toml -j "$threads"
 
     # TOP
-    if step top_layout make NUM_CORES="$threads" top-final; then
+    if step top_layout make NUM_CORES="$threads" top-eco; then
         step top_signoff signoff run signoff/kano_ed.toml -j "$threads"
     fi
 fi

@@ -18,9 +18,9 @@ sdc = ["constraints/kano_ed.shift.sdc"]
 # The lane is hardened on its own and used here through its views.
 [[macro]]
 name = "kano_lane"
-lef = "build/kano_lane/results/asap7/kano_lane/base/kano_lane.lef"
+lef = "build/kano_lane/results/asap7/kano_lane/eco/kano_lane.lef"
 gds = "build/kano_lane/final.gds"
-lib = { slow = "build/kano_lane/results/asap7/kano_lane/base/kano_lane_slow.lib", typical = "build/kano_lane/results/asap7/kano_lane/base/kano_lane_typical.lib", fast = "build/kano_lane/results/asap7/kano_lane/base/kano_lane_fast.lib" }
+lib = { slow = "build/kano_lane/results/asap7/kano_lane/eco/kano_lane_slow.lib", typical = "build/kano_lane/results/asap7/kano_lane/eco/kano_lane_typical.lib", fast = "build/kano_lane/results/asap7/kano_lane/eco/kano_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"

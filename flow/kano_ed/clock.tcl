@@ -16,7 +16,7 @@ proc mean_flop_arrival { property } {
 proc clock_buffer { name cell input x y } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
@@ -51,6 +51,23 @@ if { [llength [$block getRegions]] } {
     $pin disconnect
   }
   utl::info FLW 941 "Fences removed and [llength $lane_clocks] lane clock pins taken off core_clk before the tree."
+
+  # CLOCK ENTRY
+  # The port is driven by no more than a BUFx2, which gave the root wires a slew of 400 ps at SS. A
+  # BUFx24 beside the pin takes over every load of the port and becomes the root of the tree and of
+  # the lanes' branch.
+  set port_net [[$block findBTerm core_clk] getNet]
+  set loads [$port_net getITerms]
+  set port_box [[$block findBTerm core_clk] getBBox]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set entry_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
+  set entry_y [expr { [[$block getCoreArea] yMax] - 2 * $row_height }]
+  set entry_net [clock_buffer core_clk_entry BUFx24_ASAP7_75t_L $port_net $entry_x $entry_y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $entry_net
+  }
+  utl::info FLW 946 "Clock entry buffer takes [llength $loads] loads off the core_clk port."
   return
 }
 
@@ -58,15 +75,15 @@ if { [llength [$block getRegions]] } {
 # The branch leaves core_clk beside its port at the middle of the north edge, runs down over the
 # middle of the north row on M7 to a buffer in the spine, and from there along the spine to one tap
 # for each column of lanes. Each tap sits between the north and the south lane's clock pin.
-set root [[$block findBTerm core_clk] getNet]
-set tree_roots [lmap iterm [$root getITerms] { sta_pin $iterm }]
+set root [[[$block findInst core_clk_entry] findITerm Y] getNet]
+set tree_roots [lmap iterm [$root getITerms] { expr { [$iterm isInputSignal] ? [sta_pin $iterm] : [continue] } }]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set port_box [[$block findBTerm core_clk] getBBox]
 set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]
-set port_y [expr { [$core yMax] - 2 * $row_height }]
+set port_y [expr { [$core yMax] - 6 * $row_height }]
 set spine_y [expr { ([$die yMin] + [$die yMax]) / 2 - $row_height }]
 
 set trunk [clock_buffer lane_clock_root BUFx12f_ASAP7_75t_L $root $port_x $port_y]

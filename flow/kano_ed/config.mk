@@ -12,7 +12,7 @@ export SDC_FILE = $(CONSTRAINTS_DIR)/kano_ed.flow.sdc
 export TOP_SDC = $(SDC_FILE)
 
 # LANE VIEWS
-export LANE_VIEWS ?= $(PROJECT_DIR)/build/kano_lane/results/asap7/kano_lane/base
+export LANE_VIEWS ?= $(PROJECT_DIR)/build/kano_lane/results/asap7/kano_lane/eco
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/kano_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/kano_lane_slow.lib
 
@@ -52,6 +52,9 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/fences.tcl
 
 # CLOCK TREE
 export MIN_CLK_ROUTING_LAYER = M5
+# The regions lie 200 um from the clock pin. An unbuffered 43 fF wire in the first tree took 113 ps at
+# SS and 103 at FF, which spread the registers' arrivals between the corners.
+export CTS_BUF_DISTANCE = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_DIR)/clock.tcl
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl

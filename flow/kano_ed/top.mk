@@ -3,7 +3,7 @@
 TOP_WORK = $(BUILD_DIR)/kano_ed
 TOP_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/base
 # TOP_LANE_VIEWS=$(LANE_EARLY_VIEWS) places the top against the lane's views from its clock tree stage.
-TOP_LANE_VIEWS ?= $(LANE_RESULTS)
+TOP_LANE_VIEWS ?= $(LANE_ECO_RESULTS)
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kano_ed/config.mk WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-route top-final top-eco
@@ -38,10 +38,18 @@ top-final: top-route
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 
+# ECO on the routed top, in a flow variant of its own, as for the lane
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco
+
 top-eco: top-final
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kano_ed/eco.tcl \
-	  ECO_SLOW_SPEF=$(BUILD_DIR)/signoff/kano_ed/parasitics/SS.spef \
-	  ECO_FAST_SPEF=$(BUILD_DIR)/signoff/kano_ed/parasitics/FF.spef
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/kano_ed/eco $(TOP_WORK)/reports/asap7/kano_ed/eco
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
+	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SLOW_SPEF=$(TOP_RESULTS)/6_final.spef ECO_FAST_SPEF=$(TOP_RESULTS)/6_final.spef
+	$(TOP_ECO_FLOW) do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 
 TOP_CHECK_DB ?= $(TOP_WORK)/placed.odb
 

@@ -4,6 +4,9 @@ read_spef -corner slow $::env(ECO_SLOW_SPEF)
 read_spef -corner fast $::env(ECO_FAST_SPEF)
 set block [ord::get_db_block]
 
+report_worst_slack -max
+report_worst_slack -min
+
 # REPAIR
 set masters {}
 foreach inst [$block getInsts] {
@@ -31,21 +34,61 @@ foreach inst $locked {
 
 # ROUTE
 # Nets on new or resized cells lose their old wires, because the router keeps a wire that no longer
-# reaches a moved pin.
+# reaches a moved pin. So do the nets of every cell within two rows of them: a new neighbour can take
+# the only access point of a pin whose old wire stays, and the router then stops with DRT-1231.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster] } {
+  if { ![dict exists $masters $name] || [dict get $masters $name] ne [$inst getMaster] } {
+    lappend changed $inst
+  }
+}
+set reach [ord::microns_to_dbu 0.54]
+set boxes [lmap inst $changed {
+  set box [$inst getBBox]
+  list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]
+}]
+set touched $changed
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
     continue
   }
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if { [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1 } {
+      lappend touched $inst
+      break
+    }
+  }
+}
+set rerouted 0
+foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
   }
 }
+utl::info FLW 951 "ECO: [llength $changed] new or resized cells, $rerouted nets to route again."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/eco.odb
+
+# NET NAMES
+# A net that has the name of an instance makes the written netlist unreadable. The clock branches of
+# both levels were built with such names before the flow named their nets apart.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] ne "NULL" } {
+    $net rename ${name}_net
+    utl::info FLW 950 "ECO: net $name renamed ${name}_net."
+  }
+}
+
+# The final report and the GDS start from this database.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
