@@ -55,26 +55,31 @@ proc time_design { mode corner } {
   }
 
   # Parasitics
-  read_spef [readable [setting TOP_SPEF_$corner]]
+  read_parasitics [readable [setting TOP_SPEF_$corner]]
   set lane_spef [readable [setting LANE_SPEF_$corner]]
   foreach lane $lanes {
-    read_spef -path [get_full_name $lane] $lane_spef
+    read_parasitics $lane_spef -path [get_full_name $lane]
   }
 
-  # Every driver with a load must have parasitics, so that a SPEF that missed its instances fails.
+  # Every driver with a load must have parasitics on all of its net, so that a SPEF that missed
+  # instances or names fails.
   report_parasitic_annotation -report_unannotated > $out/$mode.$corner.annotation
   set handle [open $out/$mode.$corner.annotation]
   set lines [split [read $handle] \n]
   close $handle
   set unannotated {}
-  set listing 0
+  set partial {}
+  set section ""
   foreach line $lines {
     if { [regexp {^Found \d+ unannotated drivers} $line] } {
-      set listing 1
+      set section unannotated
+    } elseif { [regexp {^Found \d+ partially unannotated drivers} $line] } {
+      set section partial
     } elseif { [regexp {^Found} $line] } {
-      set listing 0
-    } elseif { $listing && [string trim $line] ne "" } {
-      set name [string trim $line]
+      set section ""
+    } elseif { $section eq "partial" && [regexp {^ (\S+)$} $line -> name] } {
+      lappend partial $name
+    } elseif { $section eq "unannotated" && [regexp {^ (\S+)$} $line -> name] } {
       # A port's net carries the port's name.
       if { [get_ports -quiet $name] ne "" } {
         set net [get_nets -quiet $name]
@@ -87,8 +92,9 @@ proc time_design { mode corner } {
       }
     }
   }
-  if { [llength $unannotated] } {
-    stop "$mode $corner: [llength $unannotated] drivers without parasitics, such as [lrange $unannotated 0 3]"
+  if { [llength $unannotated] || [llength $partial] } {
+    stop "$mode $corner: [llength $unannotated] drivers without parasitics and [llength $partial] with some loads\
+      left out, such as [join [lrange [concat $unannotated $partial] 0 2] {, }]"
   }
 
   # Constraints
@@ -118,6 +124,21 @@ proc time_design { mode corner } {
     lappend figures $worst [total_negative_slack -$side]
   }
   puts [format "result %s %s %.1f %.1f %.1f %.1f" $mode $corner {*}$figures]
+}
+
+# The SPEF's own hierarchy divider holds while it is read, as in sign-off.
+proc read_parasitics { path args } {
+  set handle [open $path]
+  set divider /
+  for { set line 0 } { $line < 40 && [gets $handle text] >= 0 } { incr line } {
+    if { [regexp {^\*DIVIDER\s+(\S)} $text -> divider] } {
+      break
+    }
+  }
+  close $handle
+  sta::set_path_divider $divider
+  read_spef {*}$args $path
+  sta::set_path_divider /
 }
 
 proc top_registers_only { command code result operation } {
