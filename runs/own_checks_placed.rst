@@ -37,6 +37,8 @@ top and routed lane
 and either lane
 ``flat_timing.tcl``,        every driver annotated, slack not meaningful   see below
 placed
+``flat_timing.tcl``, placed 36 SRAM clock drivers partly annotated         fail
+top and routed lane
 =========================== ============================================== =========
 
 The lane chains are as long at the top's ports as in the lane alone, and the
@@ -58,6 +60,24 @@ its output net alike (``sram_clock_root`` and ``sram_clock_0`` to
 module. The simulation copy of a netlist now gives such an instance another
 name, and both simulations say how many were renamed. The netlist itself stays
 as the flow wrote it, so any other reader of it can meet the same error.
+
+The flow's SPEF has the same fault. sta reads a node of the net
+``sram_clock_root`` as a pin of the instance of that name:
+
+.. code-block:: text
+
+   Warning 1652: .../6_final.spef line 476301, pin sram_clock_root:24 not found.
+
+The six SRAM clock nets of every lane are then only partly annotated, and the
+flat timing fails on them:
+
+.. code-block:: text
+
+   flat_timing func SS: 0 drivers without parasitics and 36 with some loads left
+   out, such as g_lane\[0\].u_lane/sram_clock_0/Y, ... FAIL
+
+The SRAM clock branch therefore needs nets named apart from their buffers
+before any SPEF of the lane can time the SRAM clock pins.
 
 Unknowns in the netlist
 -----------------------
@@ -106,4 +126,6 @@ Not run yet
 - All scripts on sign-off's netlists and parasitics, since no sign-off run of
   a routed level existed.
 - ``reset_sim`` on a top netlist of the current skid stage.
-- Flat timing on any design with a clock tree.
+- Flat timing on a top with a clock tree. With the routed lane under the placed
+  top, before the partial annotation became a failure, the worst setup slack
+  was -5,991 ps (func, SS), which still comes from the top's missing tree.
