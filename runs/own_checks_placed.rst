@@ -76,8 +76,8 @@ flat timing fails on them:
    flat_timing func SS: 0 drivers without parasitics and 36 with some loads left
    out, such as g_lane\[0\].u_lane/sram_clock_0/Y, ... FAIL
 
-The SRAM clock branch therefore needs nets named apart from their buffers
-before any SPEF of the lane can time the SRAM clock pins.
+The lane's clock script now names these nets apart from their buffers. The
+routed lane above was built before that change.
 
 Unknowns in the netlist
 -----------------------
