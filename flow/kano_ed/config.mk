@@ -52,9 +52,12 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/fences.tcl
 
 # CLOCK TREE
 export MIN_CLK_ROUTING_LAYER = M5
-# The regions lie 200 um from the clock pin. An unbuffered 43 fF wire in the first tree took 113 ps at
-# SS and 103 at FF, which spread the registers' arrivals between the corners.
-export CTS_BUF_DISTANCE = 60
+# Wire delay is the same at every corner and cell delay is not, so a tree balanced at SS with long
+# wires on some branches falls apart at FF. The first trees had a 43 fF wire of 113 ps between two
+# delay buffers and leaf nets of 130 ps in the tall regions, and the register and clock gate branches
+# ended 150 ps apart at FF. Short buffer distances and small clusters keep every branch cell-dominated.
+export CTS_BUF_DISTANCE = 40
+export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_DIR)/clock.tcl
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl

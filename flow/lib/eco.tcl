@@ -34,8 +34,9 @@ foreach inst $locked {
 
 # ROUTE
 # Nets on new or resized cells lose their old wires, because the router keeps a wire that no longer
-# reaches a moved pin. So do the nets of every cell within two rows of them: a new neighbour can take
+# reaches a moved pin. So do the nets of every cell within eight rows of them: a new neighbour can take
 # the only access point of a pin whose old wire stays, and the router then stops with DRT-1231.
+# ECO_REROUTE_PINS names further pins whose nets are routed again, for such a stop.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -43,7 +44,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-set reach [ord::microns_to_dbu 0.54]
+set reach [ord::microns_to_dbu 2.16]
 set boxes [lmap inst $changed {
   set box [$inst getBBox]
   list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]
@@ -63,6 +64,28 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted 0
+if { [info exists ::env(ECO_REROUTE_PINS)] } {
+  # Each entry is a glob pattern INSTANCE/PIN, so that names need no escapes on the way through make.
+  foreach pattern $::env(ECO_REROUTE_PINS) {
+    set pin_name [file tail $pattern]
+    set inst_pattern [file dirname $pattern]
+    set found 0
+    foreach inst [$block getInsts] {
+      if { ![string match $inst_pattern [$inst getName]] } {
+        continue
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+      incr found
+    }
+    if { !$found } {
+      utl::error FLW 952 "ECO: no instance matches $inst_pattern."
+    }
+  }
+}
 foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
