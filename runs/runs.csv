@@ -8,3 +8,6 @@ lane-route-1,kano_lane,c40a5fe,GDS,8.8,0,10.0,0,0,6910,lane_bank_gap.rst
 top-place-1,kano_ed,bf90282,detailed placement,-243.7,-53548,not timed,not routed,not run,81053,top_first_placement.rst
 top-place-2,kano_ed,70e4a3e,detailed placement,-74.6,-8699,not timed,not routed,not run,81058,top_first_placement.rst
 top-place-3,kano_ed,201e26b,detailed placement,-47.7,-981,not timed,not routed,not run,81067,top_first_placement.rst
+top-cts-1,kano_ed,201e26b,global route (stopped),-21.9,-108,-27.3,0,not run,81631,top_clock_entry.rst
+top-cts-2,kano_ed,8c57ce7,clock tree (stopped),-3.9,-4,-99.7,not routed,not run,81637,top_clock_entry.rst
+top-cts-3,kano_ed,9156a71,clock tree,-57.3,-57,-40.5,not routed,not run,81646,top_clock_entry.rst

@@ -27,15 +27,36 @@ behind it at FF, which left no delay that met both setup and hold.
 
 We put a BUFx24 beside the pin that takes every load of the port, hung the
 lanes' branch on it, and set the tree's buffer distance to 60 um. The tree was
-built again from the same placement (run ``top-cts-2``). The lanes' branch is
-balanced against the routed lane's insertion delay (317.0 ps at SS).
+built again from the same placement (run ``top-cts-2``). Setup after repair
+came to -3.9 ps, but hold repair stopped after 1,000 buffers with 6,120
+endpoints missing by up to 136 ps, nearly all at scan inputs. One of them:
 
-========================================= ============ ============
-figure                                    top-cts-1    top-cts-2
-========================================= ============ ============
-slew at the root, SS                      406.7 ps     see below
-lane and top flip-flops, mean, SS          622.6, 635.9 598.2, 603.0
-lane delay stages                         3            3
-========================================= ============ ============
+.. code-block:: text
 
-Run ``top-cts-1`` was stopped in detailed routing once the cause was found.
+   launch  u_lane_dispatcher.g_line[59].entry[10]   CLK at 300.8 ps (FF), behind a clock gate
+   capture u_lane_dispatcher.stale[35]              CLK at 452.3 ps (FF), register tree
+     17   14.91   21.84  133.72  451.77 ^ clkbuf_leaf_15_core_clk_entry_net_regs/Y
+   -98.88   slack (VIOLATED)
+
+The register tree and the tree behind the clock gates were balanced at SS,
+but the register tree's leaf nets in the tall, narrow regions were long wires
+(134 ps at FF for 15 fF), and wire delay does not shrink at FF as cell delay
+does. We set the cluster diameter to 20 um and the buffer distance to 40 um,
+so that every branch is dominated by cells, and built the tree again (run
+``top-cts-3``).
+
+========================================= ============ ============ ============
+figure (flow, placement parasitics)       top-cts-1    top-cts-2    top-cts-3
+========================================= ============ ============ ============
+lane and top flip-flops, mean, SS (ps)     622.6, 635.9 598.2, 603.0 615.6, 627.9
+lane delay stages                         3            3            4
+setup WNS after repair                    -1.1 ps      -3.9 ps      -57.3 ps
+hold buffers                              7,837        1,000        10,951
+hold WNS after repair (10 ps margin)      -26.6 ps     -99.7 ps     -40.5 ps
+========================================= ============ ============ ============
+
+In ``top-cts-3`` the worst setup path is the last flip-flop of a top chain to
+``scan_out[25]``, and the worst hold path is ``coef_ready`` to a read pointer
+copy, whose window is shared with setup. Runs ``top-cts-1`` and ``top-cts-2``
+were stopped at global and detailed routing once their causes were found, and
+``top-cts-3`` went on to routing.
