@@ -630,3 +630,16 @@ are, for these reasons:
        counts its own releases, so every column still decodes, but the lane
        loses its double buffering from then on. Only a rate of that lane
        would show it, and the specification sets none.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``201e26b``, the last change of the skid stage
+found by the top placements. From there on an RTL change needs a reason from
+a report, a review or a failing test, and the commit names it. One such reason
+is open: the four-state reset simulation of the netlists
+(``scripts/reset_sim netlist``) sees ``coef_valid`` unknown after reset,
+because a few lane registers have no reset (``u_sequencer.group``,
+``predict``, ``zero_column``, ``skip_held`` and four bits of
+``u_significance.following``). The RTL simulation passes, because an unknown
+condition takes the ``else`` branch there.
