@@ -76,9 +76,12 @@ lane-final: lane-synth
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_WORK)/final.gds
 
 # ECO
-# Hold misses that only the routed parasitics show are repaired on the routed lane, in a flow variant
-# of its own, which then gives the final report, the GDS and the views.
-LANE_ECO_FLOW = $(LANE_FLOW) FLOW_VARIANT=eco
+# The routed lane goes through an ECO stage in a flow variant of its own, which then gives the final
+# report, the GDS and the views. ECO_REPAIR=1 also repairs hold on the routed parasitics. It is off,
+# because the first such ECO rerouted 8,671 nets and still had 10,150 violations after the router's
+# second pass, so the stage now only renames nets that carry an instance's name.
+LANE_ECO_REPAIR = 0
+LANE_ECO_FLOW = $(LANE_FLOW) FLOW_VARIANT=eco ECO_REPAIR=$(LANE_ECO_REPAIR)
 LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/kano_lane/eco
 
 lane-eco: lane-final

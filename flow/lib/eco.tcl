@@ -7,6 +7,14 @@ set block [ord::get_db_block]
 report_worst_slack -max
 report_worst_slack -min
 
+# ECO_REPAIR=0 keeps the routing as it is and only renames nets (see NET NAMES).
+if { [info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR) } {
+  set repair 0
+} else {
+  set repair 1
+}
+
+if { $repair } {
 # REPAIR
 set masters {}
 foreach inst [$block getInsts] {
@@ -100,6 +108,7 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
+}
 
 # NET NAMES
 # A net that has the name of an instance makes the written netlist unreadable. The clock branches of
