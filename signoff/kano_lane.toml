@@ -58,3 +58,17 @@ load_ff = 5.0
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for their scan twins after the floorplan and stitched into chains after global placement"
+
+# The lane has no reset synchronizer, so no cell reads test_mode. The port keeps the lane's test
+# interface the same as the top's.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no reset synchronizer in the lane for test_mode to release"
