@@ -13,4 +13,5 @@ gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # A full view needs an explicit area when no window is open.
-save_image -resolution [expr { [ord::dbu_to_microns [$die dy]] / 1000.0 }] -area $area $::env(PICTURE_PNG)
+set pixels [expr { [info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 450 }]
+save_image -resolution [expr { [ord::dbu_to_microns [$die dy]] / double($pixels) }] -area $area $::env(PICTURE_PNG)
