@@ -105,7 +105,8 @@ module skid_stage #(
                     end
                 end
 
-                assign coef_data[64*slice+16*quarter +: 16] = entry_data[quarter_read_pointer[quarter]][16*quarter +: 16];
+                assign coef_data[64*slice+16*quarter +: 16] = quarter_read_pointer[quarter] ? entry_data[1][16*quarter +: 16]
+                                                                                           : entry_data[0][16*quarter +: 16];
             end
 
             assign coef_user[3*slice +: 3] = entry_user[quarter_read_pointer[3]];
