@@ -634,8 +634,10 @@ are, for these reasons:
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``201e26b``, the last change of the skid stage
-found by the top placements. From there on an RTL change needs a reason from
+The RTL is frozen at commit ``8872201``. The skid stage took its last
+change from the top placements (``201e26b``), and the commit after it writes
+one multiplexer in a form that Icarus accepts, with the same logic. The routed
+top was built from ``201e26b``. From there on an RTL change needs a reason from
 a report, a review or a failing test, and the commit names it. One such reason
 is open: the four-state reset simulation of the netlists
 (``scripts/reset_sim netlist``) sees ``coef_valid`` unknown after reset,
