@@ -10,9 +10,14 @@ Views
 
 The hand-off views are GDS, LEF, Liberty for each corner, netlist, SPEF and
 the SDC of each mode, for ``kano_ed`` and for ``kano_lane``. None of them is
-kept in the repository. The lane's GDS comes from ``make lane-final``. The
-target that collects every view of both levels, and the top level's own
-layout, are not written yet.
+kept in the repository. ``make lane-eco lane-views`` leaves the lane's GDS and
+database in ``build/kano_lane/final.*`` and its LEF, netlist, SPEF and Liberty
+(slow, typical and fast, each written in a session of its own from
+``constraints/kano_lane.views.sdc``, which has no driving cell) in
+``build/kano_lane/results/asap7/kano_lane/eco``. The top's GDS comes from
+``make top-final`` into ``build/kano_ed/final.gds``, but the top has not been
+routed to the end yet, and no target yet collects the views of both levels in
+one folder.
 
 The SRAM release used here does not ship the 256x64 single-port shape.
 ``scripts/make_platform.sh`` copies the ASAP7 platform to ``build/platform``
