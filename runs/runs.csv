@@ -11,6 +11,6 @@ top-place-3,kano_ed,201e26b,detailed placement,-47.7,-981,not timed,not routed,n
 top-cts-1,kano_ed,201e26b,global route (stopped),-21.9,-108,-27.3,0,not run,81631,top_clock_entry.rst
 top-cts-2,kano_ed,8c57ce7,clock tree (stopped),-3.9,-4,-99.7,not routed,not run,81637,top_clock_entry.rst
 top-cts-3,kano_ed,9156a71,clock tree,-57.3,-57,-40.5,not routed,not run,81646,top_clock_entry.rst
-lane-signoff-3,kano_lane,996f647,sign-off PASS,7.9,0,5.0,0,0,6870,lane_signoff.rst
+lane-signoff-3,kano_lane,026599f,sign-off PASS,7.9,0,5.0,0,0,6870,lane_signoff.rst
 top-route-1,kano_ed,9156a71,detailed route (unfinished),-201.6,-799,-50.9,0,12813 after pass 1,82543,top_route.rst
 top-early-1,kano_ed,201e26b,early sign-off of the placement,not timed,not timed,not timed,not routed,not run,81067,top_route.rst

@@ -12,7 +12,7 @@ It is built in ASAP7 with 30 SRAM macros, on an SRAM release without the
 
 The design is **not signed off**. Both levels are routed to GDS and have had a
 full `signoff` run, and every miss stands in `signoff/pending` with its
-figure. The lane's figures come from its sign-off at commit `996f647`, the
+figure. The lane's figures come from its sign-off at commit `026599f`, the
 top's from the runs at the commits that `runs/runs.csv` gives, and each figure
 names the run that made it. The RTL is frozen at commit `201e26b` (see the
 specification's section on RTL freeze).
