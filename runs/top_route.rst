@@ -44,4 +44,8 @@ the layer limit, and failed on the grid:
 
 Counting the vias over lane 3 (MX) finds 110 M8 to M9 arrays on VDD and no
 M6 to M7 via, against 110 complete stacks on VSS. Over lane 0 (R0) 99 of 110
-VDD stacks are complete. The cause is not found yet.
+VDD stacks are complete. The cause is not confirmed. In lane 3 a VSS strap
+of the lane grid's M8 lies at 110.78 to 112.38 um, 0.56 um from the VDD pin at
+109.93 to 110.22 um below it, so the M8 landing of each VDD stack there would
+sit within the wide-metal spacing of that strap. Placing the M8 straps from
+the lane's own M6 pins, in both orientations, is the next change to try.
