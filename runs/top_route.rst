@@ -44,8 +44,26 @@ the layer limit, and failed on the grid:
 
 Counting the vias over lane 3 (MX) finds 110 M8 to M9 arrays on VDD and no
 M6 to M7 via, against 110 complete stacks on VSS. Over lane 0 (R0) 99 of 110
-VDD stacks are complete. The cause is not confirmed. In lane 3 a VSS strap
-of the lane grid's M8 lies at 110.78 to 112.38 um, 0.56 um from the VDD pin at
-109.93 to 110.22 um below it, so the M8 landing of each VDD stack there would
-sit within the wide-metal spacing of that strap. Placing the M8 straps from
-the lane's own M6 pins, in both orientations, is the next change to try.
+VDD stacks are complete.
+
+The cause is the lane grid's M8 straps. The lane's M6 supply pins come in
+VDD and VSS pairs 0.1 um apart (VSS at 1.449 um and VDD at 1.833 um from the
+lane's lower edge, then every 5.4 um), and the M8 straps were placed at a
+fixed offset that put them over the pairs. An M8 strap of one net over a pair
+blocks the via stacks to the other net's pin. Running ``flow/kano_ed/pdn.tcl``
+on the top's tap cell database (``2_3_floorplan_tapcell.odb``) and counting
+the M6 to M7 vias over lane 0 (R0) and lane 3 (MX):
+
+================================ ============ ============ ============
+grid                             lane 0 VDD   lane 0 VSS   lane 3 VDD
+================================ ============ ============ ============
+M8 at the fixed offset           99           110          0
+no M8 over the lanes             211          220          211
+M8 in the gaps between the pairs 209          220          209
+================================ ============ ============ ============
+
+``pdn.tcl`` now centres each M8 strap in a gap between two pairs, from the
+lane's own pins and its orientation (in a macro grid the offset is the first
+strap's centre line from the lane's lower edge). Lane 3 has 220 VSS stacks
+with it too. The routed top of ``top-route-1`` still has the old grid, so the
+fix takes effect at its next build from the floorplan.

@@ -17,14 +17,47 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 
 # LANE GRID
-# The lanes bring their supply up on horizontal M6 pins. Via stacks drop from the M9 straps to every
-# pin that they cross. M8 straps tie the M9 straps together, but only over the lanes, because over a row
-# of cells an M8 strap would cut the via stacks of the rails of the other net beneath it.
+# The lanes bring their supply up on horizontal M6 pins, in VDD and VSS pairs 0.1 um apart. Via stacks
+# drop from the M9 straps to every pin that they cross. M8 straps tie the M9 straps together, but only
+# over the lanes, because over a row of cells an M8 strap would cut the via stacks of the rails of the
+# other net beneath it. Over a lane each M8 strap lies in the middle of a gap between two pairs, in both
+# orientations. Near a pair, an M8 strap of one net blocks the stacks to the other net's pin, which left
+# the south row with no VDD stack.
+proc pin_rows { master net_name } {
+  set rows {}
+  foreach mpin [[$master findMTerm $net_name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if { [[$box getTechLayer] getName] eq "M6" } {
+        lappend rows [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  return [lsort -integer -index 0 $rows]
+}
+
+set lane_master [[ord::get_db] findMaster kano_lane]
+set lane_height [$lane_master getHeight]
+set vdd_rows [pin_rows $lane_master VDD]
+set vss_rows [pin_rows $lane_master VSS]
+set pair_pitch [expr { [lindex $vdd_rows 1 0] - [lindex $vdd_rows 0 0] }]
+set pair_bottom [expr { min([lindex $vdd_rows 0 0], [lindex $vss_rows 0 0]) }]
+set pair_top [expr { max([lindex $vdd_rows 0 1], [lindex $vss_rows 0 1]) }]
+set gap_centre [expr { ($pair_top + $pair_bottom + $pair_pitch) / 2.0 }]
+
+set strap_width 1.6
+set strap_pitch [expr { 2 * [ord::dbu_to_microns $pair_pitch] }]
+set strap_spacing [expr { [ord::dbu_to_microns $pair_pitch] - $strap_width }]
+
 foreach orientation {R0 MX} {
+  set centre [expr { $orientation eq "R0" ? $gap_centre : $lane_height - $gap_centre }]
+  # In a macro grid the offset gives the first strap's centre line, from the lane's lower edge.
+  set offset [expr { fmod([ord::dbu_to_microns [expr { round($centre) }]], $strap_pitch) }]
+
   set grid lanes_$orientation
   define_pdn_grid -name $grid -voltage_domains CORE -macro -cells kano_lane -orient $orientation \
     -halo {0.5 0.5 0.5 0.5}
-  add_pdn_stripe -grid $grid -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.5
+  add_pdn_stripe -grid $grid -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $offset
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
   add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch 0.114
 }
