@@ -10,11 +10,12 @@ It is built in ASAP7 with 30 SRAM macros, on an SRAM release without the
 
 ![kano_lane routed, run lane-route-1: the four 128x64 banks on the west edge, the 256x128 count store on the east](doc/images/kano_lane.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have had a
-full `signoff` run, and every miss stands in `signoff/pending` with its
-figure. The lane's figures come from its sign-off at commit `026599f`, the
+The design is **not signed off**. The lane is routed to GDS and passes
+`signoff`. The top is placed and globally routed, but its detailed routing has
+not finished and it has had no full `signoff` run. Every open item stands in
+`signoff/pending` with its figure. The lane's figures come from its sign-off at commit `026599f`, the
 top's from the runs at the commits that `runs/runs.csv` gives, and each figure
-names the run that made it. The RTL is frozen at commit `201e26b` (see the
+names the run that made it. The RTL is frozen at commit `8872201` (see the
 specification's section on RTL freeze).
 
 ## Targets
@@ -37,7 +38,7 @@ specification's section on RTL freeze).
 | no 256x64 instance | none | none in the lane's synthesized and final netlists or the top's synthesized netlist | `scripts/check_no_256x64.sh` |
 | scan | full scan, chains by clock | lane 4 chains of 1,110 flops, shifted through in simulation; top 24 lane chains, four of about 1,510 and one of 1,317 | `scripts/scan_shift_sim` on the lane's sign-off netlist and the placed top |
 | four-state reset | no control output unknown after reset | RTL 0 of 6,081 samples unknown; netlist `coef_valid` unknown | `scripts/reset_sim` |
-| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% in control | lane 100% and 99.6%, mutants 96.7% and 100%; top 99.6% and 98.8%, mutants 93.3% and 85% | `lane-signoff-3`; CI dry run of commit `8c57ce7` |
+| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% in control | lane 100% and 99.6%, mutants 96.7% and 100%; top 99.6% and 98.8%, mutants 96.7% and 85% | `lane-signoff-3`; CI dry run of commit `fce1cac` |
 
 ## Status
 
@@ -58,9 +59,11 @@ Open, each in `signoff/pending`:
 - The top is not routed. Detailed routing of run `top-route-1` had not
   finished when the session ended, so no full `signoff` run of `kano_ed` has
   been made and flat timing has not run.
-- The top's grid gives the south row's lanes no via stack to their VDD pins
-  (`make top-check-floorplan`, item supply), and 11 of the north row's VDD
-  stacks are missing.
+- The built top's grid gives the south row's lanes no via stack to their VDD
+  pins (`make top-check-floorplan`, item supply), and 11 of the north row's
+  VDD stacks are missing. `flow/kano_ed/pdn.tcl` now puts the M8 straps
+  between the lanes' pin pairs, which gave every lane its stacks in a test of
+  the grid (`runs/top_route.rst`), but no top has been built with it yet.
 - Top timing at global route: the last flip-flop of a top chain sits in the
   east region, 400 um from its `scan_out` pin on the west edge, and the
   `coef_ready` to read pointer paths have setup and hold in one narrow window,
@@ -74,7 +77,7 @@ Open, each in `signoff/pending`:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model self-test, testbench, coverage and mutants at both levels, lane flow to global placement, early sign-off of both levels, floorplan and 256x64 checks (about 18 minutes here) |
+| `make ci` | the test command: lock, model self-test, testbench, coverage and mutants at both levels, lane flow to global placement, early sign-off of both levels, floorplan and 256x64 checks (13 to 18 minutes here) |
 | `make lane-eco lane-views` | lane from RTL to GDS and its LEF, netlist and Liberty views (about two hours on 8 threads) |
 | `make top-final` | top to GDS against the lane's views |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` on the lane and the top and the own checks (`make own-checks`) |
