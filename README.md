@@ -72,6 +72,8 @@ Open, each in `signoff/pending`:
   because a few lane registers have no reset (specification, RTL freeze).
 - Design review items V1 and S1 (slot order and long-codeword margin at six
   lanes) are not fixed in the design.
+- `make signoff` has not yet run end to end from a clean checkout. Its steps
+  were run one at a time on the databases above.
 
 ## Use
 
