@@ -229,19 +229,30 @@ module lane_sequencer (
             in_groups <= 1'b0;
     end
 
+    // Position flags take a reset because the first token's valid path reads them.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            zero_column <= 1'b0;
+            predict <= 1'b0;
+            group <= 10'd0;
+            skip_held <= 1'b0;
+        end else if (emit_header && stage_first) begin
+            zero_column <= stage_zero;
+            predict <= !stage_zero & !stage_slice_start;
+            group <= 10'd0;
+        end else if (emit_group) begin
+            group <= group + 10'd1;
+            skip_held <= token_skip;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (emit_header) begin
             bands_left <= stage_band_count;
             column_ends <= stage_last;
-            if (stage_first) begin
-                zero_column <= stage_zero;
-                predict <= !stage_zero & !stage_slice_start;
-                group <= 10'd0;
+            if (stage_first)
                 trunc_shift <= trunc_points;
-            end
         end else if (emit_group) begin
-            group <= group + 10'd1;
-            skip_held <= token_skip;
             if (band_end) begin
                 bands_left <= bands_left - 5'd1;
                 trunc_shift <= {4'd0, trunc_shift[95:4]};
