@@ -31,11 +31,11 @@ module kano_ed #(
     // The synchronizers clear asynchronously on the same domain resets that
     // every other flop takes synchronously.
     /* verilator lint_off SYNCASYNCNET */
-    logic                 write_reset_n;
+    logic                 rx_reset_n;
     logic                 read_reset_n;
     logic                 core_reset_n;
     /* verilator lint_on SYNCASYNCNET */
-    logic                 rx_reset_n;
+    logic                 write_reset_n;
     logic                 output_reset_n;
     logic                 read_released;
     logic [NUM_LANES-1:0] lane_reset_n;

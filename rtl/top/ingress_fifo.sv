@@ -109,6 +109,8 @@ module ingress_fifo (
         end
     end
 
+    // A core reset reaches write_reset_n through an rx_clk synchronizer, so tready changes
+    // only on rx_clk edges. Only rx_rst_n, the sender's own reset, drops it at once.
     assign rx_axis_tready = ready & write_reset_n;
 
     // STORAGE
@@ -170,7 +172,7 @@ module ingress_fifo (
         .WIDTH (4)
     ) u_read_gray_sync (
         .clk      (rx_clk),
-        .clear_n  (write_reset_n),
+        .clear_n  (rx_reset_n),
         .data_in  (read_gray),
         .data_out (read_gray_synced)
     );

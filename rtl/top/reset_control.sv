@@ -17,58 +17,13 @@ module reset_control #(
     output logic                 merger_reset_n    // merger and skid stage, one cycle after core_reset_n
 );
 
-    // FIFO WRITE SIDE
-    // Either reset input holds the write side, so no beat is taken while the
-    // core side is down.
-    logic fifo_reset_n;
-
-    assign fifo_reset_n = rx_rst_n & core_rst_n;
-
-    reset_sync u_write_reset (
-        .clk          (rx_clk),
-        .reset_n      (fifo_reset_n),
-        .test_mode    (test_mode),
-        .reset_sync_n (write_reset_n)
-    );
-
-    // rx_rst_n alone, for the packet tracking that must survive a core reset
+    // RX DOMAIN
+    // rx_rst_n is the sender's own reset, so it may drop tready at once.
     reset_sync u_rx_reset (
         .clk          (rx_clk),
         .reset_n      (rx_rst_n),
         .test_mode    (test_mode),
         .reset_sync_n (rx_reset_n)
-    );
-
-    // FIFO READ SIDE
-    // The rx reset is sampled as data, so the read side and the parser see it
-    // only at core_clk edges. It is taken after its rx_clk synchronizer, which
-    // stretches a short rx_rst_n pulse to more than a core_clk period, so the
-    // read side never misses a reset of the write side. core_rst_n clears
-    // the same flops at once.
-    logic read_clear_n;
-    logic rx_reset_seen_n;
-
-    assign read_clear_n = core_rst_n | test_mode;
-
-    synchronizer #(
-        .WIDTH (1)
-    ) u_read_reset (
-        .clk      (core_clk),
-        .clear_n  (read_clear_n),
-        .data_in  (rx_reset_n),
-        .data_out (rx_reset_seen_n)
-    );
-
-    assign read_reset_n = rx_reset_seen_n | test_mode;
-
-    // HANDSHAKE
-    synchronizer #(
-        .WIDTH (1)
-    ) u_read_release_sync (
-        .clk      (rx_clk),
-        .clear_n  (write_reset_n),
-        .data_in  (read_reset_n),
-        .data_out (read_released)
     );
 
     // CORE DOMAIN
@@ -89,6 +44,100 @@ module reset_control #(
         .reset_n      (core_rst_n),
         .test_mode    (test_mode),
         .reset_sync_n (output_reset_n)
+    );
+
+    // CORE RESET REQUEST
+    // The write side takes a core reset only through this request, so tready falls on an
+    // rx_clk edge. The request stays set until the write side has acknowledged it, which
+    // catches a core_rst_n pulse shorter than two rx_clk periods.
+    logic core_clear_n;
+    logic reset_request;
+    logic request_seen;        // rx_clk
+    logic acknowledge;         // rx_clk
+    logic acknowledge_seen;
+
+    assign core_clear_n = core_rst_n | test_mode;
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            reset_request <= 1'b1;
+        end else if (acknowledge_seen) begin
+            reset_request <= 1'b0;
+        end
+    end
+
+    synchronizer #(
+        .WIDTH (1)
+    ) u_request_sync (
+        .clk      (rx_clk),
+        .clear_n  (rx_reset_n),
+        .data_in  (reset_request),
+        .data_out (request_seen)
+    );
+
+    // The write side is reset on the edge on which acknowledge rises.
+    always_ff @(posedge rx_clk) begin
+        if (!rx_reset_n) begin
+            acknowledge <= 1'b0;
+        end else begin
+            acknowledge <= request_seen;
+        end
+    end
+
+    synchronizer #(
+        .WIDTH (1)
+    ) u_acknowledge_sync (
+        .clk      (core_clk),
+        .clear_n  (core_clear_n),
+        .data_in  (acknowledge),
+        .data_out (acknowledge_seen)
+    );
+
+    // FIFO WRITE SIDE
+    assign write_reset_n = rx_reset_n & (!request_seen | test_mode);
+
+    // FIFO READ SIDE
+    // The rx reset reaches the read side through a synchronizer on core_clk, and takes it on
+    // the same edge as the synchronizer's output, before the write pointer's jump to zero
+    // can pass its own synchronizer. After a core reset the read side stays in reset until
+    // the acknowledge has fallen again. The write side is then out of reset with its
+    // pointer at zero, so the Gray pointers restart together.
+    logic rx_reset_seen_n;
+    logic read_running;
+
+    synchronizer #(
+        .WIDTH (1)
+    ) u_read_reset (
+        .clk      (core_clk),
+        .clear_n  (core_clear_n),
+        .data_in  (rx_reset_n),
+        .data_out (rx_reset_seen_n)
+    );
+
+    always_ff @(posedge core_clk) begin
+        if (!core_reset_n) begin
+            read_running <= 1'b0;
+        end else begin
+            read_running <= rx_reset_seen_n & !reset_request & !acknowledge_seen;
+        end
+    end
+
+    assign read_reset_n = (rx_reset_seen_n & read_running) | test_mode;
+
+    // READ RELEASE ON RX_CLK
+    // The release crosses from the read_running register alone. It falls one core_clk
+    // cycle after the read side's reset, which an rx_rst_n pulse of two rx_clk cycles covers.
+    logic read_release;
+
+    assign read_release = read_running | test_mode;
+
+    synchronizer #(
+        .WIDTH (1)
+    ) u_read_release_sync (
+        .clk      (rx_clk),
+        .clear_n  (rx_reset_n),
+        .data_in  (read_release),
+        .data_out (read_released)
     );
 
     // LANE AND MERGER RESETS
