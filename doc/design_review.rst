@@ -286,3 +286,17 @@ requirements and the changed sections of the specification and the interface.
      - low
      - The interface states the reset as the one exception.
      - bench ``core_reset``
+   * - K4
+     - ``core_rst_n`` asserted alone while the sender is sending clears the
+       write side's reset synchronizer at once, and its output gates
+       ``tready``. ``tready`` can then fall anywhere in the ``rx_clk``
+       cycle, although the sender needs it 576 ps before the edge, so some
+       of its registers see a transfer and others a stall, or go
+       metastable. A zero-delay simulation does not show it.
+     - high
+     - The core reset reaches the write side as a request on ``rx_clk``,
+       acknowledged back to ``core_clk``, and the read side stays in reset
+       until the handshake has ended. ``tready`` changes only on ``rx_clk``
+       edges. Beats that the write side takes before the request arrives
+       are discarded with the FIFO and count for the drop rule.
+     - ingress reset testbench (``scripts/ingress_reset_sim``)

@@ -12,7 +12,7 @@ Top-level ports
 port                dir   width                   clock    function
 =================== ===== ======================= ======== ====================================
 rx_clk              in    1                       -        ingress clock, 781.25 MHz
-rx_rst_n            in    1                       async    ingress reset, active low
+rx_rst_n            in    1                       async    ingress reset, active low, held for 2 cycles
 rx_axis_tdata       in    128                     rx_clk   ingress data
 rx_axis_tkeep       in    16                      rx_clk   must be all ones
 rx_axis_tlast       in    1                       rx_clk   end of an AXI4-Stream packet
@@ -88,6 +88,11 @@ here:
   checks and without flags. A ``tlast`` ends it early.
 - A column header that passes its checks but carries ``tlast`` or a partial
   ``tkeep`` is sent and then aborted.
+- After ``core_rst_n`` is asserted, ``rx_axis_tready`` may stay high for up
+  to three more ``rx_clk`` edges. It changes only on a rising ``rx_clk``
+  edge. Beats taken on those edges are discarded with the FIFO, and the drop
+  rule looks at the last beat taken before ``rx_axis_tready`` fell, whether
+  that was before or after the assertion.
 - The drop after a core reset sets no status flag. It also covers beats that
   were accepted before the reset but lost in the FIFO. When both resets are
   asserted together the rx reset wins and nothing is dropped.
@@ -96,11 +101,14 @@ Test mode
 ~~~~~~~~~
 
 While ``test_mode`` is high, neither reset pin reaches the logic. Every reset
-synchronizer output is released at once, the FIFO read side's included. When
-``test_mode`` rises during a reset, ``rx_axis_tready`` rises on the second
-``rx_clk`` edge after it, once the read side's release has passed the
-two-stage handshake synchronizer, and the ingress, parser and flags work as in
-function. When ``test_mode`` falls with both reset pins high, nothing is reset.
+synchronizer output is released at once, and so are the FIFO's write and read
+sides, whatever the core reset request is doing. When ``test_mode`` rises
+during a reset, ``rx_axis_tready`` rises on the second ``rx_clk`` edge after
+it, once the read side's release has passed the two-stage synchronizer, and
+the ingress, parser and flags work as in function. A core reset request that
+was set before ``test_mode`` rose still completes its handshake on the clocks,
+within about 20 ``core_clk`` cycles. When ``test_mode`` then falls with both
+reset pins high, nothing is reset.
 
 Lane ports
 ----------

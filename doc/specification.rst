@@ -233,7 +233,60 @@ Ingress FIFO
 Beats are registered at the west pins and written into an asynchronous FIFO of
 eight entries of 145 bits (``tdata``, ``tkeep``, ``tlast``) in flip-flops. The
 pointers cross as Gray codes through two-stage synchronizers. ``tready`` is
-high when the FIFO has room and the write side is out of reset.
+high when the FIFO has room, the write side is out of reset and the read
+side's release has been seen on ``rx_clk``. It is formed from ``rx_clk``
+registers alone, so it changes only on ``rx_clk`` edges. The one exception is
+``rx_rst_n``, the sender's own reset, which drops it at once.
+
+A core reset reaches the write side as a request that crosses to ``rx_clk``
+and is acknowledged back to ``core_clk``. These registers carry it:
+
+==================== ========== ===================================== =====================================
+register             clock      set                                   cleared
+==================== ========== ===================================== =====================================
+``reset_request``    core_clk   on every edge with the core reset     on the first edge after the core
+                                synchronizer's output low             reset's release with
+                                                                      ``acknowledge_seen`` high
+``request_seen``     rx_clk     ``reset_request``, through two stages ``reset_request`` low, through two
+                                                                      stages, and at once by ``rx_rst_n``
+``acknowledge``      rx_clk     one edge after ``request_seen``       one edge after ``request_seen`` falls,
+                                                                      and by the rx reset
+``acknowledge_seen`` core_clk   ``acknowledge``, through two stages   ``acknowledge`` low, through two
+                                                                      stages, and at once by ``core_rst_n``
+``read_running``     core_clk   the rx reset synchronizer's output    the core reset, or any of the three
+                                high, ``reset_request`` and           conditions failing
+                                ``acknowledge_seen`` low
+``read_released``    rx_clk     ``read_running``, through two stages  ``read_running`` low, through two
+                                                                      stages, and at once by ``rx_rst_n``
+==================== ========== ===================================== =====================================
+
+The write side is held in reset while ``request_seen`` is high. Its
+registers take the reset on the edge on which ``acknowledge`` rises, so an
+acknowledge always follows a reset of the write side. The read side runs while
+``read_running`` is high and the rx reset synchronizer's output is high, and
+``tready`` needs ``read_released``. A core reset therefore goes through
+these steps:
+
+#. ``core_rst_n`` falls. The core domain, the parser and the read side take
+   their reset at the next ``core_clk`` edge, which also sets
+   ``reset_request``.
+#. ``tready`` falls on the second or third ``rx_clk`` edge after that
+   ``core_clk`` edge, when ``request_seen`` rises. Up to then the write side
+   runs and can accept beats.
+#. ``acknowledge`` rises with the write side's reset. After the core reset
+   synchronizer has been released and ``acknowledge_seen`` is high,
+   ``reset_request`` is cleared.
+#. ``request_seen`` falls, and the write side leaves reset with its pointer at
+   zero. ``acknowledge`` falls, and when ``acknowledge_seen`` has fallen the
+   read side leaves reset, also at zero. ``tready`` rises once
+   ``read_released`` is high.
+
+The request stays set until it has been acknowledged, so a ``core_rst_n``
+pulse of the minimum two ``core_clk`` cycles, shorter than two ``rx_clk``
+periods, always resets the write side. A second core reset before the
+handshake has ended sets the request again. The read side then stays in reset
+throughout, and the write side accepts no beat until the read side's release,
+so both pointers still restart together from an empty FIFO.
 
 Header parser
 ~~~~~~~~~~~~~
@@ -424,15 +477,23 @@ Clocks, resets and test
 
 - ``core_clk`` (943 ps) clocks everything but the ingress register and the
   FIFO's write side, which run on ``rx_clk`` (1280 ps).
-- The only crossings are the FIFO's Gray pointers and its reset handshake.
+- The only crossings are the FIFO's Gray pointers and its reset handshake:
+  the core reset request and its acknowledge, the rx reset into ``core_clk``,
+  and the read side's release into ``rx_clk``. Each goes through the
+  ``synchronizer`` or ``reset_sync`` wrapper.
 - Each domain's reset asserts asynchronously and is released through a reset
-  synchronizer. All other flip-flops have a synchronous reset. Each lane and
-  the merger with the skid stage get a registered copy of the core reset, one
-  cycle after the rest of the core domain.
+  synchronizer. All other flip-flops have a synchronous reset. The FIFO's
+  write side takes the core reset only through the request on ``rx_clk``.
+  Each lane and the merger with the skid stage get a registered copy of the
+  core reset, one cycle after the rest of the core domain.
 - ``core_rst_n`` must stay asserted for at least two ``core_clk`` cycles. The
   dispatcher leaves reset two cycles before the lanes' own reset registers,
   so after a shorter pulse a lane's last ``in_credit`` can reach the
   dispatcher after its credit counters have been reset.
+- ``rx_rst_n`` must stay asserted for at least two ``rx_clk`` cycles. The
+  read side's release crosses to ``rx_clk`` one ``core_clk`` cycle after the
+  read side has taken the rx reset, and a shorter pulse can let ``tready``
+  see a release from before that reset.
 
 What a reset of one domain does:
 
@@ -445,20 +506,27 @@ reset             effect
                   domain keeps its tables, stale bits, lanes and output. The
                   sender is taken to restart with a new AXI4-Stream packet.
 ``core_rst_n``    Resets the core domain, the lanes and both sides of the FIFO.
-                  ``coef_valid`` and ``tready`` are low at once. Configuration
-                  tables are cleared (all slots disabled) and every column is
-                  stale until its slot's next slice start. The sender was not
-                  reset and may be inside a packet: if the last beat accepted
-                  before the reset had no ``tlast``, the beats after the reset
-                  are dropped up to and including the next ``tlast``.
+                  ``coef_valid`` is low at once. ``tready`` falls on the second
+                  or third ``rx_clk`` edge after the next ``core_clk`` edge,
+                  so the write side can accept beats on up to three
+                  ``rx_clk`` edges after the assertion. Those beats are
+                  discarded with the rest of the FIFO. Configuration tables
+                  are cleared (all slots disabled) and every column is stale
+                  until its slot's next slice start. The sender was not reset
+                  and may be inside a packet: if the last beat that the write
+                  side accepted before ``tready`` fell had no ``tlast``, the
+                  beats after the reset are dropped up to and including the
+                  next ``tlast``.
 ================= ==============================================================
 
-Both FIFO sides are held in reset while either reset is asserted. Each side
-leaves reset two of its own clock edges after both reset inputs are released,
-and ``tready`` rises only after the read side's release has been seen on
-``rx_clk``. No beat is accepted while any logic behind the ingress is in
-reset, and the Gray pointers restart together. After ``core_rst_n`` alone the
-first ``tready`` is about four ``rx_clk`` cycles after the release.
+The write side is held in reset while ``rx_rst_n`` is asserted or the core
+reset request is seen on ``rx_clk``, and it accepts no beat while it is in
+reset. The read side is held in reset while either reset is asserted and, after
+a core reset, until the handshake has ended. ``tready`` rises only after the
+read side's release has been seen on ``rx_clk``, and the Gray pointers restart
+together. In the ingress reset testbench the first ``tready`` came 6 or 7
+``rx_clk`` cycles after the release of ``rx_rst_n`` alone, and 5 to 12 after
+the release of ``core_rst_n`` alone.
 
 Scan covers every flip-flop except the synchronizers. Chains never mix clocks.
 A lane has four chains, and the top brings them to its own ports beside four
@@ -599,10 +667,11 @@ are, for these reasons:
    * - top
      - FIFO read-side synchronizer (``u_read_reset``) output without its
        clear
-     - It stays high through a core reset and is low for one cycle after the
-       release. The core reset holds the parser up to the second ``core_clk``
-       edge after the release, ``tready`` stays low beyond it, and from that
-       edge on both versions hold the same state.
+     - The clear only moves the read side's reset from the first
+       ``core_clk`` edge of a core reset to the assertion itself, and no
+       read-side register changes between the two. After that
+       ``reset_request`` holds the read side in reset until the handshake
+       has ended, long after the synchronizer's output is high again.
    * - top
      - read arbiter's precinct-buffer enables without their reset
      - In the first cycle of a lane reset they finish an access issued just
@@ -645,3 +714,12 @@ because a few lane registers have no reset (``u_sequencer.group``,
 ``predict``, ``zero_column``, ``skip_held`` and four bits of
 ``u_significance.following``). The RTL simulation passes, because an unknown
 condition takes the ``else`` branch there.
+
+A second reason is case K4 of the design review. ``core_rst_n`` alone dropped
+``tready`` asynchronously, although the sender samples it on ``rx_clk``
+against a 576 ps output delay. The write side now takes the core reset through
+the request and acknowledge described under the ingress FIFO. In the ingress
+reset testbench (``scripts/ingress_reset_sim``), which asserts 400 core resets
+at random phases of ``rx_clk`` against running traffic and checks that
+``tready`` changes only on a rising ``rx_clk`` edge, the previous RTL changed
+``tready`` off an edge 320 times and the new RTL never did.

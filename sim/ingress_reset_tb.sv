@@ -4,6 +4,7 @@
 module ingress_reset_tb;
 
     parameter int RESETS = 400;
+    parameter int RX_RESETS = 40;
 
     localparam real CORE_PERIOD = 0.943;
     localparam real RX_PERIOD = 1.28;
@@ -89,7 +90,7 @@ module ingress_reset_tb;
     end
 
     always @(rx_axis_tready) begin
-        if (checking && $realtime != last_rx_edge) begin
+        if (checking && rx_rst_n && $realtime != last_rx_edge) begin
             early_changes++;
             fail($sformatf("rx_axis_tready changed to %b %0.3f ns after an rx_clk edge",
                            rx_axis_tready, $realtime - last_rx_edge));
@@ -147,16 +148,24 @@ module ingress_reset_tb;
         end
     end
 
+    // The read side takes an rx reset two or three core_clk edges late, so the beats left in
+    // the FIFO may still come out until the first beat from after the reset.
+    int unsigned left_over [$];
+
     always @(posedge core_clk) begin
-        if (beat_valid && core_rst_n && rx_rst_n) begin
+        if (beat_valid && core_rst_n) begin
             beats_out++;
-            if (expected.size() == 0) begin
+            if (left_over.size() != 0 && beat[31:0] == left_over[0]) begin
+                void'(left_over.pop_front());
+                beats_discarded--;
+            end else if (expected.size() == 0) begin
                 fail($sformatf("beat %0d read, none expected", beat[31:0]));
             end else if (beat[31:0] != expected[0]) begin
                 fail($sformatf("beat %0d read, %0d expected", beat[31:0], expected[0]));
                 void'(expected.pop_front());
             end else begin
                 void'(expected.pop_front());
+                left_over.delete();
             end
         end
     end
@@ -173,6 +182,7 @@ module ingress_reset_tb;
         bit seen_low;
         beats_discarded += expected.size();
         expected.delete();
+        left_over.delete();
         before_reset = 1'b1;
         core_rst_n = 1'b0;
 
@@ -207,6 +217,37 @@ module ingress_reset_tb;
         if (edges > rise_max) rise_max = edges;
     endtask
 
+    // An rx reset drops tready at once and empties the FIFO, and the sender starts a new
+    // packet, so nothing is dropped after it.
+    int rx_rise_min = 1000;
+    int rx_rise_max = 0;
+
+    task automatic rx_reset(input int cycles);
+        int edges;
+        @(posedge rx_clk);
+        #(0.2);
+        rx_rst_n = 1'b0;
+        beats_discarded += expected.size();
+        left_over = expected;
+        expected.delete();
+        dropping = 1'b0;
+        last_tlast = 1'b1;
+        #(0.05);
+        if (rx_axis_tready !== 1'b0) fail("tready is not low at once when rx_rst_n is asserted");
+        repeat (cycles) @(posedge rx_clk);
+        #(0.2);
+        rx_rst_n = 1'b1;
+
+        edges = 0;
+        while (!rx_axis_tready && edges < READY_LIMIT) begin
+            @(posedge rx_clk);
+            edges++;
+        end
+        if (!rx_axis_tready) fail($sformatf("tready did not rise within %0d rx_clk edges of the rx release", READY_LIMIT));
+        if (edges < rx_rise_min) rx_rise_min = edges;
+        if (edges > rx_rise_max) rx_rise_max = edges;
+    endtask
+
     // SEQUENCE
     // Every third reset is of the minimum width, two core_clk cycles. Every fifth follows the
     // release of the one before by up to 4 ns, while that one's handshake still runs.
@@ -235,6 +276,11 @@ module ingress_reset_tb;
             end
         end
 
+        for (int index = 0; index < RX_RESETS; index++) begin
+            #(20.0 + real'($urandom_range(40000)) / 1000.0);
+            rx_reset(index % 2 == 0 ? 2 : 2 + $urandom_range(10));
+        end
+
         #(100.0);
         sending = 1'b0;
         #(100.0);
@@ -242,10 +288,11 @@ module ingress_reset_tb;
         if (expected.size() != 0) fail($sformatf("%0d accepted beats never came out", expected.size()));
         if (beats_out == 0) fail("no beat came out");
 
-        $display("ingress_reset_tb: %s, %0d core resets (%0d of two cycles, %0d during a handshake), %0d beats in, %0d out, %0d discarded, %0d dropped",
-                 errors == 0 ? "PASS" : "FAIL", RESETS, short_pulses, close_pairs, beats_in, beats_out, beats_discarded, beats_dropped);
+        $display("ingress_reset_tb: %s, %0d core resets (%0d of two cycles, %0d during a handshake), %0d rx resets, %0d beats in, %0d out, %0d discarded, %0d dropped",
+                 errors == 0 ? "PASS" : "FAIL", RESETS, short_pulses, close_pairs, RX_RESETS, beats_in, beats_out, beats_discarded, beats_dropped);
         $display("tready fell on rx_clk edge %0d to %0d after core_rst_n fell and rose on edge %0d to %0d after its release, %0d changes off an edge, %0d errors",
                  fall_min + 1, fall_max + 1, rise_min, rise_max, early_changes, errors);
+        $display("tready rose on rx_clk edge %0d to %0d after the release of rx_rst_n", rx_rise_min, rx_rise_max);
         $finish;
     end
 
