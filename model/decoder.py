@@ -1,7 +1,7 @@
 from dataclasses import dataclass, field as dataclass_field
 
 from .stream import (
-    ACTION_CORE_RESET, ACTION_PARTIAL_KEEP, ACTION_RX_RESET, BANDS, GROUPS, HALF_WORDS,
+    ACTION_CORE_RESET, ACTION_CORE_RESET_TRAFFIC, ACTION_PARTIAL_KEEP, ACTION_RX_RESET, BANDS, GROUPS, HALF_WORDS,
     MAX_COUNT, MAX_GLOBAL_COLUMNS, MAX_PACKETS, MAX_SLOTS, UNIT_COLUMN, UNIT_CONFIG,
     UNIT_PACKET, BitReader, ColumnHeader, Configuration, OutputBeat, PacketHeader,
     band_groups, field, output_coefficients, output_header, residual_count,
@@ -53,13 +53,14 @@ class Lane:
             return
 
         # load the half
-        half = [0] * HALF_WORDS
+        size = max(HALF_WORDS, sum(len(words) for header, words in column.packets))
+        half = [0] * size
         bases = []
         address = 0
         for header, words in column.packets:
             bases.append(address)
             for word in words:
-                half[address % HALF_WORDS] = word
+                half[address] = word
                 address += 1
 
         previous = self.counts.get(column.local, [0] * GROUPS)
@@ -124,12 +125,17 @@ class Parser:
 
 
 class KanoEd:
-    """Transaction model of kano_ed: ingress beats in, slice beats and status flags out."""
+    """Transaction model of kano_ed: ingress beats in, slice beats and status flags out.
 
-    def __init__(self, lanes=8):
+    column_words is the limit on a column's body words, HALF_WORDS in the design. None
+    lifts it, which gives the decoding that a legal stream needs but the design lacks.
+    """
+
+    def __init__(self, lanes=8, column_words=HALF_WORDS):
         if not 6 <= lanes <= 8:
             raise ValueError("NUM_LANES must be 6 to 8")
         self.num_lanes = lanes
+        self.column_words = column_words
         self.lanes = [Lane() for _ in range(lanes)]
         self.packet_open = False
         self.reset_core()
@@ -178,7 +184,7 @@ class KanoEd:
     def offer(self, beat):
         if beat.action == ACTION_RX_RESET:
             self.reset_rx()
-        elif beat.action == ACTION_CORE_RESET:
+        elif beat.action in (ACTION_CORE_RESET, ACTION_CORE_RESET_TRAFFIC):
             self.reset_core(mark_segments=True)
 
         # rx_clk side
@@ -296,7 +302,7 @@ class KanoEd:
             final = self.packets_left == 1
             if (unit_type(data) != UNIT_PACKET or header.first_band != self.expected_band
                     or header.band_count == 0 or end > BANDS or (final and end != BANDS)
-                    or self.words > HALF_WORDS):
+                    or (self.column_words is not None and self.words > self.column_words)):
                 self.abort()
                 self.drop_until_last(last)
                 return

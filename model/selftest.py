@@ -314,14 +314,15 @@ def test_rx_reset_in_drop():
                    ("column", True)], decoded={0}, flags=UNIT_REJECTED)
 
 
-CASE_FLAGS = {"geometry": 0x1, "config": 0x8, "malformed": 0xe, "rx_reset": 0xe}
+CASE_FLAGS = {"geometry": 0x1, "config": 0x8, "malformed": 0xe, "rx_reset": 0xe,
+              "reconfigure": 0x8, "rx_reset_columns": 0xc}
 
 
 def test_cases():
     from . import gen_cases
     for name, build in gen_cases.CASES.items():
         traffic = build()
-        model = KanoEd(gen_cases.NUM_LANES).run(traffic.beats)
+        model = gen_cases.run_model(name, traffic)
         try:
             gen_cases.verify(model, traffic)
         except AssertionError as error:
@@ -329,7 +330,7 @@ def test_cases():
             continue
         flags = CASE_FLAGS.get(name, 0)
         check(model.flags == flags, f"case {name}: flags {model.flags:x}, expected {flags:x}")
-        if name == "core_reset":
+        if name in ("core_reset", "core_reset_traffic"):
             test_segments(model)
         print(f"ok   case {name}")
 

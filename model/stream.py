@@ -117,7 +117,7 @@ class BitReader:
 
     def __init__(self, half, start):
         self.half = half
-        self.address = start % HALF_WORDS
+        self.address = start % len(half)
         self.position = 0
 
     def get(self, width=1):
@@ -128,7 +128,7 @@ class BitReader:
             self.position += 1
             if self.position == 64:
                 self.position = 0
-                self.address = (self.address + 1) % HALF_WORDS
+                self.address = (self.address + 1) % len(self.half)
         return value
 
     def unary(self):
@@ -260,6 +260,7 @@ class Beat:
 ACTION_RX_RESET = 1
 ACTION_CORE_RESET = 2
 ACTION_PARTIAL_KEEP = 3
+ACTION_CORE_RESET_TRAFFIC = 4      # core reset while the beat is offered, off the rx_clk edges
 
 
 @dataclass
