@@ -677,20 +677,25 @@ def reconfigure():
     for slot in range(4):
         traffic.configure(slot, 1, columns[slot], TRUNCATION)
 
-    # Slot 0 drops from 15 to 8 columns at line 2, which moves every column of slots 1 to
-    # 3. Their sender keeps predicting, so they are zeros until their own slice starts.
-    starts = {0: (0, 2), 1: (0, 4), 2: (0, 5), 3: (0, 5)}
-    for line in range(7):
-        if line == 2:
-            columns[0] = 8
+    # Slot 0 drops from 15 to 8 columns at line 2 with a slice start, which moves every
+    # column of slots 1 to 3. Their sender keeps predicting, so they are zeros until their
+    # own slice starts. Slot 2 grows to 3 columns at line 5 without a slice start, so its
+    # own columns are zeros too, while slot 3 starts a slice after the change.
+    starts = {0: (0, 2), 1: (0, 4), 2: (0, 6), 3: (0, 5)}
+    zero_lines = {0: (), 1: (2, 3), 2: (2, 3, 4, 5), 3: (2, 3, 4)}
+    changes = {(1, 0): 8, (4, 2): 3}
+    for line in range(8):
         for slot in range(4):
+            if line == 2 and slot == 0:
+                columns[0] = 8
+            if line == 5 and slot == 2:
+                columns[2] = 3
             for column in range(columns[slot]):
-                moved = slot > 0 and 2 <= line < starts[slot][1]
                 traffic.column(slot, column, line, source.column((slot, column)), TRUNCATION,
                                line in starts[slot], random_band_counts(generator, 2),
-                               expect="zero" if moved else "decoded")
-                if line == 1 and slot == 0 and column == 0:
-                    traffic.configure(0, 1, 8, TRUNCATION)
+                               expect="zero" if line in zero_lines[slot] else "decoded")
+                if column == 0 and (line, slot) in changes:
+                    traffic.configure(slot, 1, changes[(line, slot)], TRUNCATION)
     return traffic
 
 
