@@ -69,6 +69,24 @@ high. While ``coef_valid`` is high and ``coef_ready`` is low, ``coef_valid``,
 ``core_rst_n``, whose assertion drops ``coef_valid`` at once, whatever
 ``coef_ready`` is doing.
 
+Column order at the ingress
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sender must deliver each slot's precinct line as one run of its columns,
+in column order from column 0. The runs of one line follow each other in
+ascending slot order (slot 0's run, then slot 1's, and so on), and the next
+line starts after the last of them. Configuration units may come between
+runs.
+
+Any other order is decoded correctly, because each column carries its slot,
+column and line, as long as a configuration change is meant to take effect
+at the slot's next column 0. Its rate is not guaranteed. A lane holds one column in
+decode and one waiting, and the dispatcher sends in ingress order, so a third
+column for one lane stops the dispatch bus for every lane until that lane's
+first column is decoded. At six lanes one column of each slot in turn, with
+slot phases that put a round of four columns on one lane, falls to about a
+third of the demand.
+
 Stale columns and resets at the ingress
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

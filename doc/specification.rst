@@ -114,6 +114,15 @@ starts at band 0, each next one starts where the previous one ended, and the
 last one ends at band 24. The bodies of one column add up to at most 256 words
 (2 KiB) including padding words.
 
+A JPEG XS stream sets no such bound on one column, because rate control spends
+bits where the picture needs them. A noisy column at 8 bits per coefficient has
+3,072 bytes of bodies while its precinct averages 2.5 bits, and it is legal in
+the stream. It does not fit a buffer half. The parser aborts it at the packet
+header that passes 256 words, the lane emits it as zeros, and its index stays
+stale until the slot's next slice start. Other columns and slots are not
+affected. The design therefore does not decode every legal stream, and this is
+listed as a known miss under Verification.
+
 Bands and code groups
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -325,10 +334,12 @@ The slots share one global column index. Slot ``s`` has the base
 ``base[s] = sum of columns[i] for enabled slots i < s``, so 60 columns at most.
 When an activation changes a slot's enable or column count, every column from
 ``base[s]`` upward may move to another lane, and the dispatcher marks those
-columns stale. The slots above ``s`` then send zero columns until their own
-next slice start. A geometry change is a stream set-up event, and fixed bases
-(``15s``) would avoid it only at the cost of the lane balance of small
-geometries. With four slots of four columns at six lanes, fixed bases load
+columns stale, slot ``s``'s own included. Slot ``s`` and the slots above it
+then send zero columns until their own next slice start, so a geometry change
+should come with a slice start of its slot. A slot above ``s`` that starts a
+slice after the activation decodes at once. A geometry change is a stream
+set-up event, and fixed bases (``15s``) would avoid it only at the cost of the
+lane balance of small geometries. With four slots of four columns at six lanes, fixed bases load
 the lanes 4, 2, 2, 4, 2 and 2 columns a line and cap the rate at 15.2
 coefficients per cycle, where the shared index gives 3, 3, 3, 3, 2 and 2 and
 20.3.
@@ -352,10 +363,18 @@ alone with the zero flag, the parser drops the rest of the unit, and the lane
 emits it as zeros. The last line is updated by every column that is sent,
 zero columns included.
 
+The line check also covers columns that never arrived. After an ingress reset
+the sender goes on with its next line, so the columns of the cut line that
+were not sent are two lines behind when their next line arrives, and they are
+sent as zeros. This holds whether the reset cut a column, which is then
+aborted, or fell between two columns.
+
 The dispatcher sends one column at a time on the shared dispatch bus, one
 beat per cycle, with a valid for the chosen lane. It holds eight credits for
 each lane's input FIFO and sends a beat only with a credit, so a lane that has
-no free buffer half stops the bus until it frees one.
+no free buffer half stops the bus until it frees one. The rate therefore
+depends on how the sender orders the columns of its slots, and the interface
+requires each slot's line as one run of its columns.
 
 Merger and skid stage
 ~~~~~~~~~~~~~~~~~~~~~
@@ -432,6 +451,12 @@ groups, so each of its 24 words is read once ahead of use and written back
 whole. Reads and writes are served in the order they are issued. The store
 holds ``max(M, T)``, so a truncation change between precincts keeps the
 predictor.
+
+The word being assembled stays in its register across the packets of a
+column and is written once, after its 32nd count. Short packets that share a
+word (bands 0 and 1, then band 2, then band 3, all in word 0) therefore never
+write part of a word, and a later packet cannot bring back the counts of the
+previous line.
 
 Decoding a column
 ~~~~~~~~~~~~~~~~~
@@ -647,9 +672,126 @@ Verification
 ------------
 
 The testbench checks every slice, the flags and the ingress handshake against
-the model, in the runs named in the design review. The mutation runs of
-sign-off leave a few mutants that no port can show. They are kept as they
-are, for these reasons:
+the model. A run is named by its ``+test`` argument and reads the case of the
+same name, which the model's case generator writes with its expected slices
+and flags. In every run the testbench checks that:
+
+- every beat of every slice matches the model, in order. After the first
+  difference a slice is no longer compared, so one wrong column does not hide
+  the state of the others.
+- ``stat_flags`` match the model at the end, and a clear works.
+- ``coef_data``, ``coef_user`` and ``coef_valid`` hold while ``coef_ready`` is
+  low, and no transfer is missing for 20,000 cycles.
+- ``rx_axis_tready`` changes only on a rising ``rx_clk`` edge, except when
+  ``rx_rst_n`` drops it. After ``core_rst_n`` falls it is low from the third
+  ``rx_clk`` edge on, and it rises only after both FIFO sides have left reset.
+
+Test plan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - run
+     - traffic
+     - shows
+   * - ``smoke``
+     - one column, two lines
+     - basic decode and prediction
+   * - ``workload``
+     - four slots of six columns in slot runs, 2.5 bits per coefficient,
+       three to six packets
+     - ``coefficients_per_cycle`` at least 22.65 (23.42)
+   * - ``backpressure``
+     - ``workload`` with ``coef_ready`` toggling
+     - bus hold and merger credits
+   * - ``geometry``
+     - four slots of 15 columns in slot runs, eight packets, a rejected
+       configuration
+     - full geometry rate at least 22.65 (23.02)
+   * - ``truncation``
+     - truncation points lowered and raised between lines
+     - the predictor kept as ``max(M, T)``
+   * - ``residual``
+     - codewords of 2 to 30 bits at word edges
+     - the long-codeword path
+   * - ``config``
+     - configurations before, inside and between boundaries, a column count
+       change
+     - activation order and stale columns
+   * - ``malformed``
+     - bad packet headers, ``tlast`` and ``tkeep`` inside columns, unknown
+       units, rejected columns, a column over 256 words
+     - aborts, drops, line gaps and flags
+   * - ``packets``
+     - one to eight packets, sub-packets longer than their bits
+     - reader hand-over between packets and columns
+   * - ``rx_reset``
+     - ``rx_rst_n`` inside a column and inside a drop
+     - abort and the stale column after it
+   * - ``core_reset``
+     - ``core_rst_n`` with the ingress idle inside a packet, then test mode
+     - drop to ``tlast``, ``tready`` timing, test mode
+   * - ``stat_clear``
+     - ``malformed`` with ``stat_clear`` held high
+     - set wins over clear
+   * - ``order_interleaved``
+     - full geometry, one column of each slot in turn with slot phases 0, 1,
+       2 and 3 after a first line in slot runs
+     - rate outside the ingress order rule (22.98)
+   * - ``order_aligned``
+     - the same with slot phases 0, 3, 0 and 3, which put every round of four
+       columns on one lane
+     - rate outside the ingress order rule (8.25)
+   * - ``reconfigure``
+     - slot 0 drops from 15 to 8 columns with a slice start under three slots
+       of two columns, and slot 2 later grows to three columns without one
+     - moved columns are flagged zeros until their slot's slice start
+   * - ``oversize``
+     - one column at 8 bits per coefficient (3,072 bytes) among columns at
+       the usual rate, then its next line
+     - a legal column over 2 KiB. Fails, see known misses
+   * - ``rx_reset_columns``
+     - ``rx_rst_n`` in column 5 of a slot of 15 columns, and later between
+       its columns 5 and 6, the sender going on with the next line
+     - columns 5 to 14 (or 6 to 14) come out as flagged zeros until a slice
+       start
+   * - ``short_packets``
+     - packets of one or two bands that share count words, idle beats before
+       every packet header, ``coef_ready`` toggling, three lines
+     - write-back of whole count words across packets
+   * - ``core_reset_traffic``
+     - ``core_rst_n`` alone half an ``rx_clk`` period off its edges while the
+       ingress takes the body of a column
+     - ``tready`` changes only on ``rx_clk`` edges, drop to ``tlast``
+
+The sign-off bench takes at most twelve runs, and the first twelve above fill
+it. The last seven are built from the same testbench and cases and were run
+with their ``+test`` argument on the RTL of commit ``621d91a``, where all but
+``oversize`` pass. They are not part of the sign-off bench yet, so CI does not
+run them. The model's self-test checks every case, these included.
+
+The two order runs count coefficient beats from 20% to 90% of the expected
+beats, which takes in the end of the first line. They have no bar, because
+the interface requires slot runs.
+
+Known misses
+~~~~~~~~~~~~
+
+The ``oversize`` run fails and is kept as it is. The parser aborts the noisy
+column (``column_aborted``), lane 1 emits it as a zero column where the model
+decodes it, its next line is a stale zero column, and ``stat_flags`` end at
+``c`` instead of 0. The other five slices match the model and the run does
+not stall. Decoding such a column would need buffer halves of the largest
+legal column, or a lane that decodes while the column is still arriving, and
+neither is built. The four 128x64 banks give 2 KiB a half.
+
+Mutants
+~~~~~~~
+
+The mutation runs of sign-off leave a few mutants that no port can show. They
+are kept as they are, for these reasons:
 
 .. list-table::
    :header-rows: 1
