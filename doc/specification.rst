@@ -681,7 +681,7 @@ and flags. In every run the testbench checks that:
   the state of the others.
 - ``stat_flags`` match the model at the end, and a clear works.
 - ``coef_data``, ``coef_user`` and ``coef_valid`` hold while ``coef_ready`` is
-  low, and no transfer is missing for 20,000 cycles.
+  low. A run fails after 20,000 ``core_clk`` cycles without any transfer.
 - ``rx_axis_tready`` changes only on a rising ``rx_clk`` edge, except when
   ``rx_rst_n`` drops it. After ``core_rst_n`` falls it is low from the third
   ``rx_clk`` edge on, and it rises only after both FIFO sides have left reset.
