@@ -294,9 +294,106 @@ requirements and the changed sections of the specification and the interface.
        of its registers see a transfer and others a stall, or go
        metastable. A zero-delay simulation does not show it.
      - high
-     - The core reset reaches the write side as a request on ``rx_clk``,
-       acknowledged back to ``core_clk``, and the read side stays in reset
-       until the handshake has ended. ``tready`` changes only on ``rx_clk``
-       edges. Beats that the write side takes before the request arrives
-       are discarded with the FIFO and count for the drop rule.
-     - ingress reset testbench (``scripts/ingress_reset_sim``)
+     - The FIFO takes the rx reset alone, on both sides. A core reset
+       reaches the read side only as ``take_enable``, which stops the parser
+       taking beats, so ``tready`` stays an ``rx_clk`` register that follows
+       the FIFO's room and falls only when the FIFO is full.
+     - ingress reset testbench (``scripts/ingress_reset_sim``), bench
+       ``core_reset_traffic``
+
+Review of the core reset handshake
+----------------------------------
+
+The fix first chosen for K4 carried the core reset to the write side as a
+request on ``rx_clk`` with an acknowledge back to ``core_clk``. That change
+and the parser's drop rule were reviewed the same way, against the
+requirements and the changed sections of the specification and the
+interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K5
+     - A second ``core_rst_n`` of the minimum two cycles arrives while the
+       first one's acknowledge is still high on ``core_clk``. The request is
+       set and cleared again on that old acknowledge, so the write side
+       leaves reset and ``tready`` rises while the read side is still held.
+       A beat accepted then is written into a FIFO whose read pointer is
+       reset afterwards.
+     - high
+     - The handshake is removed. The core reset does not reach the FIFO.
+     - ingress reset testbench (every fifth core reset follows the one
+       before within 4 ns, a third are of minimum width)
+   * - K6
+     - ``tready`` stays high on the two or three ``rx_clk`` edges after
+       ``core_rst_n`` falls, and the beats taken there are discarded with the
+       FIFO. The port accepts transfers while the logic behind it is in
+       reset, which the requirements forbid.
+     - high
+     - The logic behind the port, the FIFO, is no longer reset by the core
+       reset. It keeps every accepted beat, and ``tready`` falls only when it
+       is full.
+     - ingress reset testbench (every accepted beat comes out in order),
+       bench ``core_reset_traffic``
+   * - K7
+     - The drop after a core reset needs the state "the last beat had no
+       ``tlast``" to survive that reset, and no register holding it was
+       named or given its reset.
+     - medium
+     - ``packet_open`` on ``core_clk`` beside the read side, set and cleared
+       by the beats that the parser takes and cleared only by the read side's
+       reset, in the specification's register table.
+     - ingress reset testbench (``packet_open`` against the last beat
+       taken), bench ``core_reset``
+   * - K8
+     - ``test_mode`` rises during a core reset. The write side is released
+       at once and the read side only after the handshake, so the pointers
+       no longer match, and the ingress does not work as in function.
+     - medium
+     - A core reset does not reach the FIFO. During an rx reset both sides
+       are released together, and the interface requires that reset to have
+       been asserted for four ``core_clk`` cycles first.
+     - bench ``core_reset`` (test mode after a reset)
+   * - K9
+     - The release latencies of ``tready`` stated in the specification were
+       one ``rx_clk`` edge later than the register table gives, because the
+       testbench read ``tready`` before the edge's updates.
+     - low
+     - The latencies are derived from the register table and counted from
+       a stated edge. The testbench samples ``tready`` after the edge and
+       checks the bound.
+     - ingress reset testbench (rise after the rx release on the fifth to
+       seventh edge)
+   * - K10
+     - A column over 256 words, or a column header of a slot that was just
+       disabled, makes the parser drop beats up to the next ``tlast``. The
+       columns of other slots and a configuration unit later in the same
+       AXI4-Stream packet are thrown away and go stale for a whole slice.
+     - high
+     - The parser skips the rest of such a column by its packet lengths, as
+       it skips a zero column. The drop to ``tlast`` stays for framing
+       errors.
+     - bench ``abort_skip``
+   * - K11
+     - A configuration unit that sits in the FIFO at an rx reset is lost and
+       never sent again, so its slot keeps the old truncation points for a
+       whole slice.
+     - medium
+     - The interface requires the sender to send every enabled slot's
+       configuration again after the release of ``rx_rst_n``, before that
+       slot's next column 0.
+     - not tested; a rule for the sender
+   * - K12
+     - The rate of 22.65 holds only for the sender's column order, the bit
+       rate, the long codewords and ``coef_ready`` that the bench uses. At
+       full geometry with eight packets a column the bench gives 23.02, a
+       margin of 1.6%, and the conditions were not stated.
+     - medium
+     - The specification and the interface list the conditions.
+     - bench ``geometry`` and its goal

@@ -102,31 +102,51 @@ here:
   is its column count when enabled and 0 when disabled.
 - A pending shadow is copied by any column 0 header of its slot, before that
   header's own checks, so also by one that is then rejected.
-- The rest of a zero column's unit is skipped by its packet lengths, without
-  checks and without flags. A ``tlast`` ends it early.
+- The rest of a zero column's unit, of a column aborted at the 256-word
+  limit, and of a column header rejected for its slot or column with a packet
+  count of 1 to 8 is skipped by its packet lengths, without checks and
+  without flags. A ``tlast`` ends the skip early. Units after it in the same
+  AXI4-Stream packet are parsed.
 - A column header that passes its checks but carries ``tlast`` or a partial
   ``tkeep`` is sent and then aborted.
-- After ``core_rst_n`` is asserted, ``rx_axis_tready`` may stay high for up
-  to three more ``rx_clk`` edges. It changes only on a rising ``rx_clk``
-  edge. Beats taken on those edges are discarded with the FIFO, and the drop
-  rule looks at the last beat taken before ``rx_axis_tready`` fell, whether
-  that was before or after the assertion.
-- The drop after a core reset sets no status flag. It also covers beats that
-  were accepted before the reset but lost in the FIFO. When both resets are
-  asserted together the rx reset wins and nothing is dropped.
+- A core reset does not change ``rx_axis_tready``. The FIFO keeps every
+  accepted beat, and ``rx_axis_tready`` falls on an ``rx_clk`` edge when the
+  FIFO is full because the core takes no beat while it is in reset.
+- The drop after a core reset looks at the last beat that the parser took
+  from the FIFO, which may be up to three ``core_clk`` edges after
+  ``core_rst_n`` falls. It sets no status flag. When an rx reset overlaps the
+  core reset, in either order, nothing is dropped.
+
+Configuration after an rx reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An rx reset discards what the FIFO holds, configuration units included, and
+the design does not report which were lost. After every release of
+``rx_rst_n`` the sender must therefore send the configuration unit of every
+enabled slot again, and each slot's one must arrive before that slot's next
+column 0. A slot whose unit was lost otherwise keeps its old active
+configuration for a whole slice.
+
+Rate
+~~~~
+
+The coefficient rate meets the demand only under the conditions listed in the
+specification's throughput section: the column order above, at most 3.4 bits
+per coefficient at eight packets a column, at most six codewords over 16 bits
+in such a column, ``coef_ready`` held high, and no reset or rejected unit.
 
 Test mode
 ~~~~~~~~~
 
 While ``test_mode`` is high, neither reset pin reaches the logic. Every reset
 synchronizer output is released at once, and so are the FIFO's write and read
-sides, whatever the core reset request is doing. When ``test_mode`` rises
-during a reset, ``rx_axis_tready`` rises on the second ``rx_clk`` edge after
-it, once the read side's release has passed the two-stage synchronizer, and
-the ingress, parser and flags work as in function. A core reset request that
-was set before ``test_mode`` rose still completes its handshake on the clocks,
-within about 20 ``core_clk`` cycles. When ``test_mode`` then falls with both
-reset pins high, nothing is reset.
+sides and the parser's ``take_enable``. A core reset does not reach the FIFO,
+so ``test_mode`` may rise during one at any time, and the ingress, parser and
+flags then work as in function. When ``test_mode`` rises during an rx reset
+that has been asserted for at least four ``core_clk`` cycles, both FIFO sides
+leave reset with their pointers at zero and ``rx_axis_tready`` rises on the
+second ``rx_clk`` edge after it. When ``test_mode`` then falls with both reset
+pins high, nothing is reset.
 
 Lane ports
 ----------

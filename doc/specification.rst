@@ -118,9 +118,10 @@ A JPEG XS stream sets no such bound on one column, because rate control spends
 bits where the picture needs them. A noisy column at 8 bits per coefficient has
 3,072 bytes of bodies while its precinct averages 2.5 bits, and it is legal in
 the stream. It does not fit a buffer half. The parser aborts it at the packet
-header that passes 256 words, the lane emits it as zeros, and its index stays
-stale until the slot's next slice start. Other columns and slots are not
-affected. The design therefore does not decode every legal stream, and this is
+header that passes 256 words and skips the rest of the column by its packet
+lengths. The lane emits it as zeros, and its index stays stale until the
+slot's next slice start. Other columns and slots, also those that follow in
+the same AXI4-Stream packet, are not affected. The design therefore does not decode every legal stream, and this is
 listed as a known miss under Verification.
 
 Bands and code groups
@@ -247,55 +248,72 @@ side's release has been seen on ``rx_clk``. It is formed from ``rx_clk``
 registers alone, so it changes only on ``rx_clk`` edges. The one exception is
 ``rx_rst_n``, the sender's own reset, which drops it at once.
 
-A core reset reaches the write side as a request that crosses to ``rx_clk``
-and is acknowledged back to ``core_clk``. These registers carry it:
+The FIFO belongs to the ingress reset alone. ``rx_rst_n`` resets the write
+side through the ``rx_clk`` reset synchronizer and the read side through a
+two-stage synchronizer of that reset on ``core_clk``. A core reset does not
+reach the FIFO, so no beat that the write side has accepted is lost in it.
+While the core is in reset the parser takes no beat, the FIFO fills, and
+``tready`` falls by flow control when the FIFO is full.
 
-==================== ========== ===================================== =====================================
-register             clock      set                                   cleared
-==================== ========== ===================================== =====================================
-``reset_request``    core_clk   on every edge with the core reset     on the first edge after the core
-                                synchronizer's output low             reset's release with
-                                                                      ``acknowledge_seen`` high
-``request_seen``     rx_clk     ``reset_request``, through two stages ``reset_request`` low, through two
-                                                                      stages, and at once by ``rx_rst_n``
-``acknowledge``      rx_clk     one edge after ``request_seen``       one edge after ``request_seen`` falls,
-                                                                      and by the rx reset
-``acknowledge_seen`` core_clk   ``acknowledge``, through two stages   ``acknowledge`` low, through two
-                                                                      stages, and at once by ``core_rst_n``
-``read_running``     core_clk   the rx reset synchronizer's output    the core reset, or any of the three
-                                high, ``reset_request`` and           conditions failing
-                                ``acknowledge_seen`` low
-``read_released``    rx_clk     ``read_running``, through two stages  ``read_running`` low, through two
-                                                                      stages, and at once by ``rx_rst_n``
-==================== ========== ===================================== =====================================
+These registers carry the ingress resets:
 
-The write side is held in reset while ``request_seen`` is high. Its
-registers take the reset on the edge on which ``acknowledge`` rises, so an
-acknowledge always follows a reset of the write side. The read side runs while
-``read_running`` is high and the rx reset synchronizer's output is high, and
-``tready`` needs ``read_released``. A core reset therefore goes through
-these steps:
+========================== ========== ======================================= =======================================
+register                   clock      set (released)                          cleared (asserted)
+========================== ========== ======================================= =======================================
+``rx_reset_n``             rx_clk     second ``rx_clk`` edge after            at once by ``rx_rst_n``
+(``u_rx_reset``)                      ``rx_rst_n`` rises
+``rx_reset_seen_n``        core_clk   second ``core_clk`` edge after          second ``core_clk`` edge after
+(``u_read_reset``)                    ``rx_reset_n`` rises                    ``rx_reset_n`` falls
+``read_running``           core_clk   first ``core_clk`` edge with            first ``core_clk`` edge with
+                                      ``rx_reset_seen_n`` high                ``rx_reset_seen_n`` low
+``read_released``          rx_clk     second ``rx_clk`` edge after            second ``rx_clk`` edge after
+(``u_read_release_sync``)             ``read_running`` rises                  ``read_running`` falls, and at once
+                                                                              by ``rx_rst_n``
+``core_reset_n``           core_clk   second ``core_clk`` edge after          at once by ``core_rst_n``
+(``u_core_reset``)                    ``core_rst_n`` rises
+``take_enable``            core_clk   second ``core_clk`` edge after          second ``core_clk`` edge after
+(``u_take_sync``)                     ``core_reset_n`` rises                  ``core_reset_n`` falls
+``packet_open``            core_clk   a beat without ``tlast`` taken by the   a beat with ``tlast`` taken by the
+                                      parser                                  parser, and the read side's reset
+========================== ========== ======================================= =======================================
 
-#. ``core_rst_n`` falls. The core domain, the parser and the read side take
-   their reset at the next ``core_clk`` edge, which also sets
-   ``reset_request``.
-#. ``tready`` falls on the second or third ``rx_clk`` edge after that
-   ``core_clk`` edge, when ``request_seen`` rises. Up to then the write side
-   runs and can accept beats.
-#. ``acknowledge`` rises with the write side's reset. After the core reset
-   synchronizer has been released and ``acknowledge_seen`` is high,
-   ``reset_request`` is cleared.
-#. ``request_seen`` falls, and the write side leaves reset with its pointer at
-   zero. ``acknowledge`` falls, and when ``acknowledge_seen`` has fallen the
-   read side leaves reset, also at zero. ``tready`` rises once
-   ``read_released`` is high.
+A two-stage synchronizer takes one edge more when its first stage samples a
+change at the edge, so every "second edge" in the table may be the third.
 
-The request stays set until it has been acknowledged, so a ``core_rst_n``
-pulse of the minimum two ``core_clk`` cycles, shorter than two ``rx_clk``
-periods, always resets the write side. A second core reset before the
-handshake has ended sets the request again. The read side then stays in reset
-throughout, and the write side accepts no beat until the read side's release,
-so both pointers still restart together from an empty FIFO.
+- The write side (ingress register flags, write pointer, room flag) takes
+  ``rx_reset_n`` at every ``rx_clk`` edge while it is low.
+- The read side (read pointer, output register flag and ``packet_open``)
+  takes ``rx_reset_seen_n`` at every ``core_clk`` edge while it is low. The
+  write pointer's synchronizer on ``core_clk`` is cleared by the same signal,
+  so the read side sees the write pointer's return to zero only after its own
+  reset. The assertion lands on a ``core_clk`` edge, because the parser
+  samples the read side's outputs in the same cycle.
+- ``tready`` is ``rx_reset_n``, the room flag and ``read_released`` together.
+- The parser takes a beat only while ``take_enable`` is high. It is the one
+  signal that a core reset sends to the read side, and it crosses from the
+  asynchronously asserted ``core_reset_n`` through a synchronizer, so that the
+  read pointer, which the core reset does not clear, changes only on clean
+  ``core_clk`` edges.
+
+Release latencies are counted in rising edges after the reset pin rises, with
+``r1`` the first ``rx_clk`` edge and ``c1`` the first ``core_clk`` edge:
+
+- After ``rx_rst_n``, the write side runs from ``r2``. ``read_running``
+  rises 1.89 to 2.83 ns after ``r2`` (3.77 ns when ``u_read_reset`` takes
+  the third edge), and ``tready`` rises on ``r5`` or ``r6``, at the latest
+  on ``r7``.
+- After ``core_rst_n``, the core domain runs from ``c2`` and ``take_enable``
+  rises on ``c4`` (``c5`` at the latest), so the parser takes its first beat
+  on ``c5`` (``c6``). ``tready`` does not depend on the core reset.
+
+When ``core_rst_n`` falls, the core domain takes the reset on the next
+``core_clk`` edge and ``take_enable`` falls on the second one (the third at
+the latest). The parser can take beats on the first two (or three) edges,
+and they are discarded with the parser's state, like every beat already past
+the FIFO. ``packet_open`` records whether the last beat taken had no
+``tlast``, and the parser starts after the core reset by dropping the beats
+up to and including the next ``tlast`` when it is set. Only the read side's
+reset clears it, because after an rx reset the sender starts a new packet.
 
 Header parser
 ~~~~~~~~~~~~~
@@ -313,12 +331,28 @@ The parser reads one beat per cycle from the FIFO. It handles units in order:
   ``tkeep`` not all ones inside a column, or a reset of the ingress side during
   a column aborts the column: the lane receives an abort beat.
 
-After a rejected unit or an aborted column the parser drops beats up to and
-including the next ``tlast``. An unknown unit type is rejected the same way.
+After a rejected unit or an aborted column the parser finds the next unit in
+one of two ways:
+
+- It skips the rest of the unit by its packet lengths, as it skips a zero
+  column, when those lengths are known and framed. This is the case for a
+  column header rejected for its slot or column (a disabled slot, a column
+  not below the slot's column count) that has a packet count of 1 to 8, full
+  ``tkeep`` and no ``tlast``, and for a column aborted at a packet header that
+  fails the 256-word limit alone. The skip makes no checks and sets no flag,
+  and a ``tlast`` ends it early. Units after the skipped column in the same
+  AXI4-Stream packet are parsed as usual.
+- It drops beats up to and including the next ``tlast`` after a framing
+  error: an unknown unit type, a packet count of 0 or above 8, a packet
+  header with a wrong type or band range, a ``tlast`` or partial ``tkeep``
+  where the column does not allow it, or a column header that carried one.
+
 A ``tlast`` on the last beat of a unit is normal, and a unit that ends without
 ``tlast`` is followed by the next unit in the same packet. A reset of the
 ingress returns the parser to expecting a unit header, also in the middle of
-a drop, because the sender restarts with a new packet.
+a drop or a skip, because the sender restarts with a new packet. After a core
+reset the parser starts with a drop when ``packet_open`` is set (see the
+ingress FIFO).
 
 Configuration decoder
 ~~~~~~~~~~~~~~~~~~~~~
@@ -502,15 +536,16 @@ Clocks, resets and test
 
 - ``core_clk`` (943 ps) clocks everything but the ingress register and the
   FIFO's write side, which run on ``rx_clk`` (1280 ps).
-- The only crossings are the FIFO's Gray pointers and its reset handshake:
-  the core reset request and its acknowledge, the rx reset into ``core_clk``,
-  and the read side's release into ``rx_clk``. Each goes through the
-  ``synchronizer`` or ``reset_sync`` wrapper.
+- The only crossings are the FIFO's Gray pointers, the rx reset into
+  ``core_clk`` and the read side's release into ``rx_clk``. Each goes through
+  the ``synchronizer`` or ``reset_sync`` wrapper. Within ``core_clk`` the
+  core reset reaches the FIFO's read side only as ``take_enable``, through a
+  ``synchronizer`` as well.
 - Each domain's reset asserts asynchronously and is released through a reset
-  synchronizer. All other flip-flops have a synchronous reset. The FIFO's
-  write side takes the core reset only through the request on ``rx_clk``.
-  Each lane and the merger with the skid stage get a registered copy of the
-  core reset, one cycle after the rest of the core domain.
+  synchronizer. All other flip-flops have a synchronous reset. The FIFO and
+  ``packet_open`` take the rx reset alone. Each lane and the merger with the
+  skid stage get a registered copy of the core reset, one cycle after the
+  rest of the core domain.
 - ``core_rst_n`` must stay asserted for at least two ``core_clk`` cycles. The
   dispatcher leaves reset two cycles before the lanes' own reset registers,
   so after a shorter pulse a lane's last ``in_credit`` can reach the
@@ -525,39 +560,39 @@ What a reset of one domain does:
 ================= ==============================================================
 reset             effect
 ================= ==============================================================
-``rx_rst_n``      Resets the ingress register and both sides of the FIFO.
-                  ``tready`` is low at once. The parser aborts a column that is
-                  being received and expects a unit header next. The core
-                  domain keeps its tables, stale bits, lanes and output. The
-                  sender is taken to restart with a new AXI4-Stream packet.
-``core_rst_n``    Resets the core domain, the lanes and both sides of the FIFO.
-                  ``coef_valid`` is low at once. ``tready`` falls on the second
-                  or third ``rx_clk`` edge after the next ``core_clk`` edge,
-                  so the write side can accept beats on up to three
-                  ``rx_clk`` edges after the assertion. Those beats are
-                  discarded with the rest of the FIFO. Configuration tables
-                  are cleared (all slots disabled) and every column is stale
-                  until its slot's next slice start. The sender was not reset
-                  and may be inside a packet: if the last beat that the write
-                  side accepted before ``tready`` fell had no ``tlast``, the
-                  beats after the reset are dropped up to and including the
-                  next ``tlast``.
+``rx_rst_n``      Resets the ingress register, both sides of the FIFO and
+                  ``packet_open``. ``tready`` is low at once and rises on the
+                  fifth to seventh ``rx_clk`` edge after the release. The
+                  parser aborts a column that is being received and expects a
+                  unit header next. The core domain keeps its tables, stale
+                  bits, lanes and output. The sender is taken to restart with
+                  a new AXI4-Stream packet.
+``core_rst_n``    Resets the core domain and the lanes. ``coef_valid`` is low
+                  at once. The FIFO keeps its contents and ``tready`` keeps
+                  following its room, so it falls only when the FIFO is full
+                  and never between ``rx_clk`` edges. Configuration tables are
+                  cleared (all slots disabled) and every column is stale until
+                  its slot's next slice start. The sender was not reset and may
+                  be inside a packet, so when ``packet_open`` is set the parser
+                  drops the beats after the reset up to and including the next
+                  ``tlast``.
 ================= ==============================================================
 
-The write side is held in reset while ``rx_rst_n`` is asserted or the core
-reset request is seen on ``rx_clk``, and it accepts no beat while it is in
-reset. The read side is held in reset while either reset is asserted and, after
-a core reset, until the handshake has ended. ``tready`` rises only after the
-read side's release has been seen on ``rx_clk``, and the Gray pointers restart
-together. In the ingress reset testbench the first ``tready`` came 6 or 7
-``rx_clk`` cycles after the release of ``rx_rst_n`` alone, and 5 to 12 after
-the release of ``core_rst_n`` alone.
+When both resets overlap, in either order, the rx reset clears
+``packet_open`` and the FIFO, and nothing is dropped after the core reset.
+An rx reset that arrives after the core reset's release, while the parser is
+dropping, ends the drop.
 
 Scan covers every flip-flop except the synchronizers. Chains never mix clocks.
 A lane has four chains, and the top brings them to its own ports beside four
 chains of its own on ``core_clk`` and one on ``rx_clk``. Clock gates sit
 behind the ``clock_gate`` wrapper with the test enable on ``scan_en``, and
-``test_mode`` forces the reset synchronizers released during test.
+``test_mode`` forces every reset synchronizer released, and with it both FIFO
+sides and ``take_enable``. A core reset does not reach the FIFO, so
+``test_mode`` rising during one leaves the pointers matched. Rising during an
+rx reset, it leaves both pointers at zero when ``rx_rst_n`` has been asserted
+for at least four ``core_clk`` cycles, so that the read side has taken the
+reset.
 
 Floorplan and clocking
 ----------------------
@@ -668,6 +703,22 @@ column, so every lane gets four columns of each line. It measures
 ``coefficients_per_cycle`` at the coefficient bus, counting coefficient beats
 only, and it must be at least 22.65.
 
+The demand is met only under these conditions, and the rate is not
+guaranteed outside them:
+
+- The sender keeps the column order of the interface (slot runs in ascending
+  slot order).
+- A column has at most 3.4 bits per coefficient at eight packets (4.0 at
+  one), and fits 256 words.
+- A column at eight packets has at most six codewords over 16 bits, which
+  bring the rate down to the demand.
+- ``coef_ready`` is high. Every cycle with it low costs a bus beat.
+- No reset or rejected unit interrupts the stream.
+
+The full geometry at eight packets a column is the tightest case that meets
+them. The ``geometry`` run measures it at 23.02 coefficients per cycle
+against the bar of 22.65, a margin of 1.6%.
+
 Verification
 ------------
 
@@ -683,8 +734,10 @@ and flags. In every run the testbench checks that:
 - ``coef_data``, ``coef_user`` and ``coef_valid`` hold while ``coef_ready`` is
   low. A run fails after 20,000 ``core_clk`` cycles without any transfer.
 - ``rx_axis_tready`` changes only on a rising ``rx_clk`` edge, except when
-  ``rx_rst_n`` drops it. After ``core_rst_n`` falls it is low from the third
-  ``rx_clk`` edge on, and it rises only after both FIFO sides have left reset.
+  ``rx_rst_n`` drops it. It is low while ``rx_rst_n`` is asserted and rises
+  no earlier than the fifth ``rx_clk`` edge after its release. A core reset
+  alone never drops it before the FIFO is full, and every beat that the
+  ingress accepts is decoded or dropped as the model says.
 
 Test plan
 ~~~~~~~~~
@@ -732,7 +785,8 @@ Test plan
      - abort and the stale column after it
    * - ``core_reset``
      - ``core_rst_n`` with the ingress idle inside a packet, then test mode
-     - drop to ``tlast``, ``tready`` timing, test mode
+     - drop to ``tlast`` from ``packet_open``, ``tready`` kept high, test
+       mode
    * - ``stat_clear``
      - ``malformed`` with ``stat_clear`` held high
      - set wins over clear
@@ -764,13 +818,20 @@ Test plan
    * - ``core_reset_traffic``
      - ``core_rst_n`` alone half an ``rx_clk`` period off its edges while the
        ingress takes the body of a column
-     - ``tready`` changes only on ``rx_clk`` edges, drop to ``tlast``
+     - ``tready`` changes only on ``rx_clk`` edges and falls only with a full
+       FIFO, drop to ``tlast``
+   * - ``abort_skip``
+     - one AXI4-Stream packet holding a column over 256 words of slot 0, then
+       columns of slots 1 and 2 and a configuration unit of slot 3, and a
+       column of a disabled slot followed by columns in the same packet
+     - the aborted and the rejected column are skipped by their lengths and
+       the units after them decode
 
 The sign-off bench takes at most twelve runs, and the first twelve above fill
-it. The last seven are built from the same testbench and cases and were run
-with their ``+test`` argument on the RTL of commit ``621d91a``, where all but
-``oversize`` pass. They are not part of the sign-off bench yet, so CI does not
-run them. The model's self-test checks every case, these included.
+it. The last eight are built from the same testbench and cases and are run
+with their ``+test`` argument outside the sign-off bench, so CI does not run
+them. All of them but ``oversize`` must pass. The model's self-test checks
+every case, these included.
 
 The two order runs count coefficient beats from 20% to 90% of the expected
 beats, which takes in the end of the first line. They have no bar, because
@@ -780,9 +841,9 @@ Known misses
 ~~~~~~~~~~~~
 
 The ``oversize`` run fails and is kept as it is. The parser aborts the noisy
-column (``column_aborted``), lane 1 emits it as a zero column where the model
-decodes it, its next line is a stale zero column, and ``stat_flags`` end at
-``c`` instead of 0. The other five slices match the model and the run does
+column (``column_aborted``) and skips the rest of it. Lane 1 emits it as a
+zero column where the model decodes it, its next line is a stale zero column,
+and ``stat_flags`` end at ``c`` instead of 0. The other five slices match the model and the run does
 not stall. Decoding such a column would need buffer halves of the largest
 legal column, or a lane that decodes while the column is still arriving, and
 neither is built. The four 128x64 banks give 2 KiB a half.
@@ -806,14 +867,6 @@ are kept as they are, for these reasons:
      - A line entry is read only while its stale bit is clear, and only a
        column whose header wrote the entry after the reset can clear that
        bit.
-   * - top
-     - FIFO read-side synchronizer (``u_read_reset``) output without its
-       clear
-     - The clear only moves the read side's reset from the first
-       ``core_clk`` edge of a core reset to the assertion itself, and no
-       read-side register changes between the two. After that
-       ``reset_request`` holds the read side in reset until the handshake
-       has ended, long after the synchronizer's output is high again.
    * - top
      - read arbiter's precinct-buffer enables without their reset
      - In the first cycle of a lane reset they finish an access issued just
@@ -859,9 +912,15 @@ condition takes the ``else`` branch there.
 
 A second reason is case K4 of the design review. ``core_rst_n`` alone dropped
 ``tready`` asynchronously, although the sender samples it on ``rx_clk``
-against a 576 ps output delay. The write side now takes the core reset through
-the request and acknowledge described under the ingress FIFO. In the ingress
-reset testbench (``scripts/ingress_reset_sim``), which asserts 400 core resets
-at random phases of ``rx_clk`` against running traffic and checks that
-``tready`` changes only on a rising ``rx_clk`` edge, the previous RTL changed
-``tready`` off an edge 320 times and the new RTL never did.
+against a 576 ps output delay. In the ingress reset testbench
+(``scripts/ingress_reset_sim``), which asserts 400 core resets at random
+phases of ``rx_clk`` against running traffic, the RTL before commit
+``621d91a`` changed ``tready`` off an edge 320 times.
+
+A third reason is the review of the core reset handshake in the design review
+(K5 to K12). The handshake of ``621d91a`` let a second short core reset
+release the write side early, and it accepted beats that it then discarded.
+The core reset now stays out of the FIFO as described under the ingress FIFO,
+and the parser skips an aborted or rejected column by its lengths. The
+ingress reset testbench and the bench runs ``core_reset``,
+``core_reset_traffic`` and ``abort_skip`` show the faults on the previous RTL.
