@@ -35,9 +35,9 @@ module kano_ed #(
     logic                 read_reset_n;
     logic                 core_reset_n;
     /* verilator lint_on SYNCASYNCNET */
-    logic                 write_reset_n;
     logic                 output_reset_n;
     logic                 read_released;
+    logic                 take_enable;
     logic [NUM_LANES-1:0] lane_reset_n;
     logic                 merger_reset_n;
 
@@ -49,10 +49,10 @@ module kano_ed #(
         .core_clk       (core_clk),
         .core_rst_n     (core_rst_n),
         .test_mode      (test_mode),
-        .write_reset_n  (write_reset_n),
         .rx_reset_n     (rx_reset_n),
         .read_reset_n   (read_reset_n),
         .read_released  (read_released),
+        .take_enable    (take_enable),
         .core_reset_n   (core_reset_n),
         .output_reset_n (output_reset_n),
         .lane_reset_n   (lane_reset_n),
@@ -63,11 +63,11 @@ module kano_ed #(
     logic         beat_valid;
     logic [144:0] beat;
     logic         beat_take;
+    logic         packet_open;
 
     ingress_fifo u_ingress_fifo (
         .scan_en        (scan_en),
         .rx_clk         (rx_clk),
-        .write_reset_n  (write_reset_n),
         .rx_reset_n     (rx_reset_n),
         .read_released  (read_released),
         .rx_axis_tdata  (rx_axis_tdata),
@@ -79,7 +79,8 @@ module kano_ed #(
         .read_reset_n   (read_reset_n),
         .beat_take      (beat_take),
         .beat_valid     (beat_valid),
-        .beat           (beat)
+        .beat           (beat),
+        .packet_open    (packet_open)
     );
 
     // PARSER AND CONFIGURATION
@@ -112,9 +113,11 @@ module kano_ed #(
         .reset_n           (core_reset_n),
         .scan_en           (scan_en),
         .ingress_running   (read_reset_n),
+        .take_enable       (take_enable),
         .beat_valid        (beat_valid),
         .beat              (beat),
         .beat_take         (beat_take),
+        .packet_open       (packet_open),
         .config_valid      (config_valid),
         .config_data       (config_data),
         .activate          (activate),

@@ -1,31 +1,46 @@
-// Core resets at random phases against running ingress traffic, on the reset control and the FIFO alone.
+// Core and rx resets at random phases against running ingress traffic, on the reset control and the FIFO alone.
 `timescale 1ns/1ps
 
 module ingress_reset_tb;
 
     parameter int RESETS = 400;
+    parameter int PHASES = 80;
     parameter int RX_RESETS = 40;
+    parameter int OVERLAPS = 40;
 
     localparam real CORE_PERIOD = 0.943;
     localparam real RX_PERIOD = 1.28;
+    localparam real MIN_WIDTH = 1.9;          // two core_clk cycles of 944 ps, as the half period rounds
+    localparam real CLEARANCE = 0.02;         // reset pins change at least this far from a rising clock edge
     localparam int  READY_LIMIT = 64;         // rx_clk edges from a release to tready
+    localparam int  RX_RISE_FIRST = 5;        // rx_clk edges from the rx release to tready
+    localparam int  RX_RISE_LAST = 7;
+    localparam int  TAKE_LAST = 3;            // last core_clk edge of a core reset that may take a beat
+    localparam int  TAKE_FIRST = 5;           // first core_clk edge after the core release that may take one
+    localparam int  TAKE_ENABLED = 6;         // core_clk edge after the core release with take_enable high
+    localparam int  FULL_BEATS = 6;           // beats held when tready falls with no read in progress
+    localparam real QUIET_NS = 6.0;           // time without a read after which the read pointer has crossed
 
     logic         core_clk = 1'b0;
     logic         rx_clk = 1'b0;
     logic         core_rst_n = 1'b0;
     logic         rx_rst_n = 1'b0;
+    logic         test_mode = 1'b0;
     logic [127:0] rx_axis_tdata = '0;
     logic [15:0]  rx_axis_tkeep = '1;
     logic         rx_axis_tlast = 1'b0;
     logic         rx_axis_tvalid = 1'b0;
+    logic         take_random = 1'b1;
     wire          rx_axis_tready;
     wire          beat_valid;
     wire  [144:0] beat;
+    wire          beat_take;
+    wire          packet_open;
 
-    wire          write_reset_n;
     wire          rx_reset_n;
     wire          read_reset_n;
     wire          read_released;
+    wire          take_enable;
     wire          core_reset_n;
     wire          output_reset_n;
     wire  [5:0]   lane_reset_n;
@@ -38,11 +53,11 @@ module ingress_reset_tb;
         .rx_rst_n       (rx_rst_n),
         .core_clk       (core_clk),
         .core_rst_n     (core_rst_n),
-        .test_mode      (1'b0),
-        .write_reset_n  (write_reset_n),
+        .test_mode      (test_mode),
         .rx_reset_n     (rx_reset_n),
         .read_reset_n   (read_reset_n),
         .read_released  (read_released),
+        .take_enable    (take_enable),
         .core_reset_n   (core_reset_n),
         .output_reset_n (output_reset_n),
         .lane_reset_n   (lane_reset_n),
@@ -52,7 +67,6 @@ module ingress_reset_tb;
     ingress_fifo u_ingress_fifo (
         .scan_en        (1'b0),
         .rx_clk         (rx_clk),
-        .write_reset_n  (write_reset_n),
         .rx_reset_n     (rx_reset_n),
         .read_released  (read_released),
         .rx_axis_tdata  (rx_axis_tdata),
@@ -62,10 +76,14 @@ module ingress_reset_tb;
         .rx_axis_tready (rx_axis_tready),
         .core_clk       (core_clk),
         .read_reset_n   (read_reset_n),
-        .beat_take      (1'b1),
+        .beat_take      (beat_take),
         .beat_valid     (beat_valid),
-        .beat           (beat)
+        .beat           (beat),
+        .packet_open    (packet_open)
     );
+
+    // The parser takes a beat only with take_enable, and here at random otherwise.
+    assign beat_take = beat_valid & take_enable & take_random;
 
     always #(CORE_PERIOD / 2) core_clk = ~core_clk;
     always #(RX_PERIOD / 2) rx_clk = ~rx_clk;
@@ -85,12 +103,37 @@ module ingress_reset_tb;
     bit      checking = 1'b0;
     int      early_changes = 0;
 
+    realtime last_core_edge = 0.0;
+
     always @(posedge rx_clk) begin
         last_rx_edge = $realtime;
     end
 
+    always @(posedge core_clk) begin
+        last_core_edge = $realtime;
+    end
+
+    // A reset pin that changes on a clock edge is taken on that edge or the next, and the
+    // edge counts below would then be off by one, so every change keeps clear of the edges.
+    task automatic clear_of_edges();
+        while ($realtime - last_core_edge < CLEARANCE || last_core_edge + 2 * 0.472 - $realtime < CLEARANCE
+               || $realtime - last_rx_edge < CLEARANCE || last_rx_edge + RX_PERIOD - $realtime < CLEARANCE) begin
+            #(0.011);
+        end
+    endtask
+
+    task automatic set_core_reset(input logic value);
+        clear_of_edges();
+        core_rst_n = value;
+    endtask
+
+    task automatic set_rx_reset(input logic value);
+        clear_of_edges();
+        rx_rst_n = value;
+    endtask
+
     always @(rx_axis_tready) begin
-        if (checking && rx_rst_n && $realtime != last_rx_edge) begin
+        if (checking && rx_rst_n && !test_mode && $realtime != last_rx_edge) begin
             early_changes++;
             fail($sformatf("rx_axis_tready changed to %b %0.3f ns after an rx_clk edge",
                            rx_axis_tready, $realtime - last_rx_edge));
@@ -99,8 +142,11 @@ module ingress_reset_tb;
 
     // SENDER
     // Beats carry a running number and a random tlast, and tvalid holds until the transfer.
+    // After each release tvalid stays high, so the first transfer comes on the first edge
+    // with tready.
     int unsigned next_id = 0;
     bit          sending = 1'b1;
+    int          eager_edges = 0;
 
     always @(posedge rx_clk) begin
         if (rx_axis_tvalid && rx_axis_tready) begin
@@ -108,53 +154,79 @@ module ingress_reset_tb;
         end
         if (!rx_axis_tvalid || rx_axis_tready) begin
             #(0.1);
-            rx_axis_tvalid = sending && rx_rst_n && $urandom_range(9) != 0;
+            rx_axis_tvalid = sending && rx_rst_n && (eager_edges > 0 || $urandom_range(9) != 0);
             rx_axis_tdata = {96'd0, next_id};
             rx_axis_tlast = $urandom_range(3) == 0;
             next_id++;
         end
+        if (eager_edges > 0) eager_edges--;
     end
 
     // SCOREBOARD
-    // After core_rst_n falls, beats stay in the old stream until tready is seen low, and are
-    // discarded with the FIFO. If the last of them had no tlast, the beats after the reset
-    // are dropped up to and including the next tlast.
+    // Every accepted beat comes out once and in order. Only an rx reset discards beats.
     int unsigned expected [$];
-    bit          before_reset = 1'b0;   // core_rst_n has fallen and tready not yet been low
-    bit          dropping = 1'b0;
-    bit          last_tlast = 1'b1;     // tlast of the last beat accepted
+    int unsigned first_after_reset [$];   // first beat accepted after each release
+    bit          await_first = 1'b0;
     int          beats_in = 0;
     int          beats_out = 0;
     int          beats_discarded = 0;
-    int          beats_dropped = 0;
+    int          firsts_seen = 0;
 
     task automatic accept(input int unsigned id, input bit tlast);
         beats_in++;
-        if (before_reset) begin
-            beats_discarded++;
-        end else if (dropping) begin
-            beats_dropped++;
-            if (tlast) dropping = 1'b0;
-        end else begin
-            expected.push_back(id);
+        expected.push_back(id);
+        if (await_first) begin
+            first_after_reset.push_back(id);
+            await_first = 1'b0;
         end
-        last_tlast = tlast;
     endtask
-
-    always @(posedge rx_clk) begin
-        if (before_reset && !rx_axis_tready) begin
-            before_reset = 1'b0;
-            dropping = !last_tlast;
-        end
-    end
 
     // The read side takes an rx reset two or three core_clk edges late, so the beats left in
     // the FIFO may still come out until the first beat from after the reset.
     int unsigned left_over [$];
+    bit          open_expected = 1'b0;     // packet_open as the beats taken give it
+    realtime     last_take = 0.0;
+    int          core_fall_edges = 0;      // core_clk edges since core_rst_n fell
+    int          core_rise_edges = 1000;   // core_clk edges since core_rst_n rose
+    int          late_takes = 0;
+    int          early_takes = 0;
+    int          takes_in_reset = 0;
 
     always @(posedge core_clk) begin
-        if (beat_valid && core_rst_n) begin
+        if (core_rst_n) begin
+            core_fall_edges = 0;
+            core_rise_edges++;
+        end else begin
+            core_fall_edges++;
+            core_rise_edges = 0;
+        end
+
+        if (checking && packet_open !== open_expected) begin
+            fail($sformatf("packet_open is %b, the beats taken give %b", packet_open, open_expected));
+        end
+        if (checking && !test_mode && core_rise_edges == TAKE_ENABLED && take_enable !== 1'b1) begin
+            fail($sformatf("take_enable is not high on core_clk edge %0d after the core release", TAKE_ENABLED - 1));
+        end
+
+        if (!read_reset_n) begin
+            open_expected = 1'b0;
+        end else if (beat_valid && beat_take) begin
+            open_expected = !beat[144];
+        end
+
+        if (beat_valid && beat_take) begin
             beats_out++;
+            last_take = $realtime;
+            if (!core_rst_n && !test_mode) begin
+                takes_in_reset++;
+                if (core_fall_edges > TAKE_LAST) begin
+                    late_takes++;
+                    fail($sformatf("beat taken on core_clk edge %0d of a core reset", core_fall_edges));
+                end
+            end else if (!test_mode && core_rise_edges < TAKE_FIRST) begin
+                early_takes++;
+                fail($sformatf("beat taken on core_clk edge %0d after the core release", core_rise_edges));
+            end
             if (left_over.size() != 0 && beat[31:0] == left_over[0]) begin
                 void'(left_over.pop_front());
                 beats_discarded--;
@@ -164,102 +236,192 @@ module ingress_reset_tb;
                 fail($sformatf("beat %0d read, %0d expected", beat[31:0], expected[0]));
                 void'(expected.pop_front());
             end else begin
+                if (first_after_reset.size() != 0 && beat[31:0] == first_after_reset[0]) begin
+                    void'(first_after_reset.pop_front());
+                    firsts_seen++;
+                end
                 void'(expected.pop_front());
                 left_over.delete();
             end
         end
     end
 
-    // RESET RESPONSE
-    // Rising rx_clk edges from core_rst_n falling to tready low, and from its release to tready high
-    int fall_min = 1000;
-    int fall_max = 0;
-    int rise_min = 1000;
-    int rise_max = 0;
+    always @(negedge core_clk) begin
+        take_random = $urandom_range(4) != 0;
+    end
 
-    task automatic core_reset(input real width, input bit wait_ready);
-        int edges;
-        bit seen_low;
-        beats_discarded += expected.size();
-        expected.delete();
-        left_over.delete();
-        before_reset = 1'b1;
-        core_rst_n = 1'b0;
+    // FLOW CONTROL
+    // Without a recent read the synchronized read pointer is current, and tready may fall
+    // only when the FIFO holds FULL_BEATS beats or more, whatever the core reset does.
+    bit tready_before = 1'b0;
+    int full_falls = 0;
 
-        edges = 0;
-        seen_low = 1'b0;
-        fork
-            begin
-                #(width);
-                core_rst_n = 1'b1;
-            end
-            begin
-                while (!seen_low && edges < READY_LIMIT) begin
-                    @(posedge rx_clk);
-                    if (rx_axis_tready) edges++;
-                    else seen_low = 1'b1;
+    always @(posedge rx_clk) begin
+        #(0.05);
+        if (checking && rx_rst_n && !test_mode && tready_before && !rx_axis_tready) begin
+            if ($realtime - last_take > QUIET_NS) begin
+                full_falls++;
+                if (expected.size() < FULL_BEATS) begin
+                    fail($sformatf("rx_axis_tready fell with %0d beats in the FIFO (core_rst_n %b)",
+                                   expected.size(), core_rst_n));
                 end
             end
-        join
-        if (!seen_low) fail("tready never fell after a core reset");
-        if (edges < fall_min) fall_min = edges;
-        if (edges > fall_max) fall_max = edges;
-
-        if (!wait_ready) return;
-
-        edges = 0;
-        while (!rx_axis_tready && edges < READY_LIMIT) begin
-            @(posedge rx_clk);
-            edges++;
         end
-        if (!rx_axis_tready) fail($sformatf("tready did not rise within %0d rx_clk edges of the release", READY_LIMIT));
-        if (edges < rise_min) rise_min = edges;
-        if (edges > rise_max) rise_max = edges;
+        if (checking && !rx_rst_n && !test_mode && rx_axis_tready !== 1'b0) begin
+            fail("rx_axis_tready is high while rx_rst_n is asserted");
+        end
+        tready_before = rx_axis_tready;
+    end
+
+    // CORE RESET
+    // tready is left to flow control, and the beats keep their order through the reset.
+    int short_pulses = 0;
+    int close_pairs = 0;
+    int phase_pulses = 0;
+
+    task automatic core_reset(input real width);
+        set_core_reset(1'b0);
+        #(width);
+        set_core_reset(1'b1);
+        await_first = 1'b1;
+        eager_edges = 4;
     endtask
 
-    // An rx reset drops tready at once and empties the FIFO, and the sender starts a new
-    // packet, so nothing is dropped after it.
+    // RX RESET
+    // tready is low at once and rises on the fifth to seventh rx_clk edge after the release.
+    // The FIFO is emptied and the sender starts a new packet.
     int rx_rise_min = 1000;
     int rx_rise_max = 0;
 
-    task automatic rx_reset(input int cycles);
-        int edges;
-        @(posedge rx_clk);
-        #(0.2);
-        rx_rst_n = 1'b0;
+    task automatic rx_reset_assert();
+        set_rx_reset(1'b0);
         beats_discarded += expected.size();
         left_over = expected;
         expected.delete();
-        dropping = 1'b0;
-        last_tlast = 1'b1;
         #(0.05);
         if (rx_axis_tready !== 1'b0) fail("tready is not low at once when rx_rst_n is asserted");
-        repeat (cycles) @(posedge rx_clk);
-        #(0.2);
-        rx_rst_n = 1'b1;
+    endtask
 
+    task automatic rx_reset_release(input bit measure);
+        int edges;
+        set_rx_reset(1'b1);
+        await_first = 1'b1;
+        eager_edges = 12;
+        if (!measure) return;
         edges = 0;
-        while (!rx_axis_tready && edges < READY_LIMIT) begin
+        do begin
             @(posedge rx_clk);
             edges++;
-        end
+            #(0.05);
+        end while (!rx_axis_tready && edges < READY_LIMIT);
         if (!rx_axis_tready) fail($sformatf("tready did not rise within %0d rx_clk edges of the rx release", READY_LIMIT));
+        else if (edges < RX_RISE_FIRST || edges > RX_RISE_LAST)
+            fail($sformatf("tready rose on rx_clk edge %0d after the rx release", edges));
         if (edges < rx_rise_min) rx_rise_min = edges;
         if (edges > rx_rise_max) rx_rise_max = edges;
     endtask
 
-    // SEQUENCE
-    // Every third reset is of the minimum width, two core_clk cycles. Every fifth follows the
-    // release of the one before by up to 4 ns, while that one's handshake still runs.
-    int short_pulses = 0;
-    int close_pairs = 0;
+    task automatic rx_reset(input int cycles);
+        @(posedge rx_clk);
+        #(0.2);
+        rx_reset_assert();
+        repeat (cycles) @(posedge rx_clk);
+        #(0.2);
+        rx_reset_release(1'b1);
+    endtask
 
+    // OVERLAPPING RESETS
+    // Both orders of assertion and both orders of release, at random distances.
+    task automatic overlap(input int order);
+        real gap;
+        gap = MIN_WIDTH + real'($urandom_range(6000)) / 1000.0;
+        case (order)
+            0: begin            // core, rx, rx released, core released
+                set_core_reset(1'b0);
+                #(gap);
+                rx_reset_assert();
+                #(2 * RX_PERIOD + real'($urandom_range(3000)) / 1000.0);
+                rx_reset_release(1'b1);
+                #(real'($urandom_range(4000)) / 1000.0);
+                set_core_reset(1'b1);
+            end
+            1: begin            // core, rx, core released, rx released
+                set_core_reset(1'b0);
+                #(gap);
+                rx_reset_assert();
+                #(2 * RX_PERIOD);
+                set_core_reset(1'b1);
+                #(real'($urandom_range(4000)) / 1000.0);
+                rx_reset_release(1'b1);
+            end
+            2: begin            // rx, core, rx released, core released
+                rx_reset_assert();
+                #(real'($urandom_range(2000)) / 1000.0);
+                set_core_reset(1'b0);
+                #(2 * RX_PERIOD + real'($urandom_range(2000)) / 1000.0);
+                rx_reset_release(1'b1);
+                #(real'($urandom_range(4000)) / 1000.0);
+                set_core_reset(1'b1);
+            end
+            default: begin      // rx, core, core released, rx released
+                rx_reset_assert();
+                #(real'($urandom_range(2000)) / 1000.0);
+                set_core_reset(1'b0);
+                #(MIN_WIDTH + real'($urandom_range(2000)) / 1000.0);
+                set_core_reset(1'b1);
+                #(2 * RX_PERIOD);
+                rx_reset_release(1'b1);
+            end
+        endcase
+        await_first = 1'b1;
+        eager_edges = 12;
+    endtask
+
+    // TEST MODE
+    // Rising during a core reset it changes nothing at the FIFO. Rising during an rx reset of
+    // four core_clk cycles or more, it releases both sides at zero and tready rises on the
+    // second rx_clk edge.
+    int test_mode_entries = 0;
+
+    task automatic enter_test_mode(input bit in_rx_reset);
+        if (in_rx_reset) begin
+            @(posedge rx_clk);
+            #(0.2);
+            rx_reset_assert();
+            #(2 * MIN_WIDTH + real'($urandom_range(2000)) / 1000.0);
+        end else begin
+            set_core_reset(1'b0);
+            #(real'($urandom_range(3000)) / 1000.0);
+        end
+        test_mode = 1'b1;
+        test_mode_entries++;
+        if (in_rx_reset) begin
+            await_first = 1'b1;
+            eager_edges = 12;
+            @(posedge rx_clk);
+            @(posedge rx_clk);
+            #(0.05);
+            if (rx_axis_tready !== 1'b1) fail("tready is not high on the second rx_clk edge after test_mode rose in an rx reset");
+        end
+        #(60.0);
+        rx_rst_n = 1'b1;
+        core_rst_n = 1'b1;
+        #(20.0);
+        test_mode = 1'b0;
+        #(40.0);
+    endtask
+
+    // SEQUENCE
+    // Every third random reset is of the minimum width, two core_clk cycles. Every fifth follows
+    // the release of the one before by up to 4 ns. The phase sweep puts minimum-width resets at
+    // PHASES steps across the rx_clk period.
     initial begin
         repeat (10) @(posedge core_clk);
         #(0.3);
         rx_rst_n = 1'b1;
         core_rst_n = 1'b1;
         checking = 1'b1;
+        #(40.0);
 
         for (int index = 0; index < RESETS; index++) begin
             if (index % 5 == 4) begin
@@ -270,10 +432,18 @@ module ingress_reset_tb;
             end
             if (index % 3 == 0) begin
                 short_pulses++;
-                core_reset(2 * CORE_PERIOD, index % 5 != 3);
+                core_reset(MIN_WIDTH);
             end else begin
-                core_reset(2 * CORE_PERIOD + real'($urandom_range(20000)) / 1000.0, index % 5 != 3);
+                core_reset(MIN_WIDTH + real'($urandom_range(60000)) / 1000.0);
             end
+        end
+
+        for (int index = 0; index < PHASES; index++) begin
+            @(posedge rx_clk);
+            #(RX_PERIOD * index / PHASES);
+            phase_pulses++;
+            core_reset(MIN_WIDTH);
+            #(10.0 + real'($urandom_range(20000)) / 1000.0);
         end
 
         for (int index = 0; index < RX_RESETS; index++) begin
@@ -281,18 +451,31 @@ module ingress_reset_tb;
             rx_reset(index % 2 == 0 ? 2 : 2 + $urandom_range(10));
         end
 
+        for (int index = 0; index < OVERLAPS; index++) begin
+            #(20.0 + real'($urandom_range(40000)) / 1000.0);
+            overlap(index % 4);
+        end
+
+        #(40.0);
+        enter_test_mode(1'b0);
+        enter_test_mode(1'b1);
+
         #(100.0);
         sending = 1'b0;
         #(100.0);
         if ($isunknown(rx_axis_tready)) fail("rx_axis_tready is unknown");
         if (expected.size() != 0) fail($sformatf("%0d accepted beats never came out", expected.size()));
+        if (first_after_reset.size() != 0) fail($sformatf("%0d first beats after a release never came out", first_after_reset.size()));
         if (beats_out == 0) fail("no beat came out");
+        if (full_falls == 0) fail("tready never fell on a full FIFO");
 
-        $display("ingress_reset_tb: %s, %0d core resets (%0d of two cycles, %0d during a handshake), %0d rx resets, %0d beats in, %0d out, %0d discarded, %0d dropped",
-                 errors == 0 ? "PASS" : "FAIL", RESETS, short_pulses, close_pairs, RX_RESETS, beats_in, beats_out, beats_discarded, beats_dropped);
-        $display("tready fell on rx_clk edge %0d to %0d after core_rst_n fell and rose on edge %0d to %0d after its release, %0d changes off an edge, %0d errors",
-                 fall_min + 1, fall_max + 1, rise_min, rise_max, early_changes, errors);
-        $display("tready rose on rx_clk edge %0d to %0d after the release of rx_rst_n", rx_rise_min, rx_rise_max);
+        $display("ingress_reset_tb: %s, %0d core resets (%0d of two cycles, %0d close pairs, %0d in a phase sweep), %0d rx resets, %0d overlaps, %0d test mode entries, %0d beats in, %0d out, %0d discarded by rx resets",
+                 errors == 0 ? "PASS" : "FAIL", RESETS + PHASES, short_pulses, close_pairs, phase_pulses, RX_RESETS, OVERLAPS,
+                 test_mode_entries, beats_in, beats_out, beats_discarded);
+        $display("%0d beats taken in the first %0d core_clk edges of a core reset, %0d later, %0d before edge %0d of a release, %0d first beats after a release came out",
+                 takes_in_reset, TAKE_LAST, late_takes, early_takes, TAKE_FIRST, firsts_seen);
+        $display("tready rose on rx_clk edge %0d to %0d after the release of rx_rst_n, fell %0d times on a full FIFO, %0d changes off an edge, %0d errors",
+                 rx_rise_min, rx_rise_max, full_falls, early_changes, errors);
         $finish;
     end
 

@@ -4,10 +4,12 @@ module header_parser (
     input  logic         reset_n,
     input  logic         scan_en,
     input  logic         ingress_running,
+    input  logic         take_enable,
 
     input  logic         beat_valid,
     input  logic [144:0] beat,
     output logic         beat_take,
+    input  logic         packet_open,       // last beat taken had no tlast
 
     output logic         config_valid,
     output logic [127:0] config_data,
@@ -78,7 +80,7 @@ module header_parser (
                             + {2'b00, beat[95:88]} + {2'b00, beat[87:80]};
     assign packet_count = beat[116:113];
 
-    assign parse_load = beat_valid & (!parse_valid | parse_consume);
+    assign parse_load = beat_valid & take_enable & (!parse_valid | parse_consume);
     assign beat_take = parse_load;
 
     clock_gate u_parse_gate (
@@ -338,9 +340,15 @@ module header_parser (
     assign packet_step = parse_consume & ((state == PACKET) | (state == SKIP_PACKET));
     assign body_step = parse_consume & ((state == BODY) | (state == SKIP_BODY));
 
+    // After a core reset the FIFO still holds the sender's stream, which may be inside a
+    // packet, so the parser starts with a drop to tlast when packet_open is set.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            state            <= UNIT;
+            if (packet_open) begin
+                state <= DROP;
+            end else begin
+                state <= UNIT;
+            end
             packets_left     <= '0;
             next_band        <= '0;
             words_left       <= '0;

@@ -3,7 +3,6 @@ module ingress_fifo (
     input  logic         scan_en,
 
     input  logic         rx_clk,
-    input  logic         write_reset_n,
     input  logic         rx_reset_n,
     input  logic         read_released,
     input  logic [127:0] rx_axis_tdata,
@@ -16,7 +15,8 @@ module ingress_fifo (
     input  logic         read_reset_n,
     input  logic         beat_take,
     output logic         beat_valid,
-    output logic [144:0] beat              // {tlast, tkeep, tdata}
+    output logic [144:0] beat,             // {tlast, tkeep, tdata}
+    output logic         packet_open       // last beat taken had no tlast
 );
 
     localparam int DEPTH = 8;
@@ -41,39 +41,10 @@ module ingress_fifo (
     logic [BEAT_BITS-1:0] ingress_beat;
     logic                 ingress_valid;
     logic                 offered_ready;   // tready in the cycle that was sampled
-    logic                 write_enable;
 
     always_ff @(posedge rx_clk) begin
         ingress_beat  <= {rx_axis_tlast, rx_axis_tkeep, rx_axis_tdata};
         ingress_valid <= rx_axis_tvalid;
-    end
-
-    assign write_enable = ingress_valid & offered_ready;
-
-    // DROP AFTER A CORE RESET
-    // Only rx_rst_n clears these two flags. When the write side leaves a
-    // reset that rx_rst_n took no part in, the sender may still be inside a
-    // packet, and its beats up to the next tlast are accepted but not stored.
-    logic packet_open;       // last accepted beat had no tlast
-    logic packet_open_next;
-    logic dropping;
-    logic write_beat;
-
-    assign packet_open_next = write_enable ? !ingress_beat[144] : packet_open;
-    assign write_beat = write_enable & !dropping;
-
-    always_ff @(posedge rx_clk) begin
-        if (!rx_reset_n) begin
-            packet_open <= 1'b0;
-            dropping    <= 1'b0;
-        end else begin
-            packet_open <= packet_open_next;
-            if (!write_reset_n) begin
-                dropping <= packet_open_next;
-            end else if (write_enable && ingress_beat[144]) begin
-                dropping <= 1'b0;
-            end
-        end
     end
 
     // WRITE POINTER AND READY
@@ -85,7 +56,9 @@ module ingress_fifo (
     logic [4:0] committed;
     logic       room_register;
     logic       ready;
+    logic       write_beat;
 
+    assign write_beat = ingress_valid & offered_ready;
     assign write_pointer_next = write_pointer + {3'b000, write_beat};
     assign occupancy = write_pointer - to_binary(read_gray_synced);
     assign ready = room_register & read_released;
@@ -96,7 +69,7 @@ module ingress_fifo (
     assign committed = {1'b0, occupancy} + {4'b0000, write_beat} + {4'b0000, ready};
 
     always_ff @(posedge rx_clk) begin
-        if (!write_reset_n) begin
+        if (!rx_reset_n) begin
             offered_ready <= 1'b0;
             room_register <= 1'b0;
             write_pointer <= '0;
@@ -109,9 +82,8 @@ module ingress_fifo (
         end
     end
 
-    // A core reset reaches write_reset_n through an rx_clk synchronizer, so tready changes
-    // only on rx_clk edges. Only rx_rst_n, the sender's own reset, drops it at once.
-    assign rx_axis_tready = ready & write_reset_n;
+    // Only rx_rst_n, the sender's own reset, drops tready between rx_clk edges.
+    assign rx_axis_tready = ready & rx_reset_n;
 
     // STORAGE
     logic [BEAT_BITS-1:0] storage [DEPTH];
@@ -164,6 +136,17 @@ module ingress_fifo (
                 read_select  <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
             end
             beat_valid <= beat_load | (beat_valid & !beat_take);
+        end
+    end
+
+    // PACKET POSITION
+    // Kept through a core reset, which leaves the FIFO running, so that the parser can find
+    // the next packet start after it.
+    always_ff @(posedge core_clk) begin
+        if (!read_reset_n) begin
+            packet_open <= 1'b0;
+        end else if (beat_valid && beat_take) begin
+            packet_open <= !beat[144];
         end
     end
 

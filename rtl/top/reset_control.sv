@@ -1,4 +1,4 @@
-// Reset synchronizers, the ingress FIFO reset handshake and the lane resets.
+// Reset synchronizers, the ingress FIFO resets and the lane resets.
 module reset_control #(
     parameter int NUM_LANES = 8
 ) (
@@ -7,10 +7,10 @@ module reset_control #(
     input  logic                 core_clk,
     input  logic                 core_rst_n,
     input  logic                 test_mode,
-    output logic                 write_reset_n,    // FIFO write side, rx_clk
-    output logic                 rx_reset_n,       // rx_rst_n alone, rx_clk
+    output logic                 rx_reset_n,       // FIFO write side, rx_clk
     output logic                 read_reset_n,     // FIFO read side, core_clk
     output logic                 read_released,    // read side release seen on rx_clk
+    output logic                 take_enable,      // parser may take beats, core_clk
     output logic                 core_reset_n,
     output logic                 output_reset_n,   // coef_valid gate only
     output logic [NUM_LANES-1:0] lane_reset_n,
@@ -19,6 +19,7 @@ module reset_control #(
 
     // RX DOMAIN
     // rx_rst_n is the sender's own reset, so it may drop tready at once.
+    // It alone resets the FIFO.
     reset_sync u_rx_reset (
         .clk          (rx_clk),
         .reset_n      (rx_rst_n),
@@ -46,62 +47,11 @@ module reset_control #(
         .reset_sync_n (output_reset_n)
     );
 
-    // CORE RESET REQUEST
-    // The write side takes a core reset only through this request, so tready falls on an
-    // rx_clk edge. The request stays set until the write side has acknowledged it, which
-    // catches a core_rst_n pulse shorter than two rx_clk periods.
-    logic core_clear_n;
-    logic reset_request;
-    logic request_seen;        // rx_clk
-    logic acknowledge;         // rx_clk
-    logic acknowledge_seen;
-
-    assign core_clear_n = core_rst_n | test_mode;
-
-    always_ff @(posedge core_clk) begin
-        if (!core_reset_n) begin
-            reset_request <= 1'b1;
-        end else if (acknowledge_seen) begin
-            reset_request <= 1'b0;
-        end
-    end
-
-    synchronizer #(
-        .WIDTH (1)
-    ) u_request_sync (
-        .clk      (rx_clk),
-        .clear_n  (rx_reset_n),
-        .data_in  (reset_request),
-        .data_out (request_seen)
-    );
-
-    // The write side is reset on the edge on which acknowledge rises.
-    always_ff @(posedge rx_clk) begin
-        if (!rx_reset_n) begin
-            acknowledge <= 1'b0;
-        end else begin
-            acknowledge <= request_seen;
-        end
-    end
-
-    synchronizer #(
-        .WIDTH (1)
-    ) u_acknowledge_sync (
-        .clk      (core_clk),
-        .clear_n  (core_clear_n),
-        .data_in  (acknowledge),
-        .data_out (acknowledge_seen)
-    );
-
-    // FIFO WRITE SIDE
-    assign write_reset_n = rx_reset_n & (!request_seen | test_mode);
-
     // FIFO READ SIDE
-    // The rx reset reaches the read side through a synchronizer on core_clk, and takes it on
-    // the same edge as the synchronizer's output, before the write pointer's jump to zero
-    // can pass its own synchronizer. After a core reset the read side stays in reset until
-    // the acknowledge has fallen again. The write side is then out of reset with its
-    // pointer at zero, so the Gray pointers restart together.
+    // The rx reset reaches the read side through a synchronizer on core_clk, so it asserts on
+    // a core_clk edge, and takes it on the same edge as the synchronizer's output, before the
+    // write pointer's jump to zero can pass its own synchronizer. The core reset never
+    // reaches the FIFO.
     logic rx_reset_seen_n;
     logic read_running;
 
@@ -109,20 +59,20 @@ module reset_control #(
         .WIDTH (1)
     ) u_read_reset (
         .clk      (core_clk),
-        .clear_n  (core_clear_n),
+        .clear_n  (1'b1),
         .data_in  (rx_reset_n),
         .data_out (rx_reset_seen_n)
     );
 
     always_ff @(posedge core_clk) begin
-        if (!core_reset_n) begin
+        if (!rx_reset_seen_n) begin
             read_running <= 1'b0;
         end else begin
-            read_running <= rx_reset_seen_n & !reset_request & !acknowledge_seen;
+            read_running <= 1'b1;
         end
     end
 
-    assign read_reset_n = (rx_reset_seen_n & read_running) | test_mode;
+    assign read_reset_n = rx_reset_seen_n | test_mode;
 
     // READ RELEASE ON RX_CLK
     // The release crosses from the read_running register alone. It falls one core_clk
@@ -139,6 +89,23 @@ module reset_control #(
         .data_in  (read_release),
         .data_out (read_released)
     );
+
+    // PARSER TAKE ENABLE
+    // core_reset_n asserts between core_clk edges, and the read pointer that the parser
+    // advances is not reset with the core. The parser's take is therefore gated by a
+    // synchronized copy, which falls and rises only on core_clk edges.
+    logic take_synced;
+
+    synchronizer #(
+        .WIDTH (1)
+    ) u_take_sync (
+        .clk      (core_clk),
+        .clear_n  (1'b1),
+        .data_in  (core_reset_n),
+        .data_out (take_synced)
+    );
+
+    assign take_enable = take_synced | test_mode;
 
     // LANE AND MERGER RESETS
     // Each lane and the merger take the core reset one cycle late from a
