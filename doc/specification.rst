@@ -830,8 +830,9 @@ Test plan
 The sign-off bench takes at most twelve runs, and the first twelve above fill
 it. The last eight are built from the same testbench and cases and are run
 with their ``+test`` argument outside the sign-off bench, so CI does not run
-them. All of them but ``oversize`` must pass. The model's self-test checks
-every case, these included.
+them. On the RTL that skips aborted columns all of them pass but ``oversize``,
+whose only differences are the noisy column and its flags. The model's
+self-test checks every case, these included.
 
 The two order runs count coefficient beats from 20% to 90% of the expected
 beats, which takes in the end of the first line. They have no bar, because
@@ -922,5 +923,14 @@ A third reason is the review of the core reset handshake in the design review
 release the write side early, and it accepted beats that it then discarded.
 The core reset now stays out of the FIFO as described under the ingress FIFO,
 and the parser skips an aborted or rejected column by its lengths. The
-ingress reset testbench and the bench runs ``core_reset``,
-``core_reset_traffic`` and ``abort_skip`` show the faults on the previous RTL.
+ingress reset testbench and the bench runs ``core_reset`` and ``abort_skip``
+show the faults on the previous RTL:
+
+- The ingress reset testbench, which adds a phase sweep of minimum-width core
+  resets, overlapping resets and test mode, loses accepted beats and sees
+  ``tready`` rise up to 64 ``rx_clk`` edges after a release (5,920 errors).
+  The new RTL passes with ``tready`` on edge 5 or 6.
+- ``core_reset`` sees ``tready`` fall in a core reset with the FIFO empty, and
+  the first beat after it taken on the ninth edge.
+- ``abort_skip`` loses the two columns that follow a rejected column in its
+  packet, and their next line comes out as zeros.

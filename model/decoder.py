@@ -187,7 +187,8 @@ class KanoEd:
         elif beat.action in (ACTION_CORE_RESET, ACTION_CORE_RESET_TRAFFIC):
             self.reset_core(mark_segments=True)
 
-        # rx_clk side
+        # The parser takes the marked beat after the reset, and every beat before it had been
+        # taken before, which holds where no tlast is among the FIFO's last eight beats.
         self.packet_open = not beat.last
         if self.dropping_cut_packet:
             self.dropping_cut_packet = not beat.last
@@ -247,10 +248,14 @@ class KanoEd:
         if header.column == 0 and self.shadow[header.slot] is not None:
             self.activate(header.slot)
         table = self.active[header.slot]
-        if (not table.enable or header.column >= table.columns
-                or header.packet_count == 0 or header.packet_count > MAX_PACKETS):
+        if header.packet_count == 0 or header.packet_count > MAX_PACKETS:
             self.flags |= UNIT_REJECTED
             self.drop_until_last(last)
+            return
+        if not table.enable or header.column >= table.columns:
+            # framed, so only this column's own beats are skipped
+            self.flags |= UNIT_REJECTED
+            self.skip_column(header.packet_count, last, keep)
             return
 
         index = self.base(header.slot) + header.column
@@ -301,10 +306,20 @@ class KanoEd:
             self.words += header.body_words()
             final = self.packets_left == 1
             if (unit_type(data) != UNIT_PACKET or header.first_band != self.expected_band
-                    or header.band_count == 0 or end > BANDS or (final and end != BANDS)
-                    or (self.column_words is not None and self.words > self.column_words)):
+                    or header.band_count == 0 or end > BANDS or (final and end != BANDS)):
                 self.abort()
                 self.drop_until_last(last)
+                return
+            if self.column_words is not None and self.words > self.column_words:
+                # Over the word limit alone: the lengths still hold, so the rest of the
+                # column is skipped by them.
+                packets_left = self.packets_left - 1
+                self.abort()
+                if last:
+                    return
+                self.packets_left = packets_left
+                self.body_left = header.body_beats()
+                self.state = Parser.SKIP_BODY
                 return
             self.packet = (header, [])
             self.column.packets.append(self.packet)
@@ -339,8 +354,17 @@ class KanoEd:
         self.column = None
         self.state = Parser.IDLE
 
+    def skip_column(self, packet_count, last, keep):
+        if last:
+            self.state = Parser.IDLE
+        elif not keep:
+            self.state = Parser.DROP
+        else:
+            self.packets_left = packet_count
+            self.state = Parser.SKIP_PACKET
+
     def skip_beat(self, data, last):
-        """Rest of a stale column's unit, walked by its packet lengths."""
+        """Rest of a stale, rejected or oversize column's unit, walked by its packet lengths."""
         if self.state == Parser.SKIP_PACKET:
             self.packets_left -= 1
             self.body_left = PacketHeader.parse(data).body_beats()

@@ -824,6 +824,65 @@ def core_reset_traffic():
     return traffic
 
 
+@case
+def abort_skip():
+    """Units that follow an aborted or a rejected column in the same AXI4-Stream packet.
+    The rest of such a column is skipped by its packet lengths, so they still decode."""
+    generator = random.Random(117)
+    source = CoefficientSource(seed=117)
+    traffic = Traffic()
+    lower = tuple(max(value - 1, 0) for value in TRUNCATION)
+    geometry = ((0, 2), (1, 2), (2, 1), (3, 1))
+    truncation = {slot: TRUNCATION for slot, _ in geometry}
+    for slot, count in geometry:
+        traffic.configure(slot, 1, count, TRUNCATION, last=slot == 3)
+
+    def column(slot, index, line, slice_start=False, last=True, expect="decoded"):
+        return traffic.column(slot, index, line, source.column((slot, index)), truncation[slot],
+                              slice_start, random_band_counts(generator, 3), last=last,
+                              expect=expect)
+
+    for slot, count in geometry:
+        for index in range(count):
+            column(slot, index, 0, slice_start=True)
+
+    # One packet holds the oversize column 1 of slot 0, the columns of slots 1 and 2 and a
+    # configuration of slot 3, which its column 0 takes up after the packet.
+    column(0, 0, 1)
+    loud = [group_with_count(generator, 9) for _ in range(GROUPS)]
+    encoded = traffic.column(0, 1, 1, loud, TRUNCATION, False, [4] * 6, last=False,
+                             expect="zero", oversize=True)
+    assert sum(packet.body_words() for packet in encoded.packets) > 256
+    column(1, 0, 1, last=False)
+    column(1, 1, 1, last=False)
+    column(2, 0, 1, last=False)
+    traffic.configure(3, 1, 1, lower)
+    truncation[3] = lower
+    column(3, 0, 1, slice_start=True)
+
+    for slot, count in geometry:
+        for index in range(count):
+            column(slot, index, 2, slice_start=(slot, index) == (0, 1))
+
+    # Slot 3 is disabled at its next column 0, which is then rejected. The two columns of
+    # slot 0 that follow it in its packet belong to the next line.
+    traffic.configure(3, 0, 1, lower)
+    for slot, count in geometry[:3]:
+        for index in range(count):
+            column(slot, index, 3)
+    column(3, 0, 3, last=False, expect=None)
+    column(0, 0, 4, last=False)
+    column(0, 1, 4)
+    for slot, count in geometry[1:3]:
+        for index in range(count):
+            column(slot, index, 4)
+
+    for slot, count in geometry[:3]:
+        for index in range(count):
+            column(slot, index, 5)
+    return traffic
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="cases to write, all by default")

@@ -281,6 +281,13 @@ def drop_scenario(label, steps, decoded, flags=0):
             line += 1
         elif kind == "junk":
             traffic.unit([place(9, 127, 124)] * 3, last=last)
+        elif kind in ("disabled", "no packets"):
+            encoded = traffic.column(1, 0, 0, source.column((1, 0)), TRUNCATION, True, [8, 16],
+                                     send=False, expect=None)
+            beats = list(encoded.beats)
+            if kind == "no packets":
+                beats[0] &= ~place(15, 116, 113)
+            traffic.unit(beats, last=last)
         else:
             traffic.before_next(action=kind)
     model = KanoEd(8).run(traffic.beats)
@@ -305,6 +312,15 @@ def test_core_reset_drop():
                    ("column", True), ("config", True), ("column", True)], decoded={1})
 
 
+def test_skip_rule():
+    drop_scenario("a rejected column is skipped by its lengths",
+                  [("config", True), ("disabled", False), ("column", True)], decoded={0},
+                  flags=UNIT_REJECTED)
+    drop_scenario("a column header without packets drops to tlast",
+                  [("config", True), ("no packets", False), ("column", True), ("column", True)],
+                  decoded={1}, flags=UNIT_REJECTED)
+
+
 def test_rx_reset_in_drop():
     drop_scenario("rx reset ends the drop after a core reset",
                   [("config", False), ("column", False), CORE_RESET, ("junk", False),
@@ -314,7 +330,7 @@ def test_rx_reset_in_drop():
                    ("column", True)], decoded={0}, flags=UNIT_REJECTED)
 
 
-CASE_FLAGS = {"geometry": 0x1, "config": 0x8, "malformed": 0xe, "rx_reset": 0xe,
+CASE_FLAGS = {"geometry": 0x1, "config": 0x8, "malformed": 0xe, "rx_reset": 0xe, "abort_skip": 0x6,
               "reconfigure": 0x8, "rx_reset_columns": 0xc}
 
 
@@ -357,6 +373,7 @@ def main():
     test_line_wrap()
     test_last_line_updates()
     test_core_reset_drop()
+    test_skip_rule()
     test_rx_reset_in_drop()
     test_cases()
     if FAILURES:

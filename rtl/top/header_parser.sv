@@ -136,6 +136,7 @@ module header_parser (
     logic last_packet;
     logic body_empty;
     logic column_accept;
+    logic header_framed;
     logic header_ok;
     logic payload_ok;
     logic payload_column_last;
@@ -145,13 +146,14 @@ module header_parser (
 
     assign column_accept = query_accept & parse_count_ok;
 
-    assign header_ok = parse_packet
-                     & (first_band == next_band)
-                     & parse_bands_ok
-                     & (!last_packet | parse_bands_end)
-                     & (parse_words <= {1'b0, words_left})
-                     & parse_keep_full
-                     & (!parse_last | (last_packet & body_empty));
+    // A header that fails the word limit alone still gives the lengths to skip by.
+    assign header_framed = parse_packet
+                         & (first_band == next_band)
+                         & parse_bands_ok
+                         & (!last_packet | parse_bands_end)
+                         & parse_keep_full
+                         & (!parse_last | (last_packet & body_empty));
+    assign header_ok = header_framed & (parse_words <= {1'b0, words_left});
 
     assign payload_column_last = (body_left == 9'd1) & (packets_left == 4'd0);
     assign payload_ok = parse_keep_full & (!parse_last | payload_column_last);
@@ -240,10 +242,15 @@ module header_parser (
 
     // NEXT STATE
     logic column_header_bad;
+    logic column_skippable;
 
     // A column header that passes its checks but carries tlast or a partial
     // tkeep is sent and then aborted, so that the dispatcher marks it stale.
     assign column_header_bad = parse_last | !parse_keep_full;
+
+    // A column rejected for its slot or column has framed lengths, so only its own beats
+    // are skipped and the units after it in the packet still count.
+    assign column_skippable = parse_count_ok & parse_keep_full;
 
     always_comb begin
         state_next = step_state;
@@ -253,6 +260,8 @@ module header_parser (
                     state_next = ABORT;
                 end else if (parse_consume && parse_column && column_accept) begin
                     state_next = PACKET;
+                end else if (parse_consume && parse_column && column_skippable && !parse_last) begin
+                    state_next = SKIP_PACKET;
                 end else if (parse_consume && !parse_config && !parse_last) begin
                     state_next = DROP;
                 end
@@ -261,8 +270,11 @@ module header_parser (
                 if (parse_consume) begin
                     if (abort_now && parse_last) begin
                         state_next = UNIT;
-                    end else if (abort_now) begin
+                    end else if (abort_now && !header_framed) begin
                         state_next = DROP;
+                    end else if (abort_now) begin
+                        // only the word limit failed, and its body is never empty
+                        state_next = SKIP_BODY;
                     end else if (!body_empty) begin
                         state_next = BODY;
                     end else if (last_packet) begin
