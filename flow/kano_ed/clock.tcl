@@ -2,11 +2,19 @@ proc sta_pin { iterm } {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-proc mean_flop_arrival { property } {
+# Mean arrival at the top's flip-flops, on one side of the die's middle or on both
+proc mean_flop_arrival { property { side both } } {
+  set die [[ord::get_db_block] getDieArea]
+  set middle_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
   set arrivals {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
-    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    if { ![$master isBlock] && ![string match ICG* [$master getName]] } {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [$inst getMaster]
+    if { [$master isBlock] || [string match ICG* [$master getName]] } {
+      continue
+    }
+    set west [expr { [lindex [$inst getLocation] 0] < $middle_x }]
+    if { $side eq "both" || ($side eq "west") == $west } {
       lappend arrivals [get_property $pin $property]
     }
   }
@@ -68,6 +76,47 @@ if { [llength [$block getRegions]] } {
     $iterm connect $entry_net
   }
   utl::info FLW 946 "Clock entry buffer takes [llength $loads] loads off the core_clk port."
+
+  # REGION BRANCHES
+  # Each region gets a root buffer at its middle, fed from the entry along the north channel through
+  # repeaters about 60 um apart, and the tree builder grows a compact tree below each root. One tree
+  # over both regions hung the register clusters in the far corners on leaf wires of 200 um, which
+  # put them 190 ps after the mean.
+  set lanes [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] ? $inst : [continue] } }]
+  set row_west [tcl::mathfunc::min {*}[lmap lane $lanes { [$lane getBBox] xMin }]]
+  set row_east [tcl::mathfunc::max {*}[lmap lane $lanes { [$lane getBBox] xMax }]]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set middle_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
+  set middle_y [expr { ([$die yMin] + [$die yMax]) / 2 }]
+  set trunk_y [expr { $entry_y - 2 * $row_height }]
+  set step [ord::microns_to_dbu 60]
+  foreach side {west east} region_x [list [expr { ([$core xMin] + $row_west) / 2 }] [expr { ($row_east + [$core xMax]) / 2 }]] {
+    set points {}
+    set direction [expr { $region_x < $entry_x ? -1 : 1 }]
+    for { set x [expr { $entry_x + $direction * $step }] } { $direction * ($region_x - $x) > 0 } { incr x [expr { $direction * $step }] } {
+      lappend points [list $x $trunk_y]
+    }
+    for { set y $trunk_y } { $y - $middle_y > $step } { incr y [expr { -$step }] } {
+      lappend points [list $region_x $y]
+    }
+    set net $entry_net
+    set index 0
+    foreach point $points {
+      set net [clock_buffer ${side}_clock_trunk_$index BUFx12f_ASAP7_75t_L $net {*}$point]
+      incr index
+    }
+    dict set region_nets $side [clock_buffer ${side}_clock_root BUFx12f_ASAP7_75t_L $net $region_x $middle_y]
+  }
+
+  set moved {west 0 east 0}
+  foreach iterm $loads {
+    set side [expr { [lindex [[$iterm getInst] getLocation] 0] < $middle_x ? "west" : "east" }]
+    $iterm disconnect
+    $iterm connect [dict get $region_nets $side]
+    dict incr moved $side
+  }
+  utl::info FLW 947 "Clock: [dict get $moved west] west and [dict get $moved east] east sinks on their region roots."
   return
 }
 
@@ -104,6 +153,30 @@ foreach x [lsort -integer [dict keys $columns]] {
 }
 utl::info FLW 942 "Clock: lane branch with $index column taps for [llength $lane_clocks] lanes."
 
+# BALANCE THE REGIONS
+# The later region sets the pace. One buffer at a time goes ahead of the other region's root, until
+# the two means are within 15 ps at the slow corner.
+set region_stages {west 0 east 0}
+while 1 {
+  estimate_parasitics -placement
+  set west_arrival [mean_flop_arrival arrival_max_rise west]
+  set east_arrival [mean_flop_arrival arrival_max_rise east]
+  set early [expr { $west_arrival < $east_arrival ? "west" : "east" }]
+  if { abs($west_arrival - $east_arrival) < 15.0 || [dict get $region_stages $early] == 8 } {
+    break
+  }
+  set root_input [sta_pin [[$block findInst ${early}_clock_root] findITerm A]]
+  set root_box [[$block findInst ${early}_clock_root] getBBox]
+  set stage [dict get $region_stages $early]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list $root_input] \
+    -location [list [ord::dbu_to_microns [$root_box xMin]] [ord::dbu_to_microns [$root_box yMin]]] \
+    -buffer_name ${early}_clock_delay_$stage -net_name ${early}_clock_delay_$stage
+  [[sta::sta_to_db_pin $root_input] getNet] setSigType CLOCK
+  dict incr region_stages $early
+}
+utl::info FLW 948 [format "Clock: west flip-flops at %.1f ps and east at %.1f ps (slow), %d west and %d east delay stages." \
+  $west_arrival $east_arrival [dict get $region_stages west] [dict get $region_stages east]]
+
 # BALANCE AGAINST THE LANES
 # The lane flip-flops see the branch's arrival at the lane pin plus the lane's own insertion delay,
 # which the lane's views step wrote. One buffer at a time goes ahead of the later side, until the lane
@@ -116,7 +189,7 @@ set port_location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port
 set spine_location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $spine_y]]
 set spine_input [sta_pin [[$block findInst lane_clock_spine] findITerm A]]
 
-# At most eight delay stages
+# At most twelve delay stages
 set top_stages 0
 set lane_stages 0
 while 1 {
@@ -124,7 +197,7 @@ while 1 {
   set top_arrival [mean_flop_arrival arrival_max_rise]
   set lane_pin_arrival [tcl::mathfunc::max {*}[lmap pin $lane_clocks { get_property [sta_pin $pin] arrival_max_rise }]]
   set difference [expr { $top_arrival - $lane_pin_arrival - $lane_latency }]
-  if { abs($difference) < 15.0 || $top_stages + $lane_stages == 8 } {
+  if { abs($difference) < 15.0 || $top_stages + $lane_stages == 12 } {
     break
   }
   if { $difference > 0 } {

@@ -7,7 +7,7 @@ TOP_LANE_VIEWS ?= $(LANE_ECO_RESULTS)
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kano_ed/config.mk WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-route top-final top-eco
-.PHONY: top-check-floorplan top-clean
+.PHONY: top-check-floorplan top-clean top-timing top-clock-report
 
 top-synth: platform
 	@for view in $(addprefix $(TOP_LANE_VIEWS)/,kano_lane.lef kano_lane_slow.lib kano_lane_fast.lib); do \
@@ -65,3 +65,8 @@ top-clean:
 top-timing:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/timing_report.tcl REPORT_STAGE=$(REPORT_STAGE) \
 	  RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE)
+
+# Clock arrival by region at the slow corner: make top-clock-report REPORT_STAGE=4_cts
+top-clock-report:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/clock_report.tcl REPORT_STAGE=$(REPORT_STAGE) \
+	  RUN_LOG_NAME_STEM=clock_$(REPORT_STAGE)

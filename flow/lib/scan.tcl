@@ -173,3 +173,43 @@ proc scan_stitch_chains { flops in_ports out_ports buffer_cell } {
     utl::info FLW 902 "Scan chain $chain: [llength $order] flops."
   }
 }
+
+proc scan_serpentine_columns { flops strip direction } {
+  set swapped [lmap flop $flops { lassign $flop inst x y; list $inst $y $x }]
+  return [scan_serpentine $swapped $strip $direction]
+}
+
+# Chains of the top start and end at the west edge. Each takes a band of equal flop count from north
+# to south, runs east through the band's north half and back west through its south half, so that
+# its last flop is one of the westmost of the band and not in the east region.
+proc scan_stitch_rows { flops in_ports out_ports buffer_cell } {
+  set block [ord::get_db_block]
+  set scan_in [lmap name $in_ports { $block findBTerm $name }]
+  set scan_out [lmap name $out_ports { $block findBTerm $name }]
+  set chains [llength $scan_in]
+  set buffer_master [[ord::get_db] findMaster $buffer_cell]
+  set strip [expr { 8 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
+
+  # Flops from north to south
+  set flops [lsort -integer -decreasing -index 2 [lmap flop $flops { list $flop {*}[$flop getLocation] }]]
+  set count [llength $flops]
+
+  for { set chain 0 } { $chain < $chains } { incr chain } {
+    set first [expr { $chain * $count / $chains }]
+    set last [expr { ($chain + 1) * $count / $chains - 1 }]
+    set band [lrange $flops $first $last]
+    set middle [expr { [llength $band] / 2 }]
+    set order [concat \
+      [scan_serpentine_columns [lrange $band 0 [expr { $middle - 1 }]] $strip increasing] \
+      [scan_serpentine_columns [lrange $band $middle end] $strip decreasing]]
+
+    set previous [scan_input_net [lindex $scan_in $chain] $buffer_master]
+    foreach flop $order {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    scan_drive_output [lindex $scan_out $chain] $previous $buffer_master
+
+    utl::info FLW 904 "Scan chain $chain: [llength $order] flops, ends at [[lindex $order end] getLocation]."
+  }
+}
