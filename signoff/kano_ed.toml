@@ -30,6 +30,23 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# EXTRA BENCH RUNS
+# The sign-off bench holds twelve runs, so these runs of the same testbench count for
+# coverage and mutants only. The oversize run fails on the design and has its own CI step.
+[[extra_bench]]
+top = "kano_ed_tb"
+files = ["tb/kano_ed_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=order_interleaved",
+    "+test=order_aligned",
+    "+test=reconfigure",
+    "+test=rx_reset_columns",
+    "+test=short_packets",
+    "+test=core_reset_traffic",
+    "+test=abort_skip",
+]
+
 # GOALS
 # The workload holds the rate on small slots. The full geometry with eight packets a column is
 # the tightest legal load at six lanes, so it is held to the same demand.
