@@ -828,11 +828,13 @@ Test plan
        the units after them decode
 
 The sign-off bench takes at most twelve runs, and the first twelve above fill
-it. The last eight are built from the same testbench and cases and are run
-with their ``+test`` argument outside the sign-off bench, so CI does not run
-them. On the RTL that skips aborted columns all of them pass but ``oversize``,
-whose only differences are the noisy column and its flags. The model's
-self-test checks every case, these included.
+it. The last eight use the same testbench and cases. Seven of them form a
+second bench of the same top in the sign-off configuration
+(``[[extra_bench]]``), which counts for coverage and mutants in every CI run
+but not for the bench check or a release. The mutants check needs every run
+to pass with no mutant inserted, so a failure of one of them fails CI. The
+``oversize`` run fails and has a CI step of its own, described under known
+misses. The model's self-test checks every case, these included.
 
 The two order runs count coefficient beats from 20% to 90% of the expected
 beats, which takes in the end of the first line. They have no bar, because
@@ -848,6 +850,15 @@ and ``stat_flags`` end at ``c`` instead of 0. The other five slices match the mo
 not stall. Decoding such a column would need buffer halves of the largest
 legal column, or a lane that decodes while the column is still arriving, and
 neither is built. The four 128x64 banks give 2 KiB a half.
+
+CI runs ``scripts/known_miss_bench oversize oversize_column``. It builds the
+testbench with Verilator, runs the case and reduces its failures to a figure,
+which holds the error count, each broken slice with its first wrong beat, and
+the text of every other failure. The step passes only when the
+``oversize_column`` row of the pending list begins with that figure. It fails
+when the testbench cannot be built, the run crashes or times out, no verdict
+or an unread failure line is printed, the run fails in another way, or it
+passes. A pass means that the miss is gone and the row must be removed.
 
 Mutants
 ~~~~~~~
