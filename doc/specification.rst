@@ -880,6 +880,15 @@ are kept as they are, for these reasons:
        column whose header wrote the entry after the reset can clear that
        bit.
    * - top
+     - ``test_mode`` term of the FIFO's read-side reset (``read_reset_n``)
+       stuck at 0
+     - The read side then leaves an rx reset two ``core_clk`` edges after
+       ``test_mode`` rises, when ``u_read_reset`` has passed the forced
+       release, instead of at once. The first beat can reach the read side
+       only after ``tready`` has risen on the second ``rx_clk`` edge and the
+       write pointer has crossed, which is later. The term is there so that
+       scan alone controls the read side.
+   * - top
      - read arbiter's precinct-buffer enables without their reset
      - In the first cycle of a lane reset they finish an access issued just
        before it. The read is never landed, because the landing flags are

@@ -527,8 +527,11 @@ def packets():
 
     # Sub-packet lengths longer than their bits, in the column's last packet and in its
     # first. The readers still owe words when the column ends, and in the first column of
-    # lane 3 the sign reader asks for one of them in the column's last cycle.
-    spare = {(0, 1, 0): {0: (1, 2, 0, 0), -1: (2, 1, 2, 4)}, (1, 0, 2): {-1: (0, 0, 3, 2)}}
+    # lane 3 the sign reader asks for one of them in the column's last cycle. One
+    # significance sub-packet is padded to four words or more, so that bit 2 of its length
+    # is set.
+    spare = {(0, 1, 0): {0: (1, 2, 0, 0), -1: (2, 1, 2, 4)}, (1, 0, 2): {-1: (0, 0, 3, 2)},
+             (2, 0, 1): {0: (3, 0, 0, 0)}}
     for line in range(3):
         for slot in range(2):
             for column in range(3):
