@@ -77,6 +77,21 @@ if { [llength [$block getRegions]] } {
   }
   utl::info FLW 946 "Clock entry buffer takes [llength $loads] loads off the core_clk port."
 
+  # CLOCK GATES
+  # The wrapper's ICGx1 (RVT) drives its branch with a slew of 70 ps at SS and is two and a half times
+  # slower there than at FF, against one and a half times for the tree's buffers. The tree balanced the
+  # gated and the direct registers at SS with delay buffers, which left the direct ones 70 to 100 ps late
+  # at FF. The gates take the stronger LVT cell of the same function before the tree is built.
+  set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+  set gates 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" } {
+      $inst swapMaster $gate_master
+      incr gates
+    }
+  }
+  utl::info FLW 949 "Clock: $gates clock gates to ICGx2_ASAP7_75t_L."
+
   # REGION BRANCHES
   # Each region gets a root buffer at its middle, fed from the entry along the north channel through
   # repeaters about 60 um apart, and the tree builder grows a compact tree below each root. One tree

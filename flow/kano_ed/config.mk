@@ -58,6 +58,8 @@ export MIN_CLK_ROUTING_LAYER = M5
 # ended 150 ps apart at FF. Short buffer distances and small clusters keep every branch cell-dominated.
 export CTS_BUF_DISTANCE = 40
 export CTS_CLUSTER_DIAMETER = 20
+# Leaves of 20 registers and more still carried 30 fF wires of 65 ps at FF at the port registers.
+export CTS_CLUSTER_SIZE = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_DIR)/clock.tcl
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
