@@ -834,7 +834,10 @@ second bench of the same top in the sign-off configuration
 but not for the bench check or a release. The mutants check needs every run
 to pass with no mutant inserted, so a failure of one of them fails CI. The
 ``oversize`` run fails and has a CI step of its own, described under known
-misses. The model's self-test checks every case, these included.
+misses. The model's self-test checks every case, these included. In the CI
+dry run of commit ``1568505`` the seven runs reached no line, branch or
+mutant that the sign-off bench had not already reached, so they hold the
+behaviour that they test but do not raise the coverage or mutant figures.
 
 The two order runs count coefficient beats from 20% to 90% of the expected
 beats, which takes in the end of the first line. They have no bar, because
