@@ -527,11 +527,11 @@ def packets():
 
     # Sub-packet lengths longer than their bits, in the column's last packet and in its
     # first. The readers still owe words when the column ends, and in the first column of
-    # lane 3 the sign reader asks for one of them in the column's last cycle. One
-    # significance sub-packet is padded to four words or more, so that bit 2 of its length
-    # is set.
+    # lane 3 the sign reader asks for one of them in the column's last cycle. In line 2
+    # the fifth packet of slot 0 column 1 (lane 1) pads a significance sub-packet that skips
+    # groups to four words, so that bit 2 of its length is set.
     spare = {(0, 1, 0): {0: (1, 2, 0, 0), -1: (2, 1, 2, 4)}, (1, 0, 2): {-1: (0, 0, 3, 2)},
-             (2, 0, 1): {0: (3, 0, 0, 0)}}
+             (2, 0, 1): {4: (3, 0, 0, 0)}}
     for line in range(3):
         for slot in range(2):
             for column in range(3):
@@ -549,7 +549,8 @@ def packets():
                 # a few columns send a significance flag of 0 for all-zero residuals
                 traffic.column(slot, column, line, coefficients, TRUNCATION,
                                line == 0, split, last=generator.random() < 0.4,
-                               skip_significance=column != 1, spare_words=spare_words)
+                               skip_significance=column != 1 or (line, slot, column) == (2, 0, 1),
+                               spare_words=spare_words)
     assert not shapes
     traffic.beats[-1].last = 1
     for beat in traffic.beats:
