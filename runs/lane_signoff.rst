@@ -49,3 +49,33 @@ on 36 of the die's 143 windows, and the SRAMs are black boxes taken as their
 LEF pins in LVS, as the tool notes. Power and IR drop of the SRAMs are
 estimates from their Liberty and the stated macro power. Two mutants survive
 in the read arbiter (listed in the specification's Verification section).
+
+Rebuild with the sequencer reset (run 4)
+----------------------------------------
+
+The lane was built again from its RTL at commit ``f713372``, which gives the
+sequencer's group position flags a reset (``make lane-eco lane-views``,
+6 threads, then ``signoff run signoff/kano_lane.toml -j 6 --record``). The
+flow took 69 minutes from synthesis to the views, 44 of them in detailed
+routing. Sign-off gave ``SIGNOFF PASS kano_lane: 27 passed`` in 14 minutes and
+wrote the new figures to ``runs/signoff.csv``.
+
+=============================== ============ ============
+figure                          run 3        run 4
+=============================== ============ ============
+cells from synthesis            24,395       23,997
+setup slack, SS                 +7.9 ps      +28.1 ps
+hold slack, SS and FF           +13.9, +5.0  +7.0, +6.6 ps
+static IR drop                  0.38%        0.39%
+power, workload                 34.8 mW      34.7 mW
+utilization                     56.2%        56.2%
+clock latency and skew, SS      336, 25 ps   316, 37 ps
+lines and branches covered      100%, 99.6%  100%, 99.6%
+mutants caught, all and control 96.7%, 100%  96.7%, 100%
+=============================== ============ ============
+
+The lane's insertion delay for the top's clock balance is 296.6 ps slow,
+225.8 ps typical and 178.1 ps fast. The same notes as in run 3 apply to DRC
+windows, the SRAM black boxes in LVS and the SRAM power estimates. One mutant
+survives in the read arbiter (survivor 19, listed in the specification's
+Verification section).

@@ -14,3 +14,4 @@ top-cts-3,kano_ed,9156a71,clock tree,-57.3,-57,-40.5,not routed,not run,81646,to
 lane-signoff-3,kano_lane,026599f,sign-off PASS,7.9,0,5.0,0,0,6870,lane_signoff.rst
 top-route-1,kano_ed,9156a71,detailed route (unfinished),-201.6,-799,-50.9,0,12813 after pass 1,82543,top_route.rst
 top-early-1,kano_ed,201e26b,early sign-off of the placement,not timed,not timed,not timed,not routed,not run,81067,top_route.rst
+lane-signoff-4,kano_lane,f713372,sign-off PASS,28.1,0,6.6,0,0,4001,lane_signoff.rst

@@ -1,15 +1,15 @@
 name,figure,value
 kano_lane,bench_coefficients_per_cycle,23.42
 kano_lane,bench_full_geometry_coefficients_per_cycle,23.02
-kano_lane,cell_area_um2,4020.83
-kano_lane,core_area_um2,12285.1
-kano_lane,die_area_um2,12769.7
+kano_lane,cell_area_um2,4001
+kano_lane,core_area_um2,12253
+kano_lane,die_area_um2,12737.1
 kano_lane,excepted_endpoints,0
 kano_lane,exceptions,4
-kano_lane,hold_slack_ns,0.004966
+kano_lane,hold_slack_ns,0.006593
 kano_lane,period_ns,0.943
-kano_lane,power_mw,34.7579
-kano_lane,setup_slack_ns,0.00792
-kano_lane,synth_cells,24395
+kano_lane,power_mw,34.7093
+kano_lane,setup_slack_ns,0.028101
+kano_lane,synth_cells,23997
 kano_lane,timed_endpoints,18830
-kano_lane,wire_length_um,148009
+kano_lane,wire_length_um,148887
