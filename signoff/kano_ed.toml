@@ -96,13 +96,13 @@ load_ff = 5.0
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress_fifo.read_gray", "u_ingress_fifo.write_gray", "u_reset_control.read_running", "u_reset_control.u_rx_reset.stages[1]"]
-reason = "the FIFO's Gray pointers, the read side's release, and the rx reset into core_clk, each through a two-stage synchronizer"
+from = ["u_ingress_fifo.read_gray", "u_ingress_fifo.write_gray", "u_reset_control.read_running"]
+reason = "the FIFO's Gray pointers and the read side's release, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n", "core_rst_n"]
-reason = "the asynchronous reset pins reach only reset synchronizers"
+reason = "the asynchronous reset pins reach only reset synchronizers; rx_rst_n reaches u_rx_reset on rx_clk and u_read_capture on core_clk"
 
 [[crossing]]
 scheme = "qualified"

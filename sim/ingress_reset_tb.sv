@@ -7,6 +7,7 @@ module ingress_reset_tb;
     parameter int PHASES = 80;
     parameter int RX_RESETS = 40;
     parameter int OVERLAPS = 40;
+    parameter int SHORT_RX_RESETS = 40;
 
     localparam real CORE_PERIOD = 0.943;
     localparam real RX_PERIOD = 1.28;
@@ -20,6 +21,8 @@ module ingress_reset_tb;
     localparam int  TAKE_ENABLED = 6;         // core_clk edge after the core release with take_enable high
     localparam int  FULL_BEATS = 6;           // beats held when tready falls with no read in progress
     localparam real QUIET_NS = 6.0;           // time without a read after which the read pointer has crossed
+    localparam real SHORT_OFFSET = 0.01;      // rx_rst_n after a core_clk edge in the short resets
+    localparam int  STOPPED_EDGES = 20;       // rx_clk edges with core_clk stopped after the rx release
 
     logic         core_clk = 1'b0;
     logic         rx_clk = 1'b0;
@@ -31,6 +34,7 @@ module ingress_reset_tb;
     logic         rx_axis_tlast = 1'b0;
     logic         rx_axis_tvalid = 1'b0;
     logic         take_random = 1'b1;
+    logic         core_stopped = 1'b0;
     wire          rx_axis_tready;
     wire          beat_valid;
     wire  [144:0] beat;
@@ -85,7 +89,7 @@ module ingress_reset_tb;
     // The parser takes a beat only with take_enable, and here at random otherwise.
     assign beat_take = beat_valid & take_enable & take_random;
 
-    always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+    always #(CORE_PERIOD / 2) core_clk = core_stopped ? 1'b0 : ~core_clk;
     always #(RX_PERIOD / 2) rx_clk = ~rx_clk;
 
     int errors = 0;
@@ -140,6 +144,21 @@ module ingress_reset_tb;
         end
     end
 
+    // READ SIDE RESET
+    // Every rx reset must reach the read side on a core_clk edge before the next beat is
+    // accepted. The edge sees read_reset_n from before its own updates.
+    bit read_reset_owed = 1'b0;
+
+    always @(negedge rx_rst_n) begin
+        read_reset_owed = 1'b1;
+    end
+
+    always @(posedge core_clk) begin
+        if (!read_reset_n) begin
+            read_reset_owed = 1'b0;
+        end
+    end
+
     // SENDER
     // Beats carry a running number and a random tlast, and tvalid holds until the transfer.
     // After each release tvalid stays high, so the first transfer comes on the first edge
@@ -150,6 +169,9 @@ module ingress_reset_tb;
 
     always @(posedge rx_clk) begin
         if (rx_axis_tvalid && rx_axis_tready) begin
+            if (read_reset_owed && !test_mode) begin
+                fail("beat accepted before the read side has taken the last rx reset");
+            end
             accept(rx_axis_tdata[31:0], rx_axis_tlast);
         end
         if (!rx_axis_tvalid || rx_axis_tready) begin
@@ -191,6 +213,7 @@ module ingress_reset_tb;
     int          late_takes = 0;
     int          early_takes = 0;
     int          takes_in_reset = 0;
+    int          stale_reads = 0;      // reads before the read side took an rx reset
 
     always @(posedge core_clk) begin
         if (core_rst_n) begin
@@ -230,6 +253,8 @@ module ingress_reset_tb;
             if (left_over.size() != 0 && beat[31:0] == left_over[0]) begin
                 void'(left_over.pop_front());
                 beats_discarded--;
+            end else if (read_reset_owed || !read_reset_n) begin
+                stale_reads++;
             end else if (expected.size() == 0) begin
                 fail($sformatf("beat %0d read, none expected", beat[31:0]));
             end else if (beat[31:0] != expected[0]) begin
@@ -330,6 +355,78 @@ module ingress_reset_tb;
         rx_reset_release(1'b1);
     endtask
 
+    // SHORT RX RESETS
+    // Resets of the minimum two rx_clk cycles that fall just after a core_clk edge, where the
+    // read side takes them latest, at phases across the rx_clk period.
+    task automatic short_rx_reset(input int phase);
+        @(posedge rx_clk);
+        #(RX_PERIOD * phase / SHORT_RX_RESETS);
+        @(posedge core_clk);
+        #(SHORT_OFFSET);
+        rx_rst_n = 1'b0;
+        beats_discarded += expected.size();
+        left_over = expected;
+        expected.delete();
+        #(2 * RX_PERIOD);
+        rx_rst_n = 1'b1;
+        await_first = 1'b1;
+        eager_edges = 12;
+    endtask
+
+    // STOPPED CORE CLOCK
+    // An rx reset while core_clk stands still, as before the core PLL locks at power-up. The
+    // read side starts from arbitrary values, tready must stay low until core_clk runs, and
+    // the beats accepted afterwards must come out in order.
+    int stopped_rise = 0;
+
+    task automatic stopped_core_rx_reset();
+        int edges;
+        @(negedge core_clk);
+        core_stopped = 1'b1;
+        core_rst_n = 1'b0;
+        #(CORE_PERIOD);
+        u_ingress_fifo.read_pointer = 4'd5;
+        u_ingress_fifo.read_gray = 4'd7;
+        u_ingress_fifo.read_select = 8'b0010_0000;
+        u_ingress_fifo.beat_valid = 1'b1;
+        u_ingress_fifo.packet_open = 1'b1;
+        u_reset_control.read_running = 1'b1;
+        u_reset_control.u_read_reset.first_stage = 1'b1;
+        u_reset_control.u_read_reset.data_out = 1'b1;
+        open_expected = 1'b1;
+
+        @(posedge rx_clk);
+        #(0.2);
+        rx_rst_n = 1'b0;
+        beats_discarded += expected.size();
+        left_over = expected;
+        expected.delete();
+        repeat (4) @(posedge rx_clk);
+        #(0.2);
+        rx_rst_n = 1'b1;
+        await_first = 1'b1;
+        eager_edges = 12;
+        repeat (STOPPED_EDGES) begin
+            @(posedge rx_clk);
+            #(0.05);
+            if (rx_axis_tready !== 1'b0) fail("rx_axis_tready is high while core_clk is stopped");
+        end
+
+        core_stopped = 1'b0;
+        edges = 0;
+        do begin
+            @(posedge rx_clk);
+            edges++;
+            #(0.05);
+        end while (!rx_axis_tready && edges < READY_LIMIT);
+        if (!rx_axis_tready) fail($sformatf("tready did not rise within %0d rx_clk edges of core_clk starting", READY_LIMIT));
+        stopped_rise = edges;
+        #(10.0);
+        set_core_reset(1'b1);
+        await_first = 1'b1;
+        eager_edges = 4;
+    endtask
+
     // OVERLAPPING RESETS
     // Both orders of assertion and both orders of release, at random distances.
     task automatic overlap(input int order);
@@ -394,6 +491,7 @@ module ingress_reset_tb;
             #(real'($urandom_range(3000)) / 1000.0);
         end
         test_mode = 1'b1;
+        read_reset_owed = 1'b0;
         test_mode_entries++;
         if (in_rx_reset) begin
             await_first = 1'b1;
@@ -456,6 +554,14 @@ module ingress_reset_tb;
             overlap(index % 4);
         end
 
+        for (int index = 0; index < SHORT_RX_RESETS; index++) begin
+            #(20.0 + real'($urandom_range(40000)) / 1000.0);
+            short_rx_reset(index);
+        end
+
+        #(40.0);
+        stopped_core_rx_reset();
+
         #(40.0);
         enter_test_mode(1'b0);
         enter_test_mode(1'b1);
@@ -469,13 +575,13 @@ module ingress_reset_tb;
         if (beats_out == 0) fail("no beat came out");
         if (full_falls == 0) fail("tready never fell on a full FIFO");
 
-        $display("ingress_reset_tb: %s, %0d core resets (%0d of two cycles, %0d close pairs, %0d in a phase sweep), %0d rx resets, %0d overlaps, %0d test mode entries, %0d beats in, %0d out, %0d discarded by rx resets",
-                 errors == 0 ? "PASS" : "FAIL", RESETS + PHASES, short_pulses, close_pairs, phase_pulses, RX_RESETS, OVERLAPS,
-                 test_mode_entries, beats_in, beats_out, beats_discarded);
-        $display("%0d beats taken in the first %0d core_clk edges of a core reset, %0d later, %0d before edge %0d of a release, %0d first beats after a release came out",
-                 takes_in_reset, TAKE_LAST, late_takes, early_takes, TAKE_FIRST, firsts_seen);
-        $display("tready rose on rx_clk edge %0d to %0d after the release of rx_rst_n, fell %0d times on a full FIFO, %0d changes off an edge, %0d errors",
-                 rx_rise_min, rx_rise_max, full_falls, early_changes, errors);
+        $display("ingress_reset_tb: %s, %0d core resets (%0d of two cycles, %0d close pairs, %0d in a phase sweep), %0d rx resets (%0d of two cycles just after a core_clk edge, one with core_clk stopped), %0d overlaps, %0d test mode entries, %0d beats in, %0d out, %0d discarded by rx resets",
+                 errors == 0 ? "PASS" : "FAIL", RESETS + PHASES, short_pulses, close_pairs, phase_pulses, RX_RESETS + SHORT_RX_RESETS + 1,
+                 SHORT_RX_RESETS, OVERLAPS, test_mode_entries, beats_in, beats_out, beats_discarded);
+        $display("%0d beats taken in the first %0d core_clk edges of a core reset, %0d later, %0d before edge %0d of a release, %0d first beats after a release came out, %0d reads before the read side took an rx reset",
+                 takes_in_reset, TAKE_LAST, late_takes, early_takes, TAKE_FIRST, firsts_seen, stale_reads);
+        $display("tready rose on rx_clk edge %0d to %0d after the release of rx_rst_n and on edge %0d after core_clk started, fell %0d times on a full FIFO, %0d changes off an edge, %0d errors",
+                 rx_rise_min, rx_rise_max, stopped_rise, full_falls, early_changes, errors);
         $finish;
     end
 

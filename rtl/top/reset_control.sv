@@ -48,35 +48,46 @@ module reset_control #(
     );
 
     // FIFO READ SIDE
-    // The rx reset reaches the read side through a synchronizer on core_clk, so it asserts on
-    // a core_clk edge, and takes it on the same edge as the synchronizer's output, before the
-    // write pointer's jump to zero can pass its own synchronizer. The core reset never
-    // reaches the FIFO.
+    // u_read_capture holds the rx reset on core_clk from its assertion, also while core_clk
+    // is stopped, and releases it on a core_clk edge. The read side takes it one register
+    // pair later from u_read_reset, so that the read pointer and the parser see it assert
+    // on a core_clk edge too.
+    /* verilator lint_off SYNCASYNCNET */
+    logic read_capture_n;
+    /* verilator lint_on SYNCASYNCNET */
     logic rx_reset_seen_n;
     logic read_running;
+
+    reset_sync u_read_capture (
+        .clk          (core_clk),
+        .reset_n      (rx_rst_n),
+        .test_mode    (test_mode),
+        .reset_sync_n (read_capture_n)
+    );
 
     synchronizer #(
         .WIDTH (1)
     ) u_read_reset (
         .clk      (core_clk),
         .clear_n  (1'b1),
-        .data_in  (rx_reset_n),
+        .data_in  (read_capture_n),
         .data_out (rx_reset_seen_n)
     );
 
-    always_ff @(posedge core_clk) begin
-        if (!rx_reset_seen_n) begin
+    // read_running feeds only the release crossing, so it may clear between core_clk edges.
+    // It clears with the rx reset and rises only after the read side has taken that reset,
+    // because read_capture_n stays low until u_read_reset has passed its low on.
+    always_ff @(posedge core_clk or negedge read_capture_n) begin
+        if (!read_capture_n) begin
             read_running <= 1'b0;
         end else begin
-            read_running <= 1'b1;
+            read_running <= rx_reset_seen_n;
         end
     end
 
     assign read_reset_n = rx_reset_seen_n | test_mode;
 
     // READ RELEASE ON RX_CLK
-    // The release crosses from the read_running register alone. It falls one core_clk
-    // cycle after the read side's reset, which an rx_rst_n pulse of two rx_clk cycles covers.
     logic read_release;
 
     assign read_release = read_running | test_mode;
