@@ -276,6 +276,7 @@ class KanoEd:
             self.flags |= STALE_COLUMN
             self.lanes[lane].decode(column)
             self.packets_left = header.packet_count
+            self.expected_band = 0
             self.state = Parser.SKIP_PACKET
             if last:
                 self.state = Parser.IDLE
@@ -318,6 +319,7 @@ class KanoEd:
                 if last:
                     return
                 self.packets_left = packets_left
+                self.expected_band = end
                 self.body_left = header.body_beats()
                 self.state = Parser.SKIP_BODY
                 return
@@ -361,13 +363,24 @@ class KanoEd:
             self.state = Parser.DROP
         else:
             self.packets_left = packet_count
+            self.expected_band = 0
             self.state = Parser.SKIP_PACKET
 
     def skip_beat(self, data, last):
         """Rest of a stale, rejected or oversize column's unit, walked by its packet lengths."""
         if self.state == Parser.SKIP_PACKET:
+            header = PacketHeader.parse(data)
+            end = header.first_band + header.band_count
+            final = self.packets_left == 1
+            if (unit_type(data) != UNIT_PACKET or header.first_band != self.expected_band
+                    or header.band_count == 0 or end > BANDS or (final and end != BANDS)):
+                # The lengths are no longer trusted, so the rest goes up to tlast.
+                self.flags |= COLUMN_ABORTED
+                self.drop_until_last(last)
+                return
+            self.expected_band = end
             self.packets_left -= 1
-            self.body_left = PacketHeader.parse(data).body_beats()
+            self.body_left = header.body_beats()
         else:
             self.body_left -= 1
         if last or (self.body_left == 0 and self.packets_left == 0):

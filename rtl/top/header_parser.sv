@@ -138,6 +138,7 @@ module header_parser (
     logic column_accept;
     logic header_framed;
     logic header_ok;
+    logic skip_header_ok;
     logic payload_ok;
     logic payload_column_last;
 
@@ -154,6 +155,13 @@ module header_parser (
                          & parse_keep_full
                          & (!parse_last | (last_packet & body_empty));
     assign header_ok = header_framed & (parse_words <= {1'b0, words_left});
+
+    // A skipped column has no further use for its data, but its lengths are trusted only
+    // while its packet headers keep their type and band order.
+    assign skip_header_ok = parse_packet
+                          & (first_band == next_band)
+                          & parse_bands_ok
+                          & (!last_packet | parse_bands_end);
 
     assign payload_column_last = (body_left == 9'd1) & (packets_left == 4'd0);
     assign payload_ok = parse_keep_full & (!parse_last | payload_column_last);
@@ -313,8 +321,10 @@ module header_parser (
             end
             SKIP_PACKET: begin
                 if (parse_consume) begin
-                    if (parse_last || (body_empty && last_packet)) begin
+                    if (parse_last || (skip_header_ok && body_empty && last_packet)) begin
                         state_next = UNIT;
+                    end else if (!skip_header_ok) begin
+                        state_next = DROP;
                     end else if (!body_empty) begin
                         state_next = SKIP_BODY;
                     end
@@ -417,13 +427,16 @@ module header_parser (
     // EVENTS
     logic column_reject;
     logic unit_reject;
+    logic skip_broken;
 
     assign column_reject = parse_column & !column_accept;
     assign unit_reject = !parse_column & !parse_config;
 
     // A column abort is counted when its abort beat leaves, because only
-    // then is it known that the column is not a zero column.
+    // then is it known that the column is not a zero column. A skip that
+    // meets a broken packet header counts as an abort too.
     assign unit_rejected = unit_header & parse_consume & (column_reject | unit_reject);
-    assign column_aborted = emit & (emit_kind == KIND_ABORT);
+    assign skip_broken = parse_consume & (step_state == SKIP_PACKET) & !skip_header_ok;
+    assign column_aborted = (emit & (emit_kind == KIND_ABORT)) | skip_broken;
 
 endmodule
