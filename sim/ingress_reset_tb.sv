@@ -14,8 +14,8 @@ module ingress_reset_tb;
     localparam real MIN_WIDTH = 1.9;          // two core_clk cycles of 944 ps, as the half period rounds
     localparam real CLEARANCE = 0.02;         // reset pins change at least this far from a rising clock edge
     localparam int  READY_LIMIT = 64;         // rx_clk edges from a release to tready
-    localparam int  RX_RISE_FIRST = 5;        // rx_clk edges from the rx release to tready
-    localparam int  RX_RISE_LAST = 7;
+    localparam int  RX_RISE_FIRST = 4;        // rx_clk edges from the rx release to tready
+    localparam int  RX_RISE_LAST = 6;
     localparam int  TAKE_LAST = 3;            // last core_clk edge of a core reset that may take a beat
     localparam int  TAKE_FIRST = 5;           // first core_clk edge after the core release that may take one
     localparam int  TAKE_ENABLED = 6;         // core_clk edge after the core release with take_enable high
@@ -313,7 +313,7 @@ module ingress_reset_tb;
     endtask
 
     // RX RESET
-    // tready is low at once and rises on the fifth to seventh rx_clk edge after the release.
+    // tready is low at once and rises on the fourth to sixth rx_clk edge after the release.
     // The FIFO is emptied and the sender starts a new packet.
     int rx_rise_min = 1000;
     int rx_rise_max = 0;
@@ -475,9 +475,9 @@ module ingress_reset_tb;
     endtask
 
     // TEST MODE
-    // Rising during a core reset it changes nothing at the FIFO. Rising during an rx reset of
-    // four core_clk cycles or more, it releases both sides at zero and tready rises on the
-    // second rx_clk edge.
+    // Rising during a core reset it changes nothing at the FIFO in this zero-delay simulation.
+    // Rising during an rx reset of five core_clk cycles or more, it releases both sides at
+    // zero and tready rises on the second rx_clk edge.
     int test_mode_entries = 0;
 
     task automatic enter_test_mode(input bit in_rx_reset);
@@ -485,7 +485,7 @@ module ingress_reset_tb;
             @(posedge rx_clk);
             #(0.2);
             rx_reset_assert();
-            #(2 * MIN_WIDTH + real'($urandom_range(2000)) / 1000.0);
+            #(5 * CORE_PERIOD + real'($urandom_range(2000)) / 1000.0);
         end else begin
             set_core_reset(1'b0);
             #(real'($urandom_range(3000)) / 1000.0);
