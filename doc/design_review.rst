@@ -397,3 +397,132 @@ interface.
      - medium
      - The specification and the interface list the conditions.
      - bench ``geometry`` and its goal
+
+Review of the FIFO reset split and the length skip
+--------------------------------------------------
+
+The FIFO that takes the rx reset alone and the parser's skip by packet
+lengths were reviewed the same way, against the requirements and the changed
+sections of the specification and the interface. Two of the failing cases
+did not fail on the RTL, and the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K13
+     - A core reset alone clears the configuration tables, so every slot is
+       disabled. ``tready`` does not change and the sender is not told, so it
+       goes on with columns that are all rejected, and no coefficient comes
+       out until some configuration arrives by chance.
+     - high
+     - The interface requires the sender to send every enabled slot's
+       configuration again after any release of ``core_rst_n``, as after one
+       of ``rx_rst_n``, before that slot's next column 0. This is the
+       integrator's duty, because the SoC resets the block and its sender's
+       configuration together.
+     - bench ``core_reset`` and ``core_reset_traffic``, whose sender sends
+       the configurations again; a sender that does not is outside the
+       interface and not tested
+   * - K14
+     - ``core_clk`` is stopped during an rx reset (power-up before the core
+       PLL locks). ``u_read_reset`` sees the reset only on ``core_clk``
+       edges, so the read pointer, ``packet_open`` and the synchronizers keep
+       their power-up values, and ``read_running`` can be high, so ``tready``
+       rises while ``core_clk`` is stopped.
+     - high
+     - ``rx_rst_n`` clears ``u_read_capture``, a reset synchronizer on
+       ``core_clk``, at once, and it holds the reset until two ``core_clk``
+       edges after the release. ``u_read_reset`` samples it, and it clears
+       ``read_running`` at once. V6 still holds. ``rx_reset_seen_n`` still
+       comes from a two-stage synchronizer on ``core_clk``, and the read
+       pointer, the output register, ``packet_open`` and the parser take it
+       only on ``core_clk`` edges. Only ``read_running``, which feeds nothing
+       but the release synchronizer, clears between edges.
+     - ingress reset testbench (an rx reset with ``core_clk`` stopped and
+       the read side started from arbitrary values, 115 errors on the
+       previous RTL)
+   * - K15
+     - ``rx_rst_n`` of two ``rx_clk`` cycles (2,560 ps) falls 10 ps after a
+       ``core_clk`` edge. ``read_running`` clears only 2,819 ps later, the
+       release synchronizer samples it high after the release, and a beat
+       is accepted before the read side has taken the reset.
+     - medium
+     - Not a fault of the previous RTL. The release synchronizer is cleared
+       by ``rx_reset_n`` until ``r2`` after the release, so its first sample
+       comes at least 5.12 ns after the assertion, 1.35 ns after
+       ``read_running`` has cleared at the latest (3.77 ns). The fix of K14
+       makes the order independent of the widths, because ``read_running``
+       now clears with ``rx_rst_n`` and rises only after the read side has
+       taken the reset.
+     - ingress reset testbench (40 such resets and a check that no beat is
+       accepted before the read side has taken the last rx reset; both RTL
+       versions pass them)
+   * - K16
+     - A column is aborted at its packet 2 for the 256-word limit. Packet
+       3's header has type 0 and claims one body beat, but its body is 40
+       beats. The skip reads a body beat as packet 4's header and can end by
+       reading a body beat as a unit, for example a configuration with
+       enable 0. After a core reset every column is skipped this way.
+     - medium
+     - The skip checks the type, band order and band range of every packet
+       header that it reads. On a failure it sets ``column_aborted`` and
+       drops to the next ``tlast``.
+     - bench ``abort_skip`` (the previous RTL disables slot 1, fails from
+       its column 0 and stalls)
+   * - K17
+     - A column header alone with ``tlast`` is aborted, counted as a framing
+       error, and the drop runs up to and including the next ``tlast``, so
+       the next AXI4-Stream packet with its configuration is lost. The same
+       holds for an unknown unit or a short column ending on ``tlast``.
+     - medium
+     - Not a fault of the RTL or the model, which end the drop on a failing
+       beat that carries ``tlast``. The specification's list of framing
+       errors said otherwise, and it now states that rule.
+     - bench ``abort_skip`` (all three cases, which the previous RTL passes
+       too)
+   * - K18
+     - The release latencies were given for the second synchronizer edge,
+       with only some of the third edges.
+     - low
+     - The specification gives them with every synchronizer on the path at
+       its third edge: ``tready`` on ``r4`` to ``r6`` after the rx release
+       (``r8``), and the parser's first beat on ``c5`` after the core release
+       (``c6``). ``u_read_reset`` and ``u_take_sync`` sample ``core_clk``
+       registers, so they never take a third edge.
+     - ingress reset testbench and bench (``tready`` on ``r4`` to ``r6``)
+   * - K19
+     - The throughput condition in bits per coefficient depends on the
+       packet count and leaves the headers and padding to the reader.
+     - low
+     - The condition is at most 1,600 bytes on the wire for each column,
+       headers and padding included (3,072 coefficients at 22.64 a cycle
+       take 135.7 cycles, at 11.79 bytes a cycle).
+     - not tested; a condition on the sender
+   * - K20
+     - ``test_mode`` rises after four ``core_clk`` cycles of rx reset, which
+       is not enough when ``u_read_reset`` takes its third edge.
+       ``test_mode`` rising during a core reset releases ``core_reset_n``
+       and ``take_enable`` between ``core_clk`` edges.
+     - low
+     - The rx reset must be asserted for five ``core_clk`` cycles before
+       ``test_mode`` rises. After ``test_mode`` rises in a core reset, the
+       core domain and the read pointer are undefined until the scan chains
+       are loaded.
+     - ingress reset testbench (five cycles); the release between edges is
+       not tested, because the simulations have no delays
+   * - K21
+     - "``coef_valid`` is low at once" contradicts the skid stage's
+       registered copy of the core reset.
+     - low
+     - Not a fault. ``u_output_reset`` clears at once and gates
+       ``coef_valid`` at the pin, so it falls with ``core_rst_n`` before any
+       edge. The skid stage empties its entries on ``c2``. The specification
+       states both.
+     - bench ``core_reset`` and ``core_reset_traffic`` (``coef_valid`` low
+       50 ps after the assertion; both fail with the gate removed)

@@ -66,8 +66,8 @@ Coefficient bus
 ``coef_user`` and ``coef_data`` are meaningful only while ``coef_valid`` is
 high. While ``coef_valid`` is high and ``coef_ready`` is low, ``coef_valid``,
 ``coef_user`` and ``coef_data`` hold their values. The one exception is
-``core_rst_n``, whose assertion drops ``coef_valid`` at once, whatever
-``coef_ready`` is doing.
+``core_rst_n``, whose assertion drops ``coef_valid`` at once, without waiting
+for a ``core_clk`` edge, whatever ``coef_ready`` is doing.
 
 Column order at the ingress
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,9 +104,11 @@ here:
   header's own checks, so also by one that is then rejected.
 - The rest of a zero column's unit, of a column aborted at the 256-word
   limit, and of a column header rejected for its slot or column with a packet
-  count of 1 to 8 is skipped by its packet lengths, without checks and
-  without flags. A ``tlast`` ends the skip early. Units after it in the same
-  AXI4-Stream packet are parsed.
+  count of 1 to 8 is skipped by its packet lengths. A ``tlast`` ends the skip
+  early. Units after it in the same AXI4-Stream packet are parsed. A packet
+  header met in the skip with a wrong type, band order or band range sets
+  ``column_aborted``, and the parser drops up to and including the next
+  ``tlast``.
 - A column header that passes its checks but carries ``tlast`` or a partial
   ``tkeep`` is sent and then aborted.
 - A core reset does not change ``rx_axis_tready``. The FIFO keeps every
@@ -116,36 +118,45 @@ here:
   from the FIFO, which may be up to three ``core_clk`` edges after
   ``core_rst_n`` falls. It sets no status flag. When an rx reset overlaps the
   core reset, in either order, nothing is dropped.
+- ``rx_rst_n`` may be asserted and released while ``core_clk`` is stopped.
+  ``rx_axis_tready`` then stays low until ``core_clk`` runs and the read side
+  has taken the reset.
 
-Configuration after an rx reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Configuration after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An rx reset discards what the FIFO holds, configuration units included, and
-the design does not report which were lost. After every release of
-``rx_rst_n`` the sender must therefore send the configuration unit of every
-enabled slot again, and each slot's one must arrive before that slot's next
-column 0. A slot whose unit was lost otherwise keeps its old active
-configuration for a whole slice.
+a core reset clears every slot's configuration, so every slot is disabled and
+every later column is rejected. Neither is reported to the sender. After every
+release of ``rx_rst_n`` or ``core_rst_n`` the sender must therefore send the
+configuration unit of every enabled slot again, and each slot's one must
+arrive before that slot's next column 0. The integrator is responsible for
+this, because the SoC resets the block and its sender's configuration state
+together. A slot whose unit was lost otherwise keeps its old active
+configuration for a whole slice after an rx reset, and stays disabled after
+a core reset.
 
 Rate
 ~~~~
 
 The coefficient rate meets the demand only under the conditions listed in the
-specification's throughput section: the column order above, at most 3.4 bits
-per coefficient at eight packets a column, at most six codewords over 16 bits
-in such a column, ``coef_ready`` held high, and no reset or rejected unit.
+specification's throughput section: the column order above, at most 1,600
+bytes on the wire for each column including headers and padding, at most six
+codewords over 16 bits in a column of eight packets, ``coef_ready`` held high,
+and no reset or rejected unit.
 
 Test mode
 ~~~~~~~~~
 
 While ``test_mode`` is high, neither reset pin reaches the logic. Every reset
 synchronizer output is released at once, and so are the FIFO's write and read
-sides and the parser's ``take_enable``. A core reset does not reach the FIFO,
-so ``test_mode`` may rise during one at any time, and the ingress, parser and
-flags then work as in function. When ``test_mode`` rises during an rx reset
-that has been asserted for at least four ``core_clk`` cycles, both FIFO sides
-leave reset with their pointers at zero and ``rx_axis_tready`` rises on the
-second ``rx_clk`` edge after it. When ``test_mode`` then falls with both reset
+sides and the parser's ``take_enable``. When ``test_mode`` rises during an rx
+reset that has been asserted for at least five ``core_clk`` cycles, both FIFO
+sides leave reset with their pointers at zero and ``rx_axis_tready`` rises on
+the second ``rx_clk`` edge after it. When ``test_mode`` rises during a core
+reset, the core domain and the FIFO's read pointer are undefined until the
+scan chains are loaded, because the core reset and ``take_enable`` are then
+released between ``core_clk`` edges. When ``test_mode`` falls with both reset
 pins high, nothing is reset.
 
 Lane ports

@@ -249,9 +249,13 @@ registers alone, so it changes only on ``rx_clk`` edges. The one exception is
 ``rx_rst_n``, the sender's own reset, which drops it at once.
 
 The FIFO belongs to the ingress reset alone. ``rx_rst_n`` resets the write
-side through the ``rx_clk`` reset synchronizer and the read side through a
-two-stage synchronizer of that reset on ``core_clk``. A core reset does not
-reach the FIFO, so no beat that the write side has accepted is lost in it.
+side through the ``rx_clk`` reset synchronizer. For the read side it clears a
+reset synchronizer on ``core_clk`` (``u_read_capture``) at once, which holds
+the reset until two ``core_clk`` edges after the release, also while
+``core_clk`` is stopped. The read side takes it from a two-stage synchronizer
+behind it (``u_read_reset``), so the read pointer and the parser see the
+reset assert on a ``core_clk`` edge. A core reset does not reach the FIFO, so
+no beat that the write side has accepted is lost in it.
 While the core is in reset the parser takes no beat, the FIFO fills, and
 ``tready`` falls by flow control when the FIFO is full.
 
@@ -262,10 +266,12 @@ register                   clock      set (released)                          cl
 ========================== ========== ======================================= =======================================
 ``rx_reset_n``             rx_clk     second ``rx_clk`` edge after            at once by ``rx_rst_n``
 (``u_rx_reset``)                      ``rx_rst_n`` rises
+``read_capture_n``         core_clk   second ``core_clk`` edge after          at once by ``rx_rst_n``
+(``u_read_capture``)                  ``rx_rst_n`` rises
 ``rx_reset_seen_n``        core_clk   second ``core_clk`` edge after          second ``core_clk`` edge after
-(``u_read_reset``)                    ``rx_reset_n`` rises                    ``rx_reset_n`` falls
-``read_running``           core_clk   first ``core_clk`` edge with            first ``core_clk`` edge with
-                                      ``rx_reset_seen_n`` high                ``rx_reset_seen_n`` low
+(``u_read_reset``)                    ``read_capture_n`` rises                ``read_capture_n`` falls
+``read_running``           core_clk   first ``core_clk`` edge with            at once by ``read_capture_n``
+                                      ``rx_reset_seen_n`` high
 ``read_released``          rx_clk     second ``rx_clk`` edge after            second ``rx_clk`` edge after
 (``u_read_release_sync``)             ``read_running`` rises                  ``read_running`` falls, and at once
                                                                               by ``rx_rst_n``
@@ -277,8 +283,10 @@ register                   clock      set (released)                          cl
                                       parser                                  parser, and the read side's reset
 ========================== ========== ======================================= =======================================
 
-A two-stage synchronizer takes one edge more when its first stage samples a
-change at the edge, so every "second edge" in the table may be the third.
+A synchronizer takes one edge more when its first stage samples a change at
+the edge, so a "second edge" in the table may be the third. This cannot
+happen in ``u_read_reset`` and ``u_take_sync``, whose inputs are ``core_clk``
+registers.
 
 - The write side (ingress register flags, write pointer, room flag) takes
   ``rx_reset_n`` at every ``rx_clk`` edge while it is low.
@@ -288,6 +296,11 @@ change at the edge, so every "second edge" in the table may be the third.
   so the read side sees the write pointer's return to zero only after its own
   reset. The assertion lands on a ``core_clk`` edge, because the parser
   samples the read side's outputs in the same cycle.
+- ``read_running`` feeds only the release synchronizer on ``rx_clk``, so it
+  clears between edges, and it rises only after ``u_read_reset`` has passed
+  the reset on. ``tready`` therefore stays low from the assertion of
+  ``rx_rst_n`` until the read side has taken that reset and left it, also
+  when ``core_clk`` is stopped during the reset.
 - ``tready`` is ``rx_reset_n``, the room flag and ``read_released`` together.
 - The parser takes a beat only while ``take_enable`` is high. It is the one
   signal that a core reset sends to the read side, and it crosses from the
@@ -296,14 +309,19 @@ change at the edge, so every "second edge" in the table may be the third.
   ``core_clk`` edges.
 
 Release latencies are counted in rising edges after the reset pin rises, with
-``r1`` the first ``rx_clk`` edge and ``c1`` the first ``core_clk`` edge:
+``r1`` the first ``rx_clk`` edge and ``c1`` the first ``core_clk`` edge. The
+figures in parentheses hold when every synchronizer on the path takes its
+third edge.
 
-- After ``rx_rst_n``, the write side runs from ``r2``. ``read_running``
-  rises 1.89 to 2.83 ns after ``r2`` (3.77 ns when ``u_read_reset`` takes
-  the third edge), and ``tready`` rises on ``r5`` or ``r6``, at the latest
-  on ``r7``.
-- After ``core_rst_n``, the core domain runs from ``c2`` and ``take_enable``
-  rises on ``c4`` (``c5`` at the latest), so the parser takes its first beat
+- After ``rx_rst_n``, the write side runs from ``r2`` (``r3``), and
+  ``room_register`` is set from ``r3`` (``r4``). ``read_capture_n`` rises on
+  ``c2`` (``c3``), ``rx_reset_seen_n`` on ``c4`` (``c5``) and
+  ``read_running`` on ``c5`` (``c6``), which is 3.77 to 4.72 ns after the
+  release (5.66 ns). ``read_released`` follows on the second ``rx_clk`` edge
+  after that (third), and ``tready`` rises with it on ``r4``, ``r5`` or
+  ``r6`` (``r8`` at the latest).
+- After ``core_rst_n``, the core domain runs from ``c2`` (``c3``) and
+  ``take_enable`` rises on ``c4`` (``c5``), so the parser takes its first beat
   on ``c5`` (``c6``). ``tready`` does not depend on the core reset.
 
 When ``core_rst_n`` falls, the core domain takes the reset on the next
@@ -339,13 +357,21 @@ one of two ways:
   column header rejected for its slot or column (a disabled slot, a column
   not below the slot's column count) that has a packet count of 1 to 8, full
   ``tkeep`` and no ``tlast``, and for a column aborted at a packet header that
-  fails the 256-word limit alone. The skip makes no checks and sets no flag,
-  and a ``tlast`` ends it early. Units after the skipped column in the same
-  AXI4-Stream packet are parsed as usual.
+  fails the 256-word limit alone. The skip checks every packet header it
+  reads for its type, band order and band range, and a ``tlast`` ends it
+  early. Units after the skipped column in the same AXI4-Stream packet are
+  parsed as usual.
 - It drops beats up to and including the next ``tlast`` after a framing
   error: an unknown unit type, a packet count of 0 or above 8, a packet
-  header with a wrong type or band range, a ``tlast`` or partial ``tkeep``
-  where the column does not allow it, or a column header that carried one.
+  header with a wrong type or band range (also one met in a skip, which sets
+  ``column_aborted``), a ``tlast`` or partial ``tkeep`` where the column does
+  not allow it, or a column header that carried one.
+
+When the beat that fails carries ``tlast`` itself, the drop ends on that beat,
+and the next AXI4-Stream packet is parsed as usual. This holds for a column
+header alone with ``tlast``, an unknown unit with ``tlast``, a packet header
+that fails with ``tlast``, and a column cut short by ``tlast`` on a body
+beat.
 
 A ``tlast`` on the last beat of a unit is normal, and a unit that ends without
 ``tlast`` is followed by the next unit in the same packet. A reset of the
@@ -536,9 +562,10 @@ Clocks, resets and test
 
 - ``core_clk`` (943 ps) clocks everything but the ingress register and the
   FIFO's write side, which run on ``rx_clk`` (1280 ps).
-- The only crossings are the FIFO's Gray pointers, the rx reset into
-  ``core_clk`` and the read side's release into ``rx_clk``. Each goes through
-  the ``synchronizer`` or ``reset_sync`` wrapper. Within ``core_clk`` the
+- The only crossings are the FIFO's Gray pointers, the rx reset pin into
+  ``core_clk`` (``u_read_capture``) and the read side's release into
+  ``rx_clk``. Each goes through the ``synchronizer`` or ``reset_sync``
+  wrapper. Within ``core_clk`` the
   core reset reaches the FIFO's read side only as ``take_enable``, through a
   ``synchronizer`` as well.
 - Each domain's reset asserts asynchronously and is released through a reset
@@ -550,10 +577,11 @@ Clocks, resets and test
   dispatcher leaves reset two cycles before the lanes' own reset registers,
   so after a shorter pulse a lane's last ``in_credit`` can reach the
   dispatcher after its credit counters have been reset.
-- ``rx_rst_n`` must stay asserted for at least two ``rx_clk`` cycles. The
-  read side's release crosses to ``rx_clk`` one ``core_clk`` cycle after the
-  read side has taken the rx reset, and a shorter pulse can let ``tready``
-  see a release from before that reset.
+- ``rx_rst_n`` must stay asserted for at least two ``rx_clk`` cycles, so
+  that both reset synchronizers that it clears take it. ``read_running``
+  clears with it and rises only after the read side has taken it, so the
+  read side's reset latency (up to four ``core_clk`` cycles, 3.77 ns) does not
+  limit the width.
 
 What a reset of one domain does:
 
@@ -562,19 +590,28 @@ reset             effect
 ================= ==============================================================
 ``rx_rst_n``      Resets the ingress register, both sides of the FIFO and
                   ``packet_open``. ``tready`` is low at once and rises on the
-                  fifth to seventh ``rx_clk`` edge after the release. The
+                  fourth to sixth ``rx_clk`` edge after the release (eighth at
+                  the latest). The
                   parser aborts a column that is being received and expects a
                   unit header next. The core domain keeps its tables, stale
                   bits, lanes and output. The sender is taken to restart with
                   a new AXI4-Stream packet.
-``core_rst_n``    Resets the core domain and the lanes. ``coef_valid`` is low
-                  at once. The FIFO keeps its contents and ``tready`` keeps
-                  following its room, so it falls only when the FIFO is full
-                  and never between ``rx_clk`` edges. Configuration tables are
-                  cleared (all slots disabled) and every column is stale until
-                  its slot's next slice start. The sender was not reset and may
-                  be inside a packet, so when ``packet_open`` is set the parser
-                  drops the beats after the reset up to and including the next
+``core_rst_n``    Resets the core domain and the lanes. ``coef_valid`` falls
+                  with ``core_rst_n`` itself, before the next ``core_clk``
+                  edge, because ``u_output_reset`` clears at once and gates it
+                  at the pin. The skid stage takes its registered copy of the
+                  reset on ``c1`` and empties its entries on ``c2``, counted
+                  from the assertion, and ``coef_valid`` stays low until the
+                  skid stage's first push after the release. The FIFO keeps
+                  its contents and ``tready`` keeps following its room, so it
+                  falls only when the FIFO is full and never between
+                  ``rx_clk`` edges. Configuration tables are cleared (all
+                  slots disabled) and every column is stale until its slot's
+                  next slice start. The sender must then send the
+                  configuration of every enabled slot again, as the interface
+                  requires. The sender was not reset and may be inside a
+                  packet, so when ``packet_open`` is set the parser drops the
+                  beats after the reset up to and including the next
                   ``tlast``.
 ================= ==============================================================
 
@@ -588,11 +625,16 @@ A lane has four chains, and the top brings them to its own ports beside four
 chains of its own on ``core_clk`` and one on ``rx_clk``. Clock gates sit
 behind the ``clock_gate`` wrapper with the test enable on ``scan_en``, and
 ``test_mode`` forces every reset synchronizer released, and with it both FIFO
-sides and ``take_enable``. A core reset does not reach the FIFO, so
-``test_mode`` rising during one leaves the pointers matched. Rising during an
-rx reset, it leaves both pointers at zero when ``rx_rst_n`` has been asserted
-for at least four ``core_clk`` cycles, so that the read side has taken the
-reset.
+sides and ``take_enable``. Rising during an rx reset, it leaves both pointers
+at zero when ``rx_rst_n`` has been asserted for at least five ``core_clk``
+cycles. The read side takes the reset on the third ``core_clk`` edge after
+the assertion, or the fourth when ``u_read_reset`` takes a third edge, which
+is at most four cycles (3.77 ns), and the fifth cycle keeps ``test_mode`` clear
+of that edge. Rising during a core reset, ``test_mode`` releases
+``core_reset_n`` and ``take_enable`` between ``core_clk`` edges, so the core
+domain and the FIFO's read pointer are undefined until the scan chains are
+loaded. The testbenches that raise ``test_mode`` in a core reset run without
+delays and show only that the forced release resets nothing.
 
 Floorplan and clocking
 ----------------------
@@ -677,10 +719,13 @@ coefficients per cycle.
 The ingress carries 94.3 bits per core cycle. A column costs 16 bytes of
 column header, 16 bytes of header and on average 20 bytes of padding per
 packet, so at 2.5 bits per coefficient and eight packets it is about 1,260
-bytes and the ingress delivers about 28.7 coefficients per cycle. The demand of
-22.64 is carried up to about 3.4 bits per coefficient at eight packets per
-column and 4.0 at one. At 4.17 bits per coefficient the raw ingress equals the
-demand, so no framing fits there.
+bytes and the ingress delivers about 28.7 coefficients per cycle. At the
+demand of 22.64 coefficients per cycle a column of 3,072 coefficients must
+arrive within 135.7 core cycles, in which the ingress carries
+135.7 x 11.79 = 1,600 bytes. A column may therefore take at most 1,600 bytes
+on the wire, headers and padding included. That is about 3.4 bits per
+coefficient at eight packets and 4.0 at one, and at 4.17 bits per
+coefficient the raw ingress alone equals the demand.
 
 The dispatcher sends columns in ingress order, and a lane holds one column in
 decode and one waiting, so a lane that is sent a third column before its
@@ -708,8 +753,8 @@ guaranteed outside them:
 
 - The sender keeps the column order of the interface (slot runs in ascending
   slot order).
-- A column has at most 3.4 bits per coefficient at eight packets (4.0 at
-  one), and fits 256 words.
+- A column takes at most 1,600 bytes on the wire, headers and padding
+  included, and fits 256 words.
 - A column at eight packets has at most six codewords over 16 bits, which
   bring the rate down to the demand.
 - ``coef_ready`` is high. Every cycle with it low costs a bus beat.
@@ -735,7 +780,7 @@ and flags. In every run the testbench checks that:
   low. A run fails after 20,000 ``core_clk`` cycles without any transfer.
 - ``rx_axis_tready`` changes only on a rising ``rx_clk`` edge, except when
   ``rx_rst_n`` drops it. It is low while ``rx_rst_n`` is asserted and rises
-  no earlier than the fifth ``rx_clk`` edge after its release. A core reset
+  no earlier than the fourth ``rx_clk`` edge after its release. A core reset
   alone never drops it before the FIFO is full, and every beat that the
   ingress accepts is decoded or dropped as the model says.
 
@@ -823,9 +868,13 @@ Test plan
    * - ``abort_skip``
      - one AXI4-Stream packet holding a column over 256 words of slot 0, then
        columns of slots 1 and 2 and a configuration unit of slot 3, and a
-       column of a disabled slot followed by columns in the same packet
+       column of a disabled slot followed by columns in the same packet. Then
+       a column over 256 words whose next packet header has type 0 and a
+       wrong length, and failures on beats with ``tlast`` (a column header
+       alone, an unknown unit, a body beat) each followed by a packet
      - the aborted and the rejected column are skipped by their lengths and
-       the units after them decode
+       the units after them decode, a broken header ends the skip in a drop to
+       ``tlast``, and a drop ends on a failing beat that carries ``tlast``
 
 The sign-off bench takes at most twelve runs, and the first twelve above fill
 it. The last eight use the same testbench and cases. Seven of them form a
@@ -957,3 +1006,23 @@ show the faults on the previous RTL:
   the first beat after it taken on the ninth edge.
 - ``abort_skip`` loses the two columns that follow a rejected column in its
   packet, and their next line comes out as zeros.
+
+A fourth reason is the review of that change (K13 to K21 in the design
+review). An rx reset with ``core_clk`` stopped never reached the read side,
+and ``tready`` could rise before it had. A skip also trusted packet lengths
+after a header had shown them to be wrong. The rx reset now clears a reset
+synchronizer on ``core_clk`` (``u_read_capture``) ahead of ``u_read_reset``,
+and the skip checks every packet header that it reads. The tests show both
+faults on the previous RTL:
+
+- The ingress reset testbench adds an rx reset with ``core_clk`` stopped and
+  the read side started from arbitrary values, 40 rx resets of two
+  ``rx_clk`` cycles that fall 10 ps after a ``core_clk`` edge, and a check
+  that no beat is accepted before the read side has taken the last rx reset.
+  The previous RTL fails the stopped-clock reset with 115 errors (``tready``
+  high while ``core_clk`` is stopped, beats accepted before the read side's
+  reset, wrong beats read). The short resets pass on both versions.
+- ``abort_skip`` adds a column over 256 words whose next packet header has
+  type 0 and a length of one beat. The previous RTL walks its body as headers
+  and units, takes a configuration that disables slot 1, fails from slot 1
+  column 0 of that line and stalls.
