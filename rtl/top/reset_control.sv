@@ -51,7 +51,8 @@ module reset_control #(
     // u_read_capture holds the rx reset on core_clk from its assertion, also while core_clk
     // is stopped, and releases it on a core_clk edge. The read side takes it one register
     // pair later from u_read_reset, so that the read pointer and the parser see it assert
-    // on a core_clk edge too.
+    // on a core_clk edge too, and no later than the write pointer's jump to zero can pass
+    // its own synchronizer.
     /* verilator lint_off SYNCASYNCNET */
     logic read_capture_n;
     /* verilator lint_on SYNCASYNCNET */
