@@ -102,15 +102,10 @@ set_max_delay -ignore_clock_latency 943 -from [get_clocks rx_clk] -to $read_beat
 # flops, so the word never changes near the edge that reads it.
 set_false_path -hold -from [get_clocks rx_clk] -to $read_beat
 
-# RESET HANDSHAKE
-# The write side's reset reaches the read side as data, through a two-flop synchronizer on core_clk.
-set read_reset_sync [get_pins {u_reset_control.u_read_reset.first_stage*/D}]
-set_max_delay -ignore_clock_latency 943 -from [get_clocks rx_clk] -to $read_reset_sync
-# The synchronizer first stage has no hold relation to rx_clk.
-set_false_path -hold -from [get_clocks rx_clk] -to $read_reset_sync
-
-# The read side's release goes back to rx_clk through its own synchronizer, so that tready rises only
-# after the read side has left reset.
+# READ SIDE RELEASE
+# The read side takes the rx reset from rx_rst_n itself, through a reset synchronizer on core_clk that
+# the reset inputs' bound above covers. Its release goes back to rx_clk through its own synchronizer, so
+# that tready rises only after the read side has left reset.
 set read_release_sync [get_pins {u_reset_control.u_read_release_sync.first_stage*/D}]
 set_max_delay -ignore_clock_latency 943 -from [get_clocks core_clk] -to $read_release_sync
 # The synchronizer first stage has no hold relation to core_clk.

@@ -32,9 +32,8 @@ proc clock_root { iterm } {
 
 # SCAN CHAINS
 # The lanes own chains 0 to 4 x NUM_LANES - 1 through their own pins. The top adds four chains on
-# core_clk and the last one on rx_clk, so that no chain mixes clocks. The chains run in bands from
-# north to south and turn back at the east end, because a chain that ended in the east region put its
-# last flop 400 um from its scan_out pin.
+# core_clk and the last one on rx_clk, so that no chain mixes clocks. Each chain turns back at its east
+# end, because a chain that ended in the east region put its last flop 400 um from its scan_out pin.
 set core_flops {}
 set rx_flops {}
 foreach flop [scan_flops] {
@@ -47,8 +46,8 @@ foreach flop [scan_flops] {
 
 set scan_in [port_bits scan_in]
 set scan_out [port_bits scan_out]
-scan_stitch_rows $core_flops [lrange $scan_in end-4 end-1] [lrange $scan_out end-4 end-1] BUFx2_ASAP7_75t_R
-scan_stitch_rows $rx_flops [lrange $scan_in end end] [lrange $scan_out end end] BUFx2_ASAP7_75t_R
+scan_stitch_groups $core_flops [lrange $scan_in end-4 end-1] [lrange $scan_out end-4 end-1] BUFx2_ASAP7_75t_R
+scan_stitch_groups $rx_flops [lrange $scan_in end end] [lrange $scan_out end end] BUFx2_ASAP7_75t_R
 
 # SPINE CROSSINGS
 # A net with pins in both regions would be repaired along a straight line across the lanes. It gets a

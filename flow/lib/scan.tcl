@@ -213,3 +213,74 @@ proc scan_stitch_rows { flops in_ports out_ports buffer_cell } {
     utl::info FLW 904 "Scan chain $chain: [llength $order] flops, ends at [[lindex $order end] getLocation]."
   }
 }
+
+# Chains of the top follow the clock gates. Every flop behind one gate, or on the ungated clock of one
+# region, forms a group, and a chain passes through whole groups, so that a scan hop crosses from one
+# clock subtree to another only between groups. Flops stitched across subtrees at random needed a hold
+# buffer on almost every hop at FF. Groups are dealt to the chains from north to south by their centres,
+# and each chain runs east through its northern groups and back west through its southern ones.
+proc scan_stitch_groups { flops in_ports out_ports buffer_cell } {
+  set block [ord::get_db_block]
+  set scan_in [lmap name $in_ports { $block findBTerm $name }]
+  set scan_out [lmap name $out_ports { $block findBTerm $name }]
+  set chains [llength $scan_in]
+  set buffer_master [[ord::get_db] findMaster $buffer_cell]
+  set strip [expr { 8 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
+  set die [$block getDieArea]
+  set middle_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
+
+  # Groups by clock net and side
+  set groups {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set side [expr { $x < $middle_x ? "west" : "east" }]
+    dict lappend groups "[[[$flop findITerm CLK] getNet] getName] $side" [list $flop $x $y]
+  }
+  set centres {}
+  dict for {key members} $groups {
+    set x 0
+    set y 0
+    foreach member $members {
+      incr x [lindex $member 1]
+      incr y [lindex $member 2]
+    }
+    lappend centres [list $key [expr { $x / [llength $members] }] [expr { $y / [llength $members] }] [llength $members]]
+  }
+  set centres [lsort -integer -decreasing -index 2 $centres]
+
+  # Groups to chains
+  set count [llength $flops]
+  set chain 0
+  set taken 0
+  set dealt [lrepeat $chains {}]
+  foreach centre $centres {
+    lset dealt $chain [concat [lindex $dealt $chain] [list $centre]]
+    incr taken [lindex $centre 3]
+    if { $taken >= ($chain + 1) * $count / $chains && $chain < $chains - 1 } {
+      incr chain
+    }
+  }
+
+  for { set chain 0 } { $chain < $chains } { incr chain } {
+    set chain_groups [lindex $dealt $chain]
+    set middle [expr { ([llength $chain_groups] + 1) / 2 }]
+    set out [lsort -integer -increasing -index 1 [lrange $chain_groups 0 [expr { $middle - 1 }]]]
+    set back [lsort -integer -decreasing -index 1 [lrange $chain_groups $middle end]]
+    set order {}
+    foreach centre $out {
+      lappend order {*}[scan_serpentine_columns [dict get $groups [lindex $centre 0]] $strip increasing]
+    }
+    foreach centre $back {
+      lappend order {*}[scan_serpentine_columns [dict get $groups [lindex $centre 0]] $strip decreasing]
+    }
+
+    set previous [scan_input_net [lindex $scan_in $chain] $buffer_master]
+    foreach flop $order {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    scan_drive_output [lindex $scan_out $chain] $previous $buffer_master
+
+    utl::info FLW 905 "Scan chain $chain: [llength $order] flops in [llength $chain_groups] clock groups, ends at [[lindex $order end] getLocation]."
+  }
+}
