@@ -15,3 +15,8 @@ lane-signoff-3,kano_lane,026599f,sign-off PASS,7.9,0,5.0,0,0,6870,lane_signoff.r
 top-route-1,kano_ed,9156a71,detailed route (unfinished),-201.6,-799,-50.9,0,12813 after pass 1,82543,top_route.rst
 top-early-1,kano_ed,201e26b,early sign-off of the placement,not timed,not timed,not timed,not routed,not run,81067,top_route.rst
 lane-signoff-4,kano_lane,f713372,sign-off PASS,28.1,0,6.6,0,0,4001,lane_signoff.rst
+top-cts-4,kano_ed,23b8bd4,clock tree (trial on lane clock tree views),-2.0,not recorded,-25.5,not routed,not run,not recorded,top_region_clock.rst
+top-cts-5,kano_ed,d58b950,clock tree (trial on lane clock tree views),0.1,0,-27.3,not routed,not run,not recorded,top_region_clock.rst
+top-cts-6,kano_ed,d58b950,clock tree (trial on lane clock tree views),0.1,0,-22.3,not routed,not run,not recorded,top_region_clock.rst
+top-cts-7,kano_ed,5b14a5b,clock tree (trial on lane clock tree views),-0.9,-1,-9.7,not routed,not run,not recorded,top_region_clock.rst
+top-route-2,kano_ed,5b14a5b,detailed route pass 2 (stopped),-0.1,-0.2,1.7,0,11029 after pass 1,not recorded,top_region_clock.rst

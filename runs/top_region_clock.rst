@@ -72,3 +72,9 @@ repair.
 Not checked here: these runs used the lane's clock tree views, not its routed
 ones, and a trial SDC with two crossing bounds for a reset handshake that the
 RTL has since dropped.
+
+Detailed routing of ``top-route-2`` ended its first pass with 11,029
+violations in 19 minutes (8 threads, with other runs beside it), most of them
+M2 and M3 shorts, spacing and end-of-line keep-outs, and stood at 7,078 halfway
+through the second pass, when it was stopped to build the top again with the
+RTL of the day.
