@@ -526,3 +526,48 @@ did not fail on the RTL, and the table says so.
        states both.
      - bench ``core_reset`` and ``core_reset_traffic`` (``coef_valid`` low
        50 ps after the assertion; both fail with the gate removed)
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements raised six cases. Each
+was given a directed test and run on the design. Three held: the two below
+and the asynchronous ``tready`` drop at a core reset, which is K4. The other
+three did not hold for the design as built. A geometry change marks the moved
+columns stale and sends them as flagged zeros (bench ``reconfigure``), columns
+lost at an rx reset fail the per-column line check and go stale (bench
+``rx_reset_columns``), and the count word being built stays in a register
+across the packets of a column and is written once (bench ``short_packets``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - At six lanes the slot bases 0, 15, 30 and 45 fall on lanes 0, 3, 0
+       and 3. A sender that sends one column of each slot in turn, with
+       slot phases 0, 3, 0 and 3, puts every round of four columns on one
+       lane, and the dispatch bus waits for a whole decode each time. The
+       rate falls to 8.25 coefficients per cycle.
+     - high
+     - The interface requires each slot's line to arrive as one run of its
+       columns, with the runs in ascending slot order. The design is not
+       changed.
+     - bench ``geometry`` (23.02 in the required order); extra bench
+       ``order_aligned`` and ``order_interleaved`` (8.25 and 22.98, run
+       with no bar)
+   * - P2
+     - A legal column at 8 bits per coefficient carries 3,072 bytes of
+       bodies, more than the 2 KiB of a buffer half. The parser aborts it,
+       the lane sends zeros, and the column's next lines are stale zeros
+       until the slot's next slice start. The other slots are not affected.
+     - high
+     - None in this design. The four 128x64 banks give 2 KiB a half, and
+       decoding such a column needs halves as large as the largest legal
+       column, or decoding while the column arrives. Listed as a known miss.
+     - ``scripts/known_miss_bench`` on ``oversize`` (fails as listed)
