@@ -45,10 +45,10 @@ Ingress order
 
 The throughput of 24 Gcoeff/s holds when each slot's precinct line arrives as
 one run of its columns, with runs of different slots interleaved only between
-lines and taken in ascending slot order, and at up to about 3.4 bits per
-coefficient with eight packets per column. The gateway's depacketizer must send units in this order. Other
-orders decode correctly but can stall the dispatch bus, as the specification's
-throughput section shows.
+lines and taken in ascending slot order, and while a column takes at most
+1,600 bytes on the wire, headers and padding included. The gateway's
+depacketizer must send units in this order. Other orders decode correctly but
+can stall the dispatch bus, as the specification's throughput section shows.
 
 Port timing
 -----------
