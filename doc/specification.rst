@@ -912,6 +912,12 @@ when the testbench cannot be built, the run crashes or times out, no verdict
 or an unread failure line is printed, the run fails in another way, or it
 passes. A pass means that the miss is gone and the row must be removed.
 
+The reference model and the RTL differ after a rejected configuration unit.
+The model drops beats up to the next ``tlast`` and the parser does not. No
+case exercises it yet, so the testbench cannot show which is right, and the
+specification's parser rule (drop to ``tlast`` on framing errors only) sides
+with the RTL.
+
 Mutants
 ~~~~~~~
 
