@@ -914,9 +914,9 @@ passes. A pass means that the miss is gone and the row must be removed.
 
 The reference model and the RTL differ after a rejected configuration unit.
 The model drops beats up to the next ``tlast`` and the parser does not. No
-case exercises it yet, so the testbench cannot show which is right, and the
-specification's parser rule (drop to ``tlast`` on framing errors only) sides
-with the RTL.
+case exercises it yet, and the parser rules above do not settle it, because
+a rejected configuration unit is neither a framing error nor a column to
+skip. It is open.
 
 Mutants
 ~~~~~~~
