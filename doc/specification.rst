@@ -982,12 +982,15 @@ change from the top placements (``201e26b``), and the commit after it writes
 one multiplexer in a form that Icarus accepts, with the same logic. The routed
 top was built from ``201e26b``. From there on an RTL change needs a reason from
 a report, a review or a failing test, and the commit names it. One such reason
-is open: the four-state reset simulation of the netlists
-(``scripts/reset_sim netlist``) sees ``coef_valid`` unknown after reset,
-because a few lane registers have no reset (``u_sequencer.group``,
+was the four-state reset simulation of the netlists
+(``scripts/reset_sim netlist``), which saw ``coef_valid`` unknown after reset,
+because a few lane registers had no reset (``u_sequencer.group``,
 ``predict``, ``zero_column``, ``skip_held`` and four bits of
-``u_significance.following``). The RTL simulation passes, because an unknown
-condition takes the ``else`` branch there.
+``u_significance.following``). The RTL simulation passed, because an unknown
+condition takes the ``else`` branch there. Commit ``f713372`` resets the
+sequencer's four registers, and the simulation then passes on the synthesized
+netlists of both levels (0 of 6,081 samples unknown). The bits of
+``following`` needed no reset.
 
 A second reason is case K4 of the design review. ``core_rst_n`` alone dropped
 ``tready`` asynchronously, although the sender samples it on ``rx_clk``
