@@ -8,7 +8,7 @@ partitions (`kano_lane`) at one code group per lane per cycle, and delivers
 It is built in ASAP7 with 30 SRAM macros, on an SRAM release without the
 256x64 shape.
 
-![kano_lane routed, run lane-route-1: the four 128x64 banks on the west edge, the 256x128 count store on the east](doc/images/kano_lane.png)
+![kano_lane routed, run lane-signoff-4 at f713372: the four 128x64 banks on the west edge, the 256x128 count store on the east](doc/images/kano_lane.png)
 
 The design is **not signed off**. The lane is routed to GDS and passes
 `signoff` (run `lane-signoff-4`, commit `f713372`). The top is built again
