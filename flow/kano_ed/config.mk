@@ -15,6 +15,7 @@ export TOP_SDC = $(SDC_FILE)
 export LANE_VIEWS ?= $(PROJECT_DIR)/build/kano_lane/results/asap7/kano_lane/eco
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/kano_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/kano_lane_slow.lib
+export ADDITIONAL_GDS = $(LANE_VIEWS)/6_final.gds
 
 # CORNERS
 export CORNERS = slow fast
