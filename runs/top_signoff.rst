@@ -1,0 +1,54 @@
+Top sign-off at 9054aa5
+=======================
+
+Run ``top-signoff-1`` is the first full ``signoff`` run of ``kano_ed``, on the
+GDS of ``top-route-3`` against the lane of ``lane-signoff-4``
+(``signoff run signoff/kano_ed.toml -j 14 --record``).
+
+These checks pass: lock, design, bench (16 of 16), coverage, mutants, size,
+placement, macros, grid, IR drop (1.31% on VDD and 1.28% on VSS, limit 2.0%),
+power, parasitics, corners, clocks, equivalence, RTL, gate simulation,
+crossings, exceptions, constrained and SDC. Each of them failed only on its
+pending row, which has since been removed. Structure failed on 134 constant
+outputs, the data and user bits of the two bus slices that have no lane at six
+lanes. They are now listed under ``[[allow]]``, and ``--only structure``
+passes.
+
+The misses, all traced to the end of detailed routing or to the skid stage and
+dispatcher paths:
+
+.. code-block:: text
+
+   fail rules/Metal_Spacing/M3: 13 ... VSS and net1452 at 413.469 221.964 um ...
+   fail rules/Short/M3: 7 ... VDD and beat[89] at 15.993 123.930 um ...
+   fail shorts: 2 shorts: VDD to beat[89], VSS to _05461_ to _05475_ to _09273_
+   fail slew/func/SS: 42 pins over; worst _26804_/A1 1.407 ns (at most 0.32)
+   fail setup/func/SS: -0.028748 ns, u_lane_dispatcher.lane_data[120]$_DFF_P_/QN to g_lane[5].u_lane/in_data[120]
+   fail output_setup/func/SS: -0.014899 ns, ...quarter_read_pointer[3]$_SDFFE_PN0P_/QN to coef_data[372]
+
+The routing faults sit where the grid's M2 to M9 via stacks cross M3 at the
+inner edges of the two regions, and the router did not clear them in three
+passes. The next steps are an ECO that reroutes the nets named in the
+violation list with the stacks as obstructions, and a look at the stack
+pitch next to the region edges.
+
+The project's own checks on the same netlists:
+
+================================ ======================================================
+check                            result
+================================ ======================================================
+flat timing, func SS             setup -306.5 ps (TNS -5,551.5 ps), hold +13.8 ps
+flat timing, func FF             setup +5.0 ps, hold +3.7 ps
+flat timing, shift SS            setup +692.3 ps, hold +13.8 ps
+scan shift, top with its lanes   29 chains, 33,997 scan flops, PASS
+SLVT share                       0.0% of 24,245 top cells and 27,416 lane cells, PASS
+================================ ======================================================
+
+Flat timing's worst path is the same dispatcher path into lane 5 that
+sign-off misses by 28.7 ps with the lane's Liberty view. Flat, it carries the
+lane's own wire from the pin to the input register, and the top's net runs
+next to the routing faults, so the two figures are not yet comparable.
+
+Not finished when this record was written: DRC of the top's GDS, the
+four-state reset simulation of the final netlists, and flat timing's shift FF
+session.
