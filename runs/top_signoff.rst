@@ -40,6 +40,8 @@ check                            result
 flat timing, func SS             setup -306.5 ps (TNS -5,551.5 ps), hold +13.8 ps
 flat timing, func FF             setup +5.0 ps, hold +3.7 ps
 flat timing, shift SS            setup +692.3 ps, hold +13.8 ps
+flat timing, shift FF            setup +823.8 ps, hold +3.7 ps
+four-state reset, final netlists 0 of 6,081 samples unknown, PASS
 scan shift, top with its lanes   29 chains, 33,997 scan flops, PASS
 SLVT share                       0.0% of 24,245 top cells and 27,416 lane cells, PASS
 ================================ ======================================================
@@ -49,6 +51,4 @@ sign-off misses by 28.7 ps with the lane's Liberty view. Flat, it carries the
 lane's own wire from the pin to the input register, and the top's net runs
 next to the routing faults, so the two figures are not yet comparable.
 
-Not finished when this record was written: DRC of the top's GDS, the
-four-state reset simulation of the final netlists, and flat timing's shift FF
-session.
+Not finished when this record was written: DRC of the top's GDS.

@@ -32,7 +32,7 @@ their reason in the specification's section on RTL freeze.
 | lane hold at SS and FF | slack at least 0 | +7.0 ps SS, +6.6 ps FF | `lane-signoff-4` |
 | top setup at SS | slack at least 0 | **-28.7 ps** (dispatcher to lane 5 `in_data[120]`), output setup **-14.9 ps** (`coef_data[372]`) | `top-signoff-1` (lane as Liberty view) |
 | top hold at SS and FF | slack at least 0 | passes | `top-signoff-1` |
-| flat timing, lane netlists with their SPEF | setup and hold at least 0, SS and FF, both modes | func SS setup **-306.5 ps**; func FF setup +5.0 ps, hold +3.7 ps; func SS hold +13.8 ps; shift SS setup +692.3 ps | `scripts/flat_timing.tcl` on the netlists of `top-signoff-1` and `lane-signoff-4` |
+| flat timing, lane netlists with their SPEF | setup and hold at least 0, SS and FF, both modes | func SS setup **-306.5 ps**; func FF setup +5.0 ps, hold +3.7 ps; func SS hold +13.8 ps; shift setup +692.3 ps SS and +823.8 ps FF | `scripts/flat_timing.tcl` on the netlists of `top-signoff-1` and `lane-signoff-4` |
 | uncertainty, derates, port budgets | 28/38 ps setup, 8 ps hold, 5%, 576 ps and 613 ps | in the SDC; `sdc`, `constrained`, `exceptions` and `clocks` pass at both levels | `lane-signoff-4`, `top-signoff-1` |
 | SLVT share | at most 28% of cells | 0.0% in the lane (0 of 27,416) and the top (0 of 24,245) | `scripts/slvt_share` on both sign-off netlists |
 | lane outline | rectangle, 52% at start | 56.2% routed | `lane-signoff-4` |
@@ -42,7 +42,7 @@ their reason in the specification's section on RTL freeze.
 | precinct-buffer read | at most 4 cycles | 3 cycles | specification, lane RTL |
 | no 256x64 instance | none | none in the lane's synthesized and final netlists or the top's synthesized netlist | `scripts/check_no_256x64.sh` |
 | scan | full scan, chains by clock | 29 chains, 33,997 scan flops shifted through the top with its lanes; the top's own five chains pass through whole clock groups | `scripts/scan_shift_sim` on the netlists of `top-signoff-1` |
-| four-state reset | no control output unknown after reset | 0 of 6,081 samples unknown on RTL and on the synthesized netlists | `scripts/reset_sim` |
+| four-state reset | no control output unknown after reset | 0 of 6,081 samples unknown on RTL and on the final netlists | `scripts/reset_sim` on the netlists of `top-signoff-1` and `lane-signoff-4` |
 | coverage and mutants | 90% of lines and branches; 85% of mutants, 70% in control | lane 100% and 99.6%, mutants 96.7% and 100%; top 99.6% and 98.9%, mutants 96.7% and 85% | `lane-signoff-4`, `top-signoff-1` |
 
 ## Status
