@@ -51,4 +51,11 @@ sign-off misses by 28.7 ps with the lane's Liberty view. Flat, it carries the
 lane's own wire from the pin to the input register, and the top's net runs
 next to the routing faults, so the two figures are not yet comparable.
 
-Not finished when this record was written: DRC of the top's GDS.
+DRC finished after 27 minutes with 337 markers of M7.W.2 (maximum horizontal
+M7 width of 640 nm), first at (26.68, 109.80) um over the west column of
+lanes, on 215 of the die's 1075 windows. The top routes no signal wider than
+the minimum on M7, so the markers most likely are the M7 pads of the grid's
+M6 to M9 via stacks over the lanes; this is not traced yet. The levels check
+wants the lane signed off again at the current commit, because the top RTL
+changed after ``lane-signoff-4``. The run wrote the top's first figures to
+``runs/signoff.csv`` (power 221.4 mW on the workload).

@@ -67,6 +67,8 @@ Closed:
 
 Open, each in `signoff/pending`:
 
+- DRC: 337 markers of M7.W.2 (M7 wider than 640 nm), probably the M7 pads of
+  the grid's M6 to M9 via stacks over the lanes, not yet traced.
 - Routing: 13 M3 spacing faults and 7 M3 shorts against the grid's via stacks
   at the inner edges of both regions. Detailed routing was stopped after its
   seventh pass, where the count had stood at 20 for three passes. The same
