@@ -88,7 +88,7 @@ Open, each in `signoff/pending`:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model self-test, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, lane flow to global placement, early sign-off of both levels, floorplan and 256x64 checks (11 minutes here at `01c4d96`) |
+| `make ci` | the test command: lock, model self-test, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, lane flow to global placement, early sign-off of both levels, floorplan and 256x64 checks (11 to 13 minutes here, dry runs at `01c4d96` and `f9857d7`) |
 | `make lane-eco lane-views` | lane from RTL to GDS and its LEF, netlist and Liberty views (69 minutes on 6 threads) |
 | `make top-final` | top to GDS against the lane's views (about 2 hours on 8 threads, most of it detailed routing) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` on the lane and the top and the own checks (`make own-checks`) |
