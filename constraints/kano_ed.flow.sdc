@@ -13,6 +13,12 @@ set_false_path -from [get_ports scan_en] -to [get_clocks rx_clk]
 # fanout of some 7,000 scan enables into a chain of buffers to meet a single cycle.
 set_false_path -setup -from [get_ports scan_en]
 
+# TEST MODE
+# test_mode is held at 0 by case analysis in the functional SDC, and repair skips a constant net, which
+# left its 400 um net to five lanes and the east region unbuffered (1.4 ns at SS). The flow leaves it
+# free. It has no input delay, so it starts no timed path.
+unset_case_analysis [get_ports test_mode]
+
 # FIFO WORDS
 # The floorplan step builds every flop again as its scan twin, which would leave the sign-off bound on
 # the D pins of the read register empty. The flow bounds the same paths through the drivers of the

@@ -23,6 +23,9 @@ set_timing_derate -late -net_delay 1.05
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The lanes' Liberty views give their pins no slew limit, and the nets from the channel entries to
+# the far lanes reached 1.8 ns. The design limit holds those pins to the cells' own 320 ps.
+set_max_transition 320 [current_design]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

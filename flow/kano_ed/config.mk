@@ -62,6 +62,10 @@ export CTS_CLUSTER_DIAMETER = 20
 # Leaves of 20 registers and more still carried 30 fF wires of 65 ps at FF at the port registers.
 export CTS_CLUSTER_SIZE = 10
 export SKIP_CTS_REPAIR_TIMING = 1
+# Sign-off read 13 ps less setup than the flow on coef_data, and slew up to 25% over the limit on nets
+# that repair had left just under it, so repair keeps a margin on both.
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 10
 export PRE_CTS_TCL = $(TOP_DIR)/clock.tcl
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -70,3 +74,6 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The router's count stood still after its seventh pass in top-route-3, and the stubborn-tile passes
+# would have run to pass 64. It stops at pass 8, and the ECO stage reroutes the nets that it leaves.
+export DETAILED_ROUTE_END_ITERATION = 8

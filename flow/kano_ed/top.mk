@@ -6,7 +6,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/base
 TOP_LANE_VIEWS ?= $(LANE_ECO_RESULTS)
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kano_ed/config.mk WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-route top-final top-eco
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-eco
 .PHONY: top-check-floorplan top-clean top-timing top-clock-report
 
 top-synth: platform
@@ -30,6 +30,9 @@ top-place: top-synth
 top-cts: top-place
 	$(TOP_FLOW) cts
 
+top-grt: top-cts
+	$(TOP_FLOW) grt
+
 top-route: top-cts
 	$(TOP_FLOW) route
 
@@ -38,15 +41,19 @@ top-final: top-route
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 
-# ECO on the routed top, in a flow variant of its own, as for the lane
-TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
+# ECO on the routed top, in a flow variant of its own, as for the lane. It routes again every net that
+# the detailed router left in its report. TOP_ECO_REPAIR=1 also repairs setup and hold on the routed
+# parasitics.
+TOP_ECO_REPAIR ?= 0
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco ECO_REPAIR=$(TOP_ECO_REPAIR)
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco
 
 top-eco: top-final
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/kano_ed/eco $(TOP_WORK)/reports/asap7/kano_ed/eco
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SLOW_SPEF=$(TOP_RESULTS)/6_final.spef ECO_FAST_SPEF=$(TOP_RESULTS)/6_final.spef
+	  ECO_SLOW_SPEF=$(TOP_RESULTS)/6_final.spef ECO_FAST_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/kano_ed/base/5_route_drc.rpt
 	$(TOP_ECO_FLOW) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/final.gds

@@ -14,14 +14,46 @@ if { [info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR) } {
   set repair 1
 }
 
-if { $repair } {
-# REPAIR
+# ROUTER LEFTOVERS
+# ECO_DRC_REPORT names the detailed router's last report. Every signal net in it loses its wires and
+# is routed again around the wires that stay.
+set leftover_nets {}
+if { [info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne "" } {
+  set report [open $::env(ECO_DRC_REPORT)]
+  set markers 0
+  while { [gets $report line] >= 0 } {
+    if { [regexp {^violation type:} $line] } {
+      incr markers
+    }
+    if { [regexp {^\s*srcs:} $line] } {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if { $net eq "NULL" } {
+          set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if { $net eq "NULL" } {
+          utl::error FLW 953 "ECO: net $name of the router's report is not in the database."
+        }
+        if { ![$net isSpecial] && [lsearch -exact $leftover_nets $net] < 0 } {
+          lappend leftover_nets $net
+        }
+      }
+    }
+  }
+  close $report
+  utl::info FLW 954 "ECO: $markers router markers, [llength $leftover_nets] signal nets to route again."
+}
+
+if { $repair || [llength $leftover_nets] } {
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
 remove_fillers
 global_route -start_incremental
+
+if { $repair } {
+# REPAIR
 repair_timing_helper -hold
 repair_timing_helper -setup
 
@@ -38,6 +70,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
 }
 
 # ROUTE
@@ -94,6 +127,12 @@ if { [info exists ::env(ECO_REROUTE_PINS)] } {
     }
   }
 }
+foreach net $leftover_nets {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -105,7 +144,11 @@ foreach inst $touched {
 }
 utl::info FLW 951 "ECO: [llength $changed] new or resized cells, $rerouted nets to route again."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+set route_args {}
+if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 }
