@@ -79,3 +79,14 @@ The lane's insertion delay for the top's clock balance is 296.6 ps slow,
 windows, the SRAM black boxes in LVS and the SRAM power estimates. One mutant
 survives in the read arbiter (survivor 19, listed in the specification's
 Verification section).
+
+Sign-off at the current RTL (run 5)
+-----------------------------------
+
+The top's RTL changed after run 4 (ingress reset and parser skip), and the
+lane is tested through the top's testbench, so the top's ``levels`` check
+took run 4 as stale. Run 5 signed off the same lane layout again at commit
+``cb83616`` (``signoff run signoff/kano_lane.toml -j 6 --record``), with no
+change to the lane's RTL or layout. It gave ``SIGNOFF PASS kano_lane: 27
+passed`` in 11 minutes, with the same figures as run 4 (power 34.7 mW, setup
++28.1 ps, hold +6.6 ps).

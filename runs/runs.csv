@@ -22,3 +22,4 @@ top-cts-7,kano_ed,5b14a5b,clock tree (trial on lane clock tree views),-0.9,-1,-9
 top-route-2,kano_ed,5b14a5b,detailed route pass 2 (stopped),-0.1,-0.2,1.7,0,11029 after pass 1,not recorded,top_region_clock.rst
 top-route-3,kano_ed,9054aa5,GDS (detailed route stopped after pass 7),-28.75,-65.2,passes,0,20,not recorded,top_route_3.rst
 top-signoff-1,kano_ed,9054aa5,sign-off FAIL (routing faults and setup),-28.7,-35.1,passes,0,20,not recorded,top_signoff.rst
+lane-signoff-5,kano_lane,cb83616,sign-off PASS,28.1,0,6.6,0,0,4001,lane_signoff.rst

@@ -23,7 +23,7 @@ kano_lane,excepted_endpoints,0
 kano_lane,exceptions,4
 kano_lane,hold_slack_ns,0.006593
 kano_lane,period_ns,0.943
-kano_lane,power_mw,34.7093
+kano_lane,power_mw,34.7094
 kano_lane,setup_slack_ns,0.028101
 kano_lane,synth_cells,23997
 kano_lane,timed_endpoints,18830
