@@ -60,6 +60,6 @@ foreach orientation {R0 MX} {
     -offset $offset
   add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
   # A stack as wide as the strap leaves M7 pads of 1.54 um, and the deck allows 0.64 um of M7 across its
-  # direction (M7.W.2). Six cuts make a pad of 0.624 um.
-  add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch 0.114 -max_columns 6
+  # direction (M7.W.2). Four cuts make a pad of 0.63 um.
+  add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
 }
