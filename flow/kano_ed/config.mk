@@ -37,7 +37,9 @@ export REGION_UTILIZATION = 40
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 0.54
-export MACRO_ROWS_HALO_Y = 0.27
+# The lane grid keeps the standard cell grid 0.5 um from each lane, so the rail next to a lane's
+# north or south edge had no via stacks. Rows stop 0.54 um short, and every rail they use has stacks.
+export MACRO_ROWS_HALO_Y = 0.54
 # The place stage loses MACRO_ROWS_HALO_X, and place.tcl needs it for the spine crossings.
 export LANE_HALO_X = $(MACRO_ROWS_HALO_X)
 export POST_TAPCELL_TCL = $(TOP_DIR)/entries.tcl

@@ -1,0 +1,105 @@
+Top builds with lane pin slew and stack alignment
+=================================================
+
+Runs ``top-route-4`` to ``top-route-6`` build the top from the same RTL as
+``top-route-3`` and the lane views of ``lane-signoff-4``. They follow the
+misses of ``top-signoff-1``, whose causes were traced as below.
+
+Causes
+------
+
+Slew and the dispatcher path
+   The lanes' Liberty views give their pins no slew limit, so neither repair
+   nor sign-off judged the nets from the channel entries to the lanes. With
+   the design limit set in a session of our own, 75 lane pins were over
+   320 ps, the worst at 1.8 ns:
+
+   .. code-block:: text
+
+      g_lane[5].u_lane/in_data[120]         320.00 1813.55 -1493.55 (VIOLATED)
+      g_lane[5].u_lane/in_data[25]          320.00 1619.52 -1299.52 (VIOLATED)
+      g_lane[2].u_lane/test_mode            320.00 1393.04 -1073.04 (VIOLATED)
+
+   The dispatcher to lane 5 setup miss (-28.7 ps with the view, -306.5 ps
+   flat) is the far end of such a net: a 78 fF wire from its entry buffer
+   with 585 ps of wire delay. The 42 pins that sign-off did flag were the
+   ``test_mode`` net (1.4 ns, held constant by case analysis, so repair left
+   it alone) and about 30 repair buffers up to 25% over the limit. The record
+   of ``top-route-3`` put them down to the routing faults. That was wrong.
+
+   Fix: ``set_max_transition 320`` on the design in both modes, ``test_mode``
+   left free in the flow's SDC, and repair margins of 10% on slew and 20 ps on
+   setup.
+
+DRC M7.W.2
+   The lanes' M6 to M9 via stacks spanned the whole 1.6 um strap. Their M7
+   pads were 1.542 um wide against the deck's 0.64 um, which gives the 337
+   markers, 1.542 by 0.26 um each. Six cuts still gave 0.858 um
+   (``top-route-4``, stopped at detailed routing). Four cuts give 0.63 um.
+
+Routing faults
+   Every fault that detailed routing left sat beside a VSS stack of the
+   standard cell grid. The M3 pads of those stacks end 11 nm from the next
+   M3 track (spacing 18 nm), and their M5 pads 1 nm from the next M5 track
+   (spacing 24 nm). The VDD stacks were off by 1 and 7 nm. In ``top-route-6``
+   the straps start 1.954 um into the core, 0.416 um apart, so each stack
+   centre lies 10 nm past an M3 track and a multiple of 144 nm from the first
+   one. The nearest free M3 and M5 tracks then clear the pads by 3 and 19 nm
+   more than the spacing on both sides. M7 cannot be aligned at the same
+   time with a 10.8 um strap pitch, and it carries little signal wiring at
+   the top.
+
+Runs
+----
+
+============ ========================================= ===============================================
+run          change                                    result
+============ ========================================= ===============================================
+top-route-4  slew limit, margins, six-cut lane stacks  stopped in detailed routing: M7 pads 0.858 um
+top-route-5  four-cut lane stacks                      3 M3 spacing faults at VSS stacks after pass 8
+top-route-6  straps aligned to the M3 and M5 tracks    see below
+============ ========================================= ===============================================
+
+In ``top-route-5``, repair at placement put in 1,942 buffers on 618 nets
+(1,335 on 448 nets in ``top-route-3``), and hold repair after the tree put
+in 1,019 buffers, where ``top-route-3`` had put in 9. The new buffers bring
+the lane inputs earlier, and the lanes' inputs need hold. Global routing had
+no overflow and setup -1.4 ps after repair, on ``coef_ready`` to a read
+pointer copy of slice 5.
+
+Detailed routing of ``top-route-5`` on 8 threads, ending at pass 8 as the
+configuration now sets:
+
+============ ============ ==========
+pass         violations   minutes
+============ ============ ==========
+0            10,537       17.1
+1            1,875        23.9
+2            1,622        17.0
+3            162          11.9
+4            32           5.3
+5, 6         22           0.7, 0.5
+7            4            27.5
+8            3            0.4
+============ ============ ==========
+
+The seventh pass, the first on stubborn tiles, took 26 GB. The three faults
+left are M3 spacing against VSS stacks of the east region (x = 413.6 and
+424.1 to 424.2 um). The flow's final report gives setup 0.0 ps and no slew
+fault.
+
+ECO of the leftovers
+--------------------
+
+The ECO stage (``make top-eco``) takes the nets that the router lists in its
+last report and routes them again. On ``top-route-3`` it did not work:
+
+- with the 19 listed nets alone, detailed routing stopped in its first pass
+  after 14 minutes with ``DRT-1231`` (``.../word[14]$_DFF_P_/SE does not have
+  access point``), on a scan enable pin of a listed net;
+- with the nets of every cell within 2.16 um of those nets' pins as well
+  (8,097 nets), it ran for 50 minutes and stopped in its third pass with
+  ``DRT-1231`` on a data pin.
+
+So the stage stands in the flow but has not cleaned a database. It does
+nothing when the router's report is empty.
