@@ -687,6 +687,70 @@ if { $level eq "kano_ed" } {
 result supply $supply_ok \
   "straps on [join $wire_layers { }], pins on [join $pin_layers { }] (target [join $supply_layers { }])[expr { [llength $unfed] ? ", no via to M6 for [some $unfed]" : "" }]"
 
+# RAIL STACKS
+# Every rail of every row reaches the straps by a via stack at least once a strap pair. A rail next to
+# a lane lies in the lane grid's halo, and had stacks only at the row's ends in the regions.
+if { $level eq "kano_ed" } {
+  set rail_stacks {}
+  set strap_centres {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if { [$wire isVia] } {
+          set via [$wire getTechVia]
+          if { $via eq "NULL" } {
+            set via [$wire getBlockVia]
+          }
+          if { [[$via getBottomLayer] getName] eq "M2" } {
+            dict lappend rail_stacks [expr { ([$wire yMin] + [$wire yMax]) / 2 }] [expr { ([$wire xMin] + [$wire xMax]) / 2 }]
+          }
+        } elseif { [$net getSigType] eq "POWER" && [[$wire getTechLayer] getName] eq $top_supply } {
+          lappend strap_centres [expr { ([$wire xMin] + [$wire xMax]) / 2 }]
+        }
+      }
+    }
+  }
+  set strap_centres [lsort -integer -unique $strap_centres]
+  set strap_pitch 0
+  for { set i 1 } { $i < [llength $strap_centres] } { incr i } {
+    set step [expr { [lindex $strap_centres $i] - [lindex $strap_centres [expr { $i - 1 }]] }]
+    if { $strap_pitch == 0 || $step < $strap_pitch } {
+      set strap_pitch $step
+    }
+  }
+  set longest 0
+  set starved {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach y [list [$box yMin] [$box yMax]] {
+      set xs [list [$box xMin] [$box xMax]]
+      if { [dict exists $rail_stacks $y] } {
+        foreach x [dict get $rail_stacks $y] {
+          if { $x >= [$box xMin] && $x <= [$box xMax] } {
+            lappend xs $x
+          }
+        }
+      }
+      set xs [lsort -integer $xs]
+      set gap [expr { [llength $xs] == 2 ? 2 * ([$box xMax] - [$box xMin]) : 0 }]
+      for { set i 1 } { $i < [llength $xs] } { incr i } {
+        set gap [expr { max($gap, [lindex $xs $i] - [lindex $xs [expr { $i - 1 }]]) }]
+      }
+      set longest [expr { max($longest, $gap) }]
+      if { $gap > 2 * $strap_pitch } {
+        lappend starved "[$row getName] at [format %.2f [microns $y]]"
+      }
+    }
+  }
+  result rail_stacks [expr { $strap_pitch > 0 && ![llength $starved] }] [format \
+    "longest rail run without a via stack %.1f um (at most %.1f, twice the strap pitch), %d rails over%s" \
+    [microns $longest] [microns [expr { 2 * $strap_pitch }]] [llength $starved] \
+    [expr { [llength $starved] ? ": [some $starved]" : "" }]]
+}
+
 # SUPPLY PINS
 # Every supply pin of every instance, taps and macros too, sits on a net of its kind.
 set floating {}
