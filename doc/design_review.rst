@@ -571,3 +571,87 @@ across the packets of a column and is written once (bench ``short_packets``).
        decoding such a column needs halves as large as the largest legal
        column, or decoding while the column arrives. Listed as a known miss.
      - ``scripts/known_miss_bench`` on ``oversize`` (fails as listed)
+
+Review of the top grid and row changes
+--------------------------------------
+
+The sign-off misses of the first top builds moved the top's M9 straps, cut
+the lanes' via stacks to four cuts, pulled the rows back from the lanes and
+set a design slew limit (specification, Top). That change was reviewed
+against the requirements and the changed section by hand calculation, before
+``top-route-7`` finished. The reviewer did not see the routed data, so the
+strap order and offset were taken as the old grid's faults implied. The
+checks on the ``top-route-7`` floorplan below were run afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The claim that every M2 to M9 stack clears the free M3 and M5 tracks
+       does not hold in the channel between lanes 0 and 1. The grid there has
+       VSS straps at x = 149.8 and 150.6 um, off the 144 nm pattern, and
+       their 396 stacks lie 5 nm short of the M5 spacing (M3 clears).
+     - medium
+     - Not built in ``top-route-7``. pdngen's ``-ongrid`` on the M2 to M9
+       connection would put each pad on its own track wherever its strap
+       falls.
+     - the routing check of the next sign-off run (no fault may sit at
+       those stacks)
+   * - G2
+     - ``rail_stacks`` counted a row end as a stack and a row without stacks
+       as twice its length, so a rail fed from one end, or a short row with
+       no stack, could pass.
+     - medium
+     - A row with no stack fails, a row end may lie at most one strap pitch
+       from a stack, and stacks may lie at most 5% more than a pitch apart.
+     - ``make top-check-floorplan``: fails on the ``top-route-3`` floorplan
+       (140.4 um), passes on ``top-route-7`` (10.8 um, ends 9.3 um)
+   * - G3
+     - The supply item passed a lane with a single stack per net.
+     - medium
+     - Each lane needs stacks at nine in ten of the crossings of a strap with
+       a pin of the same net. Each lane has 209 of 220 (VDD) and 220 of 220
+       (VSS). The VDD pins of one pin row get none, because an M8 strap of
+       the other net lies over them.
+     - ``make top-check-floorplan``: fails on a copy of the ``top-route-7``
+       floorplan with 40 VDD stacks taken from lane 2 (169 of 220)
+   * - G4
+     - Detailed routing stops at pass 8, and a build with faults left still
+       goes on to GDS. The ECO stage has not cleaned a database.
+     - medium
+     - Not built. The faults stand in the sign-off routing check, which fails.
+     - sign-off ``routing``
+   * - G5
+     - The specification gave the stack centre as 10 nm past an M3 track.
+       With the tracks' 9 nm origin it is 1 nm past one, and the clearances
+       are 21 and 23 nm on M3 and 43 and 47 nm on M5.
+     - low
+     - The specification now states the clearances.
+     - none (text)
+   * - G6
+     - M7 cannot be aligned at a 10.8 um pitch. Two of the four positions
+       leave the next M7 track 11 or 15 nm from the pad, against 32 nm, over
+       the lanes too, where M7 is the top's only signal layer.
+     - low
+     - Not built. A pitch of 11.52 um with the pairs 0.704 um apart, or
+       ``-ongrid``, would align M7 as well.
+     - the routing check of the next sign-off run
+   * - G7
+     - The lane does not use ``test_mode`` (no load in its view, a bare port
+       in its netlist), yet the top routes and now buffers it to every lane.
+     - low
+     - Not changed. Leaving ``test_mode`` free in the flow opens no timed
+       path, because it has no input delay.
+     - sign-off ``electrical`` (slew on the lane pins)
+
+The review found no fault in the four-cut lane stacks (0.63 um M7 pads, about
+0.07% of drop through the stacks at 50 mA a lane), in the rows' halo (every
+channel rail keeps a stack of each net) or in the slew limit on ports and lane
+outputs. It did not check pad heights against the wide-metal spacing on M5
+and M7, or the hold buffers that the new repeaters brought.

@@ -682,6 +682,21 @@ rows are 3 x 120.96 + 2 x 12 = 386.9 um long, and the core is
 north edge. Signals use M1 to M7, and the supply runs on M8 and M9 with via
 stacks to the lanes' M6 pins.
 
+- M9 straps are 1.6 um wide in VSS and VDD pairs, 0.416 um apart, every
+  10.8 um from 1.954 um into the core. That puts each M2 to M9 stack's centre
+  1 nm past an M3 track, so the free M3 tracks beside a stack clear its pads
+  by 21 and 23 nm (spacing 18 nm) and the free M5 tracks by 43 and 47 nm
+  (spacing 24 nm). The extra VSS straps between lanes 0 and 1 are off this
+  pattern (design review G1).
+- Stacks over the cell rows are four cuts wide, to keep M3, M5 and M7 tracks
+  free under the straps. Stacks to the lanes' M6 pins are four cuts wide too,
+  because the deck allows 0.64 um of M7 across its direction.
+- Rows stop 0.54 um from a lane's north and south edges. The lane grid keeps
+  the cell grid 0.5 um away, so a rail closer to a lane has no stack.
+- The lanes' views give their pins no slew limit. Both modes set a design
+  limit of 320 ps, the cells' own, so that the nets from the channel entries
+  to the lanes are repaired and judged like any other.
+
 Size and lane count
 -------------------
 

@@ -23,3 +23,7 @@ top-route-2,kano_ed,5b14a5b,detailed route pass 2 (stopped),-0.1,-0.2,1.7,0,1102
 top-route-3,kano_ed,9054aa5,GDS (detailed route stopped after pass 7),-28.75,-65.2,passes,0,20,not recorded,top_route_3.rst
 top-signoff-1,kano_ed,9054aa5,sign-off FAIL (routing faults and setup),-28.7,-35.1,passes,0,20,not recorded,top_signoff.rst
 lane-signoff-5,kano_lane,cb83616,sign-off PASS,28.1,0,6.6,0,0,4001,lane_signoff.rst
+top-route-4,kano_ed,a447cdc,detailed route pass 0 (stopped: lane stack M7 pads 0.858 um),-1.4,-2.3,not timed,0,not recorded,not recorded,top_route_5.rst
+top-route-5,kano_ed,d0fd654,GDS (detailed route to pass 8),0.0,0,not timed,0,3,not recorded,top_route_5.rst
+top-signoff-2,kano_ed,d0fd654,partial sign-off of top-route-5 (stopped in DRC; IR 5.27% on VDD),6.3,0,3.0,0,3,not recorded,top_route_5.rst
+top-route-6,kano_ed,1c34f68,detailed route pass 0 (stopped: same rail fault as top-route-5),0.0,0,not timed,0,not recorded,not recorded,top_route_5.rst

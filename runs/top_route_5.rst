@@ -103,3 +103,43 @@ last report and routes them again. On ``top-route-3`` it did not work:
 
 So the stage stands in the flow but has not cleaned a database. It does
 nothing when the router's report is empty.
+
+Partial sign-off of top-route-5
+-------------------------------
+
+Run ``top-signoff-2`` (``signoff run signoff/kano_ed.toml -j 6 --out ...``,
+stopped in DRC to free the cores for the next build) passed slack and
+electrical, both of which had failed in ``top-signoff-1``:
+
+================================ ================= =================
+figure                           top-signoff-1     top-signoff-2
+================================ ================= =================
+setup, func SS                   -28.7 ps          +6.3 ps (coef_data)
+hold, func FF                    passes            +3.0 ps (coef_ready)
+slew over 320 ps, SS             42 pins           0 (lane pins now judged too)
+routing faults                   20                3
+IR drop, VDD                     1.31%             **5.27%**
+================================ ================= =================
+
+The drop sat at a repair buffer in the top row of the spine:
+
+.. code-block:: text
+
+   fail drop/VDD: 5.2653 % (at most 2), 36.9 mV at wire1956 (236.628, 128.79)
+
+The lane grid keeps the cell grid 0.5 um away from each lane, so the rails
+next to a lane's north and south edges (y = 11.61, 117.45, 128.79 and
+234.63 um) had via stacks only at the two regions, 140 um apart. No cell had
+used those rows before. Repair now put 221 cells there. The rows now stop
+0.54 um from the lanes (``MACRO_ROWS_HALO_Y``), and ``make top-check-floorplan``
+has an item ``rail_stacks`` that fails when a rail runs more than twice the
+strap pitch without a stack: it fails on the floorplan of ``top-route-3``
+(140.4 um) and passes on that of ``top-route-7`` (10.8 um).
+
+``top-route-6`` (aligned straps, old rows) was stopped in detailed routing,
+because it had the same rail fault.
+
+In the DRC windows that ran, there were no M7.W.2 markers. Markers of
+M2.A.1, M1.A.1 and V1.M2.EN.2 appeared inside flops of both regions, which
+``top-signoff-1`` did not show in its 215 windows. They were not judged,
+because the run was stopped.

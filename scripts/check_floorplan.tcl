@@ -663,33 +663,50 @@ set above [lmap layer $wire_layers {
 set missing [lmap layer $supply_layers { expr { $layer in $wire_layers ? [continue] : $layer } }]
 set supply_ok [expr { ![llength $above] && ![llength $missing] && $pin_layers eq [list $top_supply] }]
 
-# Each lane takes its supply from its M6 pins, so the grid must come down to M6 over every lane.
+# Each lane takes its supply from its M6 pins, so the grid must come down to M6 over every lane, at
+# nine in ten of the crossings of a strap of the net with a pin of the net at least.
 set unfed {}
 if { $level eq "kano_ed" } {
   foreach lane $lanes {
     set box [$lane getBBox]
     foreach net {VDD VSS} {
-      set found 0
+      set stacks 0
       foreach via $lane_vias {
         lassign $via name x y
         if { $name eq $net && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
-          set found 1
-          break
+          incr stacks
         }
       }
-      if { !$found } {
-        lappend unfed "[$lane getName] $net"
+      set straps 0
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+          if { ![$wire isVia] && [[$wire getTechLayer] getName] eq $top_supply && [$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax] } {
+            incr straps
+          }
+        }
+      }
+      set pins 0
+      foreach mpin [[[$lane getMaster] findMTerm $net] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if { [[$shape getTechLayer] getName] eq "M6" } {
+            incr pins
+          }
+        }
+      }
+      if { !$stacks || 10 * $stacks < 9 * $straps * $pins } {
+        lappend unfed "[$lane getName] $net ($stacks of [expr { $straps * $pins }])"
       }
     }
   }
   set supply_ok [expr { $supply_ok && [llength $lanes] && ![llength $unfed] }]
 }
 result supply $supply_ok \
-  "straps on [join $wire_layers { }], pins on [join $pin_layers { }] (target [join $supply_layers { }])[expr { [llength $unfed] ? ", no via to M6 for [some $unfed]" : "" }]"
+  "straps on [join $wire_layers { }], pins on [join $pin_layers { }] (target [join $supply_layers { }])[expr { [llength $unfed] ? ", too few stacks to M6 for [some $unfed]" : "" }]"
 
 # RAIL STACKS
-# Every rail of every row reaches the straps by a via stack at least once a strap pair. A rail next to
-# a lane lies in the lane grid's halo, and had stacks only at the row's ends in the regions.
+# Every rail of every row reaches the straps by a via stack once a strap pitch, and its ends lie at most
+# a pitch from the nearest stack. A rail next to a lane lies in the lane grid's halo, and had stacks only
+# at the row's ends in the regions.
 if { $level eq "kano_ed" } {
   set rail_stacks {}
   set strap_centres {}
@@ -721,12 +738,15 @@ if { $level eq "kano_ed" } {
       set strap_pitch $step
     }
   }
-  set longest 0
+  # Straps of a pair that land on either side of a row's end may leave a run a little over a pitch.
+  set inner_limit [expr { $strap_pitch * 21 / 20 }]
+  set longest_inner 0
+  set longest_end 0
   set starved {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     foreach y [list [$box yMin] [$box yMax]] {
-      set xs [list [$box xMin] [$box xMax]]
+      set xs {}
       if { [dict exists $rail_stacks $y] } {
         foreach x [dict get $rail_stacks $y] {
           if { $x >= [$box xMin] && $x <= [$box xMax] } {
@@ -734,20 +754,26 @@ if { $level eq "kano_ed" } {
           }
         }
       }
-      set xs [lsort -integer $xs]
-      set gap [expr { [llength $xs] == 2 ? 2 * ([$box xMax] - [$box xMin]) : 0 }]
-      for { set i 1 } { $i < [llength $xs] } { incr i } {
-        set gap [expr { max($gap, [lindex $xs $i] - [lindex $xs [expr { $i - 1 }]]) }]
+      if { ![llength $xs] } {
+        lappend starved "[$row getName] at [format %.2f [microns $y]] (none)"
+        continue
       }
-      set longest [expr { max($longest, $gap) }]
-      if { $gap > 2 * $strap_pitch } {
+      set xs [lsort -integer $xs]
+      set ends [expr { max([lindex $xs 0] - [$box xMin], [$box xMax] - [lindex $xs end]) }]
+      set inner 0
+      for { set i 1 } { $i < [llength $xs] } { incr i } {
+        set inner [expr { max($inner, [lindex $xs $i] - [lindex $xs [expr { $i - 1 }]]) }]
+      }
+      set longest_inner [expr { max($longest_inner, $inner) }]
+      set longest_end [expr { max($longest_end, $ends) }]
+      if { $inner > $inner_limit || $ends > $strap_pitch } {
         lappend starved "[$row getName] at [format %.2f [microns $y]]"
       }
     }
   }
   result rail_stacks [expr { $strap_pitch > 0 && ![llength $starved] }] [format \
-    "longest rail run without a via stack %.1f um (at most %.1f, twice the strap pitch), %d rails over%s" \
-    [microns $longest] [microns [expr { 2 * $strap_pitch }]] [llength $starved] \
+    "longest run between stacks %.1f um and from a row end %.1f um (strap pitch %.1f), %d rails over%s" \
+    [microns $longest_inner] [microns $longest_end] [microns $strap_pitch] [llength $starved] \
     [expr { [llength $starved] ? ": [some $starved]" : "" }]]
 }
 
