@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# Each stack's centre lies 10 nm past an M3 track and a multiple of 144 nm from the first one, so
+# Each stack's centre lies 1 nm past an M3 track and a multiple of 144 nm from the first one, so
 # that the nearest free M3 and M5 tracks clear its pads by the layers' spacing. At a spacing of 0.4 um
 # and an offset of 2.0 um, an M3 track stood 11 nm from the VSS pads, and the router left its last
 # shorts and spacing faults on M3 beside them.
