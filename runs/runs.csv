@@ -27,3 +27,5 @@ top-route-4,kano_ed,a447cdc,detailed route pass 0 (stopped: lane stack M7 pads 0
 top-route-5,kano_ed,d0fd654,GDS (detailed route to pass 8),0.0,0,not timed,0,3,not recorded,top_route_5.rst
 top-signoff-2,kano_ed,d0fd654,partial sign-off of top-route-5 (stopped in DRC; IR 5.27% on VDD),6.3,0,3.0,0,3,not recorded,top_route_5.rst
 top-route-6,kano_ed,1c34f68,detailed route pass 0 (stopped: same rail fault as top-route-5),0.0,0,not timed,0,not recorded,not recorded,top_route_5.rst
+top-route-7,kano_ed,7a8d459,GDS (detailed route to pass 8),0.0,0,not timed,0,1,not recorded,top_route_5.rst
+top-signoff-3,kano_ed,7a8d459,sign-off FAIL (1 routing fault; hold -2.9 ps FF; 2 slew pins),5.8,0,-2.9,0,1,5027,top_signoff.rst

@@ -143,3 +143,46 @@ In the DRC windows that ran, there were no M7.W.2 markers. Markers of
 M2.A.1, M1.A.1 and V1.M2.EN.2 appeared inside flops of both regions, which
 ``top-signoff-1`` did not show in its 215 windows. They were not judged,
 because the run was stopped.
+
+top-route-7
+-----------
+
+``top-route-7`` (commit ``7a8d459``) has the aligned straps and the new rows.
+Synthesis is that of ``top-route-5``. Floorplan to global route ran on 8
+threads and detailed routing on 14.
+
+============================== ============ ============
+figure (flow)                  top-route-5  top-route-7
+============================== ============ ============
+buffers from repair, placement 1,942        1,938
+hold buffers, clock tree       1,019        902
+setup after repair, global     -1.4 ps      -6.8 ps
+route (SS)
+overflow                       0            0
+router violations, pass 6      22           16
+router violations, pass 8      3            1
+detailed routing, minutes      104 (8 thr.) 66 (14 thr.)
+setup, final report (SS)       0.0 ps       0.0 ps
+slew faults, final report      0            2 (up to 325.6 ps)
+============================== ============ ============
+
+The alignment did not remove the faults beside the stacks. After pass 6,
+15 of the 16 lay inside a VSS stack's column (for example x = 13.716 um on a
+stack centred at 13.834 um), between two of its M3 pads, 0.54 um apart. They
+come from short M3 wires that reach pins under the column, not from the
+tracks beside it. The stubborn-tile pass brought them to one:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:VSS net:net2458
+           bbox = (3.0240, 106.9370) - (3.0420, 106.9510) on Layer M3
+
+Keeping cells from pins under the stack columns (a placement blockage under
+each column in the regions), or narrower stacks where the drop allows, are
+the next steps. Neither is built.
+
+The placed top at SS with ideal clocks, before repair
+(``make top-timing REPORT_STAGE=3_place``), misses by 105.0 ps on
+``coef_ready`` to the read pointer copies of slice 5, as in ``top-route-3``
+(107.5 ps).

@@ -59,3 +59,57 @@ M6 to M9 via stacks over the lanes; this is not traced yet. The levels check
 wants the lane signed off again at the current commit, because the top RTL
 changed after ``lane-signoff-4``. The run wrote the top's first figures to
 ``runs/signoff.csv`` (power 221.4 mW on the workload).
+
+Sign-off of top-route-7 (top-signoff-3)
+---------------------------------------
+
+Run ``top-signoff-3`` is the full ``signoff`` run of ``kano_ed`` on the GDS of
+``top-route-7`` (commit ``7a8d459``) against the lane of ``lane-signoff-5``
+(``signoff run signoff/kano_ed.toml -j 14 --record``, 22 minutes, DRC the
+longest at 22). It gave ``SIGNOFF FAIL kano_ed``, with 24 checks passed. DRC
+and LVS failed only on their pending rows, which have since been removed.
+
+.. code-block:: text
+
+   fail rules/Metal_Spacing/M3: 1 ... VSS and net2458 at 3.033 106.944 um
+   fail hold/func/FF: -0.002859 ns (at least 0), coef_ready to u_skid_stage.read_pointer$_SDFFE_PN0P_/D
+   fail slew/func/SS: 2 pins over; worst _19142_/A 0.3256 ns (at most 0.32), _21765_/A 0.3229 ns
+
+============================== ================= =================
+figure                         top-signoff-1     top-signoff-3
+============================== ================= =================
+setup, SS (worst item)         -28.7 ps          +5.8 ps
+hold, FF                       +3.7 ps           -2.9 ps
+slew over 320 ps, SS           42 pins           2 pins
+routing faults                 20                1
+LVS shorts                     2                 0
+DRC markers judged             337 (M7.W.2)      0
+IR drop, VDD and VSS           1.31%, 1.28%      1.58%, 1.42%
+power, workload                221.4 mW          221.8 mW
+clock skew at port registers   passes            37.6 ps at SS (limit 47.2)
+============================== ================= =================
+
+IR drop rose by 0.27 points on VDD with the four-cut lane stacks and stays
+under the top's 2.0%. DRC ran on 215 of the die's 1,075 windows, and 118,192
+markers lie in the 20 rules that stock blocks break too. Coverage is 99.6% of
+lines and 98.9% of branches, and mutants 96.7% (85% of control).
+
+The project's own checks on the same netlists:
+
+================================ ======================================================
+check                            result
+================================ ======================================================
+flat timing, func SS             setup -0.7 ps (lane 2's last chain flop to
+                                 ``scan_out[8]``), hold +13.7 ps
+flat timing, func FF             setup +131.9 ps, hold -2.9 ps (``coef_ready``)
+flat timing, shift SS and FF     setup +683.2 and +819.2 ps, hold +13.7 and -2.9 ps
+four-state reset, final netlists 0 of 6,081 samples unknown, PASS
+scan shift, top with its lanes   29 chains, 33,997 scan flops, PASS
+SLVT share                       0.0% of 24,753 top cells and 27,416 lane cells, PASS
+floorplan (final database)       every item passes, ``rail_stacks`` included
+================================ ======================================================
+
+The flat setup miss is the path that sign-off, through the lane's view,
+passes by 9.0 ps. The hold miss is the same in both. The slew faults sit on
+the outputs of two merger flops (``SDFHx1``, the only scan flop), so a fix
+needs a repeater and routing again, and the ECO stage has not yet run clean.
