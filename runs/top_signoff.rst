@@ -65,8 +65,8 @@ Sign-off of top-route-7 (top-signoff-3)
 
 Run ``top-signoff-3`` is the full ``signoff`` run of ``kano_ed`` on the GDS of
 ``top-route-7`` (commit ``7a8d459``) against the lane of ``lane-signoff-5``
-(``signoff run signoff/kano_ed.toml -j 14 --record``, 22 minutes, DRC the
-longest at 22). It gave ``SIGNOFF FAIL kano_ed``, with 24 checks passed. DRC
+(``signoff run signoff/kano_ed.toml -j 14 --record``, 24 minutes, 22 of them
+in DRC). It gave ``SIGNOFF FAIL kano_ed``, with 24 checks passed. DRC
 and LVS failed only on their pending rows, which have since been removed.
 
 .. code-block:: text

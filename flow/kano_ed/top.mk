@@ -41,11 +41,17 @@ top-final: top-route
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 
-# ECO on the routed top, in a flow variant of its own, as for the lane. It routes again every net that
-# the detailed router left in its report. TOP_ECO_REPAIR=1 also repairs setup and hold on the routed
-# parasitics.
+# ECO on the routed top, in a flow variant of its own, as for the lane. TOP_ECO_REROUTE=1 routes again
+# every net that the detailed router left in its report, which stopped with DRT-1231 both times it ran
+# on top-route-3. TOP_ECO_REPAIR=1 also repairs setup and hold on the routed parasitics.
+TOP_ECO_REROUTE ?= 0
 TOP_ECO_REPAIR ?= 0
-TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco ECO_REPAIR=$(TOP_ECO_REPAIR)
+# top-signoff-3 missed hold by 2.9 ps at FF from coef_ready to the skid stage's read pointer. Both
+# buffers on that path go from LVT to RVT; in sta on the same parasitics the path then holds by
+# 0.2 ps at FF, and setup through the input buffer keeps 9.3 ps at SS. The names are those of
+# top-route-7.
+TOP_ECO_SWAPS ?= hold3455 BUFx6f_ASAP7_75t_R input776 BUFx12f_ASAP7_75t_R
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SWAPS='$(TOP_ECO_SWAPS)'
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco
 
 top-eco: top-final
@@ -53,7 +59,7 @@ top-eco: top-final
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SLOW_SPEF=$(TOP_RESULTS)/6_final.spef ECO_FAST_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/kano_ed/base/5_route_drc.rpt
+	  ECO_DRC_REPORT=$(if $(filter 1,$(TOP_ECO_REROUTE)),$(TOP_WORK)/reports/asap7/kano_ed/base/5_route_drc.rpt)
 	$(TOP_ECO_FLOW) do-6_report do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/final.gds

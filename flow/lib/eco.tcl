@@ -7,6 +7,24 @@ set block [ord::get_db_block]
 report_worst_slack -max
 report_worst_slack -min
 
+# VT SWAPS
+# ECO_SWAPS lists instances and the masters they take. A master of the same footprint in another Vt
+# keeps every pin where it was, so the routing stays as it is.
+if { [info exists ::env(ECO_SWAPS)] } {
+  foreach {name master_name} $::env(ECO_SWAPS) {
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if { $inst eq "NULL" || $master eq "NULL" } {
+      utl::error FLW 955 "ECO: cannot swap $name to $master_name."
+    }
+    if { [[$inst getMaster] getWidth] != [$master getWidth] || [[$inst getMaster] getHeight] != [$master getHeight] } {
+      utl::error FLW 956 "ECO: $master_name has another footprint than [[$inst getMaster] getName]."
+    }
+    utl::info FLW 957 "ECO: $name from [[$inst getMaster] getName] to $master_name."
+    $inst swapMaster $master
+  }
+}
+
 # ECO_REPAIR=0 keeps the routing as it is and only renames nets (see NET NAMES).
 if { [info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR) } {
   set repair 0
