@@ -31,7 +31,7 @@ if step lane_layout make NUM_CORES="$threads" lane-eco && step lane_views make N
     step lane_signoff signoff run signoff/kano_lane.toml -j "$threads"
 
     # TOP
-    if step top_layout make NUM_CORES="$threads" top-final; then
+    if step top_layout make NUM_CORES="$threads" top-eco; then
         step top_signoff signoff run signoff/kano_ed.toml -j "$threads"
     fi
 fi
