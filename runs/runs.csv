@@ -29,3 +29,4 @@ top-signoff-2,kano_ed,d0fd654,partial sign-off of top-route-5 (stopped in DRC; I
 top-route-6,kano_ed,1c34f68,detailed route pass 0 (stopped: same rail fault as top-route-5),0.0,0,not timed,0,not recorded,not recorded,top_route_5.rst
 top-route-7,kano_ed,7a8d459,GDS (detailed route to pass 8),0.0,0,not timed,0,1,not recorded,top_route_5.rst
 top-signoff-3,kano_ed,7a8d459,sign-off FAIL (1 routing fault; hold -2.9 ps FF; 2 slew pins),5.8,0,-2.9,0,1,5027,top_signoff.rst
+top-signoff-4,kano_ed,3cb47bc,sign-off FAIL (1 routing fault; 2 slew pins) after the Vt-swap ECO,5.8,0,0.2,0,1,5027,top_signoff.rst

@@ -113,3 +113,20 @@ The flat setup miss is the path that sign-off, through the lane's view,
 passes by 9.0 ps. The hold miss is the same in both. The slew faults sit on
 the outputs of two merger flops (``SDFHx1``, the only scan flop), so a fix
 needs a repeater and routing again, and the ECO stage has not yet run clean.
+
+ECO and sign-off (top-signoff-4)
+--------------------------------
+
+The hold miss of ``top-signoff-3`` runs from ``coef_ready`` through
+``input776`` (BUFx12f) and ``hold3455`` (BUFx6f), both LVT, to the skid
+stage's read pointer. In sta on the sign-off netlist and parasitics,
+``replace_cell`` of both to RVT moved the path at FF from -2.86 ps to
++0.24 ps, and setup through ``input776`` at SS from +15.5 ps to +9.3 ps. A
+Vt swap keeps the footprint and the pins, so the routing stays as it is. The
+ECO stage (``flow/lib/eco.tcl``, ``TOP_ECO_SWAPS`` in ``flow/kano_ed/top.mk``)
+swapped both on the routed database of ``top-route-7`` at commit ``3cb47bc``
+and wrote the final report and the GDS again (10 minutes).
+
+``top-signoff-4`` on that database passes slack in every mode and corner:
+hold +0.2 ps at FF and +25.4 ps at SS, setup +5.8 ps at SS. Its other items
+are those of ``top-signoff-3``.
