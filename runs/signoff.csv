@@ -6,7 +6,7 @@ kano_ed,core_area_um2,104125
 kano_ed,die_area_um2,105578
 kano_ed,excepted_endpoints,632
 kano_ed,exceptions,22
-kano_ed,hold_slack_ns,-0.002859
+kano_ed,hold_slack_ns,0.000245
 kano_ed,max_delays_ns,0.943
 kano_ed,period_ns,0.943
 kano_ed,power_mw,221.817

@@ -127,6 +127,11 @@ ECO stage (``flow/lib/eco.tcl``, ``TOP_ECO_SWAPS`` in ``flow/kano_ed/top.mk``)
 swapped both on the routed database of ``top-route-7`` at commit ``3cb47bc``
 and wrote the final report and the GDS again (10 minutes).
 
-``top-signoff-4`` on that database passes slack in every mode and corner:
-hold +0.2 ps at FF and +25.4 ps at SS, setup +5.8 ps at SS. Its other items
-are those of ``top-signoff-3``.
+``top-signoff-4`` on that database (``-j 14 --record``, 26 minutes) gave
+``SIGNOFF FAIL kano_ed: 26 passed; failed: slack; open: routing,
+electrical``. Slack passes in every mode and corner (hold +0.2 ps at FF and
++25.4 ps at SS, setup +5.8 ps at SS) and failed only on its pending row, which
+has since been removed. DRC and LVS pass. The routing fault and the two slew
+pins are those of ``top-signoff-3``. Flat timing on its netlist passes every
+session but func SS, which misses setup by 0.7 ps on lane 2's
+``scan_out[8]``.
