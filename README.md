@@ -100,7 +100,7 @@ Open, each in `signoff/pending`:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model self-test, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, lane flow to global placement, early sign-off of both levels, floorplan and 256x64 checks (11 to 13 minutes on an idle machine, dry runs at `01c4d96` and `f9857d7`; 31 minutes at `6809a23` beside a detailed routing run) |
+| `make ci` | the test command: lock, model self-test, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, lane flow to global placement, early sign-off of both levels, floorplan and 256x64 checks (11 to 13 minutes on an idle machine, dry runs at `01c4d96` and `f9857d7`; 31 and 20 minutes at `6809a23` and `f4bb391` beside layout and sign-off runs) |
 | `make lane-eco lane-views` | lane from RTL to GDS and its LEF, netlist and Liberty views (69 minutes on 6 threads) |
 | `make top-final` | top to GDS against the lane's views (about 2 hours on 8 threads: synthesis to global route 20 minutes, detailed routing 104, finish and GDS 8) |
 | `make top-eco` | the top's ECO on the routed database: Vt swaps, and with `TOP_ECO_REROUTE=1` the router's leftover nets (about 10 minutes, of which 5 for the GDS) |
