@@ -691,6 +691,15 @@ stacks to the lanes' M6 pins.
 - Stacks over the cell rows are four cuts wide, to keep M3, M5 and M7 tracks
   free under the straps. Stacks to the lanes' M6 pins are four cuts wide too,
   because the deck allows 0.64 um of M7 across its direction.
+- No cell stands under a stack column. The M3 pads of a column's stacks lie
+  0.54 um apart, and a pin under the column is reached only by a short M3
+  wire between two of them; every fault that detailed routing left in
+  ``top-route-5`` and ``top-route-7`` was such a wire. After global
+  placement, fixed fill cells take every free site of each column, 0.648 um
+  wide (the column's 0.37 um and 0.1 um each side, on the site grid), so
+  that detailed placement, the tree and repair keep other cells out of it.
+  The ECO stage removes and replaces all fill, so a cell that it adds may
+  stand in a column.
 - Rows stop 0.54 um from a lane's north and south edges. The lane grid keeps
   the cell grid 0.5 um away, so a rail closer to a lane has no stack.
 - The lanes' views give their pins no slew limit. Both modes set a design

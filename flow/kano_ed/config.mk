@@ -51,6 +51,8 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place.tcl
+# The place stage loses FILL_CELLS, and stacks.tcl fills the via stack columns with them.
+export STACK_FILL_CELLS = $(FILL_CELLS)
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/fences.tcl
 
 # CLOCK TREE
@@ -65,12 +67,16 @@ export CTS_CLUSTER_DIAMETER = 20
 export CTS_CLUSTER_SIZE = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 # Sign-off read 13 ps less setup than the flow on coef_data, and slew up to 25% over the limit on nets
-# that repair had left just under it, so repair keeps a margin on both.
+# that repair had left just under it, so repair keeps a margin on both. At a slew margin of 10%,
+# top-signoff-4 still read 325.6 ps against 320 on two scan nets from merger flops: the routed nets
+# came out 13% slower than the flow's estimate, so the margin is 20%.
 export SETUP_SLACK_MARGIN = 20
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 20
 export PRE_CTS_TCL = $(TOP_DIR)/clock.tcl
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 10
+# At a hold margin of 10 ps, top-signoff-3 missed hold at FF by 2.9 ps on coef_ready to the skid
+# stage's read pointer: sign-off read 12.9 ps less than the flow on that path.
+export HOLD_SLACK_MARGIN = 20
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route.tcl

@@ -154,3 +154,6 @@ utl::info FLW 939 "Spine crossings: $crossings nets buffered at both ends of the
 
 # New cells take their supply pins onto the grid.
 global_connect
+
+# Cells leave the via stack columns from detailed placement on.
+source [file join [file dirname [info script]] stacks.tcl]

@@ -46,18 +46,20 @@ top-final: top-route
 # on top-route-3. TOP_ECO_REPAIR=1 also repairs setup and hold on the routed parasitics.
 TOP_ECO_REROUTE ?= 0
 TOP_ECO_REPAIR ?= 0
-# top-signoff-3 missed hold by 2.9 ps at FF from coef_ready to the skid stage's read pointer. Both
-# buffers on that path go from LVT to RVT; in sta on the same parasitics the path then holds by
-# 0.2 ps at FF, and setup through the input buffer keeps 9.3 ps at SS. The names are those of
-# top-route-7.
-TOP_ECO_SWAPS ?= hold3455 BUFx6f_ASAP7_75t_R input776 BUFx12f_ASAP7_75t_R
+# TOP_ECO_SWAPS lists Vt swaps by instance name, which hold only for the layout that they were read
+# from. For top-route-7, top-signoff-3 missed hold by 2.9 ps at FF from coef_ready to the skid stage's
+# read pointer, and 'hold3455 BUFx6f_ASAP7_75t_R input776 BUFx12f_ASAP7_75t_R' took both buffers on
+# that path from LVT to RVT: the path then held by 0.2 ps at FF in top-signoff-4. A rebuild names its
+# cells anew, so the list is empty unless given.
+TOP_ECO_SWAPS ?=
 TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SWAPS='$(TOP_ECO_SWAPS)'
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco
 
 top-eco: top-final
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/kano_ed/eco $(TOP_WORK)/reports/asap7/kano_ed/eco
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	flow/lib/eco_run.sh $(TOP_WORK)/logs/asap7/kano_ed/eco/6_eco_run.log 4 \
+	  $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SLOW_SPEF=$(TOP_RESULTS)/6_final.spef ECO_FAST_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  ECO_DRC_REPORT=$(if $(filter 1,$(TOP_ECO_REROUTE)),$(TOP_WORK)/reports/asap7/kano_ed/base/5_route_drc.rpt)
 	$(TOP_ECO_FLOW) do-6_report do-gds

@@ -31,6 +31,8 @@ if { [info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR) } {
 } else {
   set repair 1
 }
+# ECO_REPAIR_DESIGN=1 repairs slew, capacitance and fanout on the routed parasitics, at SLEW_MARGIN.
+set repair_design [expr { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) }]
 
 # ROUTER LEFTOVERS
 # ECO_DRC_REPORT names the detailed router's last report. Every signal net in it loses its wires and
@@ -62,7 +64,7 @@ if { [info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne "" } {
   utl::info FLW 954 "ECO: $markers router markers, [llength $leftover_nets] signal nets to route again."
 }
 
-if { $repair || [llength $leftover_nets] } {
+if { $repair || $repair_design || [llength $leftover_nets] } {
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
@@ -70,10 +72,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+if { $repair_design } {
+  repair_design_helper
+}
 if { $repair } {
-# REPAIR
-repair_timing_helper -hold
-repair_timing_helper -setup
+  repair_timing_helper -hold
+  repair_timing_helper -setup
+}
+if { $repair || $repair_design } {
 
 # LEGALIZE
 # Cells that the repair left alone are locked, so that only new and resized cells move.
