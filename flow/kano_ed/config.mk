@@ -75,8 +75,10 @@ export SLEW_MARGIN = 20
 export PRE_CTS_TCL = $(TOP_DIR)/clock.tcl
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 # At a hold margin of 10 ps, top-signoff-3 missed hold at FF by 2.9 ps on coef_ready to the skid
-# stage's read pointer: sign-off read 12.9 ps less than the flow on that path.
-export HOLD_SLACK_MARGIN = 20
+# stage's read pointer: sign-off read 12.9 ps less than the flow on that path. A margin of 20 ps took
+# 7,375 hold buffers in place of 902, most on scan paths, and global routing of top-route-8 overflowed
+# where 472 of them stood in the west region's densest 20 um. The margin stays at 10 ps.
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route.tcl

@@ -33,8 +33,12 @@ top-cts: top-place
 top-grt: top-cts
 	$(TOP_FLOW) grt
 
+# Detailed routing takes most of the top's run: 66 minutes on 14 threads for top-route-7, 104 on 8
+# for top-route-5. Its result depends on the thread count, so the count is pinned.
+TOP_ROUTE_CORES ?= 14
+
 top-route: top-cts
-	$(TOP_FLOW) route
+	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) route
 
 top-final: top-route
 	$(TOP_FLOW) finish
@@ -52,7 +56,12 @@ TOP_ECO_REPAIR ?= 0
 # that path from LVT to RVT: the path then held by 0.2 ps at FF in top-signoff-4. A rebuild names its
 # cells anew, so the list is empty unless given.
 TOP_ECO_SWAPS ?=
-TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SWAPS='$(TOP_ECO_SWAPS)'
+# Hold swaps need no list: paths within 5 ps of a hold miss at any corner have their LVT cells taken
+# to RVT while setup through each keeps 20 ps, the flow's setup margin. In the flow's session, hold on coef_ready read 2.2 ps
+# better than sign-off on top-route-7.
+TOP_ECO_HOLD_SWAPS ?= 1
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SWAPS='$(TOP_ECO_SWAPS)' \
+  ECO_HOLD_SWAPS=$(TOP_ECO_HOLD_SWAPS) ECO_HOLD_SWAP_MARGIN=5 ECO_HOLD_SWAP_GUARD=20
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco
 
 top-eco: top-final

@@ -25,6 +25,17 @@ if { [info exists ::env(ECO_SWAPS)] } {
   }
 }
 
+# HOLD SWAPS
+# ECO_HOLD_SWAPS=1 takes LVT cells on paths within ECO_HOLD_SWAP_MARGIN ps of a hold miss to RVT, while
+# setup through them keeps ECO_HOLD_SWAP_GUARD ps (hold_swaps.tcl). The routing stays as it is.
+if { [info exists ::env(ECO_HOLD_SWAPS)] && $::env(ECO_HOLD_SWAPS) } {
+  source [file join [file dirname [info script]] hold_swaps.tcl]
+  set hold_swapped [hold_swaps $::env(ECO_HOLD_SWAP_MARGIN) $::env(ECO_HOLD_SWAP_GUARD)]
+  utl::info FLW 972 "ECO: [llength $hold_swapped] cells swapped for hold."
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # ECO_REPAIR=0 keeps the routing as it is and only renames nets (see NET NAMES).
 if { [info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR) } {
   set repair 0
