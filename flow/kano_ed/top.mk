@@ -57,8 +57,8 @@ TOP_ECO_REPAIR ?= 0
 # cells anew, so the list is empty unless given.
 TOP_ECO_SWAPS ?=
 # Hold swaps need no list: paths within 5 ps of a hold miss at any corner have their LVT cells taken
-# to RVT while setup through each keeps 20 ps, the flow's setup margin. In the flow's session, hold on coef_ready read 2.2 ps
-# better than sign-off on top-route-7.
+# to RVT while setup through each keeps 20 ps, the flow's setup margin. In the flow's session, hold
+# on coef_ready read 2.2 ps better than sign-off on top-route-7.
 TOP_ECO_HOLD_SWAPS ?= 1
 TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SWAPS='$(TOP_ECO_SWAPS)' \
   ECO_HOLD_SWAPS=$(TOP_ECO_HOLD_SWAPS) ECO_HOLD_SWAP_MARGIN=5 ECO_HOLD_SWAP_GUARD=20
