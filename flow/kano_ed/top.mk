@@ -50,6 +50,15 @@ top-final: top-route
 # on top-route-3. TOP_ECO_REPAIR=1 also repairs setup and hold on the routed parasitics.
 TOP_ECO_REROUTE ?= 0
 TOP_ECO_REPAIR ?= 0
+# TOP_ECO_REPAIR_DESIGN=1 repairs slew on the routed parasitics at TOP_ECO_SLEW_MARGIN percent, and
+# routes the new buffers' nets and their neighbours again. top-route-9 came out of detailed routing
+# with three pins of two scan nets at 334 to 343 ps, against 320 ps and the flow's margin of 20%.
+TOP_ECO_REPAIR_DESIGN ?= 1
+TOP_ECO_SLEW_MARGIN ?= 5
+# TOP_ECO_REPAIR_HOLD=1 repairs hold alone on the routed parasitics, with buffers, at 5 ps. The flow's
+# final report reads one parasitics file for both corners; read per corner, top-route-9 missed hold
+# at FF by 9.7 ps on a merger scan hop whose capture flop is clocked 81 ps after the launch.
+TOP_ECO_REPAIR_HOLD ?= 1
 # TOP_ECO_SWAPS lists Vt swaps by instance name, which hold only for the layout that they were read
 # from. For top-route-7, top-signoff-3 missed hold by 2.9 ps at FF from coef_ready to the skid stage's
 # read pointer, and 'hold3455 BUFx6f_ASAP7_75t_R input776 BUFx12f_ASAP7_75t_R' took both buffers on
@@ -61,6 +70,8 @@ TOP_ECO_SWAPS ?=
 # on coef_ready read 2.2 ps better than sign-off on top-route-7.
 TOP_ECO_HOLD_SWAPS ?= 1
 TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SWAPS='$(TOP_ECO_SWAPS)' \
+  ECO_REPAIR_DESIGN=$(TOP_ECO_REPAIR_DESIGN) SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+  ECO_REPAIR_HOLD=$(TOP_ECO_REPAIR_HOLD) ECO_HOLD_MARGIN=5 \
   ECO_HOLD_SWAPS=$(TOP_ECO_HOLD_SWAPS) ECO_HOLD_SWAP_MARGIN=5 ECO_HOLD_SWAP_GUARD=20
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco
 

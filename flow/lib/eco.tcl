@@ -44,6 +44,8 @@ if { [info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR) } {
 }
 # ECO_REPAIR_DESIGN=1 repairs slew, capacitance and fanout on the routed parasitics, at SLEW_MARGIN.
 set repair_design [expr { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) }]
+# ECO_REPAIR_HOLD=1 repairs hold alone on the routed parasitics, with buffers, at ECO_HOLD_MARGIN ps.
+set repair_hold [expr { [info exists ::env(ECO_REPAIR_HOLD)] && $::env(ECO_REPAIR_HOLD) }]
 
 # ROUTER LEFTOVERS
 # ECO_DRC_REPORT names the detailed router's last report. Every signal net in it loses its wires and
@@ -75,7 +77,7 @@ if { [info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne "" } {
   utl::info FLW 954 "ECO: $markers router markers, [llength $leftover_nets] signal nets to route again."
 }
 
-if { $repair || $repair_design || [llength $leftover_nets] } {
+if { $repair || $repair_design || $repair_hold || [llength $leftover_nets] } {
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
@@ -86,11 +88,14 @@ global_route -start_incremental
 if { $repair_design } {
   repair_design_helper
 }
+if { $repair_hold } {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 if { $repair } {
   repair_timing_helper -hold
   repair_timing_helper -setup
 }
-if { $repair || $repair_design } {
+if { $repair || $repair_design || $repair_hold } {
 
 # LEGALIZE
 # Cells that the repair left alone are locked, so that only new and resized cells move.
@@ -183,7 +188,10 @@ set route_args {}
 if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 {*}$route_args
+# With nothing to route again, the wires stay as they are.
+if { $rerouted } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 {*}$route_args
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 }

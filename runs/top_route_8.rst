@@ -1,0 +1,76 @@
+Top builds with filled stack columns
+====================================
+
+Runs ``top-route-8`` and ``top-route-9`` build the top from the same RTL and
+synthesis as ``top-route-7`` and the lane views of ``lane-signoff-5``. They
+follow the two open items of ``top-signoff-4``: one M3 spacing fault beside a
+VSS via stack, and slew of 325.6 ps on two pins against 320 ps. Both runs
+were made with ``make top-eco NUM_CORES=8 TOP_WORK=...``, in a work folder of
+their own, so that the database of ``top-route-7`` stayed whole.
+
+Causes
+------
+
+Routing fault
+   The fault of ``top-route-7`` lies between two M3 pads of one VSS stack
+   column at x = 3.03 um. The column's pads are 0.37 um wide and 0.54 um
+   apart, one on each VSS rail. ``net2458``, a scan enable branch with 44
+   loads in a 3 by 12 um patch, reaches an SE pin under the column with a
+   short M3 wire that ends 14 nm from a pad:
+
+   .. code-block:: text
+
+      VSS  VIA23_1_4_114_114  (2.849, 106.906) - (3.219, 106.934)
+      violation type: Metal Spacing
+              srcs: net:VSS net:net2458
+              bbox = (3.0240, 106.9370) - (3.0420, 106.9510) on Layer M3
+
+   All 16 faults after pass 6 of ``top-route-7`` lay inside such columns.
+   Fix: no cell stands under a stack column (see below).
+
+Slew
+   The two pins are the loads of merger flops' QN outputs (SDFHx1, LVT),
+   each net to the next flop's SI and an inverter. The flow repaired slew to
+   288 ps (10% margin) with its global-route parasitics, and the routed nets
+   came out 13% slower. Fix: 20% slew margin.
+
+Stack column fill
+-----------------
+
+``flow/kano_ed/stacks.tcl`` finds each column of M2 to M9 stacks (the V2 via
+boxes of the supply nets), widens it by 0.1 um on each side to the site
+grid, and fills every free site of the column in every row with locked fill
+cells. It runs at the end of ``place.tcl``, after global placement, so that
+detailed placement, the tree's legalisation and repair keep their cells
+out. In ``top-route-9`` it placed 42,059 fill cells on 234,314 sites
+(3,416 um2) in 82 columns, each 0.648 um wide.
+
+Two tries that failed first, both in ``top-route-8``:
+
+- Placement blockages made at the grid stage: the global placer counted
+  their area against each fence over the whole die (fixed area 12,259 um2
+  against a west fence of 4,982 um2, utilization -28%) and diverged
+  (``GPL-0305``).
+- The same blockages made after global placement: the legalizer left cells
+  on them, and the detail placer's own pass then found 2,015 edge spacing
+  violations and stopped with ``bad optional access``.
+
+Runs
+----
+
+============ =============================================== ==============================================
+run          change                                          result
+============ =============================================== ==============================================
+top-route-8  stack column fill, slew margin 20%, hold        global routing did not converge in 30 extra
+             margin 20 ps                                    rounds: 7,375 hold buffers after the tree
+top-route-9  as top-route-8 with hold margin 10 ps, from the see below
+             tree stage on the placement of top-route-8
+============ =============================================== ==============================================
+
+With a hold margin of 20 ps, hold repair after the tree found 7,759
+endpoints short and put in 7,375 buffers (902 in ``top-route-7``), most on
+scan paths. Global routing then ran 30 extra rounds, took the non-default
+rule off clock nets, and still had overflow in the west region around
+x = 0 to 20 um, y = 80 to 90 um, where 472 of the buffers stood. The run was
+stopped there. ``top-route-9`` went back to 10 ps and met the hold miss of
+``top-signoff-3`` by Vt swaps in the ECO stage instead (see below).
