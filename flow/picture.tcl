@@ -12,6 +12,11 @@ gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# A full view needs an explicit area when no window is open.
+# A full view needs an explicit area when no window is open. PICTURE_AREA, four numbers in um, gives a
+# part of the die instead.
+if { [info exists ::env(PICTURE_AREA)] } {
+  set area $::env(PICTURE_AREA)
+}
 set pixels [expr { [info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 450 }]
-save_image -resolution [expr { [ord::dbu_to_microns [$die dy]] / double($pixels) }] -area $area $::env(PICTURE_PNG)
+set height [expr { [lindex $area 3] - [lindex $area 1] }]
+save_image -resolution [expr { $height / double($pixels) }] -area $area $::env(PICTURE_PNG)

@@ -30,3 +30,8 @@ top-route-6,kano_ed,1c34f68,detailed route pass 0 (stopped: same rail fault as t
 top-route-7,kano_ed,7a8d459,GDS (detailed route to pass 8),0.0,0,not timed,0,1,not recorded,top_route_5.rst
 top-signoff-3,kano_ed,7a8d459,sign-off FAIL (1 routing fault; hold -2.9 ps FF; 2 slew pins),5.8,0,-2.9,0,1,5027,top_signoff.rst
 top-signoff-4,kano_ed,3cb47bc,sign-off FAIL (1 routing fault; 2 slew pins) after the Vt-swap ECO,5.8,0,0.2,0,1,5027,top_signoff.rst
+top-route-8,kano_ed,55d0003,global route (stopped: overflow after 30 extra rounds; 7375 hold buffers at a hold margin of 20 ps),not timed,not timed,not timed,over 0,not run,not recorded,top_route_8.rst
+top-route-9,kano_ed,e9b6b3c,GDS (detailed route clean at pass 4),4.0,0,not timed,0,0,not recorded,top_route_8.rst
+release-1,kano_lane,c457f53,make signoff: lane layout and views then sign-off PASS (stopped before the top),28.1,0,6.6,0,0,4001,top_route_8.rst
+top-eco-9,kano_ed,8db52b9,GDS after the ECO (slew and hold repair then routing again; clean at pass 4),3.3,0,not timed,0,0,not recorded,top_route_8.rst
+top-signoff-5,kano_ed,8db52b9,sign-off FAIL (IR 2.48% on VSS; routing and electrical pass),3.1,0,7.1,0,0,5046,top_signoff.rst

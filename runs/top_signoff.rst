@@ -135,3 +135,63 @@ has since been removed. DRC and LVS pass. The routing fault and the two slew
 pins are those of ``top-signoff-3``. Flat timing on its netlist passes every
 session but func SS, which misses setup by 0.7 ps on lane 2's
 ``scan_out[8]``.
+
+Sign-off of top-route-9 (top-signoff-5)
+---------------------------------------
+
+Run ``top-signoff-5`` is the full ``signoff`` run of ``kano_ed`` on the GDS of
+``top-route-9`` after its ECO (commit ``8db52b9``: slew repair, hold repair,
+routing again, ``runs/top_route_8.rst``), against the lane of
+``lane-signoff-5`` (``-j 14 --record``, 24 minutes). It gave ``SIGNOFF FAIL
+kano_ed (not signed off): 26 passed; failed: routing, ir, electrical``.
+Routing and electrical failed only on their pending rows, which have since
+been removed: the routing check found 0 violations, 0 shorts and 0 opens,
+and no pin is over 320 ps of slew. IR fails.
+
+============================== ================= =================
+figure                         top-signoff-4     top-signoff-5
+============================== ================= =================
+setup, func SS                 +5.8 ps           +3.1 ps (``coef_data[348]``);
+                                                 +9.3 ps to registers
+hold, func FF                  +0.2 ps           +7.1 ps (``coef_ready``)
+hold, func SS                  +25.4 ps          +29.8 ps
+routing faults                 1                 **0**
+slew over 320 ps               2 pins            **0** (worst 297.9 ps)
+DRC, 215 of 1,075 windows      pass              pass
+LVS                            pass              pass
+IR drop, VDD                   1.58%             1.58%
+IR drop, VSS                   1.42%             **2.48%** (limit 2.0%)
+power (TT, workload)           221.8 mW          221.9 mW
+port skew, core_clk, SS        37.6 ps           25.3 ps (limit 47.2)
+============================== ================= =================
+
+The VSS drop peaks at the east end of the west region's rows at
+y = 147.42 um. The rows end at x = 21.49 um, and the rail's last VSS stack
+stands at x = 13.83 um, so 7.7 um of M1 and M2 rail carry the current of two
+BUFx24 clock buffers (``clkbuf_2_0__f`` and ``clkbuf_leaf_22`` of the west
+register tree), one in each row beside the rail, in its last 1.7 um. In
+``top-route-7`` no such cell stood there. ``make top-check-floorplan``'s
+``rail_stacks`` item allows a rail end up to one strap pitch (10.8 um) from a
+stack, so it passes this floorplan. The fix is in the grid: a stack of each
+net within a few microns of every row end at a region's edge, which needs a
+build from the floorplan on. It is not built.
+
+The project's own checks on the netlists of ``top-signoff-5`` and
+``lane-signoff-5`` (``make own-checks``, 20 minutes):
+
+================================ ======================================================
+check                            result
+================================ ======================================================
+flat timing, func SS             setup +3.1 ps, hold +13.8 ps, PASS
+flat timing, func FF             setup +116.9 ps, hold +6.6 ps, PASS
+flat timing, shift SS            setup +678.8 ps, hold +13.8 ps, PASS
+flat timing, shift FF            setup +817.5 ps, hold +6.6 ps, PASS
+scan shift                       29 chains, 33,997 of 33,997 scan flops, PASS
+four-state reset, netlists       0 of 6,081 samples unknown, PASS
+SLVT share                       0.0% of 25,201 top cells and 27,416 lane cells, PASS
+floorplan (final database)       every item passes; longest row end 9.3 um from a stack
+================================ ======================================================
+
+Flat timing passes every session, so its pending row is removed. The
+``scan_out[8]`` miss of ``top-signoff-4`` (-0.7 ps) is +3.1 ps or more here;
+``top-route-9`` routed that path anew.
