@@ -86,7 +86,7 @@ Closed:
   (`runs/top_region_clock.rst`). Its port registers meet the skew bar.
 - Flat timing passes in every session on the netlists of `top-signoff-5`.
 
-Open, each in `signoff/pending`:
+Open (IR, placed setup and the oversize column stand in `signoff/pending`):
 
 - IR drop on VSS: 2.48% against 2.0%, at the east end of the west region's
   rows (y = 147.42 um), where the rows run 7.7 um past their last VSS stack
