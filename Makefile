@@ -163,7 +163,7 @@ top-synth-rtl: platform
 LANE_CHECK_DB ?= $(LANE_WORK)/placed.odb
 
 lane-check-floorplan:
-	LEVEL=kano_lane DB=$(LANE_CHECK_DB) START=$(LANE_RESULTS)/2_floorplan.odb \
+	LEVEL=kano_lane DB=$(LANE_CHECK_DB) START=$(LANE_RESULTS)/2_floorplan.odb PIN_ORDER=constraints/kano_lane.pins \
 	  SETTINGS=flow/kano_lane/config.mk \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 

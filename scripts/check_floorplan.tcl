@@ -386,6 +386,20 @@ foreach bterm [$block getBTerms] {
 result pin_sides [expr { $ports > 0 && ![llength $misplaced] && ![llength $unmatched] }] \
   "$ports ports, [llength $misplaced] on a wrong side[expr { [llength $misplaced] ? ": [some $misplaced]" : "" }][expr { [llength $unmatched] ? ", no side given for [some $unmatched]" : "" }]"
 
+# PIN ORDER
+# Every signal pin stands where the level's pin order file puts it: edge, layer, offset, width and
+# depth. A pin moved, missing or added fails, as does a file that cannot be read.
+source [file join [file dirname [info script]] .. flow lib pin_order.tcl]
+if { ![info exists ::env(PIN_ORDER)] || $::env(PIN_ORDER) eq "" } {
+  result pin_order 0 "PIN_ORDER names no pin order file"
+} elseif { [catch { compare_pin_order $::env(PIN_ORDER) $block } faults] } {
+  result pin_order 0 $faults
+} else {
+  set count [llength [read_pin_order $::env(PIN_ORDER)]]
+  result pin_order [expr { ![llength $faults] }] \
+    "$count pins in $::env(PIN_ORDER), [llength $faults] differ[expr { [llength $faults] ? ": [join [lrange $faults 0 3] {; }][expr { [llength $faults] > 4 ? " and [expr { [llength $faults] - 4 }] more" : "" }]" : "" }]"
+}
+
 # MACROS
 # Lane: the 128x64 banks stand against the west edge mirrored (pins east), the 256x128 store against
 # the east edge unmirrored (pins west). Top: the north row of lanes is R0, the south row MX.

@@ -50,6 +50,7 @@ run_step function_top signoff_step "$out/function_top.signoff" run signoff/kano_
     run_step lane_gpl make lane-gpl
     run_step no_256x64 make check-no-256x64
     run_step floorplan_lane make lane-check-floorplan
+    run_step pin_order tests/pin_order_cases.sh build/kano_lane/placed.odb
     run_step early_lane signoff_step "$out/early_lane.signoff" run signoff/kano_lane.toml \
         --early build/kano_lane/placed.odb -j 2 --out build/ci/early_lane
 ) &

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 threads=${NUM_CORES:-8}
 out=build/release
 mkdir -p "$out"
-failed=()
+rm -f "$out"/*.result
 
 # STEP RUNNER
 # Every step runs even when an earlier one misses, so that one pass shows every open item. A layout
@@ -22,18 +22,22 @@ step() {
     fi
     echo "FAIL $name $((SECONDS - start)) s" | tee "$out/$name.result"
     tail -n 5 "$out/$name.log"
-    failed+=("$name")
     return 1
 }
 
 # LANE
+# The lane's sign-off runs beside the top's layout, which needs only the lane's views, on half the
+# threads. The top's sign-off waits for it, because its levels check reads the lane's verdict.
 if step lane_layout make NUM_CORES="$threads" lane-eco && step lane_views make NUM_CORES="$threads" lane-views; then
-    step lane_signoff signoff run signoff/kano_lane.toml -j "$threads"
+    step lane_signoff signoff run signoff/kano_lane.toml -j $((threads / 2)) &
+    lane_signoff=$!
 
     # TOP
     if step top_layout make NUM_CORES="$threads" top-eco; then
+        wait $lane_signoff
         step top_signoff signoff run signoff/kano_ed.toml -j "$threads"
     fi
+    wait
 fi
 
 # OWN CHECKS
@@ -43,5 +47,7 @@ step floorplan_top make NUM_CORES="$threads" top-check-floorplan TOP_CHECK_DB=bu
 step no_256x64 scripts/check_no_256x64.sh build/kano_lane/synth.v build/kano_ed/synth.v \
     build/signoff/kano_lane/layout/final.v build/signoff/kano_ed/layout/final.v
 
-echo "${#failed[@]} steps failed: ${failed[*]:-none}"
-[ ${#failed[@]} -eq 0 ]
+# Each step leaves a result. A step that an earlier failure stopped leaves none, and that failure is named.
+failed=$(grep -l '^FAIL' "$out"/*.result 2>/dev/null | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')
+echo "steps failed: ${failed:-none}"
+[ -z "$failed" ]

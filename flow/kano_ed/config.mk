@@ -36,6 +36,9 @@ export CHANNEL_WIDTH = 12
 export REGION_UTILIZATION = 40
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
+# The pins are placed from the pin order file, which is also handed to chip integration. make does not
+# track it: after a change, start the top again (make top-clean).
+export PIN_ORDER_FILE = $(CONSTRAINTS_DIR)/kano_ed.pins
 export MACRO_ROWS_HALO_X = 0.54
 # The lane grid keeps the standard cell grid 0.5 um from each lane, so the rail next to a lane's
 # north or south edge had no via stacks. Rows stop 0.54 um short, and every rail they use has stacks.

@@ -1,32 +1,10 @@
 source [file join [file dirname [info script]] .. lib ports.tcl]
+source [file join [file dirname [info script]] .. lib pin_order.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
 dict with ::top_outline {}
-
-proc place_pin_column { pins edge center pitch_tracks layer_name } {
-  set block [ord::get_db_block]
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  set die [$block getDieArea]
-
-  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin lines step
-  set pitch [expr { $pitch_tracks * $step }]
-  set first [expr { $center - ([llength $pins] - 1) * $pitch / 2 }]
-  set first [expr { $origin + round(double($first - $origin) / $step) * $step }]
-  set width [ord::dbu_to_microns [$layer getWidth]]
-  set length [expr { max(4 * $width, [$layer getArea] / $width) }]
-  set inset [expr { [ord::microns_to_dbu $length] / 2 }]
-  set x [expr { $edge eq "west" ? [$die xMin] + $inset : [$die xMax] - $inset }]
-
-  set y $first
-  foreach pin $pins {
-    place_pin -pin_name $pin -layer $layer_name \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -pin_size [list $length $width] -force_to_die_boundary
-    incr y $pitch
-  }
-}
 
 # LANES
 # The first half of the lanes forms the north row (R0) and the second half the south row (MX), each
@@ -59,49 +37,11 @@ foreach row [list $north $south] y [list $north_y $south_y] orientation {R0 MX} 
   }
 }
 
-# WEST PINS
-# Ingress in the middle of the edge beside the FIFO, test ports below it, status above it.
-set middle [expr { ([$die yMin] + [$die yMax]) / 2 }]
-set west [concat \
-  scan_en test_mode [port_bits scan_in] [port_bits scan_out] \
-  core_rst_n rx_rst_n rx_clk rx_axis_tvalid rx_axis_tlast rx_axis_tready \
-  [port_bits rx_axis_tkeep] [port_bits rx_axis_tdata] \
-  stat_clear [port_bits stat_flags]]
-place_pin_column $west west $middle 4 M4
-
-# EAST PINS
-# Each lane's slice of the bus sits on the half of the edge that its row faces, with valid and ready
-# between the halves. Slices without a lane go to the south end.
-set coef_data [port_bits coef_data]
-set coef_user [port_bits coef_user]
-set order {}
-foreach lane [concat [lreverse $south] [lreverse $north]] {
-  regexp {^g_lane\\?\[(\d+)} [$lane getName] -> slice
-  lappend order $slice
-}
-for { set slice [expr { [llength $coef_user] / 3 - 1 }] } { $slice >= [llength $lanes] } { incr slice -1 } {
-  set order [linsert $order 0 $slice]
-}
-set slices [lmap slice $order {
-  concat [lrange $coef_data [expr { 64 * $slice }] [expr { 64 * $slice + 63 }]] \
-    [lrange $coef_user [expr { 3 * $slice }] [expr { 3 * $slice + 2 }]]
-}]
-set split [expr { [llength $order] - $per_row }]
-set east [concat {*}[lrange $slices 0 [expr { $split - 1 }]] coef_valid coef_ready {*}[lrange $slices $split end]]
-place_pin_column $east east $middle 4 M4
-
-# CLOCK PIN
-# core_clk enters at the middle of the north edge and its trunk runs down to the spine, in the middle
-# channel or, with an odd number of lanes to a row, over the middle lane on M7.
-set clock_x [expr { ($row_west + $row_east) / 2 }]
-set clock_layer [[[ord::get_db] getTech] findLayer M5]
-lassign [[$block findTrackGrid $clock_layer] getGridPatternX 0] origin lines step
-set clock_x [expr { $origin + ($clock_x - $origin) / $step * $step }]
-set clock_width [ord::dbu_to_microns [$clock_layer getWidth]]
-set clock_length [expr { max(4 * $clock_width, [$clock_layer getArea] / $clock_width) }]
-place_pin -pin_name core_clk -layer M5 -force_to_die_boundary \
-  -location [list [ord::dbu_to_microns $clock_x] [expr { [ord::dbu_to_microns [$die yMax]] - $clock_length / 2 }]] \
-  -pin_size [list $clock_width $clock_length]
+# PINS
+# From the top's pin order file: ingress, test and status ports on the west edge beside the FIFO, the
+# coefficient bus on the east edge with each lane's slice on the half that its row faces, and core_clk
+# at the middle of the north edge, above the trunk.
+place_pin_order $::env(PIN_ORDER_FILE)
 
 foreach bterm [$block getBTerms] {
   if { [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED} } {

@@ -121,7 +121,7 @@ top-eco-hold:
 TOP_CHECK_DB ?= $(TOP_WORK)/placed.odb
 
 top-check-floorplan:
-	LEVEL=kano_ed DB=$(TOP_CHECK_DB) SETTINGS=flow/kano_ed/config.mk \
+	LEVEL=kano_ed DB=$(TOP_CHECK_DB) PIN_ORDER=constraints/kano_ed.pins SETTINGS=flow/kano_ed/config.mk \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
 top-clean:

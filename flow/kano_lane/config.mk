@@ -38,6 +38,9 @@ export CORE_ASPECT_RATIO = 0.87
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(LANE_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(LANE_DIR)/floorplan.tcl
+# The pins are placed from the pin order file, which is also handed to chip integration. make does not
+# track it: after a change, start again from the floorplan (make lane-clean-floorplan).
+export PIN_ORDER_FILE = $(CONSTRAINTS_DIR)/kano_lane.pins
 export POST_FLOORPLAN_TCL = $(LANE_DIR)/scan_swap.tcl
 export PDN_TCL = $(LANE_DIR)/pdn.tcl
 

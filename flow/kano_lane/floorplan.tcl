@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] .. lib ports.tcl]
-source [file join [file dirname [info script]] .. lib pins.tcl]
+source [file join [file dirname [info script]] .. lib pin_order.tcl]
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -55,18 +55,9 @@ foreach macro [concat $banks $stores] {
 }
 
 # PINS
-set die [$block getDieArea]
-set middle [ord::dbu_to_microns [expr { ([$die xMin] + [$die xMax]) / 2 }]]
-set in_data [port_bits in_data]
-
-set south [concat \
-  [port_bits scan_in] in_valid [port_bits in_kind] in_last [lrange $in_data 0 63] \
-  core_clk \
-  [lrange $in_data 64 end] in_credit rst_n scan_en test_mode [port_bits scan_out]]
-set north [concat out_valid out_header out_last out_credit [port_bits out_data]]
-
-place_pin_row $south south $middle 3 M5
-place_pin_row $north north $middle 3 M5
+# From the lane's pin order file: the south edge carries the spine's side (scan in, input beat,
+# core_clk in the middle, credit, reset and test ports, scan out), the north edge the output beat.
+place_pin_order $::env(PIN_ORDER_FILE)
 
 # Every port placed
 foreach bterm [$block getBTerms] {
