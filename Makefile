@@ -16,7 +16,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -exi
 .PHONY: ci signoff platform
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-picture lane-cts lane-route lane-final lane-eco lane-views lane-early-views
 .PHONY: lane-clean-synth lane-clean-floorplan lane-clean-place lane-clean-cts lane-clean
-.PHONY: check-no-256x64 lane-check-floorplan top-synth-rtl
+.PHONY: check-no-256x64 lane-check-floorplan top-synth-rtl top-picture
 
 # TESTS
 
@@ -102,7 +102,7 @@ LANE_VIEW_FILES = $(addprefix $(LANE_ECO_RESULTS)/,kano_lane.lef kano_lane_slow.
 
 lane-views: $(LANE_VIEW_FILES)
 
-$(LANE_ECO_RESULTS)/kano_lane.lef $(LANE_ECO_RESULTS)/kano_lane_slow.lib: $(LANE_ECO_RESULTS)/6_final.odb constraints/kano_lane.views.sdc flow/kano_lane/views.tcl
+$(LANE_ECO_RESULTS)/kano_lane.lef $(LANE_ECO_RESULTS)/kano_lane_slow.lib &: $(LANE_ECO_RESULTS)/6_final.odb constraints/kano_lane.views.sdc flow/kano_lane/views.tcl
 	$(LANE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kano_lane/views.tcl VIEW_CORNER=slow RUN_LOG_NAME_STEM=7_views_slow
 
 $(LANE_ECO_RESULTS)/kano_lane_fast.lib: $(LANE_ECO_RESULTS)/6_final.odb constraints/kano_lane.views.sdc flow/kano_lane/views.tcl
@@ -174,6 +174,15 @@ check-no-256x64:
 
 include flow/kano_ed/top.mk
 
+# The README's picture of the routed top, with the lanes filled in and the top's cells coloured by region
+top-picture:
+	PICTURE_ODB=$(TOP_WORK)/final.odb PICTURE_PNG=$(CURDIR)/doc/images/kano_ed.png PICTURE_COLOUR=regions \
+	  PICTURE_PIXELS=380 $(PICTURE)
+
 # OWN CHECKS ON THE FINAL RESULTS
 
 include flow/checks.mk
+
+# VIEWS FOR CHIP INTEGRATION
+
+include flow/views.mk

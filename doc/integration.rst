@@ -1,78 +1,253 @@
 Integration notes
 =================
 
-Kano-ED is delivered as one hard macro, ``kano_ed``, that contains six
-hardened ``kano_lane`` partitions. These notes list what the chip needs to
-place, clock, supply and feed it.
+Kano-ED is delivered as one hard macro, ``kano_ed``, which contains six
+hardened ``kano_lane`` partitions. The chip places it, supplies it on its M9
+straps, brings ``core_clk`` and ``rx_clk`` to its pins and times it from the
+views below. Figures in these notes come from the release build that the
+release notes of release 1.0 name, unless a figure names another run.
 
-Views
------
+Outline and layers
+------------------
 
-The hand-off views are GDS, LEF, Liberty for each corner, netlist, SPEF and
-the SDC of each mode, for ``kano_ed`` and for ``kano_lane``. None of them is
-kept in the repository. ``make lane-eco lane-views`` leaves the lane's GDS and
-database in ``build/kano_lane/final.*`` and its LEF, netlist, SPEF and Liberty
-(slow, typical and fast, each written in a session of its own from
-``constraints/kano_lane.views.sdc``, which has no driving cell) in
-``build/kano_lane/results/asap7/kano_lane/eco``. ``make top-eco`` leaves the
-top's GDS and database in ``build/kano_ed/final.*``, after its two ECO rounds,
-and its netlist, SPEF and SDC in
-``build/kano_ed/results/asap7/kano_ed/eco_hold``. No target yet collects the
-views of both levels in one folder.
+=============== ====================== ================= =========================================
+block           die (um)               placed as         layers
+=============== ====================== ================= =========================================
+``kano_ed``     428.76 x 246.24        R0 (any)          signals M1 to M7, supply M8 and M9,
+                                                         pins M4 (west, east), M5 (north), M9
+                                                         (supply)
+``kano_lane``   120.96 x 105.30        R0 and MX inside  signals M1 to M6, supply M1 to M6,
+                                       the top           pins M5 (north, south), M6 (supply)
+=============== ====================== ================= =========================================
 
-The SRAM release used here does not ship the 256x64 single-port shape.
-``scripts/make_platform.sh`` copies the ASAP7 platform to ``build/platform``
-without it and changes nothing else, and ``scripts/check_no_256x64.sh``
-fails on any netlist that still instantiates it.
+The top's core is inset 1.08 um from the die. The lanes stand in two rows of
+three, the north row R0 and the south row MX, with 12.00 um between lanes in
+a row and 11.88 um in the spine and the outer channels. The west region
+(ingress, FIFO, parser, dispatcher) and the east region (merger, skid stage)
+sit at the die's west and east edges. The LEF obstructs M1 to M9 over the
+whole die, so the chip routes nothing across the block.
 
-Clocks and resets
------------------
+Pin order files
+---------------
 
-================ ============ ========================================================
-port             period       notes
-================ ============ ========================================================
-``core_clk``     943 ps       enters at the middle of the north edge
-``rx_clk``       1280 ps      asynchronous to ``core_clk``, enters on the west edge
-``core_rst_n``   -            asynchronous assertion, released inside on ``core_clk``
-``rx_rst_n``     -            asynchronous assertion, released inside on ``rx_clk``
-================ ============ ========================================================
+``constraints/kano_ed.pins`` and ``constraints/kano_lane.pins`` give every
+signal pin with its edge, layer, offset along the edge, width and depth. The
+flow places the pins from these files, and the floorplan check fails any
+layout whose pins differ from them (``make top-check-floorplan``,
+``make lane-check-floorplan``).
 
-Either reset may be asserted alone at any time. The specification's reset
-table gives what each one does to traffic. The resets need no sequencing
+=============== ======= ====== ============================================================
+block           edge    layer  pins
+=============== ======= ====== ============================================================
+``kano_ed``     west    M4     ingress, resets, ``rx_clk``, scan and test ports, status,
+                               0.192 um pitch, centred on the edge
+``kano_ed``     east    M4     the coefficient bus, one slice a lane on the half of the
+                               edge that the lane's row faces, ``coef_valid`` and
+                               ``coef_ready`` between the halves, 0.192 um pitch
+``kano_ed``     north   M5     ``core_clk`` at x = 215.436 um, above the clock trunk
+``kano_lane``   south   M5     input beat, ``core_clk``, credit, reset, scan and test,
+                               0.144 um pitch
+``kano_lane``   north   M5     output beat, 0.144 um pitch
+=============== ======= ====== ============================================================
+
+Supply
+------
+
+The block has one supply, VDD at 0.7 V, with VSS. Its pins are the M9
+straps, 1.6 um wide in VSS and VDD pairs every 10.8 um, plus narrow pairs at
+the west region's inner edge, in two lane channels and at the east region's
+inner edge. Each strap runs the core's full height. M8 straps tie the M9
+straps together over the lanes only, and via stacks reach the lanes' M6
+pins and the standard cell rails.
+
+The static drop figures take every M9 strap as fed over its whole length,
+which is the sign-off command's model for a block with supply pins. A chip
+grid that feeds the straps at fewer points adds its own drop to them.
+
+======= ======================== ======================== ===================
+rail    lane (``lane-signoff-6``) top (``top-signoff-7``)  sum (limit 2.5%)
+======= ======================== ======================== ===================
+VDD     0.37%                    1.58%                    1.95%
+VSS     0.39%                    1.42%                    1.81%
+======= ======================== ======================== ===================
+
+The specification shares the customer's 2.5% per rail between the lane
+(0.5%) and the top (2.0%). The top's worst drop on both rails lies at the
+lanes' supply pins.
+
+Clocks
+------
+
+================ ============ ===================================================
+port             period       entry
+================ ============ ===================================================
+``core_clk``     943 ps       middle of the north edge, M5
+``rx_clk``       1280 ps      west edge, M4, asynchronous to ``core_clk``
+================ ============ ===================================================
+
+The block's clock trees start at the pins. The arrivals below run from the
+clock edge at the driving cell's input (a BUFx2, as in the SDC) to the
+register clock pins, late at SS and early at FF, as ``make views-check``
+reads them on the views. A lane's flip-flops see the arrival at its clock
+pin plus its own tree, 296.6 ps at SS and 178.1 ps at FF on average.
+
+============ ======================== ===== ================ ================ ==========
+clock        sinks                    count SS (ps)          FF (ps)          spread SS
+============ ======================== ===== ================ ================ ==========
+core_clk     the top's flip-flops     6,056 502.6 to 577.9   275.2 to 334.2   75.3 ps
+core_clk     lane clock pins          6     257.2 to 304.9   140.7 to 180.5   47.7 ps
+rx_clk       the top's flip-flops     1,327 198.3 to 227.4   99.5 to 117.5    29.1 ps
+============ ======================== ===== ================ ================ ==========
+
+The mean arrival at the top's ``core_clk`` flip-flops is 541.7 ps at SS and
+299.8 ps at FF, and the lanes' flip-flops follow on average at 579.9 ps and
+341.1 ps. The port budgets count from these means, so the chip's clock to
+the block's neighbours should arrive near them.
+
+Resets
+------
+
+Both resets assert asynchronously and are released inside on their own
+clock through two-stage synchronizers, so they need no timing relation to
+the clocks. Each must stay asserted for at least two cycles of its clock.
+Either may be asserted alone at any time, and they need no sequencing
 between them.
 
-Ingress order
--------------
+================= ==============================================================
+reset             effect
+================= ==============================================================
+``rx_rst_n``      Resets the ingress register, both sides of the FIFO and the
+                  parser's packet state. ``tready`` falls at once and rises on
+                  the fourth to sixth ``rx_clk`` edge after the release. The
+                  parser aborts a column that is being received. The core
+                  keeps its configuration, lanes and output.
+``core_rst_n``    Resets the core domain and the lanes. ``coef_valid`` falls
+                  before the next ``core_clk`` edge. The FIFO keeps its
+                  contents. Every slot is disabled, so the sender must send
+                  the configuration of each enabled slot again.
+================= ==============================================================
+
+Ingress order and column size
+-----------------------------
 
 The throughput of 24 Gcoeff/s holds when each slot's precinct line arrives as
 one run of its columns, with runs of different slots interleaved only between
 lines and taken in ascending slot order, and while a column takes at most
 1,600 bytes on the wire, headers and padding included. The gateway's
-depacketizer must send units in this order. Other orders decode correctly but
-can stall the dispatch bus, as the specification's throughput section shows.
+depacketizer must send units in this order. Other orders decode correctly
+but can stall the dispatch bus, as the specification's throughput section
+shows.
 
-Port timing
------------
+The bodies of one column may hold at most 256 words of 16 bytes. A longer
+column is aborted and sent as zeros, with ``stat_flags`` bit 2
+(``column_aborted``) set (see Known limits).
 
-=================== ================ ==========================================
-ports               clock            budget outside the block
-=================== ================ ==========================================
-``rx_axis_*`` in    ``rx_clk``       576 ps input delay
-``rx_axis_tready``  ``rx_clk``       576 ps output delay
-``coef_*`` out      ``core_clk``     613 ps output delay
-``coef_ready``      ``core_clk``     613 ps input delay
-=================== ================ ==========================================
+Port budgets
+------------
 
-Budgets count from the mean clock arrival at the block's port registers. The
-east neighbor writes the coefficient bus straight into its line buffers, so
-``coef_data`` leaves the skid stage's two entries through one 2:1 multiplexer
-within 20 um of the east pins.
+Budgets count from the mean clock arrival at the block's registers, which the
+stand-alone SDC names as a reference pin for each port.
 
-Test
+===================== ============ ========================================
+ports                 clock        budget outside the block
+===================== ============ ========================================
+``rx_axis_*`` in      ``rx_clk``   576 ps input delay
+``rx_axis_tready``    ``rx_clk``   576 ps output delay
+``coef_*`` out        ``core_clk`` 613 ps output delay
+``coef_ready``        ``core_clk`` 613 ps input delay
+``stat_flags`` out    ``core_clk`` 472 ps output delay
+``stat_clear``        ``core_clk`` 472 ps input delay
+``scan_in``,          either       189 ps
+``scan_out``
+``rx_rst_n``,         none         943 ps maximum delay to the reset
+``core_rst_n``                     synchronizers
+===================== ============ ========================================
+
+Inputs are driven by a BUFx2 and outputs see 5 fF in the block's timing.
+
+Scan
 ----
 
-``scan_en`` and ``test_mode`` are both low in function. In scan shift both
-clocks run at 100 MHz with both high. Chains ``4l`` to ``4l+3`` run through
-lane ``l``, the next four through the top's ``core_clk`` flip-flops, and the
-last through its ``rx_clk`` flip-flops. Chains are stitched by location, so
-their lengths follow the placement and are listed in the run records.
+=============== ====== =====================================================
+port            width  function
+=============== ====== =====================================================
+``scan_en``     1      shift when high, also the clock gates' test enable
+``test_mode``   1      forces every reset synchronizer released
+``scan_in``     29     chain inputs
+``scan_out``    29     chain outputs
+=============== ====== =====================================================
+
+Both are low in function. In shift both are high and both clocks run at
+100 MHz (10 ns). Chains never mix clocks, and ``SDFHx1`` has only an
+inverting output, so a chain may invert.
+
+=============== ========== ======= ============================================
+chains          clock      count   flip-flops each
+=============== ========== ======= ============================================
+0 to 23         core_clk   24      1,110, four through each lane ``l``
+                                   (chains ``4l`` to ``4l+3``)
+24 to 27        core_clk   4       1,514, 1,607, 1,419 and 1,502, the top's own
+28              rx_clk     1       1,315, the top's own
+=============== ========== ======= ============================================
+
+The chains hold 33,997 flip-flops. Chains are stitched by location, so a
+rebuild may change the top's own lengths.
+
+Views
+-----
+
+``make views`` writes the views of both levels into ``build/views/kano_ed``
+and ``build/views/kano_lane`` from the final database of each level, after
+``make signoff`` or the layout targets. ``make views-check`` then reads each
+level's views in a fresh OpenSTA session for every mode at the slow and fast
+corners, and compares worst setup and hold with the sign-off run (within
+1 ps).
+
+================================ ==========================================================
+file                             content
+================================ ==========================================================
+``NAME.gds``                     layout, the top's with the lanes and SRAMs merged
+``NAME.lef``                     abstract with pins, obstructions and supply pins
+``NAME_slow.lib``,               timing model at SS, TT and FF, each written in a session
+``NAME_typical.lib``,            with that corner alone, from an SDC without drivers, loads,
+``NAME_fast.lib``                uncertainty or derates
+``NAME.v``                       final netlist, with fill and tap cells
+``NAME_slow.spef``,              parasitics of the final layout
+``NAME_fast.spef``
+``NAME.MODE.CORNER.sdc``         stand-alone SDC of each mode (``func``, ``shift``) for the
+                                 slow and the fast corner, with port delays and reference
+                                 pins resolved
+``NAME.pins``                    the pin order file
+================================ ==========================================================
+
+The kit has one set of extraction rules, so the slow and the fast SPEF are
+the same extraction, and the corners differ only in their Liberty. The
+stand-alone SDC differs between corners only in its reference pins, because
+the register nearest the mean clock arrival is not the same at both.
+
+``scripts/make_platform.sh`` copies the kit's ASAP7 platform into
+``build/platform`` and only removes the withdrawn 256x64 SRAM's LEF, Liberty
+and Verilog. ``scripts/check_no_256x64.sh`` fails on any netlist that
+instantiates it, and ``make signoff`` runs it on the synthesized and final
+netlists of both levels.
+
+Known limits
+------------
+
+- A legal column over 2 KiB is not decoded. The parser aborts it at the
+  256-word limit, the lane sends zeros, and the slot's next lines of that
+  column are stale zeros until its next slice start (design review P2,
+  ``oversize_column`` in ``signoff/pending``).
+- The throughput margin at six lanes is thin. The full geometry with eight
+  packets a column reaches 23.02 coefficients per cycle against 22.65, and
+  design review S1 and V1, which would widen it, are not built.
+- The SRAMs have a typical view only. Their timing at the slow and fast
+  corners uses that view with a 10% derate and is an estimate.
+- The kit's Liberty gives its clock gates' CLK to GCLK arc a ``when``
+  condition. With the test enable held high, as in shift, OpenSTA passes no
+  clock edge through the gate and leaves the registers behind it untimed.
+  ``make views-check`` reads a copy of the sequential Liberty without that
+  condition (``make views-kit``), and the chip's own timing of the shift mode
+  needs the same.
+- Setup and hold margins at the top are thin: setup +3.2 ps at SS and hold
+  +3.4 ps at FF in sign-off, and flat hold +0.1 ps at FF across the lanes.

@@ -645,8 +645,9 @@ Lane
 The lane's outline is a rectangle set from the synthesized area at 52%
 starting utilization, with each flip-flop counted at the area of its scan
 twin. The synthesized lane is 5,961 um2, of which the five SRAMs are
-2,849 um2, which gives a core of 118.80 x 103.41 um and a die of
-120.96 x 105.57 um. The plan's estimate of 110 x 96 um was for 20,000 cells.
+2,849 um2, which gives a core of 118.80 x 103.14 um (191 rows) and a die
+of 120.96 x 105.30 um, 12,737.1 um2 (``lane-signoff-4``). The plan's
+estimate of 110 x 96 um was for 20,000 cells.
 
 - The four 128x64 banks stand in a column against the west edge, mirrored so
   that their pins on M4 face east. The 256x128 count store stands against the
@@ -675,10 +676,12 @@ Top
 The six lanes stand in two rows of three between the west region (ingress,
 FIFO, parser, configuration decoder, dispatcher) and the east region (merger,
 skid stage). The north row is placed R0 and the south row MX, so both rows
-face the spine with their ``in_*`` pins. The spine between the rows and the
-north and south outer channels are 12 um wide and hold only repeaters. The
-rows are 3 x 120.96 + 2 x 12 = 386.9 um long, and the core is
-2 x 105.57 + 3 x 12 = 247.1 um high. ``core_clk`` enters at the middle of the
+face the spine with their ``in_*`` pins. The channels hold only repeaters.
+Between lanes in a row they are 12 um wide, so the rows are
+3 x 120.96 + 2 x 12 = 386.88 um long. The spine and the north and south outer
+channels are 44 rows (11.88 um) high, so the die is
+2 x 105.30 + 3 x 11.88 = 246.24 um high and 428.76 um wide, 105,577.9 um2
+(``top-signoff-7``). ``core_clk`` enters at the middle of the
 north edge. Signals use M1 to M7, and the supply runs on M8 and M9 with via
 stacks to the lanes' M6 pins.
 

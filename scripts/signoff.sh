@@ -36,6 +36,10 @@ if step lane_layout make NUM_CORES="$threads" lane-eco && step lane_views make N
     if step top_layout make NUM_CORES="$threads" top-eco; then
         wait $lane_signoff
         step top_signoff signoff run signoff/kano_ed.toml -j "$threads"
+
+        # VIEWS
+        # The views check compares each level's views with its sign-off run.
+        step views make NUM_CORES="$threads" views && step views_check make views-check
     fi
     wait
 fi

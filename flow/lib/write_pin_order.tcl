@@ -1,5 +1,3 @@
-# Writes the placed pins of a database as a pin order file (see pin_order.tcl).
-#   PIN_DB=layout.odb PIN_OUT=file.pins PIN_HEADER=header.txt openroad -exit flow/lib/write_pin_order.tcl
 source [file join [file dirname [info script]] pin_order.tcl]
 read_db $::env(PIN_DB)
 set channel [open $::env(PIN_HEADER)]
