@@ -20,6 +20,12 @@ block           die (um)               placed as         layers
                                        the top           pins M5 (north, south), M6 (supply)
 =============== ====================== ================= =========================================
 
+.. image:: images/kano_ed.png
+   :alt: kano_ed routed: six lanes in blue, the west region green, the east region yellow, channel repeaters cyan, channel entries magenta
+
+.. image:: images/kano_lane.png
+   :alt: kano_lane routed: the four 128x64 banks on the west edge, the 256x128 count store on the east
+
 The top's core is inset 1.08 um from the die. The lanes stand in two rows of
 three, the north row R0 and the south row MX, with 12.00 um between lanes in
 a row and 11.88 um in the spine and the outer channels. The west region

@@ -53,6 +53,12 @@ review E1 to E8 covers the change.
   and passes on the placed database of ``top-route-10`` (3.18 um in the
   regions, 6.38 um between lanes).
 
+.. image:: ../doc/images/kano_ed_rail_ends.png
+   :alt: East region of top-route-10, x = 400 to 428.8 um, y = 140 to 152 um: the empty columns under the via stacks and the rail end pair at the region's inner edge (x = 409.7 and 410.6 um) beside lane 2's M8 straps
+
+.. image:: ../doc/images/kano_ed_stack_columns.png
+   :alt: West edge of top-route-9, x = 0 to 24 um, y = 100 to 112 um: the empty columns under the M9 straps' via stacks hold only fill
+
 Before the route, the drop was estimated on the database after the clock
 tree, with the per-cell power of ``top-signoff-5`` matched by instance name
 (24,119 cells, the clock buffers among them) and the flow's power for the
