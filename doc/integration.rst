@@ -66,12 +66,14 @@ inner edge. Each strap runs the core's full height. M8 straps tie the M9
 straps together over the lanes only, and via stacks reach the lanes' M6
 pins and the standard cell rails.
 
-The static drop figures take every M9 strap as fed over its whole length,
-which is the sign-off command's model for a block with supply pins. A chip
+The static drop figures come from the sign-off runs of the release build
+(``release-3``, equal to those of ``lane-signoff-6`` and ``top-signoff-7``),
+which take every M9 strap as fed over its whole length, the sign-off
+command's model for a block with supply pins. A chip
 grid that feeds the straps at fewer points adds its own drop to them.
 
 ======= ======================== ======================== ===================
-rail    lane (``lane-signoff-6``) top (``top-signoff-7``)  sum (limit 2.5%)
+rail    lane                     top                      sum (limit 2.5%)
 ======= ======================== ======================== ===================
 VDD     0.37%                    1.58%                    1.95%
 VSS     0.39%                    1.42%                    1.81%

@@ -47,3 +47,10 @@ top-signoff-7,kano_ed,7d8f6fb,sign-off PASS (29 passed),3.2,0,3.4,0,0,5042,top_r
 own-checks-7,kano_ed,7d8f6fb,make own-checks on the netlists of top-signoff-7 and lane-signoff-6: all pass (flat hold +0.1 ps FF),3.2,0,0.1,not routed here,not run,not recorded,top_route_10.rst
 drc-seed-2,kano_ed,da980b1,signoff --only drc --seed 2 on the final of top-signoff-7: PASS (215 windows; 0 judged markers; 138106 stock markers),not timed,not timed,not timed,0,0,not recorded,top_route_10.rst
 drc-seed-3,kano_ed,da980b1,signoff --only drc --seed 3 on the final of top-signoff-7: PASS (215 windows; 0 judged markers; 141935 stock markers),not timed,not timed,not timed,0,0,not recorded,top_route_10.rst
+release-2,kano_lane,eb3682c,make signoff from a clean clone: lane layout (3841 s) and views then sign-off PASS; cut off in the top's detailed routing when the machine was shut down,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,release_1_0.rst
+release-3-lane,kano_lane,08f7e6b,make signoff from a clean clone: lane layout (3803 s) and views then sign-off PASS (28 passed; lock n/a in the clone),28.1,0,6.6,0,0,4001,release_1_0.rst
+release-3-top,kano_ed,08f7e6b,make signoff from a clean clone: top layout with ECO and hold round (8237 s; clean at route pass 4 and ECO pass 4) then sign-off PASS (29 passed; lock n/a in the clone),3.2,0,3.4,0,0,5042,release_1_0.rst
+release-3-views,kano_ed,08f7e6b,make views and make views-check on the build of release-3: 16 of 16 within 1 ps of both sign-off runs,3.2,not timed,3.4,not routed here,not run,not recorded,release_1_0.rst
+release-3-own,kano_ed,08f7e6b,make own-checks and both floorplan checks on the final netlists and databases of release-3: all pass (flat hold +0.1 ps FF),3.2,0,0.1,not routed here,not run,not recorded,release_1_0.rst
+release-3-lane-release,kano_lane,08f7e6b,signoff --release on the build of release-3: PASS (28 passed),28.1,0,6.6,0,0,4001,release_1_0.rst
+release-3-top-release,kano_ed,08f7e6b,signoff --release on the build of release-3: PASS (29 passed),3.2,0,3.4,0,0,5042,release_1_0.rst
