@@ -201,9 +201,10 @@ floorplan and the SRAM count. That change was reviewed the same way.
        over 16 bits in a column (six groups whose count falls from 9 to 0 at
        ``T = 0``) bring the rate to 22.64.
      - high
-     - Not fixed in the design. The throughput section states the margin.
-       Starting the next packet's readers early enough that a packet costs
-       only its header beat would give about 34 long codewords of room.
+     - Not fixed in release 1.0, whose throughput section stated the
+       condition. Release 1.1 resolves every codeword in one cycle and
+       starts each packet's readers early (review of the one-cycle decoder
+       below).
      - bench ``geometry`` (full geometry, eight packets a column, 23.02)
    * - S2
      - At six lanes even slots start on lane 0 and odd slots on lane 3. Two
@@ -750,3 +751,127 @@ the channel strap that pdngen no longer adds (G1), or in the recomputed rail
 resistance and limit. It did not run global routing, an IR analysis with
 cells or the deck on a full GDS.
 
+Review of the one-cycle decoder and early words
+-----------------------------------------------
+
+Release 1.1 widens the count decoder's detect to 32 bits, so that every
+legal codeword resolves in one cycle, and hands each bitstream reader the
+next packet's sub-packet early, with its first words fetched into an early
+buffer (specification, Decoding a column). The change was reviewed against
+the requirements and the changed section alone, by working concrete cases
+through it: a 30-bit codeword at each window offset, at a word edge and at a
+packet's first and last group, short packets, a skipped significance group
+at a packet's start, a packet starting behind a long codeword, aborted and
+zero columns, the end of a column, malformed codewords, counter widths and
+the loop's timing. The fix column gives what the RTL does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The next column's first packet could be handed over, and its early
+       words read, before the column is complete or known to be aborted,
+       which would leave pending slots full or read a half being filled.
+     - high
+     - No change. The sequencer takes a column only once its half is
+       filled, when its zero and abort flags are known, so no early word is
+       read from a half that is still being written. The changed section
+       left this out.
+     - bench ``malformed``, ``abort_skip`` and ``rx_reset`` (aborted columns
+       between decoded ones)
+   * - N2
+     - At 1,600 bytes a column takes 135.7 cycles of ingress, which caps the
+       rate at 22.63 at any lane count, under the bar of 22.65.
+     - high
+     - The bound is derived at the demand of 22.64, and the bar sits 0.01
+       above it. The throughput section says so, and the ``geometry`` case
+       keeps its columns to 1,504 bytes, where the ingress gives 24.1.
+     - bench ``geometry``
+   * - N3
+     - A 128-bit window that counts the words in flight refills about 16
+       bits a cycle. Sixty-four 30-bit codewords in a row lose 55 cycles,
+       and a column then takes 831 cycles against the 813.8 that the bar
+       allows.
+     - high
+     - A landing queue of two words. The window and the queue take 256 bits
+       together, so three words can be in flight, and every word enters the
+       window from the queue.
+     - ``tests/count_decoder_cycles.sh`` (runs of 30-bit codewords, no
+       codeword waits with 32 bits in the window), bench ``geometry``
+       (23.19 in a bench run before the queue was added)
+   * - N4
+     - The end of a column was not defined. Cancelled too early it loses
+       data words of the last groups, and a cancel that ignores the half
+       kills an early request of the next column.
+     - high
+     - No change. The cancel comes with the column's last beat leaving the
+       output stage, after every reader has finished, and stops only words
+       owed on that half. Early requests go to the other half and do not
+       wait for it.
+     - bench ``packets`` (sub-packets longer than their bits)
+   * - N5
+     - The hand-over waited for every reader's slot, and the sign reader's
+       frees five cycles after the previous header, so a packet of one
+       four-group band cost up to four cycles.
+     - medium
+     - Each reader now takes the next sub-packet as soon as its own slot is
+       free. The header still waits for the sign reader, so a packet of one
+       four-group band can cost up to two cycles more than its header. This
+       is listed as open.
+     - bench ``geometry`` and ``short_packets``
+   * - N6
+     - The plan budgeted the detect and select, but the request path and
+       the merge of a landing word could bind first.
+     - medium
+     - Room and ready are registered, so a request starts from registers.
+       With words merged straight from the arbiter the merge bound at
+       placement (+14.8 ps). Every word now passes the landing queue, and
+       the worst path is the refill shift from the registered fill level.
+     - lane placement timing and sign-off (run record of release 1.1)
+   * - N7
+     - The added logic raises the starting utilization of the frozen
+       outline from 52% to 56.2%.
+     - medium
+     - The outline stays as frozen, because the outline goal of the
+       specification and the top floorplan rest on it. The starting
+       utilization is listed as a miss (``lane_start_utilization``).
+     - ``make lane-check-floorplan``, lane routing and sign-off
+   * - N8
+     - The restart left the fill level, ``ready`` and the drop count open,
+       and a padded sub-packet blocks the early fetch.
+     - medium
+     - At the restart the fill is 64 bits for each landed early word, and
+       ``ready`` needs 32 bits or nothing left to come in the sub-packet or
+       the queue. A word landing in the restart cycle goes to the old window
+       or is dropped, and an early word lands only when no old word is
+       owed. A sub-packet longer than its bits delays the early fetch until
+       its extra words are requested, which costs cycles but no data.
+     - ``tests/count_decoder_cycles.sh``, bench ``packets``
+   * - N9
+     - Read literally, the request rule ignored words in flight, which
+       could overfill the window.
+     - low
+     - No change. The room flag is indexed by the words in flight.
+     - ``tests/count_decoder_cycles.sh``
+   * - N10
+     - The fill level wraps when a malformed codeword is cut at the end of
+       its sub-packet.
+     - low
+     - Not changed, to keep a compare out of the loop. Such a column is
+       undefined, and the decoder goes on taking one codeword a cycle with
+       no request until the next restart sets the fill, so the lane does
+       not stall.
+     - bench ``malformed``
+
+The review found no fault in a 30-bit codeword at the top of a full window,
+across a word edge, with exactly 32 bits in the window, or as the first or
+last group of a packet, in a skipped significance group at a packet's
+start, in a packet that starts behind a long codeword, in malformed
+codewords with 32 bits or more in the window, or in the read pipeline of
+three cycles. It did not see the RTL or run a simulation.

@@ -184,8 +184,8 @@ appear in group order for the groups that are not in a skipped significance
 group. A skipped group has ``N = p``.
 
 The longest legal codeword is 30 bits (``T = 0``, ``p = 15``, ``N = 0``). The
-decoder resolves codewords of up to 16 bits in one cycle and takes one more
-cycle for longer ones. A count above 15 is taken as 15. A codeword that does
+decoder resolves every codeword of up to 32 bits in one cycle. A count above
+15 is taken as 15. A codeword that does
 not end within 32 bits is malformed. The decoder then takes 32 bits and goes
 on, and the coefficients of the column are undefined. So are its stored
 counts, and the column stays undefined in later lines until the slot's next
@@ -373,6 +373,16 @@ header alone with ``tlast``, an unknown unit with ``tlast``, a packet header
 that fails with ``tlast``, and a column cut short by ``tlast`` on a body
 beat.
 
+A rejected configuration unit sets ``config_rejected`` and changes no table,
+and the parser goes on with the next unit, with or without ``tlast`` on the
+rejected beat. A configuration is one beat, so its rejection leaves no doubt
+about where the next unit starts, unlike an unknown unit type or a broken
+column. A sender expects the units after it in the same AXI4-Stream packet to
+be parsed, and a drop to ``tlast`` would lose correct columns and
+configurations. The model behaves the same way, and the ``config`` run sends a
+rejected configuration followed in its packet by a column and a valid
+configuration.
+
 A ``tlast`` on the last beat of a unit is normal, and a unit that ends without
 ``tlast`` is followed by the next unit in the same packet. A reset of the
 ingress returns the parser to expecting a unit header, also in the middle of
@@ -525,9 +535,30 @@ For each packet in order the lane emits one header beat and then one beat for
 each code group of the packet's bands. A column with the zero flag, or one
 that was aborted, is emitted as one packet of bands 0 to 23 with the zero
 flag set and 768 beats of zero coefficients, and the count store is not
-touched. The readers of a packet start while the previous packet drains, so
-the gap between packets is at most four cycles, plus one for each codeword of
-more than 16 bits at the start of the packet.
+touched.
+
+Each bitstream reader is handed the next packet's sub-packet as soon as it
+has started the current one. Once it has requested every word of the current
+sub-packet, it fetches the first words of the next one into an early buffer
+of its own, two words for the count and data readers and one for the
+significance and sign readers. When the packet's header reaches the reader,
+the landed early words become its window, and words still in flight land
+there as ordinary refills. The first group of a packet therefore follows its
+header in the next cycle, and a packet costs its header beat and nothing
+else, with two exceptions. The sequencer issues a header only once every
+reader holds the packet's sub-packet, and the sign reader frees its slot five
+cycles after the previous header, so a packet that follows a packet of one
+four-group band can wait up to two cycles. The first packet of a column waits
+about three cycles for its first word of previous-line counts, because the
+count store starts that read with the column's first header, after the
+previous column's last write-back.
+
+The count decoder's window holds 128 bits and is ready for the next codeword
+with 32 bits in it. A word that lands while the window holds more than 64
+bits waits in a landing queue of two words, and the window and the queue
+together take 256 bits. Up to three words are then in flight, which refills
+about 48 bits a cycle over the three-cycle read, so a run of 30-bit
+codewords decodes at one a cycle.
 
 Coefficient bus
 ---------------
@@ -644,10 +675,14 @@ Lane
 
 The lane's outline is a rectangle set from the synthesized area at 52%
 starting utilization, with each flip-flop counted at the area of its scan
-twin. The synthesized lane is 5,961 um2, of which the five SRAMs are
+twin, and it was frozen with the RTL. The synthesized lane is 5,961 um2, of which the five SRAMs are
 2,849 um2, which gives a core of 118.80 x 103.14 um (191 rows) and a die
 of 120.96 x 105.30 um, 12,737.1 um2 (``lane-signoff-4``). The plan's
-estimate of 110 x 96 um was for 20,000 cells.
+estimate of 110 x 96 um was for 20,000 cells. Release 1.1 is placed in the
+same outline (``LANE_CORE_ROWS`` and ``LANE_CORE_STEPS``). Its one-cycle
+decoder, early words and landing queue raise the cells at the floorplan from
+3,509 to 4,037 um2 and the starting utilization to 56.2%, which is listed as
+a miss of the 52% target.
 
 - The four 128x64 banks stand in a column against the west edge, mirrored so
   that their pins on M4 face east. The 256x128 count store stands against the
@@ -783,10 +818,9 @@ Throughput
 ----------
 
 Peak decode is 24 coefficients per cycle at six lanes (32 at eight). A column
-of 768 code groups with ``P`` packets takes ``768 + P`` output beats plus at
-most four cycles of gap per packet, and one more cycle for each codeword
-longer than 16 bits, so with four packets a lane delivers about 97% of its
-peak. At full geometry the 60 columns spread 10 to a lane at six lanes, and 8
+of 768 code groups with ``P`` packets takes ``768 + P`` output beats, because
+the readers leave no gap between packets and every codeword resolves in one
+cycle. At eight packets a lane delivers 99.0% of its peak. At full geometry the 60 columns spread 10 to a lane at six lanes, and 8
 or 7 at eight lanes, where the busiest lane caps the output at 30
 coefficients per cycle.
 
@@ -797,7 +831,9 @@ bytes and the ingress delivers about 28.7 coefficients per cycle. At the
 demand of 22.64 coefficients per cycle a column of 3,072 coefficients must
 arrive within 135.7 core cycles, in which the ingress carries
 135.7 x 11.79 = 1,600 bytes. A column may therefore take at most 1,600 bytes
-on the wire, headers and padding included. That is about 3.4 bits per
+on the wire, headers and padding included. The bar of 22.65 sits just above
+that demand, so columns at the bound cap the rate at 22.63 by the ingress
+alone, and the bar is measured with columns of up to 1,504 bytes. That is about 3.4 bits per
 coefficient at eight packets and 4.0 at one, and at 4.17 bits per
 coefficient the raw ingress alone equals the demand.
 
@@ -829,14 +865,18 @@ guaranteed outside them:
   slot order).
 - A column takes at most 1,600 bytes on the wire, headers and padding
   included, and fits 256 words.
-- A column at eight packets has at most six codewords over 16 bits, which
-  bring the rate down to the demand.
 - ``coef_ready`` is high. Every cycle with it low costs a bus beat.
 - No reset or rejected unit interrupts the stream.
 
-The full geometry at eight packets a column is the tightest case that meets
-them. The ``geometry`` run measures it at 23.02 coefficients per cycle
-against the bar of 22.65, a margin of 1.6%.
+The ``geometry`` run is the tightest case that meets them: full geometry at
+eight packets a column, with 80 codewords of 18 to 30 bits in every column
+after the first line and columns of up to 1,504 bytes. It measures 23.57
+coefficients per cycle against the bar of 22.65, a margin of 4.1%, where the
+release 1.0 RTL gave 21.03. Its losses are the eight header beats of each
+column, the first count read of each column, a wait for the hand-over after
+the shortest packets, and about two cycles a column in which the data reader
+waits for a refill behind groups of many bitplanes. The ``workload`` run measures 23.74,
+a margin of 4.8% (23.42 on release 1.0).
 
 Verification
 ------------
@@ -874,24 +914,29 @@ Test plan
    * - ``workload``
      - four slots of six columns in slot runs, 2.5 bits per coefficient,
        three to six packets
-     - ``coefficients_per_cycle`` at least 22.65 (23.42)
+     - ``coefficients_per_cycle`` at least 22.65 (23.74)
    * - ``backpressure``
      - ``workload`` with ``coef_ready`` toggling
      - bus hold and merger credits
    * - ``geometry``
-     - four slots of 15 columns in slot runs, eight packets, a rejected
-       configuration
-     - full geometry rate at least 22.65 (23.02)
+     - four slots of 15 columns in slot runs, eight packets, four lines, a
+       rejected configuration. After the first line every column has 80
+       codewords of 18 to 30 bits, seven or eight of them at packet starts,
+       and up to 1,504 bytes on the wire
+     - full geometry rate at least 22.65 (23.57, and 21.03 on the release
+       1.0 RTL)
    * - ``truncation``
      - truncation points lowered and raised between lines
      - the predictor kept as ``max(M, T)``
    * - ``residual``
      - codewords of 2 to 30 bits at word edges
-     - the long-codeword path
+     - codewords over 16 bits in one cycle
    * - ``config``
      - configurations before, inside and between boundaries, a column count
-       change
-     - activation order and stale columns
+       change, a rejected configuration followed in its packet by a column
+       and a valid configuration
+     - activation order, stale columns, the parser going on after a rejected
+       configuration
    * - ``malformed``
      - bad packet headers, ``tlast`` and ``tkeep`` inside columns, unknown
        units, rejected columns, a column over 256 words
@@ -912,11 +957,11 @@ Test plan
    * - ``order_interleaved``
      - full geometry, one column of each slot in turn with slot phases 0, 1,
        2 and 3 after a first line in slot runs
-     - rate outside the ingress order rule (22.98)
+     - rate outside the ingress order rule (23.58)
    * - ``order_aligned``
      - the same with slot phases 0, 3, 0 and 3, which put every round of four
        columns on one lane
-     - rate outside the ingress order rule (8.25)
+     - rate outside the ingress order rule (8.43)
    * - ``reconfigure``
      - slot 0 drops from 15 to 8 columns with a slice start under three slots
        of two columns, and slot 2 later grows to three columns without one
@@ -985,12 +1030,6 @@ the text of every other failure. The step passes only when the
 when the testbench cannot be built, the run crashes or times out, no verdict
 or an unread failure line is printed, the run fails in another way, or it
 passes. A pass means that the miss is gone and the row must be removed.
-
-The reference model and the RTL differ after a rejected configuration unit.
-The model drops beats up to the next ``tlast`` and the parser does not. No
-case exercises it yet, and the parser rules above do not settle it, because
-a rejected configuration unit is neither a framing error nor a column to
-skip. It is open.
 
 Mutants
 ~~~~~~~
@@ -1109,3 +1148,22 @@ faults on the previous RTL:
   type 0 and a length of one beat. The previous RTL walks its body as headers
   and units, takes a configuration that disables slot 1, fails from slot 1
   column 0 of that line and stalls.
+
+A fifth reason is case S1 of the design review and the review of release
+1.0. The count decoder took a second cycle for every codeword over 16 bits,
+and each packet waited up to four cycles for its readers, so the demand held
+only with at most six long codewords in a column at eight packets, which no
+encoder keeps. The ``geometry`` case was regenerated with 80 codewords of 18
+to 30 bits in every column after the first line, and the release 1.0 RTL
+decodes it at 21.03 coefficients per cycle against the bar of 22.65. The
+release 1.1 RTL resolves every codeword of up to 32 bits in one cycle, hands
+each reader its next sub-packet early with an early-word buffer, and gives the
+count reader a landing queue (review of the one-cycle decoder and early words
+in the design review). The run then gives 23.57, and
+``tests/count_decoder_cycles.sh`` fails on the release 1.0 decoder (1,092
+codewords held with 32 bits or more in the window) and passes on the new one.
+The lane keeps the outline of the freeze.
+
+The review of release 1.0 also asked to settle what follows a rejected
+configuration unit. The RTL already went on with the next unit, and only the
+model changed (header parser, above).

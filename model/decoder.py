@@ -216,17 +216,18 @@ class KanoEd:
     def unit(self, data, last, keep):
         kind = unit_type(data)
         if kind == UNIT_CONFIG:
-            self.configure(Configuration.parse(data), last)
+            self.configure(Configuration.parse(data))
         elif kind == UNIT_COLUMN:
             self.column_header(ColumnHeader.parse(data), last, keep)
         else:
             self.flags |= UNIT_REJECTED
             self.drop_until_last(last)
 
-    def configure(self, configuration, last):
+    def configure(self, configuration):
+        # A configuration is one beat, so the unit after a rejected one is still framed
+        # and is parsed as usual.
         if not configuration.supported():
             self.flags |= CONFIG_REJECTED
-            self.drop_until_last(last)
             return
         self.shadow[configuration.slot] = configuration
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import pathlib
 import random
 import sys
@@ -12,7 +13,7 @@ from model.encoder import Traffic, codeword_positions, quantize, random_band_cou
 from model.source import TRUNCATION, CoefficientSource, bits_per_coefficient
 from model.stream import (
     ACTION_CORE_RESET, ACTION_CORE_RESET_TRAFFIC, ACTION_PARTIAL_KEEP, ACTION_RX_RESET, BANDS,
-    GROUPS, UNIT_CONFIG, Configuration, PacketHeader, band_groups, field, group_band,
+    GROUPS, MAX_COUNT, UNIT_CONFIG, Configuration, PacketHeader, band_groups, field, group_band,
     output_coefficients, place, residual_code, unit_type)
 
 CASES_DIRECTORY = ROOT / "tests" / "cases"
@@ -189,22 +190,96 @@ def workload():
     return traffic
 
 
+# Full geometry with counts that fall nine or more planes below their predictor. Each line
+# raises a set of groups that the next line drops again, and the sets of two neighbouring
+# lines are disjoint, so that every predicted line has the same share of long codewords. LL5
+# has no truncation, so its drops reach 30 bits.
+GEOMETRY_LINES = 4
+GEOMETRY_RAISED_GROUPS = 80
+GEOMETRY_LONG_CODEWORDS = 64
+GEOMETRY_COLUMN_BYTES = 1600
+GEOMETRY_TRUNCATION = tuple(0 if band % 8 == 0 else value
+                            for band, value in enumerate(TRUNCATION))
+
+
+def moved_band_counts(generator, previous):
+    """A split of as many packets as the previous one, none of them starting on the same band
+    but for band 0."""
+    cuts = set(itertools.accumulate(previous[:-1]))
+    chosen = sorted(generator.sample(sorted(set(range(1, BANDS)) - cuts), len(previous) - 1))
+    edges = [0] + chosen + [BANDS]
+    return [edges[i + 1] - edges[i] for i in range(len(previous))]
+
+
+def packet_start_groups(split):
+    return {band_groups(first)[0] for first in itertools.accumulate([0] + split[:-1])}
+
+
+def alternating_high_groups(generator, splits):
+    """Groups raised in each line, disjoint from those of the line before. The packet starts
+    of the next line are taken where they are free, and the rest is filled at random off the
+    starts two lines on, so that those stay free."""
+    lowpass = {g for band in range(0, BANDS, 8) for g in band_groups(band)[1:]}
+    starts = [packet_start_groups(split) for split in splits] + [set(), set()]
+    high = []
+    banned = set()
+    for line in range(len(splits)):
+        wanted = (starts[line + 1] | (lowpass - starts[line + 2])) - banned
+        free = sorted(set(range(GROUPS)) - banned - wanted - starts[line + 2])
+        fill = generator.sample(free, GEOMETRY_RAISED_GROUPS - len(wanted))
+        high.append(wanted | set(fill))
+        banned = high[-1]
+    return high
+
+
 @case
 def geometry():
     generator = random.Random(103)
     source = CoefficientSource(seed=103, gain=-0.5)
     traffic = Traffic()
     for slot in range(4):
-        traffic.configure(slot, 1, 15, TRUNCATION)
+        traffic.configure(slot, 1, 15, GEOMETRY_TRUNCATION)
 
-    for line in range(2):
+    # packet splits and raised groups
+    keys = [(slot, column) for slot in range(4) for column in range(15)]
+    splits = {}
+    for key in keys:
+        splits[key] = [random_band_counts(generator, 8)]
+        for line in range(1, GEOMETRY_LINES):
+            splits[key].append(moved_band_counts(generator, splits[key][-1]))
+    high = {key: alternating_high_groups(generator, splits[key]) for key in keys}
+
+    for line in range(GEOMETRY_LINES):
         if line == 1:
             traffic.configure(2, 1, 15, [1] * BANDS, horizontal_levels=4)
             traffic.configure(3, 1, 0, [1] * BANDS)
         for slot in range(4):
             for column in range(15):
-                traffic.column(slot, column, line, source.column((slot, column)), TRUNCATION,
-                               line == 0, random_band_counts(generator, 8))
+                key = (slot, column)
+                coefficients = source.column(key)
+
+                # A raised group falls back to its truncation point in the next line, so
+                # its drop is exactly as deep as its rise.
+                if line:
+                    for group in high[key][line - 1]:
+                        floor = GEOMETRY_TRUNCATION[group_band(group)]
+                        coefficients[group] = group_with_count(generator,
+                                                               generator.randint(0, floor))
+                for group in high[key][line]:
+                    floor = GEOMETRY_TRUNCATION[group_band(group)]
+                    depth = generator.randint(9, MAX_COUNT - floor)
+                    coefficients[group] = group_with_count(generator, floor + depth)
+
+                previous = traffic.previous.get(key)
+                encoded = traffic.column(slot, column, line, coefficients, GEOMETRY_TRUNCATION,
+                                         line == 0, splits[key][line])
+                assert 16 * len(encoded.beats) <= GEOMETRY_COLUMN_BYTES, (key, line)
+                if line:
+                    lengths = [length for packet in range(len(encoded.packets))
+                               for offset, length in
+                               codeword_positions(encoded, previous, packet).values()]
+                    long_codewords = sum(length > 16 for length in lengths)
+                    assert long_codewords >= GEOMETRY_LONG_CODEWORDS, (key, line)
     return traffic
 
 
@@ -352,6 +427,20 @@ def config():
             if line == 7:
                 assert len(encoded.beats) == 9
                 traffic.configure(2, 1, 2, first)
+
+    # A rejected configuration of slot 0 opens an AXI4-Stream packet that goes on with a
+    # column of slot 0 and a good configuration, which slot 0 takes up at its next line.
+    rejected = [generator.randint(2, 6) for _ in range(BANDS)]
+    final = [generator.randint(2, 6) for _ in range(BANDS)]
+    traffic.configure(0, 1, 2, rejected, components=1, last=False)
+    for line in range(5, 7):
+        for column in range(2):
+            opening = (line, column) == (5, 0)
+            traffic.column(0, column, line, source.column((0, column)),
+                           final if line == 6 else moved, False,
+                           random_band_counts(generator, 3), last=not opening)
+            if opening:
+                traffic.configure(0, 1, 2, final)
     return traffic
 
 

@@ -279,6 +279,8 @@ def drop_scenario(label, steps, decoded, flags=0):
             if line in decoded:
                 expected.extend(expected_beats(encoded))
             line += 1
+        elif kind == "rejected config":
+            traffic.configure(0, 1, 1, TRUNCATION, last=last, components=1)
         elif kind == "junk":
             traffic.unit([place(9, 127, 124)] * 3, last=last)
         elif kind in ("disabled", "no packets"):
@@ -316,6 +318,9 @@ def test_skip_rule():
     drop_scenario("a rejected column is skipped by its lengths",
                   [("config", True), ("disabled", False), ("column", True)], decoded={0},
                   flags=UNIT_REJECTED)
+    drop_scenario("a rejected configuration is skipped alone",
+                  [("config", True), ("rejected config", False), ("column", False),
+                   ("column", True)], decoded={0, 1}, flags=CONFIG_REJECTED)
     drop_scenario("a column header without packets drops to tlast",
                   [("config", True), ("no packets", False), ("column", True), ("column", True)],
                   decoded={1}, flags=UNIT_REJECTED)
@@ -330,7 +335,7 @@ def test_rx_reset_in_drop():
                    ("column", True)], decoded={0}, flags=UNIT_REJECTED)
 
 
-CASE_FLAGS = {"geometry": 0x1, "config": 0x8, "malformed": 0xe, "rx_reset": 0xe, "abort_skip": 0x6,
+CASE_FLAGS = {"geometry": 0x1, "config": 0x9, "malformed": 0xe, "rx_reset": 0xe, "abort_skip": 0x6,
               "reconfigure": 0x8, "rx_reset_columns": 0xc}
 
 

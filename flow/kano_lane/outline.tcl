@@ -43,6 +43,14 @@ set height [expr { max(sqrt($core_area * $::env(CORE_ASPECT_RATIO)), $column_hei
 set height [expr { int(ceil($height / $row_height)) * $row_height }]
 set width [expr { int(ceil($core_area / $height / $width_step)) * $width_step }]
 
+# FROZEN OUTLINE
+# The outline was frozen with the RTL, so a later RTL change is placed inside it at
+# a higher utilization.
+if { [info exists ::env(LANE_CORE_ROWS)] } {
+  set height [expr { $::env(LANE_CORE_ROWS) * $row_height }]
+  set width [expr { $::env(LANE_CORE_STEPS) * $width_step }]
+}
+
 set margin [expr { round($::env(CORE_MARGIN) * $micron) }]
 set ::env(DIE_AREA) [lmap value [list 0 0 [expr { $width + 2 * $margin }] [expr { $height + 2 * $margin }]] {
   ord::dbu_to_microns $value

@@ -243,7 +243,7 @@ module kano_lane (
     // SEQUENCER
 
     logic            token_room;
-    logic            load_pending;
+    logic [2:0]      load_pending;
     logic            pending_half;
     logic [2:0][7:0] pending_address;
     logic [2:0][7:0] pending_words;
@@ -353,6 +353,7 @@ module kano_lane (
     lane_count_decoder u_count_decoder (
         .clk             (core_clk),
         .rst_n           (reset_n),
+        .scan_en         (scan_en),
         .advance         (advance),
         .in_room         (token_room),
         .in_valid        (token_valid),
@@ -367,7 +368,7 @@ module kano_lane (
         .in_predictor    (token_predictor),
         .in_theta        (token_theta),
         .in_trunc        (token_trunc),
-        .load_pending    (load_pending),
+        .load_pending    (load_pending[0]),
         .pending_address (pending_address[0]),
         .pending_words   (pending_words[0]),
         .pending_half    (pending_half),
@@ -450,6 +451,7 @@ module kano_lane (
     lane_magnitude_unpacker u_magnitude_unpacker (
         .clk             (core_clk),
         .rst_n           (reset_n),
+        .scan_en         (scan_en),
         .advance         (advance),
         .hold            (data_hold),
         .restart         (data_restart),
@@ -460,7 +462,7 @@ module kano_lane (
         .in_last_column  (count_last_column),
         .in_planes       (count_planes),
         .in_count        (count_value),
-        .load_pending    (load_pending),
+        .load_pending    (load_pending[1]),
         .pending_address (pending_address[1]),
         .pending_words   (pending_words[1]),
         .pending_half    (pending_half),
@@ -497,7 +499,7 @@ module kano_lane (
         .in_valid        (magnitude_valid),
         .in_nonzero      (nonzero),
         .in_signed       (magnitude_signed),
-        .load_pending    (load_pending),
+        .load_pending    (load_pending[2]),
         .pending_address (pending_address[2]),
         .pending_words   (pending_words[2]),
         .pending_half    (pending_half),

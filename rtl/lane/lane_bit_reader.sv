@@ -36,8 +36,13 @@ module lane_bit_reader #(
     logic        following_valid;
     logic        accept;
     logic        loaded_all_next;
+    logic        early_accept;
+    logic [1:0]  early_landed;
+    logic [63:0] early;
 
-    lane_word_fetch u_fetch (
+    lane_word_fetch #(
+        .PREFETCH_WORDS (1)
+    ) u_fetch (
         .clk             (clk),
         .rst_n           (rst_n),
         .load_pending    (load_pending),
@@ -52,6 +57,9 @@ module lane_bit_reader #(
         .land            (land),
         .accept          (accept),
         .loaded_all_next (loaded_all_next),
+        .early_accept    (early_accept),
+        .early_index     (),
+        .early_landed    (early_landed),
         .request         (request),
         .request_address (request_address),
         .request_half    (request_half),
@@ -98,7 +106,7 @@ module lane_bit_reader #(
 
     always_comb begin
         if (restart) begin
-            bits_after = 7'd0;
+            bits_after = (early_landed != 2'd0) ? 7'd64 : 7'd0;
             following_after = 1'b0;
         end else begin
             bits_after = current_bits_next;
@@ -119,7 +127,26 @@ module lane_bit_reader #(
     end
 
     always_ff @(posedge clk) begin
-        current <= current_next;
+        if (restart)
+            current <= early_accept ? land_word : early;
+        else
+            current <= current_next;
+    end
+
+    // EARLY WORD
+
+    // The first word of the next sub-packet waits here until the restart.
+    logic        early_clock;
+
+    clock_gate u_early_gate (
+        .clk         (clk),
+        .enable      (early_accept),
+        .test_enable (scan_en),
+        .gated_clk   (early_clock)
+    );
+
+    always_ff @(posedge early_clock) begin
+        early <= land_word;
     end
 
     // The following word loads once per 64 bits and is clock gated.

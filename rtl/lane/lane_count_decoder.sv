@@ -1,7 +1,8 @@
-// Bitplane-count decoder: unary residual window, escape path and residual mapping.
+// Bitplane-count decoder: unary residual window and residual mapping.
 module lane_count_decoder (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        advance,
 
     // token from the sequencer
@@ -145,17 +146,21 @@ module lane_count_decoder (
 
     logic [127:0] window;
     logic [7:0]   window_bits;
-    logic         escape;
     logic         restart;
     logic         accept;
     logic         loaded_all_next;
     logic [3:0]   room;
+    logic         early_accept;
+    logic [1:0]   early_index;
+    logic [1:0]   early_landed;
 
     // The window moves on to the next packet as its header enters stage 1, which is
     // the cycle in which the packet's last group leaves.
     assign restart = take & next_valid & next_header & next_restart;
 
-    lane_word_fetch u_fetch (
+    lane_word_fetch #(
+        .PREFETCH_WORDS (2)
+    ) u_fetch (
         .clk             (clk),
         .rst_n           (rst_n),
         .load_pending    (load_pending),
@@ -170,112 +175,166 @@ module lane_count_decoder (
         .land            (land),
         .accept          (accept),
         .loaded_all_next (loaded_all_next),
+        .early_accept    (early_accept),
+        .early_index     (early_index),
+        .early_landed    (early_landed),
         .request         (request),
         .request_address (request_address),
         .request_half    (request_half),
         .grant           (grant)
     );
 
+    // EARLY WORDS
+
+    logic [63:0] early [2];
+    logic [63:0] early_next [2];
+
+    always_comb begin
+        early_next = early;
+        if (early_accept)
+            early_next[early_index[0]] = land_word;
+    end
+
+    for (genvar word = 0; word < 2; word++) begin : g_early
+        logic early_clock;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (early_accept & (early_index[0] == 1'(word))),
+            .test_enable (scan_en),
+            .gated_clk   (early_clock)
+        );
+
+        logic [63:0] held;
+
+        always_ff @(posedge early_clock) begin
+            held <= land_word;
+        end
+
+        assign early[word] = held;
+    end
+
     // CODEWORD DETECT
 
-    logic [15:0] top;
-    logic [15:0] ones_above;    // every bit above position i is a one
-    logic [15:0] first_zero;
+    // The longest legal codeword is 30 bits, so the detect looks at 32 and a codeword
+    // with no zero among them is taken whole as a malformed one.
+    logic [31:0] top;
+    logic [31:0] ones_above;    // every bit above position i is a one
+    logic [31:0] first_zero;
     logic        all_ones;
-    logic        shift_16;
-    logic [4:0]  lead;
+    logic [5:0]  lead;
     logic        ready;
-    logic        escape_start;
     logic        step;
 
-    assign top = window[127:112];
+    assign top = window[127:96];
 
-    assign ones_above[15] = 1'b1;
+    assign ones_above[31] = 1'b1;
 
-    for (genvar i = 0; i < 15; i++) begin : g_ones
-        assign ones_above[i] = &top[15:i + 1];
+    for (genvar i = 0; i < 31; i++) begin : g_ones
+        assign ones_above[i] = &top[31:i + 1];
     end
 
     assign first_zero = ones_above & ~top;
     assign all_ones = ones_above[0] & top[0];
-    assign shift_16 = ones_above[0];
 
     always_comb begin
-        lead = 5'd16;
-        for (int i = 0; i < 16; i++) begin
+        lead = 6'd32;
+        for (int i = 0; i < 32; i++) begin
             if (first_zero[i])
-                lead = 5'(15 - i);
+                lead = 6'(31 - i);
         end
     end
 
-    assign escape_start = all_ones & !escape;
-    assign hold = need_1 & (!ready | escape_start);
+    assign hold = need_1 & !ready;
     assign take = advance & !hold;
     assign step = advance & need_1 & ready;
+
+    // LANDING QUEUE
+
+    // Every word lands in a queue of two and enters the window from there, once the
+    // window holds 64 bits or fewer. The refill shifter then starts from registers, and
+    // with the window and the queue together taking 256 bits, three words can be in
+    // flight, which refills 30-bit codewords at one a cycle over the three-cycle read.
+    logic [63:0] queue [2];
+    logic [1:0]  queue_count;
+    logic [1:0]  queue_after;
+    logic        queue_pop;
+
+    assign queue_pop = (window_bits <= 8'd64) & (queue_count != 2'd0);
+    assign queue_after = restart ? 2'd0 : queue_count + {1'b0, accept} - {1'b0, queue_pop};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            queue_count <= 2'd0;
+        else
+            queue_count <= queue_after;
+    end
+
+    always_ff @(posedge clk) begin
+        if (queue_pop)
+            queue[0] <= (accept && queue_count == 2'd1) ? land_word : queue[1];
+        else if (accept && queue_count == 2'd0)
+            queue[0] <= land_word;
+        if (accept && queue_count - {1'b0, queue_pop} == 2'd1)
+            queue[1] <= land_word;
+    end
 
     // WINDOW UPDATE
 
     // The refill word goes in at the registered fill level before the codeword is
-    // shifted out. This keeps the refill shifter out of the detect-and-select loop.
-    // A restart only empties the fill level and the stale bits are masked off in the
-    // next cycle, because take settles too late for the window itself.
-    logic [127:0] kept;
+    // shifted out. The window is zero past its fill level, so the refill is a plain OR.
     logic [127:0] refill;
     logic [127:0] merged;
     logic [127:0] shifted;
     logic [7:0]   filled_bits;
     logic [7:0]   used_bits;
 
-    assign kept = ~({128{1'b1}} >> window_bits);
-    assign refill = accept ? ({land_word, 64'd0} >> window_bits) : 128'd0;
-    assign merged = (window & kept) | refill;
-    assign filled_bits = window_bits + (accept ? 8'd64 : 8'd0);
+    assign refill = queue_pop ? ({queue[0], 64'd0} >> window_bits) : 128'd0;
+    assign merged = window | refill;
+    assign filled_bits = window_bits + (queue_pop ? 8'd64 : 8'd0);
 
     always_comb begin
         shifted = step ? 128'd0 : merged;
-        for (int i = 1; i < 16; i++) begin
+        for (int i = 0; i < 32; i++) begin
             if (step & first_zero[i])
-                shifted = shifted | (merged << (16 - i));
+                shifted = shifted | (merged << (32 - i));
         end
-        if (step & shift_16)
-            shifted = shifted | (merged << 16);
+        if (step & all_ones)
+            shifted = shifted | (merged << 32);
     end
 
     always_comb begin
         used_bits = 8'd0;
         if (step)
-            used_bits = shift_16 ? 8'd16 : {3'd0, lead} + 8'd1;
+            used_bits = all_ones ? 8'd32 : {2'd0, lead} + 8'd1;
     end
 
     // ready and room are registered because step fans out to the whole shift select
-    // and room starts the arbitration.
+    // and room starts the arbitration. Room counts the queue with the window.
     logic [7:0] bits_after;
+    logic [8:0] held_after;
 
-    assign bits_after = restart ? 8'd0 : filled_bits - used_bits;
+    assign bits_after = restart ? {early_landed, 6'd0} : filled_bits - used_bits;
+    assign held_after = {1'b0, bits_after} + {1'b0, queue_after, 6'd0};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             window_bits <= 8'd0;
             ready <= 1'b1;
-            room <= 4'b0011;
+            room <= 4'b0111;
         end else begin
             window_bits <= bits_after;
-            ready <= (bits_after >= 8'd16) | loaded_all_next;
-            room <= {2'b00, bits_after == 8'd0, bits_after <= 8'd64};
+            ready <= (bits_after >= 8'd32) | (loaded_all_next & (queue_after == 2'd0));
+            room <= {1'b0, held_after <= 9'd64, held_after <= 9'd128, held_after <= 9'd192};
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n)
-            escape <= 1'b0;
-        else if (restart)
-            escape <= 1'b0;
-        else if (step)
-            escape <= escape_start;
-    end
-
-    always_ff @(posedge clk) begin
-        window <= shifted;
+        if (restart)
+            window <= {early_landed != 2'd0 ? early_next[0] : 64'd0,
+                       early_landed == 2'd2 ? early_next[1] : 64'd0};
+        else
+            window <= shifted;
     end
 
     // STAGE 2 REGISTERS
@@ -309,7 +368,7 @@ module lane_count_decoder (
             word_last_2 <= word_last_1;
             last_packet_2 <= last_packet_1;
             last_column_2 <= last_column_1;
-            phi_2 <= need_1 ? {1'b0, lead} + (escape ? 6'd16 : 6'd0) : 6'd0;
+            phi_2 <= need_1 ? lead : 6'd0;
             predictor_2 <= predictor_1;
             theta_2 <= theta_1;
             trunc_2 <= trunc_1;

@@ -4,6 +4,7 @@ module lane_magnitude_unpacker #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        advance,
     output logic        hold,
 
@@ -54,8 +55,13 @@ module lane_magnitude_unpacker #(
     logic             accept;
     logic             loaded_all_next;
     logic [3:0]       room;
+    logic             early_accept;
+    logic [1:0]       early_index;
+    logic [1:0]       early_landed;
 
-    lane_word_fetch u_fetch (
+    lane_word_fetch #(
+        .PREFETCH_WORDS (2)
+    ) u_fetch (
         .clk             (clk),
         .rst_n           (rst_n),
         .load_pending    (load_pending),
@@ -70,11 +76,50 @@ module lane_magnitude_unpacker #(
         .land            (land),
         .accept          (accept),
         .loaded_all_next (loaded_all_next),
+        .early_accept    (early_accept),
+        .early_index     (early_index),
+        .early_landed    (early_landed),
         .request         (request),
         .request_address (request_address),
         .request_half    (request_half),
         .grant           (grant)
     );
+
+    // EARLY WORDS
+
+    // The window is zero past its fill level, so words that have not landed by the
+    // restart are cleared on the way in.
+    logic [63:0]  early [2];
+    logic [63:0]  early_next [2];
+    logic [127:0] early_window;
+
+    always_comb begin
+        early_next = early;
+        if (early_accept)
+            early_next[early_index[0]] = land_word;
+    end
+
+    for (genvar word = 0; word < 2; word++) begin : g_early
+        logic early_clock;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (early_accept & (early_index[0] == 1'(word))),
+            .test_enable (scan_en),
+            .gated_clk   (early_clock)
+        );
+
+        logic [63:0] held;
+
+        always_ff @(posedge early_clock) begin
+            held <= land_word;
+        end
+
+        assign early[word] = held;
+    end
+
+    assign early_window = {early_landed != 2'd0 ? early_next[0] : 64'd0,
+                           early_landed == 2'd2 ? early_next[1] : 64'd0};
 
     // STEP
 
@@ -117,7 +162,7 @@ module lane_magnitude_unpacker #(
         end
     end
 
-    assign nibbles_after = restart ? 7'd0 : filled_nibbles - (step ? {3'd0, in_planes} : 7'd0);
+    assign nibbles_after = restart ? {1'b0, early_landed, 4'd0} : filled_nibbles - (step ? {3'd0, in_planes} : 7'd0);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -133,7 +178,7 @@ module lane_magnitude_unpacker #(
 
     always_ff @(posedge clk) begin
         if (restart)
-            window <= '0;
+            window <= {early_window, {(WIDTH - 128){1'b0}}};
         else
             window <= shifted;
     end

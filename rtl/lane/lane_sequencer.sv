@@ -29,7 +29,7 @@ module lane_sequencer (
     input  logic [6:0]      packet_base,
 
     // sub-packet starts of the count, data and sign readers
-    output logic            load_pending,
+    output logic [2:0]      load_pending,
     output logic            pending_half,
     output logic [2:0][7:0] pending_address,
     output logic [2:0][7:0] pending_words,
@@ -201,6 +201,9 @@ module lane_sequencer (
     logic        header_ready;
     logic        group_ready;
     logic        emit_group;
+    logic [3:0]  pending_loaded;    // readers that hold the staged packet's sub-packet
+    logic        sig_pending_full;
+    logic        sig_load;
 
     assign sig_start = (group[2:0] == 3'd0) | (group[7:0] == 8'd4);
     assign word_first = group[4:0] == 5'd0;
@@ -215,7 +218,7 @@ module lane_sequencer (
 
     // ISSUE
 
-    assign header_ready = !in_groups & (prep_state == PREP_FULL) & header_room & (stage_zero | (pending_full == 3'd0));
+    assign header_ready = !in_groups & (prep_state == PREP_FULL) & header_room & (stage_zero | (pending_loaded == 4'hf));
     assign group_ready = in_groups & (zero_column | ((!sig_start | sig_ready) & (!predict | previous_ready)));
     assign emit_header = header_ready & token_room;
     assign emit_group = group_ready & token_room;
@@ -282,6 +285,28 @@ module lane_sequencer (
     assign token_theta = above ? previous_count - trunc : 4'd0;
     assign token_trunc = trunc;
 
+    // READER STARTS
+
+    // Each reader takes the next packet's sub-packet as soon as it has started the
+    // current one, and fetches its first words while the current packet drains.
+    logic staged;
+
+    assign staged = (prep_state == PREP_FULL) & !stage_zero;
+    assign load_pending = {3{staged}} & ~pending_loaded[2:0] & ~pending_full;
+    assign sig_load = staged & !pending_loaded[3] & !sig_pending_full;
+    assign pending_half = stage_half;
+    assign pending_address = stage_address[3:1];
+    assign pending_words = stage_words[3:1];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            pending_loaded <= 4'd0;
+        else if (emit_header)
+            pending_loaded <= 4'd0;
+        else
+            pending_loaded <= pending_loaded | {sig_load, load_pending};
+    end
+
     // SIGNIFICANCE READER
 
     // The reader moves on to the next packet as soon as the packet's last group has
@@ -290,7 +315,7 @@ module lane_sequencer (
     logic sig_started;
     logic sig_restart;
 
-    assign sig_early = emit_group & last_packet & (prep_state == PREP_FULL) & !stage_zero;
+    assign sig_early = emit_group & last_packet & pending_loaded[3];
     assign sig_restart = sig_early | (emit_header & !stage_zero & !sig_started);
 
     always_ff @(posedge clk) begin
@@ -308,11 +333,11 @@ module lane_sequencer (
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (scan_en),
-        .load_pending    (sig_restart),
+        .load_pending    (sig_load),
         .pending_address (stage_address[0]),
         .pending_words   (stage_words[0]),
         .pending_half    (stage_half),
-        .pending_full    (),
+        .pending_full    (sig_pending_full),
         .restart         (sig_restart),
         .cancel          (cancel),
         .cancel_half     (cancel_half),
@@ -326,13 +351,6 @@ module lane_sequencer (
         .land            (land),
         .land_word       (land_word)
     );
-
-    // READER STARTS
-
-    assign load_pending = emit_header & !stage_zero;
-    assign pending_half = stage_half;
-    assign pending_address = stage_address[3:1];
-    assign pending_words = stage_words[3:1];
 
     // COUNT STORE
 

@@ -1,5 +1,7 @@
 // Word fetch control of one bitstream reader.
-module lane_word_fetch (
+module lane_word_fetch #(
+    parameter int PREFETCH_WORDS = 2
+) (
     input  logic       clk,
     input  logic       rst_n,
 
@@ -19,6 +21,11 @@ module lane_word_fetch (
     output logic       accept,
     output logic       loaded_all_next, // no word of the sub-packet is left to come
 
+    // words of the next sub-packet, fetched ahead of its restart
+    output logic       early_accept,
+    output logic [1:0] early_index,
+    output logic [1:0] early_landed,    // words in the early buffer after this cycle
+
     // arbiter
     output logic       request,
     output logic [7:0] request_address,
@@ -26,7 +33,6 @@ module lane_word_fetch (
     input  logic       grant
 );
 
-    logic [7:0] slot_address;
     logic [7:0] slot_words;
     logic       slot_half;
     logic [7:0] start_address;
@@ -36,11 +42,11 @@ module lane_word_fetch (
     logic [7:0] words_left;
     logic       half;
     logic [1:0] inflight;
-    logic [1:0] dropping;
+    logic [2:0] dropping;
     logic       land_dropped;
     logic       land_kept;
     logic [1:0] inflight_next;
-    logic [1:0] dropping_next;
+    logic [2:0] dropping_next;
     logic [7:0] words_left_next;
     logic       more_words;
 
@@ -55,34 +61,93 @@ module lane_word_fetch (
 
     always_ff @(posedge clk) begin
         if (load_pending) begin
-            slot_address <= pending_address;
             slot_words <= pending_words;
             slot_half <= pending_half;
         end
     end
 
-    assign start_address = pending_full ? slot_address : pending_address;
-    assign start_words = pending_full ? slot_words : pending_words;
+    // EARLY WORDS
+
+    // Once every word of the running sub-packet has been requested, the first words of the
+    // pending one are fetched into the reader's early buffer, so that the reader starts
+    // the next packet with a full window. At the restart their count moves to the window.
+    logic [1:0] early_left;         // early words still to request
+    logic [1:0] early_issued;
+    logic [1:0] early_inflight;
+    logic [1:0] early_count;        // early words landed
+    logic [7:0] early_address;
+    logic       early_request;
+    logic       early_grant;
+    logic       land_early;
+    logic [1:0] early_inflight_next;
+    logic [1:0] early_issued_next;
+
+    assign early_request = !more_words & pending_full & (early_left != 2'd0);
+    assign early_grant = grant & early_request;
+    assign land_early = land & (dropping == 3'd0) & (inflight == 2'd0) & (early_inflight != 2'd0);
+    assign early_inflight_next = early_inflight + {1'b0, early_grant} - {1'b0, land_early};
+    assign early_issued_next = early_issued + {1'b0, early_grant};
+    assign early_accept = land_early;
+    assign early_index = early_count;
+    assign early_landed = early_count + {1'b0, land_early};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            early_left <= 2'd0;
+            early_issued <= 2'd0;
+            early_inflight <= 2'd0;
+            early_count <= 2'd0;
+        end else if (restart) begin
+            early_left <= 2'd0;
+            early_issued <= 2'd0;
+            early_inflight <= 2'd0;
+            early_count <= 2'd0;
+        end else if (load_pending) begin
+            early_left <= (pending_words < 8'(PREFETCH_WORDS)) ? pending_words[1:0] : 2'(PREFETCH_WORDS);
+            early_issued <= 2'd0;
+            early_inflight <= 2'd0;
+            early_count <= 2'd0;
+        end else begin
+            early_left <= early_left - {1'b0, early_grant};
+            early_issued <= early_issued_next;
+            early_inflight <= early_inflight_next;
+            early_count <= early_landed;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load_pending)
+            early_address <= pending_address;
+        else if (early_grant)
+            early_address <= early_address + 8'd1;
+    end
+
+    assign start_address = pending_full ? early_address + {7'd0, early_grant} : pending_address;
+    assign start_words = pending_full ? slot_words - {6'd0, early_issued_next} : pending_words;
     assign start_half = pending_full ? slot_half : pending_half;
 
     // OUTSTANDING WORDS
 
     // Words requested for an earlier packet can land after a restart. They are counted
     // as dropping and discarded in order. A word that lands in the restart cycle itself
-    // is accepted, and the restart empties the window over it.
-    assign land_dropped = land & (dropping != 2'd0);
-    assign land_kept = land & (dropping == 2'd0);
+    // is accepted, and the restart empties the window over it. Early words still in
+    // flight at the restart land in the window as ordinary words.
+    logic current_grant;
+
+    assign current_grant = grant & !early_request;
+    assign land_dropped = land & (dropping != 3'd0);
+    assign land_kept = land & (dropping == 3'd0) & (inflight != 2'd0);
     assign accept = land_kept;
-    assign inflight_next = inflight + {1'b0, grant} - {1'b0, land_kept};
-    assign dropping_next = dropping - {1'b0, land_dropped};
+    assign inflight_next = inflight + {1'b0, current_grant} - {1'b0, land_kept};
+    assign dropping_next = dropping - {2'b00, land_dropped};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             inflight <= 2'd0;
-            dropping <= 2'd0;
+            dropping <= 3'd0;
         end else if (restart) begin
-            inflight <= 2'd0;
-            dropping <= dropping_next + inflight_next;
+            inflight <= pending_full ? early_inflight_next : 2'd0;
+            dropping <= dropping_next + {1'b0, inflight_next};
         end else begin
             inflight <= inflight_next;
             dropping <= dropping_next;
@@ -98,10 +163,11 @@ module lane_word_fetch (
         else if (cancel && half == cancel_half)
             words_left_next = 8'd0;
         else
-            words_left_next = words_left - {7'd0, grant};
+            words_left_next = words_left - {7'd0, current_grant};
     end
 
-    assign loaded_all_next = restart ? (start_words == 8'd0) : !more_words & (inflight == {1'b0, land_kept});
+    assign loaded_all_next = restart ? (start_words == 8'd0) & (!pending_full | early_inflight_next == 2'd0)
+                                     : !more_words & (inflight == {1'b0, land_kept});
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -117,13 +183,13 @@ module lane_word_fetch (
         if (restart) begin
             address <= start_address;
             half <= start_half;
-        end else if (grant) begin
+        end else if (current_grant) begin
             address <= address + 8'd1;
         end
     end
 
-    assign request = more_words & room[inflight];
-    assign request_address = address;
-    assign request_half = half;
+    assign request = (more_words & room[inflight]) | early_request;
+    assign request_address = more_words ? address : early_address;
+    assign request_half = more_words ? half : slot_half;
 
 endmodule
