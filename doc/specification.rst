@@ -942,8 +942,11 @@ Test plan
        units, rejected columns, a column over 256 words
      - aborts, drops, line gaps and flags
    * - ``packets``
-     - one to eight packets, sub-packets longer than their bits
-     - reader hand-over between packets and columns
+     - one to eight packets, sub-packets longer than their bits, and in
+       every column three packets that end in four groups of 15 bitplanes
+       with data sub-packets three to six words too long
+     - reader hand-over between packets and columns, words of the old
+       sub-packet still in flight when the data reader restarts
    * - ``rx_reset``
      - ``rx_rst_n`` inside a column and inside a drop
      - abort and the stale column after it

@@ -605,6 +605,10 @@ def malformed():
     return traffic
 
 
+PACKETS_DENSE_ENDS = 3
+PACKETS_DENSE_GROUPS = 4
+
+
 @case
 def packets():
     generator = random.Random(108)
@@ -621,6 +625,13 @@ def packets():
     # groups to four words, so that bit 2 of its length is set.
     spare = {(0, 1, 0): {0: (1, 2, 0, 0), -1: (2, 1, 2, 4)}, (1, 0, 2): {-1: (0, 0, 3, 2)},
              (2, 0, 1): {4: (3, 0, 0, 0)}}
+
+    # Three packets before the last of every column end in four groups of 15 bitplanes, and
+    # their data sub-packets get three to six more words. The groups empty the data reader's
+    # window, so that it is still fetching spare words when the next header restarts it, and
+    # the words in flight must be dropped. These draws have a generator of their own, so that
+    # the splits and idle beats stay as they were.
+    dense = random.Random(213)
     for line in range(3):
         for slot in range(2):
             for column in range(3):
@@ -632,6 +643,16 @@ def packets():
                                for index, words in spare.get((line, slot, column), {}).items()}
 
                 coefficients = source.column((slot, column))
+
+                # dense packet ends
+                for packet in sorted(dense.sample(range(len(split) - 1), PACKETS_DENSE_ENDS)):
+                    first_band = sum(split[:packet])
+                    groups = [group for band in range(first_band, first_band + split[packet])
+                              for group in band_groups(band)]
+                    for group in groups[-PACKETS_DENSE_GROUPS:]:
+                        coefficients[group] = group_with_count(dense, MAX_COUNT)
+                    significance, count, data, sign = spare_words.get(packet, (0, 0, 0, 0))
+                    spare_words[packet] = (significance, count, data + dense.randint(3, 6), sign)
                 if (line, slot, column) == (0, 1, 0):
                     sign_word_end(coefficients, TRUNCATION, BANDS - split[-1])
 
