@@ -1014,6 +1014,20 @@ The two order runs count coefficient beats from 20% to 90% of the expected
 beats, which takes in the end of the first line. They have no bar, because
 the interface requires slot runs.
 
+Two unit testbenches, run in CI, hold the readers to their cycle counts,
+which the bench sees only as a rate:
+
+- ``tests/count_decoder_cycles.sh`` drives the count decoder with 26 packets
+  of 8,163 codewords, every length from 1 to 30 bits and 18 to 30 bits at
+  every word offset, with words landing three and four cycles after their
+  grant. It checks every count and fails when a codeword waits although the
+  window holds 32 bits or more. The release 1.0 decoder fails it.
+- ``tests/bit_reader_early.sh`` runs the bitstream reader with 4 and with 1
+  bit a step over 400 packets each, checks every bit, and fails when the
+  reader is not ready in the cycle after a restart whose sub-packet was
+  handed over, and whose previous words were requested, four cycles or more
+  before it. A reader without its early word fails it at every such start.
+
 Known misses
 ~~~~~~~~~~~~
 

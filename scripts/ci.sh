@@ -41,6 +41,7 @@ run_step ingress_reset scripts/ingress_reset_sim &
 run_step known_miss_oversize scripts/known_miss_bench oversize oversize_column &
 run_step route_clean tests/route_clean_cases.sh &
 run_step count_decoder tests/count_decoder_cycles.sh &
+run_step bit_reader tests/bit_reader_early.sh &
 run_step function_lane signoff_step "$out/function_lane.signoff" run signoff/kano_lane.toml \
     --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_lane &
 run_step function_top signoff_step "$out/function_top.signoff" run signoff/kano_ed.toml \
