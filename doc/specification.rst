@@ -942,9 +942,11 @@ Test plan
        units, rejected columns, a column over 256 words
      - aborts, drops, line gaps and flags
    * - ``packets``
-     - one to eight packets, sub-packets longer than their bits, and in
-       every column three packets that end in four groups of 15 bitplanes
-       with data sub-packets three to six words too long
+     - one to eight packets, sub-packets longer than their bits, in every
+       column three packets that end in four groups of 15 bitplanes with
+       data sub-packets three to six words too long, and in one column of
+       lane 5 five packets of one four-group band with data sub-packets four
+       words too long
      - reader hand-over between packets and columns, words of the old
        sub-packet still in flight when the data reader restarts
    * - ``rx_reset``
@@ -1092,6 +1094,13 @@ are kept as they are, for these reasons:
      - scan test enable of one clock gate stuck at 0
      - It shows only while ``scan_en`` is high, and the RTL has no chains.
        Only a scan shift simulation of the stitched netlist can show it.
+   * - top
+     - sign reader's early word count held at 0 in one lane
+     - The reader then starts each packet by waiting for its first read,
+       which costs cycles and no data. Only a rate of that lane would show
+       it, and the bench's rates are those of all lanes together. The unit
+       testbench of the bitstream reader (``tests/bit_reader_early.sh``)
+       fails on it at every packet start.
    * - lane
      - one bank enable of the read arbiter stuck at 1
      - The bank reads while idle, and the read-data register loads only in

@@ -607,6 +607,8 @@ def malformed():
 
 PACKETS_DENSE_ENDS = 3
 PACKETS_DENSE_GROUPS = 4
+PACKETS_SHORT_SPLIT = [1, 1, 6, 1, 1, 6, 1, 7]     # one-band packets of bands 0, 1, 8, 9 and 16
+PACKETS_SHORT_SPARE = 4                            # data words
 
 
 @case
@@ -641,6 +643,17 @@ def packets():
                     split = random_band_counts(generator, generator.randint(4, 8))
                 spare_words = {index % len(split): words
                                for index, words in spare.get((line, slot, column), {}).items()}
+
+                # Slot 1 column 2 (lane 5) gets five packets of one four-group band with spare
+                # data words. The next header waits for the sign reader's hand-over, which puts
+                # a bubble ahead of it, and its first group stalls because the spare words kept
+                # the data reader from fetching ahead. The split above is still drawn to keep
+                # the other columns as they were.
+                if (slot, column) == (1, 2):
+                    split = PACKETS_SHORT_SPLIT
+                    for packet, bands in enumerate(split[:-1]):
+                        if bands == 1:
+                            spare_words[packet] = (0, 0, PACKETS_SHORT_SPARE, 0)
 
                 coefficients = source.column((slot, column))
 
