@@ -77,3 +77,37 @@ before the pending row was written, the same with a row that gives 56.1%,
 and with the row::
 
     MISS  utilization    56.2% at the floorplan in a 118.80 x 103.14 um core, setting 52 (target 52, within 1 point), listed as lane_start_utilization in signoff/pending
+
+Lane preview
+------------
+
+``lane-preview-11`` ran ``make lane-eco lane-views`` in the work tree at
+``b6abe47``, whose lane sources equal those of the release, and then the
+sign-off groups that time the lane. Global routing had no overflow (M2 40%,
+M3 37%), detailed routing went from 15,138 violations to 0 in five passes,
+and the routed lane fills 61% of its core (56.2% in release 1.0).
+
+=============================== ================ ================
+stage                           release 1.0      release 1.1
+=============================== ================ ================
+after the tree, before repair   -44.5 ps         -37.5 ps
+global route (flow)             +3.9 ps          +0.2 ps
+final (flow)                    +28.1 ps         +2.2 ps
+sign-off setup, hold            +28.1, +6.6 ps   +2.2, +6.6 ps
+=============================== ================ ================
+
+The worst path after routing runs from ``window_bits[0]`` through a BUFx6f
+and an OA211x2 that takes 152 ps under its load, four more levels of the
+refill shifter, and the 33-way select into ``window[25]``::
+
+    414.11 v u_count_decoder.window_bits[0]$_SDFF_PN0_/QN
+    627.93 v _34211_/Y (OA211x2_ASAP7_75t_R)
+    817.07 v _34414_/Y (AO21x1_ASAP7_75t_L)
+   1213.98 v u_count_decoder.window[25]$_DFF_P_/D          slack 2.22
+
+The lane keeps a positive margin, but 25.9 ps of release 1.0's are gone. The
+refill shift depends only on registers, so its select could come from a
+register of its own (a copy of the fill level, or a one-hot fill position
+kept beside it), which would cut the fan-out of 65 that loads the first
+gate. That change was not built for this release, because it would have
+meant a second run of both levels.

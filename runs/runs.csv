@@ -54,3 +54,7 @@ release-3-views,kano_ed,08f7e6b,make views and make views-check on the build of 
 release-3-own,kano_ed,08f7e6b,make own-checks and both floorplan checks on the final netlists and databases of release-3: all pass (flat hold +0.1 ps FF),3.2,0,0.1,not routed here,not run,not recorded,release_1_0.rst
 release-3-lane-release,kano_lane,08f7e6b,signoff --release on the build of release-3: PASS (28 passed),28.1,0,6.6,0,0,4001,release_1_0.rst
 release-3-top-release,kano_ed,08f7e6b,signoff --release on the build of release-3: PASS (29 passed),3.2,0,3.4,0,0,5042,release_1_0.rst
+lane-place-11a,kano_lane,87c181d with the 32-bit detect and early words in the work tree,detailed placement (OpenSTA at SS: ideal clocks and 5% derate),14.8,0,not timed,not routed,not run,not recorded,decoder_1_1.rst
+lane-place-11b,kano_lane,87c181d with the landing queue added in the work tree,detailed placement (OpenSTA at SS: ideal clocks and 5% derate),21.0,0,not timed,not routed,not run,not recorded,decoder_1_1.rst
+lane-preview-11,kano_lane,b6abe47,make lane-eco lane-views then signoff --only timing groups: slack and clocks PASS,2.2,0,6.6,0,0,7470,decoder_1_1.rst
+ci-dry-10,kano_ed,2f585cf,.ci/run in a fresh clone with an empty HOME: 18 passed 0 failed (12 min),not timed,not timed,not timed,not routed,not run,not recorded,release_1_1.rst
