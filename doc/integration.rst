@@ -5,7 +5,7 @@ Kano-ED is delivered as one hard macro, ``kano_ed``, which contains six
 hardened ``kano_lane`` partitions. The chip places it, supplies it on its M9
 straps, brings ``core_clk`` and ``rx_clk`` to its pins and times it from the
 views below. Figures in these notes come from the release build that the
-release notes of release 1.0 name, unless a figure names another run.
+release notes of release 1.1 name, unless a figure names another run.
 
 Outline and layers
 ------------------
@@ -192,7 +192,7 @@ inverting output, so a chain may invert.
 =============== ========== ======= ============================================
 chains          clock      count   flip-flops each
 =============== ========== ======= ============================================
-0 to 23         core_clk   24      1,110, four through each lane ``l``
+0 to 23         core_clk   24      1,249 or 1,250, four through each lane ``l``
                                    (chains ``4l`` to ``4l+3``)
 24 to 27        core_clk   4       1,514, 1,607, 1,419 and 1,502, the top's own
 28              rx_clk     1       1,315, the top's own
@@ -246,9 +246,11 @@ Known limits
   256-word limit, the lane sends zeros, and the slot's next lines of that
   column are stale zeros until its next slice start (design review P2,
   ``oversize_column`` in ``signoff/pending``).
-- The throughput margin at six lanes is thin. The full geometry with eight
-  packets a column reaches 23.02 coefficients per cycle against 22.65, and
-  design review S1 and V1, which would widen it, are not built.
+- The full geometry with eight packets a column and 80 codewords of 18 to
+  30 bits in every column reaches 23.57 coefficients per cycle against 22.65.
+  A packet that follows a packet of one four-group band can wait up to two
+  cycles for its readers, and the first packet of a column up to five for
+  its previous-line counts.
 - The SRAMs have a typical view only. Their timing at the slow and fast
   corners uses that view with a 10% derate and is an estimate.
 - The kit's Liberty gives its clock gates' CLK to GCLK arc a ``when``

@@ -548,8 +548,9 @@ header in the next cycle, and a packet costs its header beat and nothing
 else, with two exceptions. The sequencer issues a header only once every
 reader holds the packet's sub-packet, and the sign reader frees its slot five
 cycles after the previous header, so a packet that follows a packet of one
-four-group band can wait up to two cycles. The first packet of a column waits
-about three cycles for its first word of previous-line counts, because the
+four-group band can wait up to two cycles while the pipeline runs. The first
+packet of a column waits up to five cycles (3.3 on average in the
+``geometry`` run) for its first word of previous-line counts, because the
 count store starts that read with the column's first header, after the
 previous column's last write-back.
 
@@ -813,6 +814,11 @@ buffers, the skid stage and the dispatcher's line table. Six lanes give about
 165,000 cells in all, seven about 190,000 and eight about 215,000. Six come nearest the planned 172,000, so ``NUM_LANES`` is 6. The
 design then holds 30 SRAMs, and the top's floorplan has two rows of three
 lanes. Six lanes peak at 25.4 Gcoeff/s, which still covers the demand of 24.
+
+Release 1.1 grows the lane to 28,217 synthesized cells and 4,997 flip-flops
+(23,997 and 4,440 in release 1.0, counted the same way by sign-off), which
+makes about 188,000 cells at six lanes with the top's 18,669. The lane count stays at six, because
+the top's floorplan and the lanes' outline are frozen.
 
 Throughput
 ----------

@@ -31,7 +31,11 @@ lane 0: 3.3 cycles waiting for the first word of previous-line counts at the
 column's start, 1.0 waiting for the hand-over after the shortest packets,
 0.4 for the significance reader, 2.1 for the data reader's refill, and the
 eight header beats. Before the per-reader hand-over the significance reader
-alone lost 2.7 cycles a column.
+alone lost 2.7 cycles a column. The longest single waits in ``geometry`` and
+``workload`` were two cycles for the hand-over and five for the counts. In
+``packets`` and ``short_packets``, whose data sub-packets run long or whose
+``coef_ready`` toggles, the hand-over waited up to eight cycles behind
+pipeline holds.
 
 ``tests/count_decoder_cycles.sh`` on the release 1.0 decoder, taken from
 ``87c181d``::
