@@ -7,7 +7,7 @@ TOP_LANE_VIEWS ?= $(LANE_ECO_RESULTS)
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kano_ed/config.mk WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-eco
-.PHONY: top-check-floorplan top-clean top-timing top-clock-report top-eco-hold
+.PHONY: top-check-floorplan top-clean top-timing top-clock-report top-eco-hold top-hold-round
 
 top-synth: platform
 	@for view in $(addprefix $(TOP_LANE_VIEWS)/,kano_lane.lef kano_lane_slow.lib kano_lane_fast.lib); do \
@@ -86,11 +86,13 @@ TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SWA
   ECO_HOLD_SWAPS=$(TOP_ECO_HOLD_SWAPS) ECO_HOLD_SWAP_MARGIN=5 ECO_HOLD_SWAP_GUARD=20
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco
 
-# A second round repairs hold alone on the first round's own parasitics. The first round's slew buffers
-# leave their drivers' old parasitics in place until routing, so a path that one of them makes faster
-# looks as slow as before: in top-route-10 a merger scan hop went from +9.6 ps to -7.9 ps at FF.
-TOP_HOLD_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_hold ECO_REPAIR=0 ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=5
-TOP_HOLD_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco_hold
+# Two more rounds repair hold alone, each on the parasitics of the round before. A round's own buffers
+# change the parasitics that it read: the first round's slew buffers leave their drivers' old
+# parasitics in place until routing, so in top-route-10 a merger scan hop went from +9.6 ps to -7.9 ps
+# at FF, and in release-4 the second round's own edits left a merger scan hop at -0.9 ps at FF, which
+# a third round on its parasitics reads exactly as sign-off does. The views read the last round.
+TOP_HOLD_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_hold_2 ECO_REPAIR=0 ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=5
+TOP_HOLD_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco_hold_2
 
 top-eco: top-final
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/kano_ed/eco $(TOP_WORK)/reports/asap7/kano_ed/eco
@@ -106,17 +108,26 @@ top-eco: top-final
 	$(MAKE) --no-print-directory top-eco-hold
 
 top-eco-hold:
-	mkdir -p $(TOP_HOLD_RESULTS) $(TOP_WORK)/logs/asap7/kano_ed/eco_hold $(TOP_WORK)/reports/asap7/kano_ed/eco_hold
-	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_HOLD_RESULTS)/
-	rm -f $(TOP_WORK)/reports/asap7/kano_ed/eco_hold/eco_drc.rpt
-	flow/lib/eco_run.sh $(TOP_WORK)/logs/asap7/kano_ed/eco_hold/6_eco_run.log 4 \
-	  $(TOP_HOLD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SLOW_SPEF=$(TOP_ECO_RESULTS)/6_final.spef ECO_FAST_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
-	  ECO_BASE_DRC_REPORT=$(TOP_WORK)/reports/asap7/kano_ed/eco/eco_drc.rpt
-	flow/lib/route_clean.sh $(TOP_WORK)/reports/asap7/kano_ed/eco_hold/eco_drc.rpt
-	$(TOP_HOLD_FLOW) do-6_report do-gds
+	$(MAKE) --no-print-directory top-hold-round HOLD_FROM=eco HOLD_VARIANT=eco_hold
+	$(MAKE) --no-print-directory top-hold-round HOLD_FROM=eco_hold HOLD_VARIANT=eco_hold_2
 	cp $(TOP_HOLD_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_HOLD_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+
+top-hold-round:
+	mkdir -p $(TOP_WORK)/results/asap7/kano_ed/$(HOLD_VARIANT) $(TOP_WORK)/logs/asap7/kano_ed/$(HOLD_VARIANT) \
+	  $(TOP_WORK)/reports/asap7/kano_ed/$(HOLD_VARIANT)
+	cp $(TOP_WORK)/results/asap7/kano_ed/$(HOLD_FROM)/6_final.odb $(TOP_WORK)/results/asap7/kano_ed/$(HOLD_FROM)/6_final.sdc \
+	  $(TOP_WORK)/results/asap7/kano_ed/$(HOLD_VARIANT)/
+	rm -f $(TOP_WORK)/reports/asap7/kano_ed/$(HOLD_VARIANT)/eco_drc.rpt
+	flow/lib/eco_run.sh $(TOP_WORK)/logs/asap7/kano_ed/$(HOLD_VARIANT)/6_eco_run.log 4 \
+	  $(TOP_FLOW) FLOW_VARIANT=$(HOLD_VARIANT) ECO_REPAIR=0 ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=5 \
+	  run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SLOW_SPEF=$(TOP_WORK)/results/asap7/kano_ed/$(HOLD_FROM)/6_final.spef \
+	  ECO_FAST_SPEF=$(TOP_WORK)/results/asap7/kano_ed/$(HOLD_FROM)/6_final.spef \
+	  ECO_BASE_DRC_REPORT=$(TOP_WORK)/reports/asap7/kano_ed/$(HOLD_FROM)/eco_drc.rpt
+	flow/lib/route_clean.sh $(TOP_WORK)/reports/asap7/kano_ed/$(HOLD_VARIANT)/eco_drc.rpt
+	$(TOP_FLOW) FLOW_VARIANT=$(HOLD_VARIANT) ECO_REPAIR=0 ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=5 do-6_report do-gds
+
 
 TOP_CHECK_DB ?= $(TOP_WORK)/placed.odb
 
