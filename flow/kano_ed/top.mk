@@ -86,12 +86,15 @@ TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SWA
   ECO_HOLD_SWAPS=$(TOP_ECO_HOLD_SWAPS) ECO_HOLD_SWAP_MARGIN=5 ECO_HOLD_SWAP_GUARD=20
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco
 
-# Two more rounds repair hold alone, each on the parasitics of the round before. A round's own buffers
-# change the parasitics that it read: the first round's slew buffers leave their drivers' old
+# Two more rounds mend hold alone, each on the parasitics of the round before, because a round's own
+# edits change the parasitics that it read. The first round's slew buffers leave their drivers' old
 # parasitics in place until routing, so in top-route-10 a merger scan hop went from +9.6 ps to -7.9 ps
-# at FF, and in release-4 the second round's own edits left a merger scan hop at -0.9 ps at FF, which
-# a third round on its parasitics reads exactly as sign-off does. The views read the last round.
-TOP_HOLD_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_hold_2 ECO_REPAIR=0 ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=5
+# at FF. The second round repairs with buffers. In release-4 its own edits left a merger scan hop at
+# -0.9 ps at FF, which OpenROAD reads on its parasitics exactly as sign-off does. A buffer repair on
+# those parasitics reported the miss mended with no cell added and left a net without wires
+# (FLW-0978), so the third round takes LVT cells on such paths to RVT, which keeps every connection.
+# The views read the last round.
+TOP_HOLD_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_hold_2
 TOP_HOLD_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco_hold_2
 
 top-eco: top-final
@@ -108,8 +111,10 @@ top-eco: top-final
 	$(MAKE) --no-print-directory top-eco-hold
 
 top-eco-hold:
-	$(MAKE) --no-print-directory top-hold-round HOLD_FROM=eco HOLD_VARIANT=eco_hold
-	$(MAKE) --no-print-directory top-hold-round HOLD_FROM=eco_hold HOLD_VARIANT=eco_hold_2
+	$(MAKE) --no-print-directory top-hold-round HOLD_FROM=eco HOLD_VARIANT=eco_hold \
+	  HOLD_ARGS='ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=5'
+	$(MAKE) --no-print-directory top-hold-round HOLD_FROM=eco_hold HOLD_VARIANT=eco_hold_2 \
+	  HOLD_ARGS='ECO_HOLD_SWAPS=1 ECO_HOLD_SWAP_MARGIN=5 ECO_HOLD_SWAP_GUARD=20'
 	cp $(TOP_HOLD_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_HOLD_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 
@@ -120,13 +125,13 @@ top-hold-round:
 	  $(TOP_WORK)/results/asap7/kano_ed/$(HOLD_VARIANT)/
 	rm -f $(TOP_WORK)/reports/asap7/kano_ed/$(HOLD_VARIANT)/eco_drc.rpt
 	flow/lib/eco_run.sh $(TOP_WORK)/logs/asap7/kano_ed/$(HOLD_VARIANT)/6_eco_run.log 4 \
-	  $(TOP_FLOW) FLOW_VARIANT=$(HOLD_VARIANT) ECO_REPAIR=0 ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=5 \
+	  $(TOP_FLOW) FLOW_VARIANT=$(HOLD_VARIANT) ECO_REPAIR=0 $(HOLD_ARGS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SLOW_SPEF=$(TOP_WORK)/results/asap7/kano_ed/$(HOLD_FROM)/6_final.spef \
 	  ECO_FAST_SPEF=$(TOP_WORK)/results/asap7/kano_ed/$(HOLD_FROM)/6_final.spef \
 	  ECO_BASE_DRC_REPORT=$(TOP_WORK)/reports/asap7/kano_ed/$(HOLD_FROM)/eco_drc.rpt
 	flow/lib/route_clean.sh $(TOP_WORK)/reports/asap7/kano_ed/$(HOLD_VARIANT)/eco_drc.rpt
-	$(TOP_FLOW) FLOW_VARIANT=$(HOLD_VARIANT) ECO_REPAIR=0 ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=5 do-6_report do-gds
+	$(TOP_FLOW) FLOW_VARIANT=$(HOLD_VARIANT) do-6_report do-gds
 
 
 TOP_CHECK_DB ?= $(TOP_WORK)/placed.odb
