@@ -92,8 +92,9 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco
 # at FF. The second round repairs with buffers. In release-4 its own edits left a merger scan hop at
 # -0.9 ps at FF, which OpenROAD reads on its parasitics exactly as sign-off does. A buffer repair on
 # those parasitics reported the miss mended with no cell added and left a net without wires
-# (FLW-0978), so the third round takes LVT cells on such paths to RVT, which keeps every connection.
-# The views read the last round.
+# (FLW-0978), so the third round takes LVT cells on such paths to RVT, which keeps every connection,
+# and where setup leaves no room for that (the hop's launching flop also feeds the merger's output),
+# puts a buffer ahead of the capturing pin alone. The views read the last round.
 TOP_HOLD_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_hold_2
 TOP_HOLD_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco_hold_2
 
@@ -114,7 +115,7 @@ top-eco-hold:
 	$(MAKE) --no-print-directory top-hold-round HOLD_FROM=eco HOLD_VARIANT=eco_hold \
 	  HOLD_ARGS='ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=5'
 	$(MAKE) --no-print-directory top-hold-round HOLD_FROM=eco_hold HOLD_VARIANT=eco_hold_2 \
-	  HOLD_ARGS='ECO_HOLD_SWAPS=1 ECO_HOLD_SWAP_MARGIN=5 ECO_HOLD_SWAP_GUARD=20'
+	  HOLD_ARGS='ECO_HOLD_SWAPS=1 ECO_HOLD_SWAP_MARGIN=5 ECO_HOLD_SWAP_GUARD=20 ECO_HOLD_MARGIN=5 ECO_HOLD_PIN_BUFFER=BUFx2_ASAP7_75t_R'
 	cp $(TOP_HOLD_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_HOLD_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 

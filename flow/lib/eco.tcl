@@ -48,6 +48,9 @@ set repair_design [expr { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_R
 set repair_hold [expr { [info exists ::env(ECO_REPAIR_HOLD)] && $::env(ECO_REPAIR_HOLD) }]
 # ECO_REPAIR_SETUP=1 repairs setup on the routed parasitics by sizing alone, at ECO_SETUP_MARGIN ps.
 set repair_setup [expr { [info exists ::env(ECO_REPAIR_SETUP)] && $::env(ECO_REPAIR_SETUP) }]
+# ECO_HOLD_PIN_BUFFER names a buffer that goes ahead of each endpoint pin still within ECO_HOLD_MARGIN
+# ps of a hold miss whose setup keeps ECO_HOLD_SWAP_GUARD ps (hold_pins.tcl).
+set hold_pins [expr { [info exists ::env(ECO_HOLD_PIN_BUFFER)] && $::env(ECO_HOLD_PIN_BUFFER) ne "" }]
 
 # ROUTER LEFTOVERS
 # ECO_DRC_REPORT names the detailed router's last report. Every signal net in it loses its wires and
@@ -79,7 +82,7 @@ if { [info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne "" } {
   utl::info FLW 954 "ECO: $markers router markers, [llength $leftover_nets] signal nets to route again."
 }
 
-if { $repair || $repair_design || $repair_hold || $repair_setup || [llength $leftover_nets] } {
+if { $repair || $repair_design || $repair_hold || $repair_setup || $hold_pins || [llength $leftover_nets] } {
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
@@ -115,7 +118,14 @@ if { $repair } {
   repair_timing_helper -hold
   repair_timing_helper -setup
 }
-if { $repair || $repair_design || $repair_hold || $repair_setup } {
+if { $hold_pins } {
+  source [file join [file dirname [info script]] hold_pins.tcl]
+  set buffered [hold_pin_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_SWAP_GUARD) $::env(ECO_HOLD_PIN_BUFFER)]
+  utl::info FLW 982 "ECO: [llength $buffered] endpoint pins buffered for hold."
+  report_worst_slack -max
+  report_worst_slack -min
+}
+if { $repair || $repair_design || $repair_hold || $repair_setup || $hold_pins } {
 
 # LEGALIZE
 # Cells that the repair left alone are locked, so that only new and resized cells move.
