@@ -190,7 +190,8 @@ module lane_count_decoder (
     logic [63:0] early_next [2];
 
     always_comb begin
-        early_next = early;
+        early_next[0] = early[0];
+        early_next[1] = early[1];
         if (early_accept)
             early_next[early_index[0]] = land_word;
     end

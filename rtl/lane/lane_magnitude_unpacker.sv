@@ -94,7 +94,8 @@ module lane_magnitude_unpacker #(
     logic [127:0] early_window;
 
     always_comb begin
-        early_next = early;
+        early_next[0] = early[0];
+        early_next[1] = early[1];
         if (early_accept)
             early_next[early_index[0]] = land_word;
     end
