@@ -67,7 +67,7 @@ straps together over the lanes only, and via stacks reach the lanes' M6
 pins and the standard cell rails.
 
 The static drop figures come from the sign-off runs of the release build
-(``release-3``, equal to those of ``lane-signoff-6`` and ``top-signoff-7``),
+(``release-4-lane-release`` and ``release-4-top-record``),
 which take every M9 strap as fed over its whole length, the sign-off
 command's model for a block with supply pins. A chip
 grid that feeds the straps at fewer points adds its own drop to them.
@@ -75,8 +75,8 @@ grid that feeds the straps at fewer points adds its own drop to them.
 ======= ======================== ======================== ===================
 rail    lane                     top                      sum (limit 2.5%)
 ======= ======================== ======================== ===================
-VDD     0.37%                    1.58%                    1.95%
-VSS     0.39%                    1.42%                    1.81%
+VDD     0.35%                    1.62%                    1.97%
+VSS     0.37%                    1.46%                    1.83%
 ======= ======================== ======================== ===================
 
 The specification shares the customer's 2.5% per rail between the lane
@@ -97,19 +97,19 @@ The block's clock trees start at the pins. The arrivals below run from the
 clock edge at the driving cell's input (a BUFx2, as in the SDC) to the
 register clock pins, late at SS and early at FF, as ``make views-check``
 reads them on the views. A lane's flip-flops see the arrival at its clock
-pin plus its own tree, 296.6 ps at SS and 178.1 ps at FF on average.
+pin plus its own tree, 342.5 ps at SS and 180.6 ps at FF on average.
 
 ============ ======================== ===== ================ ================ ==========
 clock        sinks                    count SS (ps)          FF (ps)          spread SS
 ============ ======================== ===== ================ ================ ==========
-core_clk     the top's flip-flops     6,056 502.6 to 577.9   275.2 to 334.2   75.3 ps
-core_clk     lane clock pins          6     257.2 to 304.9   140.7 to 180.5   47.7 ps
-rx_clk       the top's flip-flops     1,327 198.3 to 227.4   99.5 to 117.5    29.1 ps
+core_clk     the top's flip-flops     6,056 503.9 to 573.0   276.3 to 330.4   69.1 ps
+core_clk     lane clock pins          6     258.4 to 301.4   141.3 to 177.5   43.0 ps
+rx_clk       the top's flip-flops     1,327 197.2 to 224.4   98.0 to 115.0    27.2 ps
 ============ ======================== ===== ================ ================ ==========
 
-The mean arrival at the top's ``core_clk`` flip-flops is 541.7 ps at SS and
-299.8 ps at FF, and the lanes' flip-flops follow on average at 579.9 ps and
-341.1 ps. The port budgets count from these means, so the chip's clock to
+The mean arrival at the top's ``core_clk`` flip-flops is 543.4 ps at SS and
+301.4 ps at FF, and the lanes' flip-flops follow on average at 626.2 ps and
+343.4 ps. The port budgets count from these means, so the chip's clock to
 the block's neighbours should arrive near them.
 
 Resets
@@ -198,7 +198,7 @@ chains          clock      count   flip-flops each
 28              rx_clk     1       1,315, the top's own
 =============== ========== ======= ============================================
 
-The chains hold 33,997 flip-flops. Chains are stitched by location, so a
+The chains hold 37,339 flip-flops. Chains are stitched by location, so a
 rebuild may change the top's own lengths.
 
 Views
@@ -259,5 +259,9 @@ Known limits
   ``make views-check`` reads a copy of the sequential Liberty without that
   condition (``make views-kit``), and the chip's own timing of the shift mode
   needs the same.
-- Setup and hold margins at the top are thin: setup +3.2 ps at SS and hold
-  +3.4 ps at FF in sign-off, and flat hold +0.1 ps at FF across the lanes.
+- Setup and hold margins are thin: top setup +0.4 ps at SS and hold +5.1 ps
+  at FF in sign-off, and lane setup +2.2 ps at SS. Flat timing across the
+  lanes gives the same worst setup and +5.1 ps of hold at FF.
+- The four-state reset simulation of the final netlists sees ``coef_valid``
+  unknown after an rx reset alone during traffic. The RTL passes it, and it
+  is listed as ``reset_sim_netlist`` until resolved.

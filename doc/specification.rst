@@ -1056,6 +1056,14 @@ when the testbench cannot be built, the run crashes or times out, no verdict
 or an unread failure line is printed, the run fails in another way, or it
 passes. A pass means that the miss is gone and the row must be removed.
 
+The four-state reset simulation of the release 1.1 netlists
+(``scripts/reset_sim netlist``) fails with 1,645 of 6,081 samples unknown,
+from lane 0 after an rx reset alone during traffic, where release 1.0's
+netlists passed and the RTL passes. Bit 3 of the sequencer's
+``stage_packets``, a register without reset, is unknown when that phase
+starts and reaches ``stage_last`` at a packet load. The cause is not yet
+found, and the miss stands as ``reset_sim_netlist`` in the pending list.
+
 Mutants
 ~~~~~~~
 

@@ -58,3 +58,10 @@ lane-place-11a,kano_lane,87c181d with the 32-bit detect and early words in the w
 lane-place-11b,kano_lane,87c181d with the landing queue added in the work tree,detailed placement (OpenSTA at SS: ideal clocks and 5% derate),21.0,0,not timed,not routed,not run,not recorded,decoder_1_1.rst
 lane-preview-11,kano_lane,b6abe47,make lane-eco lane-views then signoff --only timing groups: slack and clocks PASS,2.2,0,6.6,0,0,7470,decoder_1_1.rst
 ci-dry-10,kano_ed,2f585cf,.ci/run in a fresh clone with an empty HOME: 18 passed 0 failed (12 min),not timed,not timed,not timed,not routed,not run,not recorded,release_1_1.rst
+release-4-lane,kano_lane,9063363,make signoff from a clean clone: lane layout (3103 s) and views pass; its lane sign-off FAIL on record alone (release 1.0 figures),2.2,0,6.6,0,0,7470,release_1_1.rst
+release-4-top,kano_ed,9063363,make signoff from a clean clone: top layout with ECO and first hold round (5605 s) pass; its top sign-off stopped after a run of the same database missed hold by 0.9 ps,-7.6 (flow after routing),not recorded,-0.9,0,0,not recorded,release_1_1.rst
+release-4-hold-2,kano_ed,c159e9b,last hold round on the release-4 build: one BUFx2 ahead of a merger scan hop's SI pin (15 min),3.2 (flow),0,5.1 (flow),0,0,not recorded,release_1_1.rst
+release-4-lane-release,kano_lane,388a2de,signoff --release on the release-4 build: PASS (29 passed),2.2,0,6.6,0,0,7470,release_1_1.rst
+release-4-top-record,kano_ed,c159e9b,signoff --record on the release-4 build: PASS (29 passed),0.4,0,5.1,0,0,5041,release_1_1.rst
+release-4-top-release,kano_ed,70253ef,signoff --release on the release-4 build: PASS (30 passed),0.4,0,5.1,0,0,5041,release_1_1.rst
+release-4-own,kano_ed,70253ef,views-check 16 of 16 within 1 ps; own checks: flat timing scan shift SLVT floorplan and 256x64 pass; four-state reset of the netlists FAIL (1645 of 6081 unknown),0.4,0,5.1,not routed here,not run,not recorded,release_1_1.rst
