@@ -263,5 +263,7 @@ Known limits
   at FF in sign-off, and lane setup +2.2 ps at SS. Flat timing across the
   lanes gives the same worst setup and +5.1 ps of hold at FF.
 - The four-state reset simulation of the final netlists sees ``coef_valid``
-  unknown after an rx reset alone during traffic. The RTL passes it, and it
-  is listed as ``reset_sim_netlist`` until resolved.
+  unknown after an rx reset alone during traffic. The RTL passes it. The
+  unknown starts in a lane register without reset whose synthesized clear
+  the four-state simulation cannot resolve, and it is listed as
+  ``reset_sim_netlist``.

@@ -101,10 +101,13 @@ routing and DRC                     0, 0                  0 violations, 0 judged
 
 The four-state reset simulation of the final netlists sees ``coef_valid``
 unknown after an rx reset alone during traffic (1,645 of 6,081 samples),
-which release 1.0's netlists did not. The RTL passes it. The unknown comes
-from ``u_sequencer.stage_packets[3]`` of lane 0, a register without reset,
-and stands as ``reset_sim_netlist`` in ``signoff/pending``. It is not yet
-resolved.
+which release 1.0's netlists did not. The RTL passes it. Bit 3 of lane 0's
+``u_writer.packet_count`` has no reset, and its synthesized next state at a
+column header, ``(q | c) & !(q & s)``, is 0 in two states but stays unknown
+in four, so the silicon is not affected as far as the trace shows. It reaches
+``coef_valid`` through the descriptor queue and the sequencer's
+``stage_last``. A reset of ``packet_count`` would settle it and needs a new
+build. It stands as ``reset_sim_netlist`` in ``signoff/pending``.
 
 What stays listed
 -----------------

@@ -1059,10 +1059,13 @@ passes. A pass means that the miss is gone and the row must be removed.
 The four-state reset simulation of the release 1.1 netlists
 (``scripts/reset_sim netlist``) fails with 1,645 of 6,081 samples unknown,
 from lane 0 after an rx reset alone during traffic, where release 1.0's
-netlists passed and the RTL passes. Bit 3 of the sequencer's
-``stage_packets``, a register without reset, is unknown when that phase
-starts and reaches ``stage_last`` at a packet load. The cause is not yet
-found, and the miss stands as ``reset_sim_netlist`` in the pending list.
+netlists passed and the RTL passes. Bit 3 of the buffer writer's
+``packet_count`` has no reset, and its next state at a column header was
+synthesized as ``(q | c) & !(q & s)``, which is 0 in two states but stays
+unknown in four. Through the descriptor queue and the sequencer's
+``stage_packets`` it reaches ``stage_last``. A reset of ``packet_count``
+would settle it and needs a new build, so the miss stands as
+``reset_sim_netlist`` in the pending list.
 
 Mutants
 ~~~~~~~

@@ -130,7 +130,18 @@ A dump of lane 0 in the ``rx_rst_n alone`` phase, traced back from
 fill level, the read arbiter's bank pointer and the sequencer's
 ``stage_last``, which takes an unknown at 397.9 ns from
 ``stage_packets[3]``. That bit was already unknown when the phase began,
-while the other three bits of the packet count were known. The sequencer's
-stage registers have no reset. Release 1.0's netlists passed the same
-simulation, and why this bit is unknown was not found in this session. The
+while the other three bits of the packet count were known. A dump of the
+power-up phase follows it to the buffer writer's ``packet_count[3]``, which
+has no reset and stays unknown from power-up. Its next-state gate at a column
+header (``write_column``) is an OA21 that computes ``(q | c) & !(q & s)``
+with ``c`` 0 and ``s`` 1, which is 0 in two states and unknown in four::
+
+    _06337_ x _49332_ OA21x2_ASAP7_75t_R_model {'A1': 'x', 'A2': '0', 'B': 'x'}
+      _00305_ x \u_writer.packet_count[3]$_SDFFE_PP0P_ ...
+      _25057_ x _49331_ NAND2x1_ASAP7_75t_R_model {'A': 'x', 'B': '1'}
+
+So the miss is the simulation's pessimism on a register that real logic
+clears at every column header. Release 1.0's netlists passed the same
+simulation, and why their synthesis did not show it was not examined. A reset of ``packet_count`` would settle it and
+needs a new build of both levels, which did not fit in this session. The
 miss stands as ``reset_sim_netlist`` in ``signoff/pending``.

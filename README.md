@@ -106,9 +106,10 @@ Open, each listed in the specification or in `signoff/pending`:
 - The four-state reset simulation of the final netlists sees `coef_valid`
   unknown after an rx reset alone during traffic (1,645 of 6,081 samples,
   `reset_sim_netlist` in `signoff/pending`). The RTL passes it, and release
-  1.0's netlists passed it. The unknown comes from lane 0's
-  `u_sequencer.stage_packets[3]`, which has no reset, and it is not yet
-  resolved.
+  1.0's netlists passed it. Lane 0's `u_writer.packet_count[3]` has no reset,
+  and its synthesized next state at a column header, `(q | c) & !(q & s)`, is
+  0 in two states but unknown in four. A reset of `packet_count` would settle
+  it and needs a new build.
 - `make signoff` from a clean clone of the tagged commit, in one
   invocation with the recorded figures and both hold rounds, has not been
   run. Its parts ran on the `release-4` build as listed above.
