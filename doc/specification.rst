@@ -131,9 +131,9 @@ The supported decomposition is one vertical and five horizontal levels, so
 every band has exactly one line in a two-line precinct. Band ``b`` of a column
 is band ``k = b mod 8`` of component ``c = b div 8``:
 
-=== ====== ============ =========== ==================== =======================
+=== ====== ============ =========== ==================== ========================
 k   band   coefficients code groups significance groups first group in component
-=== ====== ============ =========== ==================== =======================
+=== ====== ============ =========== ==================== ========================
 0   LL5    16           4           1                    0
 1   H5     16           4           1                    4
 2   H4     32           8           1                    8
@@ -142,7 +142,7 @@ k   band   coefficients code groups significance groups first group in component
 5   HL1    256          64          8                    64
 6   LH1    256          64          8                    128
 7   HH1    256          64          8                    192
-=== ====== ============ =========== ==================== =======================
+=== ====== ============ =========== ==================== ========================
 
 One component line of a column is 1024 coefficients in 256 code groups, twice
 the column width, and a column is 768 code groups. Code group ``g`` of a
