@@ -131,9 +131,9 @@ The supported decomposition is one vertical and five horizontal levels, so
 every band has exactly one line in a two-line precinct. Band ``b`` of a column
 is band ``k = b mod 8`` of component ``c = b div 8``:
 
-=== ====== ============ =========== ==================== ========================
-k   band   coefficients code groups significance groups first group in component
-=== ====== ============ =========== ==================== ========================
+=== ====== ============ =========== ==================== =======================
+k   band   coefficients code groups significance groups  first group in component
+=== ====== ============ =========== ==================== =======================
 0   LL5    16           4           1                    0
 1   H5     16           4           1                    4
 2   H4     32           8           1                    8
@@ -142,7 +142,7 @@ k   band   coefficients code groups significance groups first group in component
 5   HL1    256          64          8                    64
 6   LH1    256          64          8                    128
 7   HH1    256          64          8                    192
-=== ====== ============ =========== ==================== ========================
+=== ====== ============ =========== ==================== =======================
 
 One component line of a column is 1024 coefficients in 256 code groups, twice
 the column width, and a column is 768 code groups. Code group ``g`` of a
@@ -215,18 +215,18 @@ coefficient order. A 1 means negative. The coefficient is sent as
 Configuration unit
 ~~~~~~~~~~~~~~~~~~
 
-=========== ================ ===================================================
-bits        field            meaning
-=========== ================ ===================================================
-[127:124]   type             2
-[123:122]   slot             stream slot, 0 to 3
-[121]       enable           1 to enable the slot, 0 to disable it
-[120:117]   columns          columns in a line, 1 to 15
-[116:115]   vertical_levels  must be 1
+=========== ================= ===================================================
+bits        field             meaning
+=========== ================= ===================================================
+[127:124]   type              2
+[123:122]   slot              stream slot, 0 to 3
+[121]       enable            1 to enable the slot, 0 to disable it
+[120:117]   columns           columns in a line, 1 to 15
+[116:115]   vertical_levels   must be 1
 [114:112]   horizontal_levels must be 5
-[111:108]   components       must be 3
-[95:0]      truncation       ``T[b]`` in bits [4b+3:4b], band b = 0 to 23
-=========== ================ ===================================================
+[111:108]   components        must be 3
+[95:0]      truncation        ``T[b]`` in bits [4b+3:4b], band b = 0 to 23
+=========== ================= ===================================================
 
 A configuration with ``enable = 1`` and any other geometry (columns 0, levels
 other than one vertical and five horizontal, components other than 3) is
