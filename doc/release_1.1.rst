@@ -31,7 +31,7 @@ What changed
 Commit and runs
 ---------------
 
-The tag ``v1.1`` stands on the commit that adds these notes. The layouts
+The tag ``v1.1`` stands on the last commit of these records. The layouts
 come from ``make signoff`` in a fresh clone of ``9063363`` (``release-4``),
 which built both levels and was stopped in the top's sign-off after a run of
 the same database missed hold at FF by 0.9 ps on a merger scan hop. A last
