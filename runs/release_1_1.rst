@@ -106,6 +106,10 @@ lane synthesized cells              23,997                28,217
 throughput, workload and geometry   23.42 and 23.02       23.74 and 23.57
 =================================== ===================== =====================
 
+CI ran in fresh clones with an empty HOME: ``ci-dry-10`` at ``2f585cf`` and
+``ci-dry-11`` at ``e0e2fbe``, 18 passed and 0 failed each, with the two unit
+testbenches as steps of their own.
+
 Not run in one piece: a ``make signoff`` from a clean clone of the tagged
 commit, which would do all of the above in one invocation with the recorded
 figures and both hold rounds, takes about four hours and did not fit after

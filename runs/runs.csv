@@ -65,3 +65,4 @@ release-4-lane-release,kano_lane,388a2de,signoff --release on the release-4 buil
 release-4-top-record,kano_ed,c159e9b,signoff --record on the release-4 build: PASS (29 passed),0.4,0,5.1,0,0,5041,release_1_1.rst
 release-4-top-release,kano_ed,70253ef,signoff --release on the release-4 build: PASS (30 passed),0.4,0,5.1,0,0,5041,release_1_1.rst
 release-4-own,kano_ed,70253ef,views-check 16 of 16 within 1 ps; own checks: flat timing scan shift SLVT floorplan and 256x64 pass; four-state reset of the netlists FAIL (1645 of 6081 unknown),0.4,0,5.1,not routed here,not run,not recorded,release_1_1.rst
+ci-dry-11,kano_ed,e0e2fbe,.ci/run in a fresh clone with an empty HOME: 18 passed 0 failed (15 min),not timed,not timed,not timed,not routed,not run,not recorded,release_1_1.rst

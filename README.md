@@ -118,7 +118,7 @@ Open, each listed in the specification or in `signoff/pending`:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model self-test, the count decoder and bitstream reader unit testbenches, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, the route check's cases, lane flow to global placement, early sign-off of both levels, floorplan, pin order and 256x64 checks (12 minutes, `ci-dry-10` at `2f585cf`). It leaves out `goals`, because the locked die area goal needs a layout |
+| `make ci` | the test command: lock, model self-test, the count decoder and bitstream reader unit testbenches, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, the route check's cases, lane flow to global placement, early sign-off of both levels, floorplan, pin order and 256x64 checks (15 minutes, `ci-dry-11` at `e0e2fbe`). It leaves out `goals`, because the locked die area goal needs a layout |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on the lane and the top, the views and their check, the own checks, the floorplan checks and the 256x64 check (about 3 hours 40 minutes by the steps of `release-4` on this machine, `release-4`) |
 | `make lane-eco lane-views` | the lane from RTL to GDS and its timing views (52 minutes on 8 threads, `release-4`) |
 | `make top-eco` | the top to GDS against the lane's views, with its ECO and hold round (93 minutes with the first hold round: 13 to global route, 47 in detailed routing on 14 threads, 3 to GDS, about 30 for the ECO and the hold round; the last hold round took 15 more, `release-4`) |
