@@ -70,8 +70,11 @@ module lane_buffer_writer (
 
     // FILL POSITION
 
+    // The fill position is reset as well as cleared at each column header. Without the reset, the
+    // synthesized clear of packet_count, (q | c) & !(q & s), keeps a power-up unknown in four-state
+    // simulation, and the unknown reaches the coefficient valid through the descriptor queue.
     always_ff @(posedge clk) begin
-        if (write_column) begin
+        if (!rst_n || write_column) begin
             word_address <= 8'd0;
             packet_count <= 4'd0;
         end else begin
