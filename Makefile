@@ -81,14 +81,21 @@ lane-final: lane-synth
 # because the first such ECO rerouted 8,671 nets and still had 10,150 violations after the router's
 # second pass, so the stage now only renames nets that carry an instance's name.
 LANE_ECO_REPAIR = 0
-LANE_ECO_FLOW = $(LANE_FLOW) FLOW_VARIANT=eco ECO_REPAIR=$(LANE_ECO_REPAIR)
+# LANE_ECO_REPAIR_SETUP=1 repairs setup on the routed parasitics by sizing alone (Vt and drive), at
+# 10 ps, and routes the resized cells' nets again. In release-5 the lane came out of detailed routing at
+# -1.95 ps at SS, from the count decoder's fill level through RVT buffers (a BUFx3 at 114 ps) into the
+# refill select, where release-4's placement had left +2.2 ps on the same logic.
+LANE_ECO_REPAIR_SETUP ?= 1
+LANE_ECO_FLOW = $(LANE_FLOW) FLOW_VARIANT=eco ECO_REPAIR=$(LANE_ECO_REPAIR) \
+  ECO_REPAIR_SETUP=$(LANE_ECO_REPAIR_SETUP) ECO_SETUP_MARGIN=10 ECO_USEFUL_SKEW=0
 LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/kano_lane/eco
 
 lane-eco: lane-final
 	mkdir -p $(LANE_ECO_RESULTS) $(LANE_WORK)/logs/asap7/kano_lane/eco $(LANE_WORK)/reports/asap7/kano_lane/eco
 	cp $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/
 	rm -f $(LANE_WORK)/reports/asap7/kano_lane/eco/eco_drc.rpt
-	$(LANE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	flow/lib/eco_run.sh $(LANE_WORK)/logs/asap7/kano_lane/eco/6_eco_run.log 4 \
+	  $(LANE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SLOW_SPEF=$(LANE_RESULTS)/6_final.spef ECO_FAST_SPEF=$(LANE_RESULTS)/6_final.spef \
 	  ECO_BASE_DRC_REPORT=$(LANE_REPORTS)/5_route_drc.rpt
 	flow/lib/route_clean.sh $(LANE_WORK)/reports/asap7/kano_lane/eco/eco_drc.rpt

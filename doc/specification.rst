@@ -1210,3 +1210,13 @@ The lane keeps the outline of the freeze.
 The review of release 1.0 also asked to settle what follows a rejected
 configuration unit. The RTL already went on with the next unit, and only the
 model changed (header parser, above).
+
+A sixth reason is the four-state reset simulation of the release 1.1
+netlists of the ``release-4`` build, which missed with 1,645 of 6,081 samples
+unknown (reset simulation, above). Commit ``f917f56`` resets the buffer
+writer's ``word_address`` and ``packet_count`` as well as clearing them at
+each column header. On the synthesized netlists (the ``release-4`` top and
+the new lane) the simulation then has 0 of 6,081 samples unknown, where the
+``release-4`` lane's synthesized netlist gives the same 1,645 as its final
+netlist. The RTL simulation and the lane's ``design``, ``bench``,
+``coverage`` and ``mutants`` items pass on the new RTL.
