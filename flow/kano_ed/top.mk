@@ -94,9 +94,12 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco
 # those parasitics reported the miss mended with no cell added and left a net without wires
 # (FLW-0978), so the third round takes LVT cells on such paths to RVT, which keeps every connection,
 # and where setup leaves no room for that (the hop's launching flop also feeds the merger's output),
-# puts a buffer ahead of the capturing pin alone. The views read the last round.
-TOP_HOLD_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_hold_2
-TOP_HOLD_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco_hold_2
+# puts a buffer ahead of the capturing pin alone. A last round repairs slew alone at 5%, on the
+# parasitics of the hold rounds: in release-5 the first round's hold buffers, placed after its slew
+# repair, left the merger's out_credit D pin at 329.2 ps and its driver at 320.9 ps against 320 ps,
+# and sign-off failed 'electrical' on those two pins alone. The views read the last round.
+TOP_HOLD_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco_slew
+TOP_HOLD_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco_slew
 
 top-eco: top-final
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/kano_ed/eco $(TOP_WORK)/reports/asap7/kano_ed/eco
@@ -116,6 +119,8 @@ top-eco-hold:
 	  HOLD_ARGS='ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=5'
 	$(MAKE) --no-print-directory top-hold-round HOLD_FROM=eco_hold HOLD_VARIANT=eco_hold_2 \
 	  HOLD_ARGS='ECO_HOLD_SWAPS=1 ECO_HOLD_SWAP_MARGIN=5 ECO_HOLD_SWAP_GUARD=20 ECO_HOLD_MARGIN=5 ECO_HOLD_PIN_BUFFER=BUFx2_ASAP7_75t_R'
+	$(MAKE) --no-print-directory top-hold-round HOLD_FROM=eco_hold_2 HOLD_VARIANT=eco_slew \
+	  HOLD_ARGS='ECO_REPAIR_DESIGN=1 SLEW_MARGIN=5'
 	cp $(TOP_HOLD_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_HOLD_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 
