@@ -67,7 +67,7 @@ straps together over the lanes only, and via stacks reach the lanes' M6
 pins and the standard cell rails.
 
 The static drop figures come from the sign-off runs of the release build
-(``release-4-lane-release`` and ``release-4-top-record``),
+(``release-5-lane-release`` and ``release-5-top-record``),
 which take every M9 strap as fed over its whole length, the sign-off
 command's model for a block with supply pins. A chip
 grid that feeds the straps at fewer points adds its own drop to them.
@@ -75,7 +75,7 @@ grid that feeds the straps at fewer points adds its own drop to them.
 ======= ======================== ======================== ===================
 rail    lane                     top                      sum (limit 2.5%)
 ======= ======================== ======================== ===================
-VDD     0.35%                    1.62%                    1.97%
+VDD     0.35%                    1.61%                    1.97%
 VSS     0.37%                    1.46%                    1.83%
 ======= ======================== ======================== ===================
 
@@ -97,19 +97,19 @@ The block's clock trees start at the pins. The arrivals below run from the
 clock edge at the driving cell's input (a BUFx2, as in the SDC) to the
 register clock pins, late at SS and early at FF, as ``make views-check``
 reads them on the views. A lane's flip-flops see the arrival at its clock
-pin plus its own tree, 342.5 ps at SS and 180.6 ps at FF on average.
+pin plus its own tree, 343.5 ps at SS and 181.1 ps at FF on average.
 
 ============ ======================== ===== ================ ================ ==========
 clock        sinks                    count SS (ps)          FF (ps)          spread SS
 ============ ======================== ===== ================ ================ ==========
-core_clk     the top's flip-flops     6,056 503.9 to 573.0   276.3 to 330.4   69.1 ps
-core_clk     lane clock pins          6     258.4 to 301.4   141.3 to 177.5   43.0 ps
-rx_clk       the top's flip-flops     1,327 197.2 to 224.4   98.0 to 115.0    27.2 ps
+core_clk     the top's flip-flops     6,056 501.4 to 580.7   275.5 to 335.9   79.3 ps
+core_clk     lane clock pins          6     268.8 to 324.3   148.6 to 194.8   55.5 ps
+rx_clk       the top's flip-flops     1,327 198.7 to 224.7   99.1 to 115.0    26.0 ps
 ============ ======================== ===== ================ ================ ==========
 
-The mean arrival at the top's ``core_clk`` flip-flops is 543.4 ps at SS and
-301.4 ps at FF, and the lanes' flip-flops follow on average at 626.2 ps and
-343.4 ps. The port budgets count from these means, so the chip's clock to
+The mean arrival at the top's ``core_clk`` flip-flops is 546.2 ps at SS and
+303.2 ps at FF, and the lanes' flip-flops follow on average at 642.5 ps and
+355.3 ps. The port budgets count from these means, so the chip's clock to
 the block's neighbours should arrive near them.
 
 Resets
@@ -259,11 +259,9 @@ Known limits
   ``make views-check`` reads a copy of the sequential Liberty without that
   condition (``make views-kit``), and the chip's own timing of the shift mode
   needs the same.
-- Setup and hold margins are thin: top setup +0.4 ps at SS and hold +5.1 ps
-  at FF in sign-off, and lane setup +2.2 ps at SS. Flat timing across the
-  lanes gives the same worst setup and +5.1 ps of hold at FF.
-- The four-state reset simulation of the final netlists sees ``coef_valid``
-  unknown after an rx reset alone during traffic. The RTL passes it. The
-  unknown starts in a lane register without reset whose synthesized clear
-  the four-state simulation cannot resolve, and it is listed as
-  ``reset_sim_netlist``.
+- Setup and hold margins are thin: top setup +3.0 ps at SS and hold +5.2 ps
+  at FF in sign-off, and lane setup +12.4 ps at SS after the lane's setup
+  ECO. Flat timing across the lanes gives the same worst setup and +5.2 ps of hold at FF.
+- The four-state reset simulation of the final netlists passes. The RTL's own
+  four-state run stalls lane 0 after power-up on an unset truncation that the
+  logic masks, which the netlists do not show (specification, Known misses).

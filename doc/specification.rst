@@ -1056,16 +1056,25 @@ when the testbench cannot be built, the run crashes or times out, no verdict
 or an unread failure line is printed, the run fails in another way, or it
 passes. A pass means that the miss is gone and the row must be removed.
 
-The four-state reset simulation of the release 1.1 netlists
-(``scripts/reset_sim netlist``) fails with 1,645 of 6,081 samples unknown,
+The four-state reset simulation of the ``release-4`` netlists
+(``scripts/reset_sim netlist``) failed with 1,645 of 6,081 samples unknown,
 from lane 0 after an rx reset alone during traffic, where release 1.0's
 netlists passed and the RTL passes. Bit 3 of the buffer writer's
-``packet_count`` has no reset, and its next state at a column header was
+``packet_count`` had no reset, and its next state at a column header was
 synthesized as ``(q | c) & !(q & s)``, which is 0 in two states but stays
 unknown in four. Through the descriptor queue and the sequencer's
-``stage_packets`` it reaches ``stage_last``. A reset of ``packet_count``
-would settle it and needs a new build, so the miss stands as
-``reset_sim_netlist`` in the pending list.
+``stage_packets`` it reached ``stage_last``. The buffer writer now resets
+its fill position (RTL freeze, sixth reason), and the ``release-5``
+netlists pass with 0 of 6,081 samples unknown.
+
+The RTL puts out 338 beats in that run and the netlists 883. After power-up,
+lane 0's magnitude unpacker takes a header token whose bitplane count is
+``(0 > ~trunc) ? ~trunc : 0`` with an unset ``trunc``. The logic gives 0 for
+any ``trunc``, and the netlists resolve it so, but the RTL's comparison gives
+an unknown, which stalls the unpacker until the core reset of the third
+phase. This is pessimism of the RTL simulation, and the reset check does not
+see it, because it counts unknown outputs and requires output over the whole
+run, not in each phase.
 
 Mutants
 ~~~~~~~
@@ -1219,4 +1228,5 @@ each column header. On the synthesized netlists (the ``release-4`` top and
 the new lane) the simulation then has 0 of 6,081 samples unknown, where the
 ``release-4`` lane's synthesized netlist gives the same 1,645 as its final
 netlist. The RTL simulation and the lane's ``design``, ``bench``,
-``coverage`` and ``mutants`` items pass on the new RTL.
+``coverage`` and ``mutants`` items pass on the new RTL, and the final
+netlists of ``release-5`` pass the reset simulation too.

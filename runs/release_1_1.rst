@@ -1,6 +1,12 @@
 Release 1.1 runs
 ================
 
+Release 1.1 was built twice. ``release-4`` built commit ``9063363``, whose
+final netlists missed the four-state reset simulation. ``release-5`` built
+the reset of the buffer writer's fill position (``f917f56``), with a setup
+ECO on the lane (``b58c1d7``) and a slew round on the top (``2234ad6``); it
+is the build of the tagged release, and its section comes last.
+
 These runs build and judge release 1.1. ``release-4`` is ``make signoff``
 from a fresh clone of ``9063363``, whose ``build/`` links to an empty folder
 under ``/var/cache`` and which has the locked limits and testbench beside it.
@@ -147,5 +153,153 @@ with ``c`` 0 and ``s`` 1, which is 0 in two states and unknown in four::
 So the miss is the simulation's pessimism on a register that real logic
 clears at every column header. Release 1.0's netlists passed the same
 simulation, and why their synthesis did not show it was not examined. A reset of ``packet_count`` would settle it and
-needs a new build of both levels, which did not fit in this session. The
-miss stands as ``reset_sim_netlist`` in ``signoff/pending``.
+needs a new build of both levels, which did not fit in that session. The
+miss stood as ``reset_sim_netlist`` in ``signoff/pending`` until
+``release-5``, below, which passes it.
+
+Run release-5
+-------------
+
+``release-5`` is ``make signoff`` in a fresh clone of ``f917f56``, which
+resets the buffer writer's ``word_address`` and ``packet_count``, with
+``build/`` linked to an empty folder under ``/var/cache`` and the locked
+limits and testbench beside the clone. It ran in three parts, each
+restarting from the stage that changed:
+
+1. ``make signoff`` at ``f917f56``, started at 02:50 with the Makefile's
+   thread counts. The lane's layout took 46.0 minutes and its views
+   0.8. The lane's sign-off failed ``slack`` alone, at -1.95 ps at SS
+   (``record`` passed against release-4's figures)::
+
+       setup/func/SS: u_count_decoder.window_bits[3]$_SDFF_PN0_/QN to u_count_decoder.window[15]$_DFF_P_/D
+
+   The flow's final report read the same -1.95 ps. The path leaves the fill
+   level through a BUFx6f and a BUFx3 in RVT (71 and 114 ps) into the
+   refill select, where release-4's placement had left +2.2 ps. Placement
+   had read +15.6 ps, against -15.7 ps in release-4, so the loss came in
+   routing. The run was stopped in the top's detailed routing.
+2. ``b58c1d7`` adds a setup repair by sizing alone to the lane's ECO stage.
+   On a copy of the build it resized 7 cells (2 up, 5 to LVT), routed 24
+   nets again with 0 violations, and took 8.4 minutes; the flow's final
+   report then read +12.38 ps. ``make signoff`` ran again in the same clone
+   at ``b58c1d7`` from 03:54. The lane's routed stages, whose inputs had not
+   changed, were kept; the ECO, the views and everything after them ran
+   anew, and the top started from an empty folder.
+3. The top's sign-off failed ``electrical`` alone (below), and ``2234ad6``
+   adds a last ECO round to the top that repairs slew on the hold rounds'
+   parasitics. It ran on the build as ``make top-hold-round`` with that
+   round's arguments, and the sign-off runs, views and own checks that
+   follow ran on its result from a second clone.
+
+=================== ======= ==================================================
+step (part 2)       minutes result
+=================== ======= ==================================================
+lane layout         8.4     ``make lane-eco``: the ECO (7 cells, 24 nets),
+                            route check and GDS, pass
+lane views          0.8     pass
+lane sign-off       11.5    **SIGNOFF PASS kano_lane, 29 passed**, ``record``
+                            passing against release-4's figures
+top layout          85.9    ``make top-eco``: synthesis to global route 10,
+                            detailed routing 42 on 14 threads (1,670, 1,114,
+                            28, then 0 violations), GDS 3, ECO 14 (9
+                            registers skewed, sizing, hold repair; 36 cells,
+                            66 nets), hold rounds 14 and 3, pass
+top sign-off        25.0    SIGNOFF FAIL kano_ed, 29 passed, failed
+                            ``electrical``
+views               3.0     pass
+views check         2.0     16 of 16 within 1 ps of the sign-off runs
+own checks          20      all pass (figures below)
+floorplan, lane     0.3     FAIL: 56.3% against the pending row's 56.2%
+floorplan, top      0.3     pass
+256x64              0.0     pass
+=================== ======= ==================================================
+
+The top's sign-off found two pins over the 320 ps slew limit at SS, on a
+net that the first ECO round's hold repair had loaded after its slew
+repair::
+
+    fail slew/func/SS: 2 pins over; worst u_merger.g_buffer[3].u_buffer.out_credit$_SDFF_PN0_/D 0.3292 ns (at most 0.32), _25675_/Y 0.3209 ns (at most 0.32)
+
+Its other checks passed: setup +2.2 ps (``coef_ready`` to a skid stage read
+pointer copy), hold +5.2 ps at FF and +26.9 ps at SS, drop 1.61% on VDD and
+1.46% on VSS, 227.1 mW. The slew round inserted 2 buffers, routed 4 nets
+again in 16 minutes, and the flow's final report then read no slew
+violation, +3.26 ps of setup and +5.23 ps of hold, as before the round. The
+lane's floorplan check failed because the fill position reset moved the
+starting utilization from 56.2% to 56.3%; the pending row now gives 56.3%,
+and the check passes with it.
+
+The four-state reset simulation of the final netlists passes::
+
+    reset_sim netlist 4 resets, 0 of 6081 samples unknown, 480 beats in, 883 beats out, 83 s PASS
+
+Before the build, the same simulation on synthesized netlists (the
+``release-4`` top and the new lane) gave 0 of 6,081 unknown, and 1,645 with
+the ``release-4`` lane's synthesized netlist, the figure of its final one.
+
+Recording and release of release-5
+----------------------------------
+
+============================ =========== ============================================
+run                          commit      result
+============================ =========== ============================================
+``release-5-lane-record``    ``b58c1d7`` ``signoff run signoff/kano_lane.toml
+                                         --record``: SIGNOFF PASS, 28 passed
+                                         (16 minutes on 3 threads)
+``release-5-lane-release``   ``306dab8`` ``--release``: **SIGNOFF PASS
+                                         kano_lane, 29 passed**
+``release-5-top-record``     ``2234ad6`` ``signoff run signoff/kano_ed.toml
+                                         --record`` after the slew round:
+                                         SIGNOFF PASS, 29 passed (19 minutes
+                                         on 12 threads); its output stands in
+                                         ``build/signoff/kano_ed``
+``release-5-top-release``    ``c9ba4c8`` ``--release``: **SIGNOFF PASS
+                                         kano_ed, 30 passed**
+``release-5-views``          ``2234ad6`` ``make views`` (3 minutes), and ``make
+                                         views-check`` at ``c9ba4c8``: 16 of 16
+                                         within 1 ps
+``release-5-own``            ``c9ba4c8`` ``make own-checks``: flat timing (worst setup +3.0 ps, worst hold +5.2 ps), scan shift through 29 chains and 37,339 flops, the four-state reset (0 of 6,081 unknown on the RTL and the netlists) and the SLVT share (0%) pass;
+                                         both floorplan checks (the lane's
+                                         with the 56.3% row) and the 256x64
+                                         check pass
+``ci-dry-13``                ``ef6c3d3`` ``.ci/run`` in a fresh clone with an
+                                         empty HOME: 18 passed, 0 failed
+============================ =========== ============================================
+
+=================================== ===================== =====================
+figure                              ``release-4``         ``release-5``
+=================================== ===================== =====================
+lane setup at SS                    +2.2 ps               +12.4 ps (-1.95 ps
+                                                          before the ECO)
+lane hold at SS and FF              +6.6 and +7.2 ps      +7.0 and +5.5 ps
+top setup at SS                     +0.4 ps               +3.0 ps
+top hold at FF and SS               +5.1 and +29.9 ps     +5.2 and +26.9 ps
+static drop VDD, lane + top         0.35 + 1.62 = 1.97%   0.35 + 1.61 = 1.97%
+static drop VSS, lane + top         0.37 + 1.46 = 1.83%   0.37 + 1.46 = 1.83%
+lane power                          35.6 mW               35.5 mW
+top power                           227.7 mW              227.1 mW
+lane synthesized cells              28,217                28,347
+four-state reset, netlists          1,645 of 6,081        0 of 6,081
+                                    unknown               unknown
+=================================== ===================== =====================
+
+The lane's ``--record`` and ``--release`` runs read the same database as the
+lane's sign-off in ``make signoff``; the top's ``--record`` run is the first
+sign-off of the top after the slew round.
+
+Reset simulation of the RTL
+---------------------------
+
+The RTL passes the reset simulation, but puts out far fewer beats than the
+netlists in the same run: 338 against 883. Counted by phase, the RTL puts out
+1 beat after power-up and none after the rx reset alone, where the netlists
+put out 233 and 313; after the core reset both run. A dump of the power-up
+phase shows lane 0's magnitude unpacker taking a header token at 89.2 ns
+whose ``in_planes`` is unknown. For a header token ``theta`` is 0, so its
+planes are ``(0 > ~trunc) ? ~trunc : 0``, which is 0 for any ``trunc``; but
+the header's ``trunc`` is unset after power-up, and the RTL's comparison
+turns it into an unknown, which then stalls the unpacker's window. The
+netlists resolve the same logic to 0. This is pessimism of the RTL
+simulation, not a fault of the logic, and the check, which counts unknown
+outputs and requires some output, does not see it. It is listed in the
+README.

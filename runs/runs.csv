@@ -66,3 +66,14 @@ release-4-top-record,kano_ed,c159e9b,signoff --record on the release-4 build: PA
 release-4-top-release,kano_ed,70253ef,signoff --release on the release-4 build: PASS (30 passed),0.4,0,5.1,0,0,5041,release_1_1.rst
 release-4-own,kano_ed,70253ef,views-check 16 of 16 within 1 ps; own checks: flat timing scan shift SLVT floorplan and 256x64 pass; four-state reset of the netlists FAIL (1645 of 6081 unknown),0.4,0,5.1,not routed here,not run,not recorded,release_1_1.rst
 ci-dry-11,kano_ed,e0e2fbe,.ci/run in a fresh clone with an empty HOME: 18 passed 0 failed (15 min),not timed,not timed,not timed,not routed,not run,not recorded,release_1_1.rst
+release-5-lane,kano_lane,f917f56,make signoff from a clean clone: lane layout (2759 s) and views pass; its lane sign-off FAIL on slack alone (-1.95 ps at SS; record passed); stopped in the top's detailed routing,-1.95,-3.2 (flow),5.5,0,0,7489,release_1_1.rst
+release-5-lane-eco,kano_lane,b58c1d7,make signoff again in the same clone from the lane's new setup ECO (504 s: 7 cells resized; 24 nets rerouted; 0 violations) then views and sign-off PASS (29 passed; record passing),12.4,0,5.5,0,0,7489,release_1_1.rst
+release-5-top,kano_ed,b58c1d7,same invocation: top layout with ECO and both hold rounds (5152 s) pass; top sign-off FAIL on electrical alone (2 slew pins at 329.2 and 320.9 ps against 320),2.2,0,5.2,0,0,5040,release_1_1.rst
+release-5-own-1,kano_ed,b58c1d7,same invocation: views-check 16 of 16 within 1 ps; own checks all pass (four-state reset of the netlists 0 of 6081 unknown); lane floorplan FAIL on the pending row's 56.2% (56.3% measured),2.2,0,5.2,not routed here,not run,not recorded,release_1_1.rst
+release-5-slew,kano_ed,2234ad6,last ECO round on the release-5 build: slew repair at 5% (2 buffers; 4 nets rerouted; 16 min),3.26 (flow),0,5.23 (flow),0,0,not recorded,release_1_1.rst
+release-5-lane-record,kano_lane,b58c1d7,signoff --record on the release-5 build: PASS (28 passed),12.4,0,5.5,0,0,7489,release_1_1.rst
+release-5-lane-release,kano_lane,306dab8,signoff --release on the release-5 build: PASS (29 passed),12.4,0,5.5,0,0,7489,release_1_1.rst
+release-5-top-record,kano_ed,2234ad6,signoff --record on the release-5 build after the slew round: PASS (29 passed),3.0,0,5.2,0,0,5040,release_1_1.rst
+release-5-own,kano_ed,c9ba4c8,views-check 16 of 16 within 1 ps; own checks all pass (flat setup +3.0 ps hold +5.2 ps; scan 29 chains 37339 flops; four-state reset 0 of 6081 unknown on RTL and netlists; SLVT 0%); both floorplan checks and 256x64 pass,3.0,0,5.2,not routed here,not run,not recorded,release_1_1.rst
+ci-dry-13,kano_ed,ef6c3d3,.ci/run in a fresh clone with an empty HOME: 18 passed 0 failed (13 min),not timed,not timed,not timed,not routed,not run,not recorded,release_1_1.rst
+release-5-top-release,kano_ed,c9ba4c8,signoff --release on the release-5 build: PASS (30 passed),3.0,0,5.2,0,0,5040,release_1_1.rst
