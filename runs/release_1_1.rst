@@ -176,12 +176,12 @@ restarting from the stage that changed:
    The flow's final report read the same -1.95 ps. The path leaves the fill
    level through a BUFx6f and a BUFx3 in RVT (71 and 114 ps) into the
    refill select, where release-4's placement had left +2.2 ps. Placement
-   had read +15.6 ps, against -15.7 ps in release-4, so the loss came in
-   routing. The run was stopped in the top's detailed routing.
+   had read +15.6 ps with ideal clocks, against -15.7 ps in release-4, so
+   the loss came after placement. The run was stopped in the top's detailed routing.
 2. ``b58c1d7`` adds a setup repair by sizing alone to the lane's ECO stage.
-   On a copy of the build it resized 7 cells (2 up, 5 to LVT), routed 24
-   nets again with 0 violations, and took 8.4 minutes; the flow's final
-   report then read +12.38 ps. ``make signoff`` ran again in the same clone
+   On a copy of the build it resized 7 cells (2 to a larger drive, 5 to
+   another Vt), routed 24 nets again with 0 violations, and took about 9
+   minutes; the flow's final report then read +12.38 ps. ``make signoff`` ran again in the same clone
    at ``b58c1d7`` from 03:54. The lane's routed stages, whose inputs had not
    changed, were kept; the ECO, the views and everything after them ran
    anew, and the top started from an empty folder.
@@ -264,6 +264,7 @@ run                          commit      result
                                          check pass
 ``ci-dry-13``                ``ef6c3d3`` ``.ci/run`` in a fresh clone with an
                                          empty HOME: 18 passed, 0 failed
+``ci-dry-14``                ``ac229e5`` the same: 18 passed, 0 failed
 ============================ =========== ============================================
 
 =================================== ===================== =====================

@@ -77,3 +77,4 @@ release-5-top-record,kano_ed,2234ad6,signoff --record on the release-5 build aft
 release-5-own,kano_ed,c9ba4c8,views-check 16 of 16 within 1 ps; own checks all pass (flat setup +3.0 ps hold +5.2 ps; scan 29 chains 37339 flops; four-state reset 0 of 6081 unknown on RTL and netlists; SLVT 0%); both floorplan checks and 256x64 pass,3.0,0,5.2,not routed here,not run,not recorded,release_1_1.rst
 ci-dry-13,kano_ed,ef6c3d3,.ci/run in a fresh clone with an empty HOME: 18 passed 0 failed (13 min),not timed,not timed,not timed,not routed,not run,not recorded,release_1_1.rst
 release-5-top-release,kano_ed,c9ba4c8,signoff --release on the release-5 build: PASS (30 passed),3.0,0,5.2,0,0,5040,release_1_1.rst
+ci-dry-14,kano_ed,ac229e5,.ci/run in a fresh clone with an empty HOME: 18 passed 0 failed (11 min),not timed,not timed,not timed,not routed,not run,not recorded,release_1_1.rst

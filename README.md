@@ -126,7 +126,7 @@ Open, each listed in the specification or in `signoff/pending`:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model self-test, the count decoder and bitstream reader unit testbenches, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, the route check's cases, lane flow to global placement, early sign-off of both levels, floorplan, pin order and 256x64 checks (13 minutes, `ci-dry-13` at `ef6c3d3`). It leaves out `goals`, because the locked die area goal needs a layout |
+| `make ci` | the test command: lock, model self-test, the count decoder and bitstream reader unit testbenches, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, the route check's cases, lane flow to global placement, early sign-off of both levels, floorplan, pin order and 256x64 checks (11 minutes, `ci-dry-14` at `ac229e5`). It leaves out `goals`, because the locked die area goal needs a layout |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on the lane and the top, the views and their check, the own checks, the floorplan checks and the 256x64 check (about 3 hours 30 minutes by the steps of `release-5` on this machine) |
 | `make lane-eco lane-views` | the lane from RTL to GDS, its setup ECO and its timing views (46 minutes to the routed lane and 8 for the ECO on 8 threads, `release-5`) |
 | `make top-eco` | the top to GDS against the lane's views, with its ECO, two hold rounds and the slew round (about 102 minutes: 10 to global route, 42 in detailed routing on 14 threads, 3 to GDS, 14 for the ECO, 14 and 3 for the hold rounds, 16 for the slew round, `release-5`) |
