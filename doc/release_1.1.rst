@@ -36,6 +36,13 @@ What changed
 Commit and runs
 ---------------
 
+``release-6`` is one ``make signoff`` of ``81c94c4`` in a fresh clone, from
+an empty build folder and with the locked files beside it. It ran to the end
+in 192 minutes with every step passing, gave every figure of ``release-5``,
+and ``signoff run --release`` on its build at ``81c94c4`` passed at both
+levels (run record of release 1.1, run release-6). The commits after
+``81c94c4`` change only documents and the runs table.
+
 The tag ``v1.1`` stands on the last commit of these records. It stood on
 ``5a60ccb`` before, whose build (``release-4``) missed the four-state reset
 simulation of its netlists, and was moved once ``release-5`` had been
@@ -145,8 +152,6 @@ What stays listed
 - The RTL's four-state reset simulation stalls lane 0 after power-up on an
   unset truncation that the logic masks; the netlists do not (specification,
   Known misses).
-- No single ``make signoff`` invocation of ``v1.1`` has run from an empty
-  build folder to the end.
 
 How to rebuild
 --------------
@@ -160,5 +165,4 @@ How to rebuild
    signoff run signoff/kano_ed.toml --release --out build/release-top
 
 ``make signoff`` takes its thread counts from the Makefile (8 threads, 14 in
-the top's detailed routing) and needs about 3 hours 30 minutes (the steps
-of ``release-5``) on a 15-core machine with 48 GB.
+the top's detailed routing) and needed 192 minutes in ``release-6`` on a 15-core machine with 48 GB.

@@ -682,7 +682,7 @@ of 120.96 x 105.30 um, 12,737.1 um2 (``lane-signoff-4``). The plan's
 estimate of 110 x 96 um was for 20,000 cells. Release 1.1 is placed in the
 same outline (``LANE_CORE_ROWS`` and ``LANE_CORE_STEPS``). Its one-cycle
 decoder, early words and landing queue raise the cells at the floorplan from
-3,509 to 4,037 um2 and the starting utilization to 56.2%, which is listed as
+3,509 to 4,037 um2 and the starting utilization to 56.2% (56.3% with the fill position reset of release-5), which is listed as
 a miss of the 52% target.
 
 - The four 128x64 banks stand in a column against the west edge, mirrored so

@@ -4,8 +4,10 @@ Release 1.1 runs
 Release 1.1 was built twice. ``release-4`` built commit ``9063363``, whose
 final netlists missed the four-state reset simulation. ``release-5`` built
 the reset of the buffer writer's fill position (``f917f56``), with a setup
-ECO on the lane (``b58c1d7``) and a slew round on the top (``2234ad6``); it
-is the build of the tagged release, and its section comes last.
+ECO on the lane (``b58c1d7``) and a slew round on the top (``2234ad6``), in
+parts. ``release-6`` is one uninterrupted ``make signoff`` of ``81c94c4``
+from an empty build folder; it reproduced ``release-5``'s figures, and its
+section comes last.
 
 These runs build and judge release 1.1. ``release-4`` is ``make signoff``
 from a fresh clone of ``9063363``, whose ``build/`` links to an empty folder
@@ -304,3 +306,39 @@ netlists resolve the same logic to 0. This is pessimism of the RTL
 simulation, not a fault of the logic, and the check, which counts unknown
 outputs and requires some output, does not see it. It is listed in the
 README.
+
+Run release-6
+-------------
+
+``release-6`` is one ``make signoff`` in a fresh clone of ``81c94c4``, with
+``build/`` linked to an empty folder under ``/var/cache`` and the locked
+limits and testbench beside the clone. It started at 07:34 with the
+Makefile's thread counts, ran to the end without a restart, and exited 0 at
+10:47 (192 minutes). No file was changed during the run.
+
+=================== ======= ==================================================
+step                minutes result
+=================== ======= ==================================================
+lane layout         54.5    RTL to GDS, setup ECO, route check, pass
+lane views          0.8     pass
+lane sign-off       12.3    **SIGNOFF PASS kano_lane, 29 passed**
+top layout          96.7    synthesis to GDS 53, ECO, hold rounds and slew
+                            round 44, pass
+top sign-off        23.0    **SIGNOFF PASS kano_ed, 30 passed**
+views               2.7     pass
+views check         1.8     16 of 16 within 1 ps of the sign-off runs
+own checks          12.4    all pass
+floorplan, lane     0.1     pass
+floorplan, top      0.3     pass
+256x64              0.0     pass
+=================== ======= ==================================================
+
+Every figure equals ``release-5``'s: lane setup +12.38 ps and hold +7.04 ps
+SS, +5.51 ps FF; top setup +3.01 ps, hold +5.23 ps FF and +26.93 ps SS;
+flat timing worst setup +3.0 ps and hold +5.2 ps; scan shift through 29
+chains and 37,339 flops; the four-state reset 0 of 6,081 samples unknown on
+the RTL and the netlists; SLVT 0%; lane power 35.5 mW and top power
+227.1 mW. Afterwards ``signoff run --release`` at ``81c94c4`` on that
+build, from a second clone with the locked files beside it, gave
+**SIGNOFF PASS kano_lane, 29 passed** (``release-6-lane-release``) and
+**SIGNOFF PASS kano_ed, 30 passed** (``release-6-top-release``).

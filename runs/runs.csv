@@ -78,3 +78,6 @@ release-5-own,kano_ed,c9ba4c8,views-check 16 of 16 within 1 ps; own checks all p
 ci-dry-13,kano_ed,ef6c3d3,.ci/run in a fresh clone with an empty HOME: 18 passed 0 failed (13 min),not timed,not timed,not timed,not routed,not run,not recorded,release_1_1.rst
 release-5-top-release,kano_ed,c9ba4c8,signoff --release on the release-5 build: PASS (30 passed),3.0,0,5.2,0,0,5040,release_1_1.rst
 ci-dry-14,kano_ed,ac229e5,.ci/run in a fresh clone with an empty HOME: 18 passed 0 failed (11 min),not timed,not timed,not timed,not routed,not run,not recorded,release_1_1.rst
+release-6,kano_ed,81c94c4,one make signoff from an empty build folder: every step passes (lane SIGNOFF PASS 29; top SIGNOFF PASS 30; views-check 16 of 16; own checks; floorplans; 256x64) in 192 min,3.0,0,5.2,0,0,5040,release_1_1.rst
+release-6-lane-release,kano_lane,81c94c4,signoff --release on the release-6 build: PASS (29 passed),12.4,0,5.5,0,0,4600,release_1_1.rst
+release-6-top-release,kano_ed,81c94c4,signoff --release on the release-6 build: PASS (30 passed),3.0,0,5.2,0,0,5040,release_1_1.rst

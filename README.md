@@ -15,15 +15,15 @@ cycle and starts each packet's bitstream readers early, so a packet costs
 its header beat (specification, Decoding a column). The figures below come
 from the `release-5` build of `f917f56`, which resets the buffer writer's
 fill position, with the lane's setup ECO of `b58c1d7` and the top's slew
-round of `2234ad6`. `make signoff` ran in a fresh clone, first at
-`f917f56` and then again at `b58c1d7` from the lane's ECO on, and the slew
-round ran on that build (run record of release 1.1, run release-5).
-**`signoff run --release` gives SIGNOFF PASS at both levels: kano_lane 29 passed,
-kano_ed 30 passed**, with `lock` and `record` passing. The views check passes 16 of
-16 within 1 ps, and every own check passes, the four-state reset simulation
-of the final netlists included. No single `make signoff` invocation of the
-tagged commit has run from an empty build folder to the end: its parts ran
-as listed, each from the stage that changed.
+round of `2234ad6` (run record of release 1.1, run release-5). `release-6`,
+one uninterrupted `make signoff` of `81c94c4` in a fresh clone from an empty
+build folder, exited 0 in 192 minutes with every step passing and gave the
+same figures (run release-6). **`signoff run --release` gives SIGNOFF PASS at
+both levels: kano_lane 29 passed, kano_ed 30 passed**, with `lock` and
+`record` passing, at `306dab8` and `c9ba4c8` on the `release-5` build and at
+`81c94c4` on the `release-6` build. The views check passes 16 of 16 within
+1 ps, and every own check passes, the four-state reset simulation of the
+final netlists included.
 
 ## Targets
 
@@ -80,7 +80,7 @@ Open, each listed in the specification or in `signoff/pending`:
 
 - A legal column over 2 KiB is not decoded (`oversize_column` in
   `signoff/pending`, design review P2).
-- The lane starts at 56.2% utilization in the outline frozen with the RTL,
+- The lane starts at 56.3% utilization in the outline frozen with the RTL,
   against 52% (`lane_start_utilization` in `signoff/pending`, design review
   N7). Keeping the outline keeps the outline goal and the top's floorplan.
 - The lane's setup margin is +12.4 ps, against +28.1 ps in release 1.0, and
@@ -118,16 +118,13 @@ Open, each listed in the specification or in `signoff/pending`:
   there for any truncation, and the netlists resolve it, but the reset check
   does not count output beats by phase, so it does not see the difference
   (run record of release 1.1, reset simulation of the RTL).
-- No single `make signoff` invocation of the tagged commit has run from an
-  empty build folder to the end. `release-5` ran it in a fresh clone in two
-  invocations and a scripted ECO round, each from the stage that changed.
 
 ## Use
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, model self-test, the count decoder and bitstream reader unit testbenches, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, the route check's cases, lane flow to global placement, early sign-off of both levels, floorplan, pin order and 256x64 checks (11 minutes, `ci-dry-14` at `ac229e5`). It leaves out `goals`, because the locked die area goal needs a layout |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff` on the lane and the top, the views and their check, the own checks, the floorplan checks and the 256x64 check (about 3 hours 30 minutes by the steps of `release-5` on this machine) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on the lane and the top, the views and their check, the own checks, the floorplan checks and the 256x64 check (192 minutes in `release-6` on this machine) |
 | `make lane-eco lane-views` | the lane from RTL to GDS, its setup ECO and its timing views (46 minutes to the routed lane and 8 for the ECO on 8 threads, `release-5`) |
 | `make top-eco` | the top to GDS against the lane's views, with its ECO, two hold rounds and the slew round (about 102 minutes: 10 to global route, 42 in detailed routing on 14 threads, 3 to GDS, 14 for the ECO, 14 and 3 for the hold rounds, 16 for the slew round, `release-5`) |
 | `make views` / `make views-check` | the integration views of both levels into `build/views/`, and their check against the sign-off runs |
