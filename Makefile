@@ -15,7 +15,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -exi
 
 .PHONY: ci signoff platform
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-picture lane-cts lane-route lane-final lane-eco lane-views lane-early-views
-.PHONY: lane-clean-synth lane-clean-floorplan lane-clean-place lane-clean-cts lane-clean
+.PHONY: lane-timing lane-clean-synth lane-clean-floorplan lane-clean-place lane-clean-cts lane-clean
 .PHONY: check-no-256x64 lane-check-floorplan top-synth-rtl top-picture
 
 # TESTS
@@ -129,6 +129,11 @@ lane-early-views:
 	  VIEW_DIR=$(LANE_EARLY_VIEWS) RUN_LOG_NAME_STEM=7_early_views_fast
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kano_lane/views.tcl VIEW_CORNER=typical VIEW_STAGE=4_cts \
 	  VIEW_DIR=$(LANE_EARLY_VIEWS) RUN_LOG_NAME_STEM=7_early_views_typical
+
+# Timing of one stage's database at the slow corner: make lane-timing REPORT_STAGE=3_place
+lane-timing:
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/timing_report.tcl REPORT_STAGE=$(REPORT_STAGE) \
+	  RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE)
 
 lane-clean-synth: lane-clean-floorplan
 	$(LANE_FLOW) clean_synth

@@ -840,7 +840,9 @@ the loop's timing. The fix column gives what the RTL does.
      - medium
      - The outline stays as frozen, because the outline goal of the
        specification and the top floorplan rest on it. The starting
-       utilization is listed as a miss (``lane_start_utilization``).
+       utilization is listed as a miss (``lane_start_utilization``) in
+       release 1.1. Release 1.2 derives the outline again at 52%, and the
+       row is gone (review of the release 1.2 floorplan).
      - ``make lane-check-floorplan``, lane routing and sign-off
    * - N8
      - The restart left the fill level, ``ready`` and the drop count open,
@@ -875,3 +877,99 @@ last group of a packet, in a skipped significance group at a packet's
 start, in a packet that starts behind a long codeword, in malformed
 codewords with 32 bits or more in the window, or in the read pipeline of
 three cycles. It did not see the RTL or run a simulation.
+
+Review of the release 1.2 floorplan
+-----------------------------------
+
+Release 1.2 derives the lane's outline again from the release 1.1 netlist at
+52%, which makes the lane 120.96 x 113.94 um and the top 426.17 x 263.52 um,
+and ties the top's M9 pattern and rail end pairs to the lanes' edges
+(specification, Floorplan and clocking). The changed section, the port
+budgets and the pin order summaries were reviewed against the requirements
+with hand calculations on the pin order files, the kit's technology LEF, its
+DRC deck, the flow's wire RC and the slow Liberty. No tool was run in the
+review. The delays below are repeater estimates of 0.88 ps/um at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The 1.6 um M9 straps of a pair stand 0.416 um apart, and the narrow
+       pairs 0.64 and 0.384 um, where the technology LEF's spacing table and
+       the deck's M9.S.8 read 1.0 um beside a wide strap.
+     - high
+     - No change in this release. The pairs are those of release 1.1, whose
+       top passed sign-off's ``drc`` in ``release-6``. A fault there fails
+       the top's sign-off.
+     - sign-off ``drc`` of the top in ``release-7``
+   * - R2
+     - Two 36 uA clock drivers in the middle of a 10.8 um region span drop
+       3.1 mV + 30 ohm/um x (72 uA x 10.8/4 + 17 uA/um x 10.8\ :sup:`2`/8)
+       = 16.4 mV (2.34%), over the top's 2.0% share. The rail end limit
+       counts two drivers, the span case (E2) only one.
+     - medium
+     - Not built, as E2. The top's measured drop was 1.61% (VDD) in
+       release 1.1.
+     - sign-off ``ir`` of the top in ``release-7``
+   * - R3
+     - The outer straps reach past the core's edges, so pdngen centres their
+       stacks 71 nm (west VSS) and 333 nm (east VDD) off the strap centres,
+       and the pairs between lanes 1 and 2 and at the east region's inner
+       edge stand 12 and 24 nm off the 144 nm step. Beside those stacks the
+       nearest free M3 track can clear a pad by less than 18 nm.
+     - low
+     - The stack column fill is taken from the M2 via shapes that pdngen
+       writes, so no cell stands under a shifted stack. pdngen's 12 and 24 nm
+       stay the same when the pairs move by 0.036, 0.08 or 0.432 um, so
+       release 1.1 had the same offsets between the lanes and routed clean.
+       The outer stacks are new.
+     - detailed routing and sign-off ``drc`` of the top in ``release-7``
+   * - R4
+     - The plan said every inner region edge is within 1.9 um of a stack of
+       each net, and that rail end fill takes 0.77 um at the west edge. The
+       west region's inner VSS stack is 2.44 um from lane 0, and the west
+       edge needs no fill.
+     - low
+     - Text corrected to 2.5 um and to no fill at the west edge.
+     - ``make top-check-floorplan`` (``rail_stacks``, 2.67 um the longest
+       region end in ``top-place-12``)
+   * - R5
+     - The region widths do not follow from 40% over the core's height
+       alone (18.89 and 16.94 um of cells at 40% over 261.36 um).
+     - low
+     - Text corrected. Each width also holds the core margin and the lanes'
+       halo, rounded up to steps of 0.432 um.
+     - ``outline.tcl`` log, ``top-place-12``
+   * - R6
+     - The plan gave 230 lane pins. The pin order file has 213 (68 north,
+       145 south).
+     - low
+     - Text corrected.
+     - ``make lane-check-floorplan`` (``pin_order``)
+   * - R7
+     - ``coef_valid`` and ``coef_ready`` sit 12.8 um north of the die's
+       centre, so slice 3 of the south row lies on the north half, where the
+       pin order file said each slice faces its row.
+     - low
+     - The pins stay at the centre of the six slices that have lanes, and
+       the file's header says so.
+     - ``make top-check-floorplan`` (``pin_order``)
+
+The review found no fault in the lane's outline (51.97%) and its bank
+column (95.0 um of 111.78), the pin pitch and track alignment on every lane
+and top edge, the spine's capacity for the shared dispatch bus (199 nets on
+696 tracks) and the outer channels' for the coefficient buses (204), the
+rail ends at the new positions (all within 3.2 and 8.2 um), or the port
+budgets. Its estimates gave +248 ps from lane 3 to its merger slice
+(462 um), +70 ps for ``out_credit`` back to lane 3, and +94 ps from the
+merger to the east pins. ``coef_ready`` is taken by the skid stage in the
+east region, whose 1.1 margin (+3.0 ps after the useful skew ECO) the
+narrower east region may cost 2.5 to 7.6 ps. The review did not measure the
+SRAMs' clock lead in the taller lane. The lane's clock tree step then gave
+66.3 ps at FF and 153.3 ps at SS, against 60 ps (``lane-route-12``).

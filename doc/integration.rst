@@ -13,10 +13,10 @@ Outline and layers
 =============== ====================== ================= =========================================
 block           die (um)               placed as         layers
 =============== ====================== ================= =========================================
-``kano_ed``     428.76 x 246.24        R0 (any)          signals M1 to M7, supply M8 and M9,
+``kano_ed``     426.17 x 263.52        R0 (any)          signals M1 to M7, supply M8 and M9,
                                                          pins M4 (west, east), M5 (north), M9
                                                          (supply)
-``kano_lane``   120.96 x 105.30        R0 and MX inside  signals M1 to M6, supply M1 to M6,
+``kano_lane``   120.96 x 113.94        R0 and MX inside  signals M1 to M6, supply M1 to M6,
                                        the top           pins M5 (north, south), M6 (supply)
 =============== ====================== ================= =========================================
 

@@ -674,16 +674,26 @@ Floorplan and clocking
 Lane
 ~~~~
 
-The lane's outline is a rectangle set from the synthesized area at 52%
+The lane's outline is a rectangle derived from the synthesized area at 52%
 starting utilization, with each flip-flop counted at the area of its scan
-twin, and it was frozen with the RTL. The synthesized lane is 5,961 um2, of which the five SRAMs are
-2,849 um2, which gives a core of 118.80 x 103.14 um (191 rows) and a die
-of 120.96 x 105.30 um, 12,737.1 um2 (``lane-signoff-4``). The plan's
-estimate of 110 x 96 um was for 20,000 cells. Release 1.1 is placed in the
-same outline (``LANE_CORE_ROWS`` and ``LANE_CORE_STEPS``). Its one-cycle
-decoder, early words and landing queue raise the cells at the floorplan from
-3,509 to 4,037 um2 and the starting utilization to 56.2% (56.3% with the fill position reset of release-5), which is listed as
-a miss of the 52% target.
+twin. Release 1.2 derives it from the release 1.1 netlist, whose 4,052.1 um2
+of cells and 2,849.1 um2 of SRAMs give a core of 118.80 x 111.78 um (414
+rows of 0.27 um, 275 steps of 0.432 um) and a die of 120.96 x 113.94 um,
+13,782.2 um2, at 52.0% (``lane-place-12``). The derived outline is frozen in
+``LANE_CORE_ROWS`` and ``LANE_CORE_STEPS`` for chip integration, and
+``make lane-check-floorplan`` holds the starting utilization to 52% within
+one point. Release 1.0 and 1.1 kept the 118.80 x 103.14 um
+core derived from the 1.0 RTL, which the 1.1 cells filled to 56.3%.
+
+The aspect ratio (``CORE_ASPECT_RATIO`` 0.94) keeps the width of release 1.1
+and puts the whole growth into the height. The top's tightest paths run
+along the spine, from the dispatcher in the west region past three lanes to
+the merger in the east region, and its setup slack after detailed routing was
+-11.4 ps before the useful skew ECO. Lanes of the same width keep the spine at
+386.86 um, and the 213 pins of the north and south edges (68 and 145) keep
+their 0.144 um pitch and their offsets in the pin order file. The cost is 8.64 um more
+between the lane's south pins and its north pins, inside the lane, and a top
+17.3 um taller, which thins the west and east regions.
 
 - The four 128x64 banks stand in a column against the west edge, mirrored so
   that their pins on M4 face east. The 256x128 count store stands against the
@@ -703,7 +713,8 @@ clock pins are taken off ``core_clk`` before the tree is built and hung on a
 branch of their own that leaves the clock port ahead of the register tree.
 Delay stages at the root of the register tree are added until the SRAMs lead
 the mean flip-flop arrival by at least 60 ps at the fast corner, which took
-three stages and gave 63.3 ps fast and 147.5 ps slow. The SRAM input paths
+three stages and gave 66.3 ps fast and 153.3 ps slow in the 1.2 outline
+(63.3 and 147.5 ps in release 1.0). The SRAM input paths
 pay for the lead in setup, and they are single hops from a flip-flop.
 
 Top
@@ -713,16 +724,27 @@ The six lanes stand in two rows of three between the west region (ingress,
 FIFO, parser, configuration decoder, dispatcher) and the east region (merger,
 skid stage). The north row is placed R0 and the south row MX, so both rows
 face the spine with their ``in_*`` pins. The channels hold only repeaters.
-Between lanes in a row they are 12 um wide, so the rows are
-3 x 120.96 + 2 x 12 = 386.88 um long. The spine and the north and south outer
-channels are 44 rows (11.88 um) high, so the die is
-2 x 105.30 + 3 x 11.88 = 246.24 um high and 428.76 um wide, 105,577.9 um2
-(``top-signoff-7``). ``core_clk`` enters at the middle of the
+The dispatch bus is shared by the six lanes, so the spine carries 199 nets
+west of lane 0, and each outer channel carries the 204 output nets of its
+three lanes, both under a third of the 696 horizontal tracks of an 11.88 um
+channel on M2, M4 and M6.
+Between lanes in a row they are 222 sites (11.988 um) wide, so the rows are
+3 x 120.96 + 2 x 11.988 = 386.86 um long. The spine and the north and south
+outer channels are 44 rows (11.88 um) high, so the die is
+2 x 113.94 + 3 x 11.88 = 263.52 um high. The west region holds 1,974.5 um2 of
+cells and the east region 1,771.1 um2. Each takes its cells at 40% over the
+core's height, plus the core margin and the lanes' halo, in steps of
+0.432 um, which makes them 20.74 and 18.58 um wide and the die 426.17 um wide,
+112,304.3 um2 (``top-place-12``). Release 1.1 had lanes 105.30 um high and a
+die of 428.76 x 246.24 um. ``core_clk`` enters at the middle of the
 north edge. Signals use M1 to M7, and the supply runs on M8 and M9 with via
 stacks to the lanes' M6 pins.
 
 - M9 straps are 1.6 um wide in VSS and VDD pairs, 0.416 um apart, every
-  10.8 um from 1.954 um into the core. That puts each M2 to M9 stack's centre
+  10.8 um. The pattern and the narrow pairs below keep their places against
+  the lanes: the pattern starts 18.998 um west of the first lane's west edge,
+  less whole pitches (0.658 um into the core). The lanes move with the west
+  region's width in steps of 0.432 um, three times 144 nm. That puts each M2 to M9 stack's centre
   1 nm past an M3 track, so the free M3 tracks beside a stack clear its pads
   by 21 and 23 nm (spacing 18 nm). The M5 tracks beside a stack stand 43 and
   47 nm from its pad, under the 72 nm that M5 asks beside a shape over 25 nm
@@ -730,11 +752,11 @@ stacks to the lanes' M6 pins.
 - Narrow straps add stacks near the rail ends that the pattern leaves long,
   on the same 144 nm step. VSS and VDD pairs of 0.8 um straps, 0.64 um apart
   (M9 asks 0.5 um beside a strap over 0.5 um wide), stand at the west
-  region's inner edge (centres 19.594 and 21.034 um), between lanes 0 and 1
-  (149.914 and 151.354 um) and between lanes 1 and 2 (277.786 and
-  279.226 um). pdngen cuts a 0.8 um strap that comes within about 1.5 um of a
+  region's inner edge (centres 18.298 and 19.738 um), between lanes 0 and 1
+  (148.618 and 150.058 um) and between lanes 1 and 2 (276.502 and
+  277.942 um). pdngen cuts a 0.8 um strap that comes within about 1.5 um of a
   strap of another command, so the east region's inner edge takes a VDD and
-  VSS pair of 0.48 um straps 0.384 um apart (409.690 and 410.554 um). The
+  VSS pair of 0.48 um straps 0.384 um apart (408.418 and 409.282 um). The
   whole VSS strap between lanes 0 and 1 also keeps pdngen from adding a
   channel strap of its own there, off the 144 nm step (design review G1).
 - Stacks over the cell rows are four cuts wide, to keep M3, M5 and M7 tracks
@@ -774,13 +796,16 @@ the top's 2.0% share with room for a rebuild, gives L = 3.2 um. In the
 channels between lanes, which hold repeaters (at most 0.63 uA/um over 5 um)
 and at most one clock driver, the same sum gives 8.2 um.
 
-- The rail end straps bring every inner region edge within 1.9 um of a stack
-  of each net. The outer pairs of the pattern leave 3.97 um (VDD) at the west
-  edge of the core and 3.45 um (VSS) at the east edge, and no strap fits
-  beside them.
+- The rail end straps bring every inner region edge within 2.5 um of a stack
+  of each net. The outer pairs of the pattern leave 1.87 um (VDD) at the west
+  edge of the core and 1.35 um (VSS) at the east edge to the nearest strap
+  edge. The outer straps reach 0.14 um past the core's west edge and
+  0.67 um past its east edge, inside the die.
 - After global placement, fill cells are fixed on the sites of each row that
-  lie beyond the limit from the outer stacks of its rails (rail end fill,
-  0.77 um at the west edge), so that no cell draws current there.
+  lie beyond the limit from the outer stacks of its rails (rail end fill),
+  so that no cell draws current there. Release 1.1 filled 0.77 um at the
+  west edge, and the pattern's place against the lanes of release 1.2 needs
+  none (``top-place-12``).
   ``rail_stacks`` of ``make top-check-floorplan`` measures from each outer
   stack to the last site that is not rail end fill, against
   ``RAIL_END_LIMIT`` (3.2 um) and ``RAIL_END_LIMIT_CHANNEL`` (8.2 um).
@@ -1214,7 +1239,7 @@ count reader a landing queue (review of the one-cycle decoder and early words
 in the design review). The run then gives 23.57, and
 ``tests/count_decoder_cycles.sh`` fails on the release 1.0 decoder (1,092
 codewords held with 32 bits or more in the window) and passes on the new one.
-The lane keeps the outline of the freeze.
+Release 1.1 kept the outline of the freeze, and release 1.2 derives it again from the release 1.1 netlist (floorplan, above).
 
 The review of release 1.0 also asked to settle what follows a rejected
 configuration unit. The RTL already went on with the next unit, and only the

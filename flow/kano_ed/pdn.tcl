@@ -14,8 +14,23 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # Each stack's centre lies 1 nm past an M3 track and a multiple of 144 nm from the first one, so
 # that the nearest free M3 and M5 tracks clear its pads by the layers' spacing. At a spacing of 0.4 um
 # and an offset of 2.0 um, an M3 track stood 11 nm from the VSS pads, and the router left its last
-# shorts and spacing faults on M3 beside them.
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.416 -pitch 10.8 -offset 1.954
+# shorts and spacing faults on M3 beside them. The pattern and the rail end pairs below keep their
+# places against the lanes, which move with the west region's width in steps of 0.432 um, three times
+# 144 nm.
+set block [ord::get_db_block]
+set ::core_west [[$block getCoreArea] xMin]
+set lane_edges {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "kano_lane" && [$inst getOrient] eq "R0" } {
+    lappend lane_edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set lane_edges [lsort -integer -index 0 $lane_edges]
+proc lane_edge_offset { edge distance } {
+  return [format %.3f [expr { [ord::dbu_to_microns [expr { $edge - $::core_west }]] + $distance }]]
+}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.416 -pitch 10.8 \
+  -offset [expr { fmod([lane_edge_offset [lindex $lane_edges 0 0] -18.998], 10.8) }]
 
 # RAIL END STRAPS
 # The pattern leaves rail ends up to 9.3 um past their last stack at the regions' inner edges and in the
@@ -23,12 +38,15 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.416 -pitch 10.8 -offset
 # the same 144 nm step, 0.64 um apart (M9 asks 0.5 um beside a strap wider than 0.5 um). pdngen cuts a
 # 0.8 um strap that comes within 1.5 um of a strap of another command, so the east edge takes a pair
 # of 0.48 um straps. A whole VSS strap between lanes 0 and 1 also keeps pdngen from adding a channel
-# strap of its own there, which stood off the step.
-foreach offset {18.514 148.834 276.706} {
+# strap of its own there, which stood off the step. Each pair stands at a fixed distance from a lane
+# edge of the north row, as the pattern does.
+set offsets [list [lane_edge_offset [lindex $lane_edges 0 0] -2.438] \
+  [lane_edge_offset [lindex $lane_edges 0 1] 6.922] [lane_edge_offset [lindex $lane_edges 1 1] 1.846]]
+foreach offset $offsets {
   add_pdn_stripe -grid top -layer M9 -width 0.8 -spacing 0.64 -pitch 400 -offset $offset -number_of_straps 1
 }
-add_pdn_stripe -grid top -layer M9 -width 0.48 -spacing 0.384 -pitch 400 -offset 408.61 -number_of_straps 1 \
-  -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 0.48 -spacing 0.384 -pitch 400 \
+  -offset [lane_edge_offset [lindex $lane_edges end 1] 0.802] -number_of_straps 1 -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 # Cut arrays at the stock pitch break the V6 and V8 spacing of the deck, here and over the lanes.
 add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114 -max_columns 4

@@ -34,10 +34,12 @@ export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
 export CORE_UTILIZATION = 52
-# The core of 118.80 x 103.14 um that 52% gave at RTL freeze (382 rows of 0.27 um, 275 steps of 0.432 um).
-export LANE_CORE_ROWS = 382
+# The width of release 1.1 keeps the top's spine as long as before, so the growth goes into the height.
+export CORE_ASPECT_RATIO = 0.94
+# The core of 118.80 x 111.78 um that 52% gives for the release 1.1 netlist (414 rows of 0.27 um, 275 steps
+# of 0.432 um), frozen for chip integration.
+export LANE_CORE_ROWS = 414
 export LANE_CORE_STEPS = 275
-export CORE_ASPECT_RATIO = 0.87
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(LANE_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(LANE_DIR)/floorplan.tcl

@@ -44,9 +44,9 @@ set height [expr { int(ceil($height / $row_height)) * $row_height }]
 set width [expr { int(ceil($core_area / $height / $width_step)) * $width_step }]
 
 # FROZEN OUTLINE
-# The outline was frozen with the RTL, so a later RTL change is placed inside it at
-# a higher utilization.
 if { [info exists ::env(LANE_CORE_ROWS)] } {
+  utl::info FLW 912 [format "Derived lane core %.3f x %.3f um, frozen core %d rows and %d steps." \
+    [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] $::env(LANE_CORE_ROWS) $::env(LANE_CORE_STEPS)]
   set height [expr { $::env(LANE_CORE_ROWS) * $row_height }]
   set width [expr { $::env(LANE_CORE_STEPS) * $width_step }]
 }

@@ -19,3 +19,18 @@ report_tns
 report_checks -path_delay max -group_path_count 40 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -fields {fanout cap slew} -format full_clock_expanded -group_path_count 3
+
+# SPINE AND COEFFICIENT READY
+# At the top: the worst paths out of each lane to the merger, west lanes first, and from coef_ready.
+if { [llength [get_ports -quiet coef_ready]] } {
+  foreach lane {0 3 1 4 2 5} {
+    set pins [get_pins -quiet "g_lane\\\[$lane\\\].u_lane/out_*"]
+    if { ![llength $pins] } {
+      utl::error FLW 950 "No out_* pins found on lane $lane."
+    }
+    puts "Lane $lane outputs:"
+    report_checks -path_delay max -through $pins -format end -group_path_count 1
+  }
+  puts "coef_ready:"
+  report_checks -path_delay max -from [get_ports coef_ready] -format end -group_path_count 3
+}
