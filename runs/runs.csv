@@ -81,3 +81,8 @@ ci-dry-14,kano_ed,ac229e5,.ci/run in a fresh clone with an empty HOME: 18 passed
 release-6,kano_ed,81c94c4,one make signoff from an empty build folder: every step passes (lane SIGNOFF PASS 29; top SIGNOFF PASS 30; views-check 16 of 16; own checks; floorplans; 256x64) in 192 min,3.0,0,5.2,0,0,5040,release_1_1.rst
 release-6-lane-release,kano_lane,81c94c4,signoff --release on the release-6 build: PASS (29 passed),12.4,0,5.5,0,0,4600,release_1_1.rst
 release-6-top-release,kano_ed,81c94c4,signoff --release on the release-6 build: PASS (30 passed),3.0,0,5.2,0,0,5040,release_1_1.rst
+lane-place-12,kano_lane,bb0accc (work tree before the commit),detailed placement (OpenSTA at SS: ideal clocks and 5% derate; make lane-timing REPORT_STAGE=3_place),9.8,0,not timed,not routed,not run,not recorded,release_1_2.rst
+top-place-12,kano_ed,bb0accc (work tree before the commit),detailed placement against the lane's clock tree views (make top-timing REPORT_STAGE=3_place),-101.9,-5227,3.7,not routed,not run,not recorded,release_1_2.rst
+lane-route-12,kano_lane,bb0accc (work tree before the commit),make lane-eco: routed -10.58 ps (TNS -41.5); ECO resized 67 cells to +18.46 ps,18.5,0,not timed,0,0,4622,release_1_2.rst
+lane-record-12,kano_lane,bb0accc,signoff --record on the lane-route-12 build: PASS (28 passed),18.5,0,3.4,0,0,4622,release_1_2.rst
+ci-dry-16,kano_ed,bb0accc,.ci/run in a fresh clone with an empty HOME: 18 passed 0 failed,not timed,not timed,not timed,not routed,not run,not recorded,release_1_2.rst

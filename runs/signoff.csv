@@ -16,15 +16,15 @@ kano_ed,timed_endpoints,32279
 kano_ed,wire_length_um,400268
 kano_lane,bench_coefficients_per_cycle,23.74
 kano_lane,bench_full_geometry_coefficients_per_cycle,23.57
-kano_lane,cell_area_um2,4600.06
-kano_lane,core_area_um2,12253
-kano_lane,die_area_um2,12737.1
+kano_lane,cell_area_um2,4622.15
+kano_lane,core_area_um2,13279.5
+kano_lane,die_area_um2,13782.2
 kano_lane,excepted_endpoints,0
 kano_lane,exceptions,4
-kano_lane,hold_slack_ns,0.005506
+kano_lane,hold_slack_ns,0.003423
 kano_lane,period_ns,0.943
-kano_lane,power_mw,35.5312
-kano_lane,setup_slack_ns,0.012376
+kano_lane,power_mw,35.5523
+kano_lane,setup_slack_ns,0.018462
 kano_lane,synth_cells,28347
 kano_lane,timed_endpoints,21070
-kano_lane,wire_length_um,171649
+kano_lane,wire_length_um,171857

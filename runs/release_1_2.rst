@@ -1,0 +1,110 @@
+Release 1.2 runs
+================
+
+Release 1.2 places the release 1.1 RTL in a lane outline derived from it at
+52% starting utilization, and the top around the taller lanes
+(specification, Floorplan and clocking). The RTL, the constraints and the
+ECO stages are those of release 1.1. These runs judge the new floorplan at
+placement, build both levels once in the working build (``lane-route-12``
+and ``top-route-12``), record their sign-off figures, and then build the
+release from a fresh clone (``release-7``).
+
+Outline
+-------
+
+The lane's floorplan step of ``lane-place-12`` derived the outline::
+
+    [INFO FLW-0910] Lane outline: cells 4052.1 um2, macros 2849.1 um2, die 0.0 0.0 120.96 113.94, utilization 52.0%.
+
+The top's floorplan, on views of that lane, gave::
+
+    [INFO FLW-0932] Top outline: 6 lanes of 120.96 x 113.94 um, west 1974.5 um2 in 20.74 um, east 1771.1 um2 in 18.58 um, die 426.17 x 263.52 um.
+
+The lane is 13,782.2 um2 against the goal of 13,640 to 13,920 um2, and the
+top 112,304.3 um2 against at most 113,700 um2.
+
+The first top floorplan kept the M9 pattern at 1.954 um into the core, as in
+release 1.1. The lanes then stood 1.296 um further west against it, and
+pdngen dropped the VSS strap of the west region's inner pair and of the pair
+between lanes 1 and 2, which came within 1.5 um of a pattern strap
+(1.25 and 0.24 um). The pattern and the four narrow pairs now keep their
+distances from the lanes' edges, which puts the pattern 0.658 um into the
+core. Every pair was then built, and the outer straps reach 0.14 um past the
+core's west edge and 0.67 um past its east edge, inside the die.
+
+Placement
+---------
+
+Placed timing at SS with the full flow constraints and ideal clocks
+(``make lane-timing`` and ``make top-timing`` with ``REPORT_STAGE=3_place``).
+The top was placed against the lane's views from its clock tree stage
+(``make lane-early-views``) in a build folder of its own.
+
+======================================= ================= =================
+figure                                  release 1.1       release 1.2
+======================================= ================= =================
+lane setup, placed                      +15.6 ps          +9.76 ps
+                                        (``release-5``)   (``lane-place-12``)
+lane starting utilization               56.3%             52.0%
+top setup, placed                       -105.8 ps         -101.94 ps
+                                        (``top-place-10``) (``top-place-12``)
+top region rail end, longest            3.18 um           2.67 um
+rail end fill                           0.77 um (west)    none
+======================================= ================= =================
+
+The lane's worst placed paths end at the count decoder's window registers, as
+in release 1.1. The top's worst paths run from ``coef_ready`` to the skid
+stage's read pointer copies and from those copies to ``coef_data``, as in
+release 1.1, where the clock tree and the useful skew ECO recover them. The
+paths from each lane's outputs to the merger keep a wide margin, the west
+lanes least::
+
+    Lane 0 outputs: u_merger.g_buffer[0].u_buffer.port_valid$_SDFF_PN0_/D  885.95  549.21  336.74 (MET)
+    Lane 3 outputs: u_merger.g_buffer[3].u_buffer.port_valid$_SDFF_PN0_/D  885.40  558.29  327.10 (MET)
+    Lane 2 outputs: u_merger.g_buffer[2].u_buffer.port_valid$_SDFF_PN0_/D  884.71  311.10  573.61 (MET)
+
+``make top-check-floorplan`` passed on the placed top, and
+``make lane-check-floorplan`` on the placed lane (utilization 52.0% in a
+118.80 x 111.78 um core).
+
+Lane
+----
+
+``lane-route-12`` is ``make lane-eco`` in the working build, with 8 threads.
+
+============================ ================= =================
+figure                       ``release-5``     ``lane-route-12``
+============================ ================= =================
+setup, clock tree            not recorded      +4.60 ps
+setup, global route          not recorded      -0.53 ps, no overflow
+setup, detailed route        -1.95 ps          -10.58 ps (TNS -41.5 ps)
+ECO cells resized            7                 67 (all to another Vt)
+setup after the ECO          +12.38 ps         +18.46 ps
+layout, minutes              46.0              60.3
+============================ ================= =================
+
+The worst routed path is the one that bound release 1.1, from the count
+decoder's fill level through a BUFx6f in RVT with a fan-out of 76 and a
+178 ps slew at its far loads into the refill select::
+
+    u_count_decoder.window_bits[0]$_SDFF_PN0_/QN  ->  place4901/Y (BUFx6f_ASAP7_75t_R, fanout 76)
+    ->  _33370_/C (OA211x2, 53.5 ps of wire)  ...  u_count_decoder.window[35]$_DFF_P_/D   -10.58 (VIOLATED)
+
+The ECO's sizing took 67 cells on those paths to another Vt, and the flow's
+final report on the rerouted lane read +18.46 ps (TNS 0).
+
+``signoff run signoff/kano_lane.toml --record`` at ``bb0accc`` on that build
+(``lane-record-12``) gave **SIGNOFF PASS kano_lane, 28 passed** (``record``
+not compared) in 16 minutes, and wrote the lane's rows of
+``runs/signoff.csv``. Its slacks:
+
+============ ============================ ============================
+check        ``release-5``                ``lane-record-12``
+============ ============================ ============================
+setup, SS    +12.38 ps                    +18.46 ps
+hold, SS     +7.04 ps                     +3.42 ps (SRAM read data to
+                                          the read arbiter)
+hold, FF     +5.51 ps                     +7.39 ps
+static drop  0.35% VDD, 0.37% VSS         0.39% VDD, 0.37% VSS
+power        35.5 mW                      35.6 mW
+============ ============================ ============================

@@ -39,7 +39,7 @@ final netlists included.
 | flat timing, lane netlists with their SPEF | setup and hold at least 0, SS and FF, both modes | worst setup +3.0 ps (func SS), worst hold +5.2 ps (func FF); shift SS setup +679.7 ps, hold +13.6 ps | `scripts/flat_timing.tcl` on the final netlists and SPEF of `release-5` |
 | uncertainty, derates, port budgets | 28/38 ps setup, 8 ps hold, 5%, 576 ps and 613 ps | in the SDC; `sdc`, `constrained`, `exceptions` and `clocks` pass at both levels | sign-off runs of `release-5` |
 | SLVT share | at most 28% of cells | 0.0% in the lane (0 of 31,794) and the top (0 of 25,120) | `scripts/slvt_share` on the final netlists of `release-5` |
-| lane outline | rectangle, 52% at start | the outline of release 1.0 (120.96 x 105.30 um), 56.3% at start: a listed miss (`lane_start_utilization`) | `make lane-check-floorplan` on the final database of `release-5` |
+| lane outline | rectangle, 52% at start | derived from the release 1.1 netlist: 120.96 x 113.94 um (13,782.2 um2, goal 13,640 to 13,920), 52.0% at start | `make lane-check-floorplan` on the placed lane of `lane-place-12` (release 1.2 work at `bb0accc`) |
 | top floorplan | two rows of lanes, channels at most 12 um | two rows of three, 7 channels of 11.88 to 12.00 um, every region rail end within 3.2 um of a stack of its net (3.18 um the longest), 6.38 um in the lane channels (limit 8.2) | `make top-check-floorplan` on the final database of `release-5` |
 | layers | lane M1 to M6, top M1 to M7, M8 and M9 for power | lane M2 to M6 used; top limited to M7 | sign-off of `release-5` and `make top-check-floorplan` |
 | static IR drop | 2.5% per rail in all: lane 0.5%, top 2.0% | VDD: lane 0.35%, top 1.61%, sum 1.97%; VSS: lane 0.37%, top 1.46%, sum 1.83% (the top's worst on both rails at the lanes' pins) | sign-off runs of `release-5` |
@@ -80,9 +80,11 @@ Open, each listed in the specification or in `signoff/pending`:
 
 - A legal column over 2 KiB is not decoded (`oversize_column` in
   `signoff/pending`, design review P2).
-- The lane starts at 56.3% utilization in the outline frozen with the RTL,
-  against 52% (`lane_start_utilization` in `signoff/pending`, design review
-  N7). Keeping the outline keeps the outline goal and the top's floorplan.
+- Release 1.2 is being built: the lane in the outline derived at 52%, and
+  the top around it (run record of release 1.2). The lane's figures there
+  (`lane-route-12`, SIGNOFF PASS with `--record`) are setup +18.5 ps and hold
+  +3.4 ps at SS. Until the top is signed off in the new floorplan, the other
+  figures in the table are release 1.1's.
 - The lane's setup margin is +12.4 ps, against +28.1 ps in release 1.0, and
   it rests on the ECO: routing alone left -1.95 ps in `release-5` and
   +2.2 ps in `release-4`. The count decoder's refill shift from the fill
