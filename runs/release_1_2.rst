@@ -40,17 +40,17 @@ Placed timing at SS with the full flow constraints and ideal clocks
 The top was placed against the lane's views from its clock tree stage
 (``make lane-early-views``) in a build folder of its own.
 
-======================================= ================= =================
-figure                                  release 1.1       release 1.2
-======================================= ================= =================
-lane setup, placed                      +15.6 ps          +9.76 ps
-                                        (``release-5``)   (``lane-place-12``)
-lane starting utilization               56.3%             52.0%
-top setup, placed                       -105.8 ps         -101.94 ps
-                                        (``top-place-10``) (``top-place-12``)
-top region rail end, longest            3.18 um           2.67 um
-rail end fill                           0.77 um (west)    none
-======================================= ================= =================
+=============================== ===================== =====================
+figure                          release 1.1           release 1.2
+=============================== ===================== =====================
+lane setup, placed              +15.6 ps              +9.76 ps
+                                (``release-5``)       (``lane-place-12``)
+lane starting utilization       56.3%                 52.0%
+top setup, placed               -105.8 ps             -101.94 ps
+                                (``top-place-10``)    (``top-place-12``)
+top region rail end, longest    3.18 um               2.67 um
+rail end fill                   0.77 um (west)        none
+=============================== ===================== =====================
 
 The lane's worst placed paths end at the count decoder's window registers, as
 in release 1.1. The top's worst paths run from ``coef_ready`` to the skid
