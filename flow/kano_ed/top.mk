@@ -114,13 +114,20 @@ top-eco: top-final
 	$(TOP_ECO_FLOW) do-6_report do-gds
 	$(MAKE) --no-print-directory top-eco-hold
 
+# The last round also takes RVT cells to LVT on paths within 5 ps of a setup miss, while hold through
+# each keeps 5 ps, the margin of the hold rounds. In top-route-12 the hold rounds' pin buffer on the
+# skid stage's read pointer (a BUFx2 behind an AOI21x1 in RVT, 38 ps at SS) took setup from
+# coef_ready from +33.5 to -0.6 ps, and sign-off read -2.1 ps. The OR3 on that path lies on a branch
+# that the hold path does not use (8.2 ps of hold through it, 3.8 ps at the pin).
+TOP_SLEW_ROUND_SWAPS ?= ECO_SETUP_SWAPS=1 ECO_SETUP_SWAP_MARGIN=5 ECO_SETUP_SWAP_GUARD=5
+
 top-eco-hold:
 	$(MAKE) --no-print-directory top-hold-round HOLD_FROM=eco HOLD_VARIANT=eco_hold \
 	  HOLD_ARGS='ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=5'
 	$(MAKE) --no-print-directory top-hold-round HOLD_FROM=eco_hold HOLD_VARIANT=eco_hold_2 \
 	  HOLD_ARGS='ECO_HOLD_SWAPS=1 ECO_HOLD_SWAP_MARGIN=5 ECO_HOLD_SWAP_GUARD=20 ECO_HOLD_MARGIN=5 ECO_HOLD_PIN_BUFFER=BUFx2_ASAP7_75t_R'
 	$(MAKE) --no-print-directory top-hold-round HOLD_FROM=eco_hold_2 HOLD_VARIANT=eco_slew \
-	  HOLD_ARGS='ECO_REPAIR_DESIGN=1 SLEW_MARGIN=5'
+	  HOLD_ARGS='ECO_REPAIR_DESIGN=1 SLEW_MARGIN=5 $(TOP_SLEW_ROUND_SWAPS)'
 	cp $(TOP_HOLD_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
 	cp $(TOP_HOLD_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 

@@ -36,6 +36,18 @@ if { [info exists ::env(ECO_HOLD_SWAPS)] && $::env(ECO_HOLD_SWAPS) } {
   report_worst_slack -min
 }
 
+# SETUP SWAPS
+# ECO_SETUP_SWAPS=1 takes RVT cells on paths within ECO_SETUP_SWAP_MARGIN ps of a setup miss to LVT,
+# while hold through them keeps ECO_SETUP_SWAP_GUARD ps at every corner (setup_swaps.tcl). The routing
+# stays as it is.
+if { [info exists ::env(ECO_SETUP_SWAPS)] && $::env(ECO_SETUP_SWAPS) } {
+  source [file join [file dirname [info script]] setup_swaps.tcl]
+  set setup_swapped [setup_swaps $::env(ECO_SETUP_SWAP_MARGIN) $::env(ECO_SETUP_SWAP_GUARD)]
+  utl::info FLW 987 "ECO: [llength $setup_swapped] cells swapped for setup."
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # ECO_REPAIR=0 keeps the routing as it is and only renames nets (see NET NAMES).
 if { [info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR) } {
   set repair 0
