@@ -32,3 +32,45 @@ What changed
   from ``coef_ready``.
 - The floorplan was reviewed before the first full run (design review,
   release 1.2 floorplan, R1 to R7).
+- The top's last ECO round also takes RVT cells to LVT on paths within
+  5 ps of a setup miss while hold through each keeps 5 ps
+  (``flow/lib/setup_swaps.tcl``, ``8ad59a0``). Without it the hold pin
+  buffer on the skid stage's read pointer left -2.1 ps of setup from
+  ``coef_ready``.
+
+Commit and runs
+---------------
+
+The figures come from the working build of ``8ad59a0``: the lane
+``lane-route-12`` and the top ``top-route-12``, each stage run once, with the
+top's last round run again once ``8ad59a0`` had added the setup swaps (run
+record of release 1.2). The commits before ``8ad59a0`` since ``v1.1`` change
+the floorplan scripts, the pin order of the top, the locked limits, the
+pending list and documents.
+
+================================= ============================================
+run                               result
+================================= ============================================
+``lane-record-12``                ``signoff run signoff/kano_lane.toml
+                                  --record``: SIGNOFF PASS, 28 passed, setup
+                                  +18.46 ps, hold +3.42 ps SS and +7.39 ps FF
+``top-record-12``                 ``signoff run signoff/kano_ed.toml
+                                  --record``: SIGNOFF PASS, 29 passed, setup
+                                  +8.50 ps, hold +2.81 ps FF and +30.63 ps SS
+``own-checks-12``                 SLVT, scan shift, four-state reset and flat
+                                  timing pass; both floorplan checks and the
+                                  256x64 check pass
+================================= ============================================
+
+Open
+----
+
+- ``make signoff`` from a fresh clone has not run for release 1.2. The
+  working build's stages took about four hours in all, which did not fit in
+  the time left, so ``v1.2`` is not tagged and ``v1.1`` stays the tagged
+  release.
+- The margins are thin and rest on the ECO stages: lane setup +18.5 ps
+  (-10.58 ps after routing), lane hold +3.4 ps at SS, top setup +8.5 ps and
+  hold +2.8 ps at FF on ``coef_ready`` into the skid stage. The lane's
+  refill select register and design review K1 stay the next steps.
+- Every other open item of release 1.1 stands (README).

@@ -108,3 +108,106 @@ hold, FF     +5.51 ps                     +7.39 ps
 static drop  0.35% VDD, 0.37% VSS         0.39% VDD, 0.37% VSS
 power        35.5 mW                      35.6 mW
 ============ ============================ ============================
+
+Top
+---
+
+``top-route-12`` is ``make top-eco`` in the working build against the views
+of ``lane-route-12``, with 8 threads and 14 in detailed routing. It took
+139 minutes, with a lane sign-off run beside it: 26 to global route, 52 in
+detailed routing (11,518, 1,773, 1,237, 54, 8, then 0 violations), and 68
+for GDS, the ECO and its three rounds.
+
+Worst setup at SS after each stage, with the worst path out of the west
+lanes (0 and 3) to the merger and the worst from ``coef_ready``
+(``make top-timing``):
+
+================ ================ ================ ====================
+stage            worst setup      west lanes to    ``coef_ready`` to
+                                  the merger       the skid stage
+================ ================ ================ ====================
+placement        -101.17 ps       +322.8 ps        -101.17 ps
+(ideal clocks)
+clock tree       -1.81 ps         +255.8 ps        -1.81 ps
+global route     -1.02 ps         +140.0 ps        -1.02 ps
+detailed route   +11.06 ps        +139.5 ps        +11.06 ps
+ECO              +11.07 ps        not read         +11.07 ps
+hold rounds      -0.60 ps         not read         -0.60 ps
+last round       +10.00 ps        not read         +10.00 ps
+================ ================ ================ ====================
+
+Release 1.1 came out of detailed routing at -11.4 ps (``release-5``) and
+needed the useful skew step. Here the ECO found no register to skew and
+repaired slew and one hold swap. The first hold round buffered 11
+endpoints, and the second buffered 7 endpoint pins, among them the skid
+stage's read pointer::
+
+    [INFO FLW-0980] Hold pin: u_skid_stage.read_pointer$_SDFFE_PN0P_/D buffered, hold -8.1 ps, setup 33.5 ps.
+
+That BUFx2 in RVT sits behind an AOI21x1 in RVT whose output slews 52 ps,
+and costs 38.5 ps at SS, so setup from ``coef_ready`` fell to -0.60 ps in
+the flow. The sign-off run of that database with ``--record``
+(``top-record-12a``) failed ``slack`` alone::
+
+    fail setup/func/SS: -0.002099 ns (at least 0), coef_ready to u_skid_stage.read_pointer$_SDFFE_PN0P_/D; 2 of 15693 endpoints miss, by 0.002533 ns in all
+
+Its hold was +2.8 ps, and its figures were not kept. The path's hold at FF
+runs through an AO21 into the same AOI21 (+3.8 ps in the flow), while the
+setup path runs through an inverter and an OR3x1 in RVT (50 ps at SS), with
+8.2 ps of hold through them. The last ECO round now takes RVT cells to LVT
+on paths within 5 ps of a setup miss while hold through each keeps 5 ps
+(``flow/lib/setup_swaps.tcl``). On the same database it swapped the OR3 and
+two hold pin buffers of the skid stage's entry flags (hold through them 11.8
+and 11.2 ps), and the flow read +10.00 ps of setup and +3.83 ps of hold.
+
+The last round was then run on ``top-route-12``'s database, and the sign-off
+run with ``--record`` on the result (``top-record-12``) gave **SIGNOFF PASS
+kano_ed, 29 passed** (``record`` not compared) in 17 minutes on 12 threads,
+and wrote the top's rows of ``runs/signoff.csv``:
+
+============================ ============================ ============================
+figure                       ``release-5``                ``top-record-12``
+============================ ============================ ============================
+setup after detailed routing -11.4 ps (flow)              +11.06 ps (flow)
+setup after the ECO chain    +3.01 ps                     +8.50 ps (``coef_ready`` to
+                                                          the skid stage's entry flag)
+hold, FF                     +5.23 ps                     +2.81 ps (``coef_ready`` to
+                                                          the read pointer)
+hold, SS                     +26.93 ps                    +30.63 ps
+static drop, top's share     1.61% VDD, 1.46% VSS         1.46% VDD, 1.39% VSS
+power                        227.1 mW                     227.3 mW
+die                          105,577.9 um2                112,304.3 um2
+============================ ============================ ============================
+
+Own checks and views
+--------------------
+
+On the same build, from the netlists and parasitics of the two sign-off
+runs above:
+
+================================ ==============================================
+check                            result
+================================ ==============================================
+``make own-checks``              pass: SLVT 0.0% in both levels (0 of 32,131
+                                 and 0 of 24,892), scan shift through 29
+                                 chains and 37,339 flops, four-state reset 0 of
+                                 6,081 samples unknown on the RTL and the
+                                 netlists, flat timing worst setup +8.5 ps
+                                 (func SS) and hold +2.8 ps (func FF)
+``make lane-check-floorplan``    pass on the final lane, 52.0%
+``make top-check-floorplan``     pass on the final top, region rail ends 2.67 um
+                                 (limit 3.2), channels 6.38 um (limit 8.2)
+``scripts/check_no_256x64.sh``   pass on the synthesized and final netlists
+================================ ==============================================
+
+``make views`` and ``make views-check`` ran on this build as well (below).
+
+What has not run
+----------------
+
+These figures come from the working build, whose stages ran one by one,
+with the top's last round run again after ``flow/lib/setup_swaps.tcl`` was
+added. ``make signoff`` from a fresh clone, which must give the same
+figures, has not run for release 1.2. On this machine it takes about four
+hours (lane 60 minutes and top 139 in these runs), which did not fit in the
+time left.

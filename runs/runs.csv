@@ -86,3 +86,7 @@ top-place-12,kano_ed,bb0accc (work tree before the commit),detailed placement ag
 lane-route-12,kano_lane,bb0accc (work tree before the commit),make lane-eco: routed -10.58 ps (TNS -41.5); ECO resized 67 cells to +18.46 ps,18.5,0,not timed,0,0,4622,release_1_2.rst
 lane-record-12,kano_lane,bb0accc,signoff --record on the lane-route-12 build: PASS (28 passed),18.5,0,3.4,0,0,4622,release_1_2.rst
 ci-dry-16,kano_ed,bb0accc,.ci/run in a fresh clone with an empty HOME: 18 passed 0 failed,not timed,not timed,not timed,not routed,not run,not recorded,release_1_2.rst
+top-route-12,kano_ed,d2951e7,make top-eco against lane-route-12's views: routed +11.06 ps (flow); after the hold rounds -0.60 ps (flow),-0.6,-0.6 (flow),3.8 (flow),0,0,5035,release_1_2.rst
+top-record-12a,kano_ed,d2951e7,signoff --record on top-route-12: FAIL on slack alone (setup -2.1 ps coef_ready to the skid stage's read pointer); figures not kept,-2.1,-2.5,2.8,0,0,5035,release_1_2.rst
+top-record-12,kano_ed,8ad59a0,last ECO round again with setup swaps (flow +10.00 ps); signoff --record: PASS (29 passed),8.5,0,2.8,0,0,5035,release_1_2.rst
+own-checks-12,kano_ed,8ad59a0,make own-checks on the netlists of lane-record-12 and top-record-12: all pass (flat setup +8.5 ps hold +2.8 ps); both floorplan checks and 256x64 pass,8.5,0,2.8,0,0,not recorded,release_1_2.rst

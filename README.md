@@ -8,91 +8,82 @@ partitions (`kano_lane`) at one code group per lane per cycle, and delivers
 It is built in ASAP7 with 30 SRAM macros, on an SRAM release without the
 256x64 shape, and handed to chip integration as one hard macro (`kano_ed`).
 
-![kano_ed routed, the release-5 build after its last ECO round: the six lanes in blue, the west region green, the east region yellow, channel repeaters cyan, channel entries magenta](doc/images/kano_ed.png)
+![kano_ed routed, the top-route-12 build of release 1.2 after its last ECO round: the six lanes in blue, the west region green, the east region yellow, channel repeaters cyan, channel entries magenta](doc/images/kano_ed.png)
 
-Release 1.1 resolves every bitplane-count codeword, up to 30 bits, in one
-cycle and starts each packet's bitstream readers early, so a packet costs
-its header beat (specification, Decoding a column). The figures below come
-from the `release-5` build of `f917f56`, which resets the buffer writer's
-fill position, with the lane's setup ECO of `b58c1d7` and the top's slew
-round of `2234ad6` (run record of release 1.1, run release-5). `release-6`,
-one uninterrupted `make signoff` of `81c94c4` in a fresh clone from an empty
-build folder, exited 0 in 192 minutes with every step passing and gave the
-same figures (run release-6). **`signoff run --release` gives SIGNOFF PASS at
-both levels: kano_lane 29 passed, kano_ed 30 passed**, with `lock` and
-`record` passing, at `306dab8` and `c9ba4c8` on the `release-5` build and at
-`81c94c4` on the `release-6` build. The views check passes 16 of 16 within
-1 ps, and every own check passes, the four-state reset simulation of the
-final netlists included.
-
-## Targets
+Release 1.2 places the release 1.1 RTL in a lane outline derived from it at
+52% starting utilization (120.96 x 113.94 um), and the top around the taller
+lanes (426.17 x 263.52 um). The figures below come from the working build of
+`8ad59a0` (run record of release 1.2): the lane `lane-route-12` and the top
+`top-route-12`, each stage run once, with the top's last ECO round run
+again after `8ad59a0` added its setup swaps. **`signoff run --record` gives
+SIGNOFF PASS at both levels on that build: kano_lane 28 passed
+(`lane-record-12`), kano_ed 29 passed (`top-record-12`)**, and every own
+check, both floorplan checks and the 256x64 check pass. **`make signoff`
+from a fresh clone has not run for release 1.2**, so release 1.2 is not yet
+tagged; release 1.1 (`v1.1`, `33d9b4e`) stays the tagged release, built by
+`release-6`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, workload | at least 22.65 coefficients per cycle | 23.74 (release 1.0: 23.42) | bench `workload` on RTL, in the sign-off runs of `release-5` and in CI |
+| throughput, workload | at least 22.65 coefficients per cycle | 23.74 (release 1.0: 23.42) | bench `workload` on RTL, in `lane-record-12`, `top-record-12` and CI |
 | throughput, full geometry, 8 packets, 80 codewords of 18 to 30 bits a column | at least 22.65 | 23.57 (release 1.0 RTL: 21.03) | bench `geometry` on RTL, same runs |
 | codewords of 18 to 30 bits | one cycle each | no codeword waits with 32 bits in the window (1,183 long codewords); the release 1.0 decoder fails the same test 1,092 times | `tests/count_decoder_cycles.sh`, CI |
-| lane setup at SS, 943 ps | slack at least 0 | +12.4 ps (release 1.0: +28.1 ps; `release-4`: +2.2 ps), the count decoder's refill shift from the fill level into its 33-way select, after the ECO's sizing of 7 cells (-1.95 ps before it) | `release-5-lane-release` at `306dab8` on the `release-5` build |
-| lane hold at SS and FF | slack at least 0 | +7.0 ps SS, +5.5 ps FF | same run |
-| top setup at SS | slack at least 0 | +3.0 ps (release 1.0: +3.2 ps; `release-4`: +0.4 ps), from `coef_ready` to a skid stage read pointer copy, after the ECO's useful skew (-11.4 ps in the flow after routing) | `release-5-top-record` at `2234ad6` on the `release-5` build (lane as Liberty view) |
-| top hold at SS and FF | slack at least 0 | +5.2 ps at FF (a merger scan hop), +26.9 ps at SS, after the hold rounds | same run |
-| flat timing, lane netlists with their SPEF | setup and hold at least 0, SS and FF, both modes | worst setup +3.0 ps (func SS), worst hold +5.2 ps (func FF); shift SS setup +679.7 ps, hold +13.6 ps | `scripts/flat_timing.tcl` on the final netlists and SPEF of `release-5` |
-| uncertainty, derates, port budgets | 28/38 ps setup, 8 ps hold, 5%, 576 ps and 613 ps | in the SDC; `sdc`, `constrained`, `exceptions` and `clocks` pass at both levels | sign-off runs of `release-5` |
-| SLVT share | at most 28% of cells | 0.0% in the lane (0 of 31,794) and the top (0 of 25,120) | `scripts/slvt_share` on the final netlists of `release-5` |
-| lane outline | rectangle, 52% at start | derived from the release 1.1 netlist: 120.96 x 113.94 um (13,782.2 um2, goal 13,640 to 13,920), 52.0% at start | `make lane-check-floorplan` on the placed lane of `lane-place-12` (release 1.2 work at `bb0accc`) |
-| top floorplan | two rows of lanes, channels at most 12 um | two rows of three, 7 channels of 11.88 to 12.00 um, every region rail end within 3.2 um of a stack of its net (3.18 um the longest), 6.38 um in the lane channels (limit 8.2) | `make top-check-floorplan` on the final database of `release-5` |
-| layers | lane M1 to M6, top M1 to M7, M8 and M9 for power | lane M2 to M6 used; top limited to M7 | sign-off of `release-5` and `make top-check-floorplan` |
-| static IR drop | 2.5% per rail in all: lane 0.5%, top 2.0% | VDD: lane 0.35%, top 1.61%, sum 1.97%; VSS: lane 0.37%, top 1.46%, sum 1.83% (the top's worst on both rails at the lanes' pins) | sign-off runs of `release-5` |
+| lane setup at SS, 943 ps | slack at least 0 | +18.5 ps (release 1.1: +12.4 ps), the count decoder's refill select from the fill level, after the ECO took 67 cells to another Vt (-10.58 ps after routing; release 1.1: -1.95 ps) | `lane-record-12` at `bb0accc` on the `lane-route-12` build |
+| lane hold at SS and FF | slack at least 0 | +3.4 ps SS (SRAM read data into the read arbiter), +7.4 ps FF (release 1.1: +7.0 and +5.5 ps) | same run |
+| top setup at SS | slack at least 0 | +8.5 ps (release 1.1: +3.0 ps), from `coef_ready` to a skid stage entry flag, after the last ECO round's setup swaps (+11.06 ps in the flow after routing, -2.1 ps at sign-off after the hold rounds without the swaps; release 1.1: -11.4 ps after routing) | `top-record-12` at `8ad59a0` on the `top-route-12` build (lane as Liberty view) |
+| top hold at SS and FF | slack at least 0 | +2.8 ps at FF (`coef_ready` to the skid stage's read pointer), +30.6 ps at SS (release 1.1: +5.2 and +26.9 ps) | same run |
+| flat timing, lane netlists with their SPEF | setup and hold at least 0, SS and FF, both modes | worst setup +8.5 ps (func SS), worst hold +2.8 ps (func FF); shift SS setup +666.9 ps, hold +10.3 ps | `scripts/flat_timing.tcl` on the netlists and SPEF of `lane-record-12` and `top-record-12` |
+| uncertainty, derates, port budgets | 28/38 ps setup, 8 ps hold, 5%, 576 ps and 613 ps | in the SDC; `sdc`, `constrained`, `exceptions` and `clocks` pass at both levels | `lane-record-12`, `top-record-12` |
+| SLVT share | at most 28% of cells | 0.0% in the lane (0 of 32,131) and the top (0 of 24,892) | `scripts/slvt_share` on the netlists of `lane-record-12` and `top-record-12` |
+| lane outline | rectangle, 52% at start | derived from the release 1.1 netlist: 120.96 x 113.94 um (13,782.2 um2, goal 13,640 to 13,920), 52.0% at start (release 1.1: 56.3% in the 1.0 outline) | `make lane-check-floorplan` on the final lane of `lane-route-12` |
+| top floorplan | two rows of lanes, channels at most 12 um | two rows of three, 7 channels of 11.88 to 12.00 um, die 426.17 x 263.52 um (112,304.3 um2, goal at most 113,700), every region rail end within 3.2 um of a stack of its net (2.67 um the longest), 6.38 um in the lane channels (limit 8.2) | `make top-check-floorplan` on the final top of `top-route-12` |
+| layers | lane M1 to M6, top M1 to M7, M8 and M9 for power | lane M2 to M6 used; top limited to M7 | `lane-record-12`, `top-record-12` and `make top-check-floorplan` |
+| static IR drop | 2.5% per rail in all: lane 0.5%, top 2.0% | VDD: lane 0.39%, top 1.46%, sum 1.85%; VSS: lane 0.37%, top 1.39%, sum 1.76% (the top's worst on both rails at the lanes' pins) | `lane-record-12`, `top-record-12` |
 | precinct-buffer read | at most 4 cycles | 3 cycles | specification, lane RTL |
-| no 256x64 instance | none | none in the synthesized and final netlists of both levels | `scripts/check_no_256x64.sh` on the netlists of `release-5` |
-| scan | full scan, chains by clock | 29 chains, 37,339 scan flops shifted through the top with its lanes (lane chains of 1,249 and 1,250) | `scripts/scan_shift_sim` on the final netlists of `release-5` |
-| four-state reset | no control output unknown after reset | 0 of 6,081 samples unknown on the RTL and on the final netlists (`release-4`: 1,645 on the netlists, before the fill position reset) | `scripts/reset_sim` on the RTL of `f917f56` and the final netlists of `release-5` |
-| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% in control | lane 99.7% and 98.1%, mutants 96.7% and 100%; top 99.4% and 97.9%, mutants 96.7% and 80% | `release-5-lane-release` and `release-5-top-record` |
+| no 256x64 instance | none | none in the synthesized and final netlists of both levels | `scripts/check_no_256x64.sh` on the netlists of `lane-route-12` and `top-route-12` |
+| scan | full scan, chains by clock | 29 chains, 37,339 scan flops shifted through the top with its lanes (lane chains of 1,249 and 1,250) | `scripts/scan_shift_sim` on the netlists of `lane-record-12` and `top-record-12` |
+| four-state reset | no control output unknown after reset | 0 of 6,081 samples unknown on the RTL and on the final netlists | `scripts/reset_sim` on the RTL of `8ad59a0` and the netlists of `lane-record-12` and `top-record-12` |
+| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% in control | lane 99.7% and 98.1%, mutants 96.7% and 100%; top 99.4% and 97.9%, mutants 96.7% and 80% | `lane-record-12` and `top-record-12` |
 
 ## Status
 
-Closed in release 1.1:
+Done in release 1.2, on the working build:
 
-- Every codeword of 18 to 30 bits takes one cycle, and a run of them decodes
-  at one a cycle (design review N3). `tests/count_decoder_cycles.sh` fails on
-  the release 1.0 decoder and passes on this one.
-- Each packet's readers start early (early words, per-reader hand-over), so a
-  packet costs its header beat while the pipeline runs, with the two
-  exceptions below. `tests/bit_reader_early.sh` holds the early word.
-- The `geometry` case is the tightest legal load of the specification (80
-  codewords of 18 to 30 bits in every column after the first line, columns of
-  up to 1,504 bytes). It decodes at 23.57 against 22.65, and at 21.03 on the
-  release 1.0 RTL, whose figure stays recorded in the specification.
-- A rejected configuration unit is followed by the next unit in the model and
-  the RTL alike, and the `config` run shows it (specification, Header parser).
-- The change was reviewed before it was built (design review N1 to N10), and
-  the lane was judged at placement before any full run (run record of the
-  one-cycle decoder).
-- The four-state reset simulation of the final netlists passes (0 of 6,081
-  samples unknown). `release-4`'s netlists missed it through the buffer
-  writer's `packet_count`, which had no reset; `f917f56` resets it.
-- The lane's setup margin, which `release-5`'s routing took to -1.95 ps, is
-  +12.4 ps after a setup ECO by sizing on the routed lane (`b58c1d7`), and
-  the top's two slew pins over the limit after its hold repair are mended
-  by a last ECO round (`2234ad6`). Both are scripted stages of the flow.
+- The lane starts at 52.0% utilization in an outline derived from the
+  release 1.1 netlist, and the `lane_start_utilization` row has left
+  `signoff/pending`. The lane keeps its width, so the top's spine and every
+  lane pin offset stay as they were (specification, Floorplan and clocking).
+- The top's M9 pattern and rail end pairs keep their places against the
+  lanes, so no rail end fill is needed (longest region rail end 2.67 um).
+- The floorplan was reviewed before the top's first full run (design review,
+  release 1.2 floorplan, R1 to R7), and both levels were judged at
+  placement (run record of release 1.2).
+- The top's last ECO round swaps RVT cells to LVT on paths near a setup
+  miss while hold keeps 5 ps, which mended the -2.1 ps that the hold pin
+  buffer on the skid stage's read pointer had left.
+
+Release 1.1 closed the one-cycle count decoder, the early readers, the
+regenerated `geometry` case and the four-state reset of the netlists (release
+notes of 1.1).
 
 Open, each listed in the specification or in `signoff/pending`:
 
 - A legal column over 2 KiB is not decoded (`oversize_column` in
   `signoff/pending`, design review P2).
-- Release 1.2 is being built: the lane in the outline derived at 52%, and
-  the top around it (run record of release 1.2). The lane's figures there
-  (`lane-route-12`, SIGNOFF PASS with `--record`) are setup +18.5 ps and hold
-  +3.4 ps at SS. Until the top is signed off in the new floorplan, the other
-  figures in the table are release 1.1's.
-- The lane's setup margin is +12.4 ps, against +28.1 ps in release 1.0, and
-  it rests on the ECO: routing alone left -1.95 ps in `release-5` and
-  +2.2 ps in `release-4`. The count decoder's refill shift from the fill
-  level (a fan-out of 65) into the 33-way select binds. A register of its
-  own for that select is the next step and was not built in this release.
-- The top's margins are thin: setup +3.0 ps at SS (release 1.0: +3.2 ps) from `coef_ready` to the skid stage's read pointer copies, and hold +5.2 ps at FF. Design review K1's output
-  register after the skid stage's multiplexer would move the setup path, and
-  stays the next step.
+- `make signoff` from a fresh clone has not run for release 1.2, nor
+  `signoff run --release` at a release commit, and `v1.2` is not tagged.
+  The figures above come from the working build (run record of release 1.2,
+  What has not run).
+- The margins rest on the ECO stages. The lane came out of routing at
+  -10.58 ps and the ECO's Vt swaps of 67 cells took it to +18.5 ps. The
+  count decoder's refill select from the fill level (a BUFx6f with a fan-out
+  of 76) binds, and a register of its own for that select stays the next
+  step. The top is at +8.5 ps of setup and +2.8 ps of hold at FF, both on
+  `coef_ready` into the skid stage, whose hold rounds and setup swaps now
+  share a window of about 11 ps. Design review K1's output register after
+  the skid stage's multiplexer stays the next step there.
+- The lane's hold at SS is +3.4 ps (SRAM read data into the read arbiter),
+  and the top's at FF +2.8 ps.
 - A packet that follows a packet of one four-group band can wait up to two
   cycles for the sign reader's hand-over, and the first packet of a column up
   to five for its previous-line counts (specification, Decoding a column).
@@ -126,9 +117,9 @@ Open, each listed in the specification or in `signoff/pending`:
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, model self-test, the count decoder and bitstream reader unit testbenches, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, the route check's cases, lane flow to global placement, early sign-off of both levels, floorplan, pin order and 256x64 checks (11 minutes, `ci-dry-14` at `ac229e5`). It leaves out `goals`, because the locked die area goal needs a layout |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff` on the lane and the top, the views and their check, the own checks, the floorplan checks and the 256x64 check (192 minutes in `release-6` on this machine) |
-| `make lane-eco lane-views` | the lane from RTL to GDS, its setup ECO and its timing views (46 minutes to the routed lane and 8 for the ECO on 8 threads, `release-5`) |
-| `make top-eco` | the top to GDS against the lane's views, with its ECO, two hold rounds and the slew round (about 102 minutes: 10 to global route, 42 in detailed routing on 14 threads, 3 to GDS, 14 for the ECO, 14 and 3 for the hold rounds, 16 for the slew round, `release-5`) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on the lane and the top, the views and their check, the own checks, the floorplan checks and the 256x64 check (192 minutes for release 1.1 in `release-6` on this machine; about four hours expected for release 1.2 from the stage times of its working build) |
+| `make lane-eco lane-views` | the lane from RTL to GDS, its setup ECO and its timing views (60 minutes with the ECO on 8 threads in `lane-route-12`) |
+| `make top-eco` | the top to GDS against the lane's views, with its ECO, two hold rounds and the last round of slew repair and setup swaps (139 minutes in `top-route-12` with a sign-off run beside it: 26 to global route, 52 in detailed routing on 14 threads, 68 for GDS, the ECO and its three rounds) |
 | `make views` / `make views-check` | the integration views of both levels into `build/views/`, and their check against the sign-off runs |
 | `make own-checks` | flat timing, scan shift through every chain, four-state reset and SLVT share on the final netlists |
 | `make lane-check-floorplan` / `make top-check-floorplan TOP_CHECK_DB=...` | each level's floorplan, pin order, scan, layer and supply checks on a database |
