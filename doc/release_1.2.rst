@@ -60,6 +60,10 @@ run                               result
 ``own-checks-12``                 SLVT, scan shift, four-state reset and flat
                                   timing pass; both floorplan checks and the
                                   256x64 check pass
+``views-12``                      ``make views`` and ``make views-check``:
+                                  16 of 16 within 1 ps
+``release-12-lane``,              ``signoff run --release`` at ``8ad59a0``:
+``release-12-top``                SIGNOFF PASS, lane 29 and top 30 passed
 ================================= ============================================
 
 Open

@@ -200,7 +200,16 @@ check                            result
 ``scripts/check_no_256x64.sh``   pass on the synthesized and final netlists
 ================================ ==============================================
 
-``make views`` and ``make views-check`` ran on this build as well (below).
+``make views`` and ``make views-check`` on this build pass 16 of 16 within
+1 ps of the two sign-off runs (the top's func SS setup 8.50 ps and FF hold
+2.81 ps in both).
+
+``signoff run --release`` at ``8ad59a0`` on this build, from a second clone
+with the locked files beside it and each level with its own ``--out``, gave
+**SIGNOFF PASS kano_lane, 29 passed** (``release-12-lane``) and **SIGNOFF PASS
+kano_ed, 30 passed** (``release-12-top``), ``record`` passing at both levels.
+CI in a fresh clone of ``a11c175`` with an empty HOME (``ci-dry-17``) passed
+18 steps and failed none.
 
 What has not run
 ----------------

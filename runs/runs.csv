@@ -90,3 +90,7 @@ top-route-12,kano_ed,d2951e7,make top-eco against lane-route-12's views: routed 
 top-record-12a,kano_ed,d2951e7,signoff --record on top-route-12: FAIL on slack alone (setup -2.1 ps coef_ready to the skid stage's read pointer); figures not kept,-2.1,-2.5,2.8,0,0,5035,release_1_2.rst
 top-record-12,kano_ed,8ad59a0,last ECO round again with setup swaps (flow +10.00 ps); signoff --record: PASS (29 passed),8.5,0,2.8,0,0,5035,release_1_2.rst
 own-checks-12,kano_ed,8ad59a0,make own-checks on the netlists of lane-record-12 and top-record-12: all pass (flat setup +8.5 ps hold +2.8 ps); both floorplan checks and 256x64 pass,8.5,0,2.8,0,0,not recorded,release_1_2.rst
+views-12,kano_ed,8ad59a0,make views and make views-check on the working build: 16 of 16 within 1 ps,8.5,0,2.8,0,0,not recorded,release_1_2.rst
+release-12-lane,kano_lane,8ad59a0,signoff --release on the lane-route-12 build: PASS (29 passed),18.5,0,3.4,0,0,4622,release_1_2.rst
+release-12-top,kano_ed,8ad59a0,signoff --release on the top-route-12 build: PASS (30 passed),8.5,0,2.8,0,0,5035,release_1_2.rst
+ci-dry-17,kano_ed,a11c175,.ci/run in a fresh clone with an empty HOME: 18 passed 0 failed,not timed,not timed,not timed,not routed,not run,not recorded,release_1_2.rst

@@ -17,8 +17,11 @@ lanes (426.17 x 263.52 um). The figures below come from the working build of
 `top-route-12`, each stage run once, with the top's last ECO round run
 again after `8ad59a0` added its setup swaps. **`signoff run --record` gives
 SIGNOFF PASS at both levels on that build: kano_lane 28 passed
-(`lane-record-12`), kano_ed 29 passed (`top-record-12`)**, and every own
-check, both floorplan checks and the 256x64 check pass. **`make signoff`
+(`lane-record-12`), kano_ed 29 passed (`top-record-12`)**, and `signoff run
+--release` at `8ad59a0` on the same build gives **SIGNOFF PASS, kano_lane 29
+passed and kano_ed 30 passed**, with `lock` and `record` passing. Every own
+check, both floorplan checks, the 256x64 check and the views check (16 of 16
+within 1 ps) pass. **`make signoff`
 from a fresh clone has not run for release 1.2**, so release 1.2 is not yet
 tagged; release 1.1 (`v1.1`, `33d9b4e`) stays the tagged release, built by
 `release-6`.
@@ -116,7 +119,7 @@ Open, each listed in the specification or in `signoff/pending`:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model self-test, the count decoder and bitstream reader unit testbenches, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, the route check's cases, lane flow to global placement, early sign-off of both levels, floorplan, pin order and 256x64 checks (11 minutes, `ci-dry-14` at `ac229e5`). It leaves out `goals`, because the locked die area goal needs a layout |
+| `make ci` | the test command: lock, model self-test, the count decoder and bitstream reader unit testbenches, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, the route check's cases, lane flow to global placement, early sign-off of both levels, floorplan, pin order and 256x64 checks (about 10 minutes, `ci-dry-17` at `a11c175`: 18 passed, 0 failed). It leaves out `goals`, because the locked die area goal needs a layout |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on the lane and the top, the views and their check, the own checks, the floorplan checks and the 256x64 check (192 minutes for release 1.1 in `release-6` on this machine; about four hours expected for release 1.2 from the stage times of its working build) |
 | `make lane-eco lane-views` | the lane from RTL to GDS, its setup ECO and its timing views (60 minutes with the ECO on 8 threads in `lane-route-12`) |
 | `make top-eco` | the top to GDS against the lane's views, with its ECO, two hold rounds and the last round of slew repair and setup swaps (139 minutes in `top-route-12` with a sign-off run beside it: 26 to global route, 52 in detailed routing on 14 threads, 68 for GDS, the ECO and its three rounds) |
