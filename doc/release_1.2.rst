@@ -41,12 +41,17 @@ What changed
 Commit and runs
 ---------------
 
-The figures come from the working build of ``8ad59a0``: the lane
-``lane-route-12`` and the top ``top-route-12``, each stage run once, with the
-top's last round run again once ``8ad59a0`` had added the setup swaps (run
-record of release 1.2). The commits before ``8ad59a0`` since ``v1.1`` change
-the floorplan scripts, the pin order of the top, the locked limits, the
-pending list and documents.
+Release 1.2 is tagged ``v1.2`` on the commit that adds its records, which
+changes only documents and records from ``e8b2cb4``, the commit built.
+``release-7`` is one ``make signoff`` in a fresh clone of ``e8b2cb4`` from an
+empty build folder: both levels sign off (kano_lane 29 passed, kano_ed 30
+passed), and the views check, every own check, both floorplan checks and the
+256x64 check pass, in 255 minutes. ``signoff run --release`` at
+``e8b2cb4`` on that build passes at both levels. Every figure equals those
+of the working build of ``8ad59a0``, the lane ``lane-route-12`` and the top
+``top-route-12``, whose records are below (run record of release 1.2). The
+commits before ``8ad59a0`` since ``v1.1`` change the floorplan scripts, the
+pin order of the top, the locked limits, the pending list and documents.
 
 ================================= ============================================
 run                               result
@@ -64,15 +69,17 @@ run                               result
                                   16 of 16 within 1 ps
 ``release-12-lane``,              ``signoff run --release`` at ``8ad59a0``:
 ``release-12-top``                SIGNOFF PASS, lane 29 and top 30 passed
+``release-7``                     ``make signoff`` in a fresh clone of
+                                  ``e8b2cb4``: every step passes, lane 29 and
+                                  top 30 passed, 255 minutes
+``release-7-lane-release``,       ``signoff run --release`` at ``e8b2cb4`` on
+``release-7-top-release``         the ``release-7`` build: SIGNOFF PASS, lane
+                                  29 and top 30 passed
 ================================= ============================================
 
 Open
 ----
 
-- ``make signoff`` from a fresh clone has not run for release 1.2. The
-  working build's stages took about four hours in all, which did not fit in
-  the time left, so ``v1.2`` is not tagged and ``v1.1`` stays the tagged
-  release.
 - The margins are thin and rest on the ECO stages: lane setup +18.5 ps
   (-10.58 ps after routing), lane hold +3.4 ps at SS, top setup +8.5 ps and
   hold +2.8 ps at FF on ``coef_ready`` into the skid stage. The lane's

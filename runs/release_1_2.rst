@@ -211,12 +211,48 @@ kano_ed, 30 passed** (``release-12-top``), ``record`` passing at both levels.
 CI in a fresh clone of ``a11c175`` with an empty HOME (``ci-dry-17``) passed
 18 steps and failed none.
 
-What has not run
-----------------
+Run release-7
+-------------
 
-These figures come from the working build, whose stages ran one by one,
+The figures above come from the working build, whose stages ran one by one,
 with the top's last round run again after ``flow/lib/setup_swaps.tcl`` was
-added. ``make signoff`` from a fresh clone, which must give the same
-figures, has not run for release 1.2. On this machine it takes about four
-hours (lane 60 minutes and top 139 in these runs), which did not fit in the
-time left.
+added. ``release-7`` is one ``make signoff`` in a fresh clone of
+``e8b2cb4``, which differs from ``8ad59a0`` only in documents and records,
+with ``build/`` linked to an empty folder under ``/var/cache`` and the
+locked limits and testbench beside the clone. It started at 21:35 with the
+Makefile's thread counts (8 for the layout steps, 4 for the lane's sign-off
+beside the top's layout), ran to the end without a restart, and exited 0
+after 255 minutes. No file was changed during the run.
+
+=================== ======= ==================================================
+step                minutes result
+=================== ======= ==================================================
+lane layout         63.6    RTL to GDS, setup ECO, route check, pass
+lane views          1.0     pass
+lane sign-off       14.6    **SIGNOFF PASS kano_lane, 29 passed**
+top layout          138.8   synthesis to GDS, ECO, hold rounds and the last
+                            round with slew repair and setup swaps, pass
+top sign-off        29.9    **SIGNOFF PASS kano_ed, 30 passed**
+views               3.4     pass
+views check         2.2     16 of 16 within 1 ps of the sign-off runs
+own checks          15.8    all pass
+floorplan, lane     0.1     pass
+floorplan, top      0.3     pass
+256x64              0.0     pass
+=================== ======= ==================================================
+
+The lane's routed database before the ECO is the same file as
+``lane-route-12``'s (equal checksums of ``5_2_route.odb``), and the top's
+placement, tree and global route metrics equal ``top-route-12``'s. Every
+figure equals the working build's: lane setup +18.46 ps, hold +3.42 ps SS
+and +7.39 ps FF; top setup +8.50 ps, hold +2.81 ps FF and +30.63 ps SS;
+flat timing worst setup +8.5 ps and hold +2.8 ps; scan shift through 29
+chains and 37,339 flops; the four-state reset 0 of 6,081 samples unknown on
+the RTL and the netlists; SLVT 0%; lane power 35.55 mW and top power
+227.3 mW.
+
+``signoff run --release`` at ``e8b2cb4`` on that build, in the same clone
+and each level with its own ``--out``, gave **SIGNOFF PASS kano_lane, 29
+passed** (``release-7-lane-release``) and **SIGNOFF PASS kano_ed, 30
+passed** (``release-7-top-release``), with ``lock`` and ``record`` passing
+at both levels.

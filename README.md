@@ -12,19 +12,17 @@ It is built in ASAP7 with 30 SRAM macros, on an SRAM release without the
 
 Release 1.2 places the release 1.1 RTL in a lane outline derived from it at
 52% starting utilization (120.96 x 113.94 um), and the top around the taller
-lanes (426.17 x 263.52 um). The figures below come from the working build of
-`8ad59a0` (run record of release 1.2): the lane `lane-route-12` and the top
-`top-route-12`, each stage run once, with the top's last ECO round run
-again after `8ad59a0` added its setup swaps. **`signoff run --record` gives
-SIGNOFF PASS at both levels on that build: kano_lane 28 passed
-(`lane-record-12`), kano_ed 29 passed (`top-record-12`)**, and `signoff run
---release` at `8ad59a0` on the same build gives **SIGNOFF PASS, kano_lane 29
-passed and kano_ed 30 passed**, with `lock` and `record` passing. Every own
-check, both floorplan checks, the 256x64 check and the views check (16 of 16
-within 1 ps) pass. **`make signoff`
-from a fresh clone has not run for release 1.2**, so release 1.2 is not yet
-tagged; release 1.1 (`v1.1`, `33d9b4e`) stays the tagged release, built by
-`release-6`.
+lanes (426.17 x 263.52 um). It is tagged `v1.2`, on the commit that adds its
+records to `e8b2cb4`, the commit built. The figures below come from
+`release-7`: one `make signoff` in a fresh clone of `e8b2cb4` from an empty
+build folder, which gives **SIGNOFF PASS kano_lane, 29 passed, and SIGNOFF
+PASS kano_ed, 30 passed**, and passes the views check (16 of 16 within
+1 ps), every own check, both floorplan checks and the 256x64 check, in
+255 minutes. `signoff run --release` at `e8b2cb4` on that build gives
+**SIGNOFF PASS, kano_lane 29 passed and kano_ed 30 passed**
+(`release-7-lane-release`, `release-7-top-release`). Every figure equals
+the working build's, whose runs are named in the table (`lane-record-12`
+and `top-record-12` with `--record`, run record of release 1.2).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -50,7 +48,7 @@ tagged; release 1.1 (`v1.1`, `33d9b4e`) stays the tagged release, built by
 
 ## Status
 
-Done in release 1.2, on the working build:
+Done in release 1.2:
 
 - The lane starts at 52.0% utilization in an outline derived from the
   release 1.1 netlist, and the `lane_start_utilization` row has left
@@ -73,10 +71,6 @@ Open, each listed in the specification or in `signoff/pending`:
 
 - A legal column over 2 KiB is not decoded (`oversize_column` in
   `signoff/pending`, design review P2).
-- `make signoff` from a fresh clone has not run for release 1.2, nor
-  `signoff run --release` at a release commit, and `v1.2` is not tagged.
-  The figures above come from the working build (run record of release 1.2,
-  What has not run).
 - The margins rest on the ECO stages. The lane came out of routing at
   -10.58 ps and the ECO's Vt swaps of 67 cells took it to +18.5 ps. The
   count decoder's refill select from the fill level (a BUFx6f with a fan-out
@@ -120,9 +114,9 @@ Open, each listed in the specification or in `signoff/pending`:
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, model self-test, the count decoder and bitstream reader unit testbenches, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, the route check's cases, lane flow to global placement, early sign-off of both levels, floorplan, pin order and 256x64 checks (about 10 minutes, `ci-dry-17` at `a11c175`: 18 passed, 0 failed). It leaves out `goals`, because the locked die area goal needs a layout |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff` on the lane and the top, the views and their check, the own checks, the floorplan checks and the 256x64 check (192 minutes for release 1.1 in `release-6` on this machine; about four hours expected for release 1.2 from the stage times of its working build) |
-| `make lane-eco lane-views` | the lane from RTL to GDS, its setup ECO and its timing views (60 minutes with the ECO on 8 threads in `lane-route-12`) |
-| `make top-eco` | the top to GDS against the lane's views, with its ECO, two hold rounds and the last round of slew repair and setup swaps (139 minutes in `top-route-12` with a sign-off run beside it: 26 to global route, 52 in detailed routing on 14 threads, 68 for GDS, the ECO and its three rounds) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on the lane and the top, the views and their check, the own checks, the floorplan checks and the 256x64 check (255 minutes for release 1.2 in `release-7` on this machine) |
+| `make lane-eco lane-views` | the lane from RTL to GDS, its setup ECO and its timing views (64 minutes with the ECO on 8 threads in `release-7`) |
+| `make top-eco` | the top to GDS against the lane's views, with its ECO, two hold rounds and the last round of slew repair and setup swaps (139 minutes on 8 threads in `release-7`, with the lane's sign-off beside it) |
 | `make views` / `make views-check` | the integration views of both levels into `build/views/`, and their check against the sign-off runs |
 | `make own-checks` | flat timing, scan shift through every chain, four-state reset and SLVT share on the final netlists |
 | `make lane-check-floorplan` / `make top-check-floorplan TOP_CHECK_DB=...` | each level's floorplan, pin order, scan, layer and supply checks on a database |
