@@ -256,3 +256,7 @@ and each level with its own ``--out``, gave **SIGNOFF PASS kano_lane, 29
 passed** (``release-7-lane-release``) and **SIGNOFF PASS kano_ed, 30
 passed** (``release-7-top-release``), with ``lock`` and ``record`` passing
 at both levels.
+
+CI in a fresh clone of ``3baf18e``, the commit tagged ``v1.2``, with the
+locked files beside it and an empty HOME (``ci-dry-18``) passed 18 steps and
+failed none.

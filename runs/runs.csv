@@ -97,3 +97,4 @@ ci-dry-17,kano_ed,a11c175,.ci/run in a fresh clone with an empty HOME: 18 passed
 release-7,kano_ed,e8b2cb4,one make signoff from an empty build folder: every step passes (lane SIGNOFF PASS 29; top SIGNOFF PASS 30; views-check 16 of 16; own checks; floorplans; 256x64) in 255 min,8.5,0,2.8,0,0,5035,release_1_2.rst
 release-7-lane-release,kano_lane,e8b2cb4,signoff --release on the release-7 build: PASS (29 passed),18.5,0,3.4,0,0,4622,release_1_2.rst
 release-7-top-release,kano_ed,e8b2cb4,signoff --release on the release-7 build: PASS (30 passed),8.5,0,2.8,0,0,5035,release_1_2.rst
+ci-dry-18,kano_ed,3baf18e,.ci/run in a fresh clone with an empty HOME: 18 passed 0 failed,not timed,not timed,not timed,not routed,not run,not recorded,release_1_2.rst
