@@ -289,8 +289,34 @@ module lane_count_decoder (
     logic [127:0] shifted;
     logic [7:0]   filled_bits;
     logic [7:0]   used_bits;
+    logic [7:0]   bits_after;
 
-    assign refill = queue_pop ? ({queue[0], 64'd0} >> window_bits) : 128'd0;
+    // REFILL SELECT
+    // The shift and the pop have registers of their own, one copy a quarter of the window, loaded
+    // from the same values as window_bits and queue_count. window_bits[0] alone drove 76 loads here.
+    logic [3:0][6:0] refill_offset;
+    logic [3:0]      refill_enable;
+    logic [127:0]    refill_word;
+
+    assign refill_word = {queue[0], 64'd0};
+
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_refill
+        (* keep *) always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                refill_offset[quarter] <= 7'd0;
+                refill_enable[quarter] <= 1'b0;
+            end else begin
+                refill_offset[quarter] <= bits_after[6:0];
+                refill_enable[quarter] <= (bits_after <= 8'd64) & (queue_after != 2'd0);
+            end
+        end
+
+        logic [127:0] quarter_shifted;
+
+        assign quarter_shifted = refill_word >> refill_offset[quarter];
+        assign refill[32*quarter +: 32] = refill_enable[quarter] ? quarter_shifted[32*quarter +: 32] : 32'd0;
+    end
+
     assign merged = window | refill;
     assign filled_bits = window_bits + (queue_pop ? 8'd64 : 8'd0);
 
@@ -312,7 +338,6 @@ module lane_count_decoder (
 
     // ready and room are registered because step fans out to the whole shift select
     // and room starts the arbitration. Room counts the queue with the window.
-    logic [7:0] bits_after;
     logic [8:0] held_after;
 
     assign bits_after = restart ? {early_landed, 6'd0} : filled_bits - used_bits;
