@@ -452,13 +452,18 @@ Merger and skid stage
 Each lane has a six-entry elastic buffer in the merger, and the lane holds one
 credit for each entry. Each cycle in which the skid stage has room, the head
 of every non-empty buffer moves into its slice of one bus beat. The skid stage
-is a two-entry FIFO at the east pins, and ``coef_data`` is the entry that its
-read pointer selects. Its room flag is a register, so a push always finds a
-free entry, and ``coef_ready`` reaches only the valid flags, the read pointer
-and the room flag. No clock gate or data flop waits on it. The credit loop is
-five cycles (merger credit register, lane credit flop, lane output flop,
-merger port register, buffer entry), so six entries carry one beat per cycle
-per lane with one to spare.
+drives ``coef_data``, ``coef_user`` and ``coef_valid`` from an output register,
+with one skid entry behind it. The output register loads when it is empty or
+``coef_ready`` is high, from the skid entry if that is full and otherwise from
+the beat being pushed. The skid entry is written on every push and counts as
+full only when the push meets a full output register that does not move.
+``room`` is the skid entry being empty, so a push always finds it free.
+``coef_ready`` reaches only the output register's load select and the two
+valid flags, and never a clock gate. Both clock gates open during reset, so
+that the user flags are cleared. The credit loop is five cycles (merger
+credit register, lane credit flop, lane output flop, merger port register,
+buffer entry), so six entries carry one beat per cycle per lane with one to
+spare.
 
 Lane
 ----
@@ -560,6 +565,13 @@ bits waits in a landing queue of two words, and the window and the queue
 together take 256 bits. Up to three words are then in flight, which refills
 about 48 bits a cycle over the three-cycle read, so a run of 30-bit
 codewords decodes at one a cycle.
+
+The refill shift takes its select from registers of its own: four copies of
+the fill level's low seven bits and four of the queue pop, one of each for a
+32-bit quarter of the window. They load from the same next values as
+``window_bits`` and ``queue_count`` and reset with them, so they equal
+``window_bits[6:0]`` and the pop in every cycle. A refill is only used with 64
+bits or fewer in the window, so seven bits cover the shift.
 
 Coefficient bus
 ---------------

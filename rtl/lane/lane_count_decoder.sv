@@ -292,29 +292,30 @@ module lane_count_decoder (
     logic [7:0]   bits_after;
 
     // REFILL SELECT
-    // The shift and the pop have registers of their own, one copy a quarter of the window, loaded
-    // from the same values as window_bits and queue_count. window_bits[0] alone drove 76 loads here.
-    logic [3:0][6:0] refill_offset;
-    logic [3:0]      refill_enable;
+    // The shift and the pop have registers of their own, one copy for each 16 bits of the window,
+    // loaded from the same values as window_bits and queue_count. window_bits[0] alone drove 76 loads
+    // here, and four copies still took a buffer each.
+    logic [7:0][6:0] refill_offset;
+    logic [7:0]      refill_enable;
     logic [127:0]    refill_word;
 
     assign refill_word = {queue[0], 64'd0};
 
-    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_refill
+    for (genvar part = 0; part < 8; part++) begin : g_refill
         (* keep *) always_ff @(posedge clk) begin
             if (!rst_n) begin
-                refill_offset[quarter] <= 7'd0;
-                refill_enable[quarter] <= 1'b0;
+                refill_offset[part] <= 7'd0;
+                refill_enable[part] <= 1'b0;
             end else begin
-                refill_offset[quarter] <= bits_after[6:0];
-                refill_enable[quarter] <= (bits_after <= 8'd64) & (queue_after != 2'd0);
+                refill_offset[part] <= bits_after[6:0];
+                refill_enable[part] <= (bits_after <= 8'd64) & (queue_after != 2'd0);
             end
         end
 
-        logic [127:0] quarter_shifted;
+        logic [127:0] part_shifted;
 
-        assign quarter_shifted = refill_word >> refill_offset[quarter];
-        assign refill[32*quarter +: 32] = refill_enable[quarter] ? quarter_shifted[32*quarter +: 32] : 32'd0;
+        assign part_shifted = refill_word >> refill_offset[part];
+        assign refill[16*part +: 16] = refill_enable[part] ? part_shifted[16*part +: 16] : 16'd0;
     end
 
     assign merged = window | refill;
