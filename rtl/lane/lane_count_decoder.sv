@@ -292,14 +292,12 @@ module lane_count_decoder (
     logic [7:0]   bits_after;
 
     // REFILL SELECT
-    // The shift and the pop have registers of their own, one copy for each 16 bits of the window,
-    // loaded from the same values as window_bits and queue_count. window_bits[0] alone drove 76 loads
-    // here, and four copies still took a buffer each.
+    // The shifter takes each 16 bits' select from a copy of its own, loaded from the same values as
+    // window_bits and queue_count. window_bits[0] alone drove 76 loads here. The shifter is written
+    // out stage by stage, so that the copies share it rather than build one each.
     logic [7:0][6:0] refill_offset;
     logic [7:0]      refill_enable;
-    logic [127:0]    refill_word;
-
-    assign refill_word = {queue[0], 64'd0};
+    logic [127:0]    refill_shift [8];
 
     for (genvar part = 0; part < 8; part++) begin : g_refill
         (* keep *) always_ff @(posedge clk) begin
@@ -311,11 +309,26 @@ module lane_count_decoder (
                 refill_enable[part] <= (bits_after <= 8'd64) & (queue_after != 2'd0);
             end
         end
+    end
 
-        logic [127:0] part_shifted;
+    assign refill_shift[0] = {queue[0], 64'd0};
 
-        assign part_shifted = refill_word >> refill_offset[part];
-        assign refill[16*part +: 16] = refill_enable[part] ? part_shifted[16*part +: 16] : 16'd0;
+    for (genvar stage = 0; stage < 7; stage++) begin : g_refill_stage
+        for (genvar position = 0; position < 128; position++) begin : g_position
+            logic shifted_in;
+
+            if (position + (1 << stage) < 128)
+                assign shifted_in = refill_shift[stage][position + (1 << stage)];
+            else
+                assign shifted_in = 1'b0;
+
+            assign refill_shift[stage + 1][position] = refill_offset[position / 16][stage] ? shifted_in
+                                                                                          : refill_shift[stage][position];
+        end
+    end
+
+    for (genvar position = 0; position < 128; position++) begin : g_refill_bit
+        assign refill[position] = refill_enable[position / 16] & refill_shift[7][position];
     end
 
     assign merged = window | refill;
