@@ -57,6 +57,7 @@ export RAIL_END_LIMIT_CHANNEL = 8.2
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/place.tcl
+export POST_RESIZE_TCL = $(TOP_DIR)/resize.tcl
 # The place stage loses FILL_CELLS, and stacks.tcl fills the via stack columns with them.
 export STACK_FILL_CELLS = $(FILL_CELLS)
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/fences.tcl

@@ -21,33 +21,41 @@ module skid_stage #(
     localparam int SLICES = 8;
 
     // CONTROL
-    // coef_ready arrives late in the cycle, so it reaches only the output register's load select
-    // and the two valid flags, and never a clock gate. A push needs room, which is the skid entry
-    // being empty, so the skid entry can take every push.
+    // coef_ready arrives late in the cycle, so it reaches only the output register's load selects
+    // and the valid flags, and never a clock gate. A push needs room, which is the skid entry being
+    // empty, so the skid entry can take every push.
     logic out_valid;
     logic skid_valid;
-    logic load;
     logic skid_clock_enable;
     logic out_clock_enable;
-
-    assign load = coef_ready | !out_valid;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             out_valid  <= 1'b0;
             skid_valid <= 1'b0;
         end else begin
-            if (load)
+            if (coef_ready || !out_valid)
                 out_valid <= skid_valid | push;
             if (skid_valid)
-                skid_valid <= !load;
+                skid_valid <= !(coef_ready || !out_valid);
             else
-                skid_valid <= push & !load;
+                skid_valid <= push & out_valid & !coef_ready;
         end
     end
 
     assign room = !skid_valid;
-    assign coef_valid = out_valid & output_reset_n;
+
+    // coef_valid has a flag of its own, so that the pin's flop drives nothing else.
+    logic port_valid;
+
+    (* keep *) always_ff @(posedge clk) begin
+        if (!reset_n)
+            port_valid <= 1'b0;
+        else if (coef_ready || !out_valid)
+            port_valid <= skid_valid | push;
+    end
+
+    assign coef_valid = port_valid & output_reset_n;
 
     assign skid_clock_enable = push | !reset_n;
     assign out_clock_enable = skid_valid | push | !reset_n;
@@ -83,6 +91,20 @@ module skid_stage #(
                 .test_enable (scan_en),
                 .gated_clk   (out_clock)
             );
+
+            // Each slice has its own copy of the output flag, so that coef_ready meets it in a
+            // gate beside the slice's pins.
+            logic slice_valid;
+            logic load;
+
+            (* keep *) always_ff @(posedge clk) begin
+                if (!reset_n)
+                    slice_valid <= 1'b0;
+                else if (coef_ready || !slice_valid)
+                    slice_valid <= skid_valid | push;
+            end
+
+            assign load = coef_ready | !slice_valid;
 
             always_ff @(posedge out_clock) begin
                 if (load)
