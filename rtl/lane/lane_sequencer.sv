@@ -253,14 +253,21 @@ module lane_sequencer (
         if (emit_header) begin
             bands_left <= stage_band_count;
             column_ends <= stage_last;
-            if (stage_first)
-                trunc_shift <= trunc_points;
-        end else if (emit_group) begin
-            if (band_end) begin
-                bands_left <= bands_left - 5'd1;
-                trunc_shift <= {4'd0, trunc_shift[95:4]};
-            end
+        end else if (emit_group && band_end) begin
+            bands_left <= bands_left - 5'd1;
         end
+    end
+
+    // The first header after power-up carries the current point before its first load,
+    // so that point takes a reset. A header's planes are 0 for any point, but an unknown
+    // one makes the count decoder's plane clamp unknown in four-state simulation.
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            trunc_shift[3:0] <= 4'd0;
+        else if (emit_header && stage_first)
+            trunc_shift <= trunc_points;
+        else if (emit_group && band_end)
+            trunc_shift <= {4'd0, trunc_shift[95:4]};
     end
 
     assign trunc_half = stage_half;
