@@ -8,7 +8,7 @@ TOP_NETLIST ?= $(SIGNOFF_OUT)/kano_ed/layout/final.v
 LANE_PARASITICS ?= $(SIGNOFF_OUT)/kano_lane/parasitics
 TOP_PARASITICS ?= $(SIGNOFF_OUT)/kano_ed/parasitics
 
-OWN_CHECKS = slvt-share scan-shift-lane scan-shift-top reset-sim-rtl reset-sim-netlist flat-timing
+OWN_CHECKS = slvt-share scan-shift-lane scan-shift-top reset-sim-rtl reset-sim-netlist reset-sim-compare flat-timing
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -34,6 +34,10 @@ reset-sim-rtl:
 
 reset-sim-netlist:
 	OUT=$(BUILD_DIR)/own/reset_sim/netlist scripts/reset_sim netlist $(TOP_NETLIST) $(LANE_NETLIST)
+
+# Reads the beats that the two runs above wrote, and fails if either is missing.
+reset-sim-compare:
+	scripts/reset_sim compare $(BUILD_DIR)/own/reset_sim/rtl/beats.txt $(BUILD_DIR)/own/reset_sim/netlist/beats.txt
 
 flat-timing:
 	TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \

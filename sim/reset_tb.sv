@@ -1,4 +1,4 @@
-// Four-state check that no control output of kano_ed is unknown after any reset.
+// Four-state check that no control output of kano_ed is unknown after any reset, with beats out by phase.
 `timescale 1ns/1ps
 
 module reset_tb;
@@ -63,6 +63,7 @@ module reset_tb;
     int    phase_unknown = 0;
     int    beats_in = 0;
     int    beats_out = 0;
+    int    beats_before = 0;          // beats out up to the end of the previous phase
 
     task automatic report(input string name, input string value);
         unknown++;
@@ -135,10 +136,15 @@ module reset_tb;
     end
 
     // RESETS
+    // A phase's beats run from the end of the previous phase's traffic, so that beats during the
+    // reset itself are counted too. The count is read a quarter period after the last edge, which
+    // keeps it clear of the beat counter on that edge.
     task automatic run_phase(input string name);
         phase_unknown = 0;
         repeat (PHASE_CYCLES) @(posedge core_clk);
-        $display("%s: %0d unknown samples", name, phase_unknown);
+        #(CORE_PERIOD / 4);
+        $display("%s: %0d unknown samples, %0d beats out", name, phase_unknown, beats_out - beats_before);
+        beats_before = beats_out;
     endtask
 
     initial begin
