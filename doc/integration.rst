@@ -262,6 +262,8 @@ Known limits
 - Setup and hold margins are thin: top setup +3.0 ps at SS and hold +5.2 ps
   at FF in sign-off, and lane setup +12.4 ps at SS after the lane's setup
   ECO. Flat timing across the lanes gives the same worst setup and +5.2 ps of hold at FF.
-- The four-state reset simulation of the final netlists passes. The RTL's own
-  four-state run stalls lane 0 after power-up on an unset truncation that the
-  logic masks, which the netlists do not show (specification, Known misses).
+- The four-state reset simulation of the final netlists passes. The release
+  1.2 RTL stalls lane 0 in that run after power-up on an unset truncation
+  that the logic masks and the netlists do not show. The sequencer now
+  resets it, and the current RTL puts out the netlists' beats in every phase
+  (specification, RTL freeze).

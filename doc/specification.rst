@@ -1061,6 +1061,20 @@ which the bench sees only as a rate:
   handed over, and whose previous words were requested, four cycles or more
   before it. A reader without its early word fails it at every such start.
 
+The four-state reset simulation (``scripts/reset_sim``) runs the ``smoke``
+case's beats again and again through four resets in this order: power-up,
+``rx_rst_n`` alone, ``core_rst_n`` alone and both together. Each reset lasts
+eight cycles of its clock and is followed by 400 ``core_clk`` cycles of
+traffic, with ``coef_ready`` low in a random quarter of the cycles. A run fails
+when a control output is unknown after the first reset ends, or when no beat
+leaves. It also counts the beats out (``coef_valid`` and ``coef_ready``) in
+each phase, from the end of the previous phase's traffic, and writes them to
+``beats.txt`` beside its log. ``make own-checks`` runs it on the RTL and on
+the final netlists, and then fails unless the two sets of counts are equal
+phase by phase. A missing or unread counts file fails as well.
+``tests/reset_compare_cases.sh`` in CI shows the comparison failing on the
+release 1.2 RTL's counts, on a file of two phases and on a missing file.
+
 Known misses
 ~~~~~~~~~~~~
 
@@ -1092,14 +1106,10 @@ unknown in four. Through the descriptor queue and the sequencer's
 its fill position (RTL freeze, sixth reason), and the ``release-5``
 netlists pass with 0 of 6,081 samples unknown.
 
-The RTL puts out 338 beats in that run and the netlists 883. After power-up,
-lane 0's magnitude unpacker takes a header token whose bitplane count is
-``(0 > ~trunc) ? ~trunc : 0`` with an unset ``trunc``. The logic gives 0 for
-any ``trunc``, and the netlists resolve it so, but the RTL's comparison gives
-an unknown, which stalls the unpacker until the core reset of the third
-phase. This is pessimism of the RTL simulation, and the reset check does not
-see it, because it counts unknown outputs and requires output over the whole
-run, not in each phase.
+The release 1.2 RTL put out 338 beats in that run where the netlists put out
+883, because an unset truncation stalled lane 0 after power-up. The sequencer
+now resets it, and the reset check compares the beats of each phase (RTL
+freeze, seventh reason).
 
 Mutants
 ~~~~~~~
@@ -1255,3 +1265,24 @@ the new lane) the simulation then has 0 of 6,081 samples unknown, where the
 netlist. The RTL simulation and the lane's ``design``, ``bench``,
 ``coverage`` and ``mutants`` items pass on the new RTL, and the final
 netlists of ``release-5`` pass the reset simulation too.
+
+A seventh reason is the four-state reset simulation of the release 1.2 RTL.
+After power-up, lane 0's sequencer emits its first header token in the cycle
+that loads ``trunc_shift`` from the truncation table, so the token's
+``trunc`` is the unset low nibble of that register. The count decoder
+clamps the header's planes with ``(0 > ~trunc) ? ~trunc : 0``. This is 0 for
+any ``trunc``, and the netlists give 0, but in the RTL the comparison is
+unknown, and the magnitude unpacker's window stalls on the token until the
+core reset of the third phase. Commit ``e30975e`` resets the low nibble of
+``trunc_shift``, the only part that is read before the first load. The reset
+check, now counting beats by phase, fails on the release 1.2 RTL against the
+final netlists of ``release-7`` and passes on the new RTL:
+
+==================== =============== ====================== =======
+phase                release 1.2 RTL ``release-7`` netlists new RTL
+==================== =============== ====================== =======
+power-up reset       1               233                    233
+``rx_rst_n`` alone   0               313                    313
+``core_rst_n`` alone 169             169                    169
+both resets          168             168                    168
+==================== =============== ====================== =======

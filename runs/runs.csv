@@ -98,3 +98,4 @@ release-7,kano_ed,e8b2cb4,one make signoff from an empty build folder: every ste
 release-7-lane-release,kano_lane,e8b2cb4,signoff --release on the release-7 build: PASS (29 passed),18.5,0,3.4,0,0,4622,release_1_2.rst
 release-7-top-release,kano_ed,e8b2cb4,signoff --release on the release-7 build: PASS (30 passed),8.5,0,2.8,0,0,5035,release_1_2.rst
 ci-dry-18,kano_ed,3baf18e,.ci/run in a fresh clone with an empty HOME: 18 passed 0 failed,not timed,not timed,not timed,not routed,not run,not recorded,release_1_2.rst
+reset-beats-1,kano_ed,127c0e5,reset_sim rtl and netlist with beats by phase against the release-7 netlists: compare PASS (233 313 169 168); release 1.2 RTL FAIL,not timed,not timed,not timed,not routed,not run,not recorded,reset_beats.rst
