@@ -23,6 +23,11 @@ if grep -qw clock_gate "$decoder"; then
     sources+=("$rtl/common/clock_gate.sv" "$models_dir"/asap7sc7p5t_SEQ_RVT_TT_*.v)
     flags+=(-Wno-SPECIFYIGN)
 fi
+# Decoders from release 1.3 on keep a copy of the refill select for each quarter of the window.
+if grep -qw refill_offset "$decoder" && grep -qw refill_enable "$decoder"; then
+    flags+=(-DREFILL_COPIES)
+fi
+
 for file in "${sources[@]}"; do
     [ -r "$file" ] || fail "cannot read $file"
 done
@@ -32,7 +37,7 @@ trap 'rm -rf "$work"' EXIT
 
 # BUILD
 # Lint warnings of the RTL are kept in the log and do not stop the build.
-timeout 300 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal "${flags[@]}" \
+timeout 300 verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal "${flags[@]}" \
     --top-module count_decoder_tb -Mdir "$work/obj" "${sources[@]}" > "$work/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then

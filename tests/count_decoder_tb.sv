@@ -7,6 +7,7 @@ module count_decoder_tb;
     localparam int LONG_PHI = 16;         // long codewords are 17 bits and more
     localparam int DIRECT_BITS = 32;      // no codeword may wait with this many bits
     localparam int MAX_REPORTS = 12;
+    localparam int SWEEP_PACKETS = 2;
 
     // CLOCK AND RESET
 
@@ -210,14 +211,17 @@ module count_decoder_tb;
 
     // ARBITER AND BUFFER
 
-    // Every request is granted at once and its word lands land_delay cycles later.
+    // Every request is granted at once, unless the fill level sweep holds the arbiter,
+    // and its word lands land_delay cycles later.
     int         land_delay = 4;
+    logic       arbiter_busy = 1'b0;
+    bit         sweeping = 1'b0;
     logic       granted;
     logic [7:0] granted_address;
     logic       flight_valid [MAX_DELAY + 1];
     logic [7:0] flight_address [MAX_DELAY + 1];
 
-    assign grant = request;
+    assign grant = request & !arbiter_busy;
     assign land = flight_valid[land_delay];
     assign land_word = memory[flight_address[land_delay]];
 
@@ -252,15 +256,18 @@ module count_decoder_tb;
     bit waiting;
     int bits_before;
     bit step_before;
+    bit advance_before;
 
     // A cycle without a push after the restart is charged to the codeword that is
     // still due. The codeword left stage 1 in the cycle before its push, which must
-    // be a step cycle, or the charge would fall on the wrong cycle.
+    // be a step cycle, or the charge would fall on the wrong cycle. A cycle with
+    // advance low and the cycle after it are not charged, because the pipeline holds.
     always @(posedge clk) begin
         cycle <= cycle + 1;
 
         if (!rst_n) begin
             waiting = 1'b0;
+            advance_before = 1'b1;
             pushes = 0;
             restarts = 0;
             first_push = 0;
@@ -271,7 +278,7 @@ module count_decoder_tb;
             packet_alignment_errors = 0;
             packet_extra_pushes = 0;
         end else begin
-            if (waiting) begin
+            if (waiting && advance && advance_before) begin
                 if (store_push) begin
                     if (!step_before) begin
                         packet_alignment_errors++;
@@ -319,8 +326,75 @@ module count_decoder_tb;
             waiting = (waiting | data_restart) & (pushes < groups);
             bits_before = 32'(u_dut.window_bits);
             step_before = u_dut.step;
+            advance_before = advance;
         end
     end
+
+    // REFILL SELECT COPIES
+
+    // The copies are compared every cycle, not only at a pop, because a copy that differs
+    // at one rare fill level would show up only as a wrong count much later, if at all.
+`ifdef REFILL_COPIES
+    int copy_errors = 0;
+    bit pop_levels [65];
+    bit copies_live = 1'b0;
+
+    always @(posedge clk) begin
+        if (copies_live) begin
+            for (int quarter = 0; quarter < 4; quarter++) begin
+                if (u_dut.refill_offset[quarter] != u_dut.window_bits[6:0]
+                    || u_dut.refill_enable[quarter] != u_dut.queue_pop) begin
+                    if (copy_errors < MAX_REPORTS)
+                        $display("refill copy: packet %s cycle %0d quarter %0d refill_offset %0d refill_enable %0d window_bits %0d queue_pop %0d",
+                                 packet_name, cycle, quarter, u_dut.refill_offset[quarter],
+                                 u_dut.refill_enable[quarter], u_dut.window_bits, u_dut.queue_pop);
+                    copy_errors++;
+                end
+            end
+        end
+        if (rst_n && u_dut.queue_pop && u_dut.window_bits <= 8'd64)
+            pop_levels[u_dut.window_bits] = 1'b1;
+        if (!rst_n)
+            copies_live = 1'b1;
+    end
+
+    // The sweep holds the arbiter until the queue runs dry. When the window drains to a
+    // level at which no word has been popped yet, advance is taken low to keep the window
+    // there, and the arbiter lets the waiting request through. A window that drains below
+    // 32 bits at a level already seen is refilled first.
+    bit frozen = 1'b0;
+    bit refilling = 1'b0;
+
+    always @(negedge clk) begin
+        if (!sweeping || !rst_n) begin
+            frozen = 1'b0;
+            refilling = 1'b0;
+            advance <= 1'b1;
+            arbiter_busy <= 1'b0;
+        end else if (frozen) begin
+            if (u_dut.queue_pop) begin
+                frozen = 1'b0;
+                advance <= 1'b1;
+                arbiter_busy <= 1'b1;
+            end
+        end else if (refilling) begin
+            if (u_dut.window_bits > 8'd64 || !request) begin
+                refilling = 1'b0;
+                arbiter_busy <= 1'b1;
+            end
+        end else if (u_dut.queue_count == 2'd0 && u_dut.window_bits <= 8'd64 && request
+                     && !pop_levels[u_dut.window_bits]) begin
+            frozen = 1'b1;
+            advance <= 1'b0;
+            arbiter_busy <= 1'b0;
+        end else if (u_dut.queue_count == 2'd0 && u_dut.window_bits < 8'd32) begin
+            refilling = 1'b1;
+            arbiter_busy <= 1'b0;
+        end else begin
+            arbiter_busy <= 1'b1;
+        end
+    end
+`endif
 
     // RUN ONE PACKET
 
@@ -355,6 +429,8 @@ module count_decoder_tb;
         issuing = 1'b1;
 
         limit = 200 + 8 * groups + 8 * words;
+        if (sweeping)
+            limit = 4 * limit;
         for (int waited = 0; waited < limit && pushes < groups; waited++)
             @(negedge clk);
         repeat (8) @(negedge clk);
@@ -402,6 +478,9 @@ module count_decoder_tb;
     initial begin
         string name;
         bit    passed;
+        string copies_result;
+        int    levels_seen;
+        string level_ranges;
 
         if ($value$plusargs("land_delay=%d", land_delay)) begin
             if (land_delay < 1 || land_delay > MAX_DELAY) begin
@@ -472,12 +551,58 @@ module count_decoder_tb;
             add_codeword(random_below(6));
         run_packet(1'b1);
 
+`ifdef REFILL_COPIES
+        // every fill level at a pop
+        for (int sweep = 0; sweep < SWEEP_PACKETS; sweep++) begin
+            $sformat(name, "fill_sweep_%0d", sweep);
+            start_packet(name);
+            for (int group = 0; group < 900; group++)
+                add_codeword(random_below(31));
+            sweeping = 1'b1;
+            run_packet(1'b0);
+            sweeping = 1'b0;
+        end
+
+        // A 31-bit codeword that ends level bits before each word boundary makes a drained
+        // window stop at that level. Random lengths seldom reach the lowest levels.
+        for (int level = 1; level < 32; level++) begin
+            $sformat(name, "fill_low_%0d", level);
+            start_packet(name);
+            for (int word = 0; word < 10; word++) begin
+                pad_to(33 - level);
+                add_codeword(30);
+            end
+            add_short();
+            sweeping = 1'b1;
+            run_packet(1'b0);
+            sweeping = 1'b0;
+        end
+`endif
+
         // verdict
         passed = total_count_errors == 0 && total_direct_stalls == 0 && total_rate_errors == 0
                  && total_other_errors == 0;
-        $display("COUNT DECODER %s codewords %0d long %0d stalls_with_bits %0d count_errors %0d rate_errors %0d other_errors %0d refill_stalls %0d land_delay %0d",
+`ifdef REFILL_COPIES
+        levels_seen = 0;
+        level_ranges = "";
+        for (int level = 0; level <= 64; level++) begin
+            if (pop_levels[level]) begin
+                levels_seen++;
+                if (level == 0 || !pop_levels[level - 1])
+                    level_ranges = {level_ranges, $sformatf(" %0d", level)};
+                else if (level == 64 || !pop_levels[level + 1])
+                    level_ranges = {level_ranges, $sformatf("-%0d", level)};
+            end
+        end
+        passed = passed && copy_errors == 0 && levels_seen == 65;
+        $sformat(copies_result, " refill_copy_errors %0d pop_levels%s (%0d of 65)", copy_errors, level_ranges, levels_seen);
+`else
+        copies_result = " refill_copies unchecked";
+`endif
+        $display("COUNT DECODER %s codewords %0d long %0d stalls_with_bits %0d count_errors %0d rate_errors %0d other_errors %0d refill_stalls %0d land_delay %0d%s",
                  passed ? "PASS" : "FAIL", total_codewords, total_long, total_direct_stalls,
-                 total_count_errors, total_rate_errors, total_other_errors, total_refill_stalls, land_delay);
+                 total_count_errors, total_rate_errors, total_other_errors, total_refill_stalls, land_delay,
+                 copies_result);
         if (!passed)
             $fatal(1, "count decoder test failed");
         $finish;
