@@ -20,6 +20,7 @@ instances=$(grep -E "$pattern" "$netlist" | awk '{ print $1, $2 }')
 
 errors=0
 declare -A bits=([offset]="" [enable]="")
+declare -A width=([offset]=28 [enable]=4)
 while read -r cell name; do
     [ -n "$cell" ] || continue
     register=$(echo "$name" | sed -nE 's/^\\u_count_decoder\.refill_(offset|enable)\[([0-9]+)\].*/\1/p')
@@ -30,13 +31,16 @@ while read -r cell name; do
     elif ! [[ $cell =~ ^(DFF|SDF|ASYNC_DFF) ]]; then
         echo "not a flip-flop: $cell $name"
         errors=$((errors + 1))
+    elif [ "$index" -ge "${width[$register]}" ]; then
+        echo "bit out of range: $cell $name"
+        errors=$((errors + 1))
     else
         bits[$register]+="$index "
     fi
 done <<< "$instances"
 
 # COUNTS
-# A bit that appears twice is counted once, so two flip-flops of one bit cannot hide a lost copy.
+# The flip-flops and the distinct bits must both match, so that a bit held twice cannot stand in for a lost one.
 offset_count=$(echo "${bits[offset]}" | tr ' ' '\n' | grep -c . )
 offset_distinct=$(echo "${bits[offset]}" | tr ' ' '\n' | grep . | sort -un | wc -l)
 enable_count=$(echo "${bits[enable]}" | tr ' ' '\n' | grep -c . )
