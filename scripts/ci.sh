@@ -41,6 +41,7 @@ run_step ingress_reset scripts/ingress_reset_sim &
 run_step known_miss_oversize scripts/known_miss_bench oversize oversize_column &
 run_step route_clean tests/route_clean_cases.sh &
 run_step count_decoder tests/count_decoder_cycles.sh &
+run_step skid_stage tests/skid_stage.sh &
 run_step bit_reader tests/bit_reader_early.sh &
 run_step function_lane signoff_step "$out/function_lane.signoff" run signoff/kano_lane.toml \
     --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_lane &
@@ -51,6 +52,7 @@ run_step function_top signoff_step "$out/function_top.signoff" run signoff/kano_
 (
     run_step lane_gpl make lane-gpl
     run_step no_256x64 make check-no-256x64
+    run_step refill_copies tests/refill_copies.sh build/kano_lane/synth.v
     run_step floorplan_lane make lane-check-floorplan
     run_step pin_order tests/pin_order_cases.sh build/kano_lane/placed.odb
     run_step early_lane signoff_step "$out/early_lane.signoff" run signoff/kano_lane.toml \
