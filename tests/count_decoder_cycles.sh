@@ -23,7 +23,7 @@ if grep -qw clock_gate "$decoder"; then
     sources+=("$rtl/common/clock_gate.sv" "$models_dir"/asap7sc7p5t_SEQ_RVT_TT_*.v)
     flags+=(-Wno-SPECIFYIGN)
 fi
-# Decoders from release 1.3 on keep a copy of the refill select for each quarter of the window.
+# Decoders from release 1.3 on keep a copy of the refill select for each 16 bits of the window.
 if grep -qw refill_offset "$decoder" && grep -qw refill_enable "$decoder"; then
     flags+=(-DREFILL_COPIES)
 fi

@@ -341,13 +341,13 @@ module count_decoder_tb;
 
     always @(posedge clk) begin
         if (copies_live) begin
-            for (int quarter = 0; quarter < 4; quarter++) begin
-                if (u_dut.refill_offset[quarter] != u_dut.window_bits[6:0]
-                    || u_dut.refill_enable[quarter] != u_dut.queue_pop) begin
+            for (int part = 0; part < 8; part++) begin
+                if (u_dut.refill_offset[part] != u_dut.window_bits[6:0]
+                    || u_dut.refill_enable[part] != u_dut.queue_pop) begin
                     if (copy_errors < MAX_REPORTS)
-                        $display("refill copy: packet %s cycle %0d quarter %0d refill_offset %0d refill_enable %0d window_bits %0d queue_pop %0d",
-                                 packet_name, cycle, quarter, u_dut.refill_offset[quarter],
-                                 u_dut.refill_enable[quarter], u_dut.window_bits, u_dut.queue_pop);
+                        $display("refill copy: packet %s cycle %0d part %0d refill_offset %0d refill_enable %0d window_bits %0d queue_pop %0d",
+                                 packet_name, cycle, part, u_dut.refill_offset[part],
+                                 u_dut.refill_enable[part], u_dut.window_bits, u_dut.queue_pop);
                     copy_errors++;
                 end
             end

@@ -20,7 +20,7 @@ instances=$(grep -E "$pattern" "$netlist" | awk '{ print $1, $2 }')
 
 errors=0
 declare -A bits=([offset]="" [enable]="")
-declare -A width=([offset]=28 [enable]=4)
+declare -A width=([offset]=56 [enable]=8)
 while read -r cell name; do
     [ -n "$cell" ] || continue
     register=$(echo "$name" | sed -nE 's/^\\u_count_decoder\.refill_(offset|enable)\[([0-9]+)\].*/\1/p')
@@ -46,12 +46,12 @@ offset_distinct=$(echo "${bits[offset]}" | tr ' ' '\n' | grep . | sort -un | wc 
 enable_count=$(echo "${bits[enable]}" | tr ' ' '\n' | grep -c . )
 enable_distinct=$(echo "${bits[enable]}" | tr ' ' '\n' | grep . | sort -un | wc -l)
 
-result="refill_offset $offset_count flip-flops for $offset_distinct of 28 bits, refill_enable $enable_count for $enable_distinct of 4, in $netlist"
+result="refill_offset $offset_count flip-flops for $offset_distinct of 56 bits, refill_enable $enable_count for $enable_distinct of 8, in $netlist"
 if [ $errors -ne 0 ]; then
     fail "$errors instances not counted, $result"
 fi
-if [ "$offset_count" -ne 28 ] || [ "$offset_distinct" -ne 28 ] \
-    || [ "$enable_count" -ne 4 ] || [ "$enable_distinct" -ne 4 ]; then
+if [ "$offset_count" -ne 56 ] || [ "$offset_distinct" -ne 56 ] \
+    || [ "$enable_count" -ne 8 ] || [ "$enable_distinct" -ne 8 ]; then
     fail "$result"
 fi
 echo "REFILL COPIES PASS $result"
