@@ -71,6 +71,10 @@ export LANE_SDC_FILE = $(SDC_FILE)
 # is repaired with 10 ps to spare.
 export HOLD_SLACK_MARGIN = 10
 
+# Setup after the tree is repaired with 20 ps to spare, because lane-route-12 lost 15.2 ps between the
+# tree (+4.6 ps) and detailed routing (-10.58 ps).
+export SETUP_SLACK_MARGIN = 20
+
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M6
