@@ -973,3 +973,120 @@ east region, whose 1.1 margin (+3.0 ps after the useful skew ECO) the
 narrower east region may cost 2.5 to 7.6 ps. The review did not measure the
 SRAMs' clock lead in the taller lane. The lane's clock tree step then gave
 66.3 ps at FF and 153.3 ps at SS, against 60 ps (``lane-route-12``).
+
+Review of the release 1.3 margin changes
+----------------------------------------
+
+Release 1.3 takes its margin from two RTL changes (specification, RTL
+freeze): the skid stage drives the coefficient bus from an output register
+(K1), and the count decoder's refill shift takes its select from registered
+copies of the fill level. Both were reviewed before they were built, against
+the requirements and the changed plan alone, by working cases cycle by cycle
+in models of both changes: every ``coef_ready`` and source pattern over 12
+cycles, stalls of 1, 2 and 10 cycles, resets at six phases, scan loads, and
+300 random codeword streams with restarts, landings and fill levels of 0,
+32, 64, 65 and 128. The models found no lost, repeated or reordered beat and
+no cycle where a copy differs from ``window_bits``, and a rate equal to the
+share of cycles with ``coef_ready`` high. The table lists the faults found.
+M8 came from the first lane placements after the review, and its fix (eight
+copies sharing one shifter) was not reviewed again. It keeps the reviewed
+rule that every copy loads what ``window_bits`` loads, and the unit test of
+M5 checks all eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - ``coef_ready`` meets 403 load selects along the east edge, and the
+       plan gave that tree no budget. A wire-load estimate that read the
+       release 1.2 path 150 ps too well could not settle it. The first
+       placement (``top-place-13a``) missed by 255.6 ps, with the tree
+       left by ``repair_design`` at the 320 ps slew limit (a NOR2x1 and
+       two BUFx2 at 150 to 240 ps of slew).
+     - high
+     - Each slice has its own copy of the output flag, so that
+       ``coef_ready`` meets it in a gate beside the slice's pins, and
+       ``coef_valid`` has a flag of its own. The top's placement repairs
+       setup with ideal clocks after resizing, with a 20 ps margin.
+     - top placement timing (``top-place-13b`` and ``top-place-13c``),
+       sign-off ``slack``
+   * - M2
+     - The shortest ``coef_ready`` path, into the valid flags, is about
+       41 ps at FF against 78 ps for the release 1.2 path into the read
+       pointer copies, and release 1.2 kept only 2.8 ps of hold there with
+       the skid stage clocked late.
+     - medium
+     - The SDC already sets a minimum input delay of 0 on ``coef_ready``,
+       and the flow repairs hold after the tree with a 10 ps margin. With
+       the output register the skid stage no longer needs a late clock.
+     - sign-off ``slack`` (hold at FF)
+   * - M3
+     - A keep attribute on a register's declaration does not stop Yosys
+       from merging equal flip-flops (28 copies became 7 in a test), so
+       the copies would be lost.
+     - medium
+     - The keep attribute sits on each copy's ``always_ff`` block, which
+       keeps every copy. ``tests/refill_copies.sh`` counts the copies in
+       the synthesized lane netlist.
+     - ``tests/refill_copies.sh`` in CI, which fails on a netlist with the
+       copies merged (``tests/cases/refill_offset_merged.v``)
+   * - M4
+     - The plan did not say which reset the skid stage takes. Taken from
+       ``core_rst_n`` directly, a pulse between two edges would reach
+       ``output_reset_n`` but not the stage, and beats would move while
+       ``coef_valid`` is low.
+     - medium
+     - No change. The stage takes ``merger_reset_n``, a registered copy of
+       the synchronized core reset, which holds every pulse for at least
+       two edges. A beat that moves in the cycle between ``coef_valid``
+       falling and the stage's reset is lost with every other beat that
+       the reset clears.
+     - bench ``core_reset`` and ``core_reset_traffic``,
+       ``tests/skid_stage.sh`` (resets in mid-traffic)
+   * - M5
+     - The plan named no test for either change, and
+       ``tests/count_decoder_cycles.sh`` counted cycles only, so a wrong
+       copy in one part of the window would have passed it.
+     - medium
+     - ``tests/skid_stage.sh`` checks order, hold, occupancy, room and
+       rate under ``coef_ready`` patterns, stalls and resets. The count
+       decoder testbench checks every copy against ``window_bits`` and the
+       pop in every cycle, and sweeps the pop through every fill level
+       from 0 to 64.
+     - ``tests/skid_stage.sh`` and ``tests/count_decoder_cycles.sh`` in CI,
+       each seen failing on broken copies of the RTL
+   * - M6
+     - The user flags of the output register and the skid entry have a
+       reset, but their clock gates open only on a push or a full skid
+       entry, so a reset never clocks them.
+     - low
+     - Both gates also open while the reset is asserted.
+     - ``tests/skid_stage.sh``, four-state reset simulation
+   * - M7
+     - The plan's count of flip-flops left out ``skid_valid``, and each data
+       bit now passes two multiplexers.
+     - low
+     - The specification gives the counts: 402 output and 402 skid flops
+       and nine flags, against 804 entry flops and 24 pointer copies.
+     - lane and top synthesis
+   * - M8
+     - Four copies of the refill select still left each copy bit a fan-out
+       of about 60 through a BUFx6f (``lane-place-13a``, +19.8 ps placed),
+       and eight copies each with a shift operator of its own grew the
+       lane's cells from 4,052 to 4,321 um2, 54.0% starting utilization
+       (``lane-place-13b``).
+     - medium
+     - Eight copies, one for each 16 bits, and the shifter written out
+       stage by stage with each bit's select from its own copy, so that the
+       copies share one shifter (4,059 um2, 52.0%, ``lane-place-13c``).
+     - lane placement timing and ``make lane-check-floorplan``
+
+The review also read the present skid stage's room flag as halving the rate.
+That reading dropped the ``head_valid`` term, which Verilog's precedence
+keeps, and the release 1.2 bench gives 23.74 coefficients per cycle.
