@@ -458,9 +458,13 @@ with one skid entry behind it. The output register loads when it is empty or
 the beat being pushed. The skid entry is written on every push and counts as
 full only when the push meets a full output register that does not move.
 ``room`` is the skid entry being empty, so a push always finds it free.
-``coef_ready`` reaches only the output register's load select and the two
-valid flags, and never a clock gate. Both clock gates open during reset, so
-that the user flags are cleared. The credit loop is five cycles (merger
+``coef_ready`` reaches only the output register's load selects and the
+valid flags, and never a clock gate. Each slice has its own copy of the
+output flag, which meets ``coef_ready`` in a gate beside the slice's pins,
+and ``coef_valid`` comes from a flag of its own. The stage holds 402 output
+and 402 skid flip-flops and nine flags, where the two-entry FIFO of release
+1.2 held 804 entry flip-flops and 24 copies of its read pointer. Both clock
+gates open during reset, so that the user flags are cleared. The credit loop is five cycles (merger
 credit register, lane credit flop, lane output flop, merger port register,
 buffer entry), so six entries carry one beat per cycle per lane with one to
 spare.
@@ -1298,3 +1302,28 @@ power-up reset       1               233                    233
 ``core_rst_n`` alone 169             169                    169
 both resets          168             168                    168
 ==================== =============== ====================== =======
+
+An eighth reason is the top's placed timing in release 1.2 (``top-place-12``,
+SS with ideal clocks). Its worst paths, -101.9 ps, ran from ``coef_ready``
+through the pop to the 24 copies of the skid stage's read pointer, and the
+copies' paths through the multiplexer to ``coef_data`` came next. The routed
+top met both only because its clock tree reached the skid stage late.
+Release 1.3 moves the multiplexer to the input side (design review K1 and
+M1): the skid stage drives the bus from an output register, which loads
+under ``coef_ready``, and a skid entry behind it takes a beat that meets a
+full output register that does not move. With setup repaired at placement,
+the top places at +9.3 ps from ``coef_ready`` to the output register and
++76.5 ps from the register to ``coef_data`` (``top-place-13c``), where the
+first placement of the new stage without that repair missed by 255.6 ps
+(``top-place-13a``). The bus protocol at the ports is unchanged, and the
+bench gives the same rates (23.74 and 23.57 coefficients per cycle).
+
+A ninth reason is the lane's routed timing in release 1.2
+(``lane-route-12``). Its worst path ran from ``window_bits[0]`` through a
+BUFx6f with a fan-out of 76 into the refill shifter and missed by 10.58 ps
+after detailed routing, so the lane signed off only after the ECO's 67 Vt
+swaps. The refill shifter now takes each 16 bits' select from a registered
+copy of the fill level and the queue pop (decoding a column, above), which
+places the lane's window paths at +20.3 ps against +9.8 ps
+(``lane-place-13c``). Codewords of up to 30 bits still take one cycle
+(``tests/count_decoder_cycles.sh``).
