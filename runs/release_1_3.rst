@@ -1,0 +1,70 @@
+Release 1.3 runs
+================
+
+Release 1.3 takes its margin from two RTL changes (specification, RTL
+freeze, eighth and ninth reasons, and design review M1 to M8): the skid
+stage drives the coefficient bus from an output register, and the count
+decoder's refill shift takes its select from registered copies of the fill
+level. These runs judge them at placement at both levels, each in the
+working build of the commit named, with 4 threads. The top was placed
+against the lane views of ``lane-route-12`` (release 1.2), since the lane's
+ports did not change.
+
+Placement
+---------
+
+Placed setup at SS with the full flow constraints and ideal clocks
+(``make lane-timing`` and ``make top-timing`` with ``REPORT_STAGE=3_place``):
+
+==================== =========== ========================== ================== ==================
+run                  commit      change                     lane window paths  lane cells
+==================== =========== ========================== ================== ==================
+``lane-place-12``    ``8ad59a0`` release 1.2                +9.76 ps           4,052.1 um2, 52.0%
+``lane-place-13a``   ``7be4793`` four copies                +19.80 ps          not recorded
+``lane-place-13b``   ``6ba4c1b`` eight copies, a shifter    +10.44 ps          4,321.2 um2, 54.0%
+                                 each
+``lane-place-13c``   ``6afb3ab`` eight copies, one shifter  +20.27 ps          4,059.2 um2, 52.0%
+==================== =========== ========================== ================== ==================
+
+With four copies, each copy bit still fanned out to about 60 loads, through
+the copy's own QN and a BUFx6f (133 and 98 ps). A shift operator for each of
+eight copies built eight shifters. Written out stage by stage, with each
+bit's select taken from its own copy, the eight copies share one shifter and
+each bit drives 14 loads through a BUFx2 (86 and 74 ps)::
+
+    u_count_decoder.refill_offset[42]$_DFF_P_/QN -> place4088/Y (BUFx2, fanout 14) -> ... -> window[24]/D  +20.27 (MET)
+
+The lane's worst placed endpoint in ``lane-place-13c`` is ``scan_out[0]``
+at +15.65 ps, and the next paths end at the window registers from the
+33-way select, whose merged bits fan out to 20 loads.
+
+==================== =========== ================================ ================== ==================
+run                  commit      change                           ``coef_ready`` to  skid stage to
+                                                                  the skid stage     ``coef_*`` pins
+==================== =========== ================================ ================== ==================
+``top-place-12``     ``8ad59a0`` release 1.2, read pointer copies -101.94 ps         not recorded
+``top-place-13a``    ``7be4793`` output register                  -255.61 ps         -10.57 ps
+                                                                                     (``coef_valid``)
+``top-place-13b``    ``1f92be2`` flag copies, setup repair        -2.52 ps           not recorded
+``top-place-13c``    ``b71d2b7`` setup repair with 20 ps margin   +9.30 ps           +76.48 ps
+==================== =========== ================================ ================== ==================
+
+In ``top-place-13a`` every path that does not start at ``coef_ready`` kept
++90 ps or more, and ``coef_ready`` reached the output register through a
+tree that ``repair_design`` had left at the design's 320 ps slew limit::
+
+    coef_ready -> BUFx2 (9) -> NOR2x1 (8, 239 ps slew) -> BUFx2 (10, 192 ps) -> BUFx2 (10) -> AO21x1 -> out_data[4]/D  -255.61 (VIOLATED)
+
+Each slice now has its own copy of the output flag, ``coef_valid`` a flag
+of its own, and the top's placement repairs setup with ideal clocks after
+resizing (``flow/kano_ed/resize.tcl``). Without a margin, detailed
+placement left the path 2.5 ps short (``top-place-13b``). With 20 ps, the
+repair resized 398 cells (330 to another Vt), inserted 2 buffers and could
+not reach the margin, and ``top-place-13c`` placed at +9.30 ps::
+
+    coef_ready -> BUFx6f (8) -> BUFx6f (10) -> NOR2 -> BUFx2 -> BUFx2 -> AO21 -> out_data/D
+
+The worst placed setup of the whole top is that path. Release 1.3 asks for
+at least -47 ps overall and at least 0 on the bus interface, with ideal
+clocks, and both are met at placement. The die grew from 426.17 to
+426.60 um (east region 19.01 um for 1,802.0 um2 of cells), 112,418 um2.
