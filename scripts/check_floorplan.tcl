@@ -307,7 +307,7 @@ set settings [read_settings $::env(SETTINGS)]
 
 # UTILIZATION
 # The start is the database of the floorplan step, where every flop is already its scan twin and no
-# tap or buffer has been added.
+# buffer has been added. Taps are left out, and the spare clusters with their tie cells count.
 if { $level eq "kano_lane" } {
   if { ![info exists ::env(START)] } {
     stop "START must name the floorplan database"
@@ -315,10 +315,15 @@ if { $level eq "kano_lane" } {
   set start_block [load_design $::env(START)]
   set units [$start_block getDbUnitsPerMicron]
   set cell_area 0.0
+  set spare_area 0.0
   foreach inst [$start_block getInsts] {
     set master [$inst getMaster]
-    if { [$master isBlock] || [$master getType] eq "CORE" } {
-      set cell_area [expr { $cell_area + [microns [$master getWidth]] * [microns [$master getHeight]] }]
+    if { [$master isBlock] || [$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW} } {
+      set area [expr { [microns [$master getWidth]] * [microns [$master getHeight]] }]
+      set cell_area [expr { $cell_area + $area }]
+      if { [string match spare_* [$inst getName]] } {
+        set spare_area [expr { $spare_area + $area }]
+      }
     }
   }
   set core [$start_block getCoreArea]
@@ -326,8 +331,8 @@ if { $level eq "kano_lane" } {
   set target [setting CORE_UTILIZATION]
   if { $target ne "" } {
     set figure [format "%.1f%%" $start]
-    set text [format "%s at the floorplan in a %.2f x %.2f um core, setting %s (target 52, within 1 point)" \
-      $figure [microns [$core dx]] [microns [$core dy]] $target]
+    set text [format "%s at the floorplan in a %.2f x %.2f um core, spares %.1f um2 of it, setting %s (target 52, within 1 point)" \
+      $figure [microns [$core dx]] [microns [$core dy]] $spare_area $target]
     if { $target == 52 && abs($start - 52) <= 1.0 } {
       result utilization 1 $text
     } else {
@@ -529,6 +534,7 @@ if { $halo_x ne "" && $halo_y ne "" } {
 }
 
 # CHANNELS
+# Repeaters only, and the spare cluster at each crossing of two channels.
 if { $level eq "kano_ed" && [llength $north] && [llength $south] } {
   set limit [expr { round($channel_limit * $units) }]
   set channels {}
@@ -565,7 +571,7 @@ if { $level eq "kano_ed" && [llength $north] && [llength $south] } {
       set box [$cell getBBox]
       if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
         set master [$cell getMaster]
-        if { [$master getType] eq "CORE" && ![is_buffer $master] } {
+        if { [$master getType] eq "CORE" && ![is_buffer $master] && ![string match spare_* [$cell getName]] } {
           lappend crowded "[$cell getName] ([$master getName]) in the $name channel"
         }
       }
@@ -629,10 +635,14 @@ if { [llength $scan_inputs] != [llength $chain_clocks] } {
       }
     }
   }
+  # Spare flops stay off the chains until an ECO puts one to use, and are counted apart.
   set left_out {}
   set flop_count 0
+  set spare_flops 0
   foreach cell $cells {
-    if { [is_flop [$cell getMaster]] && ![is_synchronizer $cell] } {
+    if { [is_flop [$cell getMaster]] && [string match spare_* [$cell getName]] } {
+      incr spare_flops
+    } elseif { [is_flop [$cell getMaster]] && ![is_synchronizer $cell] } {
       incr flop_count
       if { ![dict exists $on_chain [$cell getId]] } {
         lappend left_out [$cell getName]
@@ -640,8 +650,23 @@ if { [llength $scan_inputs] != [llength $chain_clocks] } {
     }
   }
   result scan [expr { $flop_count > 0 && ![llength $faults] && ![llength $left_out] }] \
-    "[llength $scan_inputs] chains, $flop_count scan flops, [llength $left_out] left out[expr { [llength $left_out] ? " ([some $left_out])" : "" }], own flops per chain: [join $lengths { }][expr { [llength $faults] ? "; [some $faults]" : "" }]"
+    "[llength $scan_inputs] chains, $flop_count scan flops, [llength $left_out] left out[expr { [llength $left_out] ? " ([some $left_out])" : "" }], $spare_flops spare flops apart, own flops per chain: [join $lengths { }][expr { [llength $faults] ? "; [some $faults]" : "" }]"
 }
+
+# SPARES
+# Each spare is locked and do-not-touch, so that no later stage moves, resizes or removes it.
+set spares 0
+set loose {}
+foreach cell $cells {
+  if { [string match spare_* [$cell getName]] } {
+    incr spares
+    if { [$cell getPlacementStatus] ne "LOCKED" || ![$cell isDoNotTouch] } {
+      lappend loose "[$cell getName] ([string tolower [$cell getPlacementStatus]][expr { [$cell isDoNotTouch] ? "" : ", free" }])"
+    }
+  }
+}
+result spares [expr { $spares > 0 && ![llength $loose] }] \
+  "$spares spare cells, [llength $loose] not locked and do-not-touch[expr { [llength $loose] ? ": [some $loose]" : "" }]"
 
 # ROUTING LAYERS
 set tech [[$block getDataBase] getTech]

@@ -255,7 +255,7 @@ def count_cells(path, name=None):
 
 def main(arguments):
     if len(arguments) < 1:
-        raise NetlistError("usage: netlist.py simulate OUT_DIR MODELS... -- NETLIST... | count NETLIST MODULE CELL_PATTERN")
+        raise NetlistError("usage: netlist.py simulate OUT_DIR MODELS... -- NETLIST... | count NETLIST MODULE CELL_PATTERN [NAME_PATTERN]")
     command = arguments[0]
     if command == "simulate":
         if "--" not in arguments:
@@ -269,11 +269,14 @@ def main(arguments):
         os.makedirs(out_dir, exist_ok=True)
         print("\n".join(write_for_simulation(paths, models_paths, out_dir)))
     elif command == "count":
-        if len(arguments) != 4:
-            raise NetlistError("count needs NETLIST MODULE CELL_PATTERN")
-        name, counts = count_cells(arguments[1], arguments[2])
+        if len(arguments) not in (4, 5):
+            raise NetlistError("count needs NETLIST MODULE CELL_PATTERN [NAME_PATTERN]")
+        text, modules = parse(arguments[1])
+        module = top_module(modules, arguments[2])
         pattern = re.compile(arguments[3])
-        print(sum(number for cell, number in counts["cells"].items() if pattern.match(cell)))
+        names = re.compile(arguments[4] if len(arguments) == 5 else "")
+        print(sum(1 for instance in module["instances"]
+                  if pattern.match(instance["cell"]) and names.match(instance["name"].lstrip("\\"))))
     else:
         raise NetlistError(f"unknown command {command}")
 

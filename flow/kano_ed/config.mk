@@ -51,6 +51,17 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export RAIL_END_LIMIT = 3.2
 export RAIL_END_LIMIT_CHANNEL = 8.2
 
+# SPARE CELLS
+# A column of six clusters in each region and one at each crossing of two channels, each with a tie
+# cell and 15 spares, placed after the grid so that they keep out of the stack columns.
+export SPARE_REGION_GRID = 1 6
+export SPARE_REACH = 25
+export SPARE_CELLS = SDFHx1_ASAP7_75t_L 2 XOR2x2_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 \
+                     AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 \
+                     BUFx4f_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 2
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export POST_PDN_TCL = $(TOP_DIR)/spares.tcl
+
 # PLACEMENT
 # Timing-driven placement buffers long nets on a straight line across the lanes before place.tcl can
 # route them through the spine, so placement is driven by wire length and routability alone.

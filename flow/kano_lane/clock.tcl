@@ -4,7 +4,7 @@ proc sta_pin { iterm } {
 
 proc mean_flop_arrival { property } {
   set arrivals {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -clock core_clk -clock_pins] {
     set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
     if { ![$master isBlock] && ![string match ICG* [$master getName]] } {
       lappend arrivals [get_property $pin $property]

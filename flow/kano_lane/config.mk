@@ -49,6 +49,17 @@ export PIN_ORDER_FILE = $(CONSTRAINTS_DIR)/kano_lane.pins
 export POST_FLOORPLAN_TCL = $(LANE_DIR)/scan_swap.tcl
 export PDN_TCL = $(LANE_DIR)/pdn.tcl
 
+# SPARE CELLS
+# A 4 x 4 grid of clusters, each with a tie cell and 20 spares, placed after the grid so that they
+# count in the starting utilization. SPARE_REACH bounds the distance from any row to a cluster.
+export SPARE_GRID = 4 4
+export SPARE_REACH = 25
+export SPARE_CELLS = SDFHx1_ASAP7_75t_L 3 XOR2x2_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 \
+                     AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 3 NOR2x1_ASAP7_75t_R 3 \
+                     BUFx4f_ASAP7_75t_R 3 INVx2_ASAP7_75t_R 3
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export POST_PDN_TCL = $(LANE_DIR)/spares.tcl
+
 # SRAM keep-outs
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08

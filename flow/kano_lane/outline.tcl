@@ -24,6 +24,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARES
+# The clusters that spares.tcl places after the power grid count in the cell area.
+set spare_area 0.0
+foreach {name count} [concat $::env(SPARE_CELLS) $::env(SPARE_TIE_CELL) 1] {
+  set master [$db findMaster $name]
+  set spare_area [expr { $spare_area + $count * double([$master getWidth]) * [$master getHeight] / $micron / $micron }]
+}
+set cell_area [expr { $cell_area + [tcl::mathop::* {*}$::env(SPARE_GRID)] * $spare_area }]
+
 # OUTLINE
 # The core takes the aspect ratio unless the column of precinct buffer banks
 # is taller. Height is whole rows and width whole steps of 0.432 um, which is

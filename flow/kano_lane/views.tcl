@@ -34,7 +34,7 @@ set_clock_latency -source 0 [all_clocks]
 # INSERTION DELAY
 # The top balances its own tree against the mean clock arrival at the lane's flip-flops.
 set arrivals {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock core_clk -clock_pins] {
   set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
   if { ![$master isBlock] && ![string match ICG* [$master getName]] } {
     lappend arrivals [get_property $pin [expr { $corner == "fast" ? "arrival_min_rise" : "arrival_max_rise" }]]

@@ -20,6 +20,10 @@ proc hold_pin_buffers { margin guard buffer_cell } {
       continue
     }
     set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
+    if { [$inst isDoNotTouch] } {
+      utl::info FLW 983 [format "Hold pin: %s left, its cell is do-not-touch." $name]
+      continue
+    }
     set location [$inst getLocation]
     insert_buffer -buffer_cell $buffer_cell -load_pins [list $name] \
       -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \

@@ -43,7 +43,7 @@ proc hold_swaps { margin guard } {
           continue
         }
         set inst [$block findInst [get_full_name $sta_inst]]
-        if { $inst eq "NULL" } {
+        if { $inst eq "NULL" || [$inst isDoNotTouch] } {
           continue
         }
         set master [$inst getMaster]

@@ -126,10 +126,11 @@ proc scan_drive_output { bterm chain_net buffer_master } {
   }
 }
 
+# Spare flops are do-not-touch and stay off the chains until an ECO puts one to use.
 proc scan_flops { } {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match SDFH* [[$inst getMaster] getName]] } {
+    if { [string match SDFH* [[$inst getMaster] getName]] && ![$inst isDoNotTouch] } {
       lappend flops $inst
     }
   }

@@ -40,7 +40,7 @@ proc setup_swaps { margin guard } {
           continue
         }
         set inst [$block findInst [get_full_name $sta_inst]]
-        if { $inst eq "NULL" || [dict exists $round_swaps $inst] } {
+        if { $inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $round_swaps $inst] } {
           continue
         }
         set master [$inst getMaster]

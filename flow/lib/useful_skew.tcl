@@ -32,6 +32,9 @@ proc useful_skew { target hold_guard launch_guard buffer_cell } {
     if { $inst eq "NULL" } {
       utl::error FLW 974 "Skew: register $name is not in the database."
     }
+    if { [$inst isDoNotTouch] } {
+      continue
+    }
     set setup [get_property $data_pin slack_max]
     set hold [get_property $data_pin slack_min]
     set launch {}
