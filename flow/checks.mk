@@ -7,8 +7,13 @@ LANE_NETLIST ?= $(SIGNOFF_OUT)/kano_lane/layout/final.v
 TOP_NETLIST ?= $(SIGNOFF_OUT)/kano_ed/layout/final.v
 LANE_PARASITICS ?= $(SIGNOFF_OUT)/kano_lane/parasitics
 TOP_PARASITICS ?= $(SIGNOFF_OUT)/kano_ed/parasitics
+LANE_DEF ?= $(SIGNOFF_OUT)/kano_lane/layout/final.def
+TOP_DEF ?= $(SIGNOFF_OUT)/kano_ed/layout/final.def
+# The flow writes the list of spares as it places them, in the floorplan step.
+LANE_SPARES ?= $(LANE_RESULTS)/spares.txt
+TOP_SPARES ?= $(TOP_RESULTS)/spares.txt
 
-OWN_CHECKS = slvt-share scan-shift-lane scan-shift-top reset-sim-rtl reset-sim-netlist flat-timing
+OWN_CHECKS = slvt-share scan-shift-lane scan-shift-top reset-sim-rtl reset-sim-netlist flat-timing spares-lane spares-top
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -34,6 +39,12 @@ reset-sim-rtl:
 
 reset-sim-netlist:
 	OUT=$(BUILD_DIR)/own/reset_sim/netlist scripts/reset_sim netlist $(TOP_NETLIST) $(LANE_NETLIST)
+
+spares-lane:
+	scripts/check_spares kano_lane $(LANE_SPARES) $(LANE_NETLIST) $(LANE_DEF)
+
+spares-top:
+	scripts/check_spares kano_ed $(TOP_SPARES) $(TOP_NETLIST) $(TOP_DEF)
 
 flat-timing:
 	TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
