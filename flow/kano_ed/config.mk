@@ -53,7 +53,10 @@ export RAIL_END_LIMIT_CHANNEL = 8.2
 
 # SPARE CELLS
 # A column of six clusters in each region and one at each crossing of two channels, each with a tie
-# cell and 15 spares, placed after the grid so that they keep out of the stack columns.
+# cell and 15 spares, placed after the grid so that they keep out of the stack columns. The regions
+# keep the widths that their own cells give. With the spares counted in, the east region took one step
+# more in top-place-spares-1, and global placement then left 108 port buffers over 20 um from their
+# ports, against 46 without, and setup at -190.8 ps.
 export SPARE_REGION_GRID = 1 6
 export SPARE_REACH = 25
 export SPARE_CELLS = SDFHx1_ASAP7_75t_L 2 XOR2x2_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 \

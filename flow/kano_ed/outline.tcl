@@ -133,16 +133,6 @@ foreach inst [$block getInsts] {
   dict set areas $side [expr { [dict get $areas $side] + double([$master getWidth]) * [$master getHeight] }]
 }
 
-# Each region holds its share of the spare clusters that spares.tcl places after the power grid.
-set spare_area 0.0
-foreach {name count} [concat $::env(SPARE_CELLS) $::env(SPARE_TIE_CELL) 1] {
-  set master [$db findMaster $name]
-  set spare_area [expr { $spare_area + $count * double([$master getWidth]) * [$master getHeight] }]
-}
-foreach side {west east} {
-  dict set areas $side [expr { [dict get $areas $side] + [tcl::mathop::* {*}$::env(SPARE_REGION_GRID)] * $spare_area }]
-}
-
 # OUTLINE
 # Channels are whole rows high and whole sites wide, at most CHANNEL_WIDTH. The core keeps four rows
 # off the die edge, so that the outer rails keep their vias. Each region spans the core's height

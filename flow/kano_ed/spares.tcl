@@ -80,6 +80,28 @@ foreach west_lane [lrange $north 0 end-1] east_lane [lrange $north 1 end] {
 close $record
 
 set cells [spare_lock $block]
+
+# REGION UTILIZATION
+# The regions keep the widths that their own cells give at REGION_UTILIZATION, and the spares come on
+# top of that.
+dict for {side box} $regions {
+  lassign $box x0 y0 x1 y1
+  set area 0.0
+  foreach inst [[$block findGroup ${side}_group] getInsts] {
+    set area [expr { $area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] }]
+  }
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if { [string match spare_${side}_* [$inst getName]] } {
+      set spare_area [expr { $spare_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] }]
+    }
+  }
+  set region_area [expr { double($x1 - $x0) * ($y1 - $y0) }]
+  utl::info FLW 997 [format "Spares: %s region %.1f%% with %.1f um2 of spares, %.1f%% without." $side \
+    [expr { 100 * ($area + $spare_area) / $region_area }] [expr { $spare_area / [$block getDbUnitsPerMicron] ** 2 }] \
+    [expr { 100 * $area / $region_area }]]
+}
+
 set reach [spare_reach $block $region_centres [dict values $regions]]
 utl::info FLW 995 [format "Spares: %d cells in %d clusters, every region row within %.1f um of a region cluster centre." \
   $cells [llength $centres] $reach]
