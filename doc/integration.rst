@@ -201,6 +201,50 @@ chains          clock      count   flip-flops each
 The chains hold 37,339 flip-flops. Chains are stitched by location, so a
 rebuild may change the top's own lengths.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for metal-only ECOs. Each cluster
+has one ``TIELOx1_ASAP7_75t_R`` whose net holds every spare input low, and
+every spare output is open. The spare flip-flops' clocks are tied low as
+well, and they are on no scan chain. Spares are named
+``spare_CLUSTER_KIND_N`` and fixed in place.
+
+=============== ======== ==================================================== ===========
+level           clusters where                                                per cluster
+=============== ======== ==================================================== ===========
+``kano_lane``   16       centres of a 4 x 4 grid over the core, moved beside  20
+                         the SRAMs, every row within 25 um
+``kano_ed``     12       a column of six in the west and in the east region,  15
+                         every region row within 25 um
+``kano_ed``     6        each crossing of a channel between lanes with the    15
+                         spine or an outer channel
+=============== ======== ==================================================== ===========
+
+=========================== ===================== ==================== ===================
+master                      each lane cluster     each top cluster     in all (one lane,
+                                                                       top's own)
+=========================== ===================== ==================== ===================
+``INVx2_ASAP7_75t_R``       3                     2                    48, 36
+``BUFx4f_ASAP7_75t_R``      3                     2                    48, 36
+``NAND2x1_ASAP7_75t_R``     3                     2                    48, 36
+``NOR2x1_ASAP7_75t_R``      3                     2                    48, 36
+``AOI21x1_ASAP7_75t_R``     1                     1                    16, 18
+``OAI21x1_ASAP7_75t_R``     1                     1                    16, 18
+``AOI22x1_ASAP7_75t_R``     1                     1                    16, 18
+``OAI22x1_ASAP7_75t_R``     1                     1                    16, 18
+``XOR2x2_ASAP7_75t_R``      1                     1                    16, 18
+``SDFHx1_ASAP7_75t_L``      3                     2                    48, 36
+``TIELOx1_ASAP7_75t_R``     1                     1                    16, 18
+=========================== ===================== ==================== ===================
+
+The six lanes hold 2,016 spare cells and the top 288 of its own. The flow
+writes each level's list, with every cell's place, to ``spares.txt`` in its
+results folder. The crossing clusters lie 129 to 136 um from the top's
+nearest flip-flop (``top-place-spares-3``), so using one of their
+flip-flops needs a long clock wire, while every other cluster has a
+flip-flop within 18 um.
+
 Views
 -----
 

@@ -652,7 +652,8 @@ When both resets overlap, in either order, the rx reset clears
 An rx reset that arrives after the core reset's release, while the parser is
 dropping, ends the drop.
 
-Scan covers every flip-flop except the synchronizers. Chains never mix clocks.
+Scan covers every flip-flop except the synchronizers and the spare flip-flops
+(Spare cells). Chains never mix clocks.
 A lane has four chains, and the top brings them to its own ports beside four
 chains of its own on ``core_clk`` and one on ``rx_clk``. Clock gates sit
 behind the ``clock_gate`` wrapper with the test enable on ``scan_en``, and
@@ -723,7 +724,8 @@ Top
 The six lanes stand in two rows of three between the west region (ingress,
 FIFO, parser, configuration decoder, dispatcher) and the east region (merger,
 skid stage). The north row is placed R0 and the south row MX, so both rows
-face the spine with their ``in_*`` pins. The channels hold only repeaters.
+face the spine with their ``in_*`` pins. The channels hold only repeaters and
+a cluster of spare cells at each crossing.
 The dispatch bus is shared by the six lanes, so the spine carries 199 nets
 west of lane 0, and each outer channel carries the 204 output nets of its
 three lanes, both under a third of the 696 horizontal tracks of an 11.88 um
@@ -816,6 +818,138 @@ and at most one clock driver, the same sum gives 8.2 um.
 
 In ``top-signoff-5`` the west region's rows ran 7.7 um past their last VSS
 stack, two clock drivers stood in the last 1.7 um, and VSS dropped 2.48%.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells in the base layers, so that a
+logic fix after tape-out needs new metal only. A cluster is one
+``TIELOx1_ASAP7_75t_R`` and the spares below, packed on the free sites
+nearest to the cluster's place. Every spare input is on the tie cell's net,
+every output is left open, and every name starts with ``spare_``
+(``spare_CLUSTER_KIND_N``, the tie cell ``spare_CLUSTER_tielo_0`` on the net
+``spare_CLUSTER_low``).
+
+=================================== ====== ====== ==================================
+master                              lane   top    used in an ECO for
+=================================== ====== ====== ==================================
+``INVx2_ASAP7_75t_R``               3      2      polarity and drive
+``BUFx4f_ASAP7_75t_R``              3      2      drive over a cluster's reach, delay
+``NAND2x1_ASAP7_75t_R``             3      2      any function, from a few gates
+``NOR2x1_ASAP7_75t_R``              3      2      any function, from a few gates
+``AOI21x1``, ``OAI21x1`` (RVT)      1 each 1 each an and-or term in one stage
+``AOI22x1``, ``OAI22x1`` (RVT)      1 each 1 each a two-way select
+``XOR2x2_ASAP7_75t_R``              1      1      a compare or parity bit
+``SDFHx1_ASAP7_75t_L``              3      2      a register, with its scan input
+spares a cluster                    20     15
+=================================== ====== ====== ==================================
+
+The mix follows the fixes that a metal ECO most often needs: a signal
+inverted, gated or delayed, a term added to a condition, a select changed, a
+compare, and a register to hold or delay a value. The gates are the RVT
+masters that synthesis chose most in the lane, and the flip-flops the
+design's own LVT scan flop, so that an ECO cell times like the logic around
+it. The inverters and buffers are a size above the smallest that the flow
+allows, because an ECO net may run a cluster's whole reach.
+
+The count is about 1% of each level's cells. The lane has 16 clusters, 320
+spares and 16 tie cells, against 32,131 cells in the final lane of release
+1.2, and the top 18 clusters, 270 spares and 18 tie cells, against its own
+24,892.
+
+- The lane's clusters stand at the centres of a 4 x 4 grid over the core,
+  whose cells of 29.70 x 27.95 um put each corner 20.4 um from a centre. A
+  centre on an SRAM or its keep-out takes the nearest free sites, which puts
+  the west column against the banks' keep-out and two clusters of the east
+  column below and above the count store. Every row then lies within 24.2 um
+  of a cluster (``lane-place-spares-1``, measured every micron along every
+  row). A 4 x 3 grid gives 23.8 um before any cluster moves and 27.3 um
+  once the SRAMs push its outer columns aside, and the floorplan step stops
+  on it (FLW-0993, ``lane-grid-spares-1``).
+- Each top region has a column of six clusters at the middle of six equal
+  bands (43.56 um) of the core's height. The west region is 19.12 um wide
+  inside the lanes' halo, so its corners lie 23.8 um from a cluster, and
+  23.9 um was measured (``top-place-spares-3``).
+- Each channel between two lanes of a row crosses the spine and the two
+  outer channels, and each of these six crossings takes one cluster. The
+  channels hold repeaters only, so their other rows are not held to the
+  reach.
+- The top's clusters keep clear of the stack columns, which spares.tcl finds
+  from the grid as stacks.tcl does.
+
+.. image:: images/kano_lane_spares.png
+   :alt: kano_lane placed in lane-place-spares-1, made by make lane-picture: the 16 spare clusters in red, the four banks on the west edge and the count store on the east
+
+The spares count in the utilization. The lane's 46.0 um2 of spares start
+inside the frozen core, at 52.3% against 52.0% without them
+(``lane-place-spares-1``), and ``outline.tcl`` counts them into the derived
+outline as well. The top's regions keep the widths that their own cells give
+at 40%. With their 12.9 um2 of spares each, the west region starts at 39.8%
+and the east region at 40.3% (``top-place-spares-3``). Counted into the
+widths, the spares took the east region one step wider in
+``top-place-spares-1``, and global placement then left 108 port buffers more
+than 20 um from their ports, against 46 without, with setup at -190.8 ps.
+
+The spare flip-flops' clock pins are tied low with their other inputs, and
+not joined to a clock leaf. On the tree they would load it and move its skew
+at both levels, whose hold margins are a few picoseconds, and the tree
+builder cannot connect a do-not-touch flip-flop. In the lane and the top's
+regions a flip-flop stands within 18 um of every cluster
+(``lane-place-spares-1``, ``top-place-spares-3``), so an ECO that uses a
+spare flip-flop joins its ``CLK`` to that flip-flop's leaf net in metal. The
+crossing clusters lie 129 to 136 um from the top's nearest flip-flop, and
+their flip-flops need a clock wire of that length. Sign-off's ``constrained`` check
+takes a clock pin held at a constant as stopped, not unclocked: the early run
+on the placed lane of ``lane-place-spares-1`` passed its 19 items with the 48
+tied spare flip-flops.
+
+The spare flip-flops are scan flops, so an ECO can also put one on the
+nearest chain in metal (``SI`` from the chain, ``QN`` on to the next flop,
+``SE`` to ``scan_en``). Until then they hold no state and are left off the
+chains. These exclusions are made for the spares, each for that reason:
+
+- The scan stitching takes no do-not-touch flop, and the scan item of the
+  floorplan check and ``scripts/scan_shift_sim`` count the spare flip-flops
+  apart (48 in the lane, 36 in the top's own logic).
+- The channel item of ``make top-check-floorplan`` accepts the crossing
+  clusters beside the repeaters.
+- The lane's clock and view scripts take the mean arrival over the registers
+  that ``core_clk`` reaches, which leaves out the tied spare flip-flops,
+  whose arrival is undefined.
+
+Sign-off does not trace chains, and its ``structure`` and ``equiv`` checks
+passed on the placed lane with its spares (``lane-structure-spares-1``, the
+database of ``lane-place-spares-1`` given as the final one).
+
+No later stage may move, resize or remove a spare. They are locked and
+marked do-not-touch, with their tie nets, as soon as they are placed.
+``global_connect`` skips a do-not-touch cell (ODB-0383), so the supply pins
+are connected first.
+
+======================================= ==========================================
+stage                                   what leaves the spares as placed
+======================================= ==========================================
+global and detailed placement, the      the LOCKED placement status
+tree's legalization, filler insertion,
+the ECO's legalization
+``repair_design``, ``repair_timing``,   the do-not-touch mark on the cells and
+``remove_buffers``                      their tie nets
+Vt swaps, hold pin buffers, useful      the scripts skip do-not-touch cells
+skew
+scan stitching                          ``scan_flops`` skips do-not-touch flops
+the top's ``route.tcl``                 it releases FIRM cells only
+======================================= ==========================================
+
+The floorplan step writes the list of spares, with each cell's master, place,
+orientation and pins, to ``spares.txt`` in the level's results folder.
+``scripts/check_spares`` (``make own-checks``) compares the final netlist and
+DEF of each level with that list. It prints the spares by cluster and master,
+and fails on a spare moved, turned, resized, no longer fixed or missing, an
+input off its cluster's tie net, an output in use, a tie net that reaches
+another cell, a spare that is not in the list, a missing file or a line that
+it cannot read. ``tests/spare_cases.sh`` shows it failing and passing on a
+small lane in CI. An ECO that puts spares to use changes exactly what this
+check guards, and needs a list of its own.
 
 Size and lane count
 -------------------

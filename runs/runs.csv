@@ -98,3 +98,13 @@ release-7,kano_ed,e8b2cb4,one make signoff from an empty build folder: every ste
 release-7-lane-release,kano_lane,e8b2cb4,signoff --release on the release-7 build: PASS (29 passed),18.5,0,3.4,0,0,4622,release_1_2.rst
 release-7-top-release,kano_ed,e8b2cb4,signoff --release on the release-7 build: PASS (30 passed),8.5,0,2.8,0,0,5035,release_1_2.rst
 ci-dry-18,kano_ed,3baf18e,.ci/run in a fresh clone with an empty HOME: 18 passed 0 failed,not timed,not timed,not timed,not routed,not run,not recorded,release_1_2.rst
+lane-place-spares-1,kano_lane,d530916 (work tree before the commit),detailed placement with 336 spare cells in 16 clusters; lane-check-floorplan PASS (52.3%),18.9,0,not timed,not routed,not run,6915,spares.rst
+lane-grid-spares-1,kano_lane,d530916 (work tree),floorplan with a 4 x 3 spare grid (stopped: FLW-0993 reach 27.3 um),not timed,not timed,not timed,not routed,not run,not recorded,spares.rst
+lane-early-spares-1,kano_lane,d530916 (work tree),early sign-off of lane-place-spares-1: PARTIAL (5 passed),not timed,not timed,not timed,not routed,not run,6915,spares.rst
+lane-structure-spares-1,kano_lane,d530916 (work tree),signoff --only structure and equiv on lane-place-spares-1 given as the final database: both pass,not timed,not timed,not timed,not routed,not run,6915,spares.rst
+lane-cts-spares-1,kano_lane,5a3c532 (work tree),clock tree on lane-place-spares-1,3.3,0,10.0,not routed,not run,7245,spares.rst
+lane-place-nospares-1,kano_lane,73e2d09 (work tree before the commit),detailed placement without spares (POST_PDN_TCL empty); lane-check-floorplan 52.0% and spares FAIL,9.8,0,not timed,not routed,not run,6864,spares.rst
+top-place-spares-1,kano_ed,5a3c532 (work tree),detailed placement with spares counted in the region widths (die 426.60 um wide): DPL-0036 on five tie cells; placed after the fences change,-190.8,-10411,not timed,not routed,not run,87346,spares.rst
+top-place-nospares-1,kano_ed,73e2d09 (work tree before the commit),detailed placement without spares on the release 1.2 lane views,-102.1,-5318,not timed,not routed,not run,87307,spares.rst
+top-place-spares-2,kano_ed,73e2d09 (work tree before the commit),detailed placement with spares and REGION_UTILIZATION 40.3 (release 1.2 widths),-105.8,-4857,not timed,not routed,not run,87346,spares.rst
+top-place-spares-3,kano_ed,73e2d09 (work tree before the commit),detailed placement with spares; top-check-floorplan PASS; scan shift of both placed netlists PASS,-105.8,-4857,not timed,not routed,not run,87346,spares.rst
