@@ -898,7 +898,9 @@ regions a flip-flop stands within 18 um of every cluster
 (``lane-place-spares-1``, ``top-place-spares-3``), so an ECO that uses a
 spare flip-flop joins its ``CLK`` to that flip-flop's leaf net in metal. The
 crossing clusters lie 129 to 136 um from the top's nearest flip-flop, and
-their flip-flops need a clock wire of that length. Sign-off's ``constrained`` check
+their flip-flops need a clock wire of that length. Both levels' trees were
+built with the spares in place (``lane-cts-spares-1``, ``top-cts-spares-1``),
+and the spares stood as placed afterwards. Sign-off's ``constrained`` check
 takes a clock pin held at a constant as stopped, not unclocked: the early run
 on the placed lane of ``lane-place-spares-1`` passed its 19 items with the 48
 tied spare flip-flops.

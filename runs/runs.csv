@@ -108,3 +108,5 @@ top-place-spares-1,kano_ed,5a3c532 (work tree),detailed placement with spares co
 top-place-nospares-1,kano_ed,73e2d09 (work tree before the commit),detailed placement without spares on the release 1.2 lane views,-102.1,-5318,not timed,not routed,not run,87307,spares.rst
 top-place-spares-2,kano_ed,73e2d09 (work tree before the commit),detailed placement with spares and REGION_UTILIZATION 40.3 (release 1.2 widths),-105.8,-4857,not timed,not routed,not run,87346,spares.rst
 top-place-spares-3,kano_ed,73e2d09 (work tree before the commit),detailed placement with spares; top-check-floorplan PASS; scan shift of both placed netlists PASS,-105.8,-4857,not timed,not routed,not run,87346,spares.rst
+top-cts-spares-1,kano_ed,82a7dc4,clock tree on top-place-spares-3 against the release 1.2 lane views,-8.1,-42.6,-15.7,not routed,not run,not recorded,spares.rst
+top-cts-nospares-1,kano_ed,82a7dc4 (POST_PDN_TCL empty),clock tree on top-place-nospares-1,-8.8,-35.5,-10.5,not routed,not run,not recorded,spares.rst

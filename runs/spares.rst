@@ -92,10 +92,17 @@ lane setup, clock tree          +4.60 ps (``lane-route-12``)     +3.30 ps, hold 
 top setup, placed               -102.07 ps, TNS -5,318 ps        -105.78 ps, TNS -4,857 ps
                                 (``top-place-nospares-1``),      (``top-place-spares-3``)
                                 -101.94 ps (``top-place-12``)
+top setup and hold after the     -8.85 ps, -10.46 ps, 721 hold    -8.09 ps, -15.70 ps, 34 hold
+tree's repair                   buffers (``top-cts-nospares-1``) buffers (``top-cts-spares-1``)
 top die                         426.17 x 263.52 um               426.17 x 263.52 um
 top rail end fill               none                             none
 longest region rail end         2.67 um                          2.67 um
 =============================== ================================ ================================
+
+The tree's figures are the last lines of the repair in the clock tree step,
+against margins of 20 ps for setup and 10 ps for hold, and both worst paths
+end in the skid stage, with and without spares. Hold after the tree is left
+to the ECO's hold rounds, which were not run here.
 
 The worst placed paths are the same with and without spares: in the lane the
 count decoder's window registers, in the top ``coef_ready`` into the skid
@@ -114,7 +121,7 @@ The placed databases were written out as DEF and Verilog, and
     check_spares kano_lane 320 spares and 16 tie cells in 16 clusters, placed as inserted, every input tied, every output open PASS
     check_spares kano_ed 270 spares and 18 tie cells in 18 clusters, placed as inserted, every input tied, every output open PASS
 
-The lane passed the same on its clock tree database. Given the list of
+The lane and the top passed the same on their clock tree databases. Given the list of
 ``top-place-spares-3`` and the DEF of ``top-place-spares-1``, whose east
 region is one step wider, it failed with 96 faults, such as::
 
@@ -131,7 +138,7 @@ flops apart. On the placed top and lane netlists it passed with 29 chains
 and 37,339 of 37,339 scan flops, as in release 1.2, and 324 spare flops
 apart, in 276 s.
 
-Not run: routing, the ECO stages with spares present, a whole sign-off run
-of either level, and the top's clock tree. The swap scripts' new skip of
+Not run: routing, the ECO stages with spares present, and a whole sign-off
+run of either level. The swap scripts' new skip of
 do-not-touch cells has not been exercised, because no spare lies on a timed
 path.
