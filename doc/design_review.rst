@@ -1090,3 +1090,111 @@ M5 checks all eight.
 The review also read the present skid stage's room flag as halving the rate.
 That reading dropped the ``head_valid`` term, which Verilog's precedence
 keeps, and the release 1.2 bench gives 23.74 coefficients per cycle.
+
+Review of the spare cells
+-------------------------
+
+The spare cell clusters of release 1.3 (specification, Spare cells) were
+reviewed against the requirements and the specification's section alone,
+after the first placements with spares. The review worked metal-only ECOs
+that need an inverter in the middle of the lane, a flip-flop on
+``core_clk`` and a chain, a fix at a channel crossing and a gate input held
+high, the grid's reach at the corners and beside the SRAM keep-outs, and
+what each stage of the flow can do to a spare. The section given to the
+review ended before the paragraph on ``scripts/check_spares``, so its
+first finding, that no check reads the final netlist and DEF, does not
+hold. The check compares every spare's master, place, orientation, tie net
+and open outputs with the list written when the spares were placed, and
+fails on a spare moved, turned, resized, unfixed, missing, renamed or
+extra, an input off its cluster's tie net and an output in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A flip-flop of a channel crossing's cluster stands 127 to 136 um
+       from the nearest flip-flop of the top, so a metal ECO that clocks it
+       needs a long clock wire, 16 to 28 ps of delay and some 20 fF on the
+       leaf that it taps.
+     - high
+     - No change in release 1.3. The specification states that a crossing
+       flip-flop is clocked only through the cluster's own BUFx4f on a wire
+       from the nearest ungated ``core_clk`` leaf, and that such an ECO is
+       timed again at SS and FF before it is taken. The channels hold only
+       repeaters, so the crossing clusters are there for gates.
+     - not run: no ECO has used a spare
+   * - C2
+     - A spare flip-flop clocked from a leaf adds 3 to 4 fF, about 3 ps on
+       every sink of that leaf, and the nearest flip-flop may be on
+       ``rx_clk`` or behind a clock gate.
+     - medium
+     - The specification names the nearest ungated ``core_clk`` leaf and
+       the new timing run that such an ECO needs.
+     - not run
+   * - C3
+     - A spare flip-flop that an ECO puts on a chain inverts the shift data
+       behind it (SDFHx1 has only QN), and the scan shift check counts the
+       spares apart by name.
+     - medium
+     - An ECO that uses a spare writes a new spare list, without the spares
+       it used. ``check_spares`` fails until it does, and the scan shift
+       check then traces the used flip-flop like any other.
+     - ``check_spares`` (fails on a spare with an output in use)
+   * - C4
+     - One TIELOx1 holds 46 inputs in a lane cluster and 36 in a top
+       cluster, and its net is do-not-touch, so no repair would mend a
+       limit on it.
+     - medium
+     - No change. The kit's TIELOx1 has no capacitance or fanout limit, and
+       the SDC sets none, so sign-off's ``electrical`` has none to judge on
+       these nets.
+     - sign-off ``electrical`` at both levels
+   * - C5
+     - The tied-off flip-flops leave D, SI and SE as endpoints without a
+       clock, and a gate on unconstrained endpoints could fail.
+     - medium
+     - Sign-off's ``constrained`` takes a constant clock pin as stopped.
+       The early run on the placed lane with its spares passed 19 of 19.
+     - CI ``early_lane``, sign-off ``constrained``
+   * - C6
+     - The do-not-touch mark is kept in the database only. A stage that
+       read a DEF or a netlist would lose it, and ``remove_buffers`` would
+       then delete the spare buffers, whose outputs are open.
+     - low
+     - Every stage and ECO starts from the flow's database, which keeps
+       the mark. No stage reads a DEF or a netlist back.
+     - ``check_spares`` on the final netlist and DEF
+   * - C7
+     - Each cluster has only a low tie, so a gate input that must be high
+       has no source of its own.
+     - low
+     - The specification gives the rule: a spare inverter or NAND, NOR,
+       AOI or OAI gate with its inputs tied low gives the high level.
+     - not run
+   * - C8
+     - The reach is measured to a cluster's place, but a master with one
+       instance in the cluster (XOR, AOI, OAI) can stand up to about 5 um
+       from it, so an XOR can be about 29 um away.
+     - low
+     - The specification says so.
+     - ``lane-place-spares-1``
+   * - C9
+     - The sentence on crossings said that each vertical channel crosses
+       the spine and both outer channels. Each vertical channel lies in one
+       row and meets two horizontal channels, six crossings in all.
+     - low
+     - Text corrected.
+     - ``top-place-spares-3``
+
+The review found that the count (1.05% of the lane's cells and 1.16% of the
+top's) and the mix hold the request, that 46 um2 of spares add 0.35 points
+of starting utilization, that the middle of the lane has 12 inverters within
+20.4 um, and that placement, the tree's legalization, fillers, the ECO's
+legalization, the repair commands, the Vt swaps, ``global_connect`` and the
+top's release of FIRM cells all leave the spares as placed.

@@ -886,10 +886,12 @@ spares and 16 tie cells, against 32,131 cells in the final lane of release
   bands (43.56 um) of the core's height. The west region is 19.12 um wide
   inside the lanes' halo, so its corners lie 23.8 um from a cluster, and
   23.9 um was measured (``top-place-spares-3``).
-- Each channel between two lanes of a row crosses the spine and the two
-  outer channels, and each of these six crossings takes one cluster. The
+- Each channel between two lanes of a row meets the spine and the outer
+  channel of its row, and each of these six crossings takes one cluster. The
   channels hold repeaters only, so their other rows are not held to the
-  reach.
+  reach. The reach is measured to a cluster's place, and a master with one
+  instance in the cluster (XOR, AOI, OAI) can stand up to about 5 um from
+  it.
 - The top's clusters keep clear of the stack columns, which spares.tcl finds
   from the grid as stacks.tcl does.
 
@@ -914,7 +916,12 @@ regions a flip-flop stands within 18 um of every cluster
 (``lane-place-spares-1``, ``top-place-spares-3``), so an ECO that uses a
 spare flip-flop joins its ``CLK`` to that flip-flop's leaf net in metal. The
 crossing clusters lie 129 to 136 um from the top's nearest flip-flop, and
-their flip-flops need a clock wire of that length. Both levels' trees were
+their flip-flops need a clock wire of that length, driven by the cluster's
+own BUFx4f. A spare flip-flop is clocked from the nearest ungated
+``core_clk`` leaf, which it loads by 3 to 4 fF (about 3 ps on the leaf's
+sinks), and an ECO that does so is timed again at SS and FF before it is
+taken. A gate input that must be high takes the output of a spare inverter
+or NAND, NOR, AOI or OAI gate, whose inputs are tied low. Both levels' trees were
 built with the spares in place (``lane-cts-spares-1``, ``top-cts-spares-1``),
 and the spares stood as placed afterwards. Sign-off's ``constrained`` check
 takes a clock pin held at a constant as stopped, not unclocked: the early run
