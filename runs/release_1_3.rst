@@ -68,3 +68,41 @@ The worst placed setup of the whole top is that path. Release 1.3 asks for
 at least -47 ps overall and at least 0 on the bus interface, with ideal
 clocks, and both are met at placement. The die grew from 426.17 to
 426.60 um (east region 19.01 um for 1,802.0 um2 of cells), 112,418 um2.
+
+Lane routed without spares
+--------------------------
+
+``lane-route-13a`` is ``make lane-eco`` at ``1dcdbb0`` in the working
+build, with 6 threads: the RTL of release 1.3 (refill select copies and
+the sequencer's reset of ``trunc_shift``) and setup repaired after the tree
+with a 20 ps margin, before the spare cells were added. The sign-off run on
+it (``lane-signoff-13a``, at ``fba4421``, whose RTL and lane flow are the
+same) passed every check but ``record``, whose wire length of 167,900 um
+differs from release 1.2's recorded 171,860 um.
+
+============================ ================= ======================
+figure                       ``lane-route-12`` ``lane-route-13a``
+============================ ================= ======================
+setup, placed                +9.76 ps          +15.65 ps
+                                               (``scan_out[0]``),
+                                               window +20.27 ps
+setup, clock tree            +4.60 ps          +20.17 ps
+setup, global route          -0.53 ps          +15.28 ps, no overflow
+setup, detailed route        -10.58 ps         +24.52 ps
+ECO cells resized            67                0
+sign-off setup, SS           +18.46 ps         +21.08 ps
+                                               (``scan_out[0]``),
+                                               +25.97 ps inside
+sign-off hold, SS            +3.42 ps          +17.21 ps
+sign-off hold, FF            +7.39 ps          +7.70 ps
+power                        35.55 mW          35.57 mW
+============================ ================= ======================
+
+Detailed routing went from 13,441 violations to 0 in five passes. The
+worst path inside the lane now starts at a copy of the refill select::
+
+    setup/func/SS 0.025973 ns, u_count_decoder.refill_offset[49]$_DFF_P_/QN to u_count_decoder.window[85]$_DFF_P_/D
+    hold/func/FF 0.007696 ns, u_input_fifo.g_entry[6].stored[23]$_DFF_P_/QN to u_input_fifo.g_entry[4].stored[23]$_DFF_P_/SI
+
+Without the ECO's Vt swaps, the lane meets release 1.3's margins: at least 0
+after detailed routing, +19 ps of setup and +5 ps of hold at sign-off.
