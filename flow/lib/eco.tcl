@@ -20,6 +20,9 @@ if { [info exists ::env(ECO_SWAPS)] } {
     if { [[$inst getMaster] getWidth] != [$master getWidth] || [[$inst getMaster] getHeight] != [$master getHeight] } {
       utl::error FLW 956 "ECO: $master_name has another footprint than [[$inst getMaster] getName]."
     }
+    if { [$inst isDoNotTouch] } {
+      utl::error FLW 959 "ECO: $name is marked do-not-touch and keeps [[$inst getMaster] getName]."
+    }
     utl::info FLW 957 "ECO: $name from [[$inst getMaster] getName] to $master_name."
     $inst swapMaster $master
   }
@@ -222,23 +225,62 @@ if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
 # With the rule, the router flags nearly every routed clock net as it reads the wires back, and passes
 # 0 to 2 route only nets without wires, so these flags held until pass 3 rerouted 284 of the 286
 # clock nets on top-route-9.
+# The router writes every net again, and a net without a rule gets none on any path, so each kept
+# path takes back the rule that it had. Paths that the router added keep the default rule.
+source [file join [file dirname [info script]] wire_paths.tcl]
 set ruled {}
+set marked 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if { $rule ne "NULL" && [$net getWire] ne "NULL" } {
-    lappend ruled $net $rule
-    $net setNonDefaultRule NULL
+  if { $rule eq "NULL" || [$net getWire] eq "NULL" } {
+    continue
   }
+  set marks {}
+  foreach path [wire_paths [$net getWire]] {
+    lassign $path layer type path_rule steps
+    dict set marks [list $layer $type $steps] $path_rule
+    if { $path_rule ne "NULL" } {
+      incr marked
+    }
+  }
+  lappend ruled $net $rule $marks
+  $net setNonDefaultRule NULL
 }
-utl::info FLW 958 "ECO: [expr { [llength $ruled] / 2 }] routed clock nets route without their rule."
+utl::info FLW 958 "ECO: [expr { [llength $ruled] / 3 }] routed clock nets route without their rule."
 
 # With nothing to route again, the wires stay as they are.
 if { $rerouted } {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 {*}$route_args
 }
-foreach {net rule} $ruled {
+
+set restored 0
+set added 0
+foreach {net rule marks} $ruled {
   $net setNonDefaultRule $rule
+  if { [$net getWire] eq "NULL" } {
+    continue
+  }
+  set paths {}
+  foreach path [wire_paths [$net getWire]] {
+    lassign $path layer type path_rule steps
+    set key [list $layer $type $steps]
+    if { ![dict exists $marks $key] } {
+      incr added
+    } elseif { [dict get $marks $key] ne "NULL" } {
+      set path_rule [dict get $marks $key]
+      # The router kept the wire at the layer's width, which a wider rule would change.
+      if { [$path_rule getWidth] != [$layer getWidth] } {
+        utl::error FLW 992 "ECO: [$net getName] has a rule wider than [$layer getName] wires."
+      }
+      lset path 2 $path_rule
+      incr restored
+    }
+    lappend paths $path
+  }
+  write_wire_paths $net $paths
 }
+utl::info FLW 993 "ECO: $restored of $marked rule marks restored, $added new paths on kept clock nets."
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 }
