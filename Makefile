@@ -100,6 +100,7 @@ lane-eco: lane-final
 	  ECO_BASE_DRC_REPORT=$(LANE_REPORTS)/5_route_drc.rpt
 	flow/lib/route_clean.sh $(LANE_WORK)/reports/asap7/kano_lane/eco/eco_drc.rpt
 	$(LANE_ECO_FLOW) do-6_report do-gds
+	flow/lib/clock_rules_kept.sh $(LANE_RESULTS)/6_final.def $(LANE_ECO_RESULTS)/6_final.def
 	cp $(LANE_ECO_RESULTS)/6_final.odb $(LANE_WORK)/final.odb
 	cp $(LANE_ECO_RESULTS)/6_final.gds $(LANE_WORK)/final.gds
 

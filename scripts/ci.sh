@@ -40,6 +40,7 @@ run_step model python3 -m model.selftest &
 run_step ingress_reset scripts/ingress_reset_sim &
 run_step known_miss_oversize scripts/known_miss_bench oversize oversize_column &
 run_step route_clean tests/route_clean_cases.sh &
+run_step clock_rules tests/clock_rules_cases.sh &
 run_step count_decoder tests/count_decoder_cycles.sh &
 run_step bit_reader tests/bit_reader_early.sh &
 run_step function_lane signoff_step "$out/function_lane.signoff" run signoff/kano_lane.toml \

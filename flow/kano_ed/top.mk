@@ -112,6 +112,7 @@ top-eco: top-final
 	  ECO_DRC_REPORT=$(if $(filter 1,$(TOP_ECO_REROUTE)),$(TOP_WORK)/reports/asap7/kano_ed/base/5_route_drc.rpt)
 	flow/lib/route_clean.sh $(TOP_WORK)/reports/asap7/kano_ed/eco/eco_drc.rpt
 	$(TOP_ECO_FLOW) do-6_report do-gds
+	flow/lib/clock_rules_kept.sh $(TOP_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory top-eco-hold
 
 # The last round also takes RVT cells to LVT on paths within 5 ps of a setup miss, while hold through
@@ -145,6 +146,8 @@ top-hold-round:
 	  ECO_BASE_DRC_REPORT=$(TOP_WORK)/reports/asap7/kano_ed/$(HOLD_FROM)/eco_drc.rpt
 	flow/lib/route_clean.sh $(TOP_WORK)/reports/asap7/kano_ed/$(HOLD_VARIANT)/eco_drc.rpt
 	$(TOP_FLOW) FLOW_VARIANT=$(HOLD_VARIANT) do-6_report do-gds
+	flow/lib/clock_rules_kept.sh $(TOP_WORK)/results/asap7/kano_ed/$(HOLD_FROM)/6_final.def \
+	  $(TOP_WORK)/results/asap7/kano_ed/$(HOLD_VARIANT)/6_final.def
 
 
 TOP_CHECK_DB ?= $(TOP_WORK)/placed.odb
