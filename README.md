@@ -99,8 +99,10 @@ Open, each listed in the specification or in `signoff/pending`:
   gate's `when` condition. The slow and fast SPEF are one extraction.
 - The coefficient bus pins follow bit order within each lane's slice, and
   the slices follow the lanes' rows.
-- The ECO's clock nets are written without their per-segment rule marks, and
-  its retry after DRT-1231 has never run.
+- Release 1.2's ECO databases carry the clock rule on each clock net but on
+  none of its wires, so the DEF marks every clock wire TAPER. The ECO now
+  gives each kept clock wire its rule back and has no DRT-1231 retry (run
+  record of the ECO clock rules). No release build has carried this yet.
 - In four-state RTL simulation after power-up, lane 0's magnitude unpacker
   takes a header token whose bitplane count is unknown, because the RTL
   compares it with an unset truncation, and stalls: the RTL puts out 338
