@@ -38,8 +38,8 @@ Fix
   (``wire_paths.tcl``) and afterwards writes it again with the old rule on
   every path whose layer, points and vias are unchanged. A path that the
   router added keeps the default rule, because it was routed without the
-  clock rule's spacing. A rule wider than its layer stops the stage
-  (FLW-0992), since the router kept those wires at the layer's width.
+  clock rule's spacing. A rule whose width is not the layer's stops the
+  stage (FLW-0992), since the router kept those wires at the layer's width.
 - ``clock_rules_kept.sh`` compares each round's DEF with the DEF that the
   round started from, and stops ``make lane-eco``, ``make top-eco`` and each
   hold round when a clock wire that had its rule is written without it. CI

@@ -218,9 +218,14 @@ foreach net [$block getNets] {
   foreach path [wire_paths [$net getWire]] {
     lassign $path layer type path_rule steps
     dict set marks [list $layer $type $steps] $path_rule
-    if { $path_rule ne "NULL" } {
-      incr marked
+    if { $path_rule eq "NULL" } {
+      continue
     }
+    # The router keeps the wire at the layer's width, which a rule of another width would change.
+    if { [$path_rule getWidth] != [$layer getWidth] } {
+      utl::error FLW 992 "ECO: the rule of [$net getName] on [$layer getName] has another width than the layer."
+    }
+    incr marked
   }
   lappend ruled $net $rule $marks
   $net setNonDefaultRule NULL
@@ -246,12 +251,7 @@ foreach {net rule marks} $ruled {
     if { ![dict exists $marks $key] } {
       incr added
     } elseif { [dict get $marks $key] ne "NULL" } {
-      set path_rule [dict get $marks $key]
-      # The router kept the wire at the layer's width, which a wider rule would change.
-      if { [$path_rule getWidth] != [$layer getWidth] } {
-        utl::error FLW 992 "ECO: [$net getName] has a rule wider than [$layer getName] wires."
-      }
-      lset path 2 $path_rule
+      lset path 2 [dict get $marks $key]
       incr restored
     }
     lappend paths $path

@@ -1,8 +1,7 @@
 # WIRE PATHS
-# A routed wire as a list of paths {layer type rule steps}. The rule is a dbTechLayerRule or NULL, and
-# the steps are the points, vias, patches and terminals of the path in the order of its encoding.
-# Junctions are not read, because the detailed router writes every segment and via as a path of its
-# own, so a wire that has them fails.
+# Returns the paths of a routed wire as {layer type rule steps}, with NULL for a path without a rule.
+# The detailed router writes each segment and via as a path of its own, so junctions are not read and
+# a wire that has them fails.
 proc wire_paths { wire } {
   # The decoder hands out a patch's offsets by reference only, so they come from the raw encoding.
   set patches {}
