@@ -42,6 +42,7 @@ run_step known_miss_oversize scripts/known_miss_bench oversize oversize_column &
 run_step route_clean tests/route_clean_cases.sh &
 run_step reset_compare tests/reset_compare_cases.sh &
 run_step spare_cases tests/spare_cases.sh &
+run_step clock_rules tests/clock_rules_cases.sh &
 run_step count_decoder tests/count_decoder_cycles.sh &
 run_step skid_stage tests/skid_stage.sh &
 run_step bit_reader tests/bit_reader_early.sh &

@@ -20,6 +20,9 @@ if { [info exists ::env(ECO_SWAPS)] } {
     if { [[$inst getMaster] getWidth] != [$master getWidth] || [[$inst getMaster] getHeight] != [$master getHeight] } {
       utl::error FLW 956 "ECO: $master_name has another footprint than [[$inst getMaster] getName]."
     }
+    if { [$inst isDoNotTouch] } {
+      utl::error FLW 959 "ECO: $name is marked do-not-touch and keeps [[$inst getMaster] getName]."
+    }
     utl::info FLW 957 "ECO: $name from [[$inst getMaster] getName] to $master_name."
     $inst swapMaster $master
   }
@@ -157,8 +160,9 @@ foreach inst $locked {
 
 # ROUTE
 # Nets on new or resized cells lose their old wires, because the router keeps a wire that no longer
-# reaches a moved pin. Every other net keeps its wires. A pin that a new neighbour leaves without an
-# access point stops the router with DRT-1231, and eco_run.sh then names it in ECO_REROUTE_PINS.
+# reaches a moved pin. Every other net keeps its wires. The router gives every cell of one master and
+# orientation the same access points, whatever stands beside it, so a kept wire still lands on one. A
+# kept via that new shapes crowd is a marker, which the router mends by routing its net again.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -167,28 +171,6 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted 0
-if { [info exists ::env(ECO_REROUTE_PINS)] } {
-  # Each entry is a glob pattern INSTANCE/PIN, so that names need no escapes on the way through make.
-  foreach pattern $::env(ECO_REROUTE_PINS) {
-    set pin_name [file tail $pattern]
-    set inst_pattern [file dirname $pattern]
-    set found 0
-    foreach inst [$block getInsts] {
-      if { ![string match $inst_pattern [$inst getName]] } {
-        continue
-      }
-      set net [[$inst findITerm $pin_name] getNet]
-      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
-      incr found
-    }
-    if { !$found } {
-      utl::error FLW 952 "ECO: no instance matches $inst_pattern."
-    }
-  }
-}
 foreach net $leftover_nets {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -222,23 +204,62 @@ if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
 # With the rule, the router flags nearly every routed clock net as it reads the wires back, and passes
 # 0 to 2 route only nets without wires, so these flags held until pass 3 rerouted 284 of the 286
 # clock nets on top-route-9.
+# The router writes every net again, and a net without a rule gets none on any path, so each kept
+# path takes back the rule that it had. Paths that the router added keep the default rule.
+source [file join [file dirname [info script]] wire_paths.tcl]
 set ruled {}
+set marked 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if { $rule ne "NULL" && [$net getWire] ne "NULL" } {
-    lappend ruled $net $rule
-    $net setNonDefaultRule NULL
+  if { $rule eq "NULL" || [$net getWire] eq "NULL" } {
+    continue
   }
+  set marks {}
+  foreach path [wire_paths [$net getWire]] {
+    lassign $path layer type path_rule steps
+    dict set marks [list $layer $type $steps] $path_rule
+    if { $path_rule eq "NULL" } {
+      continue
+    }
+    # The router keeps the wire at the layer's width, which a rule of another width would change.
+    if { [$path_rule getWidth] != [$layer getWidth] } {
+      utl::error FLW 992 "ECO: the rule of [$net getName] on [$layer getName] has another width than the layer."
+    }
+    incr marked
+  }
+  lappend ruled $net $rule $marks
+  $net setNonDefaultRule NULL
 }
-utl::info FLW 958 "ECO: [expr { [llength $ruled] / 2 }] routed clock nets route without their rule."
+utl::info FLW 958 "ECO: [expr { [llength $ruled] / 3 }] routed clock nets route without their rule."
 
 # With nothing to route again, the wires stay as they are.
 if { $rerouted } {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 {*}$route_args
 }
-foreach {net rule} $ruled {
+
+set restored 0
+set added 0
+foreach {net rule marks} $ruled {
   $net setNonDefaultRule $rule
+  if { [$net getWire] eq "NULL" } {
+    continue
+  }
+  set paths {}
+  foreach path [wire_paths [$net getWire]] {
+    lassign $path layer type path_rule steps
+    set key [list $layer $type $steps]
+    if { ![dict exists $marks $key] } {
+      incr added
+    } elseif { [dict get $marks $key] ne "NULL" } {
+      lset path 2 [dict get $marks $key]
+      incr restored
+    }
+    lappend paths $path
+  }
+  write_wire_paths $net $paths
 }
+utl::info FLW 993 "ECO: $restored of $marked rule marks restored, $added new paths on kept clock nets."
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 }
