@@ -86,12 +86,14 @@ LANE_ECO_REPAIR = 0
 # -1.95 ps at SS, from the count decoder's fill level through RVT buffers (a BUFx3 at 114 ps) into the
 # refill select, where release-4's placement had left +2.2 ps on the same logic.
 LANE_ECO_REPAIR_SETUP ?= 1
-# Hold is swapped to RVT where it lies within 7 ps of a miss, while setup through each cell keeps 20 ps,
-# because release 1.3 asks for 5 ps of hold at sign-off and the routed lane with spares read 4.37 ps in
-# the flow (lane-route-13b).
+# Release 1.3 asks for 5 ps of hold at sign-off, and the routed lane with spares read 4.37 ps at FF on a
+# scan hop, from an input FIFO flop straight into the buffer writer's SI (lane-route-13b). Hold within
+# 7 ps of a miss is swapped to RVT where setup through the cell keeps 20 ps, and an endpoint that still
+# lies within 7 ps gets a buffer ahead of its pin.
 LANE_ECO_FLOW = $(LANE_FLOW) FLOW_VARIANT=eco ECO_REPAIR=$(LANE_ECO_REPAIR) \
   ECO_REPAIR_SETUP=$(LANE_ECO_REPAIR_SETUP) ECO_SETUP_MARGIN=10 ECO_USEFUL_SKEW=0 \
-  ECO_HOLD_SWAPS=1 ECO_HOLD_SWAP_MARGIN=7 ECO_HOLD_SWAP_GUARD=20
+  ECO_HOLD_SWAPS=1 ECO_HOLD_SWAP_MARGIN=7 ECO_HOLD_SWAP_GUARD=20 \
+  ECO_HOLD_MARGIN=7 ECO_HOLD_PIN_BUFFER=BUFx2_ASAP7_75t_R
 LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/kano_lane/eco
 
 lane-eco: lane-final
