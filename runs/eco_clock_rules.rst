@@ -19,17 +19,16 @@ including nets that it did not route, giving a path the net's rule unless
 the router tapered it. With the rule lifted, every kept clock path came back
 without one, and giving the rule back to the net does not reach the paths.
 
-The marks are not visible in any hand-off view:
+Only the database and the DEF can carry the marks:
 
 - The GDS is drawn from the DEF, and every clock rule of both levels (41 in
   the lane, 135 at the top) has the layer's own width on M1 to M9, so a
   marked and an unmarked wire draw the same shape.
-- The LEF abstract and the netlist hold no net wires, and the SPEF is
-  extracted from the shapes.
+- The LEF abstract and the netlist hold no net wires.
+- The SPEF holds no rules, but the extraction reads a ruled path otherwise
+  than an unruled one, so its values follow the marks (see below).
 - Sign-off's routing check reads the database through the router's reader,
   which takes the net's rule and skips the marks.
-
-Only the database and the DEF carry them, so the fix makes those right.
 
 Fix
 ---
@@ -48,9 +47,18 @@ Fix
   missing file. On release 1.2's DEFs it fails both levels (0 of 2,787 and
   0 of 9,145).
 
-We ran the stage with the flow scripts of commit ``55c94f5`` on copies of
-release 1.2's routed databases, 4 threads each, with the settings of ``make lane-eco`` and
-``make top-eco`` (runs ``eco-rules-lane`` and ``eco-rules-top``):
+A rule whose width is not the layer's stopped the stage after 41 s on a lane
+copy whose ``CTS_NDR_38`` had an M2 width of 36 nm:
+
+.. code-block:: text
+
+   [ERROR FLW-0992] ECO: the rule of clknet_0_beat_clock on M2 has another width than the layer.
+
+We ran the stage on copies of release 1.2's routed databases, 4 threads each,
+with the settings of ``make lane-eco``, ``make top-eco`` and its three hold
+rounds: the lane at commit ``40e45e2`` (run ``eco-rules-lane``), the top
+with the flow scripts of ``55c94f5`` (run ``eco-rules-top``), which differ
+only in where FLW-0992 is checked.
 
 .. code-block:: text
 
@@ -60,21 +68,37 @@ release 1.2's routed databases, 4 threads each, with the settings of ``make lane
    [INFO FLW-0958] ECO: 286 routed clock nets route without their rule.
    [INFO FLW-0993] ECO: 9145 of 9145 rule marks restored, 0 new paths on kept clock nets.
 
-=============================== ============ ============= =================
-clock wires in the DEF          before ECO   release 1.2   ``eco-rules-*``
-=============================== ============ ============= =================
-lane, ``TAPER``                 1,597        4,384         1,597
-lane, with the rule             2,787        0             2,787
-top first round, ``TAPER``      4,517        13,662        4,517
-top first round, with the rule  9,145        0             9,145
-=============================== ============ ============= =================
+============================ ============ ============= =================
+clock wires in the final DEF before ECO   release 1.2   ``eco-rules-*``
+============================ ============ ============= =================
+lane, ``TAPER``              1,597        4,384         1,597
+lane, with the rule          2,787        0             2,787
+top, ``TAPER``               4,517        13,662        4,517
+top, with the rule           9,145        0             9,145
+============================ ============ ============= =================
 
-Apart from the marks the results are release 1.2's. Each pass left the same
-violations (lane 1,665, 198, 99, 7, 3, 3, 0; top 164, 4, 8, 3, 3, 0), the
-DEFs equal release 1.2's once ``TAPER`` is taken out, the flow's report
-gives setup +18.45 ps for the lane and +11.07 ps for the top's first round,
+The top's figures hold after each of its four rounds. Apart from the marks
+the layouts are release 1.2's. Each pass left the same violations (lane
+1,665, 198, 99, 7, 3, 3, 0; top 164, 4, 8, 3, 3, 0, then 39, 0; 100, 1, 1,
+0; 70, 0), every final DEF equals release 1.2's once ``TAPER`` is taken out,
 and ``strmxor`` finds no difference between the lane's GDS and release
-1.2's.
+1.2's (run at ``55c94f5``, whose lane DEF is the same).
+
+The SPEF changes, because the extraction follows the marks. Against the
+DEF before the ECO, whose wires carry their marks:
+
+================================== ============== =================
+extracted clock nets               release 1.2    ``eco-rules-*``
+================================== ============== =================
+lane, same capacitance as before   21 of 88       69 of 88
+top, same capacitance as before    8 of 286       240 of 286
+top, total clock net capacitance   +1.02%         +0.59%
+================================== ============== =================
+
+The largest single change at the top is 8.7% on
+``u_lane_dispatcher.g_line[20].line_clock``, which release 1.2 extracted
+higher. The flow's final report gives setup +18.45 ps for the lane, as in
+release 1.2, and +10.01 ps for the top against +10.00 ps.
 
 ``ECO_SWAPS`` now refuses a cell marked do-not-touch. On a lane copy with
 ``_27933_`` marked, a swap of it stopped the stage after 31 s with
@@ -116,9 +140,8 @@ DRT-1231 now stops ``make``.
 Not checked
 -----------
 
-- The top's hold rounds were not run with this ``eco.tcl``, so the top's
-  final database is not shown to carry the marks.
-- Sign-off was not run on these databases, and the top's GDS was not
-  compared.
+- Sign-off was not run on these databases, so its figures on the changed
+  SPEF are not known. The top's GDS was not compared.
+- We did not find out how the extraction uses the marks.
 - A DRT-1231 on a net without wires, as on ``top-route-3``, still stops the
   stage, and nothing in the flow works around it.

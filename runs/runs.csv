@@ -98,7 +98,7 @@ release-7,kano_ed,e8b2cb4,one make signoff from an empty build folder: every ste
 release-7-lane-release,kano_lane,e8b2cb4,signoff --release on the release-7 build: PASS (29 passed),18.5,0,3.4,0,0,4622,release_1_2.rst
 release-7-top-release,kano_ed,e8b2cb4,signoff --release on the release-7 build: PASS (30 passed),8.5,0,2.8,0,0,5035,release_1_2.rst
 ci-dry-18,kano_ed,3baf18e,.ci/run in a fresh clone with an empty HOME: 18 passed 0 failed,not timed,not timed,not timed,not routed,not run,not recorded,release_1_2.rst
-eco-rules-lane,kano_lane,55c94f5,lane ECO on a copy of lane-route-12's routed database (4 threads): 2787 of 2787 clock rule marks kept; DEF as release 1.2 apart from TAPER,18.5 (flow),0,not timed,0,0,not recorded,eco_clock_rules.rst
-eco-rules-top,kano_ed,55c94f5,first top ECO round on a copy of top-route-12's routed database (4 threads): 9145 of 9145 clock rule marks kept; DEF as release 1.2 apart from TAPER,11.1 (flow),0,not timed,0,0,not recorded,eco_clock_rules.rst
+eco-rules-lane,kano_lane,40e45e2,lane ECO on a copy of lane-route-12's routed database (4 threads): 2787 of 2787 clock rule marks kept; DEF as release 1.2 apart from TAPER,18.5 (flow),0,not timed,0,0,not recorded,eco_clock_rules.rst
+eco-rules-top,kano_ed,55c94f5,top ECO and its three hold rounds on a copy of top-route-12's routed database (4 threads): 9145 of 9145 clock rule marks kept in each round; DEF as release 1.2 apart from TAPER,10.0 (flow),0,not timed,0,0,not recorded,eco_clock_rules.rst
 eco-access-1,kano_lane,a108753,lane ECO with a V1 obstruction on a kept via's access point: no DRT-1231; the V1 short mended in pass 3,not timed,not timed,not timed,0,0,not recorded,eco_clock_rules.rst
 eco-access-2,kano_lane,a108753,lane ECO with a V1 obstruction over a pin: no DRT-1231; 3 V1 shorts for 43 passes; stopped,not timed,not timed,not timed,0,3,not recorded,eco_clock_rules.rst
