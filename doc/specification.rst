@@ -881,7 +881,7 @@ spares and 16 tie cells, against 32,131 cells in the final lane of release
   of a cluster (``lane-place-spares-1``, measured every micron along every
   row). A 4 x 3 grid gives 23.8 um before any cluster moves and 27.3 um
   once the SRAMs push its outer columns aside, and the floorplan step stops
-  on it (FLW-0993, ``lane-grid-spares-1``).
+  on it (``lane-grid-spares-1``).
 - Each top region has a column of six clusters at the middle of six equal
   bands (43.56 um) of the core's height. The west region is 19.12 um wide
   inside the lanes' halo, so its corners lie 23.8 um from a cluster, and

@@ -111,7 +111,7 @@ top-place-spares-2,kano_ed,73e2d09 (work tree before the commit),detailed placem
 top-place-spares-3,kano_ed,73e2d09 (work tree before the commit),detailed placement with spares; top-check-floorplan PASS; scan shift of both placed netlists PASS,-105.8,-4857,not timed,not routed,not run,87346,spares.rst
 top-cts-spares-1,kano_ed,82a7dc4,clock tree on top-place-spares-3 against the release 1.2 lane views,-8.1,-42.6,-15.7,not routed,not run,not recorded,spares.rst
 top-cts-nospares-1,kano_ed,82a7dc4 (POST_PDN_TCL empty),clock tree on top-place-nospares-1,-8.8,-35.5,-10.5,not routed,not run,not recorded,spares.rst
-eco-rules-lane,kano_lane,55c94f5,lane ECO on a copy of lane-route-12's routed database (4 threads): 2787 of 2787 clock rule marks kept; DEF as release 1.2 apart from TAPER,18.5 (flow),0,not timed,0,0,not recorded,eco_clock_rules.rst
-eco-rules-top,kano_ed,55c94f5,first top ECO round on a copy of top-route-12's routed database (4 threads): 9145 of 9145 clock rule marks kept; DEF as release 1.2 apart from TAPER,11.1 (flow),0,not timed,0,0,not recorded,eco_clock_rules.rst
+eco-rules-lane,kano_lane,40e45e2,lane ECO on a copy of lane-route-12's routed database (4 threads): 2787 of 2787 clock rule marks kept; DEF as release 1.2 apart from TAPER,18.5 (flow),0,not timed,0,0,not recorded,eco_clock_rules.rst
+eco-rules-top,kano_ed,55c94f5,top ECO and its three hold rounds on a copy of top-route-12's routed database (4 threads): 9145 of 9145 clock rule marks kept in each round; DEF as release 1.2 apart from TAPER,10.0 (flow),0,not timed,0,0,not recorded,eco_clock_rules.rst
 eco-access-1,kano_lane,a108753,lane ECO with a V1 obstruction on a kept via's access point: no DRT-1231; the V1 short mended in pass 3,not timed,not timed,not timed,0,0,not recorded,eco_clock_rules.rst
 eco-access-2,kano_lane,a108753,lane ECO with a V1 obstruction over a pin: no DRT-1231; 3 V1 shorts for 43 passes; stopped,not timed,not timed,not timed,0,3,not recorded,eco_clock_rules.rst

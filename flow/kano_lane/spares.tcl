@@ -23,8 +23,8 @@ close $record
 
 set cells [spare_lock $block]
 set reach [spare_reach $block $centres [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]]
-utl::info FLW 992 [format "Spares: %d cells in %d clusters, every row within %.1f um of a cluster centre." \
+utl::info FLW 967 [format "Spares: %d cells in %d clusters, every row within %.1f um of a cluster centre." \
   $cells [llength $centres] $reach]
 if { $reach > $::env(SPARE_REACH) } {
-  utl::error FLW 993 "Spares: the grid leaves rows $reach um from a cluster, over SPARE_REACH."
+  utl::error FLW 968 "Spares: the grid leaves rows $reach um from a cluster, over SPARE_REACH."
 }

@@ -50,7 +50,7 @@ proc spare_cluster { block rows_name name anchor_x anchor_y cells tie_master rec
   foreach {master_name count} $cells {
     set master [$db findMaster $master_name]
     if { $master eq "NULL" } {
-      utl::error FLW 990 "Spares: no master $master_name."
+      utl::error FLW 965 "Spares: no master $master_name."
     }
     for { set i 0 } { $i < $count } { incr i } {
       lappend masters [list [$master getWidth] $master]
@@ -91,7 +91,7 @@ proc spare_cluster { block rows_name name anchor_x anchor_y cells tie_master rec
       incr index
     }
     if { $best eq "" } {
-      utl::error FLW 991 "Spares: no free sites for [$master getName] in $name."
+      utl::error FLW 966 "Spares: no free sites for [$master getName] in $name."
     }
 
     # Take the sites
