@@ -100,7 +100,8 @@ lane-eco: lane-final
 	mkdir -p $(LANE_ECO_RESULTS) $(LANE_WORK)/logs/asap7/kano_lane/eco $(LANE_WORK)/reports/asap7/kano_lane/eco
 	cp $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/
 	rm -f $(LANE_WORK)/reports/asap7/kano_lane/eco/eco_drc.rpt
-	$(LANE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	flow/lib/eco_run.sh $(LANE_WORK)/logs/asap7/kano_lane/eco/6_eco_run.log 4 \
+	  $(LANE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SLOW_SPEF=$(LANE_RESULTS)/6_final.spef ECO_FAST_SPEF=$(LANE_RESULTS)/6_final.spef \
 	  ECO_BASE_DRC_REPORT=$(LANE_REPORTS)/5_route_drc.rpt
 	flow/lib/route_clean.sh $(LANE_WORK)/reports/asap7/kano_lane/eco/eco_drc.rpt

@@ -105,7 +105,8 @@ top-eco: top-final
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/kano_ed/eco $(TOP_WORK)/reports/asap7/kano_ed/eco
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
 	rm -f $(TOP_WORK)/reports/asap7/kano_ed/eco/eco_drc.rpt
-	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	flow/lib/eco_run.sh $(TOP_WORK)/logs/asap7/kano_ed/eco/6_eco_run.log 4 \
+	  $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SLOW_SPEF=$(TOP_RESULTS)/6_final.spef ECO_FAST_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  ECO_BASE_DRC_REPORT=$(TOP_WORK)/reports/asap7/kano_ed/base/5_route_drc.rpt \
 	  ECO_DRC_REPORT=$(if $(filter 1,$(TOP_ECO_REROUTE)),$(TOP_WORK)/reports/asap7/kano_ed/base/5_route_drc.rpt)
@@ -137,7 +138,8 @@ top-hold-round:
 	cp $(TOP_WORK)/results/asap7/kano_ed/$(HOLD_FROM)/6_final.odb $(TOP_WORK)/results/asap7/kano_ed/$(HOLD_FROM)/6_final.sdc \
 	  $(TOP_WORK)/results/asap7/kano_ed/$(HOLD_VARIANT)/
 	rm -f $(TOP_WORK)/reports/asap7/kano_ed/$(HOLD_VARIANT)/eco_drc.rpt
-	$(TOP_FLOW) FLOW_VARIANT=$(HOLD_VARIANT) ECO_REPAIR=0 $(HOLD_ARGS) \
+	flow/lib/eco_run.sh $(TOP_WORK)/logs/asap7/kano_ed/$(HOLD_VARIANT)/6_eco_run.log 4 \
+	  $(TOP_FLOW) FLOW_VARIANT=$(HOLD_VARIANT) ECO_REPAIR=0 $(HOLD_ARGS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SLOW_SPEF=$(TOP_WORK)/results/asap7/kano_ed/$(HOLD_FROM)/6_final.spef \
 	  ECO_FAST_SPEF=$(TOP_WORK)/results/asap7/kano_ed/$(HOLD_FROM)/6_final.spef \

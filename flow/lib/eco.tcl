@@ -160,9 +160,8 @@ foreach inst $locked {
 
 # ROUTE
 # Nets on new or resized cells lose their old wires, because the router keeps a wire that no longer
-# reaches a moved pin. Every other net keeps its wires. The router gives every cell of one master and
-# orientation the same access points, whatever stands beside it, so a kept wire still lands on one. A
-# kept via that new shapes crowd is a marker, which the router mends by routing its net again.
+# reaches a moved pin. Every other net keeps its wires. A pin that a new neighbour leaves without an
+# access point stops the router with DRT-1231, and eco_run.sh then names it in ECO_REROUTE_PINS.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -171,6 +170,28 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted 0
+if { [info exists ::env(ECO_REROUTE_PINS)] } {
+  # Each entry is a glob pattern INSTANCE/PIN, so that names need no escapes on the way through make.
+  foreach pattern $::env(ECO_REROUTE_PINS) {
+    set pin_name [file tail $pattern]
+    set inst_pattern [file dirname $pattern]
+    set found 0
+    foreach inst [$block getInsts] {
+      if { ![string match $inst_pattern [$inst getName]] } {
+        continue
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+      incr found
+    }
+    if { !$found } {
+      utl::error FLW 952 "ECO: no instance matches $inst_pattern."
+    }
+  }
+}
 foreach net $leftover_nets {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
