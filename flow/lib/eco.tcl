@@ -176,8 +176,9 @@ if { [info exists ::env(ECO_REROUTE_PINS)] } {
     set pin_name [file tail $pattern]
     set inst_pattern [file dirname $pattern]
     set found 0
+    # The database keeps a bracket of an instance name behind a backslash, which the pattern leaves out.
     foreach inst [$block getInsts] {
-      if { ![string match $inst_pattern [$inst getName]] } {
+      if { ![string match $inst_pattern [string map {\\ {}} [$inst getName]]] } {
         continue
       }
       set net [[$inst findITerm $pin_name] getNet]
