@@ -48,6 +48,32 @@ and `top-record-12` with `--record`, run record of release 1.2).
 
 ## Status
 
+Release 1.3 is a base-layer respin, and its work is on `main` but not yet
+built in one `make signoff` or tagged. The table above gives release 1.2's
+figures. What has landed for 1.3, with the runs that measured it (run
+record of release 1.3):
+
+- The skid stage drives the coefficient bus from an output register, with a
+  skid entry behind it (design review K1 and M1 to M8). The top places at
+  +9.3 ps from `coef_ready` with ideal clocks (`top-place-13c` at
+  `b71d2b7`; release 1.2: -101.9 ps), and the top's placement repairs setup
+  before the tree.
+- The count decoder's refill shift takes its select from eight registered
+  copies of the fill level. Without spares the lane came out of detailed
+  routing at +24.5 ps with no ECO swap (release 1.2: -10.58 ps), and signed
+  off every check but `record` at +21.1 ps setup and +17.2 / +7.7 ps hold at
+  SS / FF (`lane-route-13a`, `lane-signoff-13a`).
+- Spare cell clusters sit in the base layers of both levels (specification,
+  Spare cells; design review C1 to C9), and `scripts/check_spares` checks
+  them on the final netlist and DEF.
+- The sequencer resets the truncation that the first header token reads, and
+  the reset check compares the beats out by phase between the RTL and the
+  netlists (specification, RTL freeze, seventh reason).
+- The ECO gives kept clock wires their rule marks back (run record of the ECO
+  clock rules). Its retry after DRT-1231 ran for the first time on the lane
+  with spares and failed to match the pin's instance, which is fixed.
+- CI has 23 steps (`ci-dry-20` at `5e10e10`: 23 passed, 0 failed).
+
 Done in release 1.2:
 
 - The lane starts at 52.0% utilization in an outline derived from the
@@ -71,16 +97,11 @@ Open, each listed in the specification or in `signoff/pending`:
 
 - A legal column over 2 KiB is not decoded (`oversize_column` in
   `signoff/pending`, design review P2).
-- The margins rest on the ECO stages. The lane came out of routing at
-  -10.58 ps and the ECO's Vt swaps of 67 cells took it to +18.5 ps. The
-  count decoder's refill select from the fill level (a BUFx6f with a fan-out
-  of 76) binds, and a register of its own for that select stays the next
-  step. The top is at +8.5 ps of setup and +2.8 ps of hold at FF, both on
-  `coef_ready` into the skid stage, whose hold rounds and setup swaps now
-  share a window of about 11 ps. Design review K1's output register after
-  the skid stage's multiplexer stays the next step there.
-- The lane's hold at SS is +3.4 ps (SRAM read data into the read arbiter),
-  and the top's at FF +2.8 ps.
+- Release 1.2's margins rest on the ECO stages: lane setup +18.5 ps after
+  67 Vt swaps (-10.58 ps after routing), lane hold +3.4 ps at SS, top setup
+  +8.5 ps and hold +2.8 ps at FF on `coef_ready` into the skid stage. The
+  release 1.3 RTL removes both causes (above), and release 1.3's own
+  margins are not yet signed off at the top.
 - A packet that follows a packet of one four-group band can wait up to two
   cycles for the sign reader's hand-over, and the first packet of a column up
   to five for its previous-line counts (specification, Decoding a column).
@@ -92,7 +113,7 @@ Open, each listed in the specification or in `signoff/pending`:
   dispatcher's line table reset, the FIFO's `test_mode` term, the arbiter's
   enables, `restart_4` and the sign reader's early word count, which
   `tests/bit_reader_early.sh` shows).
-- Design review items K1, V1, G6, E2 and E5 are not built.
+- Design review items V1, G6, E2 and E5 are not built.
 - The SRAMs have a typical view only, so their slow and fast timing is an
   estimate. The kit's clock gate Liberty leaves registers untimed in shift
   mode in OpenSTA, and the views check reads a run-time copy without the
@@ -101,8 +122,13 @@ Open, each listed in the specification or in `signoff/pending`:
   the slices follow the lanes' rows.
 - Release 1.2's ECO databases carry the clock rule on each clock net but on
   none of its wires, so the DEF marks every clock wire TAPER. The ECO now
-  gives each kept clock wire its rule back and has no DRT-1231 retry (run
-  record of the ECO clock rules). No release build has carried this yet.
+  gives each kept clock wire its rule back (run record of the ECO clock
+  rules). No release build has carried this yet.
+- The top's port budgets count from the mean clock arrival, and the
+  capture flop's early clock at SS with derates takes about 90 ps from the
+  `coef_ready` paths once the tree is built (`b13-top` after global
+  routing: -57.8 ps from +15.1 ps at placement). Release 1.3's top is not
+  yet signed off.
 
 ## Use
 
