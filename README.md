@@ -127,7 +127,7 @@ Open, each listed in the specification or in `signoff/pending`:
 - The top's port budgets count from the mean clock arrival, and the
   capture flop's early clock at SS with derates takes about 90 ps from the
   `coef_ready` paths once the tree is built (`b13-top` after global
-  routing: -57.8 ps from +15.1 ps at placement). Release 1.3's top is not
+  routing: -57.8 ps from +14.1 ps at placement). Release 1.3's top is not
   yet signed off.
 
 ## Use
