@@ -192,43 +192,6 @@ while 1 {
 utl::info FLW 948 [format "Clock: west flip-flops at %.1f ps and east at %.1f ps (slow), %d west and %d east delay stages." \
   $west_arrival $east_arrival [dict get $region_stages west] [dict get $region_stages east]]
 
-# BALANCE THE SKID STAGE
-# The skid stage's clock gates drive short branches, which the tree builder left 91 ps ahead of the mean
-# arrival at the output register (b13-top), while coef_ready's budget counts from that mean. One buffer
-# at a time goes ahead of each gate's clock pin, until the mean of its flip-flops is within 10 ps of
-# the mean of the top's flip-flops at the slow corner.
-set skid_stages 0
-foreach inst [$block getInsts] {
-  if { ![regexp {^u_skid_stage\.g_slice\\?\[(\d+)\\?\]\.g_used\.u_(out|skid)_gate\.u_icg$} [$inst getName] -> slice kind] } {
-    continue
-  }
-  set flop_pattern [format {^u_skid_stage\.g_slice\\?\[%s\\?\]\.g_used\.%s_(data|user)\\?\[} $slice $kind]
-  set gate_input [sta_pin [$inst findITerm CLK]]
-  set gate_box [$inst getBBox]
-  for { set stage 0 } { $stage < 8 } { incr stage } {
-    estimate_parasitics -placement
-    set arrivals {}
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-      if { [regexp $flop_pattern [[[sta::sta_to_db_pin $pin] getInst] getName]] } {
-        lappend arrivals [get_property $pin arrival_max_rise]
-      }
-    }
-    if { ![llength $arrivals] } {
-      utl::error FLW 934 "Clock: no flip-flops found behind [$inst getName]."
-    }
-    set gated_arrival [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-    if { $gated_arrival > [mean_flop_arrival arrival_max_rise] - 10.0 } {
-      break
-    }
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list $gate_input] \
-      -location [list [ord::dbu_to_microns [$gate_box xMin]] [ord::dbu_to_microns [$gate_box yMin]]] \
-      -buffer_name skid_clock_delay_${kind}_${slice}_$stage -net_name skid_clock_delay_${kind}_${slice}_$stage
-    [[sta::sta_to_db_pin $gate_input] getNet] setSigType CLOCK
-    incr skid_stages
-  }
-}
-utl::info FLW 973 "Clock: $skid_stages delay stages ahead of the skid stage's clock gates."
-
 # BALANCE AGAINST THE LANES
 # The lane flip-flops see the branch's arrival at the lane pin plus the lane's own insertion delay,
 # which the lane's views step wrote. One buffer at a time goes ahead of the later side, until the lane
