@@ -69,6 +69,41 @@ at least -47 ps overall and at least 0 on the bus interface, with ideal
 clocks, and both are met at placement. The die grew from 426.17 to
 426.60 um (east region 19.01 um for 1,802.0 um2 of cells), 112,418 um2.
 
+Function
+--------
+
+The RTL of release 1.3 keeps the ports and the bus protocol of release 1.2.
+``ci-dry-20`` (``.ci/run`` in a fresh clone of ``5e10e10`` with an empty
+HOME, 23 passed and 0 failed) ran the locked testbench, coverage and mutants
+at both levels and the unit testbenches:
+
+==================================== ================== ==================
+figure                               release 1.2        release 1.3 RTL
+==================================== ================== ==================
+workload, coefficients per cycle     23.74              23.74
+geometry, coefficients per cycle     23.57              23.57
+``tests/count_decoder_cycles.sh``    8,163 codewords,   11,944 codewords,
+                                     no stall           no stall, every
+                                                        copy equal to
+                                                        ``window_bits``,
+                                                        pops at 65 of 65
+                                                        fill levels
+``tests/skid_stage.sh``              not present        2,623 beats, 1.000
+                                                        beats a cycle with
+                                                        ``coef_ready``
+                                                        high, 0.503 at 50%
+lane mutant survivors                read arbiter's     the same
+                                     draining flag
+top mutant survivors                 12, 92, 105, 107,  the same
+                                     109
+==================================== ================== ==================
+
+The lane's mutants run on the draft with four copies (``7be4793``) left one
+more survivor, the constant 64 of one copy's pop compare inverted (``bits_after
+<= 0``). The count decoder's unit testbench fails on that mutant (count
+errors and copy errors), and the mutants run on the present RTL draws no
+survivor in the copies.
+
 Lane routed without spares
 --------------------------
 
@@ -83,9 +118,8 @@ differs from release 1.2's recorded 171,860 um.
 ============================ ================= ======================
 figure                       ``lane-route-12`` ``lane-route-13a``
 ============================ ================= ======================
-setup, placed                +9.76 ps          +15.65 ps
-                                               (``scan_out[0]``),
-                                               window +20.27 ps
+setup, placed                +9.76 ps          -35.58 ps (input FIFO
+                                               read pointer)
 setup, clock tree            +4.60 ps          +20.17 ps
 setup, global route          -0.53 ps          +15.28 ps, no overflow
 setup, detailed route        -10.58 ps         +24.52 ps
@@ -98,7 +132,15 @@ sign-off hold, FF            +7.39 ps          +7.70 ps
 power                        35.55 mW          35.57 mW
 ============================ ================= ======================
 
-Detailed routing went from 13,441 violations to 0 in five passes. The
+The placed figure comes from the input FIFO's read pointer, whose fan-out
+of 230 ``repair_design`` had buffered as a chain of four BUFx5 and BUFx3
+(``u_input_fifo.read_pointer[1]`` to ``u_descriptors.g_column[1].stored[43]``).
+The placement of ``lane-place-13c``, whose netlist differs only by the
+sequencer's four reset bits, had kept that net to +15.65 ps and the window
+paths at +20.27 ps, so the lane's placed slack moves by some 50 ps from one
+global placement to the next wherever ``repair_design`` leaves a chain. The
+repair after the tree took the lane to +20.17 ps. Detailed routing went from
+13,441 violations to 0 in five passes. The
 worst path inside the lane now starts at a copy of the refill select::
 
     setup/func/SS 0.025973 ns, u_count_decoder.refill_offset[49]$_DFF_P_/QN to u_count_decoder.window[85]$_DFF_P_/D
