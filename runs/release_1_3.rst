@@ -148,3 +148,67 @@ worst path inside the lane now starts at a copy of the refill select::
 
 Without the ECO's Vt swaps, the lane meets release 1.3's margins: at least 0
 after detailed routing, +19 ps of setup and +5 ps of hold at sign-off.
+
+Working build with spares
+-------------------------
+
+``b13`` is the working build of release 1.3 with the spare cells: a clone
+of ``1bb1758`` and its later flow commits, ``make lane-eco lane-views`` with
+8 threads, then ``make top-eco`` with 8 threads (14 in detailed routing)
+against those views. It is not a ``make signoff`` from a clean checkout: the
+lane's ECO stage ran four more times in the same build as its settings and
+the retry changed (below).
+
+Lane
+~~~~
+
+============================ ================= ================== =================
+figure                       ``lane-route-12`` ``lane-route-13a`` ``b13`` lane
+                                               (no spares)        (spares)
+============================ ================= ================== =================
+starting utilization         52.0%             52.0%              52.3% (46.0 um2
+                                                                  of spares)
+setup, placed                +9.76 ps          -35.58 ps          -20.35 ps
+setup, clock tree            +4.60 ps          +20.17 ps          +20.35 ps
+setup, global route          -0.53 ps          +15.28 ps          +18.48 ps
+setup, detailed route        -10.58 ps         +24.52 ps          +22.51 ps
+hold after routing (flow)    not recorded      +7.70 ps           +4.37 ps
+ECO                          67 Vt swaps       none               2 hold pin
+                                                                  buffers
+sign-off setup, SS           +18.46 ps         +21.08 ps          +22.51 ps
+sign-off hold, SS            +3.42 ps          +17.21 ps          +9.50 ps
+sign-off hold, FF            +7.39 ps          +7.70 ps           +7.43 ps
+static drop, VDD / VSS       0.39% / 0.37%     not read           0.39% / 0.37%
+power                        35.55 mW          35.57 mW           35.53 mW
+============================ ================= ================== =================
+
+The routed lane with spares held +4.37 ps at FF on two scan hops into the
+buffer writer, where the hold swaps found no LVT cell. The lane's ECO now
+also buffers an endpoint pin whose hold stays within 7 ps, and put a BUFx2
+ahead of ``u_writer.buffer_data[120]`` and ``[47]``'s SI pins::
+
+    [INFO FLW-0980] Hold pin: u_writer.buffer_data[120]$_DFF_P_/SI buffered, hold 4.4 ps, setup 764.5 ps.
+    [INFO FLW-0980] Hold pin: u_writer.buffer_data[47]$_DFF_P_/SI buffered, hold 6.9 ps, setup 751.5 ps.
+
+The incremental route then stopped with DRT-1231 on a neighbour's scan
+enable, which the retry of ``flow/lib/eco_run.sh`` exists for. Its first run
+named the pin, and the stage then stopped with FLW-0952, because the
+database keeps the brackets of an instance name behind backslashes, which
+the pattern had left out. With that fixed, the retry ran as intended::
+
+    eco_run: try 1 stopped with DRT-1231 on u_arbiter.g_bank\[0\].pins_reader\[1\]$_DFF_P_/SE
+    eco_run: try 2, extra pins:  u_arbiter.g_bank?0?.pins_reader?1??_DFF_P_/SE
+    [INFO FLW-0951] ECO: 2 new or resized cells, 5 nets to route again.
+    [INFO FLW-0993] ECO: 2747 of 2747 rule marks restored, 0 new paths on kept clock nets.
+    eco_run: try 2 passed
+    clock_rules_kept: 2747 of 2747 ruled clock wires keep their rule, 0 lost it, 0 no longer exist
+
+``signoff run signoff/kano_lane.toml --record`` on that lane
+(``lane-record-13``, at ``f38b42b``) gave **SIGNOFF PASS kano_lane, 28
+passed**, and wrote the lane's rows of ``runs/signoff.csv``. On the same
+lane ``make lane-check-floorplan`` passed (52.3%, spares 46.0 um2 of it), and
+``scripts/check_spares`` passed on the final netlist and DEF (320 spares and
+16 tie cells in 16 clusters, placed as inserted). The lane meets every margin
+of release 1.3 at its own level: -20.35 ps placed against at least -47 ps,
++22.51 ps after detailed routing with no ECO swap, and +22.51 ps of setup and
++9.50 / +7.43 ps of hold at sign-off.
