@@ -72,6 +72,11 @@ record of release 1.3):
 - The ECO gives kept clock wires their rule marks back (run record of the ECO
   clock rules). Its retry after DRT-1231 ran for the first time on the lane
   with spares and failed to match the pin's instance, which is fixed.
+- The lane with its spares signs off in the working build `b13`:
+  **SIGNOFF PASS kano_lane, 28 passed** with `--record` (`lane-record-13`
+  at `f38b42b`), setup +22.5 ps with no Vt swap (+22.5 ps straight after
+  detailed routing), hold +9.5 ps at SS and +7.4 ps at FF, 52.3% starting
+  utilization with the spares.
 - CI has 23 steps (`ci-dry-20` at `5e10e10`: 23 passed, 0 failed).
 
 Done in release 1.2:
@@ -124,11 +129,16 @@ Open, each listed in the specification or in `signoff/pending`:
   none of its wires, so the DEF marks every clock wire TAPER. The ECO now
   gives each kept clock wire its rule back (run record of the ECO clock
   rules). No release build has carried this yet.
-- The top's port budgets count from the mean clock arrival, and the
-  capture flop's early clock at SS with derates takes about 90 ps from the
-  `coef_ready` paths once the tree is built (`b13-top` after global
-  routing: -57.8 ps from +14.1 ps at placement). Release 1.3's top is not
-  yet signed off.
+- Release 1.3's top misses setup on `coef_ready` into the output register
+  once the tree is built. It places at +14.1 ps with ideal clocks, but the
+  budget counts from the mean clock arrival, and the capture flop's early
+  clock at SS with derates took the path to -57.8 ps at global routing and
+  -42.6 ps after detailed routing in `b13-top`. The ECO's useful skew
+  delayed 328 output register flops and reached -36.8 ps after its first
+  round, so the top is not signed off. K1 raised `coef_ready`'s fan-out from
+  24 pointer copies to 403 load selects. The next attempt is release 1.2's
+  FIFO with its copies and the setup repair at placement, which K1 was
+  never compared with (run record of release 1.3).
 
 ## Use
 
