@@ -1087,6 +1087,12 @@ M5 checks all eight.
        copies share one shifter (4,059 um2, 52.0%, ``lane-place-13c``).
      - lane placement timing and ``make lane-check-floorplan``
 
+M1's fix holds at placement only. Once the tree is built, the capture
+flop's early clock at SS takes about 60 ps more from the ``coef_ready``
+paths, and the top of the working build missed by 42.6 ps after detailed
+routing (run record of release 1.3, working build with spares), which is
+what the review's finding foresaw.
+
 The review also read the present skid stage's room flag as halving the rate.
 That reading dropped the ``head_valid`` term, which Verilog's precedence
 keeps, and the release 1.2 bench gives 23.74 coefficients per cycle.
