@@ -212,3 +212,55 @@ lane ``make lane-check-floorplan`` passed (52.3%, spares 46.0 um2 of it), and
 of release 1.3 at its own level: -20.35 ps placed against at least -47 ps,
 +22.51 ps after detailed routing with no ECO swap, and +22.51 ps of setup and
 +9.50 / +7.43 ps of hold at sign-off.
+
+Top
+~~~
+
+``b13-top`` is ``make top-eco`` against the ``b13`` lane's views. Its
+placement repaired setup with ideal clocks after resizing, and detailed
+placement kept +14.12 ps. With the tree built, the worst paths are again
+``coef_ready`` into the output register:
+
+================= ================= ===================== =====================
+stage             ``top-route-12``  ``b13-top``           worst path
+================= ================= ===================== =====================
+placement         -101.17 ps        +14.12 ps             ``coef_ready`` to
+(ideal clocks)                                            ``out_data``
+clock tree,       -1.81 ps          -57.82 ps             same
+repaired
+global route      -1.02 ps          -57.84 ps, no         same
+                                    overflow
+detailed route    +11.06 ps         -42.63 ps, hold       same; hold into
+                                    -5.87 ps              ``slice_valid``
+ECO               +11.07 ps         -39.95 ps             same
+first hold round  -0.60 ps          -36.78 ps             same
+================= ================= ===================== =====================
+
+The tree is balanced: after global routing the top's flip-flops stand at a
+mean of 588 ps at SS, the west region at 585 ps, the east at 590 ps, and
+each of the skid stage's twelve gated branches between 576 and 600 ps. The
+budget counts from the mean arrival, taken midway between the early and the
+late latency of a register near the mean (590.7 ps), while setup captures
+on the output register's early latency, which the derates put at 499.9 ps::
+
+    613.00 1203.69 v input external delay
+           1240.06 v _22206_/Y (BUFx12f_ASAP7_75t_L)
+           1296.08 v _24514_/Y (OR2x6_ASAP7_75t_L)
+           1350.73 v _24548_/Y (BUFx12f_ASAP7_75t_L)
+           1452.80 v u_skid_stage.g_slice[5].g_used.out_data[51]$_DFFE_PP_/D
+           1442.87 ^ u_skid_stage.g_slice[5].g_used.out_data[51]$_DFFE_PP_/CLK (capture, early)
+                                -57.88   slack (VIOLATED)
+
+So about 90 ps of the path's time goes to the clock, against the 28 ps of
+uncertainty that placement assumes. The output register's 403 load selects
+need some 250 ps from the pin, where release 1.2's 24 pointer copies needed
+less, but release 1.2's paths out of the copies to ``coef_data`` paid the
+same clock penalty on their launch. The ECO's useful skew delayed 328 of the
+output register's flip-flops by a BUFx2 each, and the top stayed about
+37 ps short.
+
+This is the first of the attempts that release 1.3 allows for the top's
+margin. Its lessons for the next: placement must be judged with the clock
+penalty of the port budgets (about 60 ps beyond the uncertainty on a path
+from a port to a register at SS), and release 1.2's two-entry FIFO with the
+setup repair at placement has not been compared with the output register.
