@@ -115,3 +115,15 @@ eco-rules-lane,kano_lane,40e45e2,lane ECO on a copy of lane-route-12's routed da
 eco-rules-top,kano_ed,55c94f5,top ECO and its three hold rounds on a copy of top-route-12's routed database (4 threads): 9145 of 9145 clock rule marks kept in each round; DEF as release 1.2 apart from TAPER,10.0 (flow),0,not timed,0,0,not recorded,eco_clock_rules.rst
 eco-access-1,kano_lane,a108753,lane ECO with a V1 obstruction on a kept via's access point: no DRT-1231; the V1 short mended in pass 3,not timed,not timed,not timed,0,0,not recorded,eco_clock_rules.rst
 eco-access-2,kano_lane,a108753,lane ECO with a V1 obstruction over a pin: no DRT-1231; 3 V1 shorts for 43 passes; stopped,not timed,not timed,not timed,0,3,not recorded,eco_clock_rules.rst
+lane-place-13a,kano_lane,7be4793,detailed placement with four refill select copies,19.8 (window paths),0,not timed,not routed,not run,not recorded,release_1_3.rst
+lane-place-13b,kano_lane,6ba4c1b,detailed placement with eight copies each with its own shifter (54.0% starting utilization),10.4,0,not timed,not routed,not run,not recorded,release_1_3.rst
+lane-place-13c,kano_lane,6afb3ab,detailed placement with eight copies sharing one shifter (52.0%),15.7,0,not timed,not routed,not run,not recorded,release_1_3.rst
+top-place-13a,kano_ed,7be4793,detailed placement with the output register on the release 1.2 lane views,-255.6,-55594,not timed,not routed,not run,not recorded,release_1_3.rst
+top-place-13b,kano_ed,1f92be2,detailed placement with flag copies and setup repair after resizing,-2.5,-14.9,not timed,not routed,not run,not recorded,release_1_3.rst
+top-place-13c,kano_ed,b71d2b7,detailed placement with setup repair at a 20 ps margin,9.3,0,not timed,not routed,not run,not recorded,release_1_3.rst
+lane-route-13a,kano_lane,1dcdbb0,make lane-eco without spares (6 threads); detailed route +24.52 before the ECO,24.5,0,7.7,0,0,not recorded,release_1_3.rst
+lane-signoff-13a,kano_lane,fba4421,signoff run on lane-route-13a: FAIL on record alone (28 passed),21.1,0,7.7,0,0,not recorded,release_1_3.rst
+ci-dry-20,kano_ed,5e10e10,.ci/run in a fresh clone with an empty HOME: 23 passed 0 failed,not timed,not timed,not timed,not routed,not run,not recorded,release_1_3.rst
+b13-lane,kano_lane,f38b42b,make lane-eco with spares (8 threads; ECO rerun with hold pin buffers and the DRT-1231 retry),22.5,0,7.4,0,0,not recorded,release_1_3.rst
+lane-record-13,kano_lane,f38b42b,signoff run --record on the b13 lane: PASS (28 passed),22.5,0,7.4,0,0,4658,release_1_3.rst
+b13-top,kano_ed,1bb1758,make top-eco with spares against the b13 lane views (8 threads; 14 in detailed routing); detailed route -42.63 and hold -5.87 before the ECO,-36.8,not recorded,-2.4,0,0,not recorded,release_1_3.rst
