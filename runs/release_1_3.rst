@@ -153,9 +153,10 @@ Working build with spares
 -------------------------
 
 ``b13`` is the working build of release 1.3 with the spare cells: a clone
-of ``1bb1758`` and its later flow commits, ``make lane-eco lane-views`` with
-8 threads, then ``make top-eco`` with 8 threads (14 in detailed routing)
-against those views. It is not a ``make signoff`` from a clean checkout: the
+of ``1bb1758``, where ``make lane-eco lane-views`` ran with 8 threads, then
+``make top-eco`` with 8 threads (14 in detailed routing) from ``9cc57c9``
+against those views. The lane's last ECO and the top's ECO rounds ran
+``flow/lib/eco.tcl`` of ``f38b42b``. It is not a ``make signoff`` from a clean checkout: the
 lane's ECO stage ran four more times in the same build as its settings and
 the retry changed (below).
 

@@ -124,6 +124,6 @@ top-place-13c,kano_ed,b71d2b7,detailed placement with setup repair at a 20 ps ma
 lane-route-13a,kano_lane,1dcdbb0,make lane-eco without spares (6 threads); detailed route +24.52 before the ECO,24.5,0,7.7,0,0,not recorded,release_1_3.rst
 lane-signoff-13a,kano_lane,fba4421,signoff run on lane-route-13a: FAIL on record alone (28 passed),21.1,0,7.7,0,0,not recorded,release_1_3.rst
 ci-dry-20,kano_ed,5e10e10,.ci/run in a fresh clone with an empty HOME: 23 passed 0 failed,not timed,not timed,not timed,not routed,not run,not recorded,release_1_3.rst
-b13-lane,kano_lane,f38b42b,make lane-eco with spares (8 threads; ECO rerun with hold pin buffers and the DRT-1231 retry),22.5,0,7.4,0,0,not recorded,release_1_3.rst
+b13-lane,kano_lane,1bb1758 (ECO of f38b42b),make lane-eco with spares (8 threads; ECO rerun with hold pin buffers and the DRT-1231 retry),22.5,0,7.4,0,0,not recorded,release_1_3.rst
 lane-record-13,kano_lane,f38b42b,signoff run --record on the b13 lane: PASS (28 passed),22.5,0,7.4,0,0,4658,release_1_3.rst
-b13-top,kano_ed,1bb1758,make top-eco with spares against the b13 lane views (8 threads; 14 in detailed routing); detailed route -42.63 and hold -5.87 before the ECO,-36.8,not recorded,-2.4,0,0,not recorded,release_1_3.rst
+b13-top,kano_ed,9cc57c9 (ECO scripts of f38b42b),make top-eco with spares against the b13 lane views (8 threads; 14 in detailed routing); detailed route -42.63 and hold -5.87 before the ECO,-36.8,not recorded,-2.4,0,0,not recorded,release_1_3.rst
