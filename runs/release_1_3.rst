@@ -235,6 +235,8 @@ detailed route    +11.06 ps         -42.63 ps, hold       same; hold into
                                     -5.87 ps              ``slice_valid``
 ECO               +11.07 ps         -39.95 ps             same
 first hold round  -0.60 ps          -36.78 ps             same
+last round        +10.00 ps         -36.72 ps, hold       same; 12 cells
+                                    +5.07 ps              swapped for setup
 ================= ================= ===================== =====================
 
 The tree is balanced: after global routing the top's flip-flops stand at a
@@ -259,6 +261,9 @@ less, but release 1.2's paths out of the copies to ``coef_data`` paid the
 same clock penalty on their launch. The ECO's useful skew delayed 328 of the
 output register's flip-flops by a BUFx2 each, and the top stayed about
 37 ps short.
+
+.. image:: ../doc/images/kano_ed_b13.png
+   :alt: kano_ed of b13-top after its last ECO round, made by flow/picture.tcl with PICTURE_COLOUR=regions: the six lanes in blue, the west region green, the east region yellow, channel repeaters cyan, channel entries magenta, spare clusters red
 
 This is the first of the attempts that release 1.3 allows for the top's
 margin. Its lessons for the next: placement must be judged with the clock
