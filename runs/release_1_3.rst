@@ -262,6 +262,18 @@ same clock penalty on their launch. The ECO's useful skew delayed 328 of the
 output register's flip-flops by a BUFx2 each, and the top stayed about
 37 ps short.
 
+``signoff run signoff/kano_ed.toml`` on that top (``top-signoff-13``, at
+``9cc57c9``'s flow with the ECO of ``f38b42b``, against lane views written
+again after the lane's last ECO) failed two checks::
+
+    fail setup/func/SS: -0.04331 ns (at least 0), coef_ready to u_skid_stage.g_slice[1].g_used.out_data[17]$_DFFE_PP_/D; 167 of 15649 endpoints miss, by 1.782 ns in all
+    fail slew/func/TT: 82.218 ps (at most 60), u_merger.g_buffer[4].u_buffer.read_select[2]$_SDFFE_PN0P_/CLK; 5 of 7361 pins over
+
+The clock slew misses come from the ECO's useful skew buffers, BUFx2 cells
+ahead of register clock pins. Structure, equivalence, crossings, grid,
+electrical, bench, coverage, gatesim, power, routing, IR, LVS and RTL
+passed with the spares in place.
+
 .. image:: ../doc/images/kano_ed_b13.png
    :alt: kano_ed of b13-top after its last ECO round, made by flow/picture.tcl with PICTURE_COLOUR=regions: the six lanes in blue, the west region green, the east region yellow, channel repeaters cyan, channel entries magenta, spare clusters red
 
