@@ -270,9 +270,11 @@ again after the lane's last ECO) failed two checks::
     fail slew/func/TT: 82.218 ps (at most 60), u_merger.g_buffer[4].u_buffer.read_select[2]$_SDFFE_PN0P_/CLK; 5 of 7361 pins over
 
 The clock slew misses come from the ECO's useful skew buffers, BUFx2 cells
-ahead of register clock pins. Structure, equivalence, crossings, grid,
-electrical, bench, coverage, gatesim, power, routing, IR, LVS and RTL
-passed with the spares in place.
+ahead of register clock pins. ``record`` failed on the setup figure too,
+and the run ended **SIGNOFF FAIL kano_ed, 27 passed**. Structure,
+equivalence, crossings, grid, electrical, bench, coverage, mutants, gatesim,
+power (228.4 mW), routing, IR, LVS, RTL, DRC, levels and goals (die
+112,418 um2) passed with the spares in place, and hold was +5.07 ps.
 
 .. image:: ../doc/images/kano_ed_b13.png
    :alt: kano_ed of b13-top after its last ECO round, made by flow/picture.tcl with PICTURE_COLOUR=regions: the six lanes in blue, the west region green, the east region yellow, channel repeaters cyan, channel entries magenta, spare clusters red

@@ -128,4 +128,4 @@ b13-lane,kano_lane,1bb1758 (ECO of f38b42b),make lane-eco with spares (8 threads
 lane-record-13,kano_lane,f38b42b,signoff run --record on the b13 lane: PASS (28 passed),22.5,0,7.4,0,0,4658,release_1_3.rst
 b13-top,kano_ed,9cc57c9 (ECO scripts of f38b42b),make top-eco with spares against the b13 lane views (8 threads; 14 in detailed routing); detailed route -42.63 and hold -5.87 before the ECO,-36.8,not recorded,-2.4,0,0,not recorded,release_1_3.rst
 ci-dry-21,kano_ed,23efaf2,.ci/run in a fresh clone with an empty HOME: 23 passed 0 failed,not timed,not timed,not timed,not routed,not run,not recorded,release_1_3.rst
-top-signoff-13,kano_ed,9cc57c9 (ECO of f38b42b),signoff run on b13-top: FAIL slack (setup -43.3 on coef_ready; 167 endpoints) and clocks (slew 82 ps at 5 pins behind useful skew buffers),-43.3,-1782,not recorded,0,not recorded,not recorded,release_1_3.rst
+top-signoff-13,kano_ed,9cc57c9 (ECO of f38b42b),signoff run on b13-top: FAIL (27 passed) on slack (setup -43.3 on coef_ready; 167 endpoints) clocks (slew 82 ps at 5 pins behind useful skew buffers) and record,-43.3,-1782,5.1,0,0,5126,release_1_3.rst

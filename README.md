@@ -139,7 +139,8 @@ Open, each listed in the specification or in `signoff/pending`:
   of setup and +5.1 ps of hold in the flow. Sign-off on that top
   (`top-signoff-13`) fails `slack` (-43.3 ps at SS, 167 endpoints) and
   `clocks` (82 ps of slew at five clock pins behind the useful skew
-  buffers), so the top is not signed off. K1 raised `coef_ready`'s fan-out from
+  buffers), and every other check but `record` passes, so the top is not
+  signed off. K1 raised `coef_ready`'s fan-out from
   24 pointer copies to 403 load selects. The next attempt is release 1.2's
   FIFO with its copies and the setup repair at placement, which K1 was
   never compared with (run record of release 1.3).
