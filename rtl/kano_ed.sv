@@ -94,7 +94,7 @@ module kano_ed #(
     logic         query_accept;
     logic [5:0]   query_base;
     logic         moved;
-    logic [5:0]   moved_base;
+    logic [3:0]   moved_slot;
     logic [1:0]   truncation_slot;
     logic [95:0]  truncation;
 
@@ -151,7 +151,7 @@ module kano_ed #(
         .query_accept    (query_accept),
         .query_base      (query_base),
         .moved           (moved),
-        .moved_base      (moved_base),
+        .moved_slot      (moved_slot),
         .read_slot       (truncation_slot),
         .read_truncation (truncation)
     );
@@ -177,7 +177,7 @@ module kano_ed #(
         .item_column_index (item_column_index),
         .item_taken        (item_taken),
         .moved             (moved),
-        .moved_base        (moved_base),
+        .moved_slot        (moved_slot),
         .truncation_slot   (truncation_slot),
         .truncation        (truncation),
         .lane_valid        (lane_valid),

@@ -18,13 +18,14 @@ module config_decoder (
     output logic [5:0]   query_base,
 
     output logic         moved,
-    output logic [5:0]   moved_base,
+    output logic [3:0]   moved_slot,       // one-hot
 
     input  logic [1:0]   read_slot,
     output logic [95:0]  read_truncation
 );
 
     localparam int SLOTS = 4;
+    localparam int SLOT_COLUMNS = 15;
 
     // CONFIGURATION UNIT
     logic [1:0]  write_slot;
@@ -50,14 +51,11 @@ module config_decoder (
     logic [SLOTS-1:0] active_enable;
     logic [3:0]       active_columns [SLOTS];
     logic [95:0]      active_truncation [SLOTS];
-    logic [5:0]       base [SLOTS];
 
     logic             activating;
-    logic [3:0]       shadow_share;    // columns counted into later bases
+    logic [3:0]       shadow_share;    // zero while disabled
     logic [3:0]       active_share;
 
-    // A slot's own base does not depend on its own table, so the column
-    // that activates a new table is mapped with the base it already has.
     assign activating = activate & query_first & |(pending & query_slot);
 
     // The column check is made against both tables of every slot at once,
@@ -78,13 +76,16 @@ module config_decoder (
 
     assign query_accept = |(slot_fits & query_slot);
 
+    // COLUMN BASES
+    // Every slot owns 15 global indices from a fixed base, so a geometry
+    // change of one slot moves no column of another.
     always_comb begin
         query_base = '0;
         shadow_share = '0;
         active_share = '0;
         for (int slot = 0; slot < SLOTS; slot++) begin
             if (query_slot[slot]) begin
-                query_base = base[slot];
+                query_base = 6'(SLOT_COLUMNS * slot);
                 shadow_share = shadow_enable[slot] ? shadow_columns[slot] : 4'd0;
                 active_share = active_enable[slot] ? active_columns[slot] : 4'd0;
             end
@@ -92,7 +93,7 @@ module config_decoder (
     end
 
     assign moved = activating & (shadow_share != active_share);
-    assign moved_base = query_base;
+    assign moved_slot = query_slot;
 
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
         logic        shadow_write;
@@ -150,21 +151,6 @@ module config_decoder (
         end
 
         assign active_truncation[slot] = active_word;
-    end
-
-    // GLOBAL COLUMN BASES
-    logic [3:0] share [SLOTS];
-
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_share
-        assign share[slot] = active_enable[slot] ? active_columns[slot] : 4'd0;
-    end
-
-    assign base[0] = '0;
-
-    always_ff @(posedge clk) begin
-        base[1] <= {2'b00, share[0]};
-        base[2] <= {2'b00, share[0]} + {2'b00, share[1]};
-        base[3] <= {2'b00, share[0]} + {2'b00, share[1]} + {2'b00, share[2]};
     end
 
     assign read_truncation = active_truncation[read_slot];

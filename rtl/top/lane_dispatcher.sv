@@ -14,7 +14,7 @@ module lane_dispatcher #(
     output logic                 item_taken,
 
     input  logic                 moved,
-    input  logic [5:0]           moved_base,
+    input  logic [3:0]           moved_slot,       // one-hot
     output logic [1:0]           truncation_slot,
     input  logic [95:0]          truncation,
 
@@ -29,6 +29,7 @@ module lane_dispatcher #(
 );
 
     localparam int COLUMNS = 60;
+    localparam int SLOT_COLUMNS = 15;
     localparam logic [3:0] CREDITS = 4'd8;
 
     localparam logic [1:0] KIND_COLUMN = 2'd1;
@@ -50,6 +51,7 @@ module lane_dispatcher #(
     logic [11:0]          line_read;
     logic                 zero;
     logic [5:0]           column_index;
+    logic [1:0]           column_slot;
     logic                 slice_start;
     logic                 remapped;        // current column moved while in flight
     logic                 map;
@@ -62,7 +64,7 @@ module lane_dispatcher #(
     // A geometry change reaches the stale bits a cycle after the activation,
     // so the column map also checks the change that is still on its way.
     logic       move_pending;
-    logic [5:0] move_base;
+    logic [3:0] move_slot;
     logic       map_moved;
 
     always_ff @(posedge clk) begin
@@ -71,10 +73,10 @@ module lane_dispatcher #(
         end else begin
             move_pending <= moved;
         end
-        move_base <= moved_base;
+        move_slot <= moved_slot;
     end
 
-    assign map_moved = move_pending & (item_column_index >= move_base);
+    assign map_moved = move_pending & move_slot[item_data[123:122]];
 
     // CREDIT CHECK
     logic [NUM_LANES-1:0] credit_register;
@@ -107,7 +109,7 @@ module lane_dispatcher #(
         end else begin
             if (map) begin
                 remapped <= 1'b0;
-            end else if (move_pending && column_index >= move_base) begin
+            end else if (move_pending && move_slot[column_slot]) begin
                 remapped <= 1'b1;
             end
             if (map) begin
@@ -130,6 +132,7 @@ module lane_dispatcher #(
             stale_read   <= stale[item_column_index] | map_moved;
             line_read    <= last_line[item_column_index];
             column_index <= item_column_index;
+            column_slot  <= item_data[123:122];
             slice_start  <= item_data[117];
         end
     end
@@ -189,7 +192,7 @@ module lane_dispatcher #(
 
     always_comb begin
         for (int index = 0; index < COLUMNS; index++) begin
-            stale_set[index] = (move_pending & (6'(index) >= move_base))
+            stale_set[index] = (move_pending & move_slot[index / SLOT_COLUMNS])
                              | (stale_column & (column_index == 6'(index)))
                              | (column_done & (item_kind == KIND_ABORT) & (column_index == 6'(index)));
             stale_clear[index] = column_done & (item_kind != KIND_ABORT) & slice_start & !remapped
