@@ -14,6 +14,7 @@ COLUMN_ABORTED = 1 << 2
 STALE_COLUMN = 1 << 3
 
 STALE_BITS = MAX_GLOBAL_COLUMNS
+SLOT_COLUMNS = MAX_GLOBAL_COLUMNS // MAX_SLOTS
 LINE_MODULUS = 1 << 12
 
 
@@ -232,7 +233,7 @@ class KanoEd:
         self.shadow[configuration.slot] = configuration
 
     def base(self, slot):
-        return sum(table.columns for table in self.active[:slot] if table.enable)
+        return SLOT_COLUMNS * slot
 
     def activate(self, slot):
         old = self.active[slot]
@@ -241,7 +242,7 @@ class KanoEd:
         effective_old = old.columns if old.enable else 0
         effective_new = new.columns if new.enable else 0
         if effective_new != effective_old:
-            for index in range(self.base(slot), STALE_BITS):
+            for index in range(self.base(slot), self.base(slot) + SLOT_COLUMNS):
                 self.stale[index] = True
         self.active[slot] = new
 

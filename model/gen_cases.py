@@ -408,7 +408,7 @@ def config():
             beat.idle = generator.choice((0, 0, 0, 1, 3))
 
     # A column count change that arrives while the column before it still waits for a
-    # lane credit. Slot 2 has one column, on lane 5, which decodes line 5 and holds line 6
+    # lane credit. Slot 2 has one column, on lane 0, which decodes line 5 and holds line 6
     # when line 7 arrives. Line 7 is a slice start of nine beats, so its last beat waits in
     # the dispatcher while the column 0 header of line 8 activates a count of two. The
     # index must stay stale after line 7 ends, so line 8 comes out as zeros.
@@ -804,12 +804,11 @@ def reconfigure():
     for slot in range(4):
         traffic.configure(slot, 1, columns[slot], TRUNCATION)
 
-    # Slot 0 drops from 15 to 8 columns at line 2 with a slice start, which moves every
-    # column of slots 1 to 3. Their sender keeps predicting, so they are zeros until their
-    # own slice starts. Slot 2 grows to 3 columns at line 5 without a slice start, so its
-    # own columns are zeros too, while slot 3 starts a slice after the change.
+    # Slot 0 drops from 15 to 8 columns at line 2 with a slice start, and slots 1 to 3 go on
+    # decoding their predicted lines. Slot 2 grows to 3 columns at line 5 without a slice
+    # start, so its columns are zeros until its slice start at line 6.
     starts = {0: (0, 2), 1: (0, 4), 2: (0, 6), 3: (0, 5)}
-    zero_lines = {0: (), 1: (2, 3), 2: (2, 3, 4, 5), 3: (2, 3, 4)}
+    zero_lines = {0: (), 1: (), 2: (5,), 3: ()}
     changes = {(1, 0): 8, (4, 2): 3}
     for line in range(8):
         for slot in range(4):
@@ -823,6 +822,37 @@ def reconfigure():
                                expect="zero" if line in zero_lines[slot] else "decoded")
                 if column == 0 and (line, slot) in changes:
                     traffic.configure(slot, 1, changes[(line, slot)], TRUNCATION)
+    return traffic
+
+
+# Slot 0 restarts its slice with 5 columns at line 2 and with 2 columns at line 5, while
+# slots 1 to 3 keep their geometry and send predicted lines, which must decode.
+RECONFIGURE_SLOT_COLUMNS = (3, 4, 2, 3)
+RECONFIGURE_SLOT_CHANGES = {2: 5, 5: 2}
+
+
+@case
+def reconfigure_slots():
+    generator = random.Random(118)
+    source = CoefficientSource(seed=118)
+    traffic = Traffic()
+    columns = list(RECONFIGURE_SLOT_COLUMNS)
+    truncations = []
+    for slot in range(4):
+        truncation = [value + generator.randint(-1, 2) for value in TRUNCATION]
+        truncations.append(truncation)
+        traffic.configure(slot, 1, columns[slot], truncation)
+
+    for line in range(6):
+        if line in RECONFIGURE_SLOT_CHANGES:
+            columns[0] = RECONFIGURE_SLOT_CHANGES[line]
+            traffic.configure(0, 1, columns[0], truncations[0])
+        for slot in range(4):
+            slice_start = line in (0, 3) or (slot == 0 and line in RECONFIGURE_SLOT_CHANGES)
+            for column in range(columns[slot]):
+                traffic.column(slot, column, line, source.column((slot, column)),
+                               truncations[slot], slice_start,
+                               random_band_counts(generator, generator.randint(2, 4)))
     return traffic
 
 

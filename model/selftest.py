@@ -95,7 +95,7 @@ def test_round_trip(seed, lanes):
                 encoded = traffic.column(slot, column, line, source.column((slot, column)),
                                          truncation[slot], line == 0, split,
                                          last=generator.random() < 0.7)
-                index = sum(columns[:slot]) + column
+                index = 15 * slot + column
                 expected.setdefault(index % lanes, []).extend(expected_beats(encoded))
     model = KanoEd(lanes).run(traffic.beats)
     compare(model, expected, f"round trip seed {seed} lanes {lanes}")
