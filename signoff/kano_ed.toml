@@ -41,6 +41,7 @@ plusargs = [
     "+test=order_interleaved",
     "+test=order_aligned",
     "+test=reconfigure",
+    "+test=reconfigure_slots",
     "+test=rx_reset_columns",
     "+test=short_packets",
     "+test=core_reset_traffic",
