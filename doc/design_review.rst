@@ -132,10 +132,11 @@ built on it.
      - A slot's new column count, activated at its own boundary, moves the
        columns of the slots above it in the middle of their lines.
      - medium
-     - Kept, because fixed bases unbalance small geometries (R2). The moved
-       columns are stale and sent as zeros until their slot's next slice
-       start, and the specification says so.
-     - bench ``config``
+     - Fixed bases (``15s``), so a change moves no column of another slot.
+       Only the changed slot's own indices go stale until its next slice
+       start.
+     - bench ``config``, extra bench ``reconfigure`` and
+       ``reconfigure_slots``
    * - V4
      - A codeword over 16 bits costs a second cycle, so a picture with many
        deep prediction drops decodes slower than one group per cycle.

@@ -146,6 +146,11 @@ depacketizer must send units in this order. Other orders decode correctly
 but can stall the dispatch bus, as the specification's throughput section
 shows.
 
+A change of a slot's enable or column count affects that slot alone. Its
+predicted columns come out as flagged zeros until its next slice start, so
+the depacketizer should send a geometry change together with a slice start
+of the slot. The other slots keep decoding.
+
 The bodies of one column may hold at most 256 words of 16 bytes. A longer
 column is aborted and sent as zeros, with ``stat_flags`` bit 2
 (``column_aborted``) set (see Known limits).

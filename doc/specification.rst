@@ -400,30 +400,24 @@ arrives for a slot with a pending shadow, the shadow is copied to the active
 table before that column is mapped. Truncation points therefore change only at
 precinct boundaries of their own slot.
 
-The slots share one global column index. Slot ``s`` has the base
-``base[s] = sum of columns[i] for enabled slots i < s``, so 60 columns at most.
-When an activation changes a slot's enable or column count, every column from
-``base[s]`` upward may move to another lane, and the dispatcher marks those
-columns stale, slot ``s``'s own included. Slot ``s`` and the slots above it
-then send zero columns until their own next slice start, so a geometry change
-should come with a slice start of its slot. A slot above ``s`` that starts a
-slice after the activation decodes at once. A geometry change is a stream
-set-up event, and fixed bases (``15s``) would avoid it only at the cost of the
-lane balance of small geometries. With four slots of four columns at six lanes, fixed bases load
-the lanes 4, 2, 2, 4, 2 and 2 columns a line and cap the rate at 15.2
-coefficients per cycle, where the shared index gives 3, 3, 3, 3, 2 and 2 and
-20.3.
+Slot ``s`` takes the 15 global column indices from the fixed base
+``base[s] = 15s``, 60 indices in all. When an activation changes a slot's enable
+or column count, the dispatcher marks that slot's indices ``15s`` to
+``15s + 14`` stale. The slot then sends zero columns until its next slice
+start, so a geometry change should come with a slice start of its slot. No
+other slot's index, lane or stale bit changes, and the other slots go on
+decoding their predicted lines.
 
 Lane dispatcher
 ~~~~~~~~~~~~~~~
 
-Column ``c`` of slot ``s`` has the global index ``g = base[s] + c`` and goes to
+Column ``c`` of slot ``s`` has the global index ``g = 15s + c`` and goes to
 lane ``g mod NUM_LANES``, where it is column ``g div NUM_LANES`` of that lane.
 So at 8 lanes a lane holds at most 8 columns and at 6 lanes 10.
 
 The dispatcher keeps one stale bit and the last line sent for each global
 index. All stale bits are set by reset. A bit is set when its column is
-aborted or moved by a geometry change, or when a column with
+aborted or its slot's geometry changes, or when a column with
 ``slice_start = 0`` arrives whose line is not the last line sent plus one
 (modulo 4096), because a column of the line before it was lost upstream or
 dropped by the parser. A bit is cleared when a column with ``slice_start = 1``
@@ -1014,6 +1008,15 @@ cycle. At eight packets a lane delivers 99.0% of its peak. At full geometry the 
 or 7 at eight lanes, where the busiest lane caps the output at 30
 coefficients per cycle.
 
+Smaller geometries load the lanes less evenly, because every slot starts at
+its own fixed base. Four slots of four columns at six lanes load the lanes 4,
+2, 2, 4, 2 and 2 columns a line. The two busiest lanes set the pace, so 16
+columns take four column times and the rate is at most 16 coefficients per
+cycle, about 15.6 with the header beats and per-column losses of the workload
+(16.5 Gcoeff/s). The demand of such a geometry is 16/60 of the full
+geometry's at the same line rate, 6.04 coefficients per cycle (6.4 Gcoeff/s),
+which leaves a wide margin.
+
 The ingress carries 94.3 bits per core cycle. A column costs 16 bytes of
 column header, 16 bytes of header and on average 20 bytes of padding per
 packet, so at 2.5 bits per coefficient and eight packets it is about 1,260
@@ -1160,7 +1163,13 @@ Test plan
    * - ``reconfigure``
      - slot 0 drops from 15 to 8 columns with a slice start under three slots
        of two columns, and slot 2 later grows to three columns without one
-     - moved columns are flagged zeros until their slot's slice start
+     - the other slots decode through slot 0's change, and slot 2's columns
+       are flagged zeros until its own slice start
+   * - ``reconfigure_slots``
+     - four slots of 3, 4, 2 and 3 columns with their own truncation, slot 0
+       restarting its slice at 5 and then 2 columns while slots 1 to 3 send
+       predicted lines
+     - a geometry change touches only its own slot
    * - ``oversize``
      - one column at 8 bits per coefficient (3,072 bytes) among columns at
        the usual rate, then its next line
