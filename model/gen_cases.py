@@ -100,7 +100,7 @@ def lane_rate(model, gap):
 # Cycle limit of each column on its slice, from its first header beat to the next column's.
 # A column takes its beats, up to five cycles before the first packet for the previous-line
 # counts, and up to two before every packet that follows a packet of one four-group band.
-COLUMN_TIME_CASES = {"planes_one_lane"}
+COLUMN_TIME_CASES = {"planes_one_lane", "planes_packet_starts"}
 FIRST_PACKET_WAIT = 5
 SHORT_PACKET_WAIT = 2
 
@@ -911,6 +911,32 @@ def planes_one_lane():
     plan.insert(plan.index((8, False)) + 1, (15, False))
     for line, (count, start) in enumerate(plan):
         traffic.column(0, 0, line, planes_column(generator, count), truncation, start, [BANDS])
+    return traffic
+
+
+PACKET_START_SPLITS = ([3] * 8, [1, 2, 3, 4, 5, 4, 3, 2], [2, 4, 2, 4, 2, 4, 2, 4])
+PACKET_START_GROUPS = 4
+
+
+@case
+def planes_packet_starts():
+    """Eight packets a column on lane 0, each opening and closing with four groups of 15
+    bitplanes, so that the data reader crosses every packet boundary at its full rate."""
+    generator = random.Random(120)
+    traffic = Traffic()
+    truncation = [0] * BANDS
+    traffic.configure(0, 1, 1, truncation)
+    line = 0
+    for split in PACKET_START_SPLITS:
+        coefficients = [[0, 0, 0, 0] for _ in range(GROUPS)]
+        edges = list(itertools.accumulate([0] + split))
+        for first, end in zip(edges, edges[1:]):
+            groups = [group for band in range(first, end) for group in band_groups(band)]
+            for group in groups[:PACKET_START_GROUPS] + groups[-PACKET_START_GROUPS:]:
+                coefficients[group] = group_with_count(generator, 15)
+        for start in (True, False):
+            traffic.column(0, 0, line, coefficients, truncation, start, split)
+            line += 1
     return traffic
 
 
