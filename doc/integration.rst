@@ -93,6 +93,10 @@ port             period       entry
 ``rx_clk``       1280 ps      west edge, M4, asynchronous to ``core_clk``
 ================ ============ ===================================================
 
+``core_clk`` may stop between edges at any time. The block resumes where it
+stopped, the FIFO keeps every accepted beat, and ``tready`` falls when the
+FIFO is full.
+
 The block's clock trees start at the pins. The arrivals below run from the
 clock edge at the driving cell's input (a BUFx2, as in the SDC) to the
 register clock pins, late at SS and early at FF, as ``make views-check``
@@ -117,16 +121,20 @@ Resets
 
 Both resets assert asynchronously and are released inside on their own
 clock through two-stage synchronizers, so they need no timing relation to
-the clocks. Each must stay asserted for at least two cycles of its clock.
-Either may be asserted alone at any time, and they need no sequencing
-between them.
+the clocks. Each must stay asserted until its clock has given two rising
+edges, because the flip-flops behind the synchronizers take the reset on
+clock edges. A receive clock that comes up after reset therefore needs
+``rx_rst_n`` held low until ``rx_clk`` has given two rising edges, or the
+FIFO's write side stays unreset. Either reset may be asserted alone at any
+time, and they need no sequencing between them.
 
 ================= ==============================================================
 reset             effect
 ================= ==============================================================
 ``rx_rst_n``      Resets the ingress register, both sides of the FIFO and the
                   parser's packet state. ``tready`` falls at once and rises on
-                  the fourth to sixth ``rx_clk`` edge after the release. The
+                  the fourth to sixth ``rx_clk`` edge after the release
+                  (eighth at the latest). The
                   parser aborts a column that is being received. The core
                   keeps its configuration, lanes and output.
 ``core_rst_n``    Resets the core domain and the lanes. ``coef_valid`` falls
@@ -146,7 +154,7 @@ depacketizer must send units in this order. Other orders decode correctly
 but can stall the dispatch bus, as the specification's throughput section
 shows.
 
-The bodies of one column may hold at most 256 words of 16 bytes. A longer
+The bodies of one column may hold at most 256 words of 8 bytes (2 KiB). A longer
 column is aborted and sent as zeros, with ``stat_flags`` bit 2
 (``column_aborted``) set (see Known limits).
 

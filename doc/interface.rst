@@ -51,13 +51,14 @@ bit  name              set when
                        above 8
 2    column_aborted    a malformed packet header, a column over 256 words, a
                        ``tlast`` or a partial ``tkeep`` inside a column, or
-                       a reset of the ingress during a column
+                       a reset of the ingress during a column (not while the
+                       parser skips a zero or rejected column)
 3    stale_column      a column sent as zeros because its counts are stale
 ==== ================= ======================================================
 
-A flag stays set until a cycle with ``stat_clear`` high. ``stat_clear`` is
-registered at the pin, so the flags fall on the second ``core_clk`` edge after
-it is sampled high. An event in a cycle of the clear sets its flag again, so
+A flag stays set until a cycle with ``stat_clear`` high. ``stat_clear`` high
+at one ``core_clk`` edge clears the flags at the next, because the pin is
+registered. An event in a cycle of the clear sets its flag again, so
 an event is never lost. Reset of the core domain clears all flags.
 
 Coefficient bus
@@ -141,9 +142,8 @@ Rate
 
 The coefficient rate meets the demand only under the conditions listed in the
 specification's throughput section: the column order above, at most 1,600
-bytes on the wire for each column including headers and padding, at most six
-codewords over 16 bits in a column of eight packets, ``coef_ready`` held high,
-and no reset or rejected unit.
+bytes on the wire for each column including headers and padding and at most
+256 words of bodies, ``coef_ready`` held high, and no reset or rejected unit.
 
 Test mode
 ~~~~~~~~~

@@ -621,12 +621,15 @@ Clocks, resets and test
   ``packet_open`` take the rx reset alone. Each lane and the merger with the
   skid stage get a registered copy of the core reset, one cycle after the
   rest of the core domain.
-- ``core_rst_n`` must stay asserted for at least two ``core_clk`` cycles. The
+- ``core_rst_n`` must stay asserted until ``core_clk`` has given two rising
+  edges. The
   dispatcher leaves reset two cycles before the lanes' own reset registers,
   so after a shorter pulse a lane's last ``in_credit`` can reach the
   dispatcher after its credit counters have been reset.
-- ``rx_rst_n`` must stay asserted for at least two ``rx_clk`` cycles, so
-  that both reset synchronizers that it clears take it. ``read_running``
+- ``rx_rst_n`` must stay asserted until ``rx_clk`` has given two rising
+  edges, so that both reset synchronizers that it clears take it. Released
+  before ``rx_clk`` runs, it leaves the FIFO's write side unreset, and the
+  read side then reads undefined entries. ``read_running``
   clears with it and rises only after the read side has taken it, so the
   read side's reset latency (up to four ``core_clk`` cycles, 3.77 ns) does not
   limit the width.
@@ -1046,7 +1049,7 @@ The workload run of the testbench decodes four slots of six columns sent in
 that order at about 2.5 bits per coefficient with three to six packets per
 column, so every lane gets four columns of each line. It measures
 ``coefficients_per_cycle`` at the coefficient bus, counting coefficient beats
-only, and it must be at least 22.65.
+only from 20% to 90% of the expected beats, and it must be at least 22.65.
 
 The demand is met only under these conditions, and the rate is not
 guaranteed outside them:
