@@ -1,4 +1,4 @@
-// Skid stage that drives the coefficient bus from an output register.
+// Two-entry skid stage that drives the coefficient bus from its own flops.
 module skid_stage #(
     parameter int NUM_LANES = 8
 ) (
@@ -21,102 +21,95 @@ module skid_stage #(
     localparam int SLICES = 8;
 
     // CONTROL
-    // coef_ready arrives late in the cycle, so it reaches only the output register's load selects
-    // and the valid flags, and never a clock gate. A push needs room, which is the skid entry being
-    // empty, so the skid entry can take every push.
-    logic out_valid;
-    logic skid_valid;
-    logic skid_clock_enable;
-    logic out_clock_enable;
+    // The two entries form a FIFO with registered pointers. coef_ready arrives
+    // late in the cycle, so it reaches only the pointer and flag registers, and
+    // never a clock gate or a data flop. A push needs room, which is a register,
+    // so the entry that a push writes is always free.
+    logic [1:0] entry_valid;
+    logic       write_pointer;
+    logic       read_pointer;
+    logic       head_valid;
+    logic       pop;
+    logic [1:0] entry_clock_enable;
+
+    assign head_valid = entry_valid[read_pointer];
+    assign pop = head_valid & coef_ready;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            out_valid  <= 1'b0;
-            skid_valid <= 1'b0;
+            entry_valid   <= 2'b00;
+            write_pointer <= 1'b0;
+            read_pointer  <= 1'b0;
+            room          <= 1'b1;
         end else begin
-            if (coef_ready || !out_valid)
-                out_valid <= skid_valid | push;
-            if (skid_valid)
-                skid_valid <= !(coef_ready || !out_valid);
-            else
-                skid_valid <= push & out_valid & !coef_ready;
+            for (int entry = 0; entry < 2; entry++) begin
+                if (push && write_pointer == entry) begin
+                    entry_valid[entry] <= 1'b1;
+                end else if (pop && read_pointer == entry) begin
+                    entry_valid[entry] <= 1'b0;
+                end
+            end
+            if (push) begin
+                write_pointer <= !write_pointer;
+            end
+            if (pop) begin
+                read_pointer <= !read_pointer;
+            end
+            room <= pop | !(entry_valid[0] & entry_valid[1]) & !(head_valid & push);
         end
     end
 
-    assign room = !skid_valid;
+    assign entry_clock_enable[0] = (push & !write_pointer) | !reset_n;
+    assign entry_clock_enable[1] = (push & write_pointer) | !reset_n;
 
-    // coef_valid has a flag of its own, so that the pin's flop drives nothing else.
-    logic port_valid;
-
-    (* keep *) always_ff @(posedge clk) begin
-        if (!reset_n)
-            port_valid <= 1'b0;
-        else if (coef_ready || !out_valid)
-            port_valid <= skid_valid | push;
-    end
-
-    assign coef_valid = port_valid & output_reset_n;
-
-    assign skid_clock_enable = push | !reset_n;
-    assign out_clock_enable = skid_valid | push | !reset_n;
+    assign coef_valid = head_valid & output_reset_n;
 
     // SLICES
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
         if (slice < NUM_LANES) begin : g_used
-            logic        skid_clock;
-            logic        out_clock;
-            logic [63:0] skid_data;
-            logic [2:0]  skid_user;
-            logic [63:0] out_data;
-            logic [2:0]  out_user;
+            logic [1:0][63:0] entry_data;
+            logic [1:0][2:0]  entry_user;
 
-            clock_gate u_skid_gate (
-                .clk         (clk),
-                .enable      (skid_clock_enable),
-                .test_enable (scan_en),
-                .gated_clk   (skid_clock)
-            );
+            for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+                logic entry_clock;
 
-            always_ff @(posedge skid_clock) begin
-                skid_data <= push_data[64*slice +: 64];
-                if (!reset_n)
-                    skid_user <= '0;
-                else
-                    skid_user <= push_user[3*slice +: 3];
+                clock_gate u_entry_gate (
+                    .clk         (clk),
+                    .enable      (entry_clock_enable[entry]),
+                    .test_enable (scan_en),
+                    .gated_clk   (entry_clock)
+                );
+
+                always_ff @(posedge entry_clock) begin
+                    entry_data[entry] <= push_data[64*slice +: 64];
+                    if (!reset_n) begin
+                        entry_user[entry] <= '0;
+                    end else begin
+                        entry_user[entry] <= push_user[3*slice +: 3];
+                    end
+                end
             end
 
-            clock_gate u_out_gate (
-                .clk         (clk),
-                .enable      (out_clock_enable),
-                .test_enable (scan_en),
-                .gated_clk   (out_clock)
-            );
+            // Each quarter of a slice selects its entry by a copy of the read
+            // pointer beside its own pins, so that no register drives more
+            // than 19 multiplexers. keep stops synthesis from merging the
+            // copies.
+            logic [3:0] quarter_read_pointer;
 
-            // Each slice has its own copy of the output flag, so that coef_ready meets it in a
-            // gate beside the slice's pins.
-            logic slice_valid;
-            logic load;
+            for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+                (* keep *) always_ff @(posedge clk) begin
+                    if (!reset_n) begin
+                        quarter_read_pointer[quarter] <= 1'b0;
+                    end else if (pop) begin
+                        quarter_read_pointer[quarter] <= !quarter_read_pointer[quarter];
+                    end
+                end
 
-            (* keep *) always_ff @(posedge clk) begin
-                if (!reset_n)
-                    slice_valid <= 1'b0;
-                else if (coef_ready || !slice_valid)
-                    slice_valid <= skid_valid | push;
+                assign coef_data[64*slice+16*quarter +: 16] = quarter_read_pointer[quarter] ? entry_data[1][16*quarter +: 16]
+                                                                                           : entry_data[0][16*quarter +: 16];
             end
 
-            assign load = coef_ready | !slice_valid;
-
-            always_ff @(posedge out_clock) begin
-                if (load)
-                    out_data <= skid_valid ? skid_data : push_data[64*slice +: 64];
-                if (!reset_n)
-                    out_user <= '0;
-                else if (load)
-                    out_user <= skid_valid ? skid_user : push_user[3*slice +: 3];
-            end
-
-            assign coef_data[64*slice +: 64] = out_data;
-            assign coef_user[3*slice +: 3] = out_user;
+            assign coef_user[3*slice +: 3] = entry_user[quarter_read_pointer[3]];
         end else begin : g_unused
             assign coef_data[64*slice +: 64] = '0;
             assign coef_user[3*slice +: 3] = '0;
