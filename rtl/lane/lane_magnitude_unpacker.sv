@@ -54,13 +54,15 @@ module lane_magnitude_unpacker #(
     logic [6:0]       window_nibbles;
     logic             accept;
     logic             loaded_all_next;
-    logic [3:0]       room;
+    logic [7:0]       room;
     logic             early_accept;
-    logic [1:0]       early_index;
-    logic [1:0]       early_landed;
+    logic [2:0]       early_index;
+    logic [2:0]       early_landed;
 
     lane_word_fetch #(
-        .PREFETCH_WORDS (2)
+        .PREFETCH_WORDS (4),
+        .INFLIGHT_BITS  (3),
+        .EARLY_IN_QUEUE (1)
     ) u_fetch (
         .clk             (clk),
         .rst_n           (rst_n),
@@ -85,42 +87,114 @@ module lane_magnitude_unpacker #(
         .grant           (grant)
     );
 
-    // EARLY WORDS
+    // LANDING QUEUE
 
-    // The window is zero past its fill level, so words that have not landed by the
-    // restart are cleared on the way in.
-    logic [63:0]  early [2];
-    logic [63:0]  early_next [2];
-    logic [127:0] early_window;
+    // Every word lands in a queue of four, early words of the next sub-packet behind the words of
+    // the running one. Words in flight and queued words together hold at most QUEUE_WORDS credits,
+    // so the window reserves no room for a word in flight. A word of the running sub-packet that
+    // lands with the queue empty goes straight to the window. At the restart the first early word
+    // enters the empty window and the others follow one a cycle, so the fetch runs on across the
+    // packet boundary.
+    localparam int QUEUE_WORDS = 4;
+
+    logic [63:0]            queue [QUEUE_WORDS];
+    logic [2:0]             queue_count;
+    logic [2:0]             queue_after;
+    logic [2:0]             early_queued;
+    logic [QUEUE_WORDS-1:0] write_select;
+    logic [QUEUE_WORDS-1:0] read_select;
+    logic [QUEUE_WORDS-1:0] early_select;      // entry of the first early word
+    logic                   current_queued;
+    logic                   take;              // the window takes a running word this cycle
+    logic                   take_landing;      // the word taken is the one landing
+    logic                   restart_landing;   // the first early word lands in the restart cycle
+    logic                   restart_word;      // the window starts with an early word
+    logic                   queue_write;
+    logic                   queue_read;
+    logic [63:0]            head_word;
+    logic [63:0]            early_word;
+    logic [63:0]            taken_word;
+
+    // An early word lands only after every word of the running sub-packet, so the running words
+    // are the oldest in the queue.
+    assign early_queued = early_index;
+    assign current_queued = queue_count != early_queued;
+    assign take_landing = queue_count == 3'd0;
+    assign take = (window_nibbles <= 7'(WINDOW_NIBBLES - 16)) & (current_queued | accept);
+    assign restart_landing = early_accept & (early_queued == 3'd0);
+    assign restart_word = early_landed != 3'd0;
+    assign queue_write = restart ? early_accept & !restart_landing
+                                 : (accept | early_accept) & !(take & take_landing);
+    assign queue_read = !restart & take & !take_landing;
+
+    // Early words in the queue after this cycle
+    logic [2:0] early_after;
+
+    assign early_after = restart ? 3'd0 : early_landed;
 
     always_comb begin
-        early_next[0] = early[0];
-        early_next[1] = early[1];
-        if (early_accept)
-            early_next[early_index[0]] = land_word;
+        if (!restart)
+            queue_after = queue_count + {2'd0, queue_write} - {2'd0, queue_read};
+        else if (restart_word)
+            queue_after = early_landed - 3'd1;
+        else
+            queue_after = 3'd0;
     end
 
-    for (genvar word = 0; word < 2; word++) begin : g_early
-        logic early_clock;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            queue_count <= 3'd0;
+            write_select <= QUEUE_WORDS'(1);
+            read_select <= QUEUE_WORDS'(1);
+            early_select <= QUEUE_WORDS'(1);
+        end else begin
+            queue_count <= queue_after;
+            if (queue_write)
+                write_select <= {write_select[QUEUE_WORDS-2:0], write_select[QUEUE_WORDS-1]};
+            if (early_accept && !restart && early_queued == 3'd0)
+                early_select <= write_select;
+            if (restart) begin
+                if (early_queued == 3'd0)
+                    read_select <= write_select;
+                else
+                    read_select <= {early_select[QUEUE_WORDS-2:0], early_select[QUEUE_WORDS-1]};
+            end else if (queue_read) begin
+                read_select <= {read_select[QUEUE_WORDS-2:0], read_select[QUEUE_WORDS-1]};
+            end
+        end
+    end
+
+    for (genvar entry = 0; entry < QUEUE_WORDS; entry++) begin : g_queue
+        logic entry_clock;
 
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (early_accept & (early_index[0] == 1'(word))),
+            .enable      (queue_write & write_select[entry]),
             .test_enable (scan_en),
-            .gated_clk   (early_clock)
+            .gated_clk   (entry_clock)
         );
 
         logic [63:0] held;
 
-        always_ff @(posedge early_clock) begin
+        always_ff @(posedge entry_clock) begin
             held <= land_word;
         end
 
-        assign early[word] = held;
+        assign queue[entry] = held;
     end
 
-    assign early_window = {early_landed != 2'd0 ? early_next[0] : 64'd0,
-                           early_landed == 2'd2 ? early_next[1] : 64'd0};
+    always_comb begin
+        head_word = '0;
+        early_word = '0;
+        for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
+            if (read_select[entry])
+                head_word = head_word | queue[entry];
+            if (early_select[entry])
+                early_word = early_word | queue[entry];
+        end
+    end
+
+    assign taken_word = take_landing ? land_word : head_word;
 
     // STEP
 
@@ -139,9 +213,9 @@ module lane_magnitude_unpacker #(
     logic [WIDTH-1:0] shifted;
     logic [6:0]       filled_nibbles;
 
-    assign refill = accept ? ({land_word, {(WIDTH - 64){1'b0}}} >> {window_nibbles, 2'b00}) : '0;
+    assign refill = take ? ({taken_word, {(WIDTH - 64){1'b0}}} >> {window_nibbles, 2'b00}) : '0;
     assign merged = window | refill;
-    assign filled_nibbles = window_nibbles + (accept ? 7'd16 : 7'd0);
+    assign filled_nibbles = window_nibbles + (take ? 7'd16 : 7'd0);
 
     always_comb begin
         shifted = step ? '0 : merged;
@@ -151,35 +225,28 @@ module lane_magnitude_unpacker #(
         end
     end
 
-    // At most three words are in flight, the most that the fetch counter holds.
     logic [6:0] nibbles_after;
-    logic [3:0] room_after;
 
-    always_comb begin
-        room_after = 4'd0;
-        for (int i = 0; i < 3; i++) begin
-            if (WINDOW_NIBBLES >= 16 * (i + 1))
-                room_after[i] = nibbles_after <= 7'(WINDOW_NIBBLES - 16 * (i + 1));
-        end
-    end
+    assign nibbles_after = restart ? {2'd0, restart_word, 4'd0} : filled_nibbles - (step ? {3'd0, in_planes} : 7'd0);
 
-    assign nibbles_after = restart ? {1'b0, early_landed, 4'd0} : filled_nibbles - (step ? {3'd0, in_planes} : 7'd0);
-
+    // ready and room are registered, because step fans out to the whole shift select and room
+    // starts the arbitration.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             window_nibbles <= 7'd0;
             ready <= 1'b1;
-            room <= 4'b0111;
+            room <= 8'b0000_1111;
         end else begin
             window_nibbles <= nibbles_after;
-            ready <= (nibbles_after >= 7'd16) | loaded_all_next;
-            room <= room_after;
+            ready <= (nibbles_after >= 7'd16) | (loaded_all_next & (queue_after == early_after));
+            for (int i = 0; i < 8; i++)
+                room[i] <= {1'b0, queue_after} + 4'(i + 1) <= 4'(QUEUE_WORDS);
         end
     end
 
     always_ff @(posedge clk) begin
         if (restart)
-            window <= {early_window, {(WIDTH - 128){1'b0}}};
+            window <= restart_word ? {restart_landing ? land_word : early_word, {(WIDTH - 64){1'b0}}} : '0;
         else
             window <= shifted;
     end

@@ -60,7 +60,11 @@ module lane_read_arbiter (
 
     // BANK ARBITRATION
 
-    // Each bank parity serves one reader per cycle, round-robin.
+    // Each bank parity serves the data reader first and the other readers round-robin. The
+    // data reader needs up to 60 bits a cycle from one request port, so a grant it lost could
+    // not be made up. Its words alternate banks, so it leaves each bank free every other cycle.
+    localparam logic [1:0] DATA_READER = 2'd2;
+
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
         logic [3:0] bank_request;
         logic [3:0] bank_grant;
@@ -76,6 +80,8 @@ module lane_read_arbiter (
                 if (bank_request[pointer + 2'(offset)])
                     chosen = pointer + 2'(offset);
             end
+            if (bank_request[DATA_READER])
+                chosen = DATA_READER;
         end
 
         assign granted[bank] = bank_request != 4'd0;
@@ -86,7 +92,7 @@ module lane_read_arbiter (
         always_ff @(posedge clk) begin
             if (!rst_n)
                 pointer <= 2'd0;
-            else if (granted[bank])
+            else if (granted[bank] && chosen != DATA_READER)
                 pointer <= chosen + 2'd1;
         end
 

@@ -1,6 +1,9 @@
 // Word fetch control of one bitstream reader.
 module lane_word_fetch #(
-    parameter int PREFETCH_WORDS = 2
+    parameter int PREFETCH_WORDS = 2,
+    parameter int INFLIGHT_BITS = 2,
+    parameter bit EARLY_IN_QUEUE = 0,   // early words share the reader's credits
+    localparam int EARLY_BITS = PREFETCH_WORDS > 3 ? 3 : 2
 ) (
     input  logic       clk,
     input  logic       rst_n,
@@ -16,15 +19,15 @@ module lane_word_fetch #(
     input  logic       cancel_half,
 
     // window
-    input  logic [3:0] room,            // room[i]: the window can take i + 1 more words
+    input  logic [2**INFLIGHT_BITS-1:0] room,   // room[i]: the reader can take i + 1 more words
     input  logic       land,
     output logic       accept,
     output logic       loaded_all_next, // no word of the sub-packet is left to come
 
     // words of the next sub-packet, fetched ahead of its restart
     output logic       early_accept,
-    output logic [1:0] early_index,
-    output logic [1:0] early_landed,    // words in the early buffer after this cycle
+    output logic [EARLY_BITS-1:0] early_index,
+    output logic [EARLY_BITS-1:0] early_landed,    // words in the early buffer after this cycle
 
     // arbiter
     output logic       request,
@@ -41,11 +44,11 @@ module lane_word_fetch #(
     logic [7:0] address;
     logic [7:0] words_left;
     logic       half;
-    logic [1:0] inflight;
+    logic [INFLIGHT_BITS-1:0] inflight;
     logic [2:0] dropping;
     logic       land_dropped;
     logic       land_kept;
-    logic [1:0] inflight_next;
+    logic [INFLIGHT_BITS-1:0] inflight_next;
     logic [2:0] dropping_next;
     logic [7:0] words_left_next;
     logic       more_words;
@@ -71,44 +74,44 @@ module lane_word_fetch #(
     // Once every word of the running sub-packet has been requested, the first words of the
     // pending one are fetched into the reader's early buffer, so that the reader starts
     // the next packet with a full window. At the restart their count moves to the window.
-    logic [1:0] early_left;         // early words still to request
-    logic [1:0] early_issued;
-    logic [1:0] early_inflight;
-    logic [1:0] early_count;        // early words landed
+    logic [EARLY_BITS-1:0] early_left;         // early words still to request
+    logic [EARLY_BITS-1:0] early_issued;
+    logic [EARLY_BITS-1:0] early_inflight;
+    logic [EARLY_BITS-1:0] early_count;        // early words landed
     logic [7:0] early_address;
     logic       early_request;
     logic       early_grant;
     logic       land_early;
-    logic [1:0] early_inflight_next;
-    logic [1:0] early_issued_next;
+    logic [EARLY_BITS-1:0] early_inflight_next;
+    logic [EARLY_BITS-1:0] early_issued_next;
 
-    assign early_request = !more_words & pending_full & (early_left != 2'd0);
+    assign early_request = !more_words & pending_full & (early_left != '0);
     assign early_grant = grant & early_request;
-    assign land_early = land & (dropping == 3'd0) & (inflight == 2'd0) & (early_inflight != 2'd0);
-    assign early_inflight_next = early_inflight + {1'b0, early_grant} - {1'b0, land_early};
-    assign early_issued_next = early_issued + {1'b0, early_grant};
+    assign land_early = land & (dropping == 3'd0) & (inflight == '0) & (early_inflight != '0);
+    assign early_inflight_next = early_inflight + EARLY_BITS'(early_grant) - EARLY_BITS'(land_early);
+    assign early_issued_next = early_issued + EARLY_BITS'(early_grant);
     assign early_accept = land_early;
     assign early_index = early_count;
-    assign early_landed = early_count + {1'b0, land_early};
+    assign early_landed = early_count + EARLY_BITS'(land_early);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            early_left <= 2'd0;
-            early_issued <= 2'd0;
-            early_inflight <= 2'd0;
-            early_count <= 2'd0;
+            early_left <= '0;
+            early_issued <= '0;
+            early_inflight <= '0;
+            early_count <= '0;
         end else if (restart) begin
-            early_left <= 2'd0;
-            early_issued <= 2'd0;
-            early_inflight <= 2'd0;
-            early_count <= 2'd0;
+            early_left <= '0;
+            early_issued <= '0;
+            early_inflight <= '0;
+            early_count <= '0;
         end else if (load_pending) begin
-            early_left <= (pending_words < 8'(PREFETCH_WORDS)) ? pending_words[1:0] : 2'(PREFETCH_WORDS);
-            early_issued <= 2'd0;
-            early_inflight <= 2'd0;
-            early_count <= 2'd0;
+            early_left <= (pending_words < 8'(PREFETCH_WORDS)) ? EARLY_BITS'(pending_words) : EARLY_BITS'(PREFETCH_WORDS);
+            early_issued <= '0;
+            early_inflight <= '0;
+            early_count <= '0;
         end else begin
-            early_left <= early_left - {1'b0, early_grant};
+            early_left <= early_left - EARLY_BITS'(early_grant);
             early_issued <= early_issued_next;
             early_inflight <= early_inflight_next;
             early_count <= early_landed;
@@ -123,7 +126,7 @@ module lane_word_fetch #(
     end
 
     assign start_address = pending_full ? early_address + {7'd0, early_grant} : pending_address;
-    assign start_words = pending_full ? slot_words - {6'd0, early_issued_next} : pending_words;
+    assign start_words = pending_full ? slot_words - 8'(early_issued_next) : pending_words;
     assign start_half = pending_full ? slot_half : pending_half;
 
     // OUTSTANDING WORDS
@@ -136,18 +139,18 @@ module lane_word_fetch #(
 
     assign current_grant = grant & !early_request;
     assign land_dropped = land & (dropping != 3'd0);
-    assign land_kept = land & (dropping == 3'd0) & (inflight != 2'd0);
+    assign land_kept = land & (dropping == 3'd0) & (inflight != '0);
     assign accept = land_kept;
-    assign inflight_next = inflight + {1'b0, current_grant} - {1'b0, land_kept};
+    assign inflight_next = inflight + INFLIGHT_BITS'(current_grant) - INFLIGHT_BITS'(land_kept);
     assign dropping_next = dropping - {2'b00, land_dropped};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            inflight <= 2'd0;
+            inflight <= '0;
             dropping <= 3'd0;
         end else if (restart) begin
-            inflight <= pending_full ? early_inflight_next : 2'd0;
-            dropping <= dropping_next + {1'b0, inflight_next};
+            inflight <= pending_full ? INFLIGHT_BITS'(early_inflight_next) : '0;
+            dropping <= dropping_next + 3'(inflight_next);
         end else begin
             inflight <= inflight_next;
             dropping <= dropping_next;
@@ -166,8 +169,8 @@ module lane_word_fetch #(
             words_left_next = words_left - {7'd0, current_grant};
     end
 
-    assign loaded_all_next = restart ? (start_words == 8'd0) & (!pending_full | early_inflight_next == 2'd0)
-                                     : !more_words & (inflight == {1'b0, land_kept});
+    assign loaded_all_next = restart ? (start_words == 8'd0) & (!pending_full | early_inflight_next == '0)
+                                     : !more_words & (inflight == INFLIGHT_BITS'(land_kept));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -188,7 +191,12 @@ module lane_word_fetch #(
         end
     end
 
-    assign request = (more_words & room[inflight]) | early_request;
+    // A reader whose early words land in its queue counts them against the same room.
+    if (EARLY_IN_QUEUE) begin : g_shared_room
+        assign request = (more_words | early_request) & room[inflight + INFLIGHT_BITS'(early_inflight)];
+    end else begin : g_own_room
+        assign request = (more_words & room[inflight]) | early_request;
+    end
     assign request_address = more_words ? address : early_address;
     assign request_half = more_words ? half : slot_half;
 
