@@ -542,13 +542,13 @@ touched.
 
 Each bitstream reader is handed the next packet's sub-packet as soon as it
 has started the current one. Once it has requested every word of the current
-sub-packet, it fetches the first words of the next one into an early buffer
-of its own, two words for the count and data readers and one for the
-significance and sign readers. When the packet's header reaches the reader,
-the landed early words become its window, and words still in flight land
-there as ordinary refills. The first group of a packet therefore follows its
-header in the next cycle, and a packet costs its header beat and nothing
-else, with two exceptions. The sequencer issues a header only once every
+sub-packet, it fetches the first words of the next one ahead of the packet's
+header: two words into an early buffer for the count reader, one for the
+significance and sign readers, and up to four into the data reader's landing
+queue. When the packet's header reaches the reader, the landed early words
+become its window, and words still in flight land there as ordinary refills.
+The first group of a packet therefore follows its header in the next cycle,
+and a packet costs its header beat and nothing else, with two exceptions. The sequencer issues a header only once every
 reader holds the packet's sub-packet, and the sign reader frees its slot five
 cycles after the previous header, so a packet that follows a packet of one
 four-group band can wait up to two cycles while the pipeline runs. The first
@@ -556,6 +556,24 @@ packet of a column waits up to five cycles (3.3 on average in the
 ``geometry`` run) for its first word of previous-line counts, because the
 count store starts that read with the column's first header, after the
 previous column's last write-back.
+
+The data reader's window holds 256 bits and is ready for the next group with
+64 bits in it, or once every word of the sub-packet is in the window. Every
+word lands in a landing queue of four words, with the next sub-packet's early
+words behind the running sub-packet's words. Words in flight and queued words
+share four credits, and the reader requests a word while a credit is free.
+Each cycle in which the window holds 192 bits or fewer it takes one word of
+the running sub-packet, the queue's head or, with the queue empty, the word
+landing in that cycle. A credit therefore comes back four cycles after its
+request, and four credits carry one word a cycle. A group takes at most 60
+bits, so a window that takes a word whenever it has room never falls below
+64 bits while words keep coming. At the header the first early word enters
+the emptied window and the others follow one a cycle, so the fetch runs on
+across the packet boundary. The read arbiter serves the data reader first in
+each bank and the other readers round-robin. The data reader asks for
+consecutive words, which alternate banks, so it leaves each bank free at
+least every other cycle. A group of 15 bitplanes beside a 30-bit codeword
+and four signs loads each bank with about 0.74 reads a cycle.
 
 The count decoder's window holds 128 bits and is ready for the next codeword
 with 32 bits in it. A word that lands while the window holds more than 64
@@ -1064,15 +1082,25 @@ guaranteed outside them:
 - ``coef_ready`` is high. Every cycle with it low costs a bus beat.
 - No reset or rejected unit interrupts the stream.
 
-The ``geometry`` run is the tightest case that meets them: full geometry at
-eight packets a column, with 80 codewords of 18 to 30 bits in every column
-after the first line and columns of up to 1,504 bytes. It measures 23.57
-coefficients per cycle against the bar of 22.65, a margin of 4.1%, where the
-release 1.0 RTL gave 21.03. Its losses are the eight header beats of each
-column, the first count read of each column, a wait for the hand-over after
-the shortest packets, and about two cycles a column in which the data reader
-waits for a refill behind groups of many bitplanes. The ``workload`` run measures 23.74,
-a margin of 4.8% (23.42 on release 1.0).
+A lane takes ``768 + P`` cycles for a column of ``P`` packets, plus up to
+five cycles before its first packet for the first word of previous-line
+counts and up to two before each packet that follows a packet of one
+four-group band. This holds for every legal group, up to 15 bitplanes beside
+a 30-bit codeword, because each reader refills at least as fast as its
+codewords, groups or signs use bits. The ``planes_one_lane`` and
+``planes_packet_starts`` cases hold every column to this time (column time
+check).
+
+The ``geometry`` run is the tightest case of the testbench that meets the
+conditions: full geometry at eight packets a column, with 80 codewords of 18
+to 30 bits in every column after the first line and columns of up to 1,504
+bytes. It measures 23.60 coefficients per cycle against the bar of 22.65, a
+margin of 4.2%. Its losses are the eight header beats of each column, the
+first count read of each column and a wait for the hand-over after the
+shortest packets. The ``workload`` run measures 23.74, a margin of 4.8%. The
+``order_planes`` cases run the full geometry at 1,504 bytes a column with
+one run of 120 to 192 groups of 10 to 15 bitplanes in each column, and
+measure 23.60 to 23.61.
 
 Verification
 ------------
@@ -1218,8 +1246,40 @@ The two order runs count coefficient beats from 20% to 90% of the expected
 beats, which takes in the end of the first line. They have no bar, because
 the interface requires slot runs.
 
-Two unit testbenches, run in CI, hold the readers to their cycle counts,
-which the bench sees only as a rate:
+Four more cases of the testbench, run in CI but outside the sign-off bench,
+hold the data reader to the column time and the rate (Throughput). Each is
+seen to fail on the release 1.2 data reader.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - case and check
+     - traffic
+     - passes when
+   * - ``planes_one_lane``, ``tests/column_time.sh``
+     - one slot of one column on lane 0, T = 0, one packet a column, 128
+       groups of 4 to 15 bitplanes in HL1 and LH1 of component 1, each with
+       and without a slice start, and 15 bitplanes after 8 without one
+     - every column takes at most ``769 + 5`` cycles from its header to the
+       next column's (a monitor bound into the testbench)
+   * - ``planes_packet_starts``, ``tests/column_time.sh``
+     - one slot of one column, eight packets a column in three splits, each
+       packet opening and closing with four groups of 15 bitplanes
+     - every column meets its time, with the two-cycle wait after packets of
+       one four-group band
+   * - ``order_planes15``, ``order_planes12``, ``order_planes10``,
+       ``tests/rate_check.sh``
+     - full geometry in slot runs at 1,504 bytes a column, eight packets, one
+       run of 120, 150 or 192 groups of 15, 12 or 10 bitplanes in the
+       level-1 bands of each column, predicted lines
+     - ``coefficients_per_cycle`` at least 22.65 in each
+
+The monitor of the column time check fails on a missing or short limits
+file, and the rate check fails on a missing figure or a failing run.
+
+Two unit testbenches, run in CI, hold the count decoder and the bitstream
+reader to their cycle counts, which the bench sees only as a rate:
 
 - ``tests/count_decoder_cycles.sh`` drives the count decoder with 26 packets
   of 8,163 codewords, every length from 1 to 30 bits and 18 to 30 bits at
