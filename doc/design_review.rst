@@ -1205,3 +1205,126 @@ of starting utilization, that the middle of the lane has 12 inverters within
 20.4 um, and that placement, the tree's legalization, fillers, the ECO's
 legalization, the repair commands, the Vt swaps, ``global_connect`` and the
 top's release of FIRM cells all leave the spares as placed.
+
+Review of the data reader queue and the fixed column bases
+----------------------------------------------------------
+
+The repair of the data reader's rate and of the column bases was reviewed
+against the requirements and the changed plan alone, before it was built.
+The plan then gave the data reader a queue of seven words and its own early
+buffer of two. The review worked restarts with words queued and in flight,
+short, empty and overrunning sub-packets, resets one cycle after a grant,
+coefficient bus stalls, geometry changes of one slot at six and eight lanes,
+and the arithmetic of the refill, the bank load and the count store. The
+table lists its findings. The built design differs from the reviewed plan in
+R1's fix (early words in the queue) and in the queue of four words that the
+lane's area allowed, and that part was not reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With two early words (32 nibbles) a packet that opens with groups of
+       15 bitplanes stalls for one or two cycles before its own fetch lands,
+       up to 16 cycles a column at eight packets.
+     - medium
+     - The next sub-packet's early words, up to four, land in the data
+       reader's landing queue behind the running words, and the first one
+       enters the emptied window at the header, so the fetch runs on across
+       the boundary.
+     - ``planes_packet_starts`` (column time check, 780 cycles at most
+       against 781 to 783). The release 1.2 reader misses by up to 35
+   * - R2
+     - The plan left open how words of the finished sub-packet are dropped,
+       whether early words hold credits, and what happens to an early word
+       that lands in the restart cycle.
+     - high
+     - Words of the finished sub-packet that are still in flight are
+       dropped in order as they land, as in release 1.2. Early words land
+       only after every running word, so the running words are the oldest
+       in the queue and the restart drops them by moving the read pointer to
+       the first early word. Early words hold credits like the others, and
+       one that lands in the restart cycle goes straight to the window.
+     - ``planes_packet_starts``, ``planes_one_lane``, the testbench runs
+   * - R3
+     - A length field that runs past the half or falls short of the groups
+       can read into the other half or let the fill level wrap.
+     - medium
+     - Unchanged: word addresses wrap inside the half, a read into the half
+       being written waits, and the column's end cancels words still owed.
+       The ``malformed`` and ``abort_skip`` runs hold the aborts. A fill
+       level that wraps on a short length gives wrong coefficients of that
+       malformed column only.
+     - ``malformed``, ``abort_skip``
+   * - R4
+     - A half handed back while a read to it is still in the pipeline could
+       meet a write.
+     - medium
+     - Unchanged: the hand-back waits until no grant, pin or output stage
+       holds a read of that half.
+     - ``backpressure``, ``short_packets``
+   * - R5
+     - Empty and short data sub-packets were not defined.
+     - low
+     - The early fetch stops at the sub-packet's length, and the window is
+       ready at once when no word of the sub-packet is left to come.
+     - ``residual``, ``packets``
+   * - R6
+     - A word landing after a reset could take an in-flight counter below 0
+       and hang the reader.
+     - medium
+     - The read pipeline's valid flags and the landing flag reset with the
+       counters, the queue count and the queue pointers.
+     - ``core_reset``, ``core_reset_traffic``, ``make reset-sim-compare``
+   * - R7
+     - When the slice start comes in the activating header, a stale bit set
+       after its clear would zero the whole new slice.
+     - medium
+     - A column with ``slice_start`` 1 is never sent as zeros, and its
+       completion clears its stale bit after the move has set it.
+     - ``reconfigure``, ``reconfigure_slots``
+   * - R8
+     - The read latency to the window now depends on the queue.
+     - low
+     - A word waits in the queue only while the window holds more than 48
+       nibbles, which is at least three groups of work, so no group waits
+       for it.
+     - column time check
+   * - R9
+     - The queue adds about 450 flip-flops a lane, and the lane outline at
+       52% must be derived again.
+     - medium
+     - The queue has four entries that also take the early words, each
+       behind a clock gate, and the separate early buffer is gone. The lane
+       grew by 105.6 um2 of cells, and three more rows keep it at 52.7% at
+       start in 13,880.2 um2, inside the die area goal.
+     - ``make lane-check-floorplan``, ``goals``
+   * - R10
+     - Synthesis can merge the skid stage's 24 read pointer copies.
+     - low
+     - Each copy toggles from its own output and keeps its keep attribute,
+       as in release 1.2.
+     - top sign-off ``slack`` on ``coef_data``
+   * - R11
+     - Small slot geometries meet the demand only at the 8K60 line rate. Four
+       slots of four columns at 3.75 times that rate would need 24 Gcoeff/s
+       on 16 columns.
+     - low
+     - The specification states the rate of four slots of four columns at
+       six lanes and its demand at the same line rate.
+     - not run
+
+The review found these claims to hold: four credits over a four-cycle round
+trip carry one word a cycle, the fill never falls below 16 nibbles while
+words keep coming, no reader starves under the data-first arbitration (a
+bank is free at least once in three cycles), a group of 15 bitplanes beside
+a 30-bit codeword loads each bank about 0.74 reads a cycle, the fixed bases
+map the 60 global indices onto distinct count store entries at six and eight
+lanes (240 and 192 of 256 words), and the two-entry FIFO of the skid stage
+carries one beat a cycle and resumes without a gap.
