@@ -7,7 +7,7 @@ TOP_LANE_VIEWS ?= $(LANE_ECO_RESULTS)
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kano_ed/config.mk WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-eco
-.PHONY: top-check-floorplan top-clean top-timing top-clock-report top-eco-hold top-hold-round
+.PHONY: top-check-floorplan top-clean top-timing top-clock-report top-eco-hold top-hold-round top-scan-settle
 
 top-synth: platform
 	@for view in $(addprefix $(TOP_LANE_VIEWS)/,kano_lane.lef kano_lane_slow.lib kano_lane_fast.lib); do \
@@ -169,3 +169,8 @@ top-timing:
 top-clock-report:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lib/clock_report.tcl REPORT_STAGE=$(REPORT_STAGE) \
 	  RUN_LOG_NAME_STEM=clock_$(REPORT_STAGE)
+
+# How long scan_en must settle before a clock edge, on the final top, for the integration notes
+top-scan-settle:
+	$(TOP_FLOW) FLOW_VARIANT=eco_slew run RUN_SCRIPT=$(CURDIR)/flow/lib/scan_enable_settle.tcl REPORT_STAGE=6_final \
+	  RUN_LOG_NAME_STEM=scan_settle
