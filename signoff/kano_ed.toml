@@ -32,10 +32,11 @@ model = ["sim/fakeram_256x128.sv"]
 
 # EXTRA BENCH RUNS
 # The sign-off bench holds twelve runs, so these runs of the same testbench count for
-# coverage and mutants only. The oversize run fails on the design and has its own CI step.
+# coverage and mutants only. The oversize run fails on the design and has its own CI step. The
+# column time monitor is bound into the testbench and checks only the runs given +column_time.
 [[extra_bench]]
 top = "kano_ed_tb"
-files = ["tb/kano_ed_tb.sv"]
+files = ["tb/kano_ed_tb.sv", "tests/column_time_monitor.sv"]
 timescale = "1ns/1ps"
 plusargs = [
     "+test=order_interleaved",
@@ -46,6 +47,8 @@ plusargs = [
     "+test=short_packets",
     "+test=core_reset_traffic",
     "+test=abort_skip",
+    "+test=planes_one_lane +column_time",
+    "+test=planes_packet_starts +column_time",
 ]
 
 # GOALS

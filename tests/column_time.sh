@@ -53,7 +53,7 @@ status=$?
 # RUN
 # The testbench reads its case from tests/cases, so it runs from the root.
 cd "$root"
-(timeout 120 "$work/obj/bench" "+test=$test" +period_ns=0.943 > "$work/run.log" 2>&1) 2> /dev/null
+(timeout 120 "$work/obj/bench" "+test=$test" +column_time_report +period_ns=0.943 > "$work/run.log" 2>&1) 2> /dev/null
 status=$?
 grep -E '^(COLUMN |BENCH )' "$work/run.log"
 [ $status -eq 124 ] && fail "run time-out after 120 s"

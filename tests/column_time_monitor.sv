@@ -18,6 +18,8 @@ module column_time_monitor #(
     int          expected_columns [NUM_LANES];
     int          problems;
     string       test_name;
+    bit          active;                   // +column_time: check the case's column times
+    bit          report;                   // +column_time_report: print every time and a verdict
 
     // SLICE STATE
     longint cycle;
@@ -28,9 +30,14 @@ module column_time_monitor #(
     longint column_end [NUM_LANES];        // cycle of the column's last beat
     int     packet_end_band [NUM_LANES];
 
+    // Inside the sign-off bench a miss is a BENCH FAIL line, and a pass adds no line after the
+    // testbench's own verdict.
     task automatic problem(input string reason);
         problems++;
-        $display("COLUMN TIME FAIL %s", reason);
+        if (report)
+            $display("COLUMN TIME FAIL %s", reason);
+        else
+            $display("BENCH FAIL column time: %s", reason);
     endtask
 
     // Entries of one slice are taken in file order, and a slice's columns come out in order.
@@ -61,7 +68,8 @@ module column_time_monitor #(
         if (int'(limits[entry][27:16]) != column_line[s])
             problem($sformatf("slice %0d column %0d is line %0d, the limits give line %0d",
                               s, columns_done[s] - 1, column_line[s], limits[entry][27:16]));
-        $display("COLUMN slice %0d line %0d cycles %0d limit %0d", s, column_line[s], cycles, limit);
+        if (report)
+            $display("COLUMN slice %0d line %0d cycles %0d limit %0d", s, column_line[s], cycles, limit);
         if (cycles > limit)
             problem($sformatf("slice %0d line %0d took %0d cycles, %0d over its limit",
                               s, column_line[s], cycles, cycles - limit));
@@ -69,6 +77,8 @@ module column_time_monitor #(
 
     initial begin
         string path;
+        report = $test$plusargs("column_time_report");
+        active = report | $test$plusargs("column_time");
         if (!$value$plusargs("test=%s", test_name))
             test_name = "smoke";
         path = {"tests/cases/", test_name, "/column_cycles.hex"};
@@ -84,9 +94,10 @@ module column_time_monitor #(
         end
 
         limits[0] = '0;
-        $readmemh(path, limits);
+        if (active)
+            $readmemh(path, limits);
         limit_count = int'(limits[0]);
-        if (limit_count == 0 || limit_count > MAX_COLUMNS) begin
+        if (active && (limit_count == 0 || limit_count > MAX_COLUMNS)) begin
             problem($sformatf("%s is missing or holds %0d columns", path, limits[0]));
             limit_count = 0;
         end
@@ -105,7 +116,7 @@ module column_time_monitor #(
     // cycle that ends at the edge.
     always @(posedge core_clk) begin
         cycle++;
-        if (core_rst_n && coef_valid && coef_ready)
+        if (active && core_rst_n && coef_valid && coef_ready)
             for (int s = 0; s < NUM_LANES; s++)
                 if (coef_user[3 * s]) begin
                     logic [63:0] data;
@@ -129,7 +140,7 @@ module column_time_monitor #(
     // VERDICT
     // The last column of a slice has no next header, so it is timed to the cycle after its
     // last beat, where the next header could have come at the earliest.
-    final begin
+    final if (active) begin
         for (int s = 0; s < NUM_LANES; s++) begin
             if (column_open[s]) begin
                 if (column_end[s] < column_start[s])
@@ -141,9 +152,9 @@ module column_time_monitor #(
                 problem($sformatf("slice %0d carried %0d columns, the limits list %0d",
                                   s, columns_done[s], expected_columns[s]));
         end
-        if (problems == 0 && limit_count != 0)
+        if (report && problems == 0 && limit_count != 0)
             $display("COLUMN TIME PASS %0d columns", limit_count);
-        else
+        else if (report)
             $display("COLUMN TIME FAIL %0d problems", problems);
     end
 
