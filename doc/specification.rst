@@ -1404,6 +1404,20 @@ are kept as they are, for these reasons:
        counts its own releases, so every column still decodes, but the lane
        loses its double buffering from then on. Only a rate of that lane
        would show it, and the specification sets none.
+   * - lane
+     - data reader's count of early words still to request, bit 2 inverted
+     - A sub-packet handed over in its restart cycle then fetches early words
+       until the credits run out, and the words past its end are dropped at
+       the next restart. One handed over later fetches no early words, and
+       its packet waits for its first reads. Neither changes a beat. The
+       column time check on ``planes_packet_starts`` does not show it either
+       (780 cycles at most with the mutant), so it stays a gap of the tests.
+   * - lane
+     - data reader's ``early_inflight != 0`` term of ``land_early`` stuck at 1
+     - A word lands only for a read in flight. With no read of the running
+       sub-packet in flight and none being dropped, a landing word is an
+       early one, so the term never decides. The proof did not finish in
+       its time.
 
 RTL freeze
 ~~~~~~~~~~
