@@ -706,16 +706,18 @@ Floorplan and clocking
 Lane
 ~~~~
 
-The lane's outline is a rectangle derived from the synthesized area at 52%
-starting utilization, with each flip-flop counted at the area of its scan
-twin. Release 1.2 derives it from the release 1.1 netlist, whose 4,052.1 um2
-of cells and 2,849.1 um2 of SRAMs give a core of 118.80 x 111.78 um (414
-rows of 0.27 um, 275 steps of 0.432 um) and a die of 120.96 x 113.94 um,
-13,782.2 um2, at 52.0% (``lane-place-12``). The derived outline is frozen in
-``LANE_CORE_ROWS`` and ``LANE_CORE_STEPS`` for chip integration, and
-``make lane-check-floorplan`` holds the starting utilization to 52% within
-one point. Release 1.0 and 1.1 kept the 118.80 x 103.14 um
-core derived from the 1.0 RTL, which the 1.1 cells filled to 56.3%.
+The lane's outline is a rectangle at 52% starting utilization, with each
+flip-flop counted at the area of its scan twin. Its width is the one that 52%
+gave for the release 1.1 netlist (275 steps of 0.432 um). The height is 417
+rows of 0.27 um, which holds the present netlist, 4,203.7 um2 of cells with
+the spares and 2,849.1 um2 of SRAMs, at 52.7% in a core of
+118.80 x 112.59 um and a die of 120.96 x 114.75 um, 13,880.2 um2
+(``lane-repair-1``). A core at exactly 52% would take a die of about
+14,070 um2, over the die area goal of 13,920 um2, so the outline takes three
+rows more than release 1.2's 414 and stays 40 um2 inside the goal. The outline is frozen in ``LANE_CORE_ROWS``
+and ``LANE_CORE_STEPS`` for chip integration, and ``make
+lane-check-floorplan`` holds the starting utilization to 52% within one
+point.
 
 The aspect ratio (``CORE_ASPECT_RATIO`` 0.94) keeps the width of release 1.1
 and puts the whole growth into the height. The top's tightest paths run
@@ -723,9 +725,8 @@ along the spine, from the dispatcher in the west region past three lanes to
 the merger in the east region, and its setup slack after detailed routing was
 -11.4 ps before the useful skew ECO. Lanes of the same width keep the spine at
 386.86 um, and the 213 pins of the north and south edges (68 and 145) keep
-their 0.144 um pitch and their offsets in the pin order file. The cost is 8.64 um more
-between the lane's south pins and its north pins, inside the lane, and a top
-17.3 um taller, which thins the west and east regions.
+their 0.144 um pitch and their offsets in the pin order file. The cost is a
+taller lane and top, which thins the west and east regions.
 
 - The four 128x64 banks stand in a column against the west edge, mirrored so
   that their pins on M4 face east. The 256x128 count store stands against the
