@@ -46,9 +46,12 @@ run_step clock_rules tests/clock_rules_cases.sh &
 run_step count_decoder tests/count_decoder_cycles.sh &
 run_step skid_stage tests/skid_stage.sh &
 run_step bit_reader tests/bit_reader_early.sh &
-run_step column_time_one_lane tests/column_time.sh "" planes_one_lane &
-run_step column_time_packet_starts tests/column_time.sh "" planes_packet_starts &
-run_step rate_planes tests/rate_check.sh &
+# The three builds of the whole testbench run one after another, to keep the machine's load down.
+(
+    run_step column_time_one_lane env JOBS=2 tests/column_time.sh "" planes_one_lane
+    run_step column_time_packet_starts env JOBS=2 tests/column_time.sh "" planes_packet_starts
+    run_step rate_planes env JOBS=2 tests/rate_check.sh
+) &
 run_step function_lane signoff_step "$out/function_lane.signoff" run signoff/kano_lane.toml \
     --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_lane &
 run_step function_top signoff_step "$out/function_top.signoff" run signoff/kano_ed.toml \

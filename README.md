@@ -10,19 +10,18 @@ It is built in ASAP7 with 30 SRAM macros, on an SRAM release without the
 
 ![kano_ed routed, the top-route-12 build of release 1.2 after its last ECO round: the six lanes in blue, the west region green, the east region yellow, channel repeaters cyan, channel entries magenta](doc/images/kano_ed.png)
 
-Release 1.2 places the release 1.1 RTL in a lane outline derived from it at
-52% starting utilization (120.96 x 113.94 um), and the top around the taller
-lanes (426.17 x 263.52 um). It is tagged `v1.2`, on the commit that adds its
-records to `e8b2cb4`, the commit built. The figures below come from
-`release-7`: one `make signoff` in a fresh clone of `e8b2cb4` from an empty
-build folder, which gives **SIGNOFF PASS kano_lane, 29 passed, and SIGNOFF
-PASS kano_ed, 30 passed**, and passes the views check (16 of 16 within
-1 ps), every own check, both floorplan checks and the 256x64 check, in
-255 minutes. `signoff run --release` at `e8b2cb4` on that build gives
-**SIGNOFF PASS, kano_lane 29 passed and kano_ed 30 passed**
-(`release-7-lane-release`, `release-7-top-release`). Every figure equals
-the working build's, whose runs are named in the table (`lane-record-12`
-and `top-record-12` with `--record`, run record of release 1.2).
+The present RTL repairs two faults found after release 1.2: the data reader
+now keeps one code group per cycle for every legal group (up to 60 data bits
+beside a 30-bit codeword), and every slot has the fixed column base `15s`, so
+a geometry change of one slot no longer blanks the others. The skid stage is
+back to release 1.2's two-entry FIFO, and the lane is three rows taller
+(120.96 x 114.75 um, 52.7% at start). The figures of this build come from the
+working build of `0392727` (run record of the data reader and column base
+repair): the lane `lane-repair-1` signs off with `--record` in
+`lane-record-14`. The top `top-repair-1` of the same build was still being
+laid out when these figures were written, so the top rows of the table below
+are release 1.2's, from `release-7` at `e8b2cb4` (tag `v1.2`), and the
+repaired top is not signed off yet.
 
 | target | required | measured | run |
 |---|---|---|---|
