@@ -129,3 +129,18 @@ RTL therefore has placement (+11.98 ps) and global routing (+6.87 ps, no
 overflow) figures only, and it is not signed off. Its next run should route
 with the machine to itself, starting from ``make top-route`` against the
 final lane views.
+
+Pictures
+--------
+
+Both pictures are made by ``flow/picture.tcl``: the lane after its ECO
+(``lane-repair-1``, the four 128x64 banks on the west edge, the count store
+on the east edge and the spare clusters in red) and the top after placement
+(``top-repair-1``, lanes blue, west region green, east region yellow,
+channel repeaters cyan).
+
+.. image:: ../doc/images/kano_lane_repair.png
+   :alt: kano_lane of lane-repair-1 after its ECO
+
+.. image:: ../doc/images/kano_ed_repair_placed.png
+   :alt: kano_ed of top-repair-1 after placement
