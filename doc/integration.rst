@@ -4,8 +4,9 @@ Integration notes
 Kano-ED is delivered as one hard macro, ``kano_ed``, which contains six
 hardened ``kano_lane`` partitions. The chip places it, supplies it on its M9
 straps, brings ``core_clk`` and ``rx_clk`` to its pins and times it from the
-views below. Figures in these notes come from the release build that the
-release notes of release 1.1 name, unless a figure names another run.
+views below. These notes hand over release 1.2, and their figures come from
+its release build ``release-7`` (one ``make signoff`` in a fresh clone of
+``e8b2cb4``), unless a figure names another run.
 
 Outline and layers
 ------------------
@@ -50,7 +51,7 @@ block           edge    layer  pins
 ``kano_ed``     east    M4     the coefficient bus, one slice a lane on the half of the
                                edge that the lane's row faces, ``coef_valid`` and
                                ``coef_ready`` between the halves, 0.192 um pitch
-``kano_ed``     north   M5     ``core_clk`` at x = 215.436 um, above the clock trunk
+``kano_ed``     north   M5     ``core_clk`` at x = 214.14 um, above the clock trunk
 ``kano_lane``   south   M5     input beat, ``core_clk``, credit, reset, scan and test,
                                0.144 um pitch
 ``kano_lane``   north   M5     output beat, 0.144 um pitch
@@ -66,8 +67,7 @@ inner edge. Each strap runs the core's full height. M8 straps tie the M9
 straps together over the lanes only, and via stacks reach the lanes' M6
 pins and the standard cell rails.
 
-The static drop figures come from the sign-off runs of the release build
-(``release-5-lane-release`` and ``release-5-top-record``),
+The static drop figures come from the sign-off runs of ``release-7``,
 which take every M9 strap as fed over its whole length, the sign-off
 command's model for a block with supply pins. A chip
 grid that feeds the straps at fewer points adds its own drop to them.
@@ -75,8 +75,8 @@ grid that feeds the straps at fewer points adds its own drop to them.
 ======= ======================== ======================== ===================
 rail    lane                     top                      sum (limit 2.5%)
 ======= ======================== ======================== ===================
-VDD     0.35%                    1.61%                    1.97%
-VSS     0.37%                    1.46%                    1.83%
+VDD     0.39%                    1.46%                    1.85%
+VSS     0.37%                    1.39%                    1.76%
 ======= ======================== ======================== ===================
 
 The specification shares the customer's 2.5% per rail between the lane
@@ -202,6 +202,12 @@ Both are low in function. In shift both are high and both clocks run at
 100 MHz (10 ns). Chains never mix clocks, and ``SDFHx1`` has only an
 inverting output, so a chain may invert.
 
+``scan_en`` may change only while both clocks are stopped, because sign-off
+holds it constant in each mode and the top's flow leaves its setup untimed.
+It must then be stable for its settle time before the next clock edge, which
+``make top-scan-settle`` reads on a final top. That figure has not been
+measured on release 1.2's layout (see Known limits).
+
 =============== ========== ======= ============================================
 chains          clock      count   flip-flops each
 =============== ========== ======= ============================================
@@ -316,9 +322,14 @@ Known limits
   ``make views-check`` reads a copy of the sequential Liberty without that
   condition (``make views-kit``), and the chip's own timing of the shift mode
   needs the same.
-- Setup and hold margins are thin: top setup +3.0 ps at SS and hold +5.2 ps
-  at FF in sign-off, and lane setup +12.4 ps at SS after the lane's setup
-  ECO. Flat timing across the lanes gives the same worst setup and +5.2 ps of hold at FF.
+- Setup and hold margins are thin: top setup +8.5 ps at SS and hold +2.8 ps
+  at FF in sign-off, and lane setup +18.5 ps at SS after the lane's setup
+  ECO. Flat timing across the lanes gives the same worst setup and +2.8 ps
+  of hold at FF.
+- The settle time of ``scan_en`` before a clock edge is not given yet.
+- The clock arrival table under Clocks was measured on release 1.1's build.
+  Release 1.2's views check passed (16 of 16 within 1 ps), but its arrival
+  figures were not recorded.
 - The four-state reset simulation of the final netlists passes. The release
   1.2 RTL stalls lane 0 in that run after power-up on an unset truncation
   that the logic masks and the netlists do not show. The sequencer now
