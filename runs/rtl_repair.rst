@@ -119,6 +119,12 @@ power (workload)            35.5 mW              35.8 mW
 mutants, all / control      not recorded here    96.7% / 90.0%
 =========================== ==================== ====================
 
+On the same build, ``make lane-check-floorplan`` on the final lane passes
+(52.7% at the floorplan, spares 46.0 um2 of it, four chains of 1,299 and
+1,300 flops), and ``make spares-lane`` passes (320 spares and 16 tie cells
+in 16 clusters, placed as inserted). The other own checks need the top's
+netlist and were not run.
+
 The top was not finished. Its detailed routing ran beside the lane's ECO,
 the lane's sign-off and a CI dry run, and took 28, 36 and 32 minutes for its
 first three passes with 14 threads, leaving 11,829, 1,739 and 1,279
