@@ -150,3 +150,14 @@ channel repeaters cyan).
 
 .. image:: ../doc/images/kano_ed_repair_placed.png
    :alt: kano_ed of top-repair-1 after placement
+
+CI
+--
+
+``ci-dry-22``: ``.ci/run`` in a fresh clone of ``20a90cf`` with an empty HOME
+and the locked files beside it passed 26 steps and failed none in about 17
+minutes, the longest being the top's mutants with the two new extra runs
+(1,047 s). An earlier dry run of ``5b04c8f``, started while the top was
+routing on 14 threads, failed the count decoder and skid stage steps on
+their 300 s build time-outs. After that the three testbench builds of the
+new checks run one after another on two threads each.

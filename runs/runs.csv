@@ -132,3 +132,4 @@ top-signoff-13,kano_ed,9cc57c9 (ECO of f38b42b),signoff run on b13-top: FAIL (27
 lane-repair-1,kano_lane,0392727,make lane-eco lane-views (8 threads); placed -11.33 ideal; GRT +19.62; detailed route +23.26 and hold +6.15; ECO 0 Vt swaps and 3 hold pin buffers with a DRT-1231 retry,23.3,0,7.2,0,0,4840,rtl_repair.rst
 lane-record-14,kano_lane,5b04c8f (build of 0392727),signoff run --record on lane-repair-1: PASS (28 passed),23.3,0,7.2,0,0,4840,rtl_repair.rst
 top-repair-1,kano_ed,0392727,placed +11.98 ideal and global route +6.87 against the lane's clock tree views; detailed routing stopped in its fourth pass at 1279 violations,6.9,not recorded,-16.1,0,not run,not recorded,rtl_repair.rst
+ci-dry-22,kano_ed,20a90cf,.ci/run in a fresh clone with an empty HOME: 26 passed 0 failed,not timed,not timed,not timed,not routed,not run,not recorded,rtl_repair.rst
