@@ -1088,9 +1088,11 @@ five cycles before its first packet for the first word of previous-line
 counts and up to two before each packet that follows a packet of one
 four-group band. This holds for every legal group, up to 15 bitplanes beside
 a 30-bit codeword, because each reader refills at least as fast as its
-codewords, groups or signs use bits. The ``planes_one_lane`` and
-``planes_packet_starts`` cases hold every column to this time (column time
-check).
+codewords, groups or signs use bits. The ``planes_one_lane``,
+``planes_packet_starts`` and ``grants`` cases hold every column to this time
+(column time check). The ``workload`` and ``geometry`` cases carry the limits
+of their columns as well, because in them every lane has its next column
+before the current one ends.
 
 The ``geometry`` run is the tightest case of the testbench that meets the
 conditions: full geometry at eight packets a column, with 80 codewords of 18
@@ -1247,9 +1249,14 @@ The two order runs count coefficient beats from 20% to 90% of the expected
 beats, which takes in the end of the first line. They have no bar, because
 the interface requires slot runs.
 
-Four more cases of the testbench, run in CI but outside the sign-off bench,
-hold the data reader to the column time and the rate (Throughput). Each is
-seen to fail on the release 1.2 data reader.
+Eight more cases of the testbench, run in CI but outside the sign-off bench,
+hold the lane to the column time and the rate (Throughput). The two
+``planes`` and three ``order_planes`` cases are seen to fail on the release
+1.2 data reader. The three ``grants`` cases fail on the present RTL by one to
+three cycles in 6 to 9 of their 42 columns, because its bank arbiter serves
+the data reader first and another reader can then wait four cycles or more
+for its word at a packet start. A slice of the testbench holds at most 32,768
+beats, so a case on one lane has at most 42 columns.
 
 .. list-table::
    :header-rows: 1
@@ -1269,6 +1276,22 @@ seen to fail on the release 1.2 data reader.
        packet opening and closing with four groups of 15 bitplanes
      - every column meets its time, with the two-cycle wait after packets of
        one four-group band
+   * - ``grants_eight_groups``, ``tests/column_time.sh``
+     - one slot of one column, T of 0 to 3 in each band, about one group in
+       six above T. 21 columns in packets of bands 0 and 1, 2, 3, 4, 5 to 7,
+       8 and 9, 10, and 11 to 23, then 21 with packets of 8 or 16 groups
+       before longer ones and one to four planes above T
+     - every column meets its time
+   * - ``grants_four_groups``, ``tests/column_time.sh``
+     - the same slot and data, 42 columns in packets of bands 0, 1, 2, 3 to
+       7, 8, 9, 10 to 15 and 16 to 23
+     - every column meets its time, with four two-cycle waits
+   * - ``grants_count_words``, ``tests/column_time.sh``
+     - one slot of one column, T = 0, one to three packets. Even lines hold
+       15 bitplanes in every group of HL1 and LH1 of one component and odd
+       lines none, so those groups carry 30-bit codewords. A packet boundary
+       falls at the start, the middle or the end of that run
+     - every column meets its time
    * - ``order_planes15``, ``order_planes12``, ``order_planes10``,
        ``tests/rate_check.sh``
      - full geometry in slot runs at 1,504 bytes a column, eight packets, one

@@ -49,6 +49,9 @@ plusargs = [
     "+test=abort_skip",
     "+test=planes_one_lane +column_time",
     "+test=planes_packet_starts +column_time",
+    "+test=grants_eight_groups +column_time",
+    "+test=grants_four_groups +column_time",
+    "+test=grants_count_words +column_time",
 ]
 
 # GOALS
