@@ -569,11 +569,39 @@ request, and four credits carry one word a cycle. A group takes at most 60
 bits, so a window that takes a word whenever it has room never falls below
 64 bits while words keep coming. At the header the first early word enters
 the emptied window and the others follow one a cycle, so the fetch runs on
-across the packet boundary. The read arbiter serves the data reader first in
-each bank and the other readers round-robin. The data reader asks for
-consecutive words, which alternate banks, so it leaves each bank free at
-least every other cycle. A group of 15 bitplanes beside a 30-bit codeword
-and four signs loads each bank with about 0.74 reads a cycle.
+across the packet boundary.
+
+Each bank serves one read a cycle. Every request carries its slack, the
+cycles that the reader can wait for the word before it runs dry, counted at
+the reader's fastest use of bits and capped at seven:
+
+=============== ============= ============== ========================================
+reader          fastest use   restart after  slack of a running word
+                              the header
+=============== ============= ============== ========================================
+significance    1 bit         0 cycles       bits held, less 3
+count           30 bits       0 cycles       0, 0, 1, 3, 5 or 7 for 0 to 5 words held
+data            60 bits       2 cycles       words held, less 3
+sign            4 bits        4 cycles       bits held divided by 4, less 3
+=============== ============= ============== ========================================
+
+The three cycles taken off are the read. An early word's slack is the
+reader's restart delay plus the time that the early words already requested
+last, because the restart drops what is left of the window. It leaves out
+the read, as if the header were still three cycles away. Each bank grants
+the request with the least slack. At equal slack a word of the running
+sub-packet goes before an early word, then the data reader goes first and
+the other readers take turns. The significance reader restarts one cycle
+before the header when the packet is ready by then.
+
+At a packet start the significance and count readers, which restart first,
+therefore get their first words ahead of the data reader's early words, and
+early words of a packet or column that is still far off never hold up a
+window that is running dry. The data reader asks for consecutive words,
+which alternate banks, so it leaves each bank free at least every other
+cycle. A group of 15 bitplanes beside a 30-bit codeword and four signs loads
+each bank with about 0.74 reads a cycle. Slack only orders the requests, so
+an estimate that is off costs cycles, never data.
 
 The count decoder's window holds 128 bits and is ready for the next codeword
 with 32 bits in it. A word that lands while the window holds more than 64
@@ -1250,13 +1278,13 @@ beats, which takes in the end of the first line. They have no bar, because
 the interface requires slot runs.
 
 Eight more cases of the testbench, run in CI but outside the sign-off bench,
-hold the lane to the column time and the rate (Throughput). The two
-``planes`` and three ``order_planes`` cases are seen to fail on the release
-1.2 data reader. The three ``grants`` cases fail on the present RTL by one to
-three cycles in 6 to 9 of their 42 columns, because its bank arbiter serves
-the data reader first and another reader can then wait four cycles or more
-for its word at a packet start. A slice of the testbench holds at most 32,768
-beats, so a case on one lane has at most 42 columns.
+hold the lane to the column time and the rate (Throughput), and CI also
+checks the column times of ``workload`` and ``geometry``. The two ``planes``
+and three ``order_planes`` cases are seen to fail on the release 1.2 data
+reader. The three ``grants`` cases and ``geometry`` are seen to fail by one
+to three cycles in 6 to 9 columns each on a bank arbiter that serves the data
+reader first. A slice of the testbench holds at most 32,768 beats, so a case
+on one lane has at most 42 columns.
 
 .. list-table::
    :header-rows: 1

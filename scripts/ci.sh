@@ -48,11 +48,8 @@ run_step skid_stage tests/skid_stage.sh &
 run_step bit_reader tests/bit_reader_early.sh &
 # The builds of the whole testbench run one after another, to keep the machine's load down.
 (
-    run_step column_time_one_lane env JOBS=2 tests/column_time.sh "" planes_one_lane
-    run_step column_time_packet_starts env JOBS=2 tests/column_time.sh "" planes_packet_starts
-    run_step column_time_eight_groups env JOBS=2 tests/column_time.sh "" grants_eight_groups
-    run_step column_time_four_groups env JOBS=2 tests/column_time.sh "" grants_four_groups
-    run_step column_time_count_words env JOBS=2 tests/column_time.sh "" grants_count_words
+    run_step column_time env JOBS=2 tests/column_time.sh "" planes_one_lane planes_packet_starts \
+        grants_eight_groups grants_four_groups grants_count_words workload geometry
     run_step rate_planes env JOBS=2 tests/rate_check.sh
 ) &
 run_step function_lane signoff_step "$out/function_lane.signoff" run signoff/kano_lane.toml \

@@ -2,7 +2,9 @@
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${1:-$root/rtl}
-test=${2:-planes_one_lane}
+shift
+tests=("$@")
+[ ${#tests[@]} -gt 0 ] || tests=(planes_one_lane)
 
 fail() {
     echo "COLUMN TIME FAIL $*"
@@ -13,7 +15,9 @@ fail() {
 for tool in verilator python3 timeout make; do
     command -v $tool >/dev/null || fail "no $tool"
 done
-[ -d "$root/tests/cases/$test" ] || fail "no case folder tests/cases/$test"
+for test in "${tests[@]}"; do
+    [ -d "$root/tests/cases/$test" ] || fail "no case folder tests/cases/$test"
+done
 models_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 listed=$(python3 -c '
 import json, sys
@@ -51,20 +55,35 @@ status=$?
 [ $status -eq 0 ] || fail "build error in $rtl: $(grep -m 1 '%Error' "$work/build.log")"
 
 # RUN
-# The testbench reads its case from tests/cases, so it runs from the root.
+# The testbench reads its case from tests/cases, so it runs from the root. Every case runs, and
+# the script fails if any of them does.
 cd "$root"
-(timeout 120 "$work/obj/bench" "+test=$test" +column_time_report +period_ns=0.943 > "$work/run.log" 2>&1) 2> /dev/null
-status=$?
-grep -E '^(COLUMN |BENCH )' "$work/run.log"
-[ $status -eq 124 ] && fail "run time-out after 120 s"
-[ $status -eq 0 ] || fail "run exit $status"
+failed=()
+for test in "${tests[@]}"; do
+    log="$work/run_$test.log"
+    (timeout 120 "$work/obj/bench" "+test=$test" +column_time_report +period_ns=0.943 > "$log" 2>&1) 2> /dev/null
+    status=$?
+    grep -E '^(COLUMN |BENCH )' "$log" | sed "s/^/$test: /"
+    verdict=$(grep -m 1 -E '^COLUMN TIME (PASS|FAIL) ' "$log")
+    if [ $status -eq 124 ]; then
+        echo "COLUMN TIME FAIL $test: run time-out after 120 s"
+    elif [ $status -ne 0 ]; then
+        echo "COLUMN TIME FAIL $test: run exit $status"
+    elif ! grep -qx 'BENCH PASS' "$log"; then
+        # Every beat must also be right, or the column times mean nothing.
+        echo "COLUMN TIME FAIL $test: the testbench did not pass"
+    elif [ -z "$verdict" ]; then
+        echo "COLUMN TIME FAIL $test: no verdict from the monitor"
+    fi
+    case "$verdict" in
+        "COLUMN TIME PASS "*) [ $status -eq 0 ] && grep -qx 'BENCH PASS' "$log" && continue ;;
+    esac
+    failed+=("$test")
+done
 
 # RESULT
-# Every beat must also be right, or the column times mean nothing.
-grep -qx 'BENCH PASS' "$work/run.log" || fail "the testbench did not pass"
-verdict=$(grep -m 1 -E '^COLUMN TIME (PASS|FAIL) ' "$work/run.log")
-[ -n "$verdict" ] || fail "no verdict from the monitor"
-case "$verdict" in
-    "COLUMN TIME PASS "*) ;;
-    *) exit 1 ;;
-esac
+if [ ${#failed[@]} -gt 0 ]; then
+    echo "COLUMN TIME FAIL in ${failed[*]}"
+    exit 1
+fi
+echo "COLUMN TIME PASS ${tests[*]}"

@@ -184,6 +184,8 @@ module kano_lane (
     // PRECINCT BUFFER
 
     logic [3:0]       request;
+    logic [3:0][2:0]  request_slack;
+    logic [3:0]       request_early;
     logic [3:0][7:0]  request_address;
     logic [3:0]       request_half;
     logic [3:0]       grant;
@@ -199,6 +201,8 @@ module kano_lane (
         .rst_n           (reset_n),
         .scan_en         (scan_en),
         .request         (request),
+        .request_slack   (request_slack),
+        .request_early   (request_early),
         .request_address (request_address),
         .request_half    (request_half),
         .grant           (grant),
@@ -304,6 +308,8 @@ module kano_lane (
         .cancel             (cancel),
         .cancel_half        (cancel_half),
         .request            (request[0]),
+        .request_slack      (request_slack[0]),
+        .request_early      (request_early[0]),
         .request_address    (request_address[0]),
         .request_half       (request_half[0]),
         .grant              (grant[0]),
@@ -376,6 +382,8 @@ module kano_lane (
         .cancel          (cancel),
         .cancel_half     (cancel_half),
         .request         (request[1]),
+        .request_slack   (request_slack[1]),
+        .request_early   (request_early[1]),
         .request_address (request_address[1]),
         .request_half    (request_half[1]),
         .grant           (grant[1]),
@@ -470,6 +478,8 @@ module kano_lane (
         .cancel          (cancel),
         .cancel_half     (cancel_half),
         .request         (request[2]),
+        .request_slack   (request_slack[2]),
+        .request_early   (request_early[2]),
         .request_address (request_address[2]),
         .request_half    (request_half[2]),
         .grant           (grant[2]),
@@ -507,6 +517,8 @@ module kano_lane (
         .cancel          (cancel),
         .cancel_half     (cancel_half),
         .request         (request[3]),
+        .request_slack   (request_slack[3]),
+        .request_early   (request_early[3]),
         .request_address (request_address[3]),
         .request_half    (request_half[3]),
         .grant           (grant[3]),

@@ -1,6 +1,7 @@
 // Two-word bitstream window for readers that take a few bits per group.
 module lane_bit_reader #(
-    parameter int TAKE_BITS = 4
+    parameter int TAKE_BITS = 4,
+    parameter int RESTART_DELAY = 0
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
@@ -23,6 +24,8 @@ module lane_bit_reader #(
 
     // arbiter
     output logic                 request,
+    output logic [2:0]           request_slack,
+    output logic                 request_early,
     output logic [7:0]           request_address,
     output logic                 request_half,
     input  logic                 grant,
@@ -40,8 +43,18 @@ module lane_bit_reader #(
     logic [1:0]  early_landed;
     logic [63:0] early;
 
+    // A running word is asked for only once the following word has moved up, so the reader
+    // then holds the current word alone.
+    logic [2:0] held_slack;
+    logic [6:0] held_cycles;
+
+    assign held_cycles = current_bits / 7'(TAKE_BITS);
+    assign held_slack = held_cycles < 7'd3 ? 3'd0 : held_cycles > 7'd10 ? 3'd7 : 3'(held_cycles - 7'd3);
+
     lane_word_fetch #(
-        .PREFETCH_WORDS (1)
+        .PREFETCH_WORDS  (1),
+        .CYCLES_PER_WORD (64 / TAKE_BITS),
+        .RESTART_DELAY   (RESTART_DELAY)
     ) u_fetch (
         .clk             (clk),
         .rst_n           (rst_n),
@@ -55,15 +68,19 @@ module lane_bit_reader #(
         .cancel_half     (cancel_half),
         .room            ({3'b000, !following_valid}),
         .land            (land),
+        .held_slack      (held_slack),
         .accept          (accept),
         .loaded_all_next (loaded_all_next),
         .early_accept    (early_accept),
         .early_index     (),
         .early_landed    (early_landed),
         .request         (request),
+        .request_slack   (request_slack),
+        .request_early   (request_early),
         .request_address (request_address),
         .request_half    (request_half),
-        .grant           (grant)
+        .grant           (grant),
+        .inflight_after  ()
     );
 
     // BITS AHEAD

@@ -31,6 +31,8 @@ module lane_count_decoder (
 
     // arbiter
     output logic        request,
+    output logic [2:0]  request_slack,
+    output logic        request_early,
     output logic [7:0]  request_address,
     output logic        request_half,
     input  logic        grant,
@@ -158,8 +160,13 @@ module lane_count_decoder (
     // the cycle in which the packet's last group leaves.
     assign restart = take & next_valid & next_header & next_restart;
 
+    logic [2:0]   held_slack;
+    logic [1:0]   inflight_after;
+
     lane_word_fetch #(
-        .PREFETCH_WORDS (2)
+        .PREFETCH_WORDS  (2),
+        .CYCLES_PER_WORD (2),
+        .RESTART_DELAY   (0)
     ) u_fetch (
         .clk             (clk),
         .rst_n           (rst_n),
@@ -173,15 +180,19 @@ module lane_count_decoder (
         .cancel_half     (cancel_half),
         .room            (room),
         .land            (land),
+        .held_slack      (held_slack),
         .accept          (accept),
         .loaded_all_next (loaded_all_next),
         .early_accept    (early_accept),
         .early_index     (early_index),
         .early_landed    (early_landed),
         .request         (request),
+        .request_slack   (request_slack),
+        .request_early   (request_early),
         .request_address (request_address),
         .request_half    (request_half),
-        .grant           (grant)
+        .grant           (grant),
+        .inflight_after  (inflight_after)
     );
 
     // EARLY WORDS
@@ -353,6 +364,11 @@ module lane_count_decoder (
     // ready and room are registered because step fans out to the whole shift select
     // and room starts the arbitration. Room counts the queue with the window.
     logic [8:0] held_after;
+    logic [3:0] held_words;
+
+    // A word lasts 2.1 cycles at 30 bits a group, so 0 to 4 words have 0, 0, 1, 3 and 5 cycles
+    // to spare after the read.
+    assign held_words = {1'b0, held_after[8:6]} + {2'd0, inflight_after};
 
     assign bits_after = restart ? {early_landed, 6'd0} : filled_bits - used_bits;
     assign held_after = {1'b0, bits_after} + {1'b0, queue_after, 6'd0};
@@ -362,10 +378,18 @@ module lane_count_decoder (
             window_bits <= 8'd0;
             ready <= 1'b1;
             room <= 4'b0111;
+            held_slack <= 3'd0;
         end else begin
             window_bits <= bits_after;
             ready <= (bits_after >= 8'd32) | (loaded_all_next & (queue_after == 2'd0));
             room <= {1'b0, held_after <= 9'd64, held_after <= 9'd128, held_after <= 9'd192};
+            case (held_words)
+                4'd0, 4'd1: held_slack <= 3'd0;
+                4'd2:       held_slack <= 3'd1;
+                4'd3:       held_slack <= 3'd3;
+                4'd4:       held_slack <= 3'd5;
+                default:    held_slack <= 3'd7;
+            endcase
         end
     end
 

@@ -29,6 +29,8 @@ module lane_magnitude_unpacker #(
 
     // arbiter
     output logic        request,
+    output logic [2:0]  request_slack,
+    output logic        request_early,
     output logic [7:0]  request_address,
     output logic        request_half,
     input  logic        grant,
@@ -59,10 +61,15 @@ module lane_magnitude_unpacker #(
     logic [2:0]       early_index;
     logic [2:0]       early_landed;
 
+    logic [2:0]       held_slack;
+    logic [2:0]       inflight_after;
+
     lane_word_fetch #(
-        .PREFETCH_WORDS (4),
-        .INFLIGHT_BITS  (3),
-        .EARLY_IN_QUEUE (1)
+        .PREFETCH_WORDS  (4),
+        .INFLIGHT_BITS   (3),
+        .EARLY_IN_QUEUE  (1),
+        .CYCLES_PER_WORD (1),
+        .RESTART_DELAY   (2)
     ) u_fetch (
         .clk             (clk),
         .rst_n           (rst_n),
@@ -76,15 +83,19 @@ module lane_magnitude_unpacker #(
         .cancel_half     (cancel_half),
         .room            (room),
         .land            (land),
+        .held_slack      (held_slack),
         .accept          (accept),
         .loaded_all_next (loaded_all_next),
         .early_accept    (early_accept),
         .early_index     (early_index),
         .early_landed    (early_landed),
         .request         (request),
+        .request_slack   (request_slack),
+        .request_early   (request_early),
         .request_address (request_address),
         .request_half    (request_half),
-        .grant           (grant)
+        .grant           (grant),
+        .inflight_after  (inflight_after)
     );
 
     // LANDING QUEUE
@@ -229,6 +240,11 @@ module lane_magnitude_unpacker #(
 
     assign nibbles_after = restart ? {2'd0, restart_word, 4'd0} : filled_nibbles - (step ? {3'd0, in_planes} : 7'd0);
 
+    // Words of the running sub-packet held or coming, for the arbiter
+    logic [4:0] held_words;
+
+    assign held_words = {2'd0, nibbles_after[6:4]} + {2'd0, queue_after - early_after} + {2'd0, inflight_after};
+
     // ready and room are registered, because step fans out to the whole shift select and room
     // starts the arbitration.
     always_ff @(posedge clk) begin
@@ -236,7 +252,9 @@ module lane_magnitude_unpacker #(
             window_nibbles <= 7'd0;
             ready <= 1'b1;
             room <= 8'b0000_1111;
+            held_slack <= 3'd0;
         end else begin
+            held_slack <= held_words < 5'd3 ? 3'd0 : held_words > 5'd10 ? 3'd7 : 3'(held_words - 5'd3);
             window_nibbles <= nibbles_after;
             ready <= (nibbles_after >= 7'd16) | (loaded_all_next & (queue_after == early_after));
             for (int i = 0; i < 8; i++)

@@ -6,6 +6,8 @@ module lane_read_arbiter (
 
     // readers: 0 significance, 1 count, 2 data, 3 sign
     input  logic [3:0]       request,
+    input  logic [3:0][2:0]  request_slack,   // cycles that the word has to spare
+    input  logic [3:0]       request_early,   // the word opens the next sub-packet
     input  logic [3:0][7:0]  request_address,
     input  logic [3:0]       request_half,
     output logic [3:0]       grant,
@@ -60,13 +62,21 @@ module lane_read_arbiter (
 
     // BANK ARBITRATION
 
-    // Each bank parity serves the data reader first and the other readers round-robin. The
-    // data reader needs up to 60 bits a cycle from one request port, so a grant it lost could
-    // not be made up. Its words alternate banks, so it leaves each bank free every other cycle.
+    // Each bank serves the request with the least slack, so the reader that would run dry first
+    // gets its word. At equal slack a running sub-packet's word goes ahead of an early word of the
+    // next one, then the data reader goes first, because it needs up to 60 bits a cycle from one
+    // request port, and the others take turns.
     localparam logic [1:0] DATA_READER = 2'd2;
+
+    logic [3:0][3:0] rank;
+
+    for (genvar reader = 0; reader < 4; reader++) begin : g_rank
+        assign rank[reader] = {request_slack[reader], request_early[reader]};
+    end
 
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
         logic [3:0] bank_request;
+        logic [3:0] first;
         logic [3:0] bank_grant;
         logic [1:0] pointer;
         logic [1:0] chosen;
@@ -75,12 +85,22 @@ module lane_read_arbiter (
         assign bank_request = request & ~blocked & (bank == 0 ? ~odd_request : odd_request);
 
         always_comb begin
+            for (int reader = 0; reader < 4; reader++) begin
+                first[reader] = bank_request[reader];
+                for (int other = 0; other < 4; other++) begin
+                    if (bank_request[other] && rank[other] < rank[reader])
+                        first[reader] = 1'b0;
+                end
+            end
+        end
+
+        always_comb begin
             chosen = pointer;
             for (int offset = 3; offset >= 0; offset--) begin
-                if (bank_request[pointer + 2'(offset)])
+                if (first[pointer + 2'(offset)])
                     chosen = pointer + 2'(offset);
             end
-            if (bank_request[DATA_READER])
+            if (first[DATA_READER])
                 chosen = DATA_READER;
         end
 

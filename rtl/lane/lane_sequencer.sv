@@ -39,6 +39,8 @@ module lane_sequencer (
 
     // significance reader to the arbiter
     output logic            request,
+    output logic [2:0]      request_slack,
+    output logic            request_early,
     output logic [7:0]      request_address,
     output logic            request_half,
     input  logic            grant,
@@ -352,6 +354,8 @@ module lane_sequencer (
         .ahead           (sig_bit),
         .ready           (sig_ready),
         .request         (request),
+        .request_slack   (request_slack),
+        .request_early   (request_early),
         .request_address (request_address),
         .request_half    (request_half),
         .grant           (grant),

@@ -23,6 +23,8 @@ module lane_sign_unpacker (
 
     // arbiter
     output logic        request,
+    output logic [2:0]  request_slack,
+    output logic        request_early,
     output logic [7:0]  request_address,
     output logic        request_half,
     input  logic        grant,
@@ -56,7 +58,8 @@ module lane_sign_unpacker (
     end
 
     lane_bit_reader #(
-        .TAKE_BITS (4)
+        .TAKE_BITS     (4),
+        .RESTART_DELAY (4)
     ) u_reader (
         .clk             (clk),
         .rst_n           (rst_n),
@@ -73,6 +76,8 @@ module lane_sign_unpacker (
         .ahead           (ahead),
         .ready           (ready),
         .request         (request),
+        .request_slack   (request_slack),
+        .request_early   (request_early),
         .request_address (request_address),
         .request_half    (request_half),
         .grant           (grant),

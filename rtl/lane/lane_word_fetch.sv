@@ -3,6 +3,8 @@ module lane_word_fetch #(
     parameter int PREFETCH_WORDS = 2,
     parameter int INFLIGHT_BITS = 2,
     parameter bit EARLY_IN_QUEUE = 0,   // early words share the reader's credits
+    parameter int CYCLES_PER_WORD = 1,  // cycles that one word lasts at the reader's fastest
+    parameter int RESTART_DELAY = 0,    // cycles from the header's issue to the reader's restart
     localparam int EARLY_BITS = PREFETCH_WORDS > 3 ? 3 : 2
 ) (
     input  logic       clk,
@@ -21,6 +23,7 @@ module lane_word_fetch #(
     // window
     input  logic [2**INFLIGHT_BITS-1:0] room,   // room[i]: the reader can take i + 1 more words
     input  logic       land,
+    input  logic [2:0] held_slack,      // cycles to spare for the running sub-packet's next word
     output logic       accept,
     output logic       loaded_all_next, // no word of the sub-packet is left to come
 
@@ -31,9 +34,12 @@ module lane_word_fetch #(
 
     // arbiter
     output logic       request,
+    output logic [2:0] request_slack,
+    output logic       request_early,
     output logic [7:0] request_address,
     output logic       request_half,
-    input  logic       grant
+    input  logic       grant,
+    output logic [INFLIGHT_BITS-1:0] inflight_after
 );
 
     logic [7:0] slot_words;
@@ -144,18 +150,31 @@ module lane_word_fetch #(
     assign inflight_next = inflight + INFLIGHT_BITS'(current_grant) - INFLIGHT_BITS'(land_kept);
     assign dropping_next = dropping - {2'b00, land_dropped};
 
+    assign inflight_after = !restart ? inflight_next
+                          : pending_full ? INFLIGHT_BITS'(early_inflight_next) : '0;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             inflight <= '0;
             dropping <= 3'd0;
-        end else if (restart) begin
-            inflight <= pending_full ? INFLIGHT_BITS'(early_inflight_next) : '0;
-            dropping <= dropping_next + 3'(inflight_next);
         end else begin
-            inflight <= inflight_next;
-            dropping <= dropping_next;
+            inflight <= inflight_after;
+            dropping <= restart ? dropping_next + 3'(inflight_next) : dropping_next;
         end
     end
+
+    // SLACK
+
+    // A request carries the cycles that its word has to spare, up to seven, so that the arbiter
+    // can serve the reader that runs dry first. A running word's slack is what the reader holds
+    // at its fastest, less the three cycles of the read. An early word's slack is the delay from
+    // the header to the reader's restart, plus what the early words already asked for hold,
+    // because the restart drops what is left of the window. It leaves out the read, as if the
+    // header were still three cycles away. Slack only orders the requests, so an estimate that
+    // is off costs cycles, never data.
+    function automatic logic [2:0] slack_of(int cycles);
+        return cycles < 0 ? 3'd0 : cycles > 7 ? 3'd7 : 3'(cycles);
+    endfunction
 
     // ADDRESS AND LENGTH
 
@@ -198,6 +217,8 @@ module lane_word_fetch #(
         assign request = (more_words & room[inflight]) | early_request;
     end
     assign request_address = more_words ? address : early_address;
+    assign request_early = !more_words;
+    assign request_slack = more_words ? held_slack : slack_of(int'(early_issued) * CYCLES_PER_WORD + RESTART_DELAY);
     assign request_half = more_words ? half : slot_half;
 
 endmodule

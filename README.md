@@ -31,7 +31,7 @@ and say so. No `make signoff` has run on the present RTL.
 | throughput, workload | at least 22.65 coefficients per cycle | 23.74 (release 1.2: 23.74) | bench `workload` on RTL, in `lane-record-14` and CI |
 | throughput, full geometry, 8 packets, 80 codewords of 18 to 30 bits a column | at least 22.65 | 23.60 (release 1.2: 23.57) | bench `geometry` on RTL, same runs |
 | throughput, full geometry with runs of 120 to 192 groups of 10 to 15 bitplanes | at least 22.65 | 23.60 to 23.61 (release 1.2 RTL: 21.73 to 22.59) | `tests/rate_check.sh` on `order_planes15`, `12` and `10`, CI |
-| one code group per lane per cycle | a column of `P` packets in `768 + P` cycles plus the stated waits | every column within its limit on `planes_one_lane` and `planes_packet_starts`, 773 of 774 and 780 of 781 at most (release 1.2 RTL: over by up to 77 and 35 cycles). Missed on `grants_eight_groups` (782 of 781), `grants_four_groups` (790 of 789) and `grants_count_words` (779 of 776), and on `geometry` (786 of 783) | `tests/column_time.sh` on those cases, CI and extra bench runs (`geometry` outside CI) |
+| one code group per lane per cycle | a column of `P` packets in `768 + P` cycles plus the stated waits | every column within its limit in `planes_one_lane`, `planes_packet_starts`, the three `grants` cases, `workload` and `geometry` (the arbiter that served the data reader first missed `grants_eight_groups` at 782 of 781, `grants_four_groups` at 790 of 789, `grants_count_words` at 779 of 776 and `geometry` at 786 of 783) | `tests/column_time.sh` on those cases, CI; the `planes` and `grants` cases also in extra bench runs |
 | a slot's geometry change leaves the other slots decoding | no zero column on an unchanged slot | `reconfigure_slots` passes (release 1.2 RTL: 18 zero columns) | extra bench run, CI |
 | codewords of 18 to 30 bits | one cycle each | no codeword waits with 32 bits in the window (1,183 long codewords); the release 1.0 decoder fails the same test 1,092 times | `tests/count_decoder_cycles.sh`, CI |
 | lane setup at SS, 943 ps | slack at least 0 | +23.3 ps, straight after detailed routing with no Vt swap (release 1.2: +18.5 ps after 67 Vt swaps, -10.58 ps after routing) | `lane-record-14` on the `lane-repair-1` build of `0392727` |
@@ -68,7 +68,7 @@ measured it (run record of the data reader and column base repair):
 - The skid stage is release 1.2's two-entry FIFO again, because the output
   register version of release 1.3's work missed setup at the top by 43.3 ps
   (`top-signoff-13`, run record of release 1.3).
-- CI runs the column time check on five cases and the rate check on three,
+- CI runs the column time check on seven cases and the rate check on three,
   and the extra bench runs the column time monitor in five more runs and the
   `reconfigure_slots` case.
 - The spare cells, the reset of `trunc_shift`, the per-phase reset check and
@@ -93,11 +93,6 @@ Open, each listed in the specification or in `signoff/pending`:
 - A packet that follows a packet of one four-group band can wait up to two
   cycles for the sign reader's hand-over, and the first packet of a column up
   to five for its previous-line counts (specification, Throughput).
-- Columns miss their time by one to three cycles in the three `grants` cases
-  and in `geometry`, because the bank arbiter serves the data reader first
-  and another reader can wait four cycles or more for a bank at a packet
-  start. The `grants` steps of CI and their extra bench runs fail until the
-  arbiter is mended.
 - A malformed codeword cut at the end of its sub-packet wraps the count
   reader's fill level, which the undefined column absorbs (design review
   N10).
@@ -130,7 +125,7 @@ Open, each listed in the specification or in `signoff/pending`:
 | `make lane-check-floorplan` / `make top-check-floorplan TOP_CHECK_DB=...` | each level's floorplan, pin order, scan, layer and supply checks on a database |
 | `make top-picture` | the picture above, from the top's final database |
 | `python3 model/gen_cases.py` | writes the test cases in `tests/cases/` from the model |
-| `tests/column_time.sh [RTL] [CASE]` / `tests/rate_check.sh [RTL]` | the column times of a case with a `column_cycles.hex` file, and the rates of the `order_planes` cases, on an RTL folder |
+| `tests/column_time.sh [RTL] [CASE...]` / `tests/rate_check.sh [RTL]` | the column times of the cases with a `column_cycles.hex` file, from one build, and the rates of the `order_planes` cases, on an RTL folder |
 | `make top-scan-settle` | how long `scan_en` must settle before a clock edge on the final top |
 
 The SRAM release has no 256x64 shape. `scripts/make_platform.sh` copies the
