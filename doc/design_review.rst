@@ -989,6 +989,9 @@ cycles, stalls of 1, 2 and 10 cycles, resets at six phases, scan loads, and
 32, 64, 65 and 128. The models found no lost, repeated or reordered beat and
 no cycle where a copy differs from ``window_bits``, and a rate equal to the
 share of cycles with ``coef_ready`` high. The table lists the faults found.
+The output register skid stage (K1, and M1, M2, M6 and M7 below) is no longer in
+the RTL. The skid stage is the two-entry FIFO again, which the specification
+describes (Merger and skid stage).
 M8 came from the first lane placements after the review, and its fix (eight
 copies sharing one shifter) was not reviewed again. It keeps the reviewed
 rule that every copy loads what ``window_bits`` loads, and the unit test of

@@ -446,22 +446,20 @@ Merger and skid stage
 Each lane has a six-entry elastic buffer in the merger, and the lane holds one
 credit for each entry. Each cycle in which the skid stage has room, the head
 of every non-empty buffer moves into its slice of one bus beat. The skid stage
-drives ``coef_data``, ``coef_user`` and ``coef_valid`` from an output register,
-with one skid entry behind it. The output register loads when it is empty or
-``coef_ready`` is high, from the skid entry if that is full and otherwise from
-the beat being pushed. The skid entry is written on every push and counts as
-full only when the push meets a full output register that does not move.
-``room`` is the skid entry being empty, so a push always finds it free.
-``coef_ready`` reaches only the output register's load selects and the
-valid flags, and never a clock gate. Each slice has its own copy of the
-output flag, which meets ``coef_ready`` in a gate beside the slice's pins,
-and ``coef_valid`` comes from a flag of its own. The stage holds 402 output
-and 402 skid flip-flops and nine flags, where the two-entry FIFO of release
-1.2 held 804 entry flip-flops and 24 copies of its read pointer. Both clock
-gates open during reset, so that the user flags are cleared. The credit loop is five cycles (merger
-credit register, lane credit flop, lane output flop, merger port register,
-buffer entry), so six entries carry one beat per cycle per lane with one to
-spare.
+is a two-entry FIFO. Each entry holds one bus beat (64 data and three user
+bits for each of the six slices) behind a clock gate of its own, which opens
+only for a push into that entry. Registered write and read pointers select the
+entries, and ``room`` is a register, so a push always finds its entry free.
+``coef_valid`` is the valid flag of the head entry. ``coef_ready`` reaches only
+the read pointer and the flags, and never a clock gate or a data flip-flop.
+Each quarter of a slice selects its entry with its own copy of the read
+pointer, placed beside the quarter's pins, so that no register drives more
+than 19 multiplexers. The stage holds 804 entry flip-flops, the write and read
+pointers, two valid flags, the ``room`` register and 24 copies of the read
+pointer. Both clock gates open during reset, so that the user flags are
+cleared. The credit loop is five cycles (merger credit register, lane credit
+flop, lane output flop, merger port register, buffer entry), so six entries
+carry one beat per cycle per lane with one to spare.
 
 Lane
 ----
@@ -1584,22 +1582,7 @@ power-up reset       1               233                    233
 both resets          168             168                    168
 ==================== =============== ====================== =======
 
-An eighth reason is the top's placed timing in release 1.2 (``top-place-12``,
-SS with ideal clocks). Its worst paths, -101.9 ps, ran from ``coef_ready``
-through the pop to the 24 copies of the skid stage's read pointer, and the
-copies' paths through the multiplexer to ``coef_data`` came next. The routed
-top met both only because its clock tree reached the skid stage late.
-Release 1.3 moves the multiplexer to the input side (design review K1 and
-M1): the skid stage drives the bus from an output register, which loads
-under ``coef_ready``, and a skid entry behind it takes a beat that meets a
-full output register that does not move. With setup repaired at placement,
-the top places at +9.3 ps from ``coef_ready`` to the output register and
-+76.5 ps from the register to ``coef_data`` (``top-place-13c``), where the
-first placement of the new stage without that repair missed by 255.6 ps
-(``top-place-13a``). The bus protocol at the ports is unchanged, and the
-bench gives the same rates (23.74 and 23.57 coefficients per cycle).
-
-A ninth reason is the lane's routed timing in release 1.2
+An eighth reason is the lane's routed timing in release 1.2
 (``lane-route-12``). Its worst path ran from ``window_bits[0]`` through a
 BUFx6f with a fan-out of 76 into the refill shifter and missed by 10.58 ps
 after detailed routing, so the lane signed off only after the ECO's 67 Vt
