@@ -1331,3 +1331,110 @@ a 30-bit codeword loads each bank about 0.74 reads a cycle, the fixed bases
 map the 60 global indices onto distinct count store entries at six and eight
 lanes (240 and 192 of 256 words), and the two-entry FIFO of the skid stage
 carries one beat a cycle and resumes without a gap.
+
+Review of the bank arbitration by slack
+---------------------------------------
+
+The bank arbitration by slack was reviewed against the requirements and the
+changed plan alone, with a cycle model of the four readers and two banks.
+The first form was built into the RTL before the review ended, so the
+review's fixes S1, S2, S3 and S7 went into the RTL afterwards, and the lane
+was laid out from the second form. The reviewed plan gave early words a
+slack as if their header were always three cycles away, took three cycles
+off a running word and floored slack at zero. The model worked eight-group
+packets at 15 bitplanes, back-to-back four-group packets, long empty runs
+with the next column pending, first words that all fall in one bank, padded
+sub-packets and 2,500 random legal columns. The table lists its findings.
+The model reads the plan where it is silent, and its own failure counts
+are the model's, not the RTL's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An early word ranked as if its header were three cycles away. A far
+       packet's early word at slack 0 then took a bank from a data word
+       with no slack left, and packet 1 of an eight-group column stalled a
+       cycle (137 of 1,000 random columns in the model).
+     - high
+     - The sequencer counts the groups before its next header
+       (``header_distance``, at most 7), and an early word's slack is that
+       count plus the restart delay plus what the earlier early words hold,
+       less five.
+     - ``grants`` cases and ``geometry`` (column time check).
+       ``grants_random`` passes on both forms, so no case here shows the
+       fault on the RTL
+   * - S2
+     - A word granted in cycle ``t`` is used from ``t + 4``, so taking three
+       cycles off a running word's supply ranks it a cycle late. The count
+       row listed five words, which the window and queue alone cannot hold.
+     - medium
+     - Four cycles come off. Held words include the words in flight, which
+       is how five count words arise.
+     - column time check on all seven cases
+   * - S3
+     - After a four-group packet the sign reader gets the next sub-packet
+       only at the header, so its early word had a slack of 1 but was ranked
+       at 4, and the sign stage waited three cycles.
+     - medium
+     - The header distance covers it (S1).
+     - ``grants_four_groups``, ``geometry`` (packets after bands 8 and 16)
+   * - S4
+     - A data sub-packet that ends in whole padding words holds the data
+       reader's four credits with them, so the next packet's early fetch
+       starts late: one cycle with two padding words, three with four.
+     - medium
+     - Not built. The specification states the exception to the column
+       time (Throughput). A fix would stop requests once the requested
+       words cover the remaining groups, and give early words landing slots
+       of their own.
+     - no case, open
+   * - S5
+     - Early words of the next column could be read from a half that is
+       still being written.
+     - medium
+     - No change. A request into the half that the writer holds open
+       waits (``blocked`` in the read arbiter), and a half is handed to the
+       sequencer only once it is full.
+     - bench ``packets``, ``rx_reset_columns``
+   * - S6
+     - The plan did not say that the measured rates are six-lane figures,
+       and the bits per coefficient that it gave for 1,504-byte columns
+       belong to 1,600 bytes.
+     - medium
+     - The specification says that the testbench runs six lanes, and gives
+       3.4 and 4.0 bits per coefficient at 1,600 bytes and 3.1 and 3.8 at
+       1,504.
+     - bench ``geometry`` at six lanes (23.61)
+   * - S7
+     - Slack floored at zero let a dry reader lose a tie to the data reader
+       with a word in hand, and the data reader can ask one bank twice in a
+       row at a sub-packet boundary.
+     - low
+     - Slack runs from -8 to 7, so an overdue reader ranks first. The
+       specification says that data alternates banks inside a sub-packet.
+     - column time check
+   * - S8
+     - The plan left open each reader's first use after the header, the
+       rank of an early request still waiting at the restart, and the
+       encoding of negative slack.
+     - low
+     - The specification gives the restart delays and the encoding. A
+       waiting early request becomes a running one at the restart, because
+       the fetch's running words then include it.
+     - column time check
+
+The review found these claims to hold: full groups inside a packet never
+stall (the data reader's credits carry 64 bits a cycle against 60, the count
+reader's 48 against 30), one-band packets back to back wait at most two
+cycles, an empty run with the next column pending never stalls, no request
+waited more than six cycles in 500 random columns without padding, and the
+throughput arithmetic checks. It did not check the writer, the count store,
+resets, the arbiter's timing at 943 ps, or whether real streams carry whole
+padding words inside sub-packets.

@@ -570,36 +570,48 @@ the emptied window and the others follow one a cycle, so the fetch runs on
 across the packet boundary.
 
 Each bank serves one read a cycle. Every request carries its slack, the
-cycles that the reader can wait for the word before it runs dry, counted at
-the reader's fastest use of bits and capped at seven:
+cycles that the word can wait before its reader runs dry, from -8 to 7. A
+word granted in cycle ``t`` lands at the end of ``t + 3`` and is used from
+``t + 4``, so a running word's slack is the time that the reader's held
+words last at its fastest use, less four. Held words are the window, the
+queue and the words in flight of the running sub-packet.
 
-=============== ============= ============== ========================================
-reader          fastest use   restart after  slack of a running word
-                              the header
-=============== ============= ============== ========================================
-significance    1 bit         0 cycles       bits held, less 3
-count           30 bits       0 cycles       0, 0, 1, 3, 5 or 7 for 0 to 5 words held
-data            60 bits       2 cycles       words held, less 3
-sign            4 bits        4 cycles       bits held divided by 4, less 3
-=============== ============= ============== ========================================
+=============== ================== ============== =========================================
+reader          fastest use        restart after  slack of a running word
+                                   the header
+=============== ================== ============== =========================================
+significance    1 bit in 4 cycles  0 cycles       4 x bits held, less 4
+count           30 bits a cycle    0 cycles       -4, -2, 0, 2, 4, 6 for 0 to 5 words held
+data            60 bits a cycle    2 cycles       words held, less 4
+sign            4 bits a cycle     4 cycles       bits held divided by 4, less 4
+=============== ================== ============== =========================================
 
-The three cycles taken off are the read. An early word's slack is the
-reader's restart delay plus the time that the early words already requested
-last, because the restart drops what is left of the window. It leaves out
-the read, as if the header were still three cycles away. Each bank grants
-the request with the least slack. At equal slack a word of the running
+An early word waits for the next header, then for the reader's restart, and
+then for the early words already requested to be used. The sequencer counts
+the groups left before its next header (``header_distance``, at most 7), and
+an early word's slack is that count plus the restart delay plus the time
+that the earlier early words last, less five: four for the read and one
+because the count is a register behind the sequencer. Each bank grants the
+request with the least slack. At equal slack a word of the running
 sub-packet goes before an early word, then the data reader goes first and
 the other readers take turns. The significance reader restarts one cycle
 before the header when the packet is ready by then.
 
-At a packet start the significance and count readers, which restart first,
-therefore get their first words ahead of the data reader's early words, and
-early words of a packet or column that is still far off never hold up a
-window that is running dry. The data reader asks for consecutive words,
-which alternate banks, so it leaves each bank free at least every other
-cycle. A group of 15 bitplanes beside a 30-bit codeword and four signs loads
-each bank with about 0.74 reads a cycle. Slack only orders the requests, so
-an estimate that is off costs cycles, never data.
+Early words of a packet or column that is still far off therefore carry a
+slack of 7 and never hold up a window that is running dry, and at a packet
+start the significance and count readers, which restart first, get their
+first words ahead of the data reader's early words. The data reader asks for
+consecutive words, which alternate banks, so inside a sub-packet it leaves
+each bank free at least every other cycle. A group of 15 bitplanes beside a
+30-bit codeword and four signs loads each bank with about 0.74 reads a
+cycle. Slack only orders the requests, so an estimate that is off costs
+cycles, never data.
+
+The early fetch starts only once every word of the running sub-packet has
+been requested. Whole words of padding at the end of a sub-packet are
+requested like data and hold the data reader's credits, so a packet after a
+data sub-packet with two or more padding words can start late (design
+review S4).
 
 The count decoder's window holds 128 bits and is ready for the next codeword
 with 32 bits in it. A word that lands while the window holds more than 64
@@ -1074,8 +1086,9 @@ arrive within 135.7 core cycles, in which the ingress carries
 135.7 x 11.79 = 1,600 bytes. A column may therefore take at most 1,600 bytes
 on the wire, headers and padding included. The bar of 22.65 sits just above
 that demand, so columns at the bound cap the rate at 22.63 by the ingress
-alone, and the bar is measured with columns of up to 1,504 bytes. That is about 3.4 bits per
-coefficient at eight packets and 4.0 at one, and at 4.17 bits per
+alone, and the bar is measured with columns of up to 1,504 bytes. A column
+of 1,600 bytes carries about 3.4 bits per coefficient at eight packets and
+4.0 at one, and one of 1,504 bytes about 3.1 and 3.8. At 4.17 bits per
 coefficient the raw ingress alone equals the demand.
 
 The dispatcher sends columns in ingress order, and a lane holds one column in
@@ -1114,16 +1127,20 @@ five cycles before its first packet for the first word of previous-line
 counts and up to two before each packet that follows a packet of one
 four-group band. This holds for every legal group, up to 15 bitplanes beside
 a 30-bit codeword, because each reader refills at least as fast as its
-codewords, groups or signs use bits. The ``planes_one_lane``,
-``planes_packet_starts`` and ``grants`` cases hold every column to this time
-(column time check). The ``workload`` and ``geometry`` cases carry the limits
+codewords, groups or signs use bits, and the read arbiter serves the reader
+that would run dry first (Decoding a column). It does not hold for a data
+sub-packet that ends in two or more whole padding words, which in the
+review's model delayed the next packet by one cycle with two such words,
+three with four and four with eight (design review S4). The ``planes_one_lane``, ``planes_packet_starts`` and
+``grants`` cases hold every column to this time (column time check). The ``workload`` and ``geometry`` cases carry the limits
 of their columns as well, because in them every lane has its next column
 before the current one ends.
 
-The ``geometry`` run is the tightest case of the testbench that meets the
+The testbench runs six lanes, so every rate below is a six-lane figure. The
+``geometry`` run is the tightest case of the testbench that meets the
 conditions: full geometry at eight packets a column, with 80 codewords of 18
 to 30 bits in every column after the first line and columns of up to 1,504
-bytes. It measures 23.60 coefficients per cycle against the bar of 22.65, a
+bytes. It measures 23.61 coefficients per cycle against the bar of 22.65, a
 margin of 4.2%. Its losses are the eight header beats of each column, the
 first count read of each column and a wait for the hand-over after the
 shortest packets. The ``workload`` run measures 23.74, a margin of 4.8%. The
@@ -1275,13 +1292,14 @@ The two order runs count coefficient beats from 20% to 90% of the expected
 beats, which takes in the end of the first line. They have no bar, because
 the interface requires slot runs.
 
-Eight more cases of the testbench, run in CI but outside the sign-off bench,
+Nine more cases of the testbench, run in CI but outside the sign-off bench,
 hold the lane to the column time and the rate (Throughput), and CI also
 checks the column times of ``workload`` and ``geometry``. The two ``planes``
 and three ``order_planes`` cases are seen to fail on the release 1.2 data
-reader. The three ``grants`` cases and ``geometry`` are seen to fail by one
-to three cycles in 6 to 9 columns each on a bank arbiter that serves the data
-reader first. A slice of the testbench holds at most 32,768 beats, so a case
+reader. ``grants_eight_groups``, ``grants_four_groups``,
+``grants_count_words`` and ``geometry`` are seen to fail by one to three
+cycles in 6 to 9 columns each on a bank arbiter that serves the data reader
+first. ``grants_random`` has not been seen to fail. A slice of the testbench holds at most 32,768 beats, so a case
 on one lane has at most 42 columns.
 
 .. list-table::
@@ -1317,6 +1335,11 @@ on one lane has at most 42 columns.
        15 bitplanes in every group of HL1 and LH1 of one component and odd
        lines none, so those groups carry 30-bit codewords. A packet boundary
        falls at the start, the middle or the end of that run
+     - every column meets its time
+   * - ``grants_random``, ``tests/column_time.sh``
+     - one slot of one column, T = 0, 42 columns of two to eight random
+       packets, each opening with 0 to 12 and closing with 0 to 8 groups of
+       15 bitplanes, columns of at most 1,504 bytes
      - every column meets its time
    * - ``order_planes15``, ``order_planes12``, ``order_planes10``,
        ``tests/rate_check.sh``

@@ -102,7 +102,8 @@ def lane_rate(model, gap):
 # A column takes its beats, up to five cycles before the first packet for the previous-line
 # counts, and up to two before every packet that follows a packet of one four-group band.
 COLUMN_TIME_CASES = {"planes_one_lane", "planes_packet_starts", "workload", "geometry",
-                     "grants_eight_groups", "grants_four_groups", "grants_count_words"}
+                     "grants_eight_groups", "grants_four_groups", "grants_count_words",
+                     "grants_random"}
 FIRST_PACKET_WAIT = 5
 SHORT_PACKET_WAIT = 2
 
@@ -1018,6 +1019,42 @@ def grants_count_words():
         cuts = sorted(generator.sample(edges, generator.randint(0, 2)))
         edges = [0] + cuts + [BANDS]
         split = [edges[i + 1] - edges[i] for i in range(len(cuts) + 1)]
+        traffic.column(0, 0, line, coefficients, truncation, line == 0, split)
+    return traffic
+
+
+# Random columns on lane 0 with runs of 15-bitplane groups at packet starts and ends, between
+# runs of empty groups, so that every reader's early words meet full-rate running words. A
+# column stays within 1,504 bytes.
+GRANT_RANDOM_BYTES = 1504
+
+
+def grant_random_column(generator, split):
+    coefficients = [[0, 0, 0, 0] for _ in range(GROUPS)]
+    edges = list(itertools.accumulate([0] + split))
+    for first, end in zip(edges, edges[1:]):
+        groups = [group for band in range(first, end) for group in band_groups(band)]
+        opening = generator.choice([0, 2, 4, 8, 12])
+        closing = generator.choice([0, 2, 4, 8])
+        for group in groups[:opening] + groups[len(groups) - closing:]:
+            coefficients[group] = group_with_count(generator, 15)
+    return coefficients
+
+
+@case
+def grants_random():
+    generator = random.Random(125)
+    traffic = Traffic()
+    truncation = [0] * BANDS
+    traffic.configure(0, 1, 1, truncation)
+    for line in range(GRANT_COLUMNS):
+        while True:
+            split = random_band_counts(generator, generator.randint(2, 8))
+            coefficients = grant_random_column(generator, split)
+            previous = traffic.previous.get((0, 0), [0] * GROUPS)
+            trial = encode_column(0, 0, line, coefficients, truncation, previous, line == 0, split)
+            if 16 * len(trial.beats) <= GRANT_RANDOM_BYTES:
+                break
         traffic.column(0, 0, line, coefficients, truncation, line == 0, split)
     return traffic
 

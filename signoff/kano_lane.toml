@@ -23,6 +23,35 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# EXTRA BENCH RUNS
+# The read arbiter's slack only orders reads, so a fault there costs cycles and no beat. The
+# column time monitor turns such a fault into a testbench failure for coverage and mutants.
+[[extra_bench]]
+top = "kano_ed_tb"
+files = [
+    "rtl/common/reset_sync.sv",
+    "rtl/common/synchronizer.sv",
+    "rtl/top/config_decoder.sv",
+    "rtl/top/header_parser.sv",
+    "rtl/top/ingress_fifo.sv",
+    "rtl/top/lane_dispatcher.sv",
+    "rtl/top/merge_buffer.sv",
+    "rtl/top/merger.sv",
+    "rtl/top/reset_control.sv",
+    "rtl/top/skid_stage.sv",
+    "rtl/top/status_flags.sv",
+    "rtl/kano_ed.sv",
+    "tb/kano_ed_tb.sv",
+    "tests/column_time_monitor.sv",
+]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=planes_packet_starts +column_time",
+    "+test=grants_eight_groups +column_time",
+    "+test=grants_four_groups +column_time",
+    "+test=grants_count_words +column_time",
+]
+
 # PORT BUDGETS
 # Lane inputs arrive by 60% of the period and outputs leave a flop by 25% of it. The spine
 # and the outer channels take the rest of the cycle.

@@ -184,7 +184,7 @@ module kano_lane (
     // PRECINCT BUFFER
 
     logic [3:0]       request;
-    logic [3:0][2:0]  request_slack;
+    logic [3:0][3:0]  request_slack;
     logic [3:0]       request_early;
     logic [3:0][7:0]  request_address;
     logic [3:0]       request_half;
@@ -247,6 +247,7 @@ module kano_lane (
     // SEQUENCER
 
     logic            token_room;
+    logic [2:0]      header_distance;
     logic [2:0]      load_pending;
     logic            pending_half;
     logic [2:0][7:0] pending_address;
@@ -307,6 +308,7 @@ module kano_lane (
         .pending_full       (pending_full),
         .cancel             (cancel),
         .cancel_half        (cancel_half),
+        .header_distance    (header_distance),
         .request            (request[0]),
         .request_slack      (request_slack[0]),
         .request_early      (request_early[0]),
@@ -381,6 +383,7 @@ module kano_lane (
         .pending_full    (pending_full[0]),
         .cancel          (cancel),
         .cancel_half     (cancel_half),
+        .header_distance (header_distance),
         .request         (request[1]),
         .request_slack   (request_slack[1]),
         .request_early   (request_early[1]),
@@ -477,6 +480,7 @@ module kano_lane (
         .pending_full    (pending_full[1]),
         .cancel          (cancel),
         .cancel_half     (cancel_half),
+        .header_distance (header_distance),
         .request         (request[2]),
         .request_slack   (request_slack[2]),
         .request_early   (request_early[2]),
@@ -516,6 +520,7 @@ module kano_lane (
         .pending_full    (pending_full[2]),
         .cancel          (cancel),
         .cancel_half     (cancel_half),
+        .header_distance (header_distance),
         .request         (request[3]),
         .request_slack   (request_slack[3]),
         .request_early   (request_early[3]),

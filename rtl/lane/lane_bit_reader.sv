@@ -1,6 +1,7 @@
 // Two-word bitstream window for readers that take a few bits per group.
 module lane_bit_reader #(
     parameter int TAKE_BITS = 4,
+    parameter int TAKE_CYCLES = 1,      // fewest cycles from one take to the next
     parameter int RESTART_DELAY = 0
 ) (
     input  logic                 clk,
@@ -14,6 +15,7 @@ module lane_bit_reader #(
     input  logic                 pending_half,
     output logic                 pending_full,
     input  logic                 restart,
+    input  logic [2:0]           header_distance,
     input  logic                 cancel,
     input  logic                 cancel_half,
 
@@ -24,7 +26,7 @@ module lane_bit_reader #(
 
     // arbiter
     output logic                 request,
-    output logic [2:0]           request_slack,
+    output logic [3:0]           request_slack,
     output logic                 request_early,
     output logic [7:0]           request_address,
     output logic                 request_half,
@@ -45,15 +47,15 @@ module lane_bit_reader #(
 
     // A running word is asked for only once the following word has moved up, so the reader
     // then holds the current word alone.
-    logic [2:0] held_slack;
-    logic [6:0] held_cycles;
+    logic [3:0] held_slack;
+    logic [8:0] held_cycles;
 
-    assign held_cycles = current_bits / 7'(TAKE_BITS);
-    assign held_slack = held_cycles < 7'd3 ? 3'd0 : held_cycles > 7'd10 ? 3'd7 : 3'(held_cycles - 7'd3);
+    assign held_cycles = 9'(current_bits / 7'(TAKE_BITS)) * 9'(TAKE_CYCLES);
+    assign held_slack = held_cycles > 9'd11 ? 4'd15 : 4'(held_cycles + 9'd4);
 
     lane_word_fetch #(
         .PREFETCH_WORDS  (1),
-        .CYCLES_PER_WORD (64 / TAKE_BITS),
+        .CYCLES_PER_WORD (64 / TAKE_BITS * TAKE_CYCLES),
         .RESTART_DELAY   (RESTART_DELAY)
     ) u_fetch (
         .clk             (clk),
@@ -69,6 +71,7 @@ module lane_bit_reader #(
         .room            ({3'b000, !following_valid}),
         .land            (land),
         .held_slack      (held_slack),
+        .header_distance (header_distance),
         .accept          (accept),
         .loaded_all_next (loaded_all_next),
         .early_accept    (early_accept),

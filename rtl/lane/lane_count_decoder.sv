@@ -28,10 +28,11 @@ module lane_count_decoder (
     output logic        pending_full,
     input  logic        cancel,
     input  logic        cancel_half,
+    input  logic [2:0]  header_distance,
 
     // arbiter
     output logic        request,
-    output logic [2:0]  request_slack,
+    output logic [3:0]  request_slack,
     output logic        request_early,
     output logic [7:0]  request_address,
     output logic        request_half,
@@ -160,7 +161,7 @@ module lane_count_decoder (
     // the cycle in which the packet's last group leaves.
     assign restart = take & next_valid & next_header & next_restart;
 
-    logic [2:0]   held_slack;
+    logic [3:0]   held_slack;
     logic [1:0]   inflight_after;
 
     lane_word_fetch #(
@@ -181,6 +182,7 @@ module lane_count_decoder (
         .room            (room),
         .land            (land),
         .held_slack      (held_slack),
+        .header_distance (header_distance),
         .accept          (accept),
         .loaded_all_next (loaded_all_next),
         .early_accept    (early_accept),
@@ -366,8 +368,7 @@ module lane_count_decoder (
     logic [8:0] held_after;
     logic [3:0] held_words;
 
-    // A word lasts 2.1 cycles at 30 bits a group, so 0 to 4 words have 0, 0, 1, 3 and 5 cycles
-    // to spare after the read.
+    // Words held or coming, a word lasting 2.1 cycles at 30 bits a group
     assign held_words = {1'b0, held_after[8:6]} + {2'd0, inflight_after};
 
     assign bits_after = restart ? {early_landed, 6'd0} : filled_bits - used_bits;
@@ -378,17 +379,19 @@ module lane_count_decoder (
             window_bits <= 8'd0;
             ready <= 1'b1;
             room <= 4'b0111;
-            held_slack <= 3'd0;
+            held_slack <= 4'd0;
         end else begin
             window_bits <= bits_after;
             ready <= (bits_after >= 8'd32) | (loaded_all_next & (queue_after == 2'd0));
             room <= {1'b0, held_after <= 9'd64, held_after <= 9'd128, held_after <= 9'd192};
             case (held_words)
-                4'd0, 4'd1: held_slack <= 3'd0;
-                4'd2:       held_slack <= 3'd1;
-                4'd3:       held_slack <= 3'd3;
-                4'd4:       held_slack <= 3'd5;
-                default:    held_slack <= 3'd7;
+                4'd0:    held_slack <= 4'd4;
+                4'd1:    held_slack <= 4'd6;
+                4'd2:    held_slack <= 4'd8;
+                4'd3:    held_slack <= 4'd10;
+                4'd4:    held_slack <= 4'd12;
+                4'd5:    held_slack <= 4'd14;
+                default: held_slack <= 4'd15;
             endcase
         end
     end

@@ -26,10 +26,11 @@ module lane_magnitude_unpacker #(
     output logic        pending_full,
     input  logic        cancel,
     input  logic        cancel_half,
+    input  logic [2:0]  header_distance,
 
     // arbiter
     output logic        request,
-    output logic [2:0]  request_slack,
+    output logic [3:0]  request_slack,
     output logic        request_early,
     output logic [7:0]  request_address,
     output logic        request_half,
@@ -61,7 +62,7 @@ module lane_magnitude_unpacker #(
     logic [2:0]       early_index;
     logic [2:0]       early_landed;
 
-    logic [2:0]       held_slack;
+    logic [3:0]       held_slack;
     logic [2:0]       inflight_after;
 
     lane_word_fetch #(
@@ -84,6 +85,7 @@ module lane_magnitude_unpacker #(
         .room            (room),
         .land            (land),
         .held_slack      (held_slack),
+        .header_distance (header_distance),
         .accept          (accept),
         .loaded_all_next (loaded_all_next),
         .early_accept    (early_accept),
@@ -252,9 +254,9 @@ module lane_magnitude_unpacker #(
             window_nibbles <= 7'd0;
             ready <= 1'b1;
             room <= 8'b0000_1111;
-            held_slack <= 3'd0;
+            held_slack <= 4'd0;
         end else begin
-            held_slack <= held_words < 5'd3 ? 3'd0 : held_words > 5'd10 ? 3'd7 : 3'(held_words - 5'd3);
+            held_slack <= held_words > 5'd11 ? 4'd15 : 4'(held_words + 5'd4);
             window_nibbles <= nibbles_after;
             ready <= (nibbles_after >= 7'd16) | (loaded_all_next & (queue_after == early_after));
             for (int i = 0; i < 8; i++)

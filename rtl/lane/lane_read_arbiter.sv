@@ -6,7 +6,7 @@ module lane_read_arbiter (
 
     // readers: 0 significance, 1 count, 2 data, 3 sign
     input  logic [3:0]       request,
-    input  logic [3:0][2:0]  request_slack,   // cycles that the word has to spare
+    input  logic [3:0][3:0]  request_slack,   // cycles that the word has to spare, plus 8
     input  logic [3:0]       request_early,   // the word opens the next sub-packet
     input  logic [3:0][7:0]  request_address,
     input  logic [3:0]       request_half,
@@ -68,7 +68,7 @@ module lane_read_arbiter (
     // request port, and the others take turns.
     localparam logic [1:0] DATA_READER = 2'd2;
 
-    logic [3:0][3:0] rank;
+    logic [3:0][4:0] rank;
 
     for (genvar reader = 0; reader < 4; reader++) begin : g_rank
         assign rank[reader] = {request_slack[reader], request_early[reader]};

@@ -36,10 +36,11 @@ module lane_sequencer (
     input  logic [2:0]      pending_full,
     input  logic            cancel,
     input  logic            cancel_half,
+    output logic [2:0]      header_distance,  // groups before the next header, at most 7
 
     // significance reader to the arbiter
     output logic            request,
-    output logic [2:0]      request_slack,
+    output logic [3:0]      request_slack,
     output logic            request_early,
     output logic [7:0]      request_address,
     output logic            request_half,
@@ -274,6 +275,47 @@ module lane_sequencer (
 
     assign trunc_half = stage_half;
 
+    // HEADER DISTANCE
+
+    // Groups left before the next header, for the readers' early words. Only the last band,
+    // or a four-group band with one more four-group band after it, can end within seven.
+    logic [7:0] band_last;
+    logic [7:0] band_left;
+
+    always_comb begin
+        if (group[7:0] < 8'd4)
+            band_last = 8'd3;
+        else if (group[7:0] < 8'd8)
+            band_last = 8'd7;
+        else if (group[7:0] < 8'd16)
+            band_last = 8'd15;
+        else if (group[7:0] < 8'd32)
+            band_last = 8'd31;
+        else if (group[7:0] < 8'd64)
+            band_last = 8'd63;
+        else if (group[7:0] < 8'd128)
+            band_last = 8'd127;
+        else if (group[7:0] < 8'd192)
+            band_last = 8'd191;
+        else
+            band_last = 8'd255;
+    end
+
+    assign band_left = band_last - group[7:0] + 8'd1;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            header_distance <= 3'd0;
+        else if (!in_groups)
+            header_distance <= 3'd0;
+        else if (bands_left == 5'd1)
+            header_distance <= band_left > 8'd7 ? 3'd7 : 3'(band_left);
+        else if (bands_left == 5'd2 && group[7:0] < 8'd4)
+            header_distance <= band_left + 8'd4 > 8'd7 ? 3'd7 : 3'(band_left + 8'd4);
+        else
+            header_distance <= 3'd7;
+    end
+
     // TOKEN
 
     logic [3:0] trunc;
@@ -337,7 +379,8 @@ module lane_sequencer (
     end
 
     lane_bit_reader #(
-        .TAKE_BITS (1)
+        .TAKE_BITS   (1),
+        .TAKE_CYCLES (4)
     ) u_significance (
         .clk             (clk),
         .rst_n           (rst_n),
@@ -348,6 +391,7 @@ module lane_sequencer (
         .pending_half    (stage_half),
         .pending_full    (sig_pending_full),
         .restart         (sig_restart),
+        .header_distance (header_distance),
         .cancel          (cancel),
         .cancel_half     (cancel_half),
         .take_count      ({2'b00, emit_group & sig_start & !zero_column}),

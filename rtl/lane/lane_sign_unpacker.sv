@@ -20,10 +20,11 @@ module lane_sign_unpacker (
     output logic        pending_full,
     input  logic        cancel,
     input  logic        cancel_half,
+    input  logic [2:0]  header_distance,
 
     // arbiter
     output logic        request,
-    output logic [2:0]  request_slack,
+    output logic [3:0]  request_slack,
     output logic        request_early,
     output logic [7:0]  request_address,
     output logic        request_half,
@@ -70,6 +71,7 @@ module lane_sign_unpacker (
         .pending_half    (pending_half),
         .pending_full    (pending_full),
         .restart         (restart),
+        .header_distance (header_distance),
         .cancel          (cancel),
         .cancel_half     (cancel_half),
         .take_count      (take_count),

@@ -23,7 +23,8 @@ module lane_word_fetch #(
     // window
     input  logic [2**INFLIGHT_BITS-1:0] room,   // room[i]: the reader can take i + 1 more words
     input  logic       land,
-    input  logic [2:0] held_slack,      // cycles to spare for the running sub-packet's next word
+    input  logic [3:0] held_slack,      // slack of the running sub-packet's next word
+    input  logic [2:0] header_distance, // groups before the sequencer's next header, at most 7
     output logic       accept,
     output logic       loaded_all_next, // no word of the sub-packet is left to come
 
@@ -34,7 +35,7 @@ module lane_word_fetch #(
 
     // arbiter
     output logic       request,
-    output logic [2:0] request_slack,
+    output logic [3:0] request_slack,
     output logic       request_early,
     output logic [7:0] request_address,
     output logic       request_half,
@@ -165,15 +166,15 @@ module lane_word_fetch #(
 
     // SLACK
 
-    // A request carries the cycles that its word has to spare, up to seven, so that the arbiter
-    // can serve the reader that runs dry first. A running word's slack is what the reader holds
-    // at its fastest, less the three cycles of the read. An early word's slack is the delay from
-    // the header to the reader's restart, plus what the early words already asked for hold,
-    // because the restart drops what is left of the window. It leaves out the read, as if the
-    // header were still three cycles away. Slack only orders the requests, so an estimate that
-    // is off costs cycles, never data.
-    function automatic logic [2:0] slack_of(int cycles);
-        return cycles < 0 ? 3'd0 : cycles > 7 ? 3'd7 : 3'(cycles);
+    // A request carries the cycles that its word has to spare, from -8 to 7 and offset by 8, so
+    // that the arbiter can serve the reader that runs dry first. A word granted now is used four
+    // cycles later at the earliest, so a running word's slack is what the reader holds at its
+    // fastest, less four. An early word waits for the next header, the reader's restart delay and
+    // the early words already asked for. The header distance is a cycle old, so one more cycle
+    // comes off. Slack only orders the requests, so an estimate that is off costs cycles, never
+    // data.
+    function automatic logic [3:0] slack_of(int cycles);
+        return cycles < -8 ? 4'd0 : cycles > 7 ? 4'd15 : 4'(cycles + 8);
     endfunction
 
     // ADDRESS AND LENGTH
@@ -218,7 +219,7 @@ module lane_word_fetch #(
     end
     assign request_address = more_words ? address : early_address;
     assign request_early = !more_words;
-    assign request_slack = more_words ? held_slack : slack_of(int'(early_issued) * CYCLES_PER_WORD + RESTART_DELAY);
+    assign request_slack = more_words ? held_slack : slack_of(int'(header_distance) + RESTART_DELAY + int'(early_issued) * CYCLES_PER_WORD - 5);
     assign request_half = more_words ? half : slot_half;
 
 endmodule
