@@ -746,14 +746,11 @@ Lane
 
 The lane's outline is a rectangle at 52% starting utilization, with each
 flip-flop counted at the area of its scan twin. Its width is the one that 52%
-gave for the release 1.1 netlist (275 steps of 0.432 um). The height is 417
-rows of 0.27 um, which holds the present netlist, 4,203.7 um2 of cells with
-the spares and 2,849.1 um2 of SRAMs, at 52.7% in a core of
-118.80 x 112.59 um and a die of 120.96 x 114.75 um, 13,880.2 um2
-(``lane-repair-1``). A core at exactly 52% would take a die of about
-14,070 um2, over the die area goal of 13,920 um2, so the outline takes three
-rows more than release 1.2's 414 and stays 40 um2 inside the goal. The outline is frozen in ``LANE_CORE_ROWS``
-and ``LANE_CORE_STEPS`` for chip integration, and ``make
+gave for the release 1.1 netlist (275 steps of 0.432 um). The height is 424
+rows of 0.27 um, which holds the present netlist, 4,235.1 um2 of cells with the spares and 2,849.1 um2 of SRAMs at 52.1%
+in a core of 118.80 x 114.48 um and a die of 120.96 x 116.64 um,
+14,108.8 um2 (``lane-grants-1``). The outline is frozen in
+``LANE_CORE_ROWS`` and ``LANE_CORE_STEPS`` for chip integration, and ``make
 lane-check-floorplan`` holds the starting utilization to 52% within one
 point.
 

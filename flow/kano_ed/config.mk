@@ -33,7 +33,10 @@ export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
 export CHANNEL_WIDTH = 12
-export REGION_UTILIZATION = 40
+# The regions span the core's height, so the taller lane of the slack arbitration narrowed them. At 40%
+# the west region of 19.87 um was 97% full with its via stack column and rail end fill, and detailed
+# placement could not place a dispatcher flop (DPL-0017, first top-grants-1 placement).
+export REGION_UTILIZATION = 37
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 # The pins are placed from the pin order file, which is also handed to chip integration. make does not

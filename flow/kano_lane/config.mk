@@ -37,8 +37,8 @@ export CORE_UTILIZATION = 52
 # The width of release 1.1 keeps the top's spine as long as before, so the growth goes into the height.
 export CORE_ASPECT_RATIO = 0.94
 # The core of 118.80 x 114.48 um (424 rows of 0.27 um, 275 steps of 0.432 um), frozen for chip integration.
-# It keeps the width that 52% gave for the release 1.1 netlist and takes the rows that 52% gives for the
-# present netlist (7,073.9 um2 of cells, spares and SRAMs at the floorplan).
+# It keeps the width that 52% gave for the release 1.1 netlist, and its rows hold the present netlist
+# (7,084.2 um2 of cells, spares and SRAMs at the floorplan) at 52.1%.
 export LANE_CORE_ROWS = 424
 export LANE_CORE_STEPS = 275
 export CORE_MARGIN = 1.08
