@@ -591,7 +591,10 @@ then for the early words already requested to be used. The sequencer counts
 the groups left before its next header (``header_distance``, at most 7), and
 an early word's slack is that count plus the restart delay plus the time
 that the earlier early words last, less five: four for the read and one
-because the count is a register behind the sequencer. Each bank grants the
+because the count is a register behind the sequencer. The count reads 7 in
+the last groups of a component's last band when the packet goes on into the
+next component's first band, where 5 to 7 groups are left, so early words
+rank up to two cycles late there. Each bank grants the
 request with the least slack. At equal slack a word of the running
 sub-packet goes before an early word, then the data reader goes first and
 the other readers take turns. The significance reader restarts one cycle
@@ -1296,7 +1299,12 @@ and three ``order_planes`` cases are seen to fail on the release 1.2 data
 reader. ``grants_eight_groups``, ``grants_four_groups``,
 ``grants_count_words`` and ``geometry`` are seen to fail by one to three
 cycles in 6 to 9 columns each on a bank arbiter that serves the data reader
-first. ``grants_random`` has not been seen to fail. A slice of the testbench holds at most 32,768 beats, so a case
+first. ``grants_random`` has not been seen to fail. The extra bench runs of
+the ``planes`` and ``grants`` cases at both levels also bind
+``tests/read_grant_monitor.sv`` (``+grant_check``), which checks every bank
+grant and the sequencer's header distance against a model of the rule. It is
+seen to fail on an arbiter that ignores slack and on a sequencer with its
+four-group condition inverted. A slice of the testbench holds at most 32,768 beats, so a case
 on one lane has at most 42 columns.
 
 .. list-table::

@@ -36,7 +36,7 @@ model = ["sim/fakeram_256x128.sv"]
 # column time monitor is bound into the testbench and checks only the runs given +column_time.
 [[extra_bench]]
 top = "kano_ed_tb"
-files = ["tb/kano_ed_tb.sv", "tests/column_time_monitor.sv"]
+files = ["tb/kano_ed_tb.sv", "tests/column_time_monitor.sv", "tests/read_grant_monitor.sv"]
 timescale = "1ns/1ps"
 plusargs = [
     "+test=order_interleaved",
@@ -47,11 +47,11 @@ plusargs = [
     "+test=short_packets",
     "+test=core_reset_traffic",
     "+test=abort_skip",
-    "+test=planes_one_lane +column_time",
-    "+test=planes_packet_starts +column_time",
-    "+test=grants_eight_groups +column_time",
-    "+test=grants_four_groups +column_time",
-    "+test=grants_count_words +column_time",
+    "+test=planes_one_lane +column_time +grant_check",
+    "+test=planes_packet_starts +column_time +grant_check",
+    "+test=grants_eight_groups +column_time +grant_check",
+    "+test=grants_four_groups +column_time +grant_check",
+    "+test=grants_count_words +column_time +grant_check",
 ]
 
 # GOALS

@@ -25,7 +25,8 @@ model = ["sim/fakeram_256x128.sv"]
 
 # EXTRA BENCH RUNS
 # The read arbiter's slack only orders reads, so a fault there costs cycles and no beat. The
-# column time monitor turns such a fault into a testbench failure for coverage and mutants.
+# column time monitor and the grant monitor, which checks every bank grant and the header
+# distance against a model of the rule, turn such a fault into a testbench failure.
 [[extra_bench]]
 top = "kano_ed_tb"
 files = [
@@ -43,13 +44,14 @@ files = [
     "rtl/kano_ed.sv",
     "tb/kano_ed_tb.sv",
     "tests/column_time_monitor.sv",
+    "tests/read_grant_monitor.sv",
 ]
 timescale = "1ns/1ps"
 plusargs = [
-    "+test=planes_packet_starts +column_time",
-    "+test=grants_eight_groups +column_time",
-    "+test=grants_four_groups +column_time",
-    "+test=grants_count_words +column_time",
+    "+test=planes_packet_starts +column_time +grant_check",
+    "+test=grants_eight_groups +column_time +grant_check",
+    "+test=grants_four_groups +column_time +grant_check",
+    "+test=grants_count_words +column_time +grant_check",
 ]
 
 # PORT BUDGETS

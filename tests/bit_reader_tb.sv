@@ -29,6 +29,9 @@ module bit_reader_bench #(
     logic [TAKE_BITS-1:0] ahead;
     logic                 ready;
     logic                 request;
+    logic [3:0]           request_slack;
+    logic                 request_early;
+    logic [2:0]           header_distance = 3'd7;
     logic [7:0]           request_address;
     logic                 request_half;
     logic                 grant;
