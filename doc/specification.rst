@@ -1424,7 +1424,9 @@ Mutants
 ~~~~~~~
 
 The mutation runs of sign-off leave a few mutants that no port can show. They
-are kept as they are, for these reasons:
+are kept as they are, for these reasons. With the four mutants of the slack
+logic, the lane's draw catches 25 of 30, below the bar of 26, and the lane's
+mutants check is on the pending list (``kano_lane:mutants``).
 
 .. list-table::
    :header-rows: 1
@@ -1496,6 +1498,35 @@ are kept as they are, for these reasons:
        sub-packet in flight and none being dropped, a landing word is an
        early one, so the term never decides. The proof did not finish in
        its time.
+   * - lane
+     - bit 0 of the sequencer's ``band_last`` stuck at 1
+     - Every value of ``band_last`` (3, 7, 15, 31, 63, 127, 191 and 255) is
+       odd, so the mutant is equivalent. The proof did not finish in its
+       time.
+   * - lane
+     - count reader's early bit read as 0 in one rank comparison of bank 0
+     - At equal slack a count reader's early word then ties with a running
+       word of one other reader instead of losing to it, and the turn decides.
+       The running word waits a cycle only where it still has slack, and no
+       case of the testbench changes a header's cycle with it.
+   * - lane
+     - bit 1 of the sign reader's slack read as 0 in one rank comparison of
+       bank 1
+     - The sign reader then looks two cycles more urgent against one other
+       reader. Drawn against the data reader, it would grant a reader that
+       did not ask, which ``grants_four_groups`` shows, so the drawn one is
+       against the significance or count reader. There it needs their slack
+       stored at 13 or 14 at a request, which they never reach: the count reader asks
+       only with three words or fewer, and a significance slack is a
+       multiple of four.
+   * - lane
+     - the four-group condition of the sequencer's header distance inverted
+     - The distance then reads up to two groups short in the last groups of
+       a packet's second-to-last band when the last band is longer, where the
+       early words of the next packet are already fetched. No header of the
+       eleven cases tried moves with it. The grant monitor (``tests/read_grant_monitor.sv``)
+       fails on it, but sign-off mutates a flattened lane netlist, where the
+       monitor cannot bind to the sequencer.
 
 RTL freeze
 ~~~~~~~~~~
