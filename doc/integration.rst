@@ -4,9 +4,11 @@ Integration notes
 Kano-ED is delivered as one hard macro, ``kano_ed``, which contains six
 hardened ``kano_lane`` partitions. The chip places it, supplies it on its M9
 straps, brings ``core_clk`` and ``rx_clk`` to its pins and times it from the
-views below. These notes hand over release 1.2, and their figures come from
-its release build ``release-7`` (one ``make signoff`` in a fresh clone of
-``e8b2cb4``), unless a figure names another run.
+views below. These notes hand over the build of the read arbitration by
+slack, ``lane-grants-1`` and ``top-grants-1`` (working builds of ``d00bd77``),
+and their figures come from that build and its sign-off runs
+``lane-record-15`` and ``top-record-15``, unless a figure names another
+run.
 
 Outline and layers
 ------------------
@@ -14,10 +16,10 @@ Outline and layers
 =============== ====================== ================= =========================================
 block           die (um)               placed as         layers
 =============== ====================== ================= =========================================
-``kano_ed``     426.17 x 263.52        R0 (any)          signals M1 to M7, supply M8 and M9,
+``kano_ed``     428.33 x 268.92        R0 (any)          signals M1 to M7, supply M8 and M9,
                                                          pins M4 (west, east), M5 (north), M9
                                                          (supply)
-``kano_lane``   120.96 x 113.94        R0 and MX inside  signals M1 to M6, supply M1 to M6,
+``kano_lane``   120.96 x 116.64        R0 and MX inside  signals M1 to M6, supply M1 to M6,
                                        the top           pins M5 (north, south), M6 (supply)
 =============== ====================== ================= =========================================
 
@@ -211,13 +213,13 @@ measured on release 1.2's layout (see Known limits).
 =============== ========== ======= ============================================
 chains          clock      count   flip-flops each
 =============== ========== ======= ============================================
-0 to 23         core_clk   24      1,249 or 1,250, four through each lane ``l``
+0 to 23         core_clk   24      1,302 or 1,303, four through each lane ``l``
                                    (chains ``4l`` to ``4l+3``)
-24 to 27        core_clk   4       1,514, 1,607, 1,419 and 1,502, the top's own
+24 to 27        core_clk   4       1,569, 1,536, 1,419 and 1,502, the top's own
 28              rx_clk     1       1,315, the top's own
 =============== ========== ======= ============================================
 
-The chains hold 37,339 flip-flops. Chains are stitched by location, so a
+The chains hold 38,601 flip-flops. Chains are stitched by location, so a
 rebuild may change the top's own lengths.
 
 Spare cells

@@ -776,8 +776,8 @@ taller lane and top, which thins the west and east regions.
   M5 straps across the macros to reach their M4 supply pins, and the lane's
   supply pins are on M6.
 - Flip-flops are swapped to SDFH after the floorplan, and four chains of
-  1,110 flip-flops are stitched by location after global placement, with both
-  ends near the south edge.
+  1,302 or 1,303 flip-flops are stitched by location after global placement,
+  with both ends near the south edge.
 
 The SRAMs need 50 ps of hold on every input from a typical-only view. Their
 clock pins are taken off ``core_clk`` before the tree is built and hung on a
