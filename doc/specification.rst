@@ -803,11 +803,13 @@ channel on M2, M4 and M6.
 Between lanes in a row they are 222 sites (11.988 um) wide, so the rows are
 3 x 120.96 + 2 x 11.988 = 386.86 um long. The spine and the north and south
 outer channels are 44 rows (11.88 um) high, so the die is
-2 x 113.94 + 3 x 11.88 = 263.52 um high. The west region holds 1,974.5 um2 of
-cells and the east region 1,771.1 um2. Each takes its cells at 40% over the
-core's height, plus the core margin and the lanes' halo, in steps of
-0.432 um, which makes them 20.74 and 18.58 um wide and the die 426.17 um wide,
-112,304.3 um2 (``top-place-12``). Release 1.1 had lanes 105.30 um high and a
+2 x 116.64 + 3 x 11.88 = 268.92 um high. The west region holds 1,941.3 um2 of
+cells and the east region 1,771.1 um2 at synthesis. Each takes its cells at
+37% over the core's height, plus the core margin and the lanes' halo, in
+steps of 0.432 um, which makes them 21.60 and 19.87 um wide and the die
+428.33 um wide, 115,186.5 um2 (``top-grants-1``). At 40% the west region was
+19.87 um wide, and its via stack columns and rail end fill left too little
+room for detailed placement. Release 1.1 had lanes 105.30 um high and a
 die of 428.76 x 246.24 um. ``core_clk`` enters at the middle of the
 north edge. Signals use M1 to M7, and the supply runs on M8 and M9 with via
 stacks to the lanes' M6 pins.
@@ -815,7 +817,7 @@ stacks to the lanes' M6 pins.
 - M9 straps are 1.6 um wide in VSS and VDD pairs, 0.416 um apart, every
   10.8 um. The pattern and the narrow pairs below keep their places against
   the lanes: the pattern starts 18.998 um west of the first lane's west edge,
-  less whole pitches (0.658 um into the core). The lanes move with the west
+  less whole pitches (1.52 um into the core). The lanes move with the west
   region's width in steps of 0.432 um, three times 144 nm. That puts each M2 to M9 stack's centre
   1 nm past an M3 track, so the free M3 tracks beside a stack clear its pads
   by 21 and 23 nm (spacing 18 nm). The M5 tracks beside a stack stand 43 and
@@ -824,11 +826,11 @@ stacks to the lanes' M6 pins.
 - Narrow straps add stacks near the rail ends that the pattern leaves long,
   on the same 144 nm step. VSS and VDD pairs of 0.8 um straps, 0.64 um apart
   (M9 asks 0.5 um beside a strap over 0.5 um wide), stand at the west
-  region's inner edge (centres 18.298 and 19.738 um), between lanes 0 and 1
-  (148.618 and 150.058 um) and between lanes 1 and 2 (276.502 and
-  277.942 um). pdngen cuts a 0.8 um strap that comes within about 1.5 um of a
+  region's inner edge (centres 19.162 and 20.602 um), between lanes 0 and 1
+  (149.482 and 150.922 um) and between lanes 1 and 2 (277.366 and
+  278.806 um). pdngen cuts a 0.8 um strap that comes within about 1.5 um of a
   strap of another command, so the east region's inner edge takes a VDD and
-  VSS pair of 0.48 um straps 0.384 um apart (408.418 and 409.282 um). The
+  VSS pair of 0.48 um straps 0.384 um apart (409.282 and 410.146 um). The
   whole VSS strap between lanes 0 and 1 also keeps pdngen from adding a
   channel strap of its own there, off the 144 nm step (design review G1).
 - Stacks over the cell rows are four cuts wide, to keep M3, M5 and M7 tracks
@@ -937,9 +939,9 @@ spares and 16 tie cells, against 32,131 cells in the final lane of release
   once the SRAMs push its outer columns aside, and the floorplan step stops
   on it (``lane-grid-spares-1``).
 - Each top region has a column of six clusters at the middle of six equal
-  bands (43.56 um) of the core's height. The west region is 19.12 um wide
-  inside the lanes' halo, so its corners lie 23.8 um from a cluster, and
-  23.9 um was measured (``top-place-spares-3``).
+  bands (44.46 um) of the core's height. The west region is 19.98 um wide
+  inside the lanes' halo, so its corners lie 24.4 um from a cluster, and
+  every region row was within 24.3 um (``top-grants-1``).
 - Each channel between two lanes of a row meets the spine and the outer
   channel of its row, and each of these six crossings takes one cluster. The
   channels hold repeaters only, so their other rows are not held to the
@@ -956,8 +958,8 @@ The spares count in the utilization. The lane's 46.0 um2 of spares start
 inside the frozen core, at 52.3% against 52.0% without them
 (``lane-place-spares-1``), and ``outline.tcl`` counts them into the derived
 outline as well. The top's regions keep the widths that their own cells give
-at 40%. With their 12.9 um2 of spares each, the west region starts at 39.8%
-and the east region at 40.3% (``top-place-spares-3``). Counted into the
+at 37%. With their 12.9 um2 of spares each, both regions start at 36.7%
+(``top-grants-1``). Counted into the
 widths, the spares took the east region one step wider in
 ``top-place-spares-1``, and global placement then left 108 port buffers more
 than 20 um from their ports, against 46 without, with setup at -190.8 ps.
