@@ -5,10 +5,9 @@ Kano-ED is delivered as one hard macro, ``kano_ed``, which contains six
 hardened ``kano_lane`` partitions. The chip places it, supplies it on its M9
 straps, brings ``core_clk`` and ``rx_clk`` to its pins and times it from the
 views below. These notes hand over the build of the read arbitration by
-slack, ``lane-grants-1`` and ``top-grants-1`` (working builds of ``d00bd77``),
-and their figures come from that build and its sign-off runs
-``lane-record-15`` and ``top-record-15``, unless a figure names another
-run.
+slack, ``lane-grants-1`` and ``top-grants-1`` (working builds of ``d00bd77``).
+The outlines and scan chains come from that build, and the figures that need
+the top's sign-off run name the run they come from.
 
 Outline and layers
 ------------------

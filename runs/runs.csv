@@ -133,3 +133,7 @@ lane-repair-1,kano_lane,0392727,make lane-eco lane-views (8 threads); placed -11
 lane-record-14,kano_lane,5b04c8f (build of 0392727),signoff run --record on lane-repair-1: PASS (28 passed),23.3,0,7.2,0,0,4840,rtl_repair.rst
 top-repair-1,kano_ed,0392727,placed +11.98 ideal and global route +6.87 against the lane's clock tree views; detailed routing stopped in its fourth pass at 1279 violations,6.9,not recorded,-16.1,0,not run,not recorded,rtl_repair.rst
 ci-dry-22,kano_ed,20a90cf,.ci/run in a fresh clone with an empty HOME: 26 passed 0 failed,not timed,not timed,not timed,not routed,not run,not recorded,rtl_repair.rst
+ci-dry-23,kano_ed,2e33385,.ci/run in a fresh clone with an empty HOME: 22 passed 3 failed (bit reader and count decoder unit benches without the slack ports; lane mutants 25 of 30 before the pending row),not timed,not timed,not timed,not routed,not run,not recorded,bank_grants.rst
+ci-dry-24,kano_ed,b1ceeda,.ci/run in a fresh clone with an empty HOME: 25 passed 0 failed in about 24 minutes beside the lane's ECO,not timed,not timed,not timed,not routed,not run,not recorded,bank_grants.rst
+lane-grants-1,kano_lane,d00bd77,make lane-eco lane-views (8 threads); placed -21.82 ideal; CTS repair +20.08 / hold +10.00; GRT +16.48; detailed route -0.14 with 0 violations; ECO 2 cells resized,19.9,0,8.2,0,0,4858,bank_grants.rst
+lane-record-15,kano_lane,d8d5e9e (build of d00bd77),signoff run --record on lane-grants-1: OPEN (27 passed; mutants 25 of 30 pending),19.9,0,8.2,0,0,4858,bank_grants.rst

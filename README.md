@@ -10,84 +10,91 @@ It is built in ASAP7 with 30 SRAM macros, on an SRAM release without the
 
 ![kano_ed routed, the top-route-12 build of release 1.2 after its last ECO round: the six lanes in blue, the west region green, the east region yellow, channel repeaters cyan, channel entries magenta](doc/images/kano_ed.png)
 
-The present RTL repairs two faults found after release 1.2: the data reader
-now keeps one code group per cycle for every legal group (up to 60 data bits
-beside a 30-bit codeword), and every slot has the fixed column base `15s`, so
-a geometry change of one slot no longer blanks the others. The skid stage is
-back to release 1.2's two-entry FIFO, and the lane is three rows taller
-(120.96 x 114.75 um, 52.7% at start). The lane of this RTL signs off: the
-working build of `0392727` (`lane-repair-1`) gives **SIGNOFF PASS kano_lane,
-28 passed** with `--record` (`lane-record-14`, run record of the data
-reader and column base repair). The top of the same build was placed
-(+11.98 ps with ideal clocks) and routed globally (+6.87 ps, no overflow),
-but its detailed routing was stopped before the end of the session, so **the
-top of the present RTL is not signed off**. The top rows of the table below
-are therefore release 1.2's, from `release-7` at `e8b2cb4` (tag `v1.2`, one
-`make signoff` in a fresh clone: SIGNOFF PASS kano_lane 29 and kano_ed 30),
-and say so. No `make signoff` has run on the present RTL.
+The present RTL grants each precinct-buffer bank to the reader that would run
+dry first (specification, Decoding a column): every request carries its
+slack, the cycles its reader can wait, counted from the words it holds or,
+for the next packet's early words, from the sequencer's count of groups
+before its next header. It keeps the data reader's repair (one code group
+per cycle up to 60 data bits beside a 30-bit codeword) and the fixed column
+bases `15s`. The lane is placed at 52% of its present netlist (424 rows,
+120.96 x 116.64 um, 52.1% at start). The figures below come from the working
+build of `d00bd77` (`lane-grants-1` and `top-grants-1`) and its sign-off
+runs, recorded at `d8d5e9e` and later commits; the run record of the bank
+grants build gives the details. The lane gives **SIGNOFF OPEN kano_lane, 27
+passed**, with only its mutants check open on the pending list (25 of 30
+caught against 26, `lane-record-15`). The top of this build was placed (+13.78 ps
+with ideal clocks) and routed globally (+2.58 ps, no overflow) against the
+final lane views, and its detailed routing had not ended at this commit, so
+**the top of the present RTL is not signed off**. The top rows of the table
+below are therefore release 1.2's (`release-7` at `e8b2cb4`, tag `v1.2`) and
+say so.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, workload | at least 22.65 coefficients per cycle | 23.74 (release 1.2: 23.74) | bench `workload` on RTL, in `lane-record-14` and CI |
-| throughput, full geometry, 8 packets, 80 codewords of 18 to 30 bits a column | at least 22.65 | 23.60 (release 1.2: 23.57) | bench `geometry` on RTL, same runs |
+| throughput, workload | at least 22.65 coefficients per cycle | 23.74 (release 1.2: 23.74) | bench `workload` on RTL, in `lane-record-15` and CI |
+| throughput, full geometry, 8 packets, 80 codewords of 18 to 30 bits a column | at least 22.65 | 23.61 (release 1.2: 23.57) | bench `geometry` on RTL, same runs |
 | throughput, full geometry with runs of 120 to 192 groups of 10 to 15 bitplanes | at least 22.65 | 23.60 to 23.61 (release 1.2 RTL: 21.73 to 22.59) | `tests/rate_check.sh` on `order_planes15`, `12` and `10`, CI |
-| one code group per lane per cycle | a column of `P` packets in `768 + P` cycles plus the stated waits | every column within its limit in `planes_one_lane`, `planes_packet_starts`, the three `grants` cases, `workload` and `geometry` (the arbiter that served the data reader first missed `grants_eight_groups` at 782 of 781, `grants_four_groups` at 790 of 789, `grants_count_words` at 779 of 776 and `geometry` at 786 of 783) | `tests/column_time.sh` on those cases, CI; the `planes` and `grants` cases also in extra bench runs |
+| one code group per lane per cycle | a column of `P` packets in `768 + P` cycles plus the stated waits | every column within its limit in `planes_one_lane`, `planes_packet_starts`, the three `grants` cases, `grants_random`, `workload` and `geometry` (the arbiter that served the data reader first missed `grants_eight_groups` at 782 of 781, `grants_four_groups` at 790 of 789, `grants_count_words` at 779 of 776 and `geometry` at 786 of 783); a data sub-packet ending in two or more padding words is the stated exception (design review S4) | `tests/column_time.sh` on those cases, CI; the `planes` and `grants` cases also in extra bench runs with the grant monitor |
 | a slot's geometry change leaves the other slots decoding | no zero column on an unchanged slot | `reconfigure_slots` passes (release 1.2 RTL: 18 zero columns) | extra bench run, CI |
 | codewords of 18 to 30 bits | one cycle each | no codeword waits with 32 bits in the window (1,183 long codewords); the release 1.0 decoder fails the same test 1,092 times | `tests/count_decoder_cycles.sh`, CI |
-| lane setup at SS, 943 ps | slack at least 0 | +23.3 ps, straight after detailed routing with no Vt swap (release 1.2: +18.5 ps after 67 Vt swaps, -10.58 ps after routing) | `lane-record-14` on the `lane-repair-1` build of `0392727` |
-| lane hold at SS and FF | slack at least 0 | +21.1 ps SS, +7.2 ps FF after three hold pin buffers (release 1.2: +3.4 and +7.4 ps) | same run |
+| lane setup at SS, 943 ps | slack at least 0 | +19.9 ps after the ECO resized two cells (-0.14 ps after detailed routing) | `lane-record-15` on the `lane-grants-1` build of `d00bd77` |
+| lane hold at SS and FF | slack at least 0 | +13.8 ps SS, +8.2 ps FF, no hold buffer | same run |
 | top setup at SS | slack at least 0 | release 1.2: +8.5 ps (release 1.1: +3.0 ps), from `coef_ready` to a skid stage entry flag, after the last ECO round's setup swaps (+11.06 ps in the flow after routing, -2.1 ps at sign-off after the hold rounds without the swaps; release 1.1: -11.4 ps after routing) | `top-record-12` at `8ad59a0` on the `top-route-12` build (lane as Liberty view) |
 | top hold at SS and FF | slack at least 0 | release 1.2: +2.8 ps at FF (`coef_ready` to the skid stage's read pointer), +30.6 ps at SS (release 1.1: +5.2 and +26.9 ps) | same run |
 | flat timing, lane netlists with their SPEF | setup and hold at least 0, SS and FF, both modes | release 1.2: worst setup +8.5 ps (func SS), worst hold +2.8 ps (func FF); shift SS setup +666.9 ps, hold +10.3 ps | `scripts/flat_timing.tcl` on the netlists and SPEF of `lane-record-12` and `top-record-12` |
 | uncertainty, derates, port budgets | 28/38 ps setup, 8 ps hold, 5%, 576 ps and 613 ps | in the SDC; `sdc`, `constrained`, `exceptions` and `clocks` pass at both levels | `lane-record-12`, `top-record-12` |
 | SLVT share | at most 28% of cells | 0.0% in the lane (0 of 32,131) and the top (0 of 24,892) | `scripts/slvt_share` on the netlists of `lane-record-12` and `top-record-12` |
-| lane outline | rectangle, 52% at start | 120.96 x 114.75 um (13,880.2 um2, goal 13,640 to 13,920), 52.7% at start, within the check's one point; 52.0% would need about 14,070 um2, over the goal (release 1.2: 120.96 x 113.94 um at 52.0%) | floorplan of `lane-repair-1` (FLW-0910) and `signoff` `placement` in `lane-record-14` |
-| top floorplan | two rows of lanes, channels at most 12 um | present RTL: die 425.74 x 265.14 um (112,881 um2), `make top-check-floorplan` passes on the placed top of `top-repair-1`; release 1.2: two rows of three, 7 channels of 11.88 to 12.00 um, die 426.17 x 263.52 um (112,304.3 um2, goal at most 113,700), every region rail end within 3.2 um of a stack of its net (2.67 um the longest), 6.38 um in the lane channels (limit 8.2) | `make top-check-floorplan` on the final top of `top-route-12` |
+| lane outline | rectangle, 52% at start | 120.96 x 116.64 um (14,108.8 um2, goal 13,940 to 14,210), 52.1% at start (release 1.2: 120.96 x 113.94 um at 52.0%) | floorplan of `lane-grants-1` (FLW-0910), `make lane-check-floorplan` and `signoff` `placement` in `lane-record-15` |
+| top floorplan | two rows of lanes, channels at most 12 um | die 428.33 x 268.92 um (115,186.5 um2, goal at most 115,400), two rows of three, 7 channels of 11.88 to 12.00 um, every region rail end within 3.18 um of a stack of its net (limit 3.2), 6.38 um in the lane channels (limit 8.2) | `make top-check-floorplan` on the placed top of `top-grants-1` |
 | layers | lane M1 to M6, top M1 to M7, M8 and M9 for power | lane M2 to M6 used; top limited to M7 | `lane-record-12`, `top-record-12` and `make top-check-floorplan` |
 | static IR drop | 2.5% per rail in all: lane 0.5%, top 2.0% | present lane 0.36% (`lane-record-14`); release 1.2: VDD: lane 0.39%, top 1.46%, sum 1.85%; VSS: lane 0.37%, top 1.39%, sum 1.76% (the top's worst on both rails at the lanes' pins) | `lane-record-12`, `top-record-12` |
 | precinct-buffer read | at most 4 cycles | 3 cycles | specification, lane RTL |
 | no 256x64 instance | none | none in the synthesized and final netlists of both levels | `scripts/check_no_256x64.sh` on the netlists of `lane-route-12` and `top-route-12` |
 | scan | full scan, chains by clock | 29 chains, 37,339 scan flops shifted through the top with its lanes (lane chains of 1,249 and 1,250) | `scripts/scan_shift_sim` on the netlists of `lane-record-12` and `top-record-12` |
 | four-state reset | no control output unknown after reset | 0 of 6,081 samples unknown on the RTL and on the final netlists | `scripts/reset_sim` on the RTL of `8ad59a0` and the netlists of `lane-record-12` and `top-record-12` |
-| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% in control | lane mutants 96.7% and 90.0% (`lane-record-14`); release 1.2: lane 99.7% and 98.1%, mutants 96.7% and 100%; top 99.4% and 97.9%, mutants 96.7% and 80% | `lane-record-14`, `lane-record-12` and `top-record-12` |
+| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% in control | lane 99.4% and 97.3%, mutants 83.3% (25 of 30, pending) and 95.0% (`lane-record-15`); top: release 1.2's 99.4% and 97.9%, mutants 96.7% and 80% (`top-record-12`) | `lane-record-15`, `top-record-12` |
 
 ## Status
 
-The present RTL repairs the data reader's rate and the column bases, and its
-lane is signed off (above). What the repair changed, with the runs that
-measured it (run record of the data reader and column base repair):
+What the present RTL and build changed since the data reader repair, with
+the runs that measured it (run records of the data reader and column base
+repair and of the bank grants build):
 
-- The data reader lands every word in a queue of four that also takes the
-  next sub-packet's early words, shares four credits between words in flight
-  and queued words, and is served first by the bank arbiter (specification,
-  Decoding a column and Throughput). The design review of the change is
-  R1 to R11.
-- Slot `s` has the fixed column base `15s`, and a geometry change marks only
-  that slot's own columns stale (specification, Configuration decoder and
-  Lane dispatcher).
-- The skid stage is release 1.2's two-entry FIFO again, because the output
-  register version of release 1.3's work missed setup at the top by 43.3 ps
-  (`top-signoff-13`, run record of release 1.3).
-- CI runs the column time check on seven cases and the rate check on three,
-  and the extra bench runs the column time monitor in five more runs and the
-  `reconfigure_slots` case.
+- Each bank grants the request with the least slack, a running word before
+  an early one at equal slack, then the data reader, then the others in
+  turn. The sequencer counts the groups before its next header for the early
+  words' slack (specification, Decoding a column). The design review of the
+  change is S1 to S8, and S1, S2, S3 and S7 changed the RTL before layout.
+- The lane outline takes 424 rows, 52.1% at start, inside the locked die
+  area goal of 13,940 to 14,210 um2, and the top's regions take their cells
+  at 37%, because at 40% the narrower west region could not be placed.
+- The data reader's queue and the fixed column bases `15s` of the previous
+  repair stay in, and the skid stage is release 1.2's two-entry FIFO.
+- CI runs the column time check on eight cases and the rate check on three,
+  and the extra bench runs the column time monitor and the grant monitor
+  (`tests/read_grant_monitor.sv`) in five runs at the top and four at the
+  lane.
 - The spare cells, the reset of `trunc_shift`, the per-phase reset check and
   the ECO's clock rule marks of release 1.3's work stay in.
 
 Open, each listed in the specification or in `signoff/pending`:
 
-- The top of the present RTL is not signed off. `top-repair-1` was placed
-  against the lane's clock tree views at +11.98 ps and routed globally at
-  +6.87 ps with no overflow, but its detailed routing, run beside the lane's
-  ECO and sign-off, was stopped in its fourth pass at 1,279 violations. It
-  has not run its ECO rounds or sign-off, and no `make signoff` has run on
-  the present RTL. Release 1.2 (`v1.2`) is the last signed-off top.
-- The integration notes still hand over release 1.2's block. Their clock
-  arrival table is release 1.1's, and the settle time of `scan_en` before a
-  clock edge is not given. `make top-scan-settle` reads it on a final top,
-  and none exists for the present RTL yet.
-- The lane starts at 52.7%, within the floorplan check's point, because the
-  die area goal stops the outline 40 um2 short of 52.0%.
+- The lane's mutants check catches 25 of 30 against a bar of 26
+  (`kano_lane:mutants` in `signoff/pending`). Four survivors sit in the
+  slack logic and change only the order of reads: one is equivalent, one
+  needs slacks that the readers never request at, and two moved no header in
+  the cases tried. Three attempts did not catch them (run record of the bank
+  grants build).
+- A data sub-packet that ends in two or more whole padding words holds the
+  data reader's credits and can start the next packet late (design review
+  S4, not built).
+- The header distance reads 7 in the last groups of a component's last band
+  when the packet goes on into the next component, so early words there
+  rank up to two cycles late (specification, Decoding a column).
+- The top of the present RTL is not signed off (above). The integration
+  notes' static drop figures are release 1.2's, their clock arrival table is
+  release 1.1's, and the settle time of `scan_en` before a clock edge is not
+  given, because all three need the final top of this build.
 - A legal column over 2 KiB is not decoded (`oversize_column` in
   `signoff/pending`, design review P2).
 - A packet that follows a packet of one four-group band can wait up to two
@@ -97,13 +104,13 @@ Open, each listed in the specification or in `signoff/pending`:
   reader's fill level, which the undefined column absorbs (design review
   N10).
 - Mutants that no port shows stay listed with their reasons in the
-  specification (lane: the read arbiter's draining flag and two terms of the
-  data reader's early fetch, one of which no test here shows; top: the
-  dispatcher's line table reset, the FIFO's `test_mode` term, the arbiter's
-  enables, `restart_4` and the sign reader's early word count, which
-  `tests/bit_reader_early.sh` shows).
+  specification (lane: the read arbiter's draining flag, two terms of the
+  data reader's early fetch, one of which no test here shows, and the four
+  slack survivors above; top: the dispatcher's line table reset, the FIFO's
+  `test_mode` term, the arbiter's enables, `restart_4` and the sign reader's
+  early word count, which `tests/bit_reader_early.sh` shows).
 - Release 1.3's margin targets (placed, routed and signed-off slack) were
-  deferred, and its output register skid stage is out again.
+  deferred, and its output register skid stage is not built.
 - Design review items V1, G6, E2 and E5 are not built.
 - The SRAMs have a typical view only, so their slow and fast timing is an
   estimate. The kit's clock gate Liberty leaves registers untimed in shift
@@ -116,9 +123,9 @@ Open, each listed in the specification or in `signoff/pending`:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model self-test, the count decoder and bitstream reader unit testbenches, the column time and rate checks, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, the route check's, the reset comparison's and the spare check's cases, the skid stage unit testbench, the refill copies check, lane flow to global placement, early sign-off of both levels, floorplan, pin order and 256x64 checks (about 17 minutes, `ci-dry-22` at `20a90cf`: 26 passed, 0 failed, in a fresh clone with an empty HOME; later commits change only documents and records). It leaves out `goals`, because the locked die area goal needs a layout |
+| `make ci` | the test command: lock, model self-test, the count decoder and bitstream reader unit testbenches, the column time and rate checks, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, the route check's, the reset comparison's and the spare check's cases, the skid stage unit testbench, the refill copies check, lane flow to global placement, early sign-off of both levels, floorplan, pin order and 256x64 checks (about 24 minutes beside the lane's ECO, `ci-dry-24` at `b1ceeda`: 25 passed, 0 failed, in a fresh clone with an empty HOME; later commits change only documents, records and pictures). It leaves out `goals`, because the locked die area goal needs a layout |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on the lane and the top, the views and their check, the own checks, the floorplan checks and the 256x64 check (255 minutes for release 1.2 in `release-7` on this machine) |
-| `make lane-eco lane-views` | the lane from RTL to GDS, its setup ECO and its timing views (64 minutes with the ECO on 8 threads in `release-7`) |
+| `make lane-eco lane-views` | the lane from RTL to GDS, its setup ECO and its timing views (64 minutes with the ECO on 8 threads in `release-7`; `lane-grants-1` took about 150 beside CI runs and the top's placement) |
 | `make top-eco` | the top to GDS against the lane's views, with its ECO, two hold rounds and the last round of slew repair and setup swaps (139 minutes on 8 threads in `release-7`, with the lane's sign-off beside it) |
 | `make views` / `make views-check` | the integration views of both levels into `build/views/`, and their check against the sign-off runs |
 | `make own-checks` | flat timing, scan shift through every chain, four-state reset, SLVT share and the spare cells on the final netlists, and the four-state reset's beats by phase on the RTL against the netlists |
