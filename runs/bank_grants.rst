@@ -146,3 +146,18 @@ reader moves anything (it grants a reader that did not ask), and that one is
 not the drawn mutant, because ``grants_four_groups`` in the extra bench
 catches it. ``make lane-check-floorplan`` on the final lane passes (52.1% at
 the floorplan, four chains of 1,302 and 1,303 flip-flops).
+
+Pictures
+--------
+
+Both pictures are made by ``flow/picture.tcl``: the lane after its ECO
+(``lane-grants-1``, the four 128x64 banks on the west edge, the count store on
+the east edge and the spare clusters in red), which is also the integration
+notes' lane picture, and the top after placement (``top-grants-1``, lanes
+blue, west region green, east region yellow, channel repeaters cyan).
+
+.. image:: ../doc/images/kano_lane.png
+   :alt: kano_lane of lane-grants-1 after its ECO
+
+.. image:: ../doc/images/kano_ed_grants_placed.png
+   :alt: kano_ed of top-grants-1 after placement
