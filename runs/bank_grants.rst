@@ -161,3 +161,20 @@ blue, west region green, east region yellow, channel repeaters cyan).
 
 .. image:: ../doc/images/kano_ed_grants_placed.png
    :alt: kano_ed of top-grants-1 after placement
+
+The top
+-------
+
+``top-grants-1`` was not finished. After placement (+13.78 ps with ideal
+clocks) its tree was built against the final lane views. The flow's setup
+repair ended at +0.72 ps, and its hold repair stopped at -19.08 ps on a merger
+scan input. Global routing gave +2.58 ps with no overflow and hold at
+-1.14 ps on the skid stage's read pointer, ahead of the ECO's hold rounds.
+Detailed routing on 14 threads, with the machine otherwise idle, took 35, 29
+and 29 minutes for its first three passes and left 11,150, 1,861 and 1,301
+violations. It was stopped in its fourth pass, before the session's time ran
+out, so that CI would have the machine to itself. The database after global
+routing stays in the build folder, and the next run starts at
+``make NUM_CORES=8 TOP_ROUTE_CORES=14 top-eco`` with the same views folder
+(``TOP_LANE_VIEWS``). The top has no sign-off run of this build. Its
+floorplan check passes on the placed top.

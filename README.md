@@ -24,8 +24,9 @@ grants build gives the details. The lane gives **SIGNOFF OPEN kano_lane, 27
 passed**, with only its mutants check open on the pending list (25 of 30
 caught against 26, `lane-record-15`). The top of this build was placed (+13.78 ps
 with ideal clocks) and routed globally (+2.58 ps, no overflow) against the
-final lane views, and its detailed routing had not ended at this commit, so
-**the top of the present RTL is not signed off**. The top rows of the table
+final lane views, but its detailed routing (1,301 violations after three
+passes of about 30 minutes) was stopped in its fourth pass at the end of the
+session, so **the top of the present RTL is not signed off**. The top rows of the table
 below are therefore release 1.2's (`release-7` at `e8b2cb4`, tag `v1.2`) and
 say so.
 
