@@ -6,8 +6,9 @@ hardened ``kano_lane`` partitions. The chip places it, supplies it on its M9
 straps, brings ``core_clk`` and ``rx_clk`` to its pins and times it from the
 views below. These notes hand over the build of the read arbitration by
 slack, ``lane-grants-1`` and ``top-grants-1`` (working builds of ``d00bd77``).
-The outlines and scan chains come from that build, and the figures that need
-the top's sign-off run name the run they come from.
+The outlines, scan chains, static drop and ``scan_en`` settle time come from
+that build and its sign-off run ``top-record-15``; the clock arrival table
+does not yet (see Known limits).
 
 Outline and layers
 ------------------
@@ -68,7 +69,7 @@ inner edge. Each strap runs the core's full height. M8 straps tie the M9
 straps together over the lanes only, and via stacks reach the lanes' M6
 pins and the standard cell rails.
 
-The static drop figures come from the sign-off runs of ``release-7``,
+The static drop figures come from ``lane-record-15`` and ``top-record-15``,
 which take every M9 strap as fed over its whole length, the sign-off
 command's model for a block with supply pins. A chip
 grid that feeds the straps at fewer points adds its own drop to them.
@@ -76,8 +77,8 @@ grid that feeds the straps at fewer points adds its own drop to them.
 ======= ======================== ======================== ===================
 rail    lane                     top                      sum (limit 2.5%)
 ======= ======================== ======================== ===================
-VDD     0.39%                    1.46%                    1.85%
-VSS     0.37%                    1.39%                    1.76%
+VDD     0.37%                    1.41%                    1.78%
+VSS     0.38%                    1.34%                    1.72%
 ======= ======================== ======================== ===================
 
 The specification shares the customer's 2.5% per rail between the lane
@@ -205,9 +206,11 @@ inverting output, so a chain may invert.
 
 ``scan_en`` may change only while both clocks are stopped, because sign-off
 holds it constant in each mode and the top's flow leaves its setup untimed.
-It must then be stable for its settle time before the next clock edge, which
-``make top-scan-settle`` reads on a final top. That figure has not been
-measured on release 1.2's layout (see Known limits).
+It must then be stable 2,083 ps before the next ``core_clk`` edge at the pin
+and 805 ps before the next ``rx_clk`` edge, at SS, as ``make
+top-scan-settle`` reads them on the final top of ``top-grants-1``. The
+``core_clk`` figure is set by the merger's scan flip-flops at the end of the
+``scan_en`` network, which the flow does not repair for setup.
 
 =============== ========== ======= ============================================
 chains          clock      count   flip-flops each
@@ -323,11 +326,9 @@ Known limits
   ``make views-check`` reads a copy of the sequential Liberty without that
   condition (``make views-kit``), and the chip's own timing of the shift mode
   needs the same.
-- Setup and hold margins are thin: top setup +8.5 ps at SS and hold +2.8 ps
-  at FF in sign-off, and lane setup +18.5 ps at SS after the lane's setup
-  ECO. Flat timing across the lanes gives the same worst setup and +2.8 ps
-  of hold at FF.
-- The settle time of ``scan_en`` before a clock edge is not given yet.
+- Setup and hold margins are thin: top setup +8.1 ps and hold +5.5 ps in
+  ``top-record-15``, lane setup +19.9 ps and hold +8.2 ps at FF in
+  ``lane-record-15``. Flat timing across the lanes was not run on this build.
 - The clock arrival table under Clocks was measured on release 1.1's build.
   Release 1.2's views check passed (16 of 16 within 1 ps), but its arrival
   figures were not recorded.

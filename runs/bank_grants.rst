@@ -165,16 +165,61 @@ blue, west region green, east region yellow, channel repeaters cyan).
 The top
 -------
 
-``top-grants-1`` was not finished. After placement (+13.78 ps with ideal
-clocks) its tree was built against the final lane views. The flow's setup
-repair ended at +0.72 ps, and its hold repair stopped at -19.08 ps on a merger
-scan input. Global routing gave +2.58 ps with no overflow and hold at
--1.14 ps on the skid stage's read pointer, ahead of the ECO's hold rounds.
-Detailed routing on 14 threads, with the machine otherwise idle, took 35, 29
-and 29 minutes for its first three passes and left 11,150, 1,861 and 1,301
-violations. It was stopped in its fourth pass, before the session's time ran
-out, so that CI would have the machine to itself. The database after global
-routing stays in the build folder, and the next run starts at
-``make NUM_CORES=8 TOP_ROUTE_CORES=14 top-eco`` with the same views folder
-(``TOP_LANE_VIEWS``). The top has no sign-off run of this build. Its
-floorplan check passes on the placed top.
+After placement (+13.78 ps with ideal clocks) the tree of ``top-grants-1``
+was built against the final lane views. The flow's setup repair ended at
++0.72 ps, and its hold repair stopped at -19.08 ps on a merger scan input.
+Global routing gave +2.58 ps with no overflow and hold at -1.14 ps on the
+skid stage's read pointer. A first detailed routing was stopped in its
+fourth pass. The second, from the same global route database with
+``make NUM_CORES=8 TOP_ROUTE_CORES=14 top-eco`` and the machine otherwise
+idle, took 104 minutes:
+
+====== ============ ==========
+pass   violations   minutes
+====== ============ ==========
+0      11,150       22.5
+1      1,861        25.7
+2      1,301        20.5
+3      16           14.0
+4      3            5.2
+5      3            4.1
+6      0            8.5
+====== ============ ==========
+
+The flow's report after routing gave setup +11.31 ps and two hold misses.
+The ECO and the first hold round left one endpoint within the 5 ps hold
+margin (+3.34 ps); the second hold round's pin buffer cost setup (-4.61 ps),
+and the last round's setup swaps took it back to +9.50 ps with no hold miss.
+The ECO rounds took 7 to 8 minutes each.
+
+Sign-off of the top
+-------------------
+
+``top-record-15``: ``signoff run signoff/kano_ed.toml --record -j 12`` on
+this build gives **SIGNOFF OPEN kano_ed, 28 passed**, with only ``levels``
+open: it reads the lane's verdict, which is OPEN on the pending mutants row.
+``drc`` passed and took 43 of the run's 45 minutes. It wrote the top's rows
+of ``runs/signoff.csv``.
+
+=========================== ==================== ====================
+figure                      ``top-record-12``    ``top-record-15``
+=========================== ==================== ====================
+setup, worst                +8.5 ps              +8.1 ps
+hold, worst                 +2.8 ps              +5.5 ps
+die                         112,304 um2          115,186 um2
+cells                       5,034.9 um2          5,047.3 um2
+static IR drop VDD / VSS    1.46% / 1.39%        1.41% / 1.34%
+power (workload)            227.3 mW             229.3 mW
+mutants, all / control      96.7% / 80.0%        90.0% / 80.0%
+coverage, lines / branches  99.4% / 97.9%        99.1% / 97.2%
+=========================== ==================== ====================
+
+``make top-scan-settle`` had never run to its end: the script called
+``reset_path`` and ``remove_input_delay``, which OpenSTA does not have. With
+``unset_path_exceptions`` and ``unset_input_delay`` it reads, at SS, 2,083 ps
+before a ``core_clk`` edge (the merger's scan flip-flops, 2,458 ps after the
+launch) and 804.3 ps before an ``rx_clk`` edge. ``make views`` wrote the views
+of both levels; ``make views-check``, flat timing, the scan shift simulation
+and the four-state reset check of the final netlists were not run on this
+build. The picture of the top after its last round is
+``doc/images/kano_ed.png`` (``make top-picture``).

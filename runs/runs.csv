@@ -137,4 +137,6 @@ ci-dry-23,kano_ed,2e33385,.ci/run in a fresh clone with an empty HOME: 22 passed
 ci-dry-24,kano_ed,b1ceeda,.ci/run in a fresh clone with an empty HOME: 25 passed 0 failed in about 24 minutes beside the lane's ECO,not timed,not timed,not timed,not routed,not run,not recorded,bank_grants.rst
 lane-grants-1,kano_lane,d00bd77,make lane-eco lane-views (8 threads); placed -21.82 ideal; CTS repair +20.08 / hold +10.00; GRT +16.48; detailed route -0.14 with 0 violations; ECO 2 cells resized,19.9,0,8.2,0,0,4858,bank_grants.rst
 lane-record-15,kano_lane,d8d5e9e (build of d00bd77),signoff run --record on lane-grants-1: OPEN (27 passed; mutants 25 of 30 pending),19.9,0,8.2,0,0,4858,bank_grants.rst
-top-grants-1,kano_ed,d00bd77,placed +13.78 ideal; CTS setup +0.72 and hold -19.08; GRT +2.58 with no overflow and hold -1.14; detailed routing stopped in its fourth pass at 1301 violations,2.6,0,-1.1,0,not run,not recorded,bank_grants.rst
+top-grants-1,kano_ed,d00bd77,placed +13.78 ideal; CTS setup +0.72 and hold -19.08; GRT +2.58 with no overflow and hold -1.14; detailed routing (rerun from the global route database on 14 threads) 104 minutes in seven passes to 0 violations at +11.31; ECO and three rounds to +9.50 with no hold miss,9.5,0,not timed,0,0,5047,bank_grants.rst
+ci-dry-25,kano_ed,3e7791c,.ci/run in a fresh clone with an empty HOME: 25 passed 0 failed in about 24 minutes beside the top's ECO,not timed,not timed,not timed,not routed,not run,not recorded,bank_grants.rst
+top-record-15,kano_ed,working build of d00bd77,signoff run --record on top-grants-1: OPEN (28 passed; levels open on the lane's verdict),8.1,0,5.5,0,0,5047,bank_grants.rst

@@ -11,7 +11,10 @@ read_spef $::env(RESULTS_DIR)/$stage.spef
 set_propagated_clock [all_clocks]
 
 unset_case_analysis [get_ports scan_en]
-reset_path -from [get_ports scan_en]
+# The flow's SDC takes setup from scan_en out, and its paths into rx_clk altogether.
+unset_path_exceptions -setup -from [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_en] -to [get_clocks rx_clk]
+unset_input_delay -clock core_clk [get_ports scan_en]
 foreach clock {core_clk rx_clk} {
   set_input_delay 0 -clock $clock [get_ports scan_en]
   set period [get_property [get_clocks $clock] period]
@@ -24,5 +27,5 @@ foreach clock {core_clk rx_clk} {
   utl::info FLW 1003 [format "scan_en settle on %s: %.1f ps before the edge (period %.1f ps, slack %.1f ps, at %s)." \
     $clock [expr { $period - $slack }] $period $slack $endpoint]
   report_checks -from [get_ports scan_en] -to [get_clocks $clock] -path_delay max -format end -group_path_count 5
-  remove_input_delay -clock $clock [get_ports scan_en]
+  unset_input_delay -clock $clock [get_ports scan_en]
 }

@@ -8,7 +8,7 @@ partitions (`kano_lane`) at one code group per lane per cycle, and delivers
 It is built in ASAP7 with 30 SRAM macros, on an SRAM release without the
 256x64 shape, and handed to chip integration as one hard macro (`kano_ed`).
 
-![kano_ed routed, the top-route-12 build of release 1.2 after its last ECO round: the six lanes in blue, the west region green, the east region yellow, channel repeaters cyan, channel entries magenta](doc/images/kano_ed.png)
+![kano_ed routed, top-grants-1 (working build of d00bd77) after its last ECO round: the six lanes in blue, the west region green, the east region yellow, channel repeaters cyan, channel entries magenta](doc/images/kano_ed.png)
 
 The present RTL grants each precinct-buffer bank to the reader that would run
 dry first (specification, Decoding a column): every request carries its
@@ -22,13 +22,13 @@ build of `d00bd77` (`lane-grants-1` and `top-grants-1`) and its sign-off
 runs, recorded at `d8d5e9e` and later commits; the run record of the bank
 grants build gives the details. The lane gives **SIGNOFF OPEN kano_lane, 27
 passed**, with only its mutants check open on the pending list (25 of 30
-caught against 26, `lane-record-15`). The top of this build was placed (+13.78 ps
-with ideal clocks) and routed globally (+2.58 ps, no overflow) against the
-final lane views, but its detailed routing (1,301 violations after three
-passes of about 30 minutes) was stopped in its fourth pass at the end of the
-session, so **the top of the present RTL is not signed off**. The top rows of the table
-below are therefore release 1.2's (`release-7` at `e8b2cb4`, tag `v1.2`) and
-say so.
+caught against 26, `lane-record-15`). The top of this build (`top-grants-1`, routed to 0 violations in seven
+passes of detailed routing, then the ECO and its three hold and slew rounds)
+gives **SIGNOFF OPEN kano_ed, 28 passed** in `top-record-15`, with only
+`levels` open, because that check reads the lane's verdict, which is OPEN on
+the lane's pending mutants row. Every other check of the top passes, `drc`
+included. The top rows below come from `top-record-15`; rows that still name
+release 1.2's runs were not run again on this build and say so.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -40,15 +40,15 @@ say so.
 | codewords of 18 to 30 bits | one cycle each | no codeword waits with 32 bits in the window (1,183 long codewords); the release 1.0 decoder fails the same test 1,092 times | `tests/count_decoder_cycles.sh`, CI |
 | lane setup at SS, 943 ps | slack at least 0 | +19.9 ps after the ECO resized two cells (-0.14 ps after detailed routing) | `lane-record-15` on the `lane-grants-1` build of `d00bd77` |
 | lane hold at SS and FF | slack at least 0 | +13.8 ps SS, +8.2 ps FF, no hold buffer | same run |
-| top setup at SS | slack at least 0 | release 1.2: +8.5 ps (release 1.1: +3.0 ps), from `coef_ready` to a skid stage entry flag, after the last ECO round's setup swaps (+11.06 ps in the flow after routing, -2.1 ps at sign-off after the hold rounds without the swaps; release 1.1: -11.4 ps after routing) | `top-record-12` at `8ad59a0` on the `top-route-12` build (lane as Liberty view) |
-| top hold at SS and FF | slack at least 0 | release 1.2: +2.8 ps at FF (`coef_ready` to the skid stage's read pointer), +30.6 ps at SS (release 1.1: +5.2 and +26.9 ps) | same run |
+| top setup at SS | slack at least 0 | +8.1 ps (release 1.2: +8.5 ps); +11.31 ps in the flow after detailed routing, +9.50 ps after the last ECO round | `top-record-15` on `top-grants-1` (lane as Liberty view) |
+| top hold at SS and FF | slack at least 0 | +5.5 ps worst (release 1.2: +2.8 ps at FF) | same run |
 | flat timing, lane netlists with their SPEF | setup and hold at least 0, SS and FF, both modes | release 1.2: worst setup +8.5 ps (func SS), worst hold +2.8 ps (func FF); shift SS setup +666.9 ps, hold +10.3 ps | `scripts/flat_timing.tcl` on the netlists and SPEF of `lane-record-12` and `top-record-12` |
 | uncertainty, derates, port budgets | 28/38 ps setup, 8 ps hold, 5%, 576 ps and 613 ps | in the SDC; `sdc`, `constrained`, `exceptions` and `clocks` pass at both levels | `lane-record-12`, `top-record-12` |
 | SLVT share | at most 28% of cells | 0.0% in the lane (0 of 32,131) and the top (0 of 24,892) | `scripts/slvt_share` on the netlists of `lane-record-12` and `top-record-12` |
 | lane outline | rectangle, 52% at start | 120.96 x 116.64 um (14,108.8 um2, goal 13,940 to 14,210), 52.1% at start (release 1.2: 120.96 x 113.94 um at 52.0%) | floorplan of `lane-grants-1` (FLW-0910), `make lane-check-floorplan` and `signoff` `placement` in `lane-record-15` |
 | top floorplan | two rows of lanes, channels at most 12 um | die 428.33 x 268.92 um (115,186.5 um2, goal at most 115,400), two rows of three, 7 channels of 11.88 to 12.00 um, every region rail end within 3.18 um of a stack of its net (limit 3.2), 6.38 um in the lane channels (limit 8.2) | `make top-check-floorplan` on the placed top of `top-grants-1` |
 | layers | lane M1 to M6, top M1 to M7, M8 and M9 for power | lane M2 to M6 used; top limited to M7 | `lane-record-12`, `top-record-12` and `make top-check-floorplan` |
-| static IR drop | 2.5% per rail in all: lane 0.5%, top 2.0% | present lane 0.36% (`lane-record-14`); release 1.2: VDD: lane 0.39%, top 1.46%, sum 1.85%; VSS: lane 0.37%, top 1.39%, sum 1.76% (the top's worst on both rails at the lanes' pins) | `lane-record-12`, `top-record-12` |
+| static IR drop | 2.5% per rail in all: lane 0.5%, top 2.0% | VDD: lane 0.37%, top 1.41%, sum 1.78%; VSS: lane 0.38%, top 1.34%, sum 1.72% (the top's worst on both rails at the lanes' pins) | `lane-record-15`, `top-record-15` |
 | precinct-buffer read | at most 4 cycles | 3 cycles | specification, lane RTL |
 | no 256x64 instance | none | none in the synthesized and final netlists of both levels | `scripts/check_no_256x64.sh` on the netlists of `lane-route-12` and `top-route-12` |
 | scan | full scan, chains by clock | 29 chains, 37,339 scan flops shifted through the top with its lanes (lane chains of 1,249 and 1,250) | `scripts/scan_shift_sim` on the netlists of `lane-record-12` and `top-record-12` |
@@ -92,10 +92,12 @@ Open, each listed in the specification or in `signoff/pending`:
 - The header distance reads 7 in the last groups of a component's last band
   when the packet goes on into the next component, so early words there
   rank up to two cycles late (specification, Decoding a column).
-- The top of the present RTL is not signed off (above). The integration
-  notes' static drop figures are release 1.2's, their clock arrival table is
-  release 1.1's, and the settle time of `scan_en` before a clock edge is not
-  given, because all three need the final top of this build.
+- The top's `levels` check stays open while the lane's mutants row is
+  pending, so neither level reads SIGNOFF PASS (`top-record-15`). The
+  integration notes' clock arrival table is still release 1.1's, because
+  `make views-check` was not finished on this build within the session;
+  flat timing, the scan shift simulation and the four-state reset check of
+  the README rows that name release 1.2's runs were not run on this build.
 - A legal column over 2 KiB is not decoded (`oversize_column` in
   `signoff/pending`, design review P2).
 - A packet that follows a packet of one four-group band can wait up to two
