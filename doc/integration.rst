@@ -6,9 +6,8 @@ hardened ``kano_lane`` partitions. The chip places it, supplies it on its M9
 straps, brings ``core_clk`` and ``rx_clk`` to its pins and times it from the
 views below. These notes hand over the build of the read arbitration by
 slack, ``lane-grants-1`` and ``top-grants-1`` (working builds of ``d00bd77``).
-The outlines, scan chains, static drop and ``scan_en`` settle time come from
-that build and its sign-off run ``top-record-15``; the clock arrival table
-does not yet (see Known limits).
+Every figure here comes from that build, its sign-off runs
+``lane-record-15`` and ``top-record-15``, and the views check on it.
 
 Outline and layers
 ------------------
@@ -102,20 +101,21 @@ FIFO is full.
 The block's clock trees start at the pins. The arrivals below run from the
 clock edge at the driving cell's input (a BUFx2, as in the SDC) to the
 register clock pins, late at SS and early at FF, as ``make views-check``
-reads them on the views. A lane's flip-flops see the arrival at its clock
-pin plus its own tree, 343.5 ps at SS and 181.1 ps at FF on average.
+reads them on the views of ``top-grants-1`` and ``lane-grants-1``. A lane's
+flip-flops see the arrival at its clock pin plus its own tree, 351.0 ps at SS
+and 185.6 ps at FF on average.
 
 ============ ======================== ===== ================ ================ ==========
 clock        sinks                    count SS (ps)          FF (ps)          spread SS
 ============ ======================== ===== ================ ================ ==========
-core_clk     the top's flip-flops     6,056 501.4 to 580.7   275.5 to 335.9   79.3 ps
-core_clk     lane clock pins          6     268.8 to 324.3   148.6 to 194.8   55.5 ps
-rx_clk       the top's flip-flops     1,327 198.7 to 224.7   99.1 to 115.0    26.0 ps
+core_clk     the top's flip-flops     6,040 516.5 to 580.8   282.0 to 335.7   64.3 ps
+core_clk     lane clock pins          6     296.0 to 330.9   162.4 to 192.1   34.9 ps
+rx_clk       the top's flip-flops     1,327 203.6 to 235.5   100.4 to 121.0   31.9 ps
 ============ ======================== ===== ================ ================ ==========
 
-The mean arrival at the top's ``core_clk`` flip-flops is 546.2 ps at SS and
-303.2 ps at FF, and the lanes' flip-flops follow on average at 642.5 ps and
-355.3 ps. The port budgets count from these means, so the chip's clock to
+The mean arrival at the top's ``core_clk`` flip-flops is 549.1 ps at SS and
+304.0 ps at FF, and the lanes' flip-flops follow on average at 667.2 ps and
+365.3 ps. The port budgets count from these means, so the chip's clock to
 the block's neighbours should arrive near them.
 
 Resets
@@ -329,9 +329,6 @@ Known limits
 - Setup and hold margins are thin: top setup +8.1 ps and hold +5.5 ps in
   ``top-record-15``, lane setup +19.9 ps and hold +8.2 ps at FF in
   ``lane-record-15``. Flat timing across the lanes was not run on this build.
-- The clock arrival table under Clocks was measured on release 1.1's build.
-  Release 1.2's views check passed (16 of 16 within 1 ps), but its arrival
-  figures were not recorded.
 - The four-state reset simulation of the final netlists passes. The release
   1.2 RTL stalls lane 0 in that run after power-up on an unset truncation
   that the logic masks and the netlists do not show. The sequencer now

@@ -219,7 +219,9 @@ coverage, lines / branches  99.4% / 97.9%        99.1% / 97.2%
 ``unset_path_exceptions`` and ``unset_input_delay`` it reads, at SS, 2,083 ps
 before a ``core_clk`` edge (the merger's scan flip-flops, 2,458 ps after the
 launch) and 804.3 ps before an ``rx_clk`` edge. ``make views`` wrote the views
-of both levels; ``make views-check``, flat timing, the scan shift simulation
+of both levels, and ``make views-check`` passes on them (16 of 16 within
+1 ps of the sign-off runs; its clock lines give the integration notes'
+arrival table). Flat timing, the scan shift simulation
 and the four-state reset check of the final netlists were not run on this
 build. The picture of the top after its last round is
 ``doc/images/kano_ed.png`` (``make top-picture``).
