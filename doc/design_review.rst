@@ -1390,11 +1390,11 @@ are the model's, not the RTL's.
        reader's four credits with them, so the next packet's early fetch
        starts late: one cycle with two padding words, three with four.
      - medium
-     - Not built. The specification states the exception to the column
-       time (Throughput). A fix would stop requests once the requested
-       words cover the remaining groups, and give early words landing slots
-       of their own.
-     - no case, open
+     - Built in the review of padding words and early slack (W1 to W3):
+       the data reader stops and drops running words beyond a bound on what
+       the packet can still take, and the other readers fetch early words
+       beside their running ones.
+     - ``padding_words``, ``padding_all_words``
    * - S5
      - Early words of the next column could be read from a half that is
        still being written.
@@ -1438,3 +1438,123 @@ waited more than six cycles in 500 random columns without padding, and the
 throughput arithmetic checks. It did not check the writer, the count store,
 resets, the arbiter's timing at 943 ps, or whether real streams carry whole
 padding words inside sub-packets.
+
+Review of padding words and early slack
+---------------------------------------
+
+The repair of two column time faults was reviewed against the requirements
+and the changed specification alone, with cycle tables of the readers at a
+packet start. The first fault ranked a reader's first early word by the
+packet after its own once that packet's header had left the sequencer. The
+second let whole padding words at the end of a sub-packet hold back the next
+packet's early fetch, in the data reader by holding its credits and in the
+other readers by keeping their running fetch open. The reviewed form gave
+early words a distance of 0 after their header, let the significance, count
+and sign readers fetch early words whenever they have no running word to
+request, with a tag for every word in flight, and bounded the data reader's
+running words at 15 nibbles for each group still to come. The RTL of that
+form was written before the review and passed the column time cases. W5 and
+W6 changed the RTL afterwards, and the lane was laid out after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - With the bound met exactly and the last groups at 15 planes, the
+       window holds 60 bits for the last group, and a window that waits for
+       64 bits never steps.
+     - high
+     - No change to the RTL, which steps with fewer than 64 bits once no
+       running word is left to request, in flight or queued. The
+       specification now says so.
+     - ``padding_words`` (every fourth column ends each packet in three
+       groups of 15 planes before the padding)
+   * - W2
+     - Early words of the next column could be read from a half that is
+       still being written, now that they are fetched long before the
+       column ends.
+     - high
+     - No change. A half is handed to the sequencer only once it is full,
+       and a request into the half that the writer holds open waits (S5).
+     - bench ``packets``, ``rx_reset_columns``
+   * - W3
+     - Read as written, the data reader dropped words only once every
+       running word had been requested, which padding words behind a full
+       queue never allow.
+     - medium
+     - The specification says that a met bound counts the sub-packet as
+       fully requested, as the RTL does.
+     - ``padding_words``
+   * - W4
+     - The drop wording allowed a needed word in flight to be dropped.
+     - medium
+     - Words in flight are dropped only when the queued words kept already
+       cover the bound, and a dropped word writes no entry, by its tag.
+     - ``padding_words``, ``padding_all_words``
+   * - W5
+     - The bound turns the header distance into an input that decides
+       data, and the specification neither named the stages that the tokens
+       cover nor stated that the distance never reads low.
+     - medium
+     - The specification names the input buffer and stages 1 to 3 and
+       states the rule on the distance. The grant monitor checks the
+       distance against a model, and a distance that read low could now drop
+       a data word, which the bench would see in its beats. The drop also waits for a cycle in which the
+       window takes no word, which keeps it off the restart path.
+     - grant monitor in the ``planes``, ``grants`` and ``padding`` runs
+   * - W6
+     - In the cycle after a count or significance restart, and from an
+       early significance restart to the cycle after the header, the
+       registered distance describes the packet before. The next packet's
+       early words then ranked at -5 and could take a bank from the sign
+       reader's first word.
+     - medium
+     - The distance reads 7 in the cycle after a restart, and the
+       significance reader takes 7 from an early restart to the cycle after
+       the header.
+     - column time check on all cases
+   * - W7
+     - A zero column's header might restart the readers and drop the next
+       column's early words.
+     - medium
+     - No change. A zero column's header restarts no reader, which the
+       specification now says.
+     - bench ``abort_skip``, ``malformed``
+   * - W8
+     - An early word that lands in the restart cycle could be lost.
+     - medium
+     - No change. Its tag is early, so it enters the new window or the new
+       running list behind the landed early words.
+     - bench, every case (no case is known to land an early word in the
+       restart cycle of each reader)
+   * - W9
+     - The slack text said that far-off early words carry 7 and lose only
+       to words four cycles from running dry.
+     - low
+     - The specification gives 2, 4 and 6 while the distance reads 7, and
+       says that such words lose to every running word with as much slack
+       or less.
+     - grant monitor
+   * - W10
+     - Four tags suffice only if a landing and a grant share a cycle with
+       the list full.
+     - low
+     - No change. A landing frees its tag in the cycle in which a grant
+       takes one.
+     - ``tests/count_decoder_cycles.sh`` (landing after three and four
+       cycles)
+
+The review found these claims to hold: inside a packet the lag of the
+registered distance only counts groups twice, after the header every group
+of the running packet is in the pipeline, the data window keeps 60 bits a
+cycle with four credits, a restart with three or four early words sustains
+60-bit groups, the bank load of a 15-plane group stays at 0.74 reads a
+cycle because the new early requests add no words, and the throughput
+arithmetic checks. It did not read the RTL, the sequencer's distance logic
+or the measured rates.

@@ -539,12 +539,21 @@ flag set and 768 beats of zero coefficients, and the count store is not
 touched.
 
 Each bitstream reader is handed the next packet's sub-packet as soon as it
-has started the current one. Once it has requested every word of the current
-sub-packet, it fetches the first words of the next one ahead of the packet's
-header: two words into an early buffer for the count reader, one for the
-significance and sign readers, and up to four into the data reader's landing
-queue. When the packet's header reaches the reader, the landed early words
+has started the current one, and it fetches the first words of the next one
+ahead of the packet's header. The count reader keeps two such early words in
+a buffer of its own, and the significance and sign readers one each. They
+request an early word in any cycle in which they have no running word to
+request, because their window is full or every running word has been
+requested. The data reader's up to four early words land in its landing
+queue, and it requests them once no running word is left to request (see
+below). When the packet's header reaches the reader, the landed early words
 become its window, and words still in flight land there as ordinary refills.
+
+Words land in the order of their grants. Each grant leaves a tag in a list
+of four, which marks the word as running, early or to be dropped. A restart
+drops the running words still in flight and turns the early ones into
+running words. A word that lands in the restart cycle itself is taken by its
+old tag.
 The first group of a packet therefore follows its header in the next cycle,
 and a packet costs its header beat and nothing else, with two exceptions. The sequencer issues a header only once every
 reader holds the packet's sub-packet, and the sign reader frees its slot five
@@ -556,10 +565,13 @@ count store starts that read with the column's first header, after the
 previous column's last write-back.
 
 The data reader's window holds 256 bits and is ready for the next group with
-64 bits in it, or once every word of the sub-packet is in the window. Every
-word lands in a landing queue of four words, with the next sub-packet's early
-words behind the running sub-packet's words. Words in flight and queued words
-share four credits, and the reader requests a word while a credit is free.
+64 bits in it, or once no running word is left to request, in flight or
+queued. Every
+word lands in one of four queue entries. Two order lists name the entries
+that hold the running sub-packet's words and the next sub-packet's early
+words, so either list can lose its tail without moving data. Words in flight
+and queued words share four credits, and the reader requests a word while a
+credit is free.
 Each cycle in which the window holds 192 bits or fewer it takes one word of
 the running sub-packet, the queue's head or, with the queue empty, the word
 landing in that cycle. A credit therefore comes back four cycles after its
@@ -568,6 +580,26 @@ bits, so a window that takes a word whenever it has room never falls below
 64 bits while words keep coming. At the header the first early word enters
 the emptied window and the others follow one a cycle, so the fetch runs on
 across the packet boundary.
+
+Sub-packet lengths are given in words and can be longer than the bits, so a
+sub-packet can end in whole padding words. A group takes at most 15 nibbles,
+so the data reader bounds what the running packet can still take. The groups
+still to come are at most the header distance (below), when it reads less
+than 7, plus every token in the count decoder's input buffer, its stages 1
+and 2, and stage 3. Tokens of the next packet among them only make the bound
+larger. Once the window, the queued running words and the running words in
+flight hold 15 nibbles for each of these groups, the reader stops requesting
+running words, and its sub-packet counts as fully requested. In a cycle in
+which the window takes no word and no running word lands, queued running
+words beyond the bound are then dropped from the tail of their list. When
+the words kept in the queue already cover the bound, the running words in
+flight are dropped as well, by their tags. Their credits go to the early
+words, so padding never holds the next packet back. The window then steps
+with fewer than 64 bits once nothing is left to come, which the bound
+covers. The bound relies on the header distance never reading below the
+groups left when it reads less than 7, unlike the slack, which only orders
+requests. The grant monitor checks the distance against a model of the
+packet in the ``planes``, ``grants`` and ``padding`` runs.
 
 Each bank serves one read a cycle. Every request carries its slack, the
 cycles that the word can wait before its reader runs dry, from -8 to 7. A
@@ -591,7 +623,13 @@ then for the early words already requested to be used. The sequencer counts
 the groups left before its next header (``header_distance``, at most 7), and
 an early word's slack is that count plus the restart delay plus the time
 that the earlier early words last, less five: four for the read and one
-because the count is a register behind the sequencer. The count reads 7 in
+because the count is a register behind the sequencer. From the cycle after
+the header of the early word's own packet has left the sequencer until the
+reader restarts, the count is taken as 0, because the sequencer then counts
+towards the packet after it. In the cycle after a restart it is taken as 7,
+because the register can still describe the gap before the restarted
+packet. The significance reader takes 7 as well from an early restart to the
+cycle after the header. A zero column's header restarts no reader. The count reads 7 in
 the last groups of a component's last band when the packet goes on into the
 next component's first band, where 5 to 7 groups are left, so early words
 rank up to two cycles late there. Each bank grants the
@@ -600,21 +638,18 @@ sub-packet goes before an early word, then the data reader goes first and
 the other readers take turns. The significance reader restarts one cycle
 before the header when the packet is ready by then.
 
-Early words of a packet or column that is still far off therefore carry a
-slack of 7 and never hold up a window that is running dry, and at a packet
-start the significance and count readers, which restart first, get their
-first words ahead of the data reader's early words. The data reader asks for
+While the header distance reads 7, the first early word of a packet
+therefore carries a slack of 2 at the significance and count readers, 4 at
+the data reader and 6 at the sign reader, and each later early word of the
+same packet carries more, up to 7. Such words lose to every running word
+with as much slack or less. At a packet start the significance
+and count readers, which restart first, get their first words ahead of the
+data and sign readers' early words. The data reader asks for
 consecutive words, which alternate banks, so inside a sub-packet it leaves
 each bank free at least every other cycle. A group of 15 bitplanes beside a
 30-bit codeword and four signs loads each bank with about 0.74 reads a
 cycle. Slack only orders the requests, so an estimate that is off costs
 cycles, never data.
-
-The early fetch starts only once every word of the running sub-packet has
-been requested. Whole words of padding at the end of a sub-packet are
-requested like data and hold the data reader's credits, so a packet after a
-data sub-packet with two or more padding words can start late (design
-review S4).
 
 The count decoder's window holds 128 bits and is ready for the next codeword
 with 32 bits in it. A word that lands while the window holds more than 64
@@ -1130,11 +1165,11 @@ counts and up to two before each packet that follows a packet of one
 four-group band. This holds for every legal group, up to 15 bitplanes beside
 a 30-bit codeword, because each reader refills at least as fast as its
 codewords, groups or signs use bits, and the read arbiter serves the reader
-that would run dry first (Decoding a column). It does not hold for a data
-sub-packet that ends in two or more whole padding words, which in the
-review's model delayed the next packet by one cycle with two such words,
-three with four and four with eight (design review S4). The ``planes_one_lane``, ``planes_packet_starts`` and
-``grants`` cases hold every column to this time (column time check). The ``workload`` and ``geometry`` cases carry the limits
+that would run dry first (Decoding a column). It holds as well when
+sub-packets end in whole padding words, because no reader's early words
+wait for them. The
+``planes_one_lane``, ``planes_packet_starts``, ``grants`` and ``padding``
+cases hold every column to this time (column time check). The ``workload`` and ``geometry`` cases carry the limits
 of their columns as well, because in them every lane has its next column
 before the current one ends.
 
@@ -1294,14 +1329,17 @@ The two order runs count coefficient beats from 20% to 90% of the expected
 beats, which takes in the end of the first line. They have no bar, because
 the interface requires slot runs.
 
-Nine more cases of the testbench, run in CI but outside the sign-off bench,
+Twelve more cases of the testbench, run in CI but outside the sign-off bench,
 hold the lane to the column time and the rate (Throughput), and CI also
 checks the column times of ``workload`` and ``geometry``. The two ``planes``
 and three ``order_planes`` cases are seen to fail on the release 1.2 data
 reader. ``grants_eight_groups``, ``grants_four_groups``,
 ``grants_count_words`` and ``geometry`` are seen to fail by one to three
 cycles in 6 to 9 columns each on a bank arbiter that serves the data reader
-first. ``grants_random`` has not been seen to fail. The extra bench runs of
+first. ``grants_random`` has not been seen to fail. ``grants_header_slack``,
+``padding_words`` and ``padding_all_words`` are seen to fail on the RTL of
+``d00bd77``, which ranked an early word by the packet after its own once its
+header had left and let padding words hold back the early fetch. The extra bench runs of
 the ``planes`` and ``grants`` cases at both levels also bind
 ``tests/read_grant_monitor.sv`` (``+grant_check``), which checks every bank
 grant and the sequencer's header distance against a model of the rule. It is
@@ -1347,6 +1385,23 @@ on one lane has at most 42 columns.
      - one slot of one column, T = 0, 42 columns of two to eight random
        packets, each opening with 0 to 12 and closing with 0 to 8 groups of
        15 bitplanes, columns of at most 1,504 bytes
+     - every column meets its time
+   * - ``grants_header_slack``, ``tests/column_time.sh``
+     - one slot of one column, T of 0 to 4 in each band, every group 0 to 3
+       planes above T and near the previous line's count. 35 columns in
+       packets of bands 0 to 8, 9, 10 to 16, 17 to 21, and 22 and 23, and 5
+       in packets of bands 0 to 3, 4 to 7, 8, 9 to 13, 14, 15 to 17, 18 and
+       19, and 20 to 23
+     - every column meets its time
+   * - ``padding_words``, ``tests/column_time.sh``
+     - one slot of one column, T of 0 to 3, six or eight packets a column.
+       The first four groups of each packet have 6 to 9 planes above T and
+       the others 0 to 2, but in every fourth column the last three have 15
+       planes. Every data sub-packet ends in two to eight whole padding words
+     - every column meets its time
+   * - ``padding_all_words``, ``tests/column_time.sh``
+     - the same traffic with two to four padding words at the end of every
+       significance, count, data and sign sub-packet
      - every column meets its time
    * - ``order_planes15``, ``order_planes12``, ``order_planes10``,
        ``tests/rate_check.sh``
@@ -1652,3 +1707,15 @@ copy of the fill level and the queue pop (decoding a column, above), which
 places the lane's window paths at +20.3 ps against +9.8 ps
 (``lane-place-13c``). Codewords of up to 30 bits still take one cycle
 (``tests/count_decoder_cycles.sh``).
+
+A ninth reason is three column time cases that fail on the RTL of
+``d00bd77``. In ``grants_header_slack`` a column took 781 cycles against 780,
+because the sign and data readers' first early words of a packet whose
+header had just left were ranked by the packet after it. In
+``padding_words`` every column missed its time, by up to 17 cycles, because
+whole padding words at the end of data sub-packets held the data reader's
+credits, and in ``padding_all_words`` by up to 25 cycles, because padding in
+the other sub-packets kept those readers' early fetch waiting for the last
+running word. The early-word distance, the tags, the early fetch of the
+significance, count and sign readers and the data reader's bound (Decoding a
+column) mend all three, and every column time case passes.

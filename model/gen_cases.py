@@ -103,7 +103,7 @@ def lane_rate(model, gap):
 # counts, and up to two before every packet that follows a packet of one four-group band.
 COLUMN_TIME_CASES = {"planes_one_lane", "planes_packet_starts", "workload", "geometry",
                      "grants_eight_groups", "grants_four_groups", "grants_count_words",
-                     "grants_random"}
+                     "grants_random", "grants_header_slack", "padding_words", "padding_all_words"}
 FIRST_PACKET_WAIT = 5
 SHORT_PACKET_WAIT = 2
 
@@ -1056,6 +1056,84 @@ def grants_random():
             if 16 * len(trial.beats) <= GRANT_RANDOM_BYTES:
                 break
         traffic.column(0, 0, line, coefficients, truncation, line == 0, split)
+    return traffic
+
+
+# Packets after a packet of one four-group band, with every group near its truncation point and
+# each line's counts near the previous line's. The sign and data readers restart after the header
+# of such a packet while the header distance already counts towards the packet after it.
+HEADER_SLACK_SPLITS = ([9, 1, 7, 5, 2], [4, 4, 1, 5, 1, 3, 2, 4])
+HEADER_SLACK_COLUMNS = 40
+
+
+@case
+def grants_header_slack():
+    generator = random.Random(128)
+    traffic = Traffic()
+    truncation = [generator.randint(0, 4) for _ in range(BANDS)]
+    traffic.configure(0, 1, 1, truncation)
+    raised = [generator.choice([0, 0, 1, 1, 2, 3]) for _ in range(GROUPS)]
+    for line in range(HEADER_SLACK_COLUMNS):
+        raised = [min(3, max(0, value + generator.choice([-1, 0, 0, 0, 1]))) for value in raised]
+        coefficients = [group_with_count(generator, truncation[group_band(group)] + raised[group])
+                        for group in range(GROUPS)]
+        split = HEADER_SLACK_SPLITS[0] if line % 8 else HEADER_SLACK_SPLITS[1]
+        traffic.column(0, 0, line, coefficients, truncation, line == 0, split,
+                       skip_significance=generator.random() < 0.7)
+    return traffic
+
+
+# Every data sub-packet ends in two to eight whole padding words. The first four groups of each
+# packet are dense and the rest near the truncation point, so the data reader holds padding words
+# long before the next header. In every fourth column the last three groups of each packet take
+# 15 bitplanes, so that the bound on the data still to come is met exactly at the padding.
+PADDING_SPLITS = ([3, 2, 1, 2, 4, 2, 3, 7], [2, 3, 3, 4, 5, 7])
+PADDING_COLUMNS = 40
+
+
+@case
+def padding_words():
+    generator = random.Random(129)
+    traffic = Traffic()
+    truncation = [generator.randint(0, 3) for _ in range(BANDS)]
+    traffic.configure(0, 1, 1, truncation)
+    for line in range(PADDING_COLUMNS):
+        split = PADDING_SPLITS[line % 2]
+        coefficients = []
+        for group in range(GROUPS):
+            floor = truncation[group_band(group)]
+            coefficients.append(group_with_count(generator, floor + generator.randint(0, 2)))
+        for first in itertools.accumulate([0] + split[:-1]):
+            for group in band_groups(first)[:4]:
+                floor = truncation[group_band(group)]
+                coefficients[group] = group_with_count(generator, floor + generator.randint(6, 9))
+        if line % 4 == 3:
+            for first, count in zip(itertools.accumulate([0] + split[:-1]), split):
+                for group in band_groups(first + count - 1)[-3:]:
+                    coefficients[group] = group_with_count(generator, MAX_COUNT)
+        spare = {packet: (0, 0, generator.randint(2, 8), 0) for packet in range(len(split))}
+        traffic.column(0, 0, line, coefficients, truncation, line == 0, split, spare_words=spare)
+    return traffic
+
+
+@case
+def padding_all_words():
+    generator = random.Random(130)
+    traffic = Traffic()
+    truncation = [generator.randint(0, 3) for _ in range(BANDS)]
+    traffic.configure(0, 1, 1, truncation)
+    for line in range(PADDING_COLUMNS):
+        split = PADDING_SPLITS[line % 2]
+        coefficients = []
+        for group in range(GROUPS):
+            floor = truncation[group_band(group)]
+            coefficients.append(group_with_count(generator, floor + generator.randint(0, 2)))
+        for first in itertools.accumulate([0] + split[:-1]):
+            for group in band_groups(first)[:4]:
+                floor = truncation[group_band(group)]
+                coefficients[group] = group_with_count(generator, floor + generator.randint(6, 9))
+        spare = {packet: tuple(generator.randint(2, 4) for _ in range(4)) for packet in range(len(split))}
+        traffic.column(0, 0, line, coefficients, truncation, line == 0, split, spare_words=spare)
     return traffic
 
 

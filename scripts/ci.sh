@@ -49,7 +49,8 @@ run_step bit_reader tests/bit_reader_early.sh &
 # The builds of the whole testbench run one after another, to keep the machine's load down.
 (
     run_step column_time env JOBS=2 tests/column_time.sh "" planes_one_lane planes_packet_starts \
-        grants_eight_groups grants_four_groups grants_count_words grants_random workload geometry
+        grants_eight_groups grants_four_groups grants_count_words grants_random workload geometry \
+        grants_header_slack padding_words padding_all_words
     run_step rate_planes env JOBS=2 tests/rate_check.sh
 ) &
 run_step function_lane signoff_step "$out/function_lane.signoff" run signoff/kano_lane.toml \

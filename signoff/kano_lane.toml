@@ -52,6 +52,9 @@ plusargs = [
     "+test=grants_eight_groups +column_time +grant_check",
     "+test=grants_four_groups +column_time +grant_check",
     "+test=grants_count_words +column_time +grant_check",
+    "+test=grants_header_slack +column_time +grant_check",
+    "+test=padding_words +column_time +grant_check",
+    "+test=padding_all_words +column_time +grant_check",
 ]
 
 # PORT BUDGETS

@@ -32,6 +32,7 @@ module bit_reader_bench #(
     logic [3:0]           request_slack;
     logic                 request_early;
     logic [2:0]           header_distance = 3'd7;
+    logic                 header_issue = 1'b0;
     logic [7:0]           request_address;
     logic                 request_half;
     logic                 grant;

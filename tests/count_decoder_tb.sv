@@ -45,6 +45,8 @@ module count_decoder_tb;
     logic [3:0]  request_slack;
     logic        request_early;
     logic [2:0]  header_distance = 3'd7;
+    logic        header_issue = 1'b0;
+    logic [2:0]  tokens_held;
     logic [7:0]  request_address;
     logic        request_half;
     logic        grant;

@@ -248,6 +248,8 @@ module kano_lane (
 
     logic            token_room;
     logic [2:0]      header_distance;
+    logic            header_issue;
+    logic [2:0]      tokens_held;
     logic [2:0]      load_pending;
     logic            pending_half;
     logic [2:0][7:0] pending_address;
@@ -309,6 +311,7 @@ module kano_lane (
         .cancel             (cancel),
         .cancel_half        (cancel_half),
         .header_distance    (header_distance),
+        .header_issue       (header_issue),
         .request            (request[0]),
         .request_slack      (request_slack[0]),
         .request_early      (request_early[0]),
@@ -364,6 +367,7 @@ module kano_lane (
         .scan_en         (scan_en),
         .advance         (advance),
         .in_room         (token_room),
+        .tokens_held     (tokens_held),
         .in_valid        (token_valid),
         .in_header       (token_header),
         .in_restart      (token_restart),
@@ -384,6 +388,7 @@ module kano_lane (
         .cancel          (cancel),
         .cancel_half     (cancel_half),
         .header_distance (header_distance),
+        .header_issue    (header_issue),
         .request         (request[1]),
         .request_slack   (request_slack[1]),
         .request_early   (request_early[1]),
@@ -481,6 +486,8 @@ module kano_lane (
         .cancel          (cancel),
         .cancel_half     (cancel_half),
         .header_distance (header_distance),
+        .header_issue    (header_issue),
+        .tokens_ahead    (tokens_held),
         .request         (request[2]),
         .request_slack   (request_slack[2]),
         .request_early   (request_early[2]),
@@ -521,6 +528,7 @@ module kano_lane (
         .cancel          (cancel),
         .cancel_half     (cancel_half),
         .header_distance (header_distance),
+        .header_issue    (header_issue),
         .request         (request[3]),
         .request_slack   (request_slack[3]),
         .request_early   (request_early[3]),

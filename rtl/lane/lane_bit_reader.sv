@@ -16,6 +16,7 @@ module lane_bit_reader #(
     output logic                 pending_full,
     input  logic                 restart,
     input  logic [2:0]           header_distance,
+    input  logic                 header_issue,
     input  logic                 cancel,
     input  logic                 cancel_half,
 
@@ -72,6 +73,11 @@ module lane_bit_reader #(
         .land            (land),
         .held_slack      (held_slack),
         .header_distance (header_distance),
+        .header_issue    (header_issue),
+        .stop            (1'b0),
+        .drop_inflight   (1'b0),
+        .stopped         (),
+        .distance        (),
         .accept          (accept),
         .loaded_all_next (loaded_all_next),
         .early_accept    (early_accept),
@@ -83,7 +89,8 @@ module lane_bit_reader #(
         .request_address (request_address),
         .request_half    (request_half),
         .grant           (grant),
-        .inflight_after  ()
+        .inflight_after  (),
+        .inflight_now    ()
     );
 
     // BITS AHEAD

@@ -7,6 +7,7 @@ module lane_count_decoder (
 
     // token from the sequencer
     output logic        in_room,
+    output logic [2:0]  tokens_held,    // tokens in the input buffer and stages 1 and 2
     input  logic        in_valid,
     input  logic        in_header,
     input  logic        in_restart,
@@ -29,6 +30,7 @@ module lane_count_decoder (
     input  logic        cancel,
     input  logic        cancel_half,
     input  logic [2:0]  header_distance,
+    input  logic        header_issue,
 
     // arbiter
     output logic        request,
@@ -183,6 +185,11 @@ module lane_count_decoder (
         .land            (land),
         .held_slack      (held_slack),
         .header_distance (header_distance),
+        .header_issue    (header_issue),
+        .stop            (1'b0),
+        .drop_inflight   (1'b0),
+        .stopped         (),
+        .distance        (),
         .accept          (accept),
         .loaded_all_next (loaded_all_next),
         .early_accept    (early_accept),
@@ -194,7 +201,8 @@ module lane_count_decoder (
         .request_address (request_address),
         .request_half    (request_half),
         .grant           (grant),
-        .inflight_after  (inflight_after)
+        .inflight_after  (inflight_after),
+        .inflight_now    ()
     );
 
     // EARLY WORDS
@@ -511,5 +519,9 @@ module lane_count_decoder (
             out_count <= count;
         end
     end
+
+    // TOKENS IN FLIGHT
+
+    assign tokens_held = {1'b0, buffered} + {2'd0, valid_1} + {2'd0, valid_2};
 
 endmodule

@@ -27,6 +27,8 @@ module lane_magnitude_unpacker #(
     input  logic        cancel,
     input  logic        cancel_half,
     input  logic [2:0]  header_distance,
+    input  logic        header_issue,
+    input  logic [2:0]  tokens_ahead,   // tokens in the count decoder
 
     // arbiter
     output logic        request,
@@ -64,6 +66,11 @@ module lane_magnitude_unpacker #(
 
     logic [3:0]       held_slack;
     logic [2:0]       inflight_after;
+    logic [2:0]       inflight_now;
+    logic             stop;
+    logic             drop_inflight;
+    logic             stopped;
+    logic [2:0]       distance;
 
     lane_word_fetch #(
         .PREFETCH_WORDS  (4),
@@ -86,6 +93,11 @@ module lane_magnitude_unpacker #(
         .land            (land),
         .held_slack      (held_slack),
         .header_distance (header_distance),
+        .header_issue    (header_issue),
+        .stop            (stop),
+        .drop_inflight   (drop_inflight),
+        .stopped         (stopped),
+        .distance        (distance),
         .accept          (accept),
         .loaded_all_next (loaded_all_next),
         .early_accept    (early_accept),
@@ -97,26 +109,29 @@ module lane_magnitude_unpacker #(
         .request_address (request_address),
         .request_half    (request_half),
         .grant           (grant),
-        .inflight_after  (inflight_after)
+        .inflight_after  (inflight_after),
+        .inflight_now    (inflight_now)
     );
 
     // LANDING QUEUE
 
-    // Every word lands in a queue of four, early words of the next sub-packet behind the words of
-    // the running one. Words in flight and queued words together hold at most QUEUE_WORDS credits,
-    // so the window reserves no room for a word in flight. A word of the running sub-packet that
-    // lands with the queue empty goes straight to the window. At the restart the first early word
-    // enters the empty window and the others follow one a cycle, so the fetch runs on across the
-    // packet boundary.
+    // Every word lands in one of four entries. Two order lists name the entries of the running
+    // sub-packet's words and of the next one's early words, so that either list can shrink at its
+    // tail without moving data. Words in flight and queued words together hold at most QUEUE_WORDS
+    // credits, so the window reserves no room for a word in flight. A word of the running
+    // sub-packet that lands with the queue empty goes straight to the window. At the restart the
+    // first early word enters the emptied window and the early list becomes the running one.
     localparam int QUEUE_WORDS = 4;
 
     logic [63:0]            queue [QUEUE_WORDS];
     logic [2:0]             queue_count;
     logic [2:0]             queue_after;
     logic [2:0]             early_queued;
+    logic [2:0]             running_queued;
+    logic [QUEUE_WORDS-1:0] running_order [QUEUE_WORDS];
+    logic [QUEUE_WORDS-1:0] early_order [QUEUE_WORDS];
+    logic [QUEUE_WORDS-1:0] used;
     logic [QUEUE_WORDS-1:0] write_select;
-    logic [QUEUE_WORDS-1:0] read_select;
-    logic [QUEUE_WORDS-1:0] early_select;      // entry of the first early word
     logic                   current_queued;
     logic                   take;              // the window takes a running word this cycle
     logic                   take_landing;      // the word taken is the one landing
@@ -128,11 +143,10 @@ module lane_magnitude_unpacker #(
     logic [63:0]            early_word;
     logic [63:0]            taken_word;
 
-    // An early word lands only after every word of the running sub-packet, so the running words
-    // are the oldest in the queue.
     assign early_queued = early_index;
-    assign current_queued = queue_count != early_queued;
-    assign take_landing = queue_count == 3'd0;
+    assign running_queued = queue_count - early_queued;
+    assign current_queued = running_queued != 3'd0;
+    assign take_landing = !current_queued;
     assign take = (window_nibbles <= 7'(WINDOW_NIBBLES - 16)) & (current_queued | accept);
     assign restart_landing = early_accept & (early_queued == 3'd0);
     assign restart_word = early_landed != 3'd0;
@@ -145,9 +159,84 @@ module lane_magnitude_unpacker #(
 
     assign early_after = restart ? 3'd0 : early_landed;
 
+    // SURPLUS WORDS
+
+    // A group takes at most 15 nibbles. Once the window, the queue and the words in flight hold
+    // that much for every group that can still come in the running packet, the fetch stops, and
+    // queued words beyond it are dropped. Whole padding words at the end of a sub-packet then
+    // leave their credits to the next packet's early words. The groups still to come are those
+    // before the pending packet's header, which the distance bounds when it reads below 7, and
+    // the tokens in the count decoder and in this stage.
+    logic       bounded;
+    logic [3:0] groups_left;
+    logic [8:0] need_nibbles;
+    logic [8:0] held_nibbles;
+    logic [8:0] shortfall;
+    logic [3:0] keep;
+    logic       can_trim;
+    logic [2:0] trim;
+
+    assign bounded = distance != 3'd7;
+    assign groups_left = {1'b0, distance} + {1'b0, tokens_ahead} + {3'd0, in_valid};
+    assign need_nibbles = 9'(groups_left) * 9'd15;
+    assign held_nibbles = 9'(window_nibbles) + {2'd0, running_queued, 4'd0} + {2'd0, inflight_now, 4'd0};
+    assign stop = bounded & (held_nibbles >= need_nibbles);
+
+    assign shortfall = need_nibbles - 9'(window_nibbles);
+    always_comb begin
+        if (need_nibbles <= 9'(window_nibbles))
+            keep = 4'd0;
+        else if (shortfall > 9'd112)
+            keep = 4'd8;
+        else
+            keep = 4'((shortfall + 9'd15) >> 4);
+    end
+
+    // The words to keep are registered, which keeps the drop off the arbiter's slack paths. A step
+    // or a take since then has only lowered what the window still needs beyond its own bits, and
+    // after a restart nothing is dropped until a fresh bound is in. Words in flight are younger than
+    // the queued ones, so they are dropped too, and only when the queued words kept cover the bound.
+    logic [3:0] keep_held;
+    logic       bounded_held;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            keep_held <= 4'd8;
+            bounded_held <= 1'b0;
+        end else begin
+            keep_held <= keep;
+            bounded_held <= bounded & !restart;
+        end
+    end
+
+    assign can_trim = bounded & bounded_held & stopped & !accept & !take & ({1'b0, running_queued} >= keep_held);
+    assign trim = can_trim ? running_queued - 3'(keep_held) : 3'd0;
+    assign drop_inflight = can_trim & (inflight_now != 3'd0);
+
+    // ORDER LISTS
+
+    logic [2:0] running_kept;
+
+    assign running_kept = running_queued - {2'd0, queue_read} - trim;
+
+    always_comb begin
+        used = '0;
+        for (int index = 0; index < QUEUE_WORDS; index++) begin
+            if (3'(index) < running_queued)
+                used = used | running_order[index];
+            if (3'(index) < early_queued)
+                used = used | early_order[index];
+        end
+        write_select = '0;
+        for (int entry = QUEUE_WORDS - 1; entry >= 0; entry--) begin
+            if (!used[entry])
+                write_select = QUEUE_WORDS'(1) << entry;
+        end
+    end
+
     always_comb begin
         if (!restart)
-            queue_after = queue_count + {2'd0, queue_write} - {2'd0, queue_read};
+            queue_after = queue_count + {2'd0, queue_write} - {2'd0, queue_read} - trim;
         else if (restart_word)
             queue_after = early_landed - 3'd1;
         else
@@ -155,25 +244,27 @@ module lane_magnitude_unpacker #(
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             queue_count <= 3'd0;
-            write_select <= QUEUE_WORDS'(1);
-            read_select <= QUEUE_WORDS'(1);
-            early_select <= QUEUE_WORDS'(1);
-        end else begin
+        else
             queue_count <= queue_after;
+    end
+
+    always_ff @(posedge clk) begin
+        if (restart) begin
+            for (int index = 0; index < QUEUE_WORDS - 1; index++)
+                running_order[index] <= early_order[index + 1];
             if (queue_write)
-                write_select <= {write_select[QUEUE_WORDS-2:0], write_select[QUEUE_WORDS-1]};
-            if (early_accept && !restart && early_queued == 3'd0)
-                early_select <= write_select;
-            if (restart) begin
-                if (early_queued == 3'd0)
-                    read_select <= write_select;
-                else
-                    read_select <= {early_select[QUEUE_WORDS-2:0], early_select[QUEUE_WORDS-1]};
-            end else if (queue_read) begin
-                read_select <= {read_select[QUEUE_WORDS-2:0], read_select[QUEUE_WORDS-1]};
+                running_order[2'(early_queued - 3'd1)] <= write_select;
+        end else begin
+            if (queue_read) begin
+                for (int index = 0; index < QUEUE_WORDS - 1; index++)
+                    running_order[index] <= running_order[index + 1];
             end
+            if (queue_write && accept)
+                running_order[2'(running_kept)] <= write_select;
+            if (queue_write && early_accept)
+                early_order[2'(early_queued)] <= write_select;
         end
     end
 
@@ -200,9 +291,9 @@ module lane_magnitude_unpacker #(
         head_word = '0;
         early_word = '0;
         for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
-            if (read_select[entry])
+            if (running_order[0][entry])
                 head_word = head_word | queue[entry];
-            if (early_select[entry])
+            if (early_order[0][entry])
                 early_word = early_word | queue[entry];
         end
     end

@@ -37,6 +37,7 @@ module lane_sequencer (
     input  logic            cancel,
     input  logic            cancel_half,
     output logic [2:0]      header_distance,  // groups before the next header, at most 7
+    output logic            header_issue,     // a header of a packet with sub-packets leaves
 
     // significance reader to the arbiter
     output logic            request,
@@ -378,6 +379,20 @@ module lane_sequencer (
             sig_started <= 1'b0;
     end
 
+    // After an early restart the header distance describes the packet before until the cycle after
+    // its header, so the reader's next early word takes a distance of 7 until then.
+    logic       header_emitted;
+    logic [2:0] sig_distance;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            header_emitted <= 1'b0;
+        else
+            header_emitted <= emit_header;
+    end
+
+    assign sig_distance = (sig_started | header_emitted) ? 3'd7 : header_distance;
+
     lane_bit_reader #(
         .TAKE_BITS   (1),
         .TAKE_CYCLES (4)
@@ -391,7 +406,8 @@ module lane_sequencer (
         .pending_half    (stage_half),
         .pending_full    (sig_pending_full),
         .restart         (sig_restart),
-        .header_distance (header_distance),
+        .header_distance (sig_distance),
+        .header_issue    (1'b0),
         .cancel          (cancel),
         .cancel_half     (cancel_half),
         .take_count      ({2'b00, emit_group & sig_start & !zero_column}),
@@ -418,6 +434,7 @@ module lane_sequencer (
     // HEADER
 
     assign header_push = emit_header;
+    assign header_issue = emit_header & !stage_zero;
     assign header_fields = {stage_slice_start, stage_zero, stage_band_count, stage_first_band,
                             stage_line, stage_column, stage_slot};
 

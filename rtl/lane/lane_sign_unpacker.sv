@@ -21,6 +21,7 @@ module lane_sign_unpacker (
     input  logic        cancel,
     input  logic        cancel_half,
     input  logic [2:0]  header_distance,
+    input  logic        header_issue,
 
     // arbiter
     output logic        request,
@@ -72,6 +73,7 @@ module lane_sign_unpacker (
         .pending_full    (pending_full),
         .restart         (restart),
         .header_distance (header_distance),
+        .header_issue    (header_issue),
         .cancel          (cancel),
         .cancel_half     (cancel_half),
         .take_count      (take_count),

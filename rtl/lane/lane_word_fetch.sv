@@ -25,6 +25,11 @@ module lane_word_fetch #(
     input  logic       land,
     input  logic [3:0] held_slack,      // slack of the running sub-packet's next word
     input  logic [2:0] header_distance, // groups before the sequencer's next header, at most 7
+    input  logic       header_issue,    // the sequencer issues the pending packet's header
+    input  logic       stop,            // the words held cover every group left in the packet
+    input  logic       drop_inflight,   // running words in flight are dropped as they land
+    output logic       stopped,         // no running word is left to request
+    output logic [2:0] distance,        // groups before the pending packet's header, at most 7
     output logic       accept,
     output logic       loaded_all_next, // no word of the sub-packet is left to come
 
@@ -40,7 +45,8 @@ module lane_word_fetch #(
     output logic [7:0] request_address,
     output logic       request_half,
     input  logic       grant,
-    output logic [INFLIGHT_BITS-1:0] inflight_after
+    output logic [INFLIGHT_BITS-1:0] inflight_after,
+    output logic [INFLIGHT_BITS-1:0] inflight_now
 );
 
     logic [7:0] slot_words;
@@ -52,11 +58,8 @@ module lane_word_fetch #(
     logic [7:0] words_left;
     logic       half;
     logic [INFLIGHT_BITS-1:0] inflight;
-    logic [2:0] dropping;
-    logic       land_dropped;
     logic       land_kept;
     logic [INFLIGHT_BITS-1:0] inflight_next;
-    logic [2:0] dropping_next;
     logic [7:0] words_left_next;
     logic       more_words;
 
@@ -92,9 +95,19 @@ module lane_word_fetch #(
     logic [EARLY_BITS-1:0] early_inflight_next;
     logic [EARLY_BITS-1:0] early_issued_next;
 
-    assign early_request = !more_words & pending_full & (early_left != '0);
+    // A reader with an early buffer of its own asks for early words whenever it has no running
+    // word to ask for, so whole padding words at the end of a sub-packet never hold them back. In
+    // the shared queue they land behind every running word, so they wait for the last request.
+    logic running_request;
+
+    if (EARLY_IN_QUEUE) begin : g_early_after
+        assign running_request = more_words;
+        assign early_request = !more_words & pending_full & (early_left != '0);
+    end else begin : g_early_beside
+        assign running_request = more_words & room[inflight];
+        assign early_request = !running_request & pending_full & (early_left != '0);
+    end
     assign early_grant = grant & early_request;
-    assign land_early = land & (dropping == 3'd0) & (inflight == '0) & (early_inflight != '0);
     assign early_inflight_next = early_inflight + EARLY_BITS'(early_grant) - EARLY_BITS'(land_early);
     assign early_issued_next = early_issued + EARLY_BITS'(early_grant);
     assign early_accept = land_early;
@@ -138,30 +151,68 @@ module lane_word_fetch #(
 
     // OUTSTANDING WORDS
 
-    // Words requested for an earlier packet can land after a restart. They are counted
-    // as dropping and discarded in order. A word that lands in the restart cycle itself
-    // is accepted, and the restart empties the window over it. Early words still in
-    // flight at the restart land in the window as ordinary words.
-    logic current_grant;
+    // Words land in the order of their grants, and each grant leaves a tag that says whether the
+    // word is a running one, an early one or one to drop. A restart drops the running words in
+    // flight and turns the early ones into running words, which land in the window as ordinary
+    // refills. A word that lands in the restart cycle itself is taken by its old tag, and the
+    // restart empties the window over a running one.
+    localparam int TAGS = 4;
+    localparam logic [1:0] TAG_NONE = 2'd0;
+    localparam logic [1:0] TAG_RUNNING = 2'd1;
+    localparam logic [1:0] TAG_EARLY = 2'd2;
+    localparam logic [1:0] TAG_DROP = 2'd3;
+
+    logic       current_grant;
+    logic [1:0] tag [TAGS];
+    logic [2:0] tag_count;
+    logic [2:0] tag_kept;
+    logic [1:0] tag_granted;
+    logic [1:0] landing_tag;
+
+    function automatic logic [1:0] retag(logic [1:0] value, logic restart_now, logic drop_now);
+        if (restart_now)
+            return value == TAG_RUNNING ? TAG_DROP : value == TAG_EARLY ? TAG_RUNNING : value;
+        else if (drop_now && value == TAG_RUNNING)
+            return TAG_DROP;
+        else
+            return value;
+    endfunction
 
     assign current_grant = grant & !early_request;
-    assign land_dropped = land & (dropping != 3'd0);
-    assign land_kept = land & (dropping == 3'd0) & (inflight != '0);
-    assign accept = land_kept;
-    assign inflight_next = inflight + INFLIGHT_BITS'(current_grant) - INFLIGHT_BITS'(land_kept);
-    assign dropping_next = dropping - {2'b00, land_dropped};
-
-    assign inflight_after = !restart ? inflight_next
-                          : pending_full ? INFLIGHT_BITS'(early_inflight_next) : '0;
+    assign tag_granted = early_grant ? TAG_EARLY : TAG_RUNNING;
+    assign landing_tag = tag[0];
+    assign tag_kept = tag_count - {2'd0, land};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            inflight <= '0;
-            dropping <= 3'd0;
+            tag_count <= 3'd0;
         end else begin
-            inflight <= inflight_after;
-            dropping <= restart ? dropping_next + 3'(inflight_next) : dropping_next;
+            tag_count <= tag_kept + {2'd0, grant};
         end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int index = 0; index < TAGS - 1; index++)
+            tag[index] <= retag(land ? tag[index + 1] : tag[index], restart, drop_inflight);
+        tag[TAGS - 1] <= land ? TAG_NONE : retag(tag[TAGS - 1], restart, drop_inflight);
+        if (grant)
+            tag[2'(tag_kept)] <= retag(tag_granted, restart, drop_inflight);
+    end
+
+    assign land_kept = land & (landing_tag == TAG_RUNNING);
+    assign land_early = land & (landing_tag == TAG_EARLY);
+    assign accept = land_kept;
+    assign inflight_next = inflight + INFLIGHT_BITS'(current_grant) - INFLIGHT_BITS'(land_kept);
+
+    assign inflight_now = inflight;
+    assign inflight_after = restart ? (pending_full ? INFLIGHT_BITS'(early_inflight_next) : '0)
+                          : drop_inflight ? '0 : inflight_next;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            inflight <= '0;
+        else
+            inflight <= inflight_after;
     end
 
     // SLACK
@@ -177,13 +228,34 @@ module lane_word_fetch #(
         return cycles < -8 ? 4'd0 : cycles > 7 ? 4'd15 : 4'(cycles + 8);
     endfunction
 
+    // Once the pending packet's header has left, the header distance counts towards the packet
+    // after it, so the early words of the pending one take a distance of zero until the restart.
+    // In the cycle after a restart the distance can still describe the gap before the restarted
+    // packet, so it reads 7 then.
+    logic header_left;
+    logic restarted;
+    logic [2:0] early_distance;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            header_left <= 1'b0;
+            restarted <= 1'b0;
+        end else begin
+            header_left <= !restart & (header_left | (header_issue & pending_full));
+            restarted <= restart;
+        end
+    end
+
+    assign early_distance = restarted ? 3'd7 : header_left ? 3'd0 : header_distance;
+    assign distance = early_distance;
+
     // ADDRESS AND LENGTH
 
     // A grant needs a word left, so it never decides loaded_all_next.
     always_comb begin
         if (restart)
             words_left_next = start_words;
-        else if (cancel && half == cancel_half)
+        else if ((cancel && half == cancel_half) || stop)
             words_left_next = 8'd0;
         else
             words_left_next = words_left - {7'd0, current_grant};
@@ -215,11 +287,12 @@ module lane_word_fetch #(
     if (EARLY_IN_QUEUE) begin : g_shared_room
         assign request = (more_words | early_request) & room[inflight + INFLIGHT_BITS'(early_inflight)];
     end else begin : g_own_room
-        assign request = (more_words & room[inflight]) | early_request;
+        assign request = running_request | early_request;
     end
-    assign request_address = more_words ? address : early_address;
-    assign request_early = !more_words;
-    assign request_slack = more_words ? held_slack : slack_of(int'(header_distance) + RESTART_DELAY + int'(early_issued) * CYCLES_PER_WORD - 5);
-    assign request_half = more_words ? half : slot_half;
+    assign request_address = early_request ? early_address : address;
+    assign request_early = early_request;
+    assign stopped = !more_words;
+    assign request_slack = early_request ? slack_of(int'(early_distance) + RESTART_DELAY + int'(early_issued) * CYCLES_PER_WORD - 5) : held_slack;
+    assign request_half = early_request ? slot_half : half;
 
 endmodule
