@@ -1454,7 +1454,11 @@ and sign readers fetch early words whenever they have no running word to
 request, with a tag for every word in flight, and bounded the data reader's
 running words at 15 nibbles for each group still to come. The RTL of that
 form was written before the review and passed the column time cases. W5 and
-W6 changed the RTL afterwards, and the lane was laid out after them.
+W6 changed the RTL afterwards. The first placement of the lane then read
+-35.6 ps against -21.8 ps for the RTL of ``d00bd77``, on the early-word slack
+into the bank arbitration and on the data reader's refill select, so the
+early slack is now a register (two cycles off instead of one) and the
+refill select keeps its old form. The lane was laid out after these.
 
 .. list-table::
    :header-rows: 1
@@ -1537,9 +1541,10 @@ W6 changed the RTL afterwards, and the lane was laid out after them.
      - The slack text said that far-off early words carry 7 and lose only
        to words four cycles from running dry.
      - low
-     - The specification gives 2, 4 and 6 while the distance reads 7, and
-       says that such words lose to every running word with as much slack
-       or less.
+     - The specification gives the first early word's slack while the
+       distance reads 7 (now 1, 3 and 5, because the slack is registered
+       behind the distance), and says that such words lose to every running
+       word with as much slack or less.
      - grant monitor
    * - W10
      - Four tags suffice only if a landing and a grant share a cycle with

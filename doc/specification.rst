@@ -622,8 +622,9 @@ An early word waits for the next header, then for the reader's restart, and
 then for the early words already requested to be used. The sequencer counts
 the groups left before its next header (``header_distance``, at most 7), and
 an early word's slack is that count plus the restart delay plus the time
-that the earlier early words last, less five: four for the read and one
-because the count is a register behind the sequencer. From the cycle after
+that the earlier early words last, less six: four for the read and two
+because the count is a register behind the sequencer and the slack a
+register behind the count. From the cycle after
 the header of the early word's own packet has left the sequencer until the
 reader restarts, the count is taken as 0, because the sequencer then counts
 towards the packet after it. In the cycle after a restart it is taken as 7,
@@ -639,8 +640,8 @@ the other readers take turns. The significance reader restarts one cycle
 before the header when the packet is ready by then.
 
 While the header distance reads 7, the first early word of a packet
-therefore carries a slack of 2 at the significance and count readers, 4 at
-the data reader and 6 at the sign reader, and each later early word of the
+therefore carries a slack of 1 at the significance and count readers, 3 at
+the data reader and 5 at the sign reader, and each later early word of the
 same packet carries more, up to 7. Such words lose to every running word
 with as much slack or less. At a packet start the significance
 and count readers, which restart first, get their first words ahead of the

@@ -145,8 +145,8 @@ module lane_magnitude_unpacker #(
 
     assign early_queued = early_index;
     assign running_queued = queue_count - early_queued;
-    assign current_queued = running_queued != 3'd0;
-    assign take_landing = !current_queued;
+    assign current_queued = queue_count != early_queued;
+    assign take_landing = queue_count == 3'd0;
     assign take = (window_nibbles <= 7'(WINDOW_NIBBLES - 16)) & (current_queued | accept);
     assign restart_landing = early_accept & (early_queued == 3'd0);
     assign restart_word = early_landed != 3'd0;

@@ -221,9 +221,9 @@ module lane_word_fetch #(
     // that the arbiter can serve the reader that runs dry first. A word granted now is used four
     // cycles later at the earliest, so a running word's slack is what the reader holds at its
     // fastest, less four. An early word waits for the next header, the reader's restart delay and
-    // the early words already asked for. The header distance is a cycle old, so one more cycle
-    // comes off. Slack only orders the requests, so an estimate that is off costs cycles, never
-    // data.
+    // the early words already asked for. Its slack is registered off the arbiter's path, and the
+    // header distance behind it is two cycles old by then, so two more cycles come off. Slack only
+    // orders the requests, so an estimate that is off costs cycles, never data.
     function automatic logic [3:0] slack_of(int cycles);
         return cycles < -8 ? 4'd0 : cycles > 7 ? 4'd15 : 4'(cycles + 8);
     endfunction
@@ -248,6 +248,22 @@ module lane_word_fetch #(
 
     assign early_distance = restarted ? 3'd7 : header_left ? 3'd0 : header_distance;
     assign distance = early_distance;
+
+    logic [3:0] early_slack;
+    logic [EARLY_BITS-1:0] early_base;
+    logic [3:0] slack_held;
+    logic [3:0] slack_granted;
+
+    assign early_base = (restart | load_pending) ? '0 : early_issued;
+    assign slack_held = slack_of(int'(early_distance) + RESTART_DELAY + int'(early_base) * CYCLES_PER_WORD - 6);
+    assign slack_granted = slack_of(int'(early_distance) + RESTART_DELAY + (int'(early_base) + 1) * CYCLES_PER_WORD - 6);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            early_slack <= 4'd15;
+        else
+            early_slack <= (early_grant && !restart && !load_pending) ? slack_granted : slack_held;
+    end
 
     // ADDRESS AND LENGTH
 
@@ -292,7 +308,7 @@ module lane_word_fetch #(
     assign request_address = early_request ? early_address : address;
     assign request_early = early_request;
     assign stopped = !more_words;
-    assign request_slack = early_request ? slack_of(int'(early_distance) + RESTART_DELAY + int'(early_issued) * CYCLES_PER_WORD - 5) : held_slack;
+    assign request_slack = early_request ? early_slack : held_slack;
     assign request_half = early_request ? slot_half : half;
 
 endmodule
