@@ -1482,9 +1482,11 @@ Mutants
 ~~~~~~~
 
 The mutation runs of sign-off leave a few mutants that no port can show. They
-are kept as they are, for these reasons. With the four mutants of the slack
-logic, the lane's draw catches 25 of 30, below the bar of 26, and the lane's
-mutants check is on the pending list (``kano_lane:mutants``).
+are kept as they are, for these reasons. The lane's draw catches 26 of 30,
+the bar, and the top's 26 of 30 and 15 of 20 in control (CI dry run
+``ci-dry-27`` at ``7506f5a``). The draws follow the netlist, so they changed
+with this RTL, and the rows below cover the survivors of this draw and of
+earlier ones.
 
 .. list-table::
    :header-rows: 1
@@ -1551,12 +1553,6 @@ mutants check is on the pending list (``kano_lane:mutants``).
        column time check on ``planes_packet_starts`` does not show it either
        (780 cycles at most with the mutant), so it stays a gap of the tests.
    * - lane
-     - data reader's ``early_inflight != 0`` term of ``land_early`` stuck at 1
-     - A word lands only for a read in flight. With no read of the running
-       sub-packet in flight and none being dropped, a landing word is an
-       early one, so the term never decides. The proof did not finish in
-       its time.
-   * - lane
      - bit 0 of the sequencer's ``band_last`` stuck at 1
      - Every value of ``band_last`` (3, 7, 15, 31, 63, 127, 191 and 255) is
        odd, so the mutant is equivalent. The proof did not finish in its
@@ -1577,6 +1573,36 @@ mutants check is on the pending list (``kano_lane:mutants``).
        stored at 13 or 14 at a request, which they never reach: the count reader asks
        only with three words or fewer, and a significance slack is a
        multiple of four.
+   * - lane
+     - the count reader's header-left flag held at 0
+     - The count reader restarts in the cycle in which the header leaves the
+       sequencer or one or two cycles later, so the flag covers at most two
+       cycles, in which its early words then take the sequencer's count
+       instead of 0. That changes only the order of reads, and no case moves
+       a header with it.
+   * - lane
+     - bit 2 of the constant 7 in the clamp of the data reader's early slack
+       after a grant inverted
+     - The clamp then caps that slack at 3 instead of 7, so the data
+       reader's later early words of a far packet rank higher. They still
+       lose to every running word with less slack, and no case moves a
+       header with it.
+   * - top
+     - the significance reader's running slack held at 15
+     - The reader takes one bit in four cycles and holds at least 64 bits
+       while it runs, so its running words never run short whatever their
+       rank.
+   * - top
+     - bit 0 of the significance reader's words left after a cancel or stop
+       inverted
+     - The reader then asks for one more word of a column that has ended,
+       which lands and is dropped at the next restart. Only a bank read is
+       added.
+   * - top
+     - bit 2 of the sequencer's group number stuck at 1 in the compare
+       against 32 of ``band_last``
+     - Forcing bit 2 never moves a group across 32, so the mutant is
+       equivalent.
    * - lane
      - the four-group condition of the sequencer's header distance inverted
      - The distance then reads up to two groups short in the last groups of

@@ -7,7 +7,7 @@ TOP_LANE_VIEWS ?= $(LANE_ECO_RESULTS)
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/kano_ed/config.mk WORK_HOME=$(TOP_WORK) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-eco
-.PHONY: top-check-floorplan top-clean top-timing top-clock-report top-eco-hold top-hold-round top-scan-settle
+.PHONY: top-check-floorplan top-clean top-timing top-clock-report top-eco-hold top-hold-round top-scan-settle top-remerge
 
 top-synth: platform
 	@for view in $(addprefix $(TOP_LANE_VIEWS)/,kano_lane.lef kano_lane_slow.lib kano_lane_fast.lib); do \
@@ -149,6 +149,13 @@ top-hold-round:
 	flow/lib/clock_rules_kept.sh $(TOP_WORK)/results/asap7/kano_ed/$(HOLD_FROM)/6_final.def \
 	  $(TOP_WORK)/results/asap7/kano_ed/$(HOLD_VARIANT)/6_final.def
 
+
+# The last round's database merged again with the lane's present layout. This serves a lane whose
+# abstract (LEF) has not changed since the top was routed: placement and routing stay, and only the
+# cells inside the lane macro change.
+top-remerge:
+	$(TOP_HOLD_FLOW) do-gds
+	cp $(TOP_HOLD_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 
 TOP_CHECK_DB ?= $(TOP_WORK)/placed.odb
 
