@@ -140,3 +140,7 @@ lane-record-15,kano_lane,d8d5e9e (build of d00bd77),signoff run --record on lane
 top-grants-1,kano_ed,d00bd77,placed +13.78 ideal; CTS setup +0.72 and hold -19.08; GRT +2.58 with no overflow and hold -1.14; detailed routing (rerun from the global route database on 14 threads) 104 minutes in seven passes to 0 violations at +11.31; ECO and three rounds to +9.50 with no hold miss,9.5,0,not timed,0,0,5047,bank_grants.rst
 ci-dry-25,kano_ed,3e7791c,.ci/run in a fresh clone with an empty HOME: 25 passed 0 failed in about 24 minutes beside the top's ECO,not timed,not timed,not timed,not routed,not run,not recorded,bank_grants.rst
 top-record-15,kano_ed,working build of d00bd77,signoff run --record on top-grants-1: OPEN (28 passed; levels open on the lane's verdict),8.1,0,5.5,0,0,5047,bank_grants.rst
+ci-dry-26,kano_ed,6adab1e,.ci/run in a fresh clone with an empty HOME: 25 passed 0 failed,not timed,not timed,not timed,not routed,not run,not recorded,padding_words.rst
+ci-dry-27,kano_ed,7506f5a,.ci/run in a fresh clone with an empty HOME: 25 passed 0 failed; lane mutants 26 of 30 and top 26 of 30,not timed,not timed,not timed,not routed,not run,not recorded,padding_words.rst
+lane-pad-1,kano_lane,7506f5a,make lane-eco lane-views (8 threads); CTS repair +20.21 / hold +10.00; GRT +19.85 with no overflow; detailed route +11.76 with 0 violations in six passes; ECO 2 cells resized,11.8,0,not timed,0,0,5011,padding_words.rst
+lane-record-16,kano_lane,working build of 7506f5a,signoff run --record on lane-pad-1: PASS (28 passed),9.7,0,7.0,0,0,5011,padding_words.rst

@@ -16,15 +16,15 @@ kano_ed,timed_endpoints,32215
 kano_ed,wire_length_um,407086
 kano_lane,bench_coefficients_per_cycle,23.74
 kano_lane,bench_full_geometry_coefficients_per_cycle,23.61
-kano_lane,cell_area_um2,4857.81
+kano_lane,cell_area_um2,5011.01
 kano_lane,core_area_um2,13600.2
 kano_lane,die_area_um2,14108.8
 kano_lane,excepted_endpoints,0
 kano_lane,exceptions,4
-kano_lane,hold_slack_ns,0.008217
+kano_lane,hold_slack_ns,0.00702
 kano_lane,period_ns,0.943
-kano_lane,power_mw,35.8963
-kano_lane,setup_slack_ns,0.019871
-kano_lane,synth_cells,29075
-kano_lane,timed_endpoints,21920
-kano_lane,wire_length_um,179505
+kano_lane,power_mw,36.2205
+kano_lane,setup_slack_ns,0.009655
+kano_lane,synth_cells,29782
+kano_lane,timed_endpoints,22232
+kano_lane,wire_length_um,180889

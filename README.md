@@ -11,41 +11,37 @@ It is built in ASAP7 with 30 SRAM macros, on an SRAM release without the
 ![kano_ed routed, top-grants-1 (working build of d00bd77) after its last ECO round: the six lanes in blue, the west region green, the east region yellow, channel repeaters cyan, channel entries magenta](doc/images/kano_ed.png)
 
 The present RTL grants each precinct-buffer bank to the reader that would run
-dry first (specification, Decoding a column): every request carries its
-slack, the cycles its reader can wait, counted from the words it holds or,
-for the next packet's early words, from the sequencer's count of groups
-before its next header. It keeps the data reader's repair (one code group
-per cycle up to 60 data bits beside a 30-bit codeword) and the fixed column
-bases `15s`. The lane is placed at 52% of its present netlist (424 rows,
-120.96 x 116.64 um, 52.1% at start). The figures below come from the working
-build of `d00bd77` (`lane-grants-1` and `top-grants-1`) and its sign-off
-runs, recorded at `d8d5e9e` and later commits; the run record of the bank
-grants build gives the details. The lane gives **SIGNOFF OPEN kano_lane, 27
-passed**, with only its mutants check open on the pending list (25 of 30
-caught against 26, `lane-record-15`). The top of this build (`top-grants-1`, routed to 0 violations in seven
-passes of detailed routing, then the ECO and its three hold and slew rounds)
-gives **SIGNOFF OPEN kano_ed, 28 passed** in `top-record-15`, with only
-`levels` open, because that check reads the lane's verdict, which is OPEN on
-the lane's pending mutants row. Every other check of the top passes, `drc`
-included. The top rows below come from `top-record-15`; rows that still name
-release 1.2's runs were not run again on this build and say so.
+dry first (specification, Decoding a column), fetches the next packet's early
+words so that neither a header that has just left nor whole padding words at
+the end of a sub-packet hold a packet back, and keeps the data reader's
+repair (one code group per cycle up to 60 data bits beside a 30-bit
+codeword) and the fixed column bases `15s`. The figures below come from the
+build of `7506f5a` and its sign-off runs, recorded at the commit after
+`9766a43`; the run record of padding words and early slack gives the details.
+The lane (`lane-pad-1`, routed to 0 violations) gives **SIGNOFF PASS
+kano_lane, 28 passed** in `lane-record-16`. The top keeps the placement and
+routing of `top-grants-1`, because its RTL is unchanged and the lane's LEF is
+identical to the one it was routed against. Its last database was merged
+again with the new lane's GDS (`make top-remerge`) and signed off against the
+new lane's views in `top-record-16`, whose result the run record gives. A fresh layout of the top
+from `make top-eco` was not run on this RTL.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, workload | at least 22.65 coefficients per cycle | 23.74 (release 1.2: 23.74) | bench `workload` on RTL, in `lane-record-15` and CI |
-| throughput, full geometry, 8 packets, 80 codewords of 18 to 30 bits a column | at least 22.65 | 23.61 (release 1.2: 23.57) | bench `geometry` on RTL, same runs |
-| throughput, full geometry with runs of 120 to 192 groups of 10 to 15 bitplanes | at least 22.65 | 23.60 to 23.61 (release 1.2 RTL: 21.73 to 22.59) | `tests/rate_check.sh` on `order_planes15`, `12` and `10`, CI |
-| one code group per lane per cycle | a column of `P` packets in `768 + P` cycles plus the stated waits | every column within its limit in `planes_one_lane`, `planes_packet_starts`, the three `grants` cases, `grants_random`, `workload` and `geometry` (the arbiter that served the data reader first missed `grants_eight_groups` at 782 of 781, `grants_four_groups` at 790 of 789, `grants_count_words` at 779 of 776 and `geometry` at 786 of 783); a data sub-packet ending in two or more padding words is the stated exception (design review S4) | `tests/column_time.sh` on those cases, CI; the `planes` and `grants` cases also in extra bench runs with the grant monitor |
+| throughput, workload | at least 22.65 coefficients per cycle | 23.74 (`d00bd77`: 23.74) | bench `workload` on RTL, in `lane-record-16` and CI |
+| throughput, full geometry, 8 packets, 80 codewords of 18 to 30 bits a column | at least 22.65 | 23.61 (`d00bd77`: 23.61) | bench `geometry` on RTL, same runs |
+| throughput, full geometry with runs of 120 to 192 groups of 10 to 15 bitplanes | at least 22.65 | 23.60 to 23.61 (release 1.2 RTL: 21.73 to 22.59) | `tests/rate_check.sh` on `order_planes15`, `12` and `10`, CI (`ci-dry-27`) |
+| one code group per lane per cycle | a column of `P` packets in `768 + P` cycles plus the stated waits | every column within its limit in all eleven cases: `planes_one_lane`, `planes_packet_starts`, the four `grants` cases, `grants_random`, `padding_words`, `padding_all_words`, `workload` and `geometry` (the RTL of `d00bd77` missed `grants_header_slack` at 781 of 780, `padding_words` by up to 17 cycles and `padding_all_words` by up to 25) | `tests/column_time.sh` on those cases, CI (`ci-dry-27`); the `planes`, `grants` and `padding` cases also in extra bench runs with the grant monitor |
 | a slot's geometry change leaves the other slots decoding | no zero column on an unchanged slot | `reconfigure_slots` passes (release 1.2 RTL: 18 zero columns) | extra bench run, CI |
 | codewords of 18 to 30 bits | one cycle each | no codeword waits with 32 bits in the window (1,183 long codewords); the release 1.0 decoder fails the same test 1,092 times | `tests/count_decoder_cycles.sh`, CI |
-| lane setup at SS, 943 ps | slack at least 0 | +19.9 ps after the ECO resized two cells (-0.14 ps after detailed routing) | `lane-record-15` on the `lane-grants-1` build of `d00bd77` |
-| lane hold at SS and FF | slack at least 0 | +13.8 ps SS, +8.2 ps FF, no hold buffer | same run |
+| lane setup at SS, 943 ps | slack at least 0 | +9.7 ps (+11.76 ps in the flow after detailed routing, unchanged by the ECO's two resized cells) | `lane-record-16` on `lane-pad-1`, the build of `7506f5a` |
+| lane hold at SS and FF | slack at least 0 | +7.0 ps worst | same run |
 | top setup at SS | slack at least 0 | +8.1 ps (release 1.2: +8.5 ps); +11.31 ps in the flow after detailed routing, +9.50 ps after the last ECO round | `top-record-15` on `top-grants-1` (lane as Liberty view) |
 | top hold at SS and FF | slack at least 0 | +5.5 ps worst (release 1.2: +2.8 ps at FF) | same run |
 | flat timing, lane netlists with their SPEF | setup and hold at least 0, SS and FF, both modes | release 1.2: worst setup +8.5 ps (func SS), worst hold +2.8 ps (func FF); shift SS setup +666.9 ps, hold +10.3 ps | `scripts/flat_timing.tcl` on the netlists and SPEF of `lane-record-12` and `top-record-12` |
 | uncertainty, derates, port budgets | 28/38 ps setup, 8 ps hold, 5%, 576 ps and 613 ps | in the SDC; `sdc`, `constrained`, `exceptions` and `clocks` pass at both levels | `lane-record-12`, `top-record-12` |
 | SLVT share | at most 28% of cells | 0.0% in the lane (0 of 32,131) and the top (0 of 24,892) | `scripts/slvt_share` on the netlists of `lane-record-12` and `top-record-12` |
-| lane outline | rectangle, 52% at start | 120.96 x 116.64 um (14,108.8 um2, goal 13,940 to 14,210), 52.1% at start (release 1.2: 120.96 x 113.94 um at 52.0%) | floorplan of `lane-grants-1` (FLW-0910), `make lane-check-floorplan` and `signoff` `placement` in `lane-record-15` |
+| lane outline | rectangle, 52% at start | frozen at 120.96 x 116.64 um (14,108.8 um2, goal 13,940 to 14,210), which the present netlist fills at 52.9% at start (`d00bd77`: 52.1%); 52% of it would take 14,378 um2, above the goal | floorplan of `lane-pad-1` (FLW-0910, FLW-0912) and `signoff` `placement` in `lane-record-16` |
 | top floorplan | two rows of lanes, channels at most 12 um | die 428.33 x 268.92 um (115,186.5 um2, goal at most 115,400), two rows of three, 7 channels of 11.88 to 12.00 um, every region rail end within 3.18 um of a stack of its net (limit 3.2), 6.38 um in the lane channels (limit 8.2) | `make top-check-floorplan` on the placed top of `top-grants-1` |
 | layers | lane M1 to M6, top M1 to M7, M8 and M9 for power | lane M2 to M6 used; top limited to M7 | `lane-record-12`, `top-record-12` and `make top-check-floorplan` |
 | static IR drop | 2.5% per rail in all: lane 0.5%, top 2.0% | VDD: lane 0.37%, top 1.41%, sum 1.78%; VSS: lane 0.38%, top 1.34%, sum 1.72% (the top's worst on both rails at the lanes' pins) | `lane-record-15`, `top-record-15` |
@@ -59,44 +55,54 @@ release 1.2's runs were not run again on this build and say so.
 
 What the present RTL and build changed since the data reader repair, with
 the runs that measured it (run records of the data reader and column base
-repair and of the bank grants build):
+repair, of the bank grants build and of padding words and early slack):
 
 - Each bank grants the request with the least slack, a running word before
   an early one at equal slack, then the data reader, then the others in
-  turn. The sequencer counts the groups before its next header for the early
-  words' slack (specification, Decoding a column). The design review of the
-  change is S1 to S8, and S1, S2, S3 and S7 changed the RTL before layout.
-- The lane outline takes 424 rows, 52.1% at start, inside the locked die
-  area goal of 13,940 to 14,210 um2, and the top's regions take their cells
-  at 37%, because at 40% the narrower west region could not be placed.
+  turn (design review S1 to S8).
+- An early word's slack counts the groups before its packet's header, 0
+  once that header has left the sequencer and 7 in the cycle after a
+  restart, and it is registered, two cycles behind the count.
+- The significance, count and sign readers fetch the next packet's early
+  words whenever they have no running word to request, and every word in
+  flight carries a tag (running, early or dropped). The data reader stops
+  and drops running words beyond a bound of 15 nibbles for every group still
+  to come, through two order lists in its queue, so whole padding words at
+  the end of a sub-packet no longer hold back the next packet (design review
+  S4 and W1 to W10). The specification no longer excepts such sub-packets
+  from the column time.
+- The lane keeps its frozen outline of 424 rows (120.96 x 116.64 um, inside
+  the locked die area goal of 13,940 to 14,210 um2). The present netlist
+  fills it at 52.9% at start, because the repair added about 104 um2 of
+  cells (4,339.0 um2 against 4,235.1).
 - The data reader's queue and the fixed column bases `15s` of the previous
   repair stay in, and the skid stage is release 1.2's two-entry FIFO.
-- CI runs the column time check on eight cases and the rate check on three,
-  and the extra bench runs the column time monitor and the grant monitor
-  (`tests/read_grant_monitor.sv`) in five runs at the top and four at the
-  lane.
+- CI runs the column time check on eleven cases and the rate check on
+  three, and the extra bench runs the column time monitor and the grant
+  monitor (`tests/read_grant_monitor.sv`) in eight runs at the top and seven
+  at the lane.
 - The spare cells, the reset of `trunc_shift`, the per-phase reset check and
   the ECO's clock rule marks of release 1.3's work stay in.
 
 Open, each listed in the specification or in `signoff/pending`:
 
-- The lane's mutants check catches 25 of 30 against a bar of 26
-  (`kano_lane:mutants` in `signoff/pending`). Four survivors sit in the
-  slack logic and change only the order of reads: one is equivalent, one
-  needs slacks that the readers never request at, and two moved no header in
-  the cases tried. Three attempts did not catch them (run record of the bank
-  grants build).
-- A data sub-packet that ends in two or more whole padding words holds the
-  data reader's credits and can start the next packet late (design review
-  S4, not built).
+- The lane's frozen outline holds the present netlist at 52.9% at start,
+  not 52%. An outline at 52% would take 14,378 um2, above the locked die
+  area goal of 14,210 um2, and would move the lane's pins for chip
+  integration, so the outline stays frozen.
+- The top was not laid out again from this RTL. It keeps `top-grants-1`'s
+  placement, routing and ECO rounds, with the new lane merged into its GDS;
+  its RTL is unchanged and the lane's LEF is identical.
+- `make views`, `make views-check`, `make own-checks` (flat timing, scan
+  shift, four-state reset of the netlists, SLVT share, spares) and
+  `make signoff` from a clean checkout were not run on this build. The
+  integration notes' clock arrivals, static drop and `scan_en` settle time,
+  and the README rows that name earlier runs, come from the earlier builds
+  they name.
 - The header distance reads 7 in the last groups of a component's last band
   when the packet goes on into the next component, so early words there
-  rank up to two cycles late (specification, Decoding a column).
-- The top's `levels` check stays open while the lane's mutants row is
-  pending, so neither level reads SIGNOFF PASS (`top-record-15`).
-  `make views-check` passes on this build (16 of 16 within 1 ps) and gives
-  the integration notes' clock arrivals. Flat timing, the scan shift simulation and the four-state reset check of
-  the README rows that name release 1.2's runs were not run on this build.
+  rank up to two cycles late and the data reader's bound is off there
+  (specification, Decoding a column).
 - A legal column over 2 KiB is not decoded (`oversize_column` in
   `signoff/pending`, design review P2).
 - A packet that follows a packet of one four-group band can wait up to two
@@ -106,9 +112,9 @@ Open, each listed in the specification or in `signoff/pending`:
   reader's fill level, which the undefined column absorbs (design review
   N10).
 - Mutants that no port shows stay listed with their reasons in the
-  specification (lane: the read arbiter's draining flag, two terms of the
-  data reader's early fetch, one of which no test here shows, and the four
-  slack survivors above; top: the dispatcher's line table reset, the FIFO's
+  specification (lane: the read arbiter's draining flag, the data reader's
+  early word count, the count reader's header-left flag and slack terms of
+  the arbitration; top: the dispatcher's line table reset, the FIFO's
   `test_mode` term, the arbiter's enables, `restart_4` and the sign reader's
   early word count, which `tests/bit_reader_early.sh` shows).
 - Release 1.3's margin targets (placed, routed and signed-off slack) were
