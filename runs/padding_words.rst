@@ -66,16 +66,16 @@ select::
 The slack of an early word is now a register and the refill select keeps
 its old form, and the build of ``7506f5a`` reads:
 
-========================== ================ ================
+========================== ================= ==========================
 stage                      ``lane-grants-1`` ``lane-pad-1``
-========================== ================ ================
-clock tree repair, setup   +20.08 ps        +20.21 ps
-global route, setup        +16.48 ps        +19.85 ps, no overflow
-detailed route, setup      -0.14 ps         +11.76 ps, 0 violations
-sign-off setup / hold      +19.9 / +8.2 ps  +9.7 / +7.0 ps
-cells (sign-off)           4,858 um2        5,011 um2
-start utilization          52.1%            52.9%
-========================== ================ ================
+========================== ================= ==========================
+clock tree repair, setup   +20.08 ps         +20.21 ps
+global route, setup        +16.48 ps         +19.85 ps, no overflow
+detailed route, setup      -0.14 ps          +11.76 ps, 0 violations
+sign-off setup / hold      +19.9 / +8.2 ps   +9.7 / +7.0 ps
+cells (sign-off)           4,858 um2         5,011 um2
+start utilization          52.1%             52.9%
+========================== ================= ==========================
 
 Detailed routing took six passes (16,594, 3,219, 2,912, 149, 1 and 0
 violations). The repair adds about 104 um2 of cells at the floorplan
