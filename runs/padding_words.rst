@@ -94,8 +94,9 @@ its last round's database again with the new lane's GDS, and
 top layout was not run, because it takes about three and a half hours.
 
 ``top-record-16`` (``signoff run signoff/kano_ed.toml --record`` on the
-remerged top, started at 19:35) passed every check that had finished by
-20:26: timing at every corner and mode (``slack``, ``corners``, ``clocks``),
-``electrical``, ``macros``, ``lvs``, ``ir``, ``gatesim``, ``equiv``,
-``bench`` and ``coverage``. Its ``drc`` and ``mutants`` checks were still
-running when this record was written.
+remerged top) reads SIGNOFF FAIL kano_ed, 28 passed, with only ``levels``
+failed: "kano_lane: no run of its own has judged this GDS", although
+``lane-record-16`` ran on the lane's ``final.gds`` of 19:20 that the top
+names. The cause was not looked into. Every other check passed, ``drc``,
+``lvs``, ``mutants`` and timing at every corner included (setup +8.1 ps,
+hold +5.5 ps).

@@ -144,3 +144,4 @@ ci-dry-26,kano_ed,6adab1e,.ci/run in a fresh clone with an empty HOME: 25 passed
 ci-dry-27,kano_ed,7506f5a,.ci/run in a fresh clone with an empty HOME: 25 passed 0 failed; lane mutants 26 of 30 and top 26 of 30,not timed,not timed,not timed,not routed,not run,not recorded,padding_words.rst
 lane-pad-1,kano_lane,7506f5a,make lane-eco lane-views (8 threads); CTS repair +20.21 / hold +10.00; GRT +19.85 with no overflow; detailed route +11.76 with 0 violations in six passes; ECO 2 cells resized,11.8,0,not timed,0,0,5011,padding_words.rst
 lane-record-16,kano_lane,working build of 7506f5a,signoff run --record on lane-pad-1: PASS (28 passed),9.7,0,7.0,0,0,5011,padding_words.rst
+top-record-16,kano_ed,working build of 7506f5a,signoff run --record on the top of top-grants-1 remerged with lane-pad-1: FAIL (28 passed; levels failed: no lane run has judged the lane GDS),8.1,0,5.5,0,0,5047,padding_words.rst

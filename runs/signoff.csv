@@ -9,7 +9,7 @@ kano_ed,exceptions,22
 kano_ed,hold_slack_ns,0.005519
 kano_ed,max_delays_ns,0.943
 kano_ed,period_ns,0.943
-kano_ed,power_mw,229.274
+kano_ed,power_mw,13.897
 kano_ed,setup_slack_ns,0.008104
 kano_ed,synth_cells,18404
 kano_ed,timed_endpoints,32215

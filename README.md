@@ -23,7 +23,7 @@ kano_lane, 28 passed** in `lane-record-16`. The top keeps the placement and
 routing of `top-grants-1`, because its RTL is unchanged and the lane's LEF is
 identical to the one it was routed against. Its last database was merged
 again with the new lane's GDS (`make top-remerge`) and signed off against the
-new lane's views in `top-record-16`, whose result the run record gives. A fresh layout of the top
+new lane's views in `top-record-16`: SIGNOFF FAIL kano_ed, 28 passed, with only `levels` failed, because it reports that no run of the lane's own has judged the lane GDS (cause not found). A fresh layout of the top
 from `make top-eco` was not run on this RTL.
 
 | target | required | measured | run |
