@@ -77,7 +77,11 @@ TOP_ECO_REPAIR_SETUP ?= 1
 # each register within 3 ps of a setup miss whose hold keeps 20 ps and whose launches keep 12 ps. A
 # BUFx2 there delays the clock by about 14 ps at SS, and sizing then repairs the launched paths.
 TOP_ECO_USEFUL_SKEW ?= 1
-TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SWAPS='$(TOP_ECO_SWAPS)' \
+# Every ECO round reads the top's SDC again on its routed parasitics, so that the port budgets count
+# from the mean clock arrival of the present tree, as sign-off finds it on the final layout. The
+# database's SDC keeps the reference pin that the clock tree stage chose.
+TOP_PORT_SDC = $(CURDIR)/constraints/kano_ed.flow.sdc
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco ECO_PORT_SDC=$(TOP_PORT_SDC) ECO_REPAIR=$(TOP_ECO_REPAIR) ECO_SWAPS='$(TOP_ECO_SWAPS)' \
   ECO_REPAIR_SETUP=$(TOP_ECO_REPAIR_SETUP) ECO_SETUP_MARGIN=10 \
   ECO_USEFUL_SKEW=$(TOP_ECO_USEFUL_SKEW) ECO_SKEW_TARGET=3 ECO_SKEW_HOLD_GUARD=20 ECO_SKEW_LAUNCH_GUARD=12 \
   ECO_SKEW_BUFFER=BUFx2_ASAP7_75t_L \
@@ -94,7 +98,9 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/kano_ed/eco
 # those parasitics reported the miss mended with no cell added and left a net without wires
 # (FLW-0978), so the third round takes LVT cells on such paths to RVT, which keeps every connection,
 # and where setup leaves no room for that (the hop's launching flop also feeds the merger's output),
-# puts a buffer ahead of the capturing pin alone. A last round repairs slew alone at 5%, on the
+# puts one buffer on the hold path: ahead of the input pin with the most setup slack through it, which
+# is the capturing pin or a gate input that the endpoint's longest paths do not take, an LVT BUFx2
+# where that brings hold to the margin, else an RVT one. A last round repairs slew alone at 5%, on the
 # parasitics of the hold rounds: in release-5 the first round's hold buffers, placed after its slew
 # repair, left the merger's out_credit D pin at 329.2 ps and its driver at 320.9 ps against 320 ps,
 # and sign-off failed 'electrical' on those two pins alone. The views read the last round.
@@ -126,7 +132,7 @@ top-eco-hold:
 	$(MAKE) --no-print-directory top-hold-round HOLD_FROM=eco HOLD_VARIANT=eco_hold \
 	  HOLD_ARGS='ECO_REPAIR_HOLD=1 ECO_HOLD_MARGIN=5'
 	$(MAKE) --no-print-directory top-hold-round HOLD_FROM=eco_hold HOLD_VARIANT=eco_hold_2 \
-	  HOLD_ARGS='ECO_HOLD_SWAPS=1 ECO_HOLD_SWAP_MARGIN=5 ECO_HOLD_SWAP_GUARD=20 ECO_HOLD_MARGIN=5 ECO_HOLD_PIN_BUFFER=BUFx2_ASAP7_75t_R'
+	  HOLD_ARGS='ECO_HOLD_SWAPS=1 ECO_HOLD_SWAP_MARGIN=5 ECO_HOLD_SWAP_GUARD=20 ECO_HOLD_MARGIN=5 ECO_HOLD_PIN_BUFFER=BUFx2_ASAP7_75t_L,BUFx2_ASAP7_75t_R ECO_HOLD_PIN_ALONG_PATH=1'
 	$(MAKE) --no-print-directory top-hold-round HOLD_FROM=eco_hold_2 HOLD_VARIANT=eco_slew \
 	  HOLD_ARGS='ECO_REPAIR_DESIGN=1 SLEW_MARGIN=5 $(TOP_SLEW_ROUND_SWAPS)'
 	cp $(TOP_HOLD_RESULTS)/6_final.odb $(TOP_WORK)/final.odb
@@ -139,7 +145,7 @@ top-hold-round:
 	  $(TOP_WORK)/results/asap7/kano_ed/$(HOLD_VARIANT)/
 	rm -f $(TOP_WORK)/reports/asap7/kano_ed/$(HOLD_VARIANT)/eco_drc.rpt
 	flow/lib/eco_run.sh $(TOP_WORK)/logs/asap7/kano_ed/$(HOLD_VARIANT)/6_eco_run.log 4 \
-	  $(TOP_FLOW) FLOW_VARIANT=$(HOLD_VARIANT) ECO_REPAIR=0 $(HOLD_ARGS) \
+	  $(TOP_FLOW) FLOW_VARIANT=$(HOLD_VARIANT) ECO_PORT_SDC=$(TOP_PORT_SDC) ECO_REPAIR=0 $(HOLD_ARGS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SLOW_SPEF=$(TOP_WORK)/results/asap7/kano_ed/$(HOLD_FROM)/6_final.spef \
 	  ECO_FAST_SPEF=$(TOP_WORK)/results/asap7/kano_ed/$(HOLD_FROM)/6_final.spef \

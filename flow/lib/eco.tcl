@@ -4,6 +4,20 @@ read_spef -corner slow $::env(ECO_SLOW_SPEF)
 read_spef -corner fast $::env(ECO_FAST_SPEF)
 set block [ord::get_db_block]
 
+# PORT BUDGETS
+# ECO_PORT_SDC names the SDC whose port budgets count from the mean clock arrival at the registers
+# (at_mean_arrival). The database's SDC keeps the reference pin that the clock tree stage found. Read
+# again here, on the routed parasitics, the SDC takes its reference from the present tree, as sign-off
+# does on the final layout. The parasitics are read once more, because a load that the SDC sets is
+# timed only from the next read.
+if { [info exists ::env(ECO_PORT_SDC)] && $::env(ECO_PORT_SDC) ne "" } {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_PORT_SDC)
+  read_spef -corner slow $::env(ECO_SLOW_SPEF)
+  read_spef -corner fast $::env(ECO_FAST_SPEF)
+  utl::info FLW 998 "ECO: port budgets of $::env(ECO_PORT_SDC) on the routed parasitics."
+}
+
 report_worst_slack -max
 report_worst_slack -min
 
@@ -64,7 +78,10 @@ set repair_hold [expr { [info exists ::env(ECO_REPAIR_HOLD)] && $::env(ECO_REPAI
 # ECO_REPAIR_SETUP=1 repairs setup on the routed parasitics by sizing alone, at ECO_SETUP_MARGIN ps.
 set repair_setup [expr { [info exists ::env(ECO_REPAIR_SETUP)] && $::env(ECO_REPAIR_SETUP) }]
 # ECO_HOLD_PIN_BUFFER names a buffer that goes ahead of each endpoint pin still within ECO_HOLD_MARGIN
-# ps of a hold miss whose setup keeps ECO_HOLD_SWAP_GUARD ps (hold_pins.tcl).
+# ps of a hold miss whose setup keeps ECO_HOLD_SWAP_GUARD ps (hold_pins.tcl). With
+# ECO_HOLD_PIN_ALONG_PATH=1 the buffer goes ahead of the input pin of the hold path with the most setup
+# slack through it, and ECO_HOLD_PIN_BUFFER may list buffers of one footprint, fastest first, separated
+# by commas: the first that brings the endpoint to the margin stays.
 set hold_pins [expr { [info exists ::env(ECO_HOLD_PIN_BUFFER)] && $::env(ECO_HOLD_PIN_BUFFER) ne "" }]
 
 # ROUTER LEFTOVERS
@@ -135,7 +152,9 @@ if { $repair } {
 }
 if { $hold_pins } {
   source [file join [file dirname [info script]] hold_pins.tcl]
-  set buffered [hold_pin_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_SWAP_GUARD) $::env(ECO_HOLD_PIN_BUFFER)]
+  set along_path [expr { [info exists ::env(ECO_HOLD_PIN_ALONG_PATH)] && $::env(ECO_HOLD_PIN_ALONG_PATH) }]
+  set buffered [hold_pin_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_SWAP_GUARD) \
+    [split $::env(ECO_HOLD_PIN_BUFFER) ,] $along_path]
   utl::info FLW 982 "ECO: [llength $buffered] endpoint pins buffered for hold."
   report_worst_slack -max
   report_worst_slack -min
