@@ -145,3 +145,16 @@ ci-dry-27,kano_ed,7506f5a,.ci/run in a fresh clone with an empty HOME: 25 passed
 lane-pad-1,kano_lane,7506f5a,make lane-eco lane-views (8 threads); CTS repair +20.21 / hold +10.00; GRT +19.85 with no overflow; detailed route +11.76 with 0 violations in six passes; ECO 2 cells resized,11.8,0,not timed,0,0,5011,padding_words.rst
 lane-record-16,kano_lane,working build of 7506f5a,signoff run --record on lane-pad-1: PASS (28 passed),9.7,0,7.0,0,0,5011,padding_words.rst
 top-record-16,kano_ed,working build of 7506f5a,signoff run --record on the top of top-grants-1 remerged with lane-pad-1: FAIL (28 passed; levels failed: no lane run has judged the lane GDS),8.1,0,5.5,0,0,5047,padding_words.rst
+lane-clean-1,kano_lane,bb9b63c,make lane-eco lane-views (8 threads) from a clean build: detailed route +11.76 with 0 violations in six passes; ECO 2 hold pin buffers; the layout of lane-pad-1,11.8,0,not timed,0,0,5011,clean_build.rst
+lane-signoff-17,kano_lane,working build of bb9b63c,signoff run on lane-clean-1: PASS (29 passed; record compared),9.7,0,7.0,0,0,5011,clean_build.rst
+ci-dry-28,kano_ed,bb9b63c with the hold pin change of e2e3c32,.ci/run in a fresh clone with an empty HOME: 25 passed 0 failed,not timed,not timed,not timed,not routed,not run,not recorded,clean_build.rst
+top-clean-1,kano_ed,bb9b63c,make top-eco (8 threads; 14 in detailed routing) from a clean build: GRT +4.88 with no overflow; detailed route 0 violations in seven passes at +13.57; ECO and the released rounds to +5.63 (flow),5.6,0,5.0,0,0,not recorded,clean_build.rst
+top-timing-old,kano_ed,working build of bb9b63c,signoff run --only timing on top-clean-1: FAIL on slack alone (coef_ready to the read pointer),-1.9,-1.9,6.4,0,not run,not recorded,clean_build.rst
+top-timing-pins,kano_ed,working build of bb9b63c,signoff run --only timing on top-clean-1 with hold pins along the path (rounds eco_hold_2n and eco_slew_n): FAIL on slack alone (coef_ready to entry_valid[1]),-2.5,-2.5,6.4,0,not run,not recorded,clean_build.rst
+top-clean-2,kano_ed,e2e3c32,make -o top-final top-eco (8 threads) on the routed top of top-clean-1 with the port budgets read again in every ECO round: +16.96 and hold +5.60 in the flow with no pin buffer,17.0,0,5.6,0,0,5053,clean_build.rst
+top-timing-new,kano_ed,working build of e2e3c32,signoff run --only timing on top-clean-2: PARTIAL with every timing check passed,16.9,0,6.1,0,not run,5053,clean_build.rst
+top-record-17,kano_ed,working build of e2e3c32,signoff run --record on top-clean-2: PASS (29 passed; levels on lane-signoff-17),16.9,0,6.1,0,0,5053,clean_build.rst
+ci-dry-29,kano_ed,e2e3c32,.ci/run in a fresh clone with an empty HOME: 25 passed 0 failed,not timed,not timed,not timed,not routed,not run,not recorded,clean_build.rst
+own-checks-17,kano_ed,working build of e2e3c32,make own-checks and both floorplan checks and the 256x64 check on the netlists of lane-signoff-17 and top-record-17: all pass; flat timing worst setup +16.9 and hold +6.1,16.9,0,6.1,0,not run,not recorded,clean_build.rst
+top-early-1,kano_ed,bb9b63c,make top-grt against the lane's clock tree views (6 threads): CTS repair +4.43 on coef_ready to a read pointer copy; GRT +0.32 and hold -2.10 on the read pointer; routing stopped,0.3,not recorded,-2.1,0,not run,not recorded,clean_build.rst
+top-skid-trial,kano_ed,bb9b63c with a one-gate selection of coef_ready in the skid stage (not kept),make top-grt against the lane's clock tree views: CTS repair -6.50 on a read pointer copy; stopped after the clock tree,-6.5,not recorded,9.7,not routed,not run,not recorded,clean_build.rst

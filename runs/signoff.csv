@@ -1,19 +1,19 @@
 name,figure,value
 kano_ed,bench_coefficients_per_cycle,23.74
 kano_ed,bench_full_geometry_coefficients_per_cycle,23.61
-kano_ed,cell_area_um2,5047.32
+kano_ed,cell_area_um2,5052.92
 kano_ed,core_area_um2,113685
 kano_ed,die_area_um2,115186
 kano_ed,excepted_endpoints,632
 kano_ed,exceptions,22
-kano_ed,hold_slack_ns,0.005519
+kano_ed,hold_slack_ns,0.006068
 kano_ed,max_delays_ns,0.943
 kano_ed,period_ns,0.943
-kano_ed,power_mw,13.897
-kano_ed,setup_slack_ns,0.008104
+kano_ed,power_mw,231.416
+kano_ed,setup_slack_ns,0.016871
 kano_ed,synth_cells,18404
 kano_ed,timed_endpoints,32215
-kano_ed,wire_length_um,407086
+kano_ed,wire_length_um,406939
 kano_lane,bench_coefficients_per_cycle,23.74
 kano_lane,bench_full_geometry_coefficients_per_cycle,23.61
 kano_lane,cell_area_um2,5011.01

@@ -8,23 +8,23 @@ partitions (`kano_lane`) at one code group per lane per cycle, and delivers
 It is built in ASAP7 with 30 SRAM macros, on an SRAM release without the
 256x64 shape, and handed to chip integration as one hard macro (`kano_ed`).
 
-![kano_ed routed, top-grants-1 (working build of d00bd77) after its last ECO round: the six lanes in blue, the west region green, the east region yellow, channel repeaters cyan, channel entries magenta](doc/images/kano_ed.png)
+![kano_ed routed, top-clean-2 (the clean build of e2e3c32) after its last ECO round: the six lanes in blue, the west region green, the east region yellow, channel repeaters cyan, channel entries magenta](doc/images/kano_ed.png)
 
 The present RTL grants each precinct-buffer bank to the reader that would run
 dry first (specification, Decoding a column), fetches the next packet's early
 words so that neither a header that has just left nor whole padding words at
 the end of a sub-packet hold a packet back, and keeps the data reader's
 repair (one code group per cycle up to 60 data bits beside a 30-bit
-codeword) and the fixed column bases `15s`. The figures below come from the
-build of `7506f5a` and its sign-off runs, recorded at the commit after
-`9766a43`; the run record of padding words and early slack gives the details.
-The lane (`lane-pad-1`, routed to 0 violations) gives **SIGNOFF PASS
-kano_lane, 28 passed** in `lane-record-16`. The top keeps the placement and
-routing of `top-grants-1`, because its RTL is unchanged and the lane's LEF is
-identical to the one it was routed against. Its last database was merged
-again with the new lane's GDS (`make top-remerge`) and signed off against the
-new lane's views in `top-record-16`: SIGNOFF FAIL kano_ed, 28 passed, with only `levels` failed, because it reports that no run of the lane's own has judged the lane GDS (cause not found). A fresh layout of the top
-from `make top-eco` was not run on this RTL.
+codeword) and the fixed column bases `15s`. The figures below
+come from the clean build of `e2e3c32`, made step by step as `make signoff`
+makes it (8 threads, 14 in the top's detailed routing), and from the runs
+they name. The lane (`lane-clean-1`, the same layout as `lane-pad-1` of
+`7506f5a`) reads **SIGNOFF PASS kano_lane, 29 passed** in `lane-signoff-17`.
+The top (`top-clean-2`), whose ECO rounds read the top's SDC again on their
+routed parasitics so that they judge the ports against the mean clock arrival
+that sign-off finds on the final layout, reads **SIGNOFF PASS kano_ed, 29
+passed** in `top-record-17`, which wrote the top's rows of
+`runs/signoff.csv`. The run record of the clean build gives the details.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -34,22 +34,22 @@ from `make top-eco` was not run on this RTL.
 | one code group per lane per cycle | a column of `P` packets in `768 + P` cycles plus the stated waits | every column within its limit in all eleven cases: `planes_one_lane`, `planes_packet_starts`, the four `grants` cases, `grants_random`, `padding_words`, `padding_all_words`, `workload` and `geometry` (the RTL of `d00bd77` missed `grants_header_slack` at 781 of 780, `padding_words` by up to 17 cycles and `padding_all_words` by up to 25) | `tests/column_time.sh` on those cases, CI (`ci-dry-27`); the `planes`, `grants` and `padding` cases also in extra bench runs with the grant monitor |
 | a slot's geometry change leaves the other slots decoding | no zero column on an unchanged slot | `reconfigure_slots` passes (release 1.2 RTL: 18 zero columns) | extra bench run, CI |
 | codewords of 18 to 30 bits | one cycle each | no codeword waits with 32 bits in the window (1,183 long codewords); the release 1.0 decoder fails the same test 1,092 times | `tests/count_decoder_cycles.sh`, CI |
-| lane setup at SS, 943 ps | slack at least 0 | +9.7 ps (+11.76 ps in the flow after detailed routing, unchanged by the ECO's two resized cells) | `lane-record-16` on `lane-pad-1`, the build of `7506f5a` |
+| lane setup at SS, 943 ps | slack at least 0 | +9.7 ps (+11.76 ps in the flow after detailed routing, unchanged by the ECO's two hold pin buffers) | `lane-record-16` on `lane-pad-1`, the build of `7506f5a`, and `lane-signoff-17` on `lane-clean-1` |
 | lane hold at SS and FF | slack at least 0 | +7.0 ps worst | same run |
-| top setup at SS | slack at least 0 | +8.1 ps (release 1.2: +8.5 ps); +11.31 ps in the flow after detailed routing, +9.50 ps after the last ECO round | `top-record-15` on `top-grants-1` (lane as Liberty view) |
-| top hold at SS and FF | slack at least 0 | +5.5 ps worst (release 1.2: +2.8 ps at FF) | same run |
-| flat timing, lane netlists with their SPEF | setup and hold at least 0, SS and FF, both modes | release 1.2: worst setup +8.5 ps (func SS), worst hold +2.8 ps (func FF); shift SS setup +666.9 ps, hold +10.3 ps | `scripts/flat_timing.tcl` on the netlists and SPEF of `lane-record-12` and `top-record-12` |
+| top setup at SS | slack at least 0 | +16.87 ps (`coef_ready` to the skid stage); +13.57 ps in the flow after detailed routing, +16.96 ps after the last ECO round | `top-record-17` on `top-clean-2` (lane as Liberty view) |
+| top hold at SS and FF | slack at least 0 | +6.07 ps worst (`coef_ready` to the read pointer, FF) | same run |
+| flat timing, lane netlists with their SPEF | setup and hold at least 0, SS and FF, both modes | worst setup +16.9 ps (func SS), worst hold +6.1 ps (func and shift FF); shift SS setup +680.2 ps, hold +13.9 ps | `scripts/flat_timing.tcl` (`make own-checks`) on the netlists and SPEF of `lane-signoff-17` and `top-record-17` |
 | uncertainty, derates, port budgets | 28/38 ps setup, 8 ps hold, 5%, 576 ps and 613 ps | in the SDC; `sdc`, `constrained`, `exceptions` and `clocks` pass at both levels | `lane-record-12`, `top-record-12` |
-| SLVT share | at most 28% of cells | 0.0% in the lane (0 of 32,131) and the top (0 of 24,892) | `scripts/slvt_share` on the netlists of `lane-record-12` and `top-record-12` |
+| SLVT share | at most 28% of cells | 0.0% in the lane (0 of 34,909) and the top (0 of 25,074) | `scripts/slvt_share` on the netlists of `lane-signoff-17` and `top-record-17` |
 | lane outline | rectangle, 52% at start | frozen at 120.96 x 116.64 um (14,108.8 um2, goal 13,940 to 14,210), which the present netlist fills at 52.9% at start (`d00bd77`: 52.1%); 52% of it would take 14,378 um2, above the goal | floorplan of `lane-pad-1` (FLW-0910, FLW-0912) and `signoff` `placement` in `lane-record-16` |
-| top floorplan | two rows of lanes, channels at most 12 um | die 428.33 x 268.92 um (115,186.5 um2, goal at most 115,400), two rows of three, 7 channels of 11.88 to 12.00 um, every region rail end within 3.18 um of a stack of its net (limit 3.2), 6.38 um in the lane channels (limit 8.2) | `make top-check-floorplan` on the placed top of `top-grants-1` |
+| top floorplan | two rows of lanes, channels at most 12 um | die 428.33 x 268.92 um (115,186.5 um2, goal at most 115,400), two rows of three, 7 channels of 11.88 to 12.00 um, every region rail end within 3.18 um of a stack of its net (limit 3.2), 6.38 um in the lane channels (limit 8.2) | `make top-check-floorplan` on the final top of `top-clean-2` |
 | layers | lane M1 to M6, top M1 to M7, M8 and M9 for power | lane M2 to M6 used; top limited to M7 | `lane-record-12`, `top-record-12` and `make top-check-floorplan` |
-| static IR drop | 2.5% per rail in all: lane 0.5%, top 2.0% | VDD: lane 0.37%, top 1.41%, sum 1.78%; VSS: lane 0.38%, top 1.34%, sum 1.72% (the top's worst on both rails at the lanes' pins) | `lane-record-15`, `top-record-15` |
+| static IR drop | 2.5% per rail in all: lane 0.5%, top 2.0% | VDD: lane 0.36%, top 1.42%, sum 1.78%; VSS: lane 0.37%, top 1.35%, sum 1.72% (the top's worst on both rails at the lanes' pins) | `lane-signoff-17`, `top-record-17` |
 | precinct-buffer read | at most 4 cycles | 3 cycles | specification, lane RTL |
-| no 256x64 instance | none | none in the synthesized and final netlists of both levels | `scripts/check_no_256x64.sh` on the netlists of `lane-route-12` and `top-route-12` |
-| scan | full scan, chains by clock | 29 chains, 37,339 scan flops shifted through the top with its lanes (lane chains of 1,249 and 1,250) | `scripts/scan_shift_sim` on the netlists of `lane-record-12` and `top-record-12` |
-| four-state reset | no control output unknown after reset | 0 of 6,081 samples unknown on the RTL and on the final netlists | `scripts/reset_sim` on the RTL of `8ad59a0` and the netlists of `lane-record-12` and `top-record-12` |
-| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% in control | lane 99.4% and 97.3%, mutants 83.3% (25 of 30, pending) and 95.0% (`lane-record-15`); top: release 1.2's 99.4% and 97.9%, mutants 96.7% and 80% (`top-record-12`) | `lane-record-15`, `top-record-12` |
+| no 256x64 instance | none | none in the synthesized and final netlists of both levels | `scripts/check_no_256x64.sh` on the synthesized netlists of `lane-clean-1` and `top-clean-1` and the final ones of `lane-signoff-17` and `top-record-17` |
+| scan | full scan, chains by clock | 29 chains, 39,069 scan flops shifted through the top with its lanes (lane chains of 1,322) | `scripts/scan_shift_sim` on the netlists of `lane-signoff-17` and `top-record-17` |
+| four-state reset | no control output unknown after reset | 0 of 6,081 samples unknown on the RTL and on the final netlists, with the same beats out in each phase | `scripts/reset_sim` on the RTL of `e2e3c32` and the netlists of `lane-signoff-17` and `top-record-17` |
+| coverage and mutants | 90% of lines and branches; 85% of mutants, 70% in control | lane 99.5% and 97.6%, mutants 86.7% (26 of 30) and 100% (`lane-signoff-17`); top 99.3% and 97.6%, mutants 86.7% (26 of 30) and 75% (`top-record-17`) | `lane-signoff-17`, `top-record-17` |
 
 ## Status
 
@@ -90,15 +90,12 @@ Open, each listed in the specification or in `signoff/pending`:
   not 52%. An outline at 52% would take 14,378 um2, above the locked die
   area goal of 14,210 um2, and would move the lane's pins for chip
   integration, so the outline stays frozen.
-- The top was not laid out again from this RTL. It keeps `top-grants-1`'s
-  placement, routing and ECO rounds, with the new lane merged into its GDS;
-  its RTL is unchanged and the lane's LEF is identical.
-- `make views`, `make views-check`, `make own-checks` (flat timing, scan
-  shift, four-state reset of the netlists, SLVT share, spares) and
-  `make signoff` from a clean checkout were not run on this build. The
-  integration notes' clock arrivals, static drop and `scan_en` settle time,
-  and the README rows that name earlier runs, come from the earlier builds
-  they name.
+- The build was made step by step as `make signoff` makes it, with its
+  own checks, floorplan checks and 256x64 check, but `make views` and
+  `make views-check` were not run on it. The integration notes still hand
+  over `lane-grants-1` and `top-grants-1`: their clock arrivals, static drop
+  and `scan_en` settle time, and the README rows that name earlier runs, come
+  from the earlier builds they name.
 - The header distance reads 7 in the last groups of a component's last band
   when the packet goes on into the next component, so early words there
   rank up to two cycles late and the data reader's bound is off there
@@ -131,7 +128,7 @@ Open, each listed in the specification or in `signoff/pending`:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model self-test, the count decoder and bitstream reader unit testbenches, the column time and rate checks, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, the route check's, the reset comparison's and the spare check's cases, the skid stage unit testbench, the refill copies check, lane flow to global placement, early sign-off of both levels, floorplan, pin order and 256x64 checks (about 24 minutes beside the lane's ECO, `ci-dry-24` at `b1ceeda`: 25 passed, 0 failed, in a fresh clone with an empty HOME; later commits change only documents, records and pictures). It leaves out `goals`, because the locked die area goal needs a layout |
+| `make ci` | the test command: lock, model self-test, the count decoder and bitstream reader unit testbenches, the column time and rate checks, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, the route check's, the reset comparison's and the spare check's cases, the skid stage unit testbench, the refill copies check, lane flow to global placement, early sign-off of both levels, floorplan, pin order and 256x64 checks (about 19 minutes beside the top's sign-off, `ci-dry-29` at `e2e3c32`: 25 passed, 0 failed, in a fresh clone with an empty HOME). It leaves out `goals`, because the locked die area goal needs a layout |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on the lane and the top, the views and their check, the own checks, the floorplan checks and the 256x64 check (255 minutes for release 1.2 in `release-7` on this machine) |
 | `make lane-eco lane-views` | the lane from RTL to GDS, its setup ECO and its timing views (64 minutes with the ECO on 8 threads in `release-7`; `lane-grants-1` took about 150 beside CI runs and the top's placement) |
 | `make top-eco` | the top to GDS against the lane's views, with its ECO, two hold rounds and the last round of slew repair and setup swaps (139 minutes on 8 threads in `release-7`, with the lane's sign-off beside it) |
