@@ -152,8 +152,9 @@ samples unknown on the RTL and the netlists and the same beats out in each
 phase, flat timing with worst setup +16.9 ps at func SS and worst hold +6.1
 ps at FF, and the spare cells of both levels), ``make lane-check-floorplan``
 and ``make top-check-floorplan`` on the final databases, and the 256x64
-check on the synthesized and final netlists. ``make views`` and
-``make views-check`` were not run.
+check on the synthesized and final netlists. ``make views`` wrote the views
+of both levels, and ``make views-check`` passes on them (16 of 16 within 1 ps
+of the sign-off runs).
 
 ``ci-dry-29`` (``.ci/run`` at ``e2e3c32`` in a fresh clone with an empty
 HOME, beside ``top-record-17``) passed 25 steps and failed none.

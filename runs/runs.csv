@@ -155,6 +155,6 @@ top-clean-2,kano_ed,e2e3c32,make -o top-final top-eco (8 threads) on the routed 
 top-timing-new,kano_ed,working build of e2e3c32,signoff run --only timing on top-clean-2: PARTIAL with every timing check passed,16.9,0,6.1,0,not run,5053,clean_build.rst
 top-record-17,kano_ed,working build of e2e3c32,signoff run --record on top-clean-2: PASS (29 passed; levels on lane-signoff-17),16.9,0,6.1,0,0,5053,clean_build.rst
 ci-dry-29,kano_ed,e2e3c32,.ci/run in a fresh clone with an empty HOME: 25 passed 0 failed,not timed,not timed,not timed,not routed,not run,not recorded,clean_build.rst
-own-checks-17,kano_ed,working build of e2e3c32,make own-checks and both floorplan checks and the 256x64 check on the netlists of lane-signoff-17 and top-record-17: all pass; flat timing worst setup +16.9 and hold +6.1,16.9,0,6.1,0,not run,not recorded,clean_build.rst
+own-checks-17,kano_ed,working build of e2e3c32,make own-checks; make views and views-check; both floorplan checks and the 256x64 check on the netlists of lane-signoff-17 and top-record-17: all pass; flat timing worst setup +16.9 and hold +6.1; views within 1 ps of sign-off,16.9,0,6.1,0,not run,not recorded,clean_build.rst
 top-early-1,kano_ed,bb9b63c,make top-grt against the lane's clock tree views (6 threads): CTS repair +4.43 on coef_ready to a read pointer copy; GRT +0.32 and hold -2.10 on the read pointer; routing stopped,0.3,not recorded,-2.1,0,not run,not recorded,clean_build.rst
 top-skid-trial,kano_ed,bb9b63c with a one-gate selection of coef_ready in the skid stage (not kept),make top-grt against the lane's clock tree views: CTS repair -6.50 on a read pointer copy; stopped after the clock tree,-6.5,not recorded,9.7,not routed,not run,not recorded,clean_build.rst

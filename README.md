@@ -91,10 +91,10 @@ Open, each listed in the specification or in `signoff/pending`:
   area goal of 14,210 um2, and would move the lane's pins for chip
   integration, so the outline stays frozen.
 - The build was made step by step as `make signoff` makes it, with its
-  own checks, floorplan checks and 256x64 check, but `make views` and
-  `make views-check` were not run on it. The integration notes still hand
-  over `lane-grants-1` and `top-grants-1`: their clock arrivals, static drop
-  and `scan_en` settle time, and the README rows that name earlier runs, come
+  views, views check, own checks, floorplan checks and 256x64 check, but
+  not by one `make signoff` run. The integration notes still hand over
+  `lane-grants-1` and `top-grants-1`: their clock arrivals, static drop and
+  `scan_en` settle time, and the README rows that name earlier runs, come
   from the earlier builds they name.
 - The header distance reads 7 in the last groups of a component's last band
   when the packet goes on into the next component, so early words there
