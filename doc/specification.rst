@@ -583,23 +583,38 @@ across the packet boundary.
 
 Sub-packet lengths are given in words and can be longer than the bits, so a
 sub-packet can end in whole padding words. A group takes at most 15 nibbles,
-so the data reader bounds what the running packet can still take. The groups
-still to come are at most the header distance (below), when it reads less
-than 7, plus every token in the count decoder's input buffer, its stages 1
-and 2, and stage 3. Tokens of the next packet among them only make the bound
-larger. Once the window, the queued running words and the running words in
-flight hold 15 nibbles for each of these groups, the reader stops requesting
-running words, and its sub-packet counts as fully requested. In a cycle in
-which the window takes no word and no running word lands, queued running
-words beyond the bound are then dropped from the tail of their list. When
-the words kept in the queue already cover the bound, the running words in
-flight are dropped as well, by their tags. Their credits go to the early
-words, so padding never holds the next packet back. The window then steps
-with fewer than 64 bits once nothing is left to come, which the bound
-covers. The bound relies on the header distance never reading below the
-groups left when it reads less than 7, unlike the slack, which only orders
-requests. The grant monitor checks the distance against a model of the
-packet in the ``planes``, ``grants`` and ``padding`` runs.
+so the data reader bounds what the running packet can still take: the
+bitplanes of the group in stage 3, which are known, and 15 nibbles for every
+group still to come. The data reader restarts as the packet's header enters
+stage 3, so a header in the count decoder's input buffer or its stages 1 and
+2 always belongs to a later packet. The groups still to come are the count
+decoder's groups ahead of its first header, oldest first (stage 2, stage 1,
+then the input buffer), plus the header distance (below). While the distance
+reads 7 there is no bound and the reader requests on. Once the pending
+packet's header has left the sequencer, the distance is taken as 0, so the
+bound then counts only groups of the running packet. At the last packet of a
+column the distance counts the packet's remaining groups, whether or not
+another column follows.
+
+Once the window, the queued running words and the running words in flight
+hold the bound, the reader stops requesting running words, and its
+sub-packet counts as fully requested. The number of words that the window
+lacks of the bound is registered. In any later cycle in which the queued
+running words cover it, the queued running words beyond it are dropped from
+the tail of their list, and the running word that lands and the running
+words in flight are dropped as well, by their tags. A queued word that the
+window takes in that cycle counts as kept, and a running word that lands
+into an empty queue while the window takes a word goes into the window and
+is kept. A dropped word gives back its credit in the cycle of the drop, and
+its tag stays in the list until it lands. The credits go to the early words,
+so padding never holds the next packet back, however short the packet and
+however many padding words land one a cycle. Nothing is stopped or dropped
+in the restart cycle or the cycle after it. The window then steps with fewer
+than 64 bits once nothing is left to come, which the bound covers. The bound
+relies on the header distance never reading below the groups left when it
+reads less than 7, unlike the slack, which only orders requests. The grant
+monitor checks the distance against a model of the packet in the
+``planes``, ``grants`` and ``padding`` runs.
 
 Each bank serves one read a cycle. Every request carries its slack, the
 cycles that the word can wait before its reader runs dry, from -8 to 7. A

@@ -103,7 +103,8 @@ def lane_rate(model, gap):
 # counts, and up to two before every packet that follows a packet of one four-group band.
 COLUMN_TIME_CASES = {"planes_one_lane", "planes_packet_starts", "workload", "geometry",
                      "grants_eight_groups", "grants_four_groups", "grants_count_words",
-                     "grants_random", "grants_header_slack", "padding_words", "padding_all_words"}
+                     "grants_random", "grants_header_slack", "padding_words", "padding_all_words",
+                     "padding_short_packets", "padding_geometry", "padding_four_groups"}
 FIRST_PACKET_WAIT = 5
 SHORT_PACKET_WAIT = 2
 
@@ -1134,6 +1135,89 @@ def padding_all_words():
                 coefficients[group] = group_with_count(generator, floor + generator.randint(6, 9))
         spare = {packet: tuple(generator.randint(2, 4) for _ in range(4)) for packet in range(len(split))}
         traffic.column(0, 0, line, coefficients, truncation, line == 0, split, spare_words=spare)
+    return traffic
+
+
+# Columns of seven or eight packets in which packets of eight groups (band 2, bands 8 and 9,
+# bands 16 and 17, band 18) come before longer ones, and every data sub-packet ends in two to
+# eight whole padding words. The first four groups of each packet take 6 to 9 bitplanes above T
+# and the others 0 to 2, so a short packet's bits are in long before its last group, and
+# significance groups are skipped in a random half of the columns.
+PADDING_SHORT_SPLITS = ([3, 5, 2, 3, 3, 2, 1, 5], [2, 1, 5, 2, 6, 2, 6])
+
+
+@case
+def padding_short_packets():
+    generator = random.Random(131)
+    traffic = Traffic()
+    truncation = [generator.randint(0, 3) for _ in range(BANDS)]
+    traffic.configure(0, 1, 1, truncation)
+    for line in range(PADDING_COLUMNS):
+        split = PADDING_SHORT_SPLITS[line % 2]
+        coefficients = []
+        for group in range(GROUPS):
+            floor = truncation[group_band(group)]
+            coefficients.append(group_with_count(generator, floor + generator.randint(0, 2)))
+        for first in itertools.accumulate([0] + split[:-1]):
+            for group in band_groups(first)[:4]:
+                floor = truncation[group_band(group)]
+                coefficients[group] = group_with_count(generator, floor + generator.randint(6, 9))
+        spare = {packet: (0, 0, generator.randint(2, 8), 0) for packet in range(len(split))}
+        traffic.column(0, 0, line, coefficients, truncation, line == 0, split,
+                       skip_significance=generator.random() < 0.5, spare_words=spare)
+    return traffic
+
+
+# Packets of one four-group band (bands 0, 1, 8, 9, 16 and 17) between longer ones, with the
+# same groups and padding as above, so that every header reaches the data reader while the
+# packet before it lands padding words.
+PADDING_FOUR_SPLITS = ([1, 1, 6, 1, 1, 6, 1, 7], [1, 1, 1, 5, 1, 1, 6, 8])
+
+
+@case
+def padding_four_groups():
+    generator = random.Random(133)
+    traffic = Traffic()
+    truncation = [generator.randint(0, 3) for _ in range(BANDS)]
+    traffic.configure(0, 1, 1, truncation)
+    for line in range(PADDING_COLUMNS):
+        split = PADDING_FOUR_SPLITS[line % 2]
+        coefficients = []
+        for group in range(GROUPS):
+            floor = truncation[group_band(group)]
+            coefficients.append(group_with_count(generator, floor + generator.randint(0, 2)))
+        for first in itertools.accumulate([0] + split[:-1]):
+            for group in band_groups(first)[:4]:
+                floor = truncation[group_band(group)]
+                coefficients[group] = group_with_count(generator, floor + generator.randint(6, 9))
+        spare = {packet: (0, 0, generator.randint(2, 8), 0) for packet in range(len(split))}
+        traffic.column(0, 0, line, coefficients, truncation, line == 0, split,
+                       skip_significance=generator.random() < 0.5, spare_words=spare)
+    return traffic
+
+
+# Full geometry in four slots of 15 columns, eight packets a column, with two to eight whole
+# padding words at the end of every data sub-packet and at most 1,504 bytes a column.
+PADDING_GEOMETRY_LINES = 2
+PADDING_GEOMETRY_BYTES = 1504
+
+
+@case
+def padding_geometry():
+    generator = random.Random(132)
+    source = CoefficientSource(seed=132, gain=-1.0)
+    traffic = Traffic()
+    for slot in range(4):
+        traffic.configure(slot, 1, 15, TRUNCATION)
+    for line in range(PADDING_GEOMETRY_LINES):
+        for slot in range(4):
+            for column in range(15):
+                coefficients = source.column((slot, column))
+                split = random_band_counts(generator, 8)
+                spare = {packet: (0, 0, generator.randint(2, 8), 0) for packet in range(8)}
+                encoded = traffic.column(slot, column, line, coefficients, TRUNCATION, line == 0,
+                                         split, spare_words=spare)
+                assert 16 * len(encoded.beats) <= PADDING_GEOMETRY_BYTES, (slot, column, line)
     return traffic
 
 

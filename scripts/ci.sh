@@ -50,7 +50,7 @@ run_step bit_reader tests/bit_reader_early.sh &
 (
     run_step column_time env JOBS=2 tests/column_time.sh "" planes_one_lane planes_packet_starts \
         grants_eight_groups grants_four_groups grants_count_words grants_random workload geometry \
-        grants_header_slack padding_words padding_all_words
+        grants_header_slack padding_words padding_all_words padding_short_packets padding_geometry padding_four_groups
     run_step rate_planes env JOBS=2 tests/rate_check.sh
 ) &
 run_step function_lane signoff_step "$out/function_lane.signoff" run signoff/kano_lane.toml \

@@ -55,6 +55,9 @@ plusargs = [
     "+test=grants_header_slack +column_time +grant_check",
     "+test=padding_words +column_time +grant_check",
     "+test=padding_all_words +column_time +grant_check",
+    "+test=padding_short_packets +column_time +grant_check",
+    "+test=padding_geometry +column_time +grant_check",
+    "+test=padding_four_groups +column_time +grant_check",
 ]
 
 # PORT BUDGETS

@@ -46,7 +46,7 @@ module count_decoder_tb;
     logic        request_early;
     logic [2:0]  header_distance = 3'd7;
     logic        header_issue = 1'b0;
-    logic [2:0]  tokens_held;
+    logic [2:0]  groups_held;
     logic [7:0]  request_address;
     logic        request_half;
     logic        grant;

@@ -249,7 +249,7 @@ module kano_lane (
     logic            token_room;
     logic [2:0]      header_distance;
     logic            header_issue;
-    logic [2:0]      tokens_held;
+    logic [2:0]      groups_held;
     logic [2:0]      load_pending;
     logic            pending_half;
     logic [2:0][7:0] pending_address;
@@ -367,7 +367,7 @@ module kano_lane (
         .scan_en         (scan_en),
         .advance         (advance),
         .in_room         (token_room),
-        .tokens_held     (tokens_held),
+        .groups_held     (groups_held),
         .in_valid        (token_valid),
         .in_header       (token_header),
         .in_restart      (token_restart),
@@ -487,7 +487,7 @@ module kano_lane (
         .cancel_half     (cancel_half),
         .header_distance (header_distance),
         .header_issue    (header_issue),
-        .tokens_ahead    (tokens_held),
+        .groups_ahead    (groups_held),
         .request         (request[2]),
         .request_slack   (request_slack[2]),
         .request_early   (request_early[2]),

@@ -7,7 +7,7 @@ module lane_count_decoder (
 
     // token from the sequencer
     output logic        in_room,
-    output logic [2:0]  tokens_held,    // tokens in the input buffer and stages 1 and 2
+    output logic [2:0]  groups_held,    // groups in stages 2 and 1 and the input buffer before a header
     input  logic        in_valid,
     input  logic        in_header,
     input  logic        in_restart,
@@ -520,8 +520,33 @@ module lane_count_decoder (
         end
     end
 
-    // TOKENS IN FLIGHT
+    // GROUPS IN FLIGHT
 
-    assign tokens_held = {1'b0, buffered} + {2'd0, valid_1} + {2'd0, valid_2};
+    // The groups of the data reader's running packet that are still here: those in stage 2, stage 1
+    // and the input buffer, oldest first, up to the first header. Groups behind a header belong to
+    // another packet, so they never count towards the running packet's bound.
+    logic       buffer_first_header;
+    logic       buffer_second_header;
+    logic [2:0] groups_before;
+
+    assign buffer_first_header = buffer[read_slot][19];
+    assign buffer_second_header = buffer[!read_slot][19];
+
+    always_comb begin
+        groups_before = 3'd0;
+        if (!(valid_2 & header_2)) begin
+            groups_before = {2'd0, valid_2};
+            if (!(valid_1 & header_1)) begin
+                groups_before = groups_before + {2'd0, valid_1};
+                if (buffered != 2'd0 && !buffer_first_header) begin
+                    groups_before = groups_before + 3'd1;
+                    if (buffered == 2'd2 && !buffer_second_header)
+                        groups_before = groups_before + 3'd1;
+                end
+            end
+        end
+    end
+
+    assign groups_held = groups_before;
 
 endmodule

@@ -28,7 +28,7 @@ module lane_magnitude_unpacker #(
     input  logic        cancel_half,
     input  logic [2:0]  header_distance,
     input  logic        header_issue,
-    input  logic [2:0]  tokens_ahead,   // tokens in the count decoder
+    input  logic [2:0]  groups_ahead,   // running packet's groups in the count decoder
 
     // arbiter
     output logic        request,
@@ -135,6 +135,7 @@ module lane_magnitude_unpacker #(
     logic                   current_queued;
     logic                   take;              // the window takes a running word this cycle
     logic                   take_landing;      // the word taken is the one landing
+    logic                   accept_kept;       // a running word lands and is not dropped
     logic                   restart_landing;   // the first early word lands in the restart cycle
     logic                   restart_word;      // the window starts with an early word
     logic                   queue_write;
@@ -151,7 +152,7 @@ module lane_magnitude_unpacker #(
     assign restart_landing = early_accept & (early_queued == 3'd0);
     assign restart_word = early_landed != 3'd0;
     assign queue_write = restart ? early_accept & !restart_landing
-                                 : (accept | early_accept) & !(take & take_landing);
+                                 : (accept_kept | early_accept) & !(take & take_landing);
     assign queue_read = !restart & take & !take_landing;
 
     // Early words in the queue after this cycle
@@ -163,10 +164,11 @@ module lane_magnitude_unpacker #(
 
     // A group takes at most 15 nibbles. Once the window, the queue and the words in flight hold
     // that much for every group that can still come in the running packet, the fetch stops, and
-    // queued words beyond it are dropped. Whole padding words at the end of a sub-packet then
+    // the running words beyond it are dropped. Whole padding words at the end of a sub-packet then
     // leave their credits to the next packet's early words. The groups still to come are those
     // before the pending packet's header, which the distance bounds when it reads below 7, and
-    // the tokens in the count decoder and in this stage.
+    // the count decoder's groups ahead of its first header. The group in stage 3 takes its own
+    // bitplanes, which are known.
     logic       bounded;
     logic [3:0] groups_left;
     logic [8:0] need_nibbles;
@@ -175,10 +177,11 @@ module lane_magnitude_unpacker #(
     logic [3:0] keep;
     logic       can_trim;
     logic [2:0] trim;
+    logic [2:0] kept_queued;
 
     assign bounded = distance != 3'd7;
-    assign groups_left = {1'b0, distance} + {1'b0, tokens_ahead} + {3'd0, in_valid};
-    assign need_nibbles = 9'(groups_left) * 9'd15;
+    assign groups_left = {1'b0, distance} + {1'b0, groups_ahead};
+    assign need_nibbles = 9'(groups_left) * 9'd15 + ((in_valid & !in_header) ? {5'd0, in_planes} : 9'd0);
     assign held_nibbles = 9'(window_nibbles) + {2'd0, running_queued, 4'd0} + {2'd0, inflight_now, 4'd0};
     assign stop = bounded & (held_nibbles >= need_nibbles);
 
@@ -194,8 +197,11 @@ module lane_magnitude_unpacker #(
 
     // The words to keep are registered, which keeps the drop off the arbiter's slack paths. A step
     // or a take since then has only lowered what the window still needs beyond its own bits, and
-    // after a restart nothing is dropped until a fresh bound is in. Words in flight are younger than
-    // the queued ones, so they are dropped too, and only when the queued words kept cover the bound.
+    // after a restart nothing is dropped until a fresh bound is in. Running words are used in the
+    // order they were granted, so once the queued words cover the bound, the queued words beyond
+    // it, the word landing and the words in flight are all surplus and dropped, in any cycle. A
+    // word that the window takes straight from the landing is kept, and so is a queued word that
+    // it takes.
     logic [3:0] keep_held;
     logic       bounded_held;
 
@@ -209,9 +215,11 @@ module lane_magnitude_unpacker #(
         end
     end
 
-    assign can_trim = bounded & bounded_held & stopped & !accept & !take & ({1'b0, running_queued} >= keep_held);
-    assign trim = can_trim ? running_queued - 3'(keep_held) : 3'd0;
+    assign can_trim = bounded & bounded_held & stopped & ({1'b0, running_queued} >= keep_held);
+    assign kept_queued = (keep_held == 4'd0) ? {2'd0, queue_read} : 3'(keep_held);
+    assign trim = can_trim ? running_queued - kept_queued : 3'd0;
     assign drop_inflight = can_trim & (inflight_now != 3'd0);
+    assign accept_kept = accept & !(can_trim & !(take & take_landing));
 
     // ORDER LISTS
 
@@ -261,7 +269,7 @@ module lane_magnitude_unpacker #(
                 for (int index = 0; index < QUEUE_WORDS - 1; index++)
                     running_order[index] <= running_order[index + 1];
             end
-            if (queue_write && accept)
+            if (queue_write && accept_kept)
                 running_order[2'(running_kept)] <= write_select;
             if (queue_write && early_accept)
                 early_order[2'(early_queued)] <= write_select;
