@@ -188,7 +188,26 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-set rerouted 0
+# A hold repair that buffers a net and then takes the buffer back leaves the net without wires and
+# no cell changed, so every such signal net of two or more pins is routed again as well.
+set changed_net_names {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" } {
+      dict set changed_net_names [[$iterm getNet] getName] 1
+    }
+  }
+}
+set bare 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $changed_net_names [$net getName]] } {
+    continue
+  }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL" } {
+    incr bare
+  }
+}
+set rerouted $bare
 if { [info exists ::env(ECO_REROUTE_PINS)] } {
   # Each entry is a glob pattern INSTANCE/PIN, so that names need no escapes on the way through make.
   foreach pattern $::env(ECO_REROUTE_PINS) {
@@ -233,7 +252,7 @@ foreach inst $changed {
     incr rerouted
   }
 }
-utl::info FLW 951 "ECO: [llength $changed] new or resized cells, $rerouted nets to route again."
+utl::info FLW 951 "ECO: [llength $changed] new or resized cells, $rerouted nets to route again, $bare of them without wires after the repair."
 global_route -end_incremental
 set route_args {}
 if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
