@@ -1563,3 +1563,92 @@ cycle with four credits, a restart with three or four early words sustains
 cycle because the new early requests add no words, and the throughput
 arithmetic checks. It did not read the RTL, the sequencer's distance logic
 or the measured rates.
+
+Review of the padding bound after short packets
+-----------------------------------------------
+
+A packet after a short packet whose data sub-packet ends in padding words
+still started late, because the data reader's bound counted the next
+packet's tokens and the drop waited for a cycle without a landing. The
+changed rule counts only the count decoder's groups ahead of its first
+header, takes the stage 3 group's own bitplanes, and drops surplus running
+words in any cycle. It was reviewed against the requirements and the changed
+specification alone, with cycle tables at packet boundaries. The RTL of the
+change was written before the review and passed the column time cases. The
+review changed the specification's wording and no RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - In the restart cycle the distance is still taken as 0, so a bound
+       taken then could stop a dense new packet after its first few groups.
+     - high
+     - No change to the RTL. A restart overrides the stop and every drop in
+       its cycle, and the cycle after it reads a distance of 7, which leaves
+       no bound. The specification now says that nothing is stopped or
+       dropped in either cycle.
+     - bench beats of ``planes_packet_starts`` (a packet of band 0 alone,
+       then packets that open with groups of 15 bitplanes) and
+       ``grants_random``. No case has a four-group band followed by 64
+       groups of 15 bitplanes.
+   * - P2
+     - Read literally, a distance of 7 added nothing to the bound, which
+       would stop a long packet early.
+     - high
+     - No change to the RTL, which has no bound while the distance reads 7.
+       The specification says so.
+     - bench beats of ``geometry``, ``order_planes15`` and
+       ``planes_one_lane``
+   * - P3
+     - If the data reader restarted before its own header left the count
+       decoder, its groups would sit behind the first header and not count.
+     - high
+     - No change to the RTL, which restarts as the header enters stage 3.
+       The specification now states it, so a header in the input buffer or
+       stages 1 and 2 always belongs to a later packet.
+     - bench beats of every case
+   * - P4
+     - A header in stage 3 was not said to end the count.
+     - low
+     - No change. The restart happens as a header enters stage 3, so the
+       stage never holds the next packet's header before the restart.
+     - column time check on ``padding_four_groups``
+   * - P5
+     - The text both dropped and kept a word that lands into an empty queue
+       while the window takes it, and it left open when a dropped word's
+       credit returns.
+     - low
+     - Wording only. Such a word goes into the window and is kept, and a
+       dropped word's credit returns in the cycle of the drop while its tag
+       stays until it lands, as the RTL does.
+     - ``padding_short_packets``, ``padding_geometry``
+   * - P6
+     - No checker compares the bound with what the packet still needs, so a
+       bound that read low would show only as a wrong beat in a run that
+       happens to need the dropped word.
+     - medium
+     - Not built. The bench compares every beat, and the grant monitor
+       checks the header distance, but no monitor checks the bound in
+       every cycle. This stays an open weakness.
+     - none
+   * - P7
+     - At the end of a column with no next header the distance was not
+       defined.
+     - low
+     - No change to the RTL. At the last band of a packet the sequencer's
+       distance counts the band's remaining groups, whether or not a column
+       follows. The specification says so.
+     - bench ``short_packets`` and the last packet of every case
+
+The review found these to hold: the issue's short packet now releases its
+credits about three cycles after the restart of the packet before, a packet
+of one four-group band meets its two-cycle allowance, and zero columns,
+stalls and the first packet of a column only make the bound larger. It did
+not read the RTL.

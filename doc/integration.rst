@@ -4,10 +4,12 @@ Integration notes
 Kano-ED is delivered as one hard macro, ``kano_ed``, which contains six
 hardened ``kano_lane`` partitions. The chip places it, supplies it on its M9
 straps, brings ``core_clk`` and ``rx_clk`` to its pins and times it from the
-views below. These notes hand over the build of the read arbitration by
-slack, ``lane-grants-1`` and ``top-grants-1`` (working builds of ``d00bd77``).
-Every figure here comes from that build, its sign-off runs
-``lane-record-15`` and ``top-record-15``, and the views check on it.
+views below. These notes hand over ``release-8``, the build of the padding
+bound: ``make signoff`` from a clean clone of ``51b4037``, resumed at
+``afdfde4`` from the top's routed database after its first ECO round
+stopped. Every figure here comes from that build, its sign-off runs
+``lane-signoff-18`` and ``top-signoff-18``, and its views check, unless a
+line names another run.
 
 Outline and layers
 ------------------
@@ -68,7 +70,7 @@ inner edge. Each strap runs the core's full height. M8 straps tie the M9
 straps together over the lanes only, and via stacks reach the lanes' M6
 pins and the standard cell rails.
 
-The static drop figures come from ``lane-record-15`` and ``top-record-15``,
+The static drop figures come from ``lane-signoff-18`` and ``top-signoff-18``,
 which take every M9 strap as fed over its whole length, the sign-off
 command's model for a block with supply pins. A chip
 grid that feeds the straps at fewer points adds its own drop to them.
@@ -76,8 +78,8 @@ grid that feeds the straps at fewer points adds its own drop to them.
 ======= ======================== ======================== ===================
 rail    lane                     top                      sum (limit 2.5%)
 ======= ======================== ======================== ===================
-VDD     0.37%                    1.41%                    1.78%
-VSS     0.38%                    1.34%                    1.72%
+VDD     0.36%                    1.42%                    1.78%
+VSS     0.35%                    1.35%                    1.70%
 ======= ======================== ======================== ===================
 
 The specification shares the customer's 2.5% per rail between the lane
@@ -101,21 +103,21 @@ FIFO is full.
 The block's clock trees start at the pins. The arrivals below run from the
 clock edge at the driving cell's input (a BUFx2, as in the SDC) to the
 register clock pins, late at SS and early at FF, as ``make views-check``
-reads them on the views of ``top-grants-1`` and ``lane-grants-1``. A lane's
-flip-flops see the arrival at its clock pin plus its own tree, 351.0 ps at SS
-and 185.6 ps at FF on average.
+reads them on the views of ``release-8``. A lane's
+flip-flops see the arrival at its clock pin plus its own tree, 352.4 ps at SS
+and 186.1 ps at FF on average.
 
 ============ ======================== ===== ================ ================ ==========
 clock        sinks                    count SS (ps)          FF (ps)          spread SS
 ============ ======================== ===== ================ ================ ==========
-core_clk     the top's flip-flops     6,040 516.5 to 580.8   282.0 to 335.7   64.3 ps
-core_clk     lane clock pins          6     296.0 to 330.9   162.4 to 192.1   34.9 ps
-rx_clk       the top's flip-flops     1,327 203.6 to 235.5   100.4 to 121.0   31.9 ps
+core_clk     the top's flip-flops     6,040 515.6 to 598.9   281.6 to 348.3   83.3 ps
+core_clk     lane clock pins          6     290.3 to 323.3   168.5 to 196.5   33.0 ps
+rx_clk       the top's flip-flops     1,327 203.7 to 232.4   100.3 to 119.1   28.7 ps
 ============ ======================== ===== ================ ================ ==========
 
-The mean arrival at the top's ``core_clk`` flip-flops is 549.1 ps at SS and
-304.0 ps at FF, and the lanes' flip-flops follow on average at 667.2 ps and
-365.3 ps. The port budgets count from these means, so the chip's clock to
+The mean arrival at the top's ``core_clk`` flip-flops is 556.1 ps at SS and
+308.4 ps at FF, and the lanes' flip-flops follow on average at 662.6 ps and
+371.4 ps. The port budgets count from these means, so the chip's clock to
 the block's neighbours should arrive near them.
 
 Resets
@@ -206,22 +208,22 @@ inverting output, so a chain may invert.
 
 ``scan_en`` may change only while both clocks are stopped, because sign-off
 holds it constant in each mode and the top's flow leaves its setup untimed.
-It must then be stable 2,083 ps before the next ``core_clk`` edge at the pin
-and 805 ps before the next ``rx_clk`` edge, at SS, as ``make
-top-scan-settle`` reads them on the final top of ``top-grants-1``. The
+It must then be stable 2,106 ps before the next ``core_clk`` edge at the pin
+and 911 ps before the next ``rx_clk`` edge, at SS, as ``make
+top-scan-settle`` reads them on the final top of ``release-8``. The
 ``core_clk`` figure is set by the merger's scan flip-flops at the end of the
 ``scan_en`` network, which the flow does not repair for setup.
 
 =============== ========== ======= ============================================
 chains          clock      count   flip-flops each
 =============== ========== ======= ============================================
-0 to 23         core_clk   24      1,302 or 1,303, four through each lane ``l``
+0 to 23         core_clk   24      1,322, four through each lane ``l``
                                    (chains ``4l`` to ``4l+3``)
 24 to 27        core_clk   4       1,569, 1,536, 1,419 and 1,502, the top's own
 28              rx_clk     1       1,315, the top's own
 =============== ========== ======= ============================================
 
-The chains hold 38,601 flip-flops. Chains are stitched by location, so a
+The chains hold 39,069 flip-flops. Chains are stitched by location, so a
 rebuild may change the top's own lengths.
 
 Spare cells
@@ -263,10 +265,11 @@ master                      each lane cluster     each top cluster     in all (o
 
 The six lanes hold 2,016 spare cells and the top 288 of its own. The flow
 writes each level's list, with every cell's place, to ``spares.txt`` in its
-results folder. The crossing clusters lie 129 to 136 um from the top's
-nearest flip-flop (``top-place-spares-3``), so using one of their
-flip-flops needs a long clock wire, while every other cluster has a
-flip-flop within 18 um.
+results folder. On the final top of ``release-8`` the crossing clusters'
+centres lie 129.7 to 137.1 um from the centre of the top's nearest
+flip-flop, spare flip-flops left out, so using one of their flip-flops
+needs a long clock wire, while every other cluster has a flip-flop within
+26.2 um.
 
 Views
 -----
@@ -314,7 +317,7 @@ Known limits
   column are stale zeros until its next slice start (design review P2,
   ``oversize_column`` in ``signoff/pending``).
 - The full geometry with eight packets a column and 80 codewords of 18 to
-  30 bits in every column reaches 23.57 coefficients per cycle against 22.65.
+  30 bits in every column reaches 23.61 coefficients per cycle against 22.65.
   A packet that follows a packet of one four-group band can wait up to two
   cycles for its readers, and the first packet of a column up to five for
   its previous-line counts.
@@ -326,9 +329,11 @@ Known limits
   ``make views-check`` reads a copy of the sequential Liberty without that
   condition (``make views-kit``), and the chip's own timing of the shift mode
   needs the same.
-- Setup and hold margins are thin: top setup +8.1 ps and hold +5.5 ps in
-  ``top-record-15``, lane setup +19.9 ps and hold +8.2 ps at FF in
-  ``lane-record-15``. Flat timing across the lanes was not run on this build.
+- Setup and hold margins are thin: top setup +11.46 ps and hold +5.08 ps in
+  ``top-signoff-18``, lane setup +17.07 ps and hold +7.14 ps at FF in
+  ``lane-signoff-18``. Flat timing across the lanes, on the final netlists
+  and SPEF of both levels, reads setup +11.5 ps and hold +5.1 ps
+  (``make own-checks`` in ``release-8``).
 - The four-state reset simulation of the final netlists passes. The release
   1.2 RTL stalls lane 0 in that run after power-up on an unset truncation
   that the logic masks and the netlists do not show. The sequencer now

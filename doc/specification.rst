@@ -1498,8 +1498,8 @@ Mutants
 
 The mutation runs of sign-off leave a few mutants that no port can show. They
 are kept as they are, for these reasons. The lane's draw catches 26 of 30,
-the bar, and the top's 26 of 30 and 15 of 20 in control (CI dry run
-``ci-dry-27`` at ``7506f5a``). The draws follow the netlist, so they changed
+the bar, and the top's 26 of 30 and 16 of 20 in control (``top-signoff-18``
+at ``afdfde4``). The draws follow the netlist, so they changed
 with this RTL, and the rows below cover the survivors of this draw and of
 earlier ones.
 
@@ -1626,6 +1626,12 @@ earlier ones.
        eleven cases tried moves with it. The grant monitor (``tests/read_grant_monitor.sv``)
        fails on it, but sign-off mutates a flattened lane netlist, where the
        monitor cannot bind to the sequencer.
+   * - top
+     - the magnitude unpacker's ``out_valid`` loaded with 1 in place of
+       ``valid_4`` in lane 5
+     - Not yet explained. It survived the control draw of
+       ``top-signoff-18``, and no test was written for it, so it stays a
+       gap of the tests.
 
 RTL freeze
 ~~~~~~~~~~

@@ -158,3 +158,14 @@ ci-dry-29,kano_ed,e2e3c32,.ci/run in a fresh clone with an empty HOME: 25 passed
 own-checks-17,kano_ed,working build of e2e3c32,make own-checks; make views and views-check; both floorplan checks and the 256x64 check on the netlists of lane-signoff-17 and top-record-17: all pass; flat timing worst setup +16.9 and hold +6.1; views within 1 ps of sign-off,16.9,0,6.1,0,not run,not recorded,clean_build.rst
 top-early-1,kano_ed,bb9b63c,make top-grt against the lane's clock tree views (6 threads): CTS repair +4.43 on coef_ready to a read pointer copy; GRT +0.32 and hold -2.10 on the read pointer; routing stopped,0.3,not recorded,-2.1,0,not run,not recorded,clean_build.rst
 top-skid-trial,kano_ed,bb9b63c with a one-gate selection of coef_ready in the skid stage (not kept),make top-grt against the lane's clock tree views: CTS repair -6.50 on a read pointer copy; stopped after the clock tree,-6.5,not recorded,9.7,not routed,not run,not recorded,clean_build.rst
+ct-padding-1,kano_lane,e054e16 and 51b4037,tests/column_time.sh on fourteen cases: e054e16 misses padding_short_packets (29 of 40 columns; by up to 5 cycles) and padding_geometry (7 of 120; by up to 2); 51b4037 keeps every column within its limit,not timed,not timed,not timed,not routed,not run,not recorded,short_packet_padding.rst
+fn-padding-1,kano_ed,working tree of 51b4037,signoff --only lock;design;bench;coverage;mutants at both levels (PARTIAL; every check run passes); rate check; count decoder and bit reader testbenches; model self-test: all pass,not timed,not timed,not timed,not routed,not run,not recorded,short_packet_padding.rst
+lane-release-8,kano_lane,51b4037,make signoff lane step (lane-eco and lane-views; 69 min): detailed routing to 0 violations; flow +17.07; ECO of five hold pin buffers,17.1,0,not timed,0,0,5055,short_packet_padding.rst
+lane-signoff-18,kano_lane,51b4037 (release-8),signoff run -j 4 inside make signoff: PASS (28 passed; lock not applicable),17.1,0,7.1,0,0,5055,short_packet_padding.rst
+top-release-8,kano_ed,51b4037,make signoff top step: detailed routing to 0 violations and flow +15.06; first ECO round stopped with FLW-0978 on a net that the hold repair left without wires,15.1,0,not timed,0,0,not recorded,short_packet_padding.rst
+lane-eco-recheck,kano_lane,afdfde4,make -o lane-final lane-eco on a copy of the lane of release-8: odb and def byte-identical; GDS identical but for header dates,17.1,0,not timed,0,0,5055,short_packet_padding.rst
+top-release-8-eco,kano_ed,afdfde4,make -o top-final top-eco resumed in release-8 (61 min; four rounds): flow setup +11.08 and hold +5.08,11.1,0,5.1,0,0,not recorded,short_packet_padding.rst
+top-signoff-18,kano_ed,afdfde4 (release-8),signoff run -j 8: PASS (29 passed; levels on lane-signoff-18; lock not applicable),11.5,0,5.1,0,0,5048,short_packet_padding.rst
+views-18,kano_ed,afdfde4 (release-8),make views and make views-check: 16 of 16 within 1 ps of the sign-off runs,11.5,0,5.1,0,not run,not recorded,short_packet_padding.rst
+top-scan-settle-8,kano_ed,afdfde4 (release-8),make top-scan-settle: scan_en settles 2105.6 ps before a core_clk edge and 911.2 ps before an rx_clk edge (SS),not timed,not timed,not timed,0,not run,not recorded,short_packet_padding.rst
+ci-dry-30,kano_ed,afdfde4,.ci/run in a fresh clone with an empty HOME (beside the top's ECO): 25 passed 0 failed in 25 min,not timed,not timed,not timed,not routed,not run,not recorded,short_packet_padding.rst
