@@ -26,8 +26,10 @@ top **SIGNOFF PASS kano_ed, 29 passed** in `top-signoff-18`, with `lock`
 not applicable in a clone without the locked limits. The `record` check
 passes at both levels against `runs/signoff.csv`, whose rows still come from
 `lane-signoff-17` and `top-record-17`. The run record of padding words after
-short packets gives the details. The figures are those of commit `afdfde4`,
-and later commits change documents and run records only.
+short packets gives the details. The figures are those of the sources of
+commit `afdfde4`. The lane was laid out at `51b4037`, which differs from
+`afdfde4` only in the ECO script, and later commits change documents and
+run records only.
 
 | target | required | measured | run |
 |---|---|---|---|
