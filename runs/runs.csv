@@ -169,3 +169,4 @@ top-signoff-18,kano_ed,afdfde4 (release-8),signoff run -j 8: PASS (29 passed; le
 views-18,kano_ed,afdfde4 (release-8),make views and make views-check: 16 of 16 within 1 ps of the sign-off runs,11.5,0,5.1,0,not run,not recorded,short_packet_padding.rst
 top-scan-settle-8,kano_ed,afdfde4 (release-8),make top-scan-settle: scan_en settles 2105.6 ps before a core_clk edge and 911.2 ps before an rx_clk edge (SS),not timed,not timed,not timed,0,not run,not recorded,short_packet_padding.rst
 ci-dry-30,kano_ed,afdfde4,.ci/run in a fresh clone with an empty HOME (beside the top's ECO): 25 passed 0 failed in 25 min,not timed,not timed,not timed,not routed,not run,not recorded,short_packet_padding.rst
+ci-dry-31,kano_ed,26f875e,.ci/run in a fresh clone with an empty HOME on an idle machine: 25 passed 0 failed in 22 min,not timed,not timed,not timed,not routed,not run,not recorded,short_packet_padding.rst

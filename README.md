@@ -153,7 +153,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model self-test, the count decoder and bitstream reader unit testbenches, the column time and rate checks, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, the route check's, the reset comparison's and the spare check's cases, the skid stage unit testbench, the refill copies check, lane flow to global placement, early sign-off of both levels, floorplan, pin order and 256x64 checks (25 minutes beside the top's ECO rounds, `ci-dry-30` at `afdfde4`: 25 passed, 0 failed, in a fresh clone with an empty HOME). It leaves out `goals`, because the locked die area goal needs a layout |
+| `make ci` | the test command: lock, model self-test, the count decoder and bitstream reader unit testbenches, the column time and rate checks, testbench with its extra runs, coverage and mutants at both levels, the ingress reset testbench, the listed known miss, the route check's, the reset comparison's and the spare check's cases, the skid stage unit testbench, the refill copies check, lane flow to global placement, early sign-off of both levels, floorplan, pin order and 256x64 checks (22 minutes, `ci-dry-31` at `26f875e`: 25 passed, 0 failed, in a fresh clone with an empty HOME). It leaves out `goals`, because the locked die area goal needs a layout |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on the lane and the top, the views and their check, the own checks, the floorplan checks and the 256x64 check (`release-8`: lane 69 minutes, its sign-off 17 beside the top, the top to detailed routing about 65 and its ECO rounds 61, the top's sign-off 35) |
 | `make lane-eco lane-views` | the lane from RTL to GDS, its ECO and its timing views (70 minutes on 8 threads in `release-8`) |
 | `make top-eco` | the top to GDS against the lane's views, with its ECO, two hold rounds and the last round of slew repair and setup swaps (about 130 minutes on 8 threads in `release-8`, 14 in detailed routing, with the lane's sign-off beside it) |
